@@ -1,0 +1,564 @@
+Interface of harwich_dss
+========================
+
+harwich_dss is the downstream scheduler of one 50G EPON OLT port. Descriptors enter on the west edge, frames leave on two
+25G channels on the east edge, and the AXI4-Lite port on the north edge configures it. This note gives everything that is
+visible at the ports and registers. The parameter ``NUM_LLID`` (128 to 256) sets the number of LLIDs.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 800 MHz (1.25 ns), main clock
+   * - ``core_rst_n``
+     - in
+     - active low, asynchronous assertion, core domain
+   * - ``axi_rst_n``
+     - in
+     - active low, AXI slave
+   * - ``axi_clk_out``
+     - out
+     - core_clk divided by two, the clock of every ``axi_`` port
+   * - ``tx0_clk``, ``tx1_clk``
+     - in
+     - 390.625 MHz (2.56 ns) from each channel's SerDes, asynchronous
+   * - ``tx0_rst_n``, ``tx1_rst_n``
+     - in
+     - active low, channel transmit paths
+   * - ``ref_clk``
+     - in
+     - 156.25 MHz (6.4 ns) OLT reference, asynchronous
+   * - ``ref_rst_n``
+     - in
+     - active low, MPCP time counter
+   * - ``test_mode``
+     - in
+     - 0 in operation. 1 opens every clock gate and takes resets from the ports
+   * - ``scan_en``
+     - in
+     - 0 in operation. 1 shifts the scan chains
+   * - ``scan_in[11:0]``, ``scan_out[11:0]``
+     - in, out
+     - scan chains. Chains 0 to 8 are on core_clk (with axi_clk), 9 on tx0_clk, 10 on tx1_clk, 11 on ref_clk
+
+Every ``*_rst_n`` port is asserted asynchronously and released through a two-flop synchronizer in its own clock domain.
+Each port below belongs to one domain, and its ready output is low from the first edge of its domain's reset until the
+logic behind it is ready again.
+
+Descriptor port
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``desc_valid``
+     - in
+     - descriptor offered
+   * - ``desc_ready``
+     - out
+     - the queue store has a free slot, and the block is out of reset and initialised
+   * - ``desc_data[63:0]``
+     - in
+     - descriptor, fields below
+
+A descriptor is taken on a ``core_clk`` edge where ``desc_valid`` and ``desc_ready`` are both high. ``desc_valid`` must stay
+high, with the same data, until the descriptor is taken.
+
+.. list-table:: Descriptor word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - pointer
+     - byte address of the frame in the packet buffer, a multiple of 16 (bits 3:0 are ignored)
+   * - 42:32
+     - length
+     - frame length in bytes, FCS included, 64 to 2000
+   * - 49:48
+     - class
+     - priority class, 0 highest
+   * - 63:56
+     - LLID
+     - LLID index. A descriptor whose LLID is ``NUM_LLID`` or more is taken and dropped, and counted in ``CNT_DROP``
+   * - others
+     -
+     - ignored
+
+The store holds ``1024 - NUM_LLID`` descriptors (768 at 256 LLIDs) shared by all LLIDs, because each LLID keeps one
+empty slot at its tail. ``desc_ready`` falls when the store is full and rises again once a decision has freed a slot.
+While the store has room, it takes at least one descriptor in every 4 core cycles; ``desc_ready`` may be low in other
+cycles while the store's memories are busy. Frames
+of one LLID leave in the order of their descriptors. A descriptor for a disabled LLID (channel mask 0) is queued and waits.
+
+Packet buffer read port
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``fetch_req_valid``
+     - out
+     - read request
+   * - ``fetch_req_ready``
+     - in
+     - packet buffer takes the request
+   * - ``fetch_req_address[31:0]``
+     - out
+     - byte address, a multiple of 16
+   * - ``fetch_req_length[7:0]``
+     - out
+     - bytes, 1 to 128
+   * - ``fetch_req_channel``
+     - out
+     - channel tag, returned with the data
+   * - ``fetch_rsp_valid``
+     - in
+     - data beat
+   * - ``fetch_rsp_ready``
+     - out
+     - registered; the block takes the beat
+   * - ``fetch_rsp_data[127:0]``
+     - in
+     - 16 bytes, byte k of the beat in bits 8k+7:8k
+   * - ``fetch_rsp_channel``
+     - in
+     - channel tag of the beat
+
+A frame of L bytes is read as requests of at most 128 bytes at ``pointer``, ``pointer + 128`` and so on, the last one
+shorter. A request of n bytes is answered by ceil(n/16) beats, and bytes past n in the last beat are ignored. The packet
+buffer returns the beats of one channel in the order of that channel's requests; beats of the two channels may interleave
+in any way.
+
+Read latency. The block tolerates any latency from zero up to 64 core cycles (80 ns), counted from the edge that takes a
+request to the edge that takes each of its beats, and the latency may differ from one request to the next. Cycles in which
+``fetch_rsp_ready`` is low do not count. Within that bound no frame underruns on a channel.
+
+Requests are issued only while the channel's FIFO has room for the whole request, and alternate between the channels when
+both have work. ``fetch_rsp_ready`` is low only during a core reset and while a channel's input buffer is full.
+
+A frame's header is released to its channel no earlier than 64 core cycles after the frame's first read request was
+taken, so that every read issued before the release has returned by then, whatever its latency.
+
+GATE request port
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``gate_req_valid``
+     - in
+     - grant offered
+   * - ``gate_req_ready``
+     - out
+     - both channels' grant queues have room, and the block is out of reset
+   * - ``gate_req_data[63:0]``
+     - in
+     - grant, fields below
+
+.. list-table:: Grant word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:0
+     - start
+     - grant start time in MPCP ticks
+   * - 47:32
+     - length
+     - grant length in MPCP ticks
+   * - 55:48
+     - LLID
+     - LLID index written into the GATE's preamble
+   * - 56
+     - channel
+     - channel that sends the GATE
+   * - others
+     -
+     - ignored
+
+The grant queue holds 32 grants for each channel. Grants of one channel are sent in the order they were taken.
+
+Channel ports
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ch0_txd[63:0]``, ``ch0_txc[7:0]``
+     - out
+     - channel 0 word, on ``tx0_clk``
+   * - ``ch1_txd[63:0]``, ``ch1_txc[7:0]``
+     - out
+     - channel 1 word, on ``tx1_clk``
+
+Every tx cycle carries one word of eight lanes. Lane k is ``txd[8k+7:8k]`` with control flag ``txc[k]``. Lane 0 is sent
+first. The control characters are idle ``0x07``, start ``0xFB``, terminate ``0xFD`` and error ``0xFE``.
+
+.. list-table:: Words of a frame
+   :header-rows: 1
+
+   * - Word
+     - Lanes 0 to 7
+   * - idle
+     - eight idle characters, ``txc`` = ``0xFF``
+   * - start
+     - start character, then data ``0x55``, ``0xD5``, ``0x55``, ``0x55``, LLID high byte (``0x00``), LLID index, CRC-8;
+       ``txc`` = ``0x01``
+   * - data
+     - eight frame bytes in order, ``txc`` = ``0x00``
+   * - end
+     - the last frame bytes, terminate in the lane after them, idle in the rest. When the length is a multiple of 8 the
+       terminate word has the terminate character in lane 0
+
+The CRC-8 of the start word covers lanes 2 to 6 with the polynomial x^8 + x^2 + x + 1, initial value 0, each byte taken
+most significant bit first, without reflection or final inversion.
+
+FEC idle rule. The PCS adds parity after every LDPC codeword, so the channel leaves room for it. A deficit counter starts
+at 0. Every word that carries a frame lane (start, data and end words) adds 14 to it. Every idle word subtracts 64, down to
+0. After the end word of a frame the channel sends idle words until at least one idle word has gone and the counter is
+below 64. Only then may the next start word follow. A frame of W words is therefore followed by ceil((14 W - 63)/64) idle
+words or one, whichever is more, with the remainder carried into the next frame. A channel sending back to back frames
+under this rule sends one word in every tx cycle with no other gap, which is the sense of ``tx_words_per_cycle`` = 1.0.
+
+GATE frames. A grant is sent as a 64-byte MPCPDU with the grant's LLID in the start word. It is inserted at the next frame
+boundary, ahead of a data frame that is waiting, and follows the same idle rule.
+
+.. list-table:: GATE MPCPDU, byte offsets
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 5
+     - destination
+     - 01-80-C2-00-00-01
+   * - 6 to 11
+     - source
+     - ``OLT_MAC``, byte 6 is bits 47:40
+   * - 12 to 13
+     - type
+     - 0x8808
+   * - 14 to 15
+     - opcode
+     - 0x0002
+   * - 16 to 19
+     - timestamp
+     - see below, most significant byte first
+   * - 20
+     - flags
+     - 0x01 (one grant)
+   * - 21 to 24
+     - grant start
+     - grant start time, most significant byte first
+   * - 25 to 26
+     - grant length
+     - grant length, most significant byte first
+   * - 27 to 28
+     - sync time
+     - ``SYNC_TIME``, most significant byte first
+   * - 29 to 59
+     - pad
+     - zero
+   * - 60 to 63
+     - FCS
+     - CRC-32 of bytes 0 to 59 as in Ethernet, least significant byte first
+
+MPCP time. The counter holds 0 while ``ref_rst_n`` is low and for the two ``ref_clk`` rising edges of its
+synchronizer after it rises. From the third rising edge on, it adds 1, 0, 1, 0, 0 ticks at successive edges, repeating,
+so two 16 ns ticks every five 6.4 ns cycles. A load from ``TIME_LOAD`` replaces the count at one ``ref_clk`` edge, within
+10 ref cycles of the write's response, and the five-edge pattern carries on unchanged.
+
+Timestamp. The timestamp equals the MPCP time at
+the tx edge where the GATE's start word is on the channel port, plus ``PHY_OFFSET``, within one tick. The channel samples
+its copy of MPCP time a fixed number of tx cycles (at most 5) before the start word and adds ``PHY_OFFSET`` plus one tick
+to cover the synchronizer lag.
+
+AXI4-Lite port
+--------------
+
+The ``axi_`` ports are timed on ``axi_clk_out``. Addresses are byte addresses, 12 bits, and every register is 32 bits
+wide; ``axi_wstrb`` is honoured per byte on read-write registers. There is no ``prot`` signal. The slave takes one read and
+one write at a time. Every access to an address that holds no register, and every access that a core reset interrupts,
+is answered with SLVERR (``resp`` = 2) and read data 0. Other accesses answer OKAY.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``
+     - in, out, in
+     - write address
+   * - ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in, out, in, in
+     - write data
+   * - ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``
+     - out, in, out
+     - write response
+   * - ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``
+     - in, out, in
+     - read address
+   * - ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out, in, out, out
+     - read data
+
+Registers
+---------
+
+Values after a core reset are given. Counters count modulo 2^32 and clear on a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4844_5353
+     - block identifier
+   * - 0x004
+     - ``PARAMS``
+     - RO
+     - NUM_LLID
+     - 8:0 ``NUM_LLID``, 23:16 sweep period in units of 4 core cycles
+   * - 0x008
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 scheduler enable, 1 channel 0 enable, 2 channel 1 enable
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     -
+     - 0 initialisation done, 1 table access busy, 2 MPCP time valid in the core domain
+   * - 0x010
+     - ``TIME_NOW``
+     - RO
+     -
+     - MPCP time as seen in the core domain
+   * - 0x014
+     - ``TIME_LOAD``
+     - RW
+     - 0
+     - a write loads MPCP time with the value written
+   * - 0x018
+     - ``PHY_OFFSET``
+     - RW
+     - 0
+     - 15:0 ticks added to every GATE timestamp
+   * - 0x01C
+     - ``SYNC_TIME``
+     - RW
+     - 0
+     - 15:0 sync time field of every GATE
+   * - 0x020
+     - ``OLT_MAC_LO``
+     - RW
+     - 0
+     - MAC address bits 31:0
+   * - 0x024
+     - ``OLT_MAC_HI``
+     - RW
+     - 0
+     - 15:0 MAC address bits 47:32
+   * - 0x030
+     - ``CH0_RATE``
+     - RW
+     - 0x400
+     - 15:0 channel 0 bucket refill in 1/256 byte per core cycle
+   * - 0x034
+     - ``CH0_BURST``
+     - RW
+     - 0x2000
+     - 15:0 channel 0 bucket ceiling in bytes
+   * - 0x038
+     - ``CH1_RATE``
+     - RW
+     - 0x400
+     - as ``CH0_RATE``
+   * - 0x03C
+     - ``CH1_BURST``
+     - RW
+     - 0x2000
+     - as ``CH0_BURST``
+   * - 0x040
+     - ``TABLE_DATA_LO``
+     - RW
+     - 0
+     - table word bits 31:0
+   * - 0x044
+     - ``TABLE_DATA_HI``
+     - RW
+     - 0
+     - table word bits 63:32
+   * - 0x048
+     - ``TABLE_CMD``
+     - RW
+     - 0
+     - 7:0 index, 9:8 table, 16 write (1) or read (0); a write to this register starts the access; 31 busy (RO)
+   * - 0x050
+     - ``CNT_DESC``
+     - RO
+     - 0
+     - descriptors taken
+   * - 0x054
+     - ``CNT_ALLOW``
+     - RO
+     - 0
+     - decisions allowed (frames sent to fetch)
+   * - 0x058
+     - ``CNT_DENY``
+     - RO
+     - 0
+     - decisions denied by a bucket
+   * - 0x05C
+     - ``CNT_GRANT``
+     - RO
+     - 0
+     - grants taken
+   * - 0x060
+     - ``CNT_DROP``
+     - RO
+     - 0
+     - descriptors dropped for an LLID of ``NUM_LLID`` or more
+   * - 0x064
+     - ``QSTAT_SEL``
+     - RW
+     - 0
+     - 7:0 LLID whose queue length ``QSTAT_DEPTH`` shows
+   * - 0x068
+     - ``QSTAT_DEPTH``
+     - RO
+     - 0
+     - 10:0 frames queued for that LLID
+
+Tables
+------
+
+Per-LLID and per-group settings are held in memories and reached through ``TABLE_CMD``. Software writes
+``TABLE_DATA_LO`` and ``TABLE_DATA_HI``, then ``TABLE_CMD``, and polls ``TABLE_CMD`` bit 31 until it clears. A read
+leaves the word in ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``. A write to ``TABLE_CMD`` while busy is ignored. Every table
+word is zero after a core reset, so every LLID starts disabled. An access completes within 64 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Index
+     - Word
+   * - 0, LLID
+     - LLID
+     - 15:0 committed rate, 31:16 peak rate, 43:32 committed burst, 55:44 peak burst, 61:56 ONU group, 63:62 channel mask
+       (bit 62 channel 0, bit 63 channel 1; 0 disables the LLID, 3 bonds it on both)
+   * - 1, group
+     - group (0 to 63)
+     - 15:0 rate, 27:16 burst; a read also returns the group bucket in 63:32
+   * - 2, buckets
+     - LLID
+     - read only: 31:0 committed bucket, 63:32 peak bucket
+
+Rates are in 1/16 byte per sweep period. The sweep visits every LLID and every group once per period of
+``4 * ceil(NUM_LLID / 3)`` core cycles (344 cycles, 430 ns, at 256 LLIDs), and adds the rate. Bursts are in units of
+64 bytes. Buckets are signed byte counts with 4 fraction bits, and saturate at minus 2048 bytes and at the burst.
+
+Shaping
+-------
+
+A frame is green when its LLID's committed bucket is zero or more, and yellow when only its peak bucket is. It leaves
+only if its group bucket and its channel's bucket are also zero or more. A green frame subtracts its length from the
+committed, peak, group and channel buckets; a yellow frame from all but the committed bucket. The channel buckets refill
+every core cycle by ``CHn_RATE``/256 bytes and stop at ``CHn_BURST``.
+
+Green frames go ahead of yellow frames. Within a colour, class 0 goes first, and LLIDs of one class are served round robin.
+The scheduler makes one decision every 4 core cycles while any LLID has an eligible frame and its channel has room.
+Decision slots alternate between the channels, and a channel without room gives its slot to the other. A bonded LLID
+sends on whichever channel's slot picks it, and its frames keep their order on each channel.
+
+A decision that a bucket denies sends nothing and charges nothing. The LLID is tried again once the sweep finds its
+buckets eligible again.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - the same LLID in consecutive decision slots
+     - allowed while it has frames not yet in a decision. Each decision takes the next frame in order. If one is denied,
+       every younger decision of that LLID still in flight is cancelled and its frame stays queued
+   * - enqueue and dequeue of one LLID in one cycle
+     - both take effect. A descriptor taken while the LLID's last frame is being sent is queued behind it and can be picked
+       from the next decision slot
+   * - configuration write to an LLID, group or channel that is in a decision
+     - the decision finishes with the values it read. A new rate or burst acts from the sweep's next visit, a new channel
+       mask or group from the next pick. A frame already picked leaves on the channel it was picked for
+   * - a GATE and a data frame at the same frame boundary
+     - the GATE goes first
+   * - a time load or a ref reset during GATE traffic
+     - a GATE already started leaves with the timestamp it has. No further GATE starts on a channel until the new time has
+       reached that channel; grants wait in the queue
+   * - two grants for one channel
+     - sent in the order taken
+   * - a table access while decisions run
+     - completes within 64 core cycles; the sweep period does not change
+
+Resets of one domain
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - First access after release
+   * - ``core_rst_n``
+     - All queues, tables, counters and registers return to reset values. The tables are cleared in the first 260 core
+       cycles after release. Both channels end a frame in progress with an error character and send idle; frames in
+       the FIFOs and grants not yet sent are dropped. Read data requested before the reset is taken and discarded for
+       128 core cycles after release, and no read is issued in that time. An AXI access already taken is answered with
+       SLVERR; ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while the core is in reset. ``axi_clk_out``
+       keeps running.
+     - ``desc_ready`` rises when the tables are cleared; the first descriptor is then taken. An AXI access in the first
+       cycle reads reset values
+   * - ``tx0_rst_n`` (likewise ``tx1_rst_n``)
+     - Channel 0 sends idle. Its FIFO is emptied on both sides, frames decided for it and not yet sent are dropped, and
+       a grant in hand-over to it is dropped. Its read data requested before the reset is discarded for 128 core cycles
+       after release and no read is issued for it in that time. No decision picks channel 0 until then; bonded LLIDs use
+       channel 1. Channel 1 is unaffected.
+     - the first word is idle; the next frame for channel 0 is sent complete
+   * - ``ref_rst_n``
+     - MPCP time restarts at 0. The new time reaches each domain as held data behind a handshake; each domain holds its
+       last value until then, and no GATE starts in the meantime.
+     - time counts from 0
+   * - ``axi_rst_n``
+     - The AXI slave drops its accesses and holds its readies low. Registers and tables keep their values.
+     - the first access is taken normally
