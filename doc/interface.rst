@@ -49,6 +49,7 @@ Clocks and resets
      - scan chains. Chains 0 to 8 are on core_clk (with axi_clk), 9 on tx0_clk, 10 on tx1_clk, 11 on ref_clk
 
 Every ``*_rst_n`` port is asserted asynchronously and released through a two-flop synchronizer in its own clock domain.
+A reset pulse must last at least two cycles of its own domain's clock (5.12 ns on the channels, 12.8 ns on ref_clk).
 Each port below belongs to one domain, and its ready output is low from the first edge of its domain's reset until the
 logic behind it is ready again.
 
@@ -152,7 +153,8 @@ Requests are issued only while the channel's FIFO has room for the whole request
 both have work. ``fetch_rsp_ready`` is low only during a core reset and while a channel's input buffer is full.
 
 A frame's header is released to its channel no earlier than 64 core cycles after the frame's first read request was
-taken, so that every read issued before the release has returned by then, whatever its latency.
+taken, counted like the latency (cycles with ``fetch_rsp_ready`` low do not count). The frame's first read has then
+returned whatever its latency, and the FIFO holds enough words to cover the later reads.
 
 GATE request port
 -----------------
@@ -288,7 +290,8 @@ boundary, ahead of a data frame that is waiting, and follows the same idle rule.
 MPCP time. The counter holds 0 while ``ref_rst_n`` is low and for the two ``ref_clk`` rising edges of its
 synchronizer after it rises. From the third rising edge on, it adds 1, 0, 1, 0, 0 ticks at successive edges, repeating,
 so two 16 ns ticks every five 6.4 ns cycles. A load from ``TIME_LOAD`` replaces the count at one ``ref_clk`` edge, within
-10 ref cycles of the write's response, and the five-edge pattern carries on unchanged.
+10 ref cycles of the write's response, and the five-edge pattern carries on unchanged. Two writes to ``TIME_LOAD`` must be
+at least 12.8 ns apart, and a write during a ref reset or in the 8 ref cycles after it is lost.
 
 Timestamp. The timestamp equals the MPCP time at
 the tx edge where the GATE's start word is on the channel port, plus ``PHY_OFFSET``, within one tick. The channel samples
@@ -464,7 +467,10 @@ Tables
 
 Per-LLID and per-group settings are held in memories and reached through ``TABLE_CMD``. Software writes
 ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``, then ``TABLE_CMD``, and polls ``TABLE_CMD`` bit 31 until it clears. A read
-leaves the word in ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``. A write to ``TABLE_CMD`` while busy is ignored. Every table
+leaves the word in ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``. Writes to ``TABLE_CMD``, ``TABLE_DATA_LO`` and
+``TABLE_DATA_HI`` while busy are ignored. A write to table 2 or any access to table 3 completes at once and changes
+nothing. A write to a read-only register is answered OKAY and changes nothing. ``OLT_MAC``, ``PHY_OFFSET`` and
+``SYNC_TIME`` are taken by a channel only while it is disabled in ``CTRL`` and idle. Every table
 word is zero after a core reset, so every LLID starts disabled. An access completes within 64 core cycles.
 
 .. list-table::
@@ -479,7 +485,7 @@ word is zero after a core reset, so every LLID starts disabled. An access comple
        (bit 62 channel 0, bit 63 channel 1; 0 disables the LLID, 3 bonds it on both)
    * - 1, group
      - group (0 to 63)
-     - 15:0 rate, 27:16 burst; a read also returns the group bucket in 63:32
+     - 15:0 rate, 27:16 burst; a read also returns the group bucket in 63:32, and a write leaves the bucket alone
    * - 2, buckets
      - LLID
      - read only: 31:0 committed bucket, 63:32 peak bucket

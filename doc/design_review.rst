@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and a second set of failing cases was worked
+through the revised plan. Every finding below was shown with a concrete case, and the plan was changed as stated. The
+last column names the testbench run (``+test=...``) or the flow target that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - An LLID with one frame is picked again one or two slots later, because its non-empty bit clears only at
+       COMMIT, and the second decision dequeues an unwritten slot.
+     - serious
+     - Pickable count per LLID in flops (queued minus in flight, saturating at 3), decremented at PICK and restored
+       on deny.
+     - ``+test=order``
+   * - 2
+     - With picks 5, 9, 5 the second decision of LLID 5 reads the head in HEAD while the first is in COMMIT, so the same
+       frame leaves twice.
+     - serious
+     - HEAD compares with every older decision in flight and forwards from the youngest match.
+     - ``+test=order``
+   * - 3
+     - With 128 LLIDs in exhausted groups, every sweep re-arms their hints and each costs a denied decision, so an
+       uncapped LLID gets about 0.8 Gb/s.
+     - serious
+     - The sweep sets hints only while the group bucket is zero or more (64 sign bits in flops). Channel bucket signs
+       mask requests directly.
+     - ``+test=shaping``, scenario 2
+   * - 4
+     - The synchronizer lag and five tx cycles to the port span up to 20.5 ns, in which time can advance two ticks, so
+       the stamp is two ticks off.
+     - serious
+     - One tick is added to the sampled time, which keeps the stamp within one tick for any span under 32 ns.
+     - ``+test=gate``
+   * - 5
+     - A reset on one side of a two-clock crossing moves a Gray pointer by several bits, keeps stale FIFO words or old
+       returns, and loses or repeats a grant.
+     - serious
+     - Both sides of every crossing reset when either does. Picks and fetches stop for a channel in reset, old returns
+       are dropped, and a cut frame ends with an error character.
+     - ``+test=reset_core``, ``+test=reset_tx``
+   * - 6
+     - Loading 0x1234_0000 over 0x0000_0FFF changes many Gray bits at once, and a tx sample can decode a value 983 us
+       away.
+     - serious
+     - A load or ref reset crosses as held data behind a handshake. Receivers hold their last value and no GATE starts
+       until the new value arrives.
+     - ``+test=reset_ref_axi``, ``+test=gate``
+   * - 7
+     - A divider on the core reset stops ``axi_clk_out`` on a core-only reset, and gated regions get no edge for their
+       synchronous reset.
+     - serious
+     - The divider is reset only when core and axi are both in reset, the AXI readies stay low during a core reset,
+       and each region's reset is ORed into its gate enable.
+     - ``+test=reset_core``, the four-state simulation in ``make signoff``
+   * - 8
+     - An LLID at 10 Mb/s committed and 1 Gb/s peak, offered 1 Gb/s, drives its committed bucket down until the
+       32-bit field wraps and it outranks every yellow frame.
+     - serious
+     - Yellow frames do not charge the committed bucket, and every bucket saturates at -2048 bytes and at its burst.
+     - ``+test=shaping``, scenario 1
+   * - 9
+     - With 256-byte requests only 32 words are queued when a request leaves, so a 1518-byte frame underruns beyond
+       17 core cycles of packet buffer latency.
+     - serious
+     - 128-byte requests, a skid buffer per channel, requests alternated between channels, and a stated latency bound
+       of 64 core cycles.
+     - ``+test=workload``
+   * - 10
+     - An enable flop clocked at its gate near the root runs about 150 ps ahead of the gated flops that feed it,
+       against an 80 ps skew limit.
+     - serious
+     - The enable flop is a balanced sink placed beside its gate, which leaves about 870 ps on the enable path.
+     - ``make clock-report``, ``make signoff``
+   * - 11
+     - A sweep visit reads group G before a charge to G is written and then overwrites it, so a group capped at
+       10 Gb/s with 64-byte frames runs about 3% over.
+     - serious
+     - The sweep does not write an entry held by CHARGE, and CHARGE forwards the sweep's writes.
+     - ``+test=shaping``, scenario 3
+   * - 12
+     - Decisions read the rate macro for the group and the sweep takes the other three cycles, so table writes hang or
+       stretch the sweep period.
+     - minor
+     - The group number sits beside the head, decisions never read the rate macro, and one cycle in four is reserved
+       for table access.
+     - ``+test=shaping``, scenario 5
+   * - 13
+     - The start word carries the LLID, so a header word read while the preamble is sent comes a cycle late.
+     - minor
+     - The header word is read during the last idle word before the start word.
+     - ``+test=latency``
+   * - 14
+     - An enqueue that writes only the tail macro needs a spare slot per LLID, which the plan did not count.
+     - minor
+     - The spare-slot scheme is specified, with a capacity of ``1024 - NUM_LLID`` descriptors.
+     - ``+test=capacity``
+   * - 15
+     - A ready with a synchronous reset still completes a transfer at the first edge after the reset is asserted.
+     - minor
+     - Every ready is ANDed with the asynchronously asserted synchronized reset.
+     - ``+test=ready_reset``
+   * - 16
+     - Rows in a 10 um channel between macros are about 6 um long and get no tap cells.
+     - minor
+     - Channels under 14 um of rows are blocked for placement, and channels with cells are 18 um wide.
+     - ``make floorplan-check``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - After a core reset, or a tx0 reset shorter than the read latency, 24 beats requested before the reset arrive
+       first and are written behind the next frame's header, shifting every later frame on that channel.
+     - serious
+     - After a core or channel reset the block issues no reads for the affected channels and drops their returns for
+       128 core cycles after release. The interface note states this.
+     - ``+test=ready_reset``
+   * - R2
+     - A frame starts after its first read returns in 16 cycles while the second takes the allowed 64, and the channel
+       runs dry 18 ns before the data arrive.
+     - serious
+     - A frame's header is released to its channel no earlier than 64 core cycles after its first request was taken.
+     - ``+test=latency`` (latency varying per request from 1 to 64 cycles)
+   * - R3
+     - LLID 5 queues a class 0 and then a class 3 frame, and the class 3 frame is picked as class 0 ahead of LLID 9's
+       class 1 frame, because the new head's class is never read.
+     - serious
+     - After a pick the next slot's link word is read as well and its class loaded. The read is counted in the link
+       bank budget.
+     - ``+test=order``
+   * - R4
+     - The sweep skips an LLID or group held in CHARGE and its refill is lost, so a 15 Gb/s LLID with 64-byte frames
+       settles near 13 Gb/s.
+     - serious
+     - The sweep hands its refill to the decision in CHARGE, which adds it in its own write, on a deny too.
+     - ``+test=shaping``, scenario 4
+   * - R5
+     - A tx0 reset while the fetch gate is closed resets only the read pointer, so the channel later sends 20 stale
+       words as a frame.
+     - serious
+     - Each channel reset is synchronized on the ungated core branch and kept in the fetch gate enable until the core
+       half of the crossing is flushed.
+     - ``+test=ready_reset`` (channel reset with the block idle)
+   * - R6
+     - A core-only reset flushes an accepted AXI read or write, and the master waits for RVALID or BVALID forever.
+     - serious
+     - The AXI slave keeps the accepted access in its own state and answers it with SLVERR. A cut write may or may not
+       have taken effect.
+     - ``+test=ready_reset``, ``+test=reset_core``
+
+Coverage notes
+--------------
+
+* Findings 11 and R4 need a charge in the same slot as the sweep visit of the same entry. The sweep refills an entry
+  once per period, and a backlogged LLID or group then spends that refill within the period, so in the reference
+  model these visits rarely meet a charge. The model with the fault injected gives the same byte counts in scenarios 3
+  and 4 as without it. Those two scenarios therefore show that the rates are met, but they do not force the
+  collision.
+* Scenarios 1 and 2 do catch their faults in the model. With yellow frames charging the committed bucket, the
+  committed bucket check of scenario 1 fails. With hints set regardless of the group, LLID 200 of scenario 2 gets
+  about 1% of its rate.

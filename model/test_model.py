@@ -1,0 +1,253 @@
+import random
+import zlib
+
+import pytest
+
+import gen_cases
+import harwich_model as hm
+
+
+# CRC
+def test_crc32_check_value():
+    assert hm.crc32(b"123456789") == 0xCBF43926
+
+
+def test_crc32_matches_zlib():
+    generator = random.Random(7)
+    for length in (1, 14, 60, 1514):
+        data = bytes(generator.randrange(256) for _ in range(length))
+        assert hm.crc32(data) == zlib.crc32(data)
+
+
+def test_fcs_leaves_ethernet_residue():
+    frame = bytes.fromhex("0180c2000001 001122334455 8808 0002") + bytes(46)
+    assert hm.crc32(frame + hm.fcs_bytes(frame)) == 0x2144DF1C
+
+
+def test_crc8_check_value():
+    assert hm.crc8(b"123456789") == 0xF4
+
+
+def test_crc8_of_start_word():
+    # covers lanes 2 to 6, the SLD, two preamble bytes and both LLID bytes
+    assert hm.start_crc8(0) == hm.crc8(bytes([0xD5, 0x55, 0x55, 0x00, 0x00]))
+    lanes, controls = hm.unpack_word(*hm.start_word(0x2A))
+    assert lanes[:7] == [0xFB, 0x55, 0xD5, 0x55, 0x55, 0x00, 0x2A]
+    assert lanes[7] == hm.crc8(bytes([0xD5, 0x55, 0x55, 0x00, 0x2A]))
+    assert controls == [True] + [False] * 7
+
+
+# CHANNEL WORDS
+def test_idle_word():
+    assert hm.idle_word() == (0x0707070707070707, 0xFF)
+
+
+def test_end_word_after_partial_lane():
+    words = hm.frame_words(bytes(range(65)), 3)
+    assert len(words) == 10
+    lanes, controls = hm.unpack_word(*words[-1])
+    assert lanes == [64, 0xFD] + [0x07] * 6
+    assert words[-1][1] == 0xFE
+
+
+def test_end_word_after_full_lanes():
+    words = hm.frame_words(bytes(64), 3)
+    assert len(words) == 10
+    assert words[-1] == (0x07070707070707FD, 0xFF)
+
+
+def test_data_lane_order():
+    words = hm.frame_words(bytes(range(16)), 0)
+    assert words[1] == (0x0706050403020100, 0x00)
+
+
+# FEC IDLE RULE
+@pytest.mark.parametrize("length, words, idles, deficit", [
+    (64, 10, 2, 12),
+    (65, 10, 2, 12),
+    (72, 11, 2, 26),
+    (1518, 191, 41, 50),
+    (2000, 252, 55, 8),
+])
+def test_idle_after_one_frame(length, words, idles, deficit):
+    assert hm.words_in_frame(length) == words
+    assert hm.idle_words_after(length) == (idles, deficit)
+
+
+def test_idle_deficit_carries():
+    counter = hm.IdleDeficit()
+    assert counter.frame(10) == 2
+    assert counter.deficit == 12
+    assert counter.frame(11) == 2
+    assert counter.deficit == 12 + 154 - 128
+
+
+def test_idle_gap_drains_deficit():
+    counter = hm.IdleDeficit()
+    counter.frame(191)
+    counter.idle(5)
+    assert counter.deficit == 0
+
+
+def test_back_to_back_rate():
+    # 14 deficit per frame word against 64 per idle word
+    counter = hm.IdleDeficit()
+    words = sum(hm.words_in_frame(1518) + counter.frame(hm.words_in_frame(1518)) for _ in range(64))
+    assert words / (64 * hm.words_in_frame(1518)) == pytest.approx(1 + 14 / 64, abs=0.01)
+
+
+# GATE MPCPDU
+def test_gate_fields():
+    grant = hm.Grant(start=0x12345678, length=0xABCD, llid=5, channel=1)
+    frame = hm.gate_mpcpdu(grant, 0xCAFEF00D, 0x001122334455, 0x0040)
+    assert len(frame) == 64
+    assert frame[0:6] == bytes.fromhex("0180c2000001")
+    assert frame[6:12] == bytes.fromhex("001122334455")
+    assert frame[12:16] == bytes.fromhex("88080002")
+    assert frame[16:20] == bytes.fromhex("cafef00d")
+    assert frame[20] == 0x01
+    assert frame[21:29] == bytes.fromhex("12345678abcd0040")
+    assert frame[29:60] == bytes(31)
+    assert frame[60:64] == zlib.crc32(frame[:60]).to_bytes(4, "little")
+
+
+def test_grant_word():
+    word = 0x0105_ABCD_1234_5678
+    grant = hm.Grant.from_word(word)
+    assert (grant.start, grant.length, grant.llid, grant.channel) == (0x12345678, 0xABCD, 0x05, 1)
+    assert grant.to_word() == word
+
+
+# MPCP TIME
+def test_time_pattern_after_release():
+    assert [hm.mpcp_time_after_edges(edge) for edge in range(1, 13)] == [0, 0, 1, 1, 2, 2, 2, 3, 3, 4, 4, 4]
+
+
+def test_time_counter_matches_formula():
+    counter = hm.MpcpTime()
+    for edge in range(1, 200):
+        assert counter.edge() == hm.mpcp_time_after_edges(edge)
+
+
+def test_time_load_keeps_pattern():
+    counter = hm.MpcpTime()
+    for _ in range(6):
+        counter.edge()
+    assert counter.edge(load=0x1000) == 0x1000
+    steps = [counter.edge() - 0x1000 for _ in range(5)]
+    assert steps == [1, 1, 2, 2, 2]
+
+
+def test_one_tick_correction_covers_every_phase():
+    # the stamp samples time a delay before the start word reaches the port
+    ticks = [edge * hm.REF_NS for edge in range(3, 400) if hm.TICK_PATTERN[(edge - 3) % 5]]
+    for delay in (15.36, 17.92, 20.48, 21.5):
+        for step in range(320):
+            sample = 100.0 + step * 0.1
+            sampled = sum(1 for tick in ticks if tick <= sample)
+            at_port = sum(1 for tick in ticks if tick <= sample + delay)
+            assert hm.stamp_within_one_tick(sampled + 1 + 7, at_port, 7)
+            assert not hm.stamp_within_one_tick(sampled + 7, at_port, 7) or at_port - sampled < 2
+
+
+def test_stamp_error_wraps():
+    assert hm.stamp_error(0x00000000, 0xFFFFFFFF, 0) == 1
+    assert hm.stamp_within_one_tick(0x00000001, 0xFFFFFFFF, 1)
+
+
+# BUCKET ARITHMETIC
+def test_sweep_period_and_rate_unit():
+    assert hm.sweep_period_cycles(256) == 344
+    assert hm.sweep_period_cycles(128) == 172
+    assert hm.rate_units(1e9) == 860
+    assert hm.rate_units(15e9) == 12900
+    assert hm.rate_bits_per_second(860) == pytest.approx(1e9)
+    assert hm.rate_bits_per_second(1, 128) == pytest.approx(2.326e6, rel=1e-3)
+    assert hm.channel_rate_bits_per_second(0x400) == pytest.approx(25.6e9)
+
+
+def test_bucket_saturates_low():
+    assert hm.charge(-1000 * 16, 2000) == -2048 * 16
+    assert hm.charge(0, 2000) == -2000 * 16
+
+
+def test_bucket_saturates_at_burst():
+    assert hm.refill(3 * 64 * 16 - 10, 860, 3) == 3 * 64 * 16
+    assert hm.refill(-5000, 860, 3) == -5000 + 860
+
+
+def test_colour():
+    assert hm.colour(0, -1) == "green"
+    assert hm.colour(-1, 0) == "yellow"
+    assert hm.colour(-1, -1) is None
+
+
+def test_table_words_round_trip():
+    config = hm.LlidConfig(committed_rate=86, peak_rate=860, committed_burst=5, peak_burst=18, group=33, channels=3)
+    assert hm.LlidConfig.from_word(config.to_word()) == config
+    assert config.to_word() >> 62 == 3
+    group = hm.GroupConfig(rate=0xFFFF, burst=0xFFF)
+    assert hm.GroupConfig.from_word(group.to_word()) == group
+
+
+# SCHEDULER
+def small_scheduler(llids, loads, groups=None):
+    groups = groups or {0: hm.GroupConfig(rate=0xFFFF, burst=0xFFF)}
+    return hm.Scheduler(llids, groups, loads=loads)
+
+
+def test_green_goes_before_yellow():
+    llids = {
+        1: hm.LlidConfig(peak_rate=0xFFFF, peak_burst=0xFFF, channels=1),
+        2: hm.LlidConfig(committed_rate=0xFFFF, peak_rate=0xFFFF, committed_burst=0xFFF, peak_burst=0xFFF,
+                         channels=1),
+    }
+    loads = {1: hm.Load(length=64, traffic_class=0), 2: hm.Load(length=64, traffic_class=3)}
+    scheduler = small_scheduler(llids, loads)
+    scheduler.committed[1] = -16
+    scheduler.set_hints(1)
+    scheduler.run(40)
+    first = [frame.llid for frame in scheduler.sent[:4]]
+    assert first == [2, 2, 2, 2]
+
+
+def test_round_robin_within_class():
+    config = hm.LlidConfig(committed_rate=0xFFFF, peak_rate=0xFFFF, committed_burst=0xFFF, peak_burst=0xFFF,
+                           channels=3)
+    llids = {index: config for index in (3, 7, 9)}
+    loads = {index: hm.Load(length=64) for index in llids}
+    scheduler = small_scheduler(llids, loads)
+    scheduler.run(60)
+    assert [frame.llid for frame in scheduler.sent[:6]] == [3, 7, 9, 3, 7, 9]
+
+
+def test_shaped_rate_is_met():
+    rate = hm.rate_units(2e9)
+    llids = {4: hm.LlidConfig(peak_rate=rate, peak_burst=20, channels=1)}
+    scheduler, totals = hm.predict(llids, {0: hm.GroupConfig(rate=0xFFFF, burst=0xFFF)},
+                                   {4: hm.Load(length=256)}, 8 * 344, 64 * 344)
+    assert totals[4] == pytest.approx(2e9 / 8 * 64 * 430e-9, abs=rate / 16 + 3 * 256)
+
+
+def test_unknown_fault_is_refused():
+    with pytest.raises(ValueError):
+        hm.Scheduler({}, {}, faults=["no_such_fault"])
+
+
+# SCENARIO CHECKS SEE THE HAZARDS
+def failing_checks(build, faults):
+    scenario = build()
+    _, good = gen_cases.evaluate(scenario)
+    _, bad = gen_cases.evaluate(scenario, faults=faults)
+    return [(kind, index) for (kind, index, expected, tolerance), other in zip(good, bad)
+            if abs(other[2] - expected) > tolerance]
+
+
+def test_scenario_1_sees_yellow_charging_committed():
+    assert (gen_cases.COMMITTED_BUCKET, 1) in failing_checks(gen_cases.scenario_peak_above_committed,
+                                                             ["yellow_charges_committed"])
+
+
+def test_scenario_2_sees_hints_ignoring_the_group():
+    assert (gen_cases.BYTES_LLID, 200) in failing_checks(gen_cases.scenario_capped_groups,
+                                                         ["hints_ignore_group"])
