@@ -38,10 +38,7 @@ module dss_clock_reset (
   output logic core_sees_tx1_rst_n,
   output logic core_sees_ref_rst_n,
   output logic tx0_sees_core_rst_n,
-  output logic tx1_sees_core_rst_n,
-  output logic tx0_sees_ref_rst_n,
-  output logic tx1_sees_ref_rst_n,
-  output logic axi_sees_core_rst_n
+  output logic tx1_sees_core_rst_n
 );
 
   logic gate_test_enable;
@@ -125,27 +122,18 @@ module dss_clock_reset (
   logic core_ref_synced;
   logic tx0_core_synced;
   logic tx1_core_synced;
-  logic tx0_ref_synced;
-  logic tx1_ref_synced;
-  logic axi_core_synced;
 
   dss_sync u_sync_core_tx0 (.clk(core_clk), .rst_n(1'b1), .d(tx0_rst_n_sync),  .q(core_tx0_synced));
   dss_sync u_sync_core_tx1 (.clk(core_clk), .rst_n(1'b1), .d(tx1_rst_n_sync),  .q(core_tx1_synced));
   dss_sync u_sync_core_ref (.clk(core_clk), .rst_n(1'b1), .d(ref_rst_n_sync),  .q(core_ref_synced));
   dss_sync u_sync_tx0_core (.clk(tx0_clk),  .rst_n(1'b1), .d(core_rst_n_sync), .q(tx0_core_synced));
   dss_sync u_sync_tx1_core (.clk(tx1_clk),  .rst_n(1'b1), .d(core_rst_n_sync), .q(tx1_core_synced));
-  dss_sync u_sync_tx0_ref  (.clk(tx0_clk),  .rst_n(1'b1), .d(ref_rst_n_sync),  .q(tx0_ref_synced));
-  dss_sync u_sync_tx1_ref  (.clk(tx1_clk),  .rst_n(1'b1), .d(ref_rst_n_sync),  .q(tx1_ref_synced));
-  dss_sync u_sync_axi_core (.clk(axi_clk),  .rst_n(1'b1), .d(core_rst_n_sync), .q(axi_core_synced));
 
   assign core_sees_tx0_rst_n = test_mode ? tx0_rst_n  : core_tx0_synced;
   assign core_sees_tx1_rst_n = test_mode ? tx1_rst_n  : core_tx1_synced;
   assign core_sees_ref_rst_n = test_mode ? ref_rst_n  : core_ref_synced;
   assign tx0_sees_core_rst_n = test_mode ? core_rst_n : tx0_core_synced;
   assign tx1_sees_core_rst_n = test_mode ? core_rst_n : tx1_core_synced;
-  assign tx0_sees_ref_rst_n  = test_mode ? ref_rst_n  : tx0_ref_synced;
-  assign tx1_sees_ref_rst_n  = test_mode ? ref_rst_n  : tx1_ref_synced;
-  assign axi_sees_core_rst_n = test_mode ? core_rst_n : axi_core_synced;
 
   // REGIONAL CLOCK GATES
   // Each enable flop is a balanced sink placed beside its gate. Its region's reset is ORed in so that the
@@ -161,7 +149,7 @@ module dss_clock_reset (
 
   always_ff @(posedge core_clk) begin
     queues_enable_q <= queues_busy | ~core_rst_n_sync;
-    shaper_enable_q <= shaper_busy | ~core_rst_n_sync;
+    shaper_enable_q <= shaper_busy | sched_busy | ~core_rst_n_sync;
     sched_enable_q  <= sched_busy  | ~core_rst_n_sync;
     fetch_enable_q  <= fetch_busy  | ~fetch_rst_n;
   end

@@ -94,15 +94,10 @@ receiving clock.
    * - ``tx0_sees_core_rst_n``, ``tx1_sees_core_rst_n``
      - tx0_clk, tx1_clk
      - ``core_rst_n_sync``
-   * - ``tx0_sees_ref_rst_n``, ``tx1_sees_ref_rst_n``
-     - tx0_clk, tx1_clk
-     - ``ref_rst_n_sync``
-   * - ``axi_sees_core_rst_n``
-     - axi_clk
-     - ``core_rst_n_sync``
 
-The AXI slave does not need ``axi_sees_core_rst_n``. axi_clk is synchronous to core_clk, so the slave uses
-``core_rst_n_sync`` directly and sees a core reset without the lag.
+The channels need no copy of the ref reset, because MPCP time reaches them with its own ready level. The AXI slave
+needs no copy of the core reset either. axi_clk is synchronous to core_clk, so the slave uses ``core_rst_n_sync``
+directly and sees a core reset without the lag.
 
 What a reset does here
 ----------------------
