@@ -1,0 +1,31 @@
+# COMMANDS
+SYNTH_EXE  ?= gatesyn
+ROUTER_EXE ?= /usr/local/bin/laypnr
+SIM_EXE    ?= poppy
+EQUIV_EXE  ?= eqcheck
+
+# SYNTHESIS
+SYNTH_SCRIPT   := tools/synth.tcl
+SYNTH_THREADS  ?= 8
+SYNTH_VT       ?= LVT RVT SLVT
+SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_SETTINGS  = SYNTH_VT=$(SYNTH_VT) SYNTH_DONT_USE=$(SYNTH_DONT_USE)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(SYNTH_DIR)/reports
+	SYNTH_TOP=$(TOP) NUM_LLID=$(NUM_LLID) SYNTH_RTL='$(RTL_FILES)' SYNTH_SDC=constraints/func.sdc \
+	SYNTH_VT='$(SYNTH_VT)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_NETLIST=$@.new SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	mv $@.new $@
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# LAYOUT
+# The stock flow runs on laypnr, which reads OpenROAD's commands. Its databases are written as DEF for OpenROAD
+# and sign-off, which can't read them.
+LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(ROUTER_EXE)
+write_def = DB_IN=$(1) DEF_OUT=$(2) $(ROUTER_EXE) -no_init -no_splash -exit flow/write_def.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
+
+# Both modes' constraints are read into the synthesized design, and a name that matches nothing stops the run.
+read_constraints = CONSTRAINTS_DB=$(1) CONSTRAINTS_SDC=$(2) $(ROUTER_EXE) -no_init -no_splash --no-guess -exit \
+                   flow/read_constraints.tcl > $(1:.odb=)_$(notdir $(2)).log 2>&1 || { grep -E 'ERROR|run ends' $(1:.odb=)_$(notdir $(2)).log; exit 1; }
