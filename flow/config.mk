@@ -1,0 +1,47 @@
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# DESIGN
+export DESIGN_NAME     = harwich_dss
+export DESIGN_NICKNAME = harwich_dss
+export PLATFORM        = asap7
+export SDC_FILE        = $(PROJECT_DIR)/constraints/func.sdc
+export NUM_CORES       = 8
+
+# LIBRARIES
+# The first Vt gives the clock buffers, taps and fill. SLVT must stay under a quarter of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+MACROS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# DFFHQx4 has no scan twin. The platform sets this list after this file, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx*
+
+# FLOORPLAN
+export OUTLINE_UTILIZATION = 54
+export OUTLINE_ASPECT      = 1.5
+export MACRO_CHANNEL       = 18
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/check_grid.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Synchronizer flops stay plain flops and out of the scan chains.
+export SCAN_EXCLUDE = *.stage1_q* *.stage2_q* u_clock_reset.u_rst_*
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.65
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN  = 20
+export SETUP_SLACK_MARGIN = 0
