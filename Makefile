@@ -1,5 +1,5 @@
 TOP       := harwich_dss
-NUM_LLID  ?= 256
+NUM_LLID  ?= 240
 BUILD     ?= build
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_HOME ?= /opt/orfs/flow

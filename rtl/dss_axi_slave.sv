@@ -3,6 +3,7 @@ module dss_axi_slave (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
+  input  logic        core_rst_n_axi,   // the same reset released on axi_clk
 
   // AXI4-LITE
   input  logic        awvalid,
@@ -60,9 +61,9 @@ module dss_axi_slave (
   logic response_back;
 
   // HANDSHAKES
-  assign awready = ~aw_held_q & rst_n & core_rst_n;
-  assign wready  = ~w_held_q  & rst_n & core_rst_n;
-  assign arready = ~ar_held_q & rst_n & core_rst_n;
+  assign awready = ~aw_held_q & rst_n & core_rst_n_axi;
+  assign wready  = ~w_held_q  & rst_n & core_rst_n_axi;
+  assign arready = ~ar_held_q & rst_n & core_rst_n_axi;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

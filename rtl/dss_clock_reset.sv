@@ -29,6 +29,7 @@ module dss_clock_reset (
   // SYNCHRONIZED RESETS
   output logic core_rst_n_sync,
   output logic axi_rst_n_sync,
+  output logic core_rst_n_axi,          // core reset on axi_clk, for the AXI readies
   output logic tx0_rst_n_sync,
   output logic tx1_rst_n_sync,
   output logic ref_rst_n_sync,
@@ -58,6 +59,15 @@ module dss_clock_reset (
     .rst_port_n (axi_rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (axi_rst_n_sync)
+  );
+
+  // The AXI readies are timed against axi_clk_out with half of an axi_clk cycle outside, so the core reset that
+  // gates them must come from an axi_clk register rather than from core_clk.
+  dss_reset_sync u_rst_core_axi (
+    .clk        (axi_clk),
+    .rst_port_n (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_rst_n_axi)
   );
 
   dss_reset_sync u_rst_tx0 (

@@ -108,11 +108,20 @@ module dss_free_list #(
   end
 
   // UNCLAIMED SLOTS
+  // Both sums are formed from flops, so the late claim from desc_valid only selects between them.
+  logic [9:0] unclaimed_kept;
+  logic [9:0] unclaimed_taken;
+
+  assign unclaimed_kept  = unclaimed_q + 10'(release_valid);
+  assign unclaimed_taken = unclaimed_q - 10'(!release_valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unclaimed_q <= 10'(CAPACITY);
+    end else if (claim) begin
+      unclaimed_q <= unclaimed_taken;
     end else begin
-      unclaimed_q <= unclaimed_q - 10'(claim) + 10'(release_valid);
+      unclaimed_q <= unclaimed_kept;
     end
   end
 

@@ -1,6 +1,6 @@
 // Downstream LLID scheduler and MPCP GATE inserter of one 50G EPON OLT port.
 module harwich_dss #(
-  parameter int NUM_LLID = 256
+  parameter int NUM_LLID = 240
 ) (
   // SOUTH
   input  logic         core_clk,
@@ -73,6 +73,7 @@ module harwich_dss #(
   logic fetch_clk;
   logic core_rst_n_sync;
   logic axi_rst_n_sync;
+  logic core_rst_n_axi;
   logic tx0_rst_n_sync;
   logic tx1_rst_n_sync;
   logic ref_rst_n_sync;
@@ -110,6 +111,7 @@ module harwich_dss #(
     .fetch_clk           (fetch_clk),
     .core_rst_n_sync     (core_rst_n_sync),
     .axi_rst_n_sync      (axi_rst_n_sync),
+    .core_rst_n_axi      (core_rst_n_axi),
     .tx0_rst_n_sync      (tx0_rst_n_sync),
     .tx1_rst_n_sync      (tx1_rst_n_sync),
     .ref_rst_n_sync      (ref_rst_n_sync),
@@ -137,7 +139,8 @@ module harwich_dss #(
   dss_axi_slave u_axi (
     .clk        (axi_clk),
     .rst_n      (axi_rst_n_sync),
-    .core_rst_n (core_rst_n_sync),
+    .core_rst_n     (core_rst_n_sync),
+    .core_rst_n_axi (core_rst_n_axi),
     .awvalid    (axi_awvalid),
     .awready    (axi_awready),
     .awaddr     (axi_awaddr),
