@@ -48,7 +48,8 @@ module dss_gate_queue (
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       count[c]           = write_index_q[c] - read_index_q[c];
-      count_full_next[c] = (count[c] + 6'(take && take_channel == 1'(c))) >= 6'd32;
+      // Both compares use the registered indices, so the late take only selects between them.
+      count_full_next[c] = (take && take_channel == 1'(c)) ? (count[c] >= 6'd31) : (count[c] >= 6'd32);
     end
   end
 

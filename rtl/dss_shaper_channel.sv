@@ -12,24 +12,42 @@ module dss_shaper_channel (
 
   logic signed [25:0] level_q;   // bytes, 8 fraction bits
   logic signed [25:0] ceiling;
-  logic signed [25:0] filled;
-  logic signed [25:0] capped;
+  logic signed [25:0] charge_amount;
+  logic signed [25:0] refill_less_charge_q;
+  logic signed [25:0] ceiling_less_charge_q;
+  logic signed [25:0] ceiling_less_rate_q;
 
   assign ceiling = $signed({2'd0, burst, 8'd0});
-  assign filled = level_q + $signed({10'd0, rate});
-  assign capped = (filled > ceiling) ? ceiling : filled;
+  assign charge_amount = charge ? $signed({7'd0, length, 8'd0}) : 26'sd0;
 
+  // OPERANDS
+  // The charge lands one cycle after its decision, so that the refill, the cap and the charge each come from a
+  // register and the update has a single carry chain. The next charge is at least four cycles later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_less_charge_q  <= '0;
+      ceiling_less_charge_q <= '0;
+      ceiling_less_rate_q   <= '0;
+    end else begin
+      refill_less_charge_q  <= $signed({10'd0, rate}) - charge_amount;
+      ceiling_less_charge_q <= ceiling - charge_amount;
+      ceiling_less_rate_q   <= ceiling - $signed({10'd0, rate});
+    end
+  end
+
+  // LEVEL
   always_ff @(posedge clk) begin
     if (!rst_n)
       level_q <= '0;
-    else if (charge)
-      level_q <= capped - $signed({7'd0, length, 8'd0});
+    else if (level_q > ceiling_less_rate_q)
+      level_q <= ceiling_less_charge_q;
     else
-      level_q <= capped;
+      level_q <= level_q + refill_less_charge_q;
   end
 
   // Moving feeds the gate enable, which has the least time, so it is taken from compares and not from the adder.
   assign open = !level_q[25];
-  assign moving = level_q != ceiling && (rate != 16'd0 || level_q > ceiling);
+  assign moving = (level_q != ceiling && (rate != 16'd0 || level_q > ceiling))
+                || refill_less_charge_q != $signed({10'd0, rate});
 
 endmodule

@@ -1,5 +1,7 @@
 // Copy of MPCP time in one clock domain, taken from the Gray bus and the held base.
-module dss_time_rx (
+module dss_time_rx #(
+  parameter bit REGISTER_COUNT = 1'b0   // decode and add in separate cycles, for core_clk
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] time_gray,
@@ -12,6 +14,7 @@ module dss_time_rx (
   logic [31:0] gray_sync;
   logic        ready_sync;
   logic [31:0] count;
+  logic [31:0] count_used;
   logic [31:0] base_q;
   logic        armed_q;
   logic        valid_q;
@@ -39,6 +42,20 @@ module dss_time_rx (
     end
   end
 
+  // The core copy has half the tx cycle for the decode and the add, so it registers the decoded count first. The
+  // channel copies keep the shorter latency that the timestamp budget counts on.
+  if (REGISTER_COUNT) begin : g_count_stage
+    logic [31:0] count_q;
+
+    always_ff @(posedge clk) begin
+      count_q <= count;
+    end
+
+    assign count_used = count_q;
+  end else begin : g_count_direct
+    assign count_used = count;
+  end
+
   // BASE CAPTURE
   // time_base is held data. It is taken in the first cycle that time_ready is seen high, and the time
   // unit changes it only three ref cycles or more before time_ready rises.
@@ -61,7 +78,7 @@ module dss_time_rx (
       armed_q <= 1'b1;
     end else begin
       valid_q <= 1'b1;
-      time_q  <= count + base_q;
+      time_q  <= count_used + base_q;
     end
   end
 

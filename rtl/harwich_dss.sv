@@ -540,7 +540,9 @@ module harwich_dss #(
     .time_valid (ch1_time_valid)
   );
 
-  dss_time_rx u_time_rx_core (
+  dss_time_rx #(
+    .REGISTER_COUNT (1'b1)
+  ) u_time_rx_core (
     .clk        (core_clk),
     .rst_n      (core_rst_n_sync),
     .time_gray  (time_gray),
