@@ -159,37 +159,49 @@ module dss_axi_slave (
   end
 
   // RESPONSES
+  // The responses are forced low while the axi reset is asserted, because axi_clk does not run during a power-on
+  // reset and the response flops would otherwise stay unknown until the first edge.
+  logic       bvalid_q;
+  logic [1:0] bresp_q;
+  logic       rvalid_q;
+  logic [1:0] rresp_q;
+
+  assign bvalid = bvalid_q & rst_n;
+  assign bresp  = bresp_q & {2{rst_n}};
+  assign rvalid = rvalid_q & rst_n;
+  assign rresp  = rresp_q & {2{rst_n}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bvalid <= 1'b0;
-      bresp  <= RESP_OKAY;
-    end else if (bvalid) begin
+      bvalid_q <= 1'b0;
+      bresp_q <= RESP_OKAY;
+    end else if (bvalid_q) begin
       if (bready)
-        bvalid <= 1'b0;
+        bvalid_q <= 1'b0;
     end else if (response_back && req_write) begin
-      bvalid <= 1'b1;
-      bresp  <= rsp_error ? RESP_SLVERR : RESP_OKAY;
+      bvalid_q <= 1'b1;
+      bresp_q <= rsp_error ? RESP_SLVERR : RESP_OKAY;
     end else if (write_abort_q && aw_held_q && w_held_q && !in_flight_q) begin
-      bvalid <= 1'b1;
-      bresp  <= RESP_SLVERR;
+      bvalid_q <= 1'b1;
+      bresp_q <= RESP_SLVERR;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rvalid <= 1'b0;
-      rresp  <= RESP_OKAY;
+      rvalid_q <= 1'b0;
+      rresp_q <= RESP_OKAY;
       rdata  <= '0;
-    end else if (rvalid) begin
+    end else if (rvalid_q) begin
       if (rready)
-        rvalid <= 1'b0;
+        rvalid_q <= 1'b0;
     end else if (response_back && !req_write) begin
-      rvalid <= 1'b1;
-      rresp  <= rsp_error ? RESP_SLVERR : RESP_OKAY;
+      rvalid_q <= 1'b1;
+      rresp_q <= rsp_error ? RESP_SLVERR : RESP_OKAY;
       rdata  <= rsp_error ? '0 : rsp_rdata;
     end else if (read_abort_q && ar_held_q && !in_flight_q) begin
-      rvalid <= 1'b1;
-      rresp  <= RESP_SLVERR;
+      rvalid_q <= 1'b1;
+      rresp_q <= RESP_SLVERR;
       rdata  <= '0;
     end
   end
