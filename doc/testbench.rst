@@ -1,0 +1,202 @@
+Testbench
+=========
+
+The testbench ``harwich_dss_tb`` places ``harwich_dss`` as ``dut`` among models of its neighbours and checks every
+output in every cycle in which the interface note (Interface of harwich_dss) defines it. It was written from that note
+alone. It builds in Verilator (``--binary --timing``) and in the simulator, reads nothing but ``tests/cases``, and
+runs once for each plusarg ``+test=NAME``. A run ends with ``BENCH PASS`` when no check failed, and with
+``BENCH FAIL`` otherwise. Every run has its own watchdog.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/harwich_dss_tb.sv``
+     - the design and the components below, table access, traffic helpers and the twelve runs
+   * - ``tb/tb_pkg.sv``
+     - register map, frame and grant records, and the class ``bench`` with the scoreboard, the packet-buffer
+       content, both CRCs and the MPCP time model
+   * - ``tb/tb_clock_reset.sv``
+     - the four clocks and the five reset ports
+   * - ``tb/tb_desc_source.sv``, ``tb/tb_grant_source.sv``
+     - descriptor and grant sources
+   * - ``tb/tb_packet_buffer.sv``
+     - packet buffer on the read port
+   * - ``tb/tb_axi_master.sv``
+     - AXI4-Lite master on ``axi_clk_out``
+   * - ``tb/tb_channel_monitor.sv``
+     - one monitor per channel
+   * - ``tb/tb_scoreboard.sv``
+     - handshakes on the west ports, read requests and the readies during resets
+   * - ``tb/tb_mpcp_time.sv``
+     - feeds ``ref_clk`` edges and ``ref_rst_n`` to the MPCP time model
+
+Stimulus
+--------
+
+The core clock takes its period from ``+period_ns`` (1.25 ns by default). The tx clocks run at 2.56 ns and
+``ref_clk`` at 6.4 ns, each with its own fixed offset. A reset port changes a quarter period after a falling edge of
+its own clock, so we know which rising edge saw it first.
+
+The descriptor and grant sources hold valid and data until the word is taken, also across a reset of the block. Every
+descriptor has its own pointer with random bits 3:0, and the ignored fields of descriptors and grants are random.
+
+The packet buffer needs no storage, because the byte at address ``a`` is a fixed function of ``a``. The monitors use
+the same function for the expected frame bytes. Bytes past the request length in the last beat are random. Each request
+gets one latency (fixed, drawn from 1 to 64 cycles, or alternately 16 and 64 cycles on each channel), which its last
+beat takes when nothing is in the way. Beats return one per cycle in request order, so the beats of one channel stay
+in order and the two channels interleave. A beat is released early enough that it is taken within 64 cycles behind
+the beats ahead of it, counting only cycles with ``fetch_rsp_ready`` high. The packet buffer is never reset, so data
+requested before a reset arrives after it.
+
+The AXI master changes its outputs on falling edges of ``axi_clk_out`` and samples on rising edges. Reads and writes
+are queued and served one at a time on each channel. An AXI reset drops the access in flight.
+
+Checks
+------
+
+The scoreboard records every descriptor, grant and read request taken. The first read of a frame is matched to its
+descriptor by address, and the following reads of that channel must continue at ``pointer + 128`` and so on, with the
+lengths that the interface note gives. A frame may be read only for a channel of its LLID's mask and only once. Frames
+of one LLID are read in descriptor order on each channel, and an LLID on one channel may not skip an older frame.
+Every read of a new frame puts that frame next in line on its channel.
+
+Each monitor parses every word of its channel:
+
+- between frames only idle words and start words are allowed,
+- a start word must equal the fixed lanes with the LLID and its CRC-8, and must obey the FEC idle rule,
+- a data frame must be the next frame read for that channel, with every byte and the end word exact,
+- a GATE must be the oldest grant of that channel, with every byte exact except the timestamp, and a correct FCS,
+- the timestamp must be within one tick of the MPCP time model at the edge that launched the start word, plus
+  ``PHY_OFFSET``,
+- only idle words may leave while the channel's reset port is low and in the word after.
+
+When a data frame and a grant of the same LLID are both next in line, the destination address decides. The MPCP time
+model counts 1, 0, 1, 0, 0 ticks at successive ``ref_clk`` edges from the third edge after ``ref_rst_n`` rises.
+
+These checks run at every core edge:
+
+- ``desc_ready``, ``gate_req_ready`` and ``fetch_rsp_ready`` are low while ``core_rst_n`` is low, and
+  ``fetch_req_valid`` is low from the second edge of a core reset on,
+- ``desc_ready`` is low in the two edges after a core reset and has risen within 270 edges,
+- a store below ``1024 - NUM_LLID`` descriptors (by the bench's own count) takes a held descriptor within 4 cycles,
+- no read is issued in the 128 core cycles after a core reset, and none for a channel from the seventh edge of its
+  reset to 128 cycles after it.
+
+The AXI readies must be low at every edge of an AXI reset and from the third AXI edge of a core reset. A read of an
+address without a register must answer SLVERR with data 0.
+
+Allowances
+----------
+
+The interface note leaves some figures open. The bench uses these values, and a change in the note must be carried
+here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Allowance
+   * - frame cut by a core reset
+     - ends with an error character within 60 ns of the reset
+   * - grant hand-over
+     - a data frame may start ahead of a waiting grant within 200 ns after the grant was taken or the previous GATE
+       started, and within 300 ns after a time load or ref reset has settled
+   * - stamps after a time load
+     - every ref edge within 10 ref cycles of the response gives a candidate offset, and each stamp keeps the
+       candidates it fits
+   * - stamps with the old time
+     - accepted for GATEs launched up to 30 ns after a ref reset, or 11 ref cycles and 30 ns after a load response
+   * - frames lost at a channel reset
+     - frames already read for that channel, and the eight oldest waiting frames of each LLID that may use it
+   * - class of the next head
+     - at most one other frame between a class 3 frame and the class 0 frame queued behind it
+   * - idle before a ready frame
+     - in ``latency``, no idle word beyond the FEC rule before a frame whose first read was taken 125 ns before the
+       previous frame ended
+   * - AXI access interrupted by a core reset
+     - SLVERR with data 0, or OKAY with correct data when the answer was already on its way
+
+Configuration registers (``OLT_MAC_*``, ``PHY_OFFSET``, ``SYNC_TIME``) are written with ``CTRL`` at 0, because the
+channels copy them only while disabled.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - What it checks beyond the checks above
+   * - ``workload``
+     - 48 short frames held with the scheduler off, then sustained 1518-byte frames on both channels at 64 cycles of
+       read latency, then random lengths and latencies with grants
+     - figures, counters after the drain
+   * - ``idle``
+     - LLIDs enabled, no descriptors and no grants for 6 us
+     - idle words only, no read, counters at 0
+   * - ``reset_core``
+     - core reset in mid-frame with AXI reads and writes running, then traffic again
+     - reset values in the first access after release, frames cut with an error character, clean frames afterwards
+   * - ``reset_tx``
+     - tx0 reset in mid-frame, then tx1 reset in mid-frame, with traffic and grants
+     - idle during and after each reset, frames on both channels after it, the other channel unaffected
+   * - ``reset_ref_axi``
+     - ref reset during GATE traffic, then AXI reset with a read in flight
+     - stamps from the restarted time, registers and tables kept across the AXI reset
+   * - ``order``
+     - one, two and three frames on one LLID and on a bonded LLID, two LLIDs on alternate channels with queues of
+       one to three frames, and two class cases in one LLID
+     - every frame once and in order, class 1 of another LLID ahead of a class 3 head, a class 0 frame behind a
+       class 3 frame not held back
+   * - ``shaping``
+     - the five scenarios of ``tests/cases/shaping.hex``, each after a core reset, as the note Test cases from the
+       reference model describes
+     - bytes per LLID and group in the window, and buckets, against the reference model
+   * - ``capacity``
+     - scheduler off, the store filled over every LLID, then 16 LLIDs enabled
+     - exactly ``1024 - NUM_LLID`` descriptors taken, ``desc_ready`` low while full and rising after a decision,
+       drops and ``QSTAT_DEPTH``
+   * - ``gate``
+     - 120 grants with tx clocks 0.4% slow and 0.3% fast, GATEs mixed with data, two time loads during GATE traffic
+       (the second from 0x1002 to 0x1234_0000)
+     - GATE format, FCS and stamps over all phases, GATE ahead of a waiting data frame
+   * - ``latency``
+     - random latency per request with all length remainders, single long frames with a short first read and a long
+       second read, back-to-back 64-byte frames, read requests held off 60% of the time
+     - no spare idle word before a ready frame, no underrun
+   * - ``ready_reset``
+     - each reset with valid held high, AXI reads and writes cut by a core reset at four delays, channel resets with
+       the block idle, core and channel resets with reads outstanding
+     - readies during each reset, answers to interrupted accesses, clean frames afterwards
+   * - ``regs``
+     - every register and table
+     - reset values, field widths, byte strobes, writes to read-only registers ignored, SLVERR on holes, table read
+       back, bucket fill by the sweep, counters, ``QSTAT_DEPTH``, ``STATUS``, ``TIME_NOW`` and ``TIME_LOAD``
+
+Scenario byte counts in ``shaping.hex`` are written for ``NUM_LLID`` = 256. Since rates count per sweep period, the run
+scales them by 344 core cycles over the period that ``PARAMS`` reports.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``decision_cycles``
+     - In ``workload``, 48 descriptors of 64 bytes are queued with the scheduler off. It is then enabled, and the
+       figure is the time from the 1st to the 12th frame-start read request, divided by 11 core periods. Twelve
+       one-request frames fit every FIFO and job queue, so only the decision rate sets the pace.
+   * - ``tx_words_per_cycle``
+     - On channel 0 in the sustained 1518-byte window, frame words plus the idle words that the FEC rule requires,
+       divided by the tx cycles from the 4th frame start to the second last one. A channel that keeps every gap at
+       the minimum reaches 1.0.
+
+Known failures are listed in ``tb/pending``, one row per run with its reason.
