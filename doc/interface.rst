@@ -349,8 +349,8 @@ Values after a core reset are given. Counters count modulo 2^32 and clear on a c
    * - 0x004
      - ``PARAMS``
      - RO
-     - NUM_LLID
-     - 8:0 ``NUM_LLID``, 23:16 sweep period in units of 4 core cycles
+     - fixed
+     - 8:0 ``NUM_LLID``, 23:16 sweep period in units of 4 core cycles (ceil(NUM_LLID / 3))
    * - 0x008
      - ``CTRL``
      - RW
@@ -430,7 +430,7 @@ Values after a core reset are given. Counters count modulo 2^32 and clear on a c
      - ``CNT_DESC``
      - RO
      - 0
-     - descriptors taken
+     - descriptors taken, dropped ones included
    * - 0x054
      - ``CNT_ALLOW``
      - RO
