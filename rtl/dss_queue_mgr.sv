@@ -65,68 +65,89 @@ module dss_queue_mgr #(
   // Tail half-word: 9:0 tail slot, 20:10 enqueue count.
 
   // INITIALISATION
+  // Both register files are written twice, so that the intake opens at the same edge as the shaper. The shaper's
+  // init_done gates desc_ready only at the port, and an earlier intake would take descriptors the port refused.
   logic       init_done_q;
-  logic [6:0] init_word_q;
+  logic [7:0] init_count_q;
+  logic [6:0] init_address;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       init_done_q <= 1'b0;
-      init_word_q <= 7'd0;
+      init_count_q <= 8'd0;
     end else if (!init_done_q) begin
-      init_word_q <= init_word_q + 7'd1;
-      if (init_word_q == 7'd127) begin
+      init_count_q <= init_count_q + 8'd1;
+      if (init_count_q == 8'd255) begin
         init_done_q <= 1'b1;
       end
     end
   end
 
+  assign init_address = init_count_q[6:0];
   assign init_done = init_done_q;
 
   // Each LLID starts with its own spare slot, slot number equal to the LLID.
   logic [63:0] init_word;
-  assign init_word = {24'd0, init_word_q, 1'b1, 24'd0, init_word_q, 1'b0};
+  assign init_word = {24'd0, init_address, 1'b1, 24'd0, init_address, 1'b0};
 
   // DESCRIPTOR INTAKE
   logic        desc_taken;
   logic        desc_dropped;
-  logic        desc_q_valid;
-  logic [7:0]  desc_llid_q;
+  logic        intake_valid_q;
+  logic [7:0]  intake_llid_q;
+  logic [1:0]  intake_class_q;
+  logic [10:0] intake_length_q;
+  logic [27:0] intake_pointer_q;
+  logic        enq_go;
+  logic        enq_go_q;
+  logic [7:0]  desc_llid_q;                   // enqueue copy, used in phase 0
   logic [1:0]  desc_class_q;
   logic [10:0] desc_length_q;
   logic [27:0] desc_pointer_q;
-  logic        enq_go_q;
   logic        slot_available;
   logic [9:0]  free_slot;
   logic        room;
 
-  assign desc_ready = awake && init_done_q && !desc_q_valid && room;
+  // The intake register hands its descriptor to the enqueue copy at the end of phase 3 and can take the next one
+  // at that same edge, so the port takes one descriptor in every slot whatever the phase of its arrival.
+  assign enq_go = phase == 2'd3 && intake_valid_q && slot_available;
+
+  // Ready is high whenever the store has room, also with the gate closed. An offered descriptor then pulls
+  // ready low until the gate has opened, because the edge that takes it must reach the intake register.
+  assign desc_ready = (awake || !desc_valid) && init_done_q && (!intake_valid_q || enq_go) && room;
   assign desc_taken = desc_valid && desc_ready;
   assign desc_dropped = desc_taken && 32'(desc_data[63:56]) >= NUM_LLID;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_q_valid <= 1'b0;
+      intake_valid_q <= 1'b0;
       enq_go_q <= 1'b0;
       event_desc_accepted <= 1'b0;
       event_desc_dropped <= 1'b0;
     end else begin
       event_desc_accepted <= desc_taken;
       event_desc_dropped <= desc_dropped;
-      enq_go_q <= phase == 2'd3 && desc_q_valid && slot_available;
+      enq_go_q <= enq_go;
       if (desc_taken && !desc_dropped) begin
-        desc_q_valid <= 1'b1;
-      end else if (enq_go_q) begin
-        desc_q_valid <= 1'b0;
+        intake_valid_q <= 1'b1;
+      end else if (enq_go) begin
+        intake_valid_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (desc_taken) begin
-      desc_llid_q <= desc_data[63:56];
-      desc_class_q <= desc_data[49:48];
-      desc_length_q <= desc_data[42:32];
-      desc_pointer_q <= desc_data[31:4];
+      intake_llid_q <= desc_data[63:56];
+      intake_class_q <= desc_data[49:48];
+      intake_length_q <= desc_data[42:32];
+      intake_pointer_q <= desc_data[31:4];
+    end
+    if (enq_go) begin
+      desc_llid_q <= intake_llid_q;
+      desc_class_q <= intake_class_q;
+      desc_length_q <= intake_length_q;
+      desc_pointer_q <= intake_pointer_q;
     end
   end
 
@@ -148,9 +169,9 @@ module dss_queue_mgr #(
   always_comb begin
     tail_ren = 1'b0;
     tail_raddr = qstat_llid_q[7:1];
-    if (phase == 2'd3 && desc_q_valid && slot_available) begin
+    if (enq_go) begin
       tail_ren = 1'b1;
-      tail_raddr = desc_llid_q[7:1];
+      tail_raddr = intake_llid_q[7:1];
     end else if (head_read) begin
       tail_ren = 1'b1;
       tail_raddr = head_llid[7:1];
@@ -165,7 +186,7 @@ module dss_queue_mgr #(
   always_comb begin
     if (!init_done_q) begin
       tail_wen = 1'b1;
-      tail_waddr = init_word_q;
+      tail_waddr = init_address;
       tail_wdata = init_word;
       tail_wmask = '1;
     end else begin
@@ -217,7 +238,7 @@ module dss_queue_mgr #(
   always_comb begin
     if (!init_done_q) begin
       head_wen = 1'b1;
-      head_waddr = init_word_q;
+      head_waddr = init_address;
       head_wdata = init_word;
       head_wmask = '1;
     end else if (cfg_write) begin
@@ -355,6 +376,6 @@ module dss_queue_mgr #(
   assign enq_class = desc_class_q;
 
   assign qstat_changed = qstat_llid != qstat_llid_q;
-  assign busy = !init_done_q || desc_q_valid || enq_go_q || free_busy;
+  assign busy = !init_done_q || intake_valid_q || enq_go_q || free_busy;
 
 endmodule

@@ -263,8 +263,11 @@ field of the free slots, and a counter of slots never used since reset. A freed 
 they are full, and only then onto the LIFO. The flops are refilled in phase 2 while fewer than three are held.
 
 ``desc_ready`` follows a count of unclaimed slots rather than the flops, and falls exactly when the store is full.
-A taken descriptor waits in one register until its phase-0 write. The port therefore takes one descriptor per slot
-while the store has room. ``desc_ready`` is low in the cycles in which that register is full.
+A taken descriptor waits in an intake register. At the end of phase 3 it moves to the enqueue copy, which the
+phase-0 writes use, and the intake register can take the next descriptor at that same edge. The port therefore takes
+one descriptor in every slot while the store has room, whatever the phase in which the descriptor arrives, and never
+waits more than 3 cycles once the gate is open. ``desc_ready`` is low while the intake register is full and no
+hand-over is due.
 
 Pick
 ----
@@ -313,10 +316,15 @@ Reset and initialisation
 ------------------------
 
 Control registers reset synchronously on ``core_rst_n_sync``. Data registers and the head class flops have no
-reset, because each is written before it is used. After reset the unit writes all 128 words of both register files, one per cycle. LLID n gets
-slot n as its spare, counts of 0 and group 0, and ``init_done`` rises after 128 cycles. The link banks are not
-cleared, because a link word is read only after it was written. Free slots start at ``NUM_LLID`` in the counter of
-unused slots. ``desc_ready`` and ``cfg_llid_ready`` stay low until ``init_done``.
+reset, because each is written before it is used. After reset the unit writes the 128 words of both register files
+twice, one word per cycle. LLID n gets slot n as its spare, counts of 0 and group 0, and ``init_done`` rises after
+256 cycles. The link banks are not cleared, because a link word is read only after it was written. Free slots start
+at ``NUM_LLID`` in the counter of unused slots. ``desc_ready`` and ``cfg_llid_ready`` stay low until ``init_done``.
+
+The second pass keeps the intake closed until the shaper is ready. The top level ANDs ``desc_ready`` with the
+shaper's ``init_done``, which rises 256 cycles after the same reset edge, while the unit takes a descriptor on its own
+ready. A shorter initialisation would let the intake take a held descriptor that the port has not handed over, once
+in every slot.
 
 Clock gating
 ------------
@@ -326,8 +334,14 @@ Both regions get the same request and therefore keep the same phase.
 - The request is high while a descriptor or configuration write is offered or ``qstat_llid`` has changed. It stays
   high, from a flop, for four cycles after any work in the unit (initialisation, a held descriptor, free-slot
   refill, any queued frame, any decision, a pulse on an output).
-- A request made in cycle N opens the gate from cycle N+1, because the gate enable is a flop. The readies use a flop
-  of the request, clocked by the gated clock, and are high only in cycles in which the gate is known to be open.
+- A request made in cycle N opens the gate from cycle N+1, because the gate enable is a flop. The unit keeps a flop
+  of the request (``awake``), clocked by the gated clock, which is high only in cycles in which the gate is known to
+  be open. ``cfg_llid_ready`` needs it.
+- ``desc_ready`` is high with the gate closed, as the port requires, as long as no descriptor is offered. An offered
+  descriptor pulls it low until ``awake`` is set, because the edge that takes the descriptor must reach the intake
+  register. A descriptor offered to a closed gate is therefore taken in its third cycle. This is the only path from
+  ``desc_valid`` to ``desc_ready``, a few gates long, and it must fit between the input and output budgets of the
+  west port (200 ps at 1.25 ns).
 
 Depth read
 ----------
