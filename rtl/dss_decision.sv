@@ -5,6 +5,7 @@ module dss_decision #(
   input  logic                queues_clk,
   input  logic                sched_clk,
   input  logic                core_rst_n_sync,
+  input  logic                shaper_init_done,
 
   // DESCRIPTORS
   input  logic                desc_valid,
@@ -117,6 +118,7 @@ module dss_decision #(
     .rst_n               (core_rst_n_sync),
     .phase               (phase),
     .awake               (awake_q),
+    .shaper_ready        (shaper_init_done),
     .init_done           (init_done),
     .desc_valid          (desc_valid),
     .desc_ready          (desc_ready),

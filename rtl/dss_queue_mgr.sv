@@ -6,6 +6,7 @@ module dss_queue_mgr #(
   input  logic         rst_n,
   input  logic [1:0]   phase,
   input  logic         awake,
+  input  logic         shaper_ready,     // shaper tables cleared
   output logic         init_done,
 
   // DESCRIPTOR PORT
@@ -65,8 +66,8 @@ module dss_queue_mgr #(
   // Tail half-word: 9:0 tail slot, 20:10 enqueue count.
 
   // INITIALISATION
-  // Both register files are written twice, so that the intake opens at the same edge as the shaper. The shaper's
-  // init_done gates desc_ready only at the port, and an earlier intake would take descriptors the port refused.
+  // Both register files are written twice, so that the queues are ready at the same edge as the shaper's tables.
+  // The intake also waits for shaper_ready, so the two counts need not agree.
   logic       init_done_q;
   logic [7:0] init_count_q;
   logic [6:0] init_address;
@@ -114,7 +115,7 @@ module dss_queue_mgr #(
 
   // Ready is high whenever the store has room, also with the gate closed. An offered descriptor then pulls
   // ready low until the gate has opened, because the edge that takes it must reach the intake register.
-  assign desc_ready = (awake || !desc_valid) && init_done_q && (!intake_valid_q || enq_go) && room;
+  assign desc_ready = (awake || !desc_valid) && init_done_q && shaper_ready && (!intake_valid_q || enq_go) && room;
   assign desc_taken = desc_valid && desc_ready;
   assign desc_dropped = desc_taken && 32'(desc_data[63:56]) >= NUM_LLID;
 

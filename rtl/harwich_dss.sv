@@ -284,6 +284,7 @@ module harwich_dss #(
     .queues_clk           (queues_clk),
     .sched_clk            (sched_clk),
     .core_rst_n_sync      (core_rst_n_sync),
+    .shaper_init_done     (shaper_init_done),
     .desc_valid           (desc_valid),
     .desc_ready           (decision_desc_ready),
     .desc_data            (desc_data),
@@ -321,8 +322,7 @@ module harwich_dss #(
     .sched_busy           (sched_busy)
   );
 
-  // The queues finish their initialisation before the shaper's tables, so descriptors wait for both.
-  assign desc_ready = decision_desc_ready & shaper_init_done & core_rst_n_sync;
+  assign desc_ready = decision_desc_ready & core_rst_n_sync;
 
   // SHAPER
   dss_shaper #(
