@@ -31,6 +31,7 @@
   "rtl/dss_sram_256x64.sv",
   "rtl/dss_sync.sv",
   "rtl/dss_time_rx.sv",
+  "rtl/dss_test_mux.sv",
   "rtl/harwich_dss.sv"
  ],
  "inc": [],

@@ -72,3 +72,9 @@ set_false_path -hold -from [get_clocks {tx0_clk tx1_clk ref_clk}] -to [get_clock
 # MPCP time from ref_clk into both channels.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks ref_clk] -to [get_clocks {tx0_clk tx1_clk}]
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {tx0_clk tx1_clk}] ;# no hold across domains
+
+# RESET PORTS
+# The tester holds every reset deasserted while the chains shift. A reset is still asserted asynchronously at any
+# time, so each reset port is bounded by one shift period and has no removal or hold check, as in functional mode.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n axi_rst_n tx0_rst_n tx1_rst_n ref_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n axi_rst_n tx0_rst_n tx1_rst_n ref_rst_n}] ;# asserted at any time, no hold

@@ -139,11 +139,11 @@ module dss_clock_reset (
   dss_sync u_sync_tx0_core (.clk(tx0_clk),  .rst_n(1'b1), .d(core_rst_n_sync), .q(tx0_core_synced));
   dss_sync u_sync_tx1_core (.clk(tx1_clk),  .rst_n(1'b1), .d(core_rst_n_sync), .q(tx1_core_synced));
 
-  assign core_sees_tx0_rst_n = test_mode ? tx0_rst_n  : core_tx0_synced;
-  assign core_sees_tx1_rst_n = test_mode ? tx1_rst_n  : core_tx1_synced;
-  assign core_sees_ref_rst_n = test_mode ? ref_rst_n  : core_ref_synced;
-  assign tx0_sees_core_rst_n = test_mode ? core_rst_n : tx0_core_synced;
-  assign tx1_sees_core_rst_n = test_mode ? core_rst_n : tx1_core_synced;
+  dss_test_mux u_bypass_core_tx0 (.test_mode(test_mode), .test_value(tx0_rst_n), .func_value(core_tx0_synced), .out(core_sees_tx0_rst_n));
+  dss_test_mux u_bypass_core_tx1 (.test_mode(test_mode), .test_value(tx1_rst_n), .func_value(core_tx1_synced), .out(core_sees_tx1_rst_n));
+  dss_test_mux u_bypass_core_ref (.test_mode(test_mode), .test_value(ref_rst_n), .func_value(core_ref_synced), .out(core_sees_ref_rst_n));
+  dss_test_mux u_bypass_tx0_core (.test_mode(test_mode), .test_value(core_rst_n), .func_value(tx0_core_synced), .out(tx0_sees_core_rst_n));
+  dss_test_mux u_bypass_tx1_core (.test_mode(test_mode), .test_value(core_rst_n), .func_value(tx1_core_synced), .out(tx1_sees_core_rst_n));
 
   // REGIONAL CLOCK GATES
   // Each enable flop is a balanced sink placed beside its gate. Its region's reset is ORed in so that the

@@ -20,6 +20,11 @@ module dss_reset_sync (
     end
   end
 
-  assign rst_n_sync = test_mode ? rst_port_n : stage2_q;
+  dss_test_mux u_bypass (
+    .test_mode  (test_mode),
+    .test_value (rst_port_n),
+    .func_value (stage2_q),
+    .out        (rst_n_sync)
+  );
 
 endmodule
