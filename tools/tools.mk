@@ -23,9 +23,13 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # LAYOUT
 # The stock flow runs on laypnr, which reads OpenROAD's commands. Its databases are written as DEF for OpenROAD
 # and sign-off, which can't read them.
-LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(ROUTER_EXE)
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it. 60 ps leaves 20 ps of the 80 ps limit
+# for routing.
+LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TREE_ARGS='-max_skew 60'
 write_def = DB_IN=$(1) DEF_OUT=$(2) $(ROUTER_EXE) -no_init -no_splash -exit flow/write_def.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
 
 # Both modes' constraints are read into the synthesized design, and a name that matches nothing stops the run.
 read_constraints = CONSTRAINTS_DB=$(1) CONSTRAINTS_SDC=$(2) $(ROUTER_EXE) -no_init -no_splash --no-guess -exit \
                    flow/read_constraints.tcl > $(1:.odb=)_$(notdir $(2)).log 2>&1 || { grep -E 'ERROR|run ends' $(1:.odb=)_$(notdir $(2)).log; exit 1; }
+
+include tools/equiv.mk tools/xprop.mk tools/checks.mk
