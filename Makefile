@@ -10,12 +10,20 @@ LAYOUT_DIR := $(BUILD)/layout
 RESULTS    := $(LAYOUT_DIR)/results/asap7/$(TOP)/base
 FLOORPLAN_RESULT := $(RESULTS)/2_floorplan.def
 PLACE_RESULT     := $(RESULTS)/3_place.def
+CTS_RESULT       := $(RESULTS)/4_cts.def
+ROUTE_RESULT     := $(RESULTS)/5_route.def
+FINAL_DEF        := $(LAYOUT_DIR)/final.def
+FINAL_GDS        := $(LAYOUT_DIR)/final.gds
+PICTURE          := $(LAYOUT_DIR)/$(TOP).png
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/read_constraints.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl \
                      flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/check_place.tcl
+PLACE_SCRIPTS     := flow/config.mk flow/check_place.tcl flow/layer_rc.tcl flow/clock_gates.tcl \
+                     flow/global_place_post.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS       := flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl flow/cts_post.tcl constraints/func.sdc
+ROUTE_SCRIPTS     := flow/config.mk flow/layer_rc.tcl flow/route_pre.tcl
 
-.PHONY: all synth floorplan place floorplan-check early clean FORCE
+.PHONY: all synth floorplan place cts route gds picture floorplan-check trunk-report early equiv xprop clean FORCE
 all: place
 
 include tools/tools.mk
@@ -64,12 +72,100 @@ $(PLACE_RESULT): $(LAYOUT_DIR)/place.sha
 	$(ORFS) do-place
 	$(call write_def,$(RESULTS)/3_place.odb,$@)
 
+cts: $(CTS_RESULT) trunk-report
+
+$(LAYOUT_DIR)/cts.sha: $(PLACE_RESULT) $(CTS_SCRIPTS) tools/tools.mk FORCE
+	$(stamp)
+
+$(CTS_RESULT): $(LAYOUT_DIR)/cts.sha
+	$(ORFS) do-cts
+	$(call write_def,$(RESULTS)/4_cts.odb,$@)
+
+route: $(ROUTE_RESULT)
+
+$(LAYOUT_DIR)/route.sha: $(CTS_RESULT) $(ROUTE_SCRIPTS) tools/tools.mk FORCE
+	$(stamp)
+
+$(ROUTE_RESULT): $(LAYOUT_DIR)/route.sha
+	$(ORFS) do-route
+	$(call write_def,$(RESULTS)/5_route.odb,$@)
+
+# The final report writes 6_final.def, and KLayout merges the cell layouts into 6_final.gds.
+gds: $(FINAL_DEF) $(FINAL_GDS)
+
+$(LAYOUT_DIR)/final.sha: $(ROUTE_RESULT) $(ROUTE_SCRIPTS) tools/tools.mk FORCE
+	$(stamp)
+
+$(FINAL_GDS): $(LAYOUT_DIR)/final.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $@
+
+$(FINAL_DEF): $(FINAL_GDS)
+
+picture: $(PICTURE)
+
+$(PICTURE): $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+	    flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
 # CHECKS
+# The clock report reads a saved stage (4_cts unless TRUNK_STAGE names another, such as 6_final) with both corners'
+# libraries, through the stock flow's run target.
+TRUNK_STAGE ?= 4_cts
+
+trunk-report: $(CTS_RESULT) scripts/trunk_report.tcl
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    WORK_HOME=$(abspath $(LAYOUT_DIR)) $(LAYOUT_TOOL_SETTINGS) run RUN_SCRIPT=$(abspath scripts/trunk_report.tcl) \
+	    RUN_LOG_NAME_STEM=trunk_report_$(TRUNK_STAGE) TRUNK_STAGE=$(TRUNK_STAGE) \
+	    TRUNK_REPORT=$(abspath $(LAYOUT_DIR))/trunk_report_$(TRUNK_STAGE).txt
+
 floorplan-check: $(FLOORPLAN_RESULT) $(PLACE_RESULT)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_RESULT) --placed $(PLACE_RESULT)
 
 early: $(PLACE_RESULT)
 	signoff run signoff/$(TOP).toml --early $(PLACE_RESULT)
+
+# The placed netlist against the RTL, and the synthesized netlist from an unknown state through every reset.
+equiv: $(PLACE_RESULT)
+	$(call equiv_check,$(RESULTS)/3_place.odb,$(EQUIV_DIR),$(SYNTH_DIR)/stages)
+
+xprop: $(NETLIST)
+	$(call xprop_sim,$(XPROP_NETLIST),$(XPROP_DIR))
+
+# OWN SIGN-OFF SCRIPTS
+# These read the newest saved stage of the layout unless CHECK_STAGE names one (3_place, 4_cts, 5_route, 6_final).
+# scan-sim takes SCAN_NETLIST in place of the layout's netlist when it is given.
+.PHONY: scan-sim gray-skew vt-share idle-power
+
+CHECK_DATABASES := $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
+CHECK_STAGE     ?= $(if $(CHECK_DATABASES),$(basename $(notdir $(firstword $(shell ls -t $(CHECK_DATABASES))))),none)
+CHECK_DIR       ?= $(BUILD)/checks
+SCAN_CHAINS     ?= $(LAYOUT_DIR)/scan_chains.tsv
+
+scan-sim:
+	$(if $(SCAN_NETLIST),,$(call layout_netlist,$(CHECK_STAGE),$(CHECK_DIR)/scan/layout.v))
+	$(call scan_sim,$(or $(SCAN_NETLIST),$(CHECK_DIR)/scan/layout.v),$(SCAN_CHAINS),$(CHECK_DIR)/scan)
+
+gray-skew:
+	$(call gray_skew,$(CHECK_STAGE),$(CHECK_DIR)/gray_skew/gray_skew.txt)
+
+vt-share:
+	python3 scripts/vt_share.py $(RESULTS)/$(CHECK_STAGE).def
+
+# The sustained window starts 2 us after the first 1518-byte descriptor, once both channels stream. The idle window
+# starts 1 us after the scheduler is enabled.
+WORKLOAD_SETTLE_NS ?= 2000
+IDLE_SETTLE_NS     ?= 1000
+POWER_WINDOW_NS    ?= 4000
+
+idle-power:
+	$(call layout_netlist,$(CHECK_STAGE),$(CHECK_DIR)/power/layout.v)
+	$(call gate_netlist,$(CHECK_DIR)/power/layout.v,$(CHECK_DIR)/power)
+	$(call activity_sim,$(CHECK_DIR)/power,workload,$(WORKLOAD_SETTLE_NS),$(POWER_WINDOW_NS))
+	$(call activity_sim,$(CHECK_DIR)/power,idle,$(IDLE_SETTLE_NS),$(POWER_WINDOW_NS))
+	$(call idle_power,$(CHECK_STAGE),$(CHECK_DIR)/power)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

@@ -2,8 +2,9 @@ Implementation flow
 ===================
 
 harwich_dss is implemented as one flat block in ASAP7. We synthesize the RTL at the slow corner, then run
-OpenROAD-flow-scripts with our own hooks for the outline, pins, macros, taps, power grid and scan swap, through
-global and detailed placement. The tools that run each step and their versions are listed in ``tools/README.rst``.
+OpenROAD-flow-scripts with our own hooks for the outline, pins, macros, taps, power grid, scan swap and stitch and
+the core_clk trunk, through clock trees, routing, fill and GDS. The tools that run each step and their versions are
+listed in ``tools/README.rst``.
 
 Stages
 ------
@@ -19,14 +20,33 @@ time stamp on an unchanged file redoes nothing.
      - Inputs
      - Results
    * - ``make synth``
-     - ``rtl/*.sv``, ``constraints/func.sdc``, the synthesis script, ``NUM_LLID`` (256 unless given)
+     - ``rtl/*.sv``, ``constraints/func.sdc``, the synthesis script, ``NUM_LLID`` (240 unless given)
      - ``build/synth/harwich_dss.v``, reports in ``build/synth/reports/``
    * - ``make floorplan``
      - the netlist, both SDC files, ``flow/config.mk`` and the floorplan hooks
      - ``2_1_floorplan`` to ``2_4_floorplan_pdn``, ``2_floorplan.odb`` and ``2_floorplan.def``
    * - ``make place``
-     - the floorplan DEF, ``flow/config.mk``, ``flow/check_place.tcl``
-     - ``3_1_place_gp_skip_io`` to ``3_5_place_dp``, ``3_place.odb`` and ``3_place.def``, then the floorplan check
+     - the floorplan DEF, ``flow/config.mk``, ``flow/check_place.tcl``, ``flow/layer_rc.tcl``, the clock gate and
+       scan stitch hooks
+     - ``3_1_place_gp_skip_io`` to ``3_5_place_dp``, ``3_place.odb`` and ``3_place.def``, the chain order in
+       ``build/layout/scan_chains.tsv``, then the floorplan check
+   * - ``make cts``
+     - the placed DEF, ``flow/config.mk``, ``flow/layer_rc.tcl``, ``flow/clock_trunk.tcl``, ``flow/cts_post.tcl``,
+       ``constraints/func.sdc``
+     - ``4_1_cts``, ``4_cts.odb`` and ``4_cts.def``, then the trunk report
+   * - ``make route``
+     - the tree DEF, ``flow/config.mk``, ``flow/layer_rc.tcl``, ``flow/route_pre.tcl``
+     - ``5_1_grt`` to ``5_3_fillcell``, ``5_route.odb`` and ``5_route.def``
+   * - ``make gds``
+     - the routed DEF, ``flow/config.mk``
+     - ``6_1_fill``, ``6_report`` and ``6_final.*``, copied to ``build/layout/final.def`` and
+       ``build/layout/final.gds``
+   * - ``make picture``
+     - ``build/layout/final.def``, ``flow/picture.tcl``
+     - ``build/layout/harwich_dss.png``
+   * - ``make trunk-report``
+     - the tree database (``TRUNK_STAGE=4_cts``, or another saved stage such as ``6_final``)
+     - ``build/layout/trunk_report_STAGE.txt``, and a failure on a miss
    * - ``make floorplan-check``
      - both DEF files, ``flow/config.mk``
      - a PASS or FAIL line for each rule
@@ -36,7 +56,8 @@ time stamp on an unchanged file redoes nothing.
 
 Layout results lie in ``build/layout/results/asap7/harwich_dss/base/``, with logs and reports beside them in
 ``build/layout/logs`` and ``build/layout/reports``. Every stage is also written as DEF, because OpenROAD and sign-off
-read the layout from DEF. Synthesis runs on 8 threads and the layout on 8 cores.
+read the layout from DEF. Synthesis runs on 8 threads and the layout on 8 cores. We pin a layout run to eight cores
+(``taskset -c 7-14 make gds``) because the machine is shared.
 
 The place target fails when a check fails:
 
@@ -51,7 +72,7 @@ Synthesis
 Synthesis reads the SS corner libraries of LVT, RVT and SLVT cells and the three macro views as black boxes. It
 keeps every register under its RTL name and polarity, so that the equivalence check and sign-off can pair registers.
 ``DFFHQx4``, which has no scan twin, the negative-edge flops, which the swap does not take, and latches are not
-used, and the platform's smallest cells are left out as in the stock flow. The cell count of the first synthesis of the full RTL is given
+used, and the platform's smallest cells are left out as in the stock flow. The cell count of the synthesis is given
 under Results.
 
 Floorplan
@@ -117,9 +138,10 @@ Pins
      - ``core_clk`` at the middle, ``core_rst_n``, ``test_mode``, ``scan_en`` and ``scan_in`` west of it,
        ``ref_clk``, ``ref_rst_n`` and ``scan_out`` east of it
 
-Ports are spread evenly along their stretch and snapped to tracks. ``core_clk`` enters at the middle of the south edge
-for the trunk to the die centre. That point lies over link bank 3, so the first stretch of the trunk must cross the bank
-on M5 and above.
+Ports are spread evenly along their stretch and snapped to tracks. The west ports end 2 um below the head and tail
+tables, whose pins face west at the north end of that edge and need the M4 tracks in front of them. ``core_clk``
+enters at the middle of the south edge for the trunk to the die centre. That point lies over link bank 3, so the
+first stretch of the trunk must cross the bank on M5 and above.
 
 Power grid
 ----------
@@ -156,15 +178,142 @@ Signals route on M2 to M7. The vias from M6 to M7 use a cut pitch of 0.078 um an
 because the default arrays break the deck's cut spacing there. The kit gives M8 and M9 no resistance, so the grid
 checks set 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
 
-Scan swap
----------
+Scan
+----
 
 After the floorplan every ``DFFHQN`` becomes the ``SDFH`` of the same drive and Vt, under the same name. ``SE`` is
-tied to ``scan_en``, which gets its buffer tree in placement. Until the chains are stitched by location after global
-placement, ``SI`` takes the ``D`` net, so the flop captures the same data in both modes. Synchronizer flops
-(``stage1_q`` and ``stage2_q`` of every synchronizer, and the reset synchronizers in ``u_clock_reset``) are left
-plain. Their patterns are in ``SCAN_EXCLUDE`` of ``flow/config.mk``, which the swap, the outline and the floorplan
-check all read.
+tied to ``scan_en``, and ``SI`` takes the ``D`` net until the chains are stitched, so the flop captures the same data
+in both modes meanwhile. Synchronizer flops (``stage1_q`` and ``stage2_q`` of every synchronizer, and the reset
+synchronizers in ``u_clock_reset``) are left plain, and so they are never in a chain. Their patterns are in
+``SCAN_EXCLUDE`` of ``flow/config.mk``, which the swap, the outline and the floorplan check all read.
+
+The chains are stitched by location right after global placement (``POST_GLOBAL_PLACE_TCL``, which sources
+``flow/scan_stitch.tcl``), so that the repair and legalization that follow see the final scan nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - 0 to 8
+     - core_clk, with the axi_clk flops behind the divider gate
+     - ``scan_in[0..8]``, ``scan_out[0..8]``
+   * - 9
+     - tx0_clk
+     - ``scan_in[9]``, ``scan_out[9]``
+   * - 10
+     - tx1_clk
+     - ``scan_in[10]``, ``scan_out[10]``
+   * - 11
+     - ref_clk
+     - ``scan_in[11]``, ``scan_out[11]``
+
+- The clock of a flop is found by walking back from its ``CLK`` pin through buffers, inverters and clock gates to a
+  clock port. A flop that reaches no port stops the run.
+- Within a domain the flops are read in horizontal bands, east in one band and west in the next, and the string is
+  cut into chains of equal length (992 or 993 flops for core_clk). For N flops spread over an area A, a band of
+  height h gives a string of about A/h + N h/3, which is shortest at h = sqrt(3 A / N). For the 8,934 core_clk
+  flops over the 24,000 um2 core that is 2.8 um, or about 1.9 um of wire per flop.
+- ``SDFH`` has only ``QN``, so each flop feeds the next one's ``SI`` inverted. The last ``QN`` drives the scan output
+  through a non-inverting buffer.
+- A chain that would end on a synchronizer's first stage stops the run. With the synchronizers out of the chains this
+  cannot happen, but the check stays in case the exclusion list changes.
+- ``scan_en`` is buffered by the repair after placement, into a tree of about 550 buffers over 12 levels (see
+  Results).
+
+The chain order is written to ``build/layout/scan_chains.tsv`` for the scan shift simulation. It has one line for each
+flop, in shift order from the scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``chain``
+     - chain number, as in ``scan_in[chain]`` and ``scan_out[chain]``
+   * - ``position``
+     - 0 for the flop whose ``SI`` is the scan input, counting up towards the scan output
+   * - ``instance``
+     - flat instance name in the netlist, without escape characters
+   * - ``clock``
+     - the clock port of the chain
+
+Clock trees
+-----------
+
+The core_clk pin sits in the middle of the south edge, over the pair of link banks 2 and 3. A planned trunk of two
+``BUFx12f`` (SLVT) buffers runs straight north from it:
+
+- the first buffer stands 2 um north of the macro under the pin, because the stretch across the macro can only be
+  routed above M4,
+- the second stands beside the clock gates at the die centre, and its net (``core_clk_trunk``) feeds the four
+  regional gates, the axi_clk divider gate and the ungated branch.
+
+The five gates are placed before global placement (``PRE_GLOBAL_PLACE_TCL``, ``flow/clock_gates.tcl``), queues and
+scheduler 6 um west of the centre, shaper and fetch 4 um east of it and the divider between them. They are held FIRM
+while the placer runs, so that their enable logic is drawn to the centre, and released for legalization. The tree
+builder adds a root buffer at the pin.
+
+The trees are built from the clock ports through the trunk (``PRE_CTS_TCL``, ``flow/clock_trunk.tcl``). The branches
+behind the gates are then balanced against the ungated branch, and the trunk buffers are kept as placed. Trees use
+SLVT buffers from ``BUFx4`` to ``BUFx16f``. The tree builder is held to 60 ps of skew, which leaves 20 ps of the
+80 ps limit for routing. Clock nets are estimated on M5 (``set_wire_rc -clock -layer M5`` in ``flow/layer_rc.tcl``)
+and routed on M4 and above.
+
+The tree builder clocked the SRAMs on a branch of their own, about 140 ps ahead of the registers. Their clock pins are
+therefore taken off before the tree is built. Afterwards (``POST_CTS_TCL``, ``flow/cts_post.tcl``) each macro gets a
+leaf buffer of its own, of the same size as the nearest register leaf driver, fed from the same net and placed beside
+it. Hanging the macros straight on the nearest leaf nets put them up to 80 ps late, because of the long wire to the
+macro pin. The SLVT buffers and the separate macro leaves together took the core_clk insertion delay from 353 ps to
+281 ps on the same netlist.
+
+``POST_CTS_TCL`` then sets ``::clock_tree_built``, reads ``constraints/func.sdc`` again so that the port budgets count
+from the mean clock arrival, propagates the clocks and repairs setup and hold (20 ps hold margin) before
+legalization.
+
+``scripts/trunk_report.tcl`` checks the trees on a saved stage at the slow corner. For each sink (a register or
+macro clock pin) it takes the late arrival of the rising clock edge, and groups the sinks by the regional gate that
+they lie behind, also where a unit's own clock gate follows it. It reports the arrival at each gate's clock pin with
+the spread of its sinks, and for each domain the insertion delay (latest sink) and the skew (latest minus earliest
+sink). It exits with 1 when a domain misses a limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit, slow corner
+     - Value
+   * - Insertion delay, core_clk, tx0_clk, tx1_clk, ref_clk
+     - 350 ps
+   * - Insertion delay, axi_clk
+     - 420 ps
+   * - Skew in each domain
+     - 80 ps
+
+``TRUNK_MAX_LATENCY``, ``TRUNK_MAX_LATENCY_AXI`` and ``TRUNK_MAX_SKEW`` override the limits. With
+``TRUNK_MAX_SKEW=40`` the report fails on core_clk (53 ps) and exits with 1, and a tree built with LVT buffers and
+the macros on the nearest leaves failed on its own (353 ps of insertion delay).
+
+Routing and GDS
+---------------
+
+Signals route on M2 to M7 (M1 carries the cell pins), clock nets on M4 to M7, and M8 and M9 hold only the grid. We
+judge a run at global route and start detailed routing only with no overflow on the real tracks and timing nearly
+met. Antennas are checked and repaired after global and detailed routing, though the ASAP7 technology LEF has no
+antenna rules. Filler and decap cells close the rows after routing. The platform has no density fill rules, so
+``6_1_fill`` only copies the routed database.
+
+The fakeregfile pins are 24 nm squares on M4 at the macro edge, and a quarter of them lie in line with a supply bar
+that begins 24 nm inside the macro. The router first reached them with a via from the M5 track at the pin edge,
+whose M4 patch reached the bar, and left 52 to 112 shorts and spacing markers along the head table. Before global
+routing ``flow/route_pre.tcl`` therefore closes M5 over each fakeregfile pin edge, from 24 nm outside the macro to
+60 nm inside, and the router reaches the pins on their own M4 tracks. The final report drops these obstructions from
+the final DEF.
+
+The final report writes ``6_final.def``, ``6_final.v`` and ``6_final.spef`` (from the extraction rules), and KLayout
+merges the cell layouts into ``6_final.gds``. The kit's fakeram and fakeregfile macros have no layout, so they stay
+empty cells in the GDS (``GDS_ALLOW_EMPTY = fake.*``). ``make picture`` draws the final DEF without the supply nets
+into ``build/layout/harwich_dss.png``.
 
 Constraints
 -----------
@@ -277,41 +426,239 @@ channel and an overlap), and one with every RVT cell turned into SLVT fails the 
 Results
 -------
 
-The first synthesis of the full RTL (``NUM_LLID`` = 256) and its placement gave these figures. Timing at placement
-is with ideal clocks at the slow corner, and SRAM figures rest on typical-only views, so they are estimates.
+Placed timing was read first on the RTL with ``NUM_LLID`` = 240, at the slow corner with ideal clocks, scan flops,
+clock gates, OCV and uncertainty. core_clk missed by 210 ps against the 62 ps (5% of the period) that placement may
+miss by, and every other clock met with over 230 ps to spare. All four failing groups had RTL causes and were
+handed back with their start and end registers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Value
-   * - Cells after synthesis
-     - 50,742, of which 10,059 registers
-   * - Standard cell area after synthesis
-     - 6,942 um2, with 712 um2 more after the scan swap
-   * - Vt mix after synthesis
-     - 45,041 RVT, 3,276 LVT, 2,412 SLVT (4.8%)
-   * - Core and die
-     - 191.59 x 127.71 um and 194.83 x 129.87 um
-   * - Utilization at the floorplan
-     - 54.2% (cells and macros)
-   * - Scan flops, synchronizer flops left plain
-     - 9,769 and 290
-   * - Cells after placement, utilization with taps and buffers
-     - 54,907, 56%
-   * - Worst setup slack, total negative slack at placement
-     - -343 ps, -1,004 ps
-   * - Run time, synthesis and layout to placement
-     - 32 s and 2 min
+   * - End registers
+     - Worst slack
+     - Cause
+   * - ``u_shaper.u_channel0/1.level_q`` (``dss_shaper_channel``)
+     - -210 ps
+     - refill add, compare with the burst and charge subtract in series, two 26-bit carry chains
+   * - ``u_time_rx_core.time_q`` (``dss_time_rx``)
+     - -168 ps
+     - 32-bit Gray decode and base add in one cycle
+   * - ``axi_arready``, ``axi_awready``, ``axi_wready`` from ``core_rst_n``
+     - -329 ps
+     - test-mode reset mux merged into an ``OA222``, so case analysis no longer cut the port leg, and a path bound
+       of 1,250 ps with a 1,250 ps output delay
+   * - ``u_gate_queue.ready_q`` from ``gate_req_valid``
+     - -24 ps
+     - count update adder between the late valid and the ready register
 
-The worst paths run from the core reset synchronizer (``u_clock_reset.u_rst_core``, core_clk) through the AXI
-ready gating to ``axi_arready``, ``axi_awready`` and ``axi_wready``. A core_clk register launched on the second
-core_clk edge of an axi_clk period leaves 1,250 ps to the port, which its 1,250 ps output budget takes whole, so
-these readies need an axi_clk register behind the gating. The next paths run from ``desc_valid`` into the free list
-counter in ``u_decision``.
+With those paths shortened the placed design meets timing, and the only core_clk miss at placement was
+``desc_ready`` from ``desc_valid`` (-39 ps), which the repair after the tree closed.
+
+The figures below come from one run of ``taskset -c 7-14 make gds``, then ``make picture`` and ``make trunk-report``
+for ``4_cts`` and ``6_final``, with ``NUM_LLID`` = 240 and the RTL that has the reset bypass as a library cell and the
+shaper's own bulk clock gate. SRAM figures rest on typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Value
+   * - Synthesis
+     - cells, registers
+     - 51,265 and 10,351
+   * - Placement
+     - cells with taps and port buffers, utilization
+     - 59,608, 55.6%
+   * - Placement
+     - worst setup slack, ideal clocks
+     - +36.6 ps
+   * - Scan
+     - flops in chains, synchronizer flops left plain
+     - 10,059 in 12 chains, 292
+   * - Scan
+     - ``scan_en`` tree
+     - 559 buffers over 12 levels, at most 38 pins on one buffer
+   * - Clock trees, after repair
+     - worst setup and hold slack, placement parasitics
+     - +25.8 ps and +7.6 ps, with 2,544 hold buffers
+   * - Global route
+     - overflow
+     - none on the real tracks (2 gcell edges over the adjusted capacity, both with free tracks)
+   * - Global route
+     - worst setup and hold slack, total negative slack
+     - +3.1 ps, +4.0 ps, 0
+   * - Detailed route
+     - DRC markers, antenna violations, signal wire
+     - 0, 0, 413,468 um
+   * - Final
+     - cells without filler, decap and taps
+     - 58,751, of which 380 clock and 3,089 hold buffers
+   * - Final
+     - cell area, utilization
+     - 8,497 um2, 57.3%
+   * - Final
+     - SLVT share
+     - 1,875 cells, 3.2% (at most 25%)
+
+Timing on the final layout is read with the parasitics that the final report extracted, setup at the slow corner and
+hold at the fast corner. One endpoint fails, by 0.02 ps: ``u_decision.u_queue_mgr.u_free_list.unclaimed_q[9]`` from
+the port ``desc_valid``, through a 10-bit ripple count. The same path carries 73 ps of hold buffers for the fast
+corner, so it is handed back as an RTL path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup WNS
+     - Hold WNS
+     - Setup TNS
+   * - core_clk
+     - -0.02 ps
+     - +7.5 ps
+     - -0.02 ps
+   * - axi_clk
+     - +98.3 ps
+     - +4.8 ps (the forwarded ``axi_clk_out``)
+     - 0
+   * - tx0_clk
+     - +87.5 ps
+     - +19.5 ps
+     - 0
+   * - tx1_clk
+     - +85.2 ps
+     - +19.3 ps
+     - 0
+   * - ref_clk
+     - +4,136.5 ps
+     - +20.5 ps
+     - 0
+
+The trunk report on the tree stage (placement parasitics) and on the final layout (extracted) gives, at the slow
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain or gate
+     - Gate clock pin, tree stage
+     - Insertion, tree stage
+     - Skew, tree stage
+     - Gate clock pin, final
+     - Insertion, final
+     - Skew, final
+   * - core_clk
+     -
+     - 303.4 ps
+     - 53.0 ps
+     -
+     - 290.6 ps
+     - 54.4 ps
+   * - gate queues
+     - 132.5 ps
+     - 302.5 ps
+     - 49.6 ps
+     - 126.0 ps
+     - 273.4 ps
+     - 26.7 ps
+   * - gate shaper
+     - 75.5 ps
+     - 303.4 ps
+     - 51.0 ps
+     - 71.9 ps
+     - 290.6 ps
+     - 44.7 ps
+   * - gate sched
+     - 136.9 ps
+     - 257.5 ps
+     - 6.7 ps
+     - 130.5 ps
+     - 249.7 ps
+     - 7.7 ps
+   * - gate fetch
+     - 107.0 ps
+     - 277.1 ps
+     - 25.9 ps
+     - 101.5 ps
+     - 261.3 ps
+     - 22.0 ps
+   * - ungated branch
+     -
+     - 280.5 ps
+     - 30.1 ps
+     -
+     - 267.9 ps
+     - 31.7 ps
+   * - axi_clk (divider gate)
+     - 109.6 ps
+     - 261.9 ps
+     - 9.8 ps
+     - 104.0 ps
+     - 252.5 ps
+     - 8.0 ps
+   * - tx0_clk
+     -
+     - 163.5 ps
+     - 19.8 ps
+     -
+     - 149.5 ps
+     - 14.3 ps
+   * - tx1_clk
+     -
+     - 176.8 ps
+     - 33.8 ps
+     -
+     - 157.9 ps
+     - 21.0 ps
+   * - ref_clk
+     -
+     - 108.6 ps
+     - 1.4 ps
+     -
+     - 100.7 ps
+     - 1.7 ps
+
+The first routes left shorts and spacing markers on M4 along the head table's pins, all within 0.1 um of its west
+edge, for example ``Short net:_010492_ net:VSS (19.668, 97.536) - (19.704, 97.560) on M4``. The routed net showed a
+``VIA45`` at the pin edge and an M4 patch out to 19.704 um, over the start of a supply bar. Each attempt below is a
+full run, and the netlist changed between some of them with the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - DRC markers
+   * - stock routing
+     - 112
+   * - cells kept 6 um from macro pin edges that face the core edge
+     - 134
+   * - M4 closed over the 0.1 um strips at the fakeregfile edges
+     - 4,938, with unrouted nets
+   * - vias kept inside M4 pins
+     - 112
+   * - west ports moved below the head and tail tables
+     - 90
+   * - placement density 0.58 in place of 0.65
+     - 64
+   * - M5 closed over the fakeregfile pin edges
+     - 0
+
+The M5 closure and the moved west ports are kept, and the density went back to 0.65.
 
 Open items
 ----------
 
-- Scan chains are not stitched yet. The stitch by location belongs after global placement.
-- Clock tree, routing and the trunk to the regional gates are not part of this flow yet.
+- Sign-off was run on the final DEF of the RTL before the reset bypass cell, for slack, the electrical rules and the
+  clocks only (``signoff run signoff/harwich_dss.toml --only slack,electrical,clocks``, 28 minutes). The electrical
+  rules and the clock checks (31 items) pass, and setup and hold are met in func at all three corners, with 50 ps of
+  setup slack. Removal failed in shift at every corner (-27 ps at SS) on the reset ports into the reset synchronizers
+  (``u_clock_reset.u_rst_*``), because the shift constraints then had no hold exception on the reset ports and the
+  flow repairs hold on func.sdc alone. ``constraints/shift.sdc`` now gives each reset port the same exception as
+  func.sdc, and sign-off has not been run again with it.
+- The stock final report reads one extraction for both corners, so its fast-corner hold is only a guide.
+- The stock final report's static analysis puts the worst drop at 57.7 mV on VDD and 60.5 mV on VSS, with its own
+  power estimate at its default corner. The sign-off IR check with the macro powers of the specification is still
+  to come.
+- The scan chains are written to ``build/layout/scan_chains.tsv``. No shift simulation runs through them yet.
+- The router warns that ``tx1_clk`` has M4 within the spacing of the die edge. That only matters if the block is
+  abutted on its east side.

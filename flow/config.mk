@@ -38,9 +38,35 @@ export MAX_ROUTING_LAYER   = M7
 # Synchronizer flops stay plain flops and out of the scan chains.
 export SCAN_EXCLUDE = *.stage1_q* *.stage2_q* u_clock_reset.u_rst_*
 
+# PARASITICS, every stage from placement on
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # PLACEMENT
 export PLACE_DENSITY         = 0.65
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl
+
+# SCAN STITCH
+export SCAN_BUFFER     = BUFx2_ASAP7_75t_L
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.tsv
+
+# CLOCK TREES
+# The repair after the tree runs in POST_CTS_TCL, once the constraints are read with the tree built.
+# The trunk and the trees take SLVT buffers, since LVT with the macros on the nearest leaves gave 353 ps of insertion.
+export TRUNK_BUFFER           = BUFx12f_ASAP7_75t_SL
+export CTS_BUFFERS            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER        = BUFx16f_ASAP7_75t_SL
+export CTS_TREE_ARGS         ?=
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC               = $(PROJECT_DIR)/constraints/func.sdc
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+# The kit's fakeram and fakeregfile macros have no layout, so they stay empty cells in the GDS.
+export GDS_ALLOW_EMPTY = fake.*
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN  = 20

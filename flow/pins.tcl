@@ -42,7 +42,16 @@ set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set west [port_list {desc_valid desc_ready desc_data* gate_req_valid gate_req_ready gate_req_data*
                      fetch_req_valid fetch_req_ready fetch_req_address* fetch_req_length* fetch_req_channel
                      fetch_rsp_valid fetch_rsp_ready fetch_rsp_channel fetch_rsp_data*}]
-place_along west [expr {0.02 * $die_height}] [expr {0.98 * $die_height}] [lreverse $west]
+# The head and tail tables stand at the north end of the west side with their pins facing west. Ports in front of
+# them would compete for the M4 tracks that lead to those pins, so the west ports end 2 um below the tables.
+set core_top [expr {double([[$block getCoreArea] yMax]) / $dbu}]
+set table_height 0.0
+foreach inst [$block getInsts] {
+    if {[string match u_decision.* [$inst getName]] && [[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set table_height [expr {max($table_height, double([[$inst getMaster] getHeight]) / $dbu)}]
+    }
+}
+place_along west [expr {0.02 * $die_height}] [expr {$core_top - $table_height - 2.0}] [lreverse $west]
 
 # EAST, channel 0 in the lower half and channel 1 in the upper half, each with its clock and reset in the middle
 set channel0 [port_list {ch0_txc* ch0_txd*}]

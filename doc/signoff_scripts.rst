@@ -1,0 +1,224 @@
+Own sign-off scripts
+====================
+
+The sign-off command measures timing, power, IR drop, the layout rules and the function of the netlists. Four targets
+of the statement of work lie outside it, and we measure them with scripts of our own. Each one is a make target that
+reads a saved stage of the layout, exits non-zero on a miss, and fails when an input, a section of a report or a tool
+is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 14 16
+
+   * - Target
+     - Measures
+     - Limit
+     - Scripts
+     - Source of the limit
+   * - ``make scan-sim``
+     - a random pattern shifted through each of the 12 chains from ``scan_in[i]`` to ``scan_out[i]``
+     - every bit leaves after exactly the chain length, with the chain's polarity
+     - ``scripts/scan_chains.py``, ``tests/scan/scan_shift_tb.sv``
+     - statement of work, section Verification and sign-off
+   * - ``make gray-skew``
+     - bit-to-bit skew of each Gray bus at the first synchronizer stage, slow and fast corners
+     - under 1.0 ns
+     - ``scripts/gray_skew.tcl``
+     - statement of work, section Targets, and the specification, section MPCP time
+   * - ``make vt-share``
+     - share of SLVT cells among the standard cells
+     - at most 25%
+     - ``scripts/vt_share.py``
+     - statement of work, section Targets
+   * - ``make idle-power``
+     - standard-cell power of the idle run against the sustained run, typical corner
+     - at most 15%
+     - ``tests/power/power_tb.sv``, ``scripts/idle_power.tcl``
+     - statement of work, section Targets, and the specification, section Power
+
+The scripts read the newest of ``3_place``, ``4_cts``, ``5_route`` and ``6_final`` in the layout's results, unless
+``CHECK_STAGE`` names one. Their reports and logs go to ``build/checks/``. The tools that run each step are listed in
+``tools/README.rst``.
+
+Scan shift
+----------
+
+The netlist is written from the stage's database, and its LVT and SLVT cells take their RVT names because the kit
+models only RVT cells. The chain order comes from ``scan_chains.tsv``, which the stitch step writes beside the layout.
+
+``scripts/scan_chains.py`` follows the ``SI`` pin of each listed flop back through buffers and inverters and counts
+the inverters. Every SDFH flop inverts, because it has only ``QN``, so a chain inverts when its length plus its
+inverters is odd. A connection that differs from the chain file is listed, and the simulation then judges the chain.
+
+The testbench holds ``test_mode`` and ``scan_en`` at 1 and the resets released, and runs every clock port at 10 ns in
+phase. Each chain gets its own random pattern. ``scan_in`` changes and ``scan_out`` is sampled at the falling edge.
+After k rising edges the output of a chain of length L must equal bit k - L of its pattern, inverted where the chain
+inverts. The run lasts the longest chain plus 256 shifts, so every chain compares at least 256 bits. A chain that is
+one flop shorter or longer fails about half of them.
+
+Gray bus skew
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Launch registers
+     - First synchronizer stage
+   * - FIFO 0 and 1 write pointers
+     - ``u_fifo0.publish_gray_q``, ``u_fifo1.publish_gray_q``
+     - ``u_sync_write_ptr.stage1_q`` of each FIFO
+   * - FIFO 0 and 1 read pointers
+     - ``u_fifo0.rd_gray_q``, ``u_fifo1.rd_gray_q``
+     - ``u_sync_read_ptr.stage1_q`` of each FIFO
+   * - MPCP time into tx0, tx1 and core
+     - ``u_time.gray_q``
+     - ``u_sync_gray.stage1_q`` of ``u_time_rx0``, ``u_time_rx1`` and ``u_time_rx_core``
+
+For each bit we take the late launch clock latency, add the late data path from the launch register to the ``D`` pin
+of the capture register, and subtract the late capture clock latency. The path's own arrival is needed because the
+600 ps path delay bound on these buses ignores clock latency. The spread of a bus is its latest bit minus its earliest,
+at each corner. The crossings have no hold check, so no early path is timed and early arrivals are not part of the
+figure.
+
+A routed stage is extracted. Extraction refuses a layout with shorts, and the figures then rest on the global routes,
+which the report states. Stages before routing use the placement estimate.
+
+SLVT share
+----------
+
+The script counts the components of the stage's DEF. Standard cells are those whose master ends in ``_R``, ``_L`` or
+``_SL``. Taps, fill and decap have no logic Vt and are left out, as are the macros. It fails above 25% or when the
+COMPONENTS section is incomplete.
+
+Idle power
+----------
+
+The testbench runs on the layout's netlist (the same renamed copy as for scan) inside ``tests/power/power_tb.sv``. The
+wrapper marks a window in each run and dumps the nets of the design's own level as VCD for that window only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window opens
+     - Length
+   * - ``+test=workload``
+     - 2 us after the first 1518-byte descriptor, with both channels streaming
+     - 4 us, inside the 9 us sustained phase
+   * - ``+test=idle``
+     - 1 us after the write of ``CTRL`` that enables the scheduler
+     - 4 us, with no descriptors or grants
+
+A run ends when its window closes, and a failed bench check up to then fails the target. Power is computed on the
+stage's database with the typical libraries of the three Vt and the functional SDC, with parasitics as for the Gray
+buses. The dump must give activity to 95% of the pins. Standard-cell power is the sum of the sequential,
+combinational and clock groups, without macros and pads. The simulation has no delays, so glitches are not counted.
+
+Results
+-------
+
+All four ran on ``6_final`` of one layout run, with the chain file that its placement wrote. The layout holds 57,295
+standard cells, 9,863 of them scan flops, and the routed stage extracted without faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 14 10 12
+
+   * - Target
+     - Figure
+     - Limit
+     - Verdict
+     - Run time
+   * - ``scan-sim``
+     - 12 chains of 971 (0 to 7), 972 (8), 492 (9, 10) and 139 (11) flops, every compared bit out after exactly the
+       chain length, chains 8 to 10 true and the others inverted
+     - exact
+     - pass
+     - 5 s
+   * - ``gray-skew``
+     - worst spread 43.0 ps at the slow corner (MPCP time into tx0) and 19.6 ps at the fast corner (MPCP time into
+       core), extracted parasitics
+     - under 1000 ps
+     - pass
+     - 8 s
+   * - ``vt-share``
+     - 2,796 SLVT of 57,295 standard cells, 4.88%
+     - 25%
+     - pass
+     - 1 s
+   * - ``idle-power``
+     - idle 6.514 mW against sustained 15.123 mW, 43.1%
+     - 15%
+     - fail
+     - 78 s
+
+The power figures rest on the routed netlist of that stage, simulated without delays, with extracted parasitics at
+the typical corner. The windows are those of the table above (workload from 6.74 to 10.74 us, idle from 1.93 to
+5.93 us), and both runs passed every bench check up to the end of their window. Macros drew 44.6 mW and 23.1 mW in
+the two windows and are not part of the ratio.
+
+.. list-table:: Standard-cell power, mW
+   :header-rows: 1
+
+   * - Run
+     - Sequential
+     - Combinational
+     - Clock
+     - Total
+   * - workload
+     - 8.944
+     - 1.796
+     - 4.384
+     - 15.123
+   * - idle
+     - 3.537
+     - 1.102
+     - 1.875
+     - 6.514
+
+Seen to fail
+------------
+
+Each script was run once on a bad input of its own kind. The input copies lie under ``build/``, not in the project.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Result
+   * - ``scan-sim``
+     - the netlist with ``SI`` of the flop at position 500 of chain 3 wired to ``QN`` of position 498
+       (``SCAN_NETLIST``)
+     - one connection reported as differing from the chain file, 123 of 258 bits of chain 3 wrong, exit 2
+   * - ``scan-sim``
+     - a chain file that does not exist, and a simulator command that does not exist
+     - exit 2 before and during the simulation
+   * - ``gray-skew``
+     - ``4_cts`` with 24 ``HB4xp67`` cells put in front of ``D`` of ``u_time_rx0.u_sync_gray.stage1_q[5]``
+     - MPCP time into tx0 spreads 2683.5 ps (slow) and 1206.9 ps (fast), exit 2
+   * - ``gray-skew``, ``vt-share``
+     - a layout folder without a database
+     - exit 2, naming the missing file
+   * - ``vt-share``
+     - the ``6_final`` DEF with every RVT cell renamed to SLVT, and one cut off inside COMPONENTS
+     - 92.01% and exit 1, and an incomplete section and exit 1
+   * - ``idle-power``
+     - a folder without the idle dump
+     - the power script stops at the unreadable dump, exit 2
+
+Open points
+-----------
+
+- Idle power misses its limit by a factor of almost three. In the idle window the shaper's gated clock toggles in
+  every cycle, so the shaper draws 1.96 mW there against 1.98 mW under load, while the queues, scheduler and fetch
+  gates stay closed. The specification expects that gate to close once a sweep has changed nothing. The clock tree
+  still draws 1.8 mW and the register file 0.45 mW, so a closed shaper gate alone would leave the ratio near 30%,
+  less the shaper's share of the clock tree.
+- The chain file is rewritten by every placement. A check of an older stage against a newer chain file reports
+  differing connections and fails the simulation, so the file should be kept with the stage it belongs to.
+- A routed stage with shorts is timed on global-route estimates. This happened once, on a ``5_route`` with six nets
+  touching another net's metal, where the Gray spreads stayed under 30 ps.
+- Not measured here: early arrivals on the Gray buses (the crossings have no hold check), glitch power, power at
+  other corners, scan capture and test coverage.

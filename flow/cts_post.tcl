@@ -1,0 +1,93 @@
+# MACRO CLOCK LEAVES
+set block [ord::get_db_block]
+
+# Nets of a clock network that drive sinks, walked down through buffers and inverters
+
+proc leaf_nets {net} {
+    set leaves {}
+    set drives_sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend leaves {*}[leaf_nets [$out getNet]]
+                }
+            }
+        } else {
+            set drives_sinks 1
+        }
+    }
+    if {$drives_sinks} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Each macro takes a copy of the leaf driver nearest to its clock pin, fed from the same net and placed beside it, so
+# that its clock arrives with the registers'. Only the copy's wire runs to the macro, and the other leaves keep their
+# load. Both clock pins of a two-port macro on one clock share the copy.
+set macro_leaves [dict create]
+foreach record $::macro_clock_pins {
+    lassign $record inst_name pin_name net_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set key "$inst_name $net_name"
+    if {![dict exists $macro_leaves $key]} {
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        set nearest_distance 0
+        foreach leaf [leaf_nets [$block findNet $net_name]] {
+            set driver [$leaf getFirstOutput]
+            if {$driver eq "NULL"} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest [$driver getInst]
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest eq ""} {
+            error "cts_post: no leaf of $net_name for $inst_name/$pin_name"
+        }
+        set index [dict size $macro_leaves]
+        set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
+        set leaf [odb::dbNet_create $block "clknet_macro_$index"]
+        $leaf setSigType CLOCK
+        $buffer setSourceType TIMING
+        $buffer setLocation {*}[$nearest getLocation]
+        $buffer setPlacementStatus PLACED
+        foreach input [$nearest getITerms] {
+            if {[$input isInputSignal]} {
+                [$buffer findITerm [[$input getMTerm] getName]] connect [$input getNet]
+            }
+        }
+        foreach output [$buffer getITerms] {
+            if {[$output isOutputSignal]} {
+                $output connect $leaf
+            }
+        }
+        dict set macro_leaves $key $leaf
+        puts "Macro clock leaf $index for $inst_name on $net_name, beside [$nearest getName]"
+    }
+    $iterm connect [dict get $macro_leaves $key]
+}
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+# The constraints are read again with the tree built, so that port delays count from the mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Clock gates go back to PLACED, so that legalization may shift them by a site or two.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {u_clock_reset.u_gate_*.u_icg} [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+    }
+}
