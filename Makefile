@@ -167,5 +167,39 @@ idle-power:
 	$(call activity_sim,$(CHECK_DIR)/power,idle,$(IDLE_SETTLE_NS),$(POWER_WINDOW_NS))
 	$(call idle_power,$(CHECK_STAGE),$(CHECK_DIR)/power)
 
+# SIGN-OFF AND CONTINUOUS INTEGRATION
+# ci is the test command: the model's own tests, the sign-off command on the sources (lock, design, bench and
+# mutants), the flow through placement with its floorplan check, the equivalence of the placed netlist, the
+# four-state reset simulation and the early sign-off of the placed DEF. signoff builds the GDS, runs the project's
+# own scripts on the final stage and then the whole sign-off command.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: ci model-test bench signoff own-checks
+
+model-test:
+	python3 -m pytest -p no:cacheprovider -q model
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
+
+ci: model-test
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory xprop
+	$(MAKE) --no-print-directory early
+
+own-checks: gds
+	$(MAKE) --no-print-directory trunk-report TRUNK_STAGE=6_final
+	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory gray-skew CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory vt-share CHECK_STAGE=6_final
+	$(MAKE) --no-print-directory xprop
+	-$(MAKE) --no-print-directory idle-power CHECK_STAGE=6_final
+
+signoff: gds picture
+	-$(MAKE) --no-print-directory own-checks
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

@@ -1,0 +1,56 @@
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Inputs
+     - Stage reached
+     - Setup WNS core_clk
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - commit 0cb07ab, NUM_LLID 128 to 256
+     - synthesis
+     - -251 ps (estimate, 240 LLIDs)
+     -
+     -
+     -
+     -
+     - 12,256
+     - r01_first_synthesis.rst
+   * - R2
+     - commit 716465e
+     - global placement
+     - -343 ps (ideal clocks)
+     - -1.0 ns
+     -
+     -
+     -
+     -
+     - r02_placed_timing.rst
+   * - R3
+     - commit 8ae7a00
+     - global route
+     - +16.9 ps
+     - 0
+     - +6.2 ps
+     - none
+     -
+     -
+     - r02_placed_timing.rst
+   * - S1
+     - commit 6bd98f4, layout of 06:40
+     - routed, GDS, whole sign-off
+     - +50 ps (SS)
+     - 0
+     - +15 ps (FF, func)
+     - none
+     - 0
+     - 8,231
+     - r03_first_signoff.rst
