@@ -4,6 +4,7 @@ module dss_axi_slave (
   input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        core_rst_n_axi,   // the same reset released on axi_clk
+  input  logic        test_enable,      // test_mode | scan_en
 
   // AXI4-LITE
   input  logic        awvalid,
@@ -88,7 +89,26 @@ module dss_axi_slave (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // DATA CLOCKS
+  // Address, data and request registers are clocked only in the cycle that loads them.
+  logic capture_clk;
+  logic request_clk;
+
+  dss_clock_gate u_gate_capture (
+    .clk         (clk),
+    .enable      ((awvalid && awready) || (wvalid && wready) || (arvalid && arready)),
+    .test_enable (test_enable),
+    .gated_clk   (capture_clk)
+  );
+
+  dss_clock_gate u_gate_request (
+    .clk         (clk),
+    .enable      (issue_write || issue_read),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (awvalid && awready)
       aw_addr_q <= awaddr[11:2];
     if (wvalid && wready) begin
@@ -126,7 +146,7 @@ module dss_axi_slave (
       prefer_write_q <= issue_read;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge request_clk) begin
     if (issue_write) begin
       req_write <= 1'b1;
       req_addr  <= aw_addr_q;
@@ -191,19 +211,36 @@ module dss_axi_slave (
     if (!rst_n) begin
       rvalid_q <= 1'b0;
       rresp_q <= RESP_OKAY;
-      rdata  <= '0;
     end else if (rvalid_q) begin
       if (rready)
         rvalid_q <= 1'b0;
     end else if (response_back && !req_write) begin
       rvalid_q <= 1'b1;
       rresp_q <= rsp_error ? RESP_SLVERR : RESP_OKAY;
-      rdata  <= rsp_error ? '0 : rsp_rdata;
     end else if (read_abort_q && ar_held_q && !in_flight_q) begin
       rvalid_q <= 1'b1;
       rresp_q <= RESP_SLVERR;
-      rdata  <= '0;
     end
+  end
+
+  // The read data is clocked only when it loads and in reset.
+  logic read_data_clk;
+  logic read_data_load;
+
+  assign read_data_load = !rvalid_q && ((response_back && !req_write) || (read_abort_q && ar_held_q && !in_flight_q));
+
+  dss_clock_gate u_gate_read_data (
+    .clk         (clk),
+    .enable      (!rst_n || read_data_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (!rst_n)
+      rdata <= '0;
+    else if (read_data_load)
+      rdata <= (response_back && !req_write && !rsp_error) ? rsp_rdata : '0;
   end
 
 endmodule

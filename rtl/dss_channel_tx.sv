@@ -3,6 +3,7 @@ module dss_channel_tx (
   input  logic        clk,
   input  logic        rst_n,               // txN_rst_n_sync
   input  logic        core_rst_n,          // txN_sees_core_rst_n, also empties the FIFO
+  input  logic        test_enable,         // test_mode | scan_en
   input  logic        enable,              // CTRL channel enable, core_clk
   input  logic [47:0] olt_mac,             // core_clk, held
   input  logic [15:0] phy_offset,          // core_clk, held
@@ -139,10 +140,36 @@ module dss_channel_tx (
 
   assign core_ok = core_rst_n;
 
+  // FRAME CLOCK
+  // The frame, GATE and FCS registers and the port word are clocked only around frames, while a grant or a header
+  // waits, and while the channel is disabled or in reset. The enable is a flop set one cycle ahead: a frame
+  // starts at the earliest one cycle after its header or grant is seen, and the word after a frame's last word
+  // still reloads the idle word. State, deficit and time history stay on the tx clock.
+  logic frame_clk;
+  logic frame_clock_on_q;
+
+  always_ff @(posedge clk) begin
+    frame_clock_on_q <= !rst_n
+                        || !enable_sync
+                        || state_q != STATE_IDLE
+                        || state_next != STATE_IDLE
+                        || grant_valid
+                        || header_read
+                        || header_pending_q
+                        || header_valid_q;
+  end
+
+  dss_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (frame_clock_on_q),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
   // CONFIGURATION
   // The register values are copied only while the channel is disabled and idle, so a write never
   // reaches a GATE being built. Software sets them before enabling the channel.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       olt_mac_q    <= '0;
       phy_offset_q <= '0;
@@ -322,7 +349,7 @@ module dss_channel_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (header_pending_q) begin
       header_length_q <= fifo_rd_data[10:0];
       header_llid_q   <= fifo_rd_data[23:16];
@@ -332,14 +359,19 @@ module dss_channel_tx (
   // FRAME STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state_q      <= STATE_IDLE;
-      word_index_q <= '0;
-      gate_index_q <= '0;
-      take_q       <= 1'b0;
+      state_q <= STATE_IDLE;
+      take_q  <= 1'b0;
     end else begin
       state_q <= state_next;
       take_q  <= start_gate;
+    end
+  end
 
+  always_ff @(posedge frame_clk) begin
+    if (!rst_n) begin
+      word_index_q <= '0;
+      gate_index_q <= '0;
+    end else begin
       if (start_data) begin
         word_index_q <= '0;
       end else if (output_data) begin
@@ -354,7 +386,7 @@ module dss_channel_tx (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (start_data) begin
       full_words_q <= header_full;
       tail_q       <= header_tail;
@@ -362,7 +394,7 @@ module dss_channel_tx (
   end
 
   // GATE REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (start_gate) begin
       gate_start_q  <= grant_data[31:0];
       gate_length_q <= grant_data[47:32];
@@ -371,7 +403,7 @@ module dss_channel_tx (
   end
 
   // FCS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (start_gate) begin
       crc_q <= 32'hFFFF_FFFF;
     end else if (state_q == STATE_GATE && gate_index_q < 4'd7) begin
@@ -394,7 +426,7 @@ module dss_channel_tx (
   end
 
   // OUTPUTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (!rst_n) begin
       txd_q <= IDLE_WORD;
       txc_q <= 8'hFF;

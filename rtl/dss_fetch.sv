@@ -108,6 +108,20 @@ module dss_fetch (
   assign req_take = req_valid_q & fetch_req_ready;
   assign beat     = fetch_rsp_valid & rsp_ready_q;
 
+  // RETURN DATA ISOLATION
+  // The return bus fans out to both skid buffers. It is held at zero between beats, so that data left on the idle
+  // bus does not toggle that fan-out. The AND gates are library cells, because synthesis may drop plain logic whose
+  // output is only read while valid is high.
+  logic [127:0] rsp_data;
+
+  for (genvar bit_index = 0; bit_index < 128; bit_index++) begin : g_rsp_isolate
+    AND2x2_ASAP7_75t_R u_and (
+      .A (fetch_rsp_data[bit_index]),
+      .B (fetch_rsp_valid),
+      .Y (rsp_data[bit_index])
+    );
+  end
+
   // Cycles with fetch_rsp_ready low are not counted, as for the read latency.
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -315,7 +329,7 @@ module dss_fetch (
 
     always_ff @(posedge clk) begin
       if (beat_keep)
-        skid_data_q[skid_write_q] <= fetch_rsp_data;
+        skid_data_q[skid_write_q] <= rsp_data;
     end
 
     assign skid_count_next = skid_count_q + 3'(beat_keep) - 3'(skid_pop);

@@ -4,6 +4,7 @@ module dss_grant_xfer (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_sees_tx_rst_n,
+  input  logic        test_enable,        // test_mode | scan_en
   input  logic        load,
   input  logic [63:0] load_data,
   output logic        load_ready,
@@ -42,7 +43,17 @@ module dss_grant_xfer (
       request_q <= 1'b0;
   end
 
-  always_ff @(posedge core_clk) begin
+  // The 64-bit data registers on both sides are clocked only when they load.
+  logic core_data_clk;
+
+  dss_clock_gate u_gate_held (
+    .clk         (core_clk),
+    .enable      (load & load_ready),
+    .test_enable (test_enable),
+    .gated_clk   (core_data_clk)
+  );
+
+  always_ff @(posedge core_data_clk) begin
     if (load & load_ready)
       held_data_q <= load_data;
   end
@@ -65,7 +76,16 @@ module dss_grant_xfer (
   );
 
   // held_data_q is stable for two tx cycles before request_sync rises, so it is sampled here without a synchronizer
-  always_ff @(posedge tx_clk) begin
+  logic tx_data_clk;
+
+  dss_clock_gate u_gate_grant (
+    .clk         (tx_clk),
+    .enable      (request_sync & ~acknowledge_q & ~valid_q),
+    .test_enable (test_enable),
+    .gated_clk   (tx_data_clk)
+  );
+
+  always_ff @(posedge tx_data_clk) begin
     if (request_sync & ~acknowledge_q & ~valid_q)
       grant_data_q <= held_data_q;
   end

@@ -6,6 +6,7 @@ module dss_regfile #(
   input  logic        rst_n,
   input  logic        axi_rst_n,
   input  logic        core_sees_ref_rst_n,
+  input  logic        test_enable,         // test_mode | scan_en
 
   // AXI SLAVE
   input  logic        req_toggle,
@@ -167,6 +168,32 @@ module dss_regfile #(
     endcase
   end
 
+  // CLOCK GATES
+  // Registers that only an access, a table response or a reset can change, and the counters, are clocked only
+  // then.
+  logic access_clk;
+  logic count_clk;
+  logic access_clock_on;
+  logic count_clock_on;
+
+  assign access_clock_on = access | ~rst_n | ~core_sees_ref_rst_n | (table_rsp_wait_q & tbl_rsp_valid);
+  assign count_clock_on = event_desc_accepted | event_decision_allow | event_decision_deny | event_grant_accepted
+                          | event_desc_dropped | ~rst_n;
+
+  dss_clock_gate u_gate_access (
+    .clk         (clk),
+    .enable      (access_clock_on),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
+  dss_clock_gate u_gate_count (
+    .clk         (clk),
+    .enable      (count_clock_on),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
   // RESPONSE
   // The response stays unchanged until the next request, which the slave issues only after taking this one,
   // so it is stable over both core cycles of an axi_clk cycle.
@@ -177,7 +204,7 @@ module dss_regfile #(
       rsp_toggle <= req_toggle;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access) begin
       rsp_error <= ~addr_hit;
       rsp_rdata <= req_write ? 32'd0 : read_value;
@@ -185,7 +212,7 @@ module dss_regfile #(
   end
 
   // CONFIGURATION REGISTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       ctrl_q       <= '0;
       time_load_q  <= '0;
@@ -230,7 +257,7 @@ module dss_regfile #(
   // MPCP TIME LOAD
   // The load value and toggle follow the ref reset only. A core reset alone must not flip the toggle, or the
   // time unit would take it as a load.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!core_sees_ref_rst_n) begin
       time_load_value  <= '0;
       time_load_toggle <= 1'b0;
@@ -259,7 +286,7 @@ module dss_regfile #(
   assign start_shaper   = table_start & index_in_range & (start_table != 2'd3) & ~(start_write & start_table == 2'd2);
   assign start_decision = table_start & index_in_range & start_write & (start_table == 2'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       table_index_q  <= '0;
       table_select_q <= '0;
@@ -295,7 +322,7 @@ module dss_regfile #(
   end
 
   // Software writes to the data registers are ignored while an access is busy, so the request data stays stable.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (!rst_n) begin
       table_data_q <= '0;
     end else if (table_rsp_wait_q && tbl_rsp_valid && !table_write_q) begin
@@ -319,7 +346,7 @@ module dss_regfile #(
   assign cfg_llid_channels = table_data_q[63:62];
 
   // COUNTERS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       cnt_desc_q  <= '0;
       cnt_allow_q <= '0;

@@ -4,6 +4,7 @@ module dss_shaper #(
 ) (
   input  logic                shaper_clk,
   input  logic                core_rst_n_sync,
+  input  logic                test_enable,         // test_mode | scan_en
 
   // DECISION PIPELINE
   output logic [NUM_LLID-1:0] hint_green,
@@ -37,9 +38,32 @@ module dss_shaper #(
 
   logic clk;
   logic rst_n;
+  logic bulk_clk;
+  logic bulk_enable;
 
   assign clk = shaper_clk;
   assign rst_n = core_rst_n_sync;
+
+  // BULK CLOCK
+  // The sweep, initialisation and idle logic run on the region clock, and the other flops behind two gates. The
+  // bulk gate opens for an operation to issue or in flight, a charge, a table access and reset, the channel gate for
+  // a moving channel bucket, a charge and reset.
+  logic channel_clk;
+  logic channel_enable;
+
+  dss_clock_gate u_gate_bulk (
+    .clk         (clk),
+    .enable      (bulk_enable),
+    .test_enable (test_enable),
+    .gated_clk   (bulk_clk)
+  );
+
+  dss_clock_gate u_gate_channel (
+    .clk         (clk),
+    .enable      (channel_enable),
+    .test_enable (test_enable),
+    .gated_clk   (channel_clk)
+  );
 
   // INITIALISATION
   // Every word of the four macros is cleared in the first 256 cycles after reset.
@@ -78,7 +102,7 @@ module dss_shaper #(
   assign table_accept = tbl_req_valid && tbl_req_ready;
   assign table_waiting = table_busy_q && !table_issued_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bulk_clk) begin
     if (table_accept) begin
       table_write_q <= tbl_req_write;
       table_select_q <= tbl_req_table;
@@ -121,6 +145,7 @@ module dss_shaper #(
   ) u_sweep (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_enable (test_enable),
     .init_write  (init_write),
     .init_index  (init_index_q),
     .run         (run),
@@ -144,14 +169,21 @@ module dss_shaper #(
   );
 
   // ISSUE
-  // A charge owns both pipelines in its first cycle, then the sweep, then table access.
+  // A charge owns both pipelines in its first cycle, then the sweep, then table access. A sweep operation on a
+  // resting entry is taken and dropped.
   logic charge_issue;
   logic bucket_table_issue;
   logic group_table_issue;
+  logic sweep_op_skip;
+  logic visit_skip;
+  logic sweep_op_issue;
+  logic visit_issue;
 
   assign charge_issue = charge_valid && init_done_q;
   assign sweep_op_taken = sweep_op_valid && !charge_issue;
   assign visit_taken = visit_valid && !charge_issue;
+  assign sweep_op_issue = sweep_op_taken && !sweep_op_skip;
+  assign visit_issue = visit_taken && !visit_skip;
   assign bucket_table_issue = table_buckets && !charge_issue && !sweep_op_valid;
   assign group_table_issue = table_groups && !charge_issue && !visit_valid;
 
@@ -160,7 +192,7 @@ module dss_shaper #(
   logic [1:0]        bucket_issue_lanes;
   logic [7:0]        bucket_issue_llid;
 
-  assign bucket_issue_valid = charge_issue || sweep_op_valid || bucket_table_issue;
+  assign bucket_issue_valid = charge_issue || sweep_op_issue || bucket_table_issue;
   assign bucket_issue_llid = charge_issue ? charge_llid : table_index_q;
   assign bucket_issue_word = sweep_op_taken ? sweep_op_word : bucket_issue_llid[7:1];
   assign bucket_issue_lanes = sweep_op_taken ? sweep_op_lanes : (bucket_issue_llid[0] ? 2'b10 : 2'b01);
@@ -182,12 +214,12 @@ module dss_shaper #(
   logic              bucket_active;
 
   dss_shaper_llid_pipe u_llid_pipe (
-    .clk                     (clk),
+    .clk                     (bulk_clk),
     .rst_n                   (rst_n),
     .init_write              (init_write && !init_index_q[7]),
     .init_index              (init_index_q[6:0]),
     .issue_valid             (bucket_issue_valid),
-    .issue_refill            (sweep_op_taken),
+    .issue_refill            (sweep_op_issue),
     .issue_charge            (charge_issue),
     .issue_word              (bucket_issue_word),
     .issue_lanes             (bucket_issue_lanes),
@@ -223,12 +255,12 @@ module dss_shaper #(
   logic        group_active;
 
   dss_shaper_group_pipe u_group_pipe (
-    .clk                   (clk),
+    .clk                   (bulk_clk),
     .rst_n                 (rst_n),
     .init_write            (init_write && init_index_q[7:6] == 2'd0),
     .init_index            (init_index_q[5:0]),
-    .issue_valid           (charge_issue || visit_valid || group_table_issue),
-    .issue_refill          (visit_taken),
+    .issue_valid           (charge_issue || visit_issue || group_table_issue),
+    .issue_refill          (visit_issue),
     .issue_charge          (charge_issue),
     .issue_config          (group_table_issue && table_write_q),
     .issue_group           (charge_issue ? charge_group : (visit_taken ? visit_group : table_index_q[5:0])),
@@ -261,7 +293,7 @@ module dss_shaper #(
   logic        allow;
   logic        allow_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bulk_clk) begin
     if (!rst_n) begin
       charge_age_q <= 3'd0;
       allow_q <= 1'b0;
@@ -271,7 +303,7 @@ module dss_shaper #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bulk_clk) begin
     charge_channel_read_q <= charge_channel;
     charge_channel_compute_q <= charge_channel_read_q;
     charge_length_read_q <= charge_length;
@@ -305,7 +337,7 @@ module dss_shaper #(
   logic [1:0] channel_moving;
 
   dss_shaper_channel u_channel0 (
-    .clk    (clk),
+    .clk    (channel_clk),
     .rst_n  (rst_n),
     .rate   (ch0_rate[15:0]),
     .burst  (ch0_burst),
@@ -316,7 +348,7 @@ module dss_shaper #(
   );
 
   dss_shaper_channel u_channel1 (
-    .clk    (clk),
+    .clk    (channel_clk),
     .rst_n  (rst_n),
     .rate   (ch1_rate[15:0]),
     .burst  (ch1_burst),
@@ -332,7 +364,7 @@ module dss_shaper #(
   // GROUP SIGNS
   logic [63:0] group_negative_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bulk_clk) begin
     if (!rst_n)
       group_negative_q <= 64'd0;
     else if (group_valid && write_group)
@@ -360,7 +392,7 @@ module dss_shaper #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bulk_clk) begin
     if (!rst_n) begin
       hint_green <= '0;
       hint_yellow <= '0;
@@ -397,7 +429,7 @@ module dss_shaper #(
       response_data = 64'd0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bulk_clk) begin
     if (!rst_n) begin
       table_busy_q <= 1'b0;
       table_issued_q <= 1'b0;
@@ -415,10 +447,54 @@ module dss_shaper #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bulk_clk) begin
     if (response)
       tbl_rsp_rdata <= response_data;
   end
+
+  // RESTING ENTRIES
+  // An entry rests once a refill finds it at its cap or without rate, in a period that followed a whole period
+  // free of charges, table accesses and refills of negative groups. The sweep then drops its operations, so a
+  // bucket that is still filling keeps the pipelines busy only for itself. Any such event clears every entry at
+  // once, and the issue checks the event in its own cycle, because the clear lands one edge later.
+  logic         disturb;
+  logic         calm_q;
+  logic         disturbed_q;
+  logic [127:0] word_resting_q;
+  logic [63:0]  group_resting_q;
+
+  assign disturb = charge_valid
+                   || tbl_req_valid
+                   || table_busy_q
+                   || (group_valid && group_refill && group_bucket[31]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      calm_q <= 1'b0;
+      disturbed_q <= 1'b1;
+    end else if (period_end) begin
+      calm_q <= !(disturbed_q || disturb);
+      disturbed_q <= 1'b0;
+    end else if (disturb) begin
+      calm_q <= 1'b0;
+      disturbed_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge bulk_clk) begin
+    if (!rst_n || disturb) begin
+      word_resting_q <= '0;
+      group_resting_q <= '0;
+    end else if (calm_q) begin
+      if (bucket_valid && bucket_refill)
+        word_resting_q[bucket_word] <= bucket_moves == 2'b00;
+      if (group_valid && group_refill)
+        group_resting_q[group_index] <= !group_moves;
+    end
+  end
+
+  assign sweep_op_skip = word_resting_q[sweep_op_word] && calm_q && !disturb;
+  assign visit_skip = group_resting_q[visit_group] && calm_q && !disturb;
 
   // IDLE
   // The gate may close after a whole period in which the sweep changed no bucket and nothing else came in.
@@ -454,6 +530,22 @@ module dss_shaper #(
                        || group_active
                        || sweep_active
                        || channel_moving != 2'b00;
+
+  assign bulk_enable = !rst_n
+                       || !init_done_q
+                       || (sweep_op_valid && !sweep_op_skip)
+                       || (visit_valid && !visit_skip)
+                       || bucket_active
+                       || group_active
+                       || charge_valid
+                       || charge_age_q != 3'd0
+                       || tbl_req_valid
+                       || table_busy_q
+                       || tbl_rsp_valid;
+
+  assign channel_enable = !rst_n
+                          || charge_age_q != 3'd0
+                          || channel_moving != 2'b00;
 
   // CHECKS
   always_ff @(posedge clk) begin

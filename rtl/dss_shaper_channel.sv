@@ -46,8 +46,10 @@ module dss_shaper_channel (
   end
 
   // Moving feeds the gate enable, which has the least time, so it is taken from compares and not from the adder.
+  // The last term catches a new burst while the clock is stopped, which would leave the operands stale.
   assign open = !level_q[25];
   assign moving = (level_q != ceiling && (rate != 16'd0 || level_q > ceiling))
-                || refill_less_charge_q != $signed({10'd0, rate});
+                || refill_less_charge_q != $signed({10'd0, rate})
+                || ceiling_less_charge_q != ceiling;
 
 endmodule

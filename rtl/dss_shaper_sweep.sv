@@ -4,6 +4,7 @@ module dss_shaper_sweep #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_enable,   // test_mode | scan_en
 
   // INITIALISATION
   input  logic              init_write,
@@ -113,9 +114,30 @@ module dss_shaper_sweep #(
     end
   end
 
+  // The rate words are held only in the cycles that load them.
+  logic hold_clk;
+  logic op_clk;
+
+  dss_clock_gate u_gate_hold (
+    .clk         (clk),
+    .enable      (sweep_read_q && !sweep_llid_q[0]),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  dss_clock_gate u_gate_op (
+    .clk         (clk),
+    .enable      ((sweep_read_q && sweep_llid_q[0]) || lone_q),
+    .test_enable (test_enable),
+    .gated_clk   (op_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (sweep_read)
       sweep_llid_q <= sweep_llid;
+  end
+
+  always_ff @(posedge hold_clk) begin
     if (sweep_read_q && !sweep_llid_q[0])
       hold_q <= rdata[61:0];
   end
@@ -137,7 +159,7 @@ module dss_shaper_sweep #(
       op_valid_q <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge op_clk) begin
     if (sweep_read_q && sweep_llid_q[0]) begin
       op_word <= sweep_llid_q[7:1];
       op_lanes <= 2'b11;

@@ -4,6 +4,7 @@ module dss_time_rx #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,   // test_mode | scan_en
   input  logic [31:0] time_gray,
   input  logic [31:0] time_base,
   input  logic        time_ready,
@@ -59,7 +60,16 @@ module dss_time_rx #(
   // BASE CAPTURE
   // time_base is held data. It is taken in the first cycle that time_ready is seen high, and the time
   // unit changes it only three ref cycles or more before time_ready rises.
-  always_ff @(posedge clk) begin
+  logic base_clk;
+
+  dss_clock_gate u_gate_base (
+    .clk         (clk),
+    .enable      (ready_sync && !armed_q),
+    .test_enable (test_enable),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge base_clk) begin
     if (ready_sync && !armed_q) begin
       base_q <= time_base;
     end

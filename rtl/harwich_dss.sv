@@ -86,6 +86,9 @@ module harwich_dss #(
   logic shaper_busy;
   logic sched_busy;
   logic fetch_busy;
+  logic unit_gate_test;      // opens the clock gates inside the units in test mode and scan shift
+
+  assign unit_gate_test = test_mode | scan_en;
 
   dss_clock_reset u_clock_reset (
     .core_clk            (core_clk),
@@ -141,6 +144,7 @@ module harwich_dss #(
     .rst_n      (axi_rst_n_sync),
     .core_rst_n     (core_rst_n_sync),
     .core_rst_n_axi (core_rst_n_axi),
+    .test_enable    (unit_gate_test),
     .awvalid    (axi_awvalid),
     .awready    (axi_awready),
     .awaddr     (axi_awaddr),
@@ -212,6 +216,7 @@ module harwich_dss #(
     .rst_n                (core_rst_n_sync),
     .axi_rst_n            (axi_rst_n_sync),
     .core_sees_ref_rst_n  (core_sees_ref_rst_n),
+    .test_enable          (unit_gate_test),
     .req_toggle           (reg_req_toggle),
     .req_write            (reg_req_write),
     .req_addr             (reg_req_addr),
@@ -330,6 +335,7 @@ module harwich_dss #(
   ) u_shaper (
     .shaper_clk      (shaper_clk),
     .core_rst_n_sync (core_rst_n_sync),
+    .test_enable     (unit_gate_test),
     .hint_green      (hint_green),
     .hint_yellow     (hint_yellow),
     .channel_open    (channel_open),
@@ -475,6 +481,7 @@ module harwich_dss #(
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n_sync),
     .core_sees_tx_rst_n (core_sees_tx0_rst_n),
+    .test_enable        (unit_gate_test),
     .load               (grant_load[0]),
     .load_data          (grant_load_data),
     .load_ready         (grant_load_ready[0]),
@@ -490,6 +497,7 @@ module harwich_dss #(
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n_sync),
     .core_sees_tx_rst_n (core_sees_tx1_rst_n),
+    .test_enable        (unit_gate_test),
     .load               (grant_load[1]),
     .load_data          (grant_load_data),
     .load_ready         (grant_load_ready[1]),
@@ -521,35 +529,38 @@ module harwich_dss #(
   );
 
   dss_time_rx u_time_rx0 (
-    .clk        (tx0_clk),
-    .rst_n      (tx0_rst_n_sync),
-    .time_gray  (time_gray),
-    .time_base  (time_base),
-    .time_ready (time_ready),
-    .time_now   (ch0_time_now),
-    .time_valid (ch0_time_valid)
+    .clk         (tx0_clk),
+    .rst_n       (tx0_rst_n_sync),
+    .test_enable (unit_gate_test),
+    .time_gray   (time_gray),
+    .time_base   (time_base),
+    .time_ready  (time_ready),
+    .time_now    (ch0_time_now),
+    .time_valid  (ch0_time_valid)
   );
 
   dss_time_rx u_time_rx1 (
-    .clk        (tx1_clk),
-    .rst_n      (tx1_rst_n_sync),
-    .time_gray  (time_gray),
-    .time_base  (time_base),
-    .time_ready (time_ready),
-    .time_now   (ch1_time_now),
-    .time_valid (ch1_time_valid)
+    .clk         (tx1_clk),
+    .rst_n       (tx1_rst_n_sync),
+    .test_enable (unit_gate_test),
+    .time_gray   (time_gray),
+    .time_base   (time_base),
+    .time_ready  (time_ready),
+    .time_now    (ch1_time_now),
+    .time_valid  (ch1_time_valid)
   );
 
   dss_time_rx #(
     .REGISTER_COUNT (1'b1)
   ) u_time_rx_core (
-    .clk        (core_clk),
-    .rst_n      (core_rst_n_sync),
-    .time_gray  (time_gray),
-    .time_base  (time_base),
-    .time_ready (time_ready),
-    .time_now   (core_time_now),
-    .time_valid (core_time_valid)
+    .clk         (core_clk),
+    .rst_n       (core_rst_n_sync),
+    .test_enable (unit_gate_test),
+    .time_gray   (time_gray),
+    .time_base   (time_base),
+    .time_ready  (time_ready),
+    .time_now    (core_time_now),
+    .time_valid  (core_time_valid)
   );
 
   // CHANNELS
@@ -557,6 +568,7 @@ module harwich_dss #(
     .clk          (tx0_clk),
     .rst_n        (tx0_rst_n_sync),
     .core_rst_n   (tx0_sees_core_rst_n),
+    .test_enable  (unit_gate_test),
     .enable       (ch0_enable),
     .olt_mac      (olt_mac),
     .phy_offset   (phy_offset),
@@ -577,6 +589,7 @@ module harwich_dss #(
     .clk          (tx1_clk),
     .rst_n        (tx1_rst_n_sync),
     .core_rst_n   (tx1_sees_core_rst_n),
+    .test_enable  (unit_gate_test),
     .enable       (ch1_enable),
     .olt_mac      (olt_mac),
     .phy_offset   (phy_offset),

@@ -21,6 +21,9 @@ Ports
    * - ``core_rst_n``
      - in
      - ``txN_sees_core_rst_n``. Low cuts a frame in progress and drops the header in hand
+   * - ``test_enable``
+     - in
+     - ``test_mode`` or ``scan_en``, opens the frame clock gate
    * - ``enable``
      - in
      - channel enable from ``CTRL`` (core_clk, synchronized inside)
@@ -50,6 +53,9 @@ Ports
      - in
      - ref_clk and ``ref_rst_n_sync`` for the time unit, the receiving clock and its synchronized reset for a
        receiver
+   * - ``test_enable``
+     - receiver in
+     - ``test_mode`` or ``scan_en``, opens the gate of the held base
    * - ``load_toggle``, ``load_value[31:0]``
      - in (time)
      - ``time_load_toggle`` and ``time_load_value`` of the register file, core_clk
@@ -103,6 +109,26 @@ synthesis folds it to a few gates.
 
 When the length is a multiple of 8 the last data word is full and a word with ``FD`` in lane 0 follows it. A frame of
 L bytes therefore has W = 2 + floor(L/8) words.
+
+Frame clock
+-----------
+
+Most registers of the channel change only around a frame, so they sit behind a clock gate (``u_gate_frame``). They are
+the port word (``txd_q``, ``txc_q``), the copies of ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME``, the header in hand,
+the word and GATE counters, the grant fields, the stamp and the FCS. The state, the idle deficit, the FIFO read flags
+and the time history stay on the tx clock.
+
+The enable is a flop, ``frame_clock_on_q``, set for the next cycle while any of these holds:
+
+* the channel is in reset or disabled,
+* a frame is in progress or starts in this cycle,
+* a grant is offered,
+* a header is read, on its way or in hand.
+
+A frame starts at the earliest one cycle after its header or grant is seen, so the gate is open at its start word. A
+frame counts as in progress in the cycle after its last word, which loads the idle word back into ``txd_q``. While
+only idle is sent the port word therefore holds the idle word with its clock stopped. The copies of the configuration
+load one cycle late after a disable, which nothing can see, because no frame starts while the channel is disabled.
 
 Idle rule
 ---------
@@ -192,7 +218,7 @@ ref reset restarts the tick count, and the bus is then frozen and moved only whi
 Each receiver synchronizes ``time_gray`` and ``time_ready`` with ``dss_sync``, decodes the Gray code and adds its own
 copy of the base. It takes ``time_base`` in the first cycle that ``time_ready`` is seen high, and shows
 ``time_valid`` from the cycle after. While ``time_ready`` is seen low it holds ``time_now`` and drops
-``time_valid``.
+``time_valid``. The base register is clocked only in the cycle that takes it (``u_gate_base``).
 
 A load and a restart run the same sequence on a 3-bit counter ``settle_q``, which is cleared by the load request or
 held at 0 through the reset.

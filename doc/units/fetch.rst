@@ -68,6 +68,12 @@ cycles, so ready now falls only when one channel receives more than one request 
 
 A beat for a channel with no beats outstanding is discarded, so a stray return cannot shift the frame data.
 
+``fetch_rsp_data`` reaches both skid buffers through 128 AND gates with ``fetch_rsp_valid``, so the bus is zero
+between beats. The interface allows any value on the bus while valid is low, and each bit fans out to ten skid
+entries, so the random data that the testbench leaves on the idle bus cost about 0.3 mW of buffers in the idle run.
+The gates are library cells (``g_rsp_isolate``), because synthesis may drop plain logic whose output is only read
+while valid is high.
+
 Word layouts
 ~~~~~~~~~~~~
 
@@ -217,6 +223,10 @@ both levels then fall in turn. A reset on either side can only lower a level, wh
 withdrawal, never as a new grant. By count of register and synchronizer stages one grant takes about 27 ns per
 channel, less than a GATE frame with its idle words (12 tx cycles, 30.7 ns).
 
+The two 64-bit data registers of a hand-over are clocked only when they load. ``u_gate_held`` opens on
+``load & load_ready`` and ``u_gate_grant`` in the tx cycle that takes the grant, and both take ``test_enable``
+(``test_mode`` or ``scan_en``).
+
 Ports
 -----
 
@@ -294,6 +304,9 @@ Ports
    * - ``core_clk``, ``core_rst_n``, ``core_sees_tx_rst_n``
      - in
      - ``core_clk``, ``core_rst_n_sync`` and ``core_sees_txc_rst_n`` of a hand-over
+   * - ``test_enable``
+     - in
+     - ``test_mode`` or ``scan_en`` for the two data clock gates of a hand-over
    * - ``tx_clk``, ``tx_rst_n``, ``tx_sees_core_rst_n``
      - in
      - ``txc_clk``, ``txc_rst_n_sync`` and ``txc_sees_core_rst_n`` of a hand-over

@@ -43,6 +43,11 @@ counters must also be back at 0 before a region stops its own clock, because a g
 Every gate takes ``test_mode`` or ``scan_en`` on its test enable. In test mode every gate is open, so axi_clk equals
 core_clk.
 
+Below these, the shaper, the channels, the grant hand-overs, the time receivers, the register file and the slave
+gate registers of their own with ``dss_clock_gate``. The top level drives each of these gates' test enable with
+``test_mode | scan_en`` (``unit_gate_test``), so scan shift clocks every flop. Their enables are built inside the unit
+from flops and a few gates, and are timed against the clock at the gate.
+
 Reset synchronizers
 -------------------
 
@@ -146,6 +151,10 @@ core to axi paths still have one core period, because a core flop can change on 
 Writes and reads alternate when both are waiting. Address, data and readies are registered, because the port budget
 leaves no room for a combinational path from a valid to a ready.
 
+The slave clocks its data registers only when they load, through three gates. ``u_gate_capture`` opens on an address
+or data handshake, ``u_gate_request`` when an access is issued to the core and ``u_gate_read_data`` when read data or
+an abort is loaded, and in reset. The handshake, response and abort flops stay on axi_clk.
+
 Core reset during an access
 ---------------------------
 
@@ -173,6 +182,23 @@ the implementation.
 - ``CTRL``, ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` are held registers that the channels use without a
   handshake. Software must change ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` only while the channel is disabled in
   ``CTRL``.
+
+The register file sits on the ungated branch, so all but five of its flops are clocked through two gates of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open while
+   * - ``u_gate_access``
+     - configuration, response data and error, table command and data, MPCP time load
+     - an access is pending (``req_toggle`` differs from ``rsp_toggle``), a table read returns, core or ref reset
+   * - ``u_gate_count``
+     - the five counters
+     - any counter event, core reset
+
+``rsp_toggle`` and the three table request flags stay on core_clk.
 
 MPCP time load
 ~~~~~~~~~~~~~~

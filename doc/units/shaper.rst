@@ -25,6 +25,9 @@ Ports
    * - ``shaper_clk``, ``core_rst_n_sync``
      - in
      - gated core clock of the region, synchronous reset
+   * - ``test_enable``
+     - in
+     - ``test_mode`` or ``scan_en``, opens the gates inside the unit
    * - ``hint_green[NUM_LLID-1:0]``, ``hint_yellow[NUM_LLID-1:0]``
      - out
      - flops, green for committed bucket >= 0 and yellow for peak bucket >= 0, both only while the group is >= 0
@@ -189,14 +192,60 @@ Entries are compared by word and half, so a charge of LLID 2w and a visit of LLI
 charges are at least 4 cycles apart, so a charge writes in t+3 and the next one reads in t+4 and gets the new level
 from the macro itself. The bypasses therefore serve the sweep against charges and table reads against both.
 
-Idle and the clock gate
------------------------
+Idle and the clock gates
+------------------------
 
 A period flag records any charge, any table request and any refill that moves a bucket. A refill moves a bucket unless
 it sits at its cap or its rate is zero, which we take from compares on the old level to keep the adder off the enable
 path. At the end of a period without such an event the unit goes idle and the sweep stops at the start of the next
 period. ``shaper_busy`` is low only while idle, with no pipeline stage, word operation, group visit, charge or table
 access in flight and both channel buckets at rest.
+
+A bucket that is still filling keeps the region clock running, which after a configuration lasts up to burst / rate
+(64 periods, 25.6 us, for a 262 KB burst at 4 KB per period). We therefore also stop the work on entries that cannot
+change.
+
+* An LLID word or a group rests once a refill of it moved nothing. A refill sets or clears the flag only while
+  ``calm_q`` is set, which needs one whole period without a disturbance before the current one.
+* A disturbance is a charge, a table request or access in flight, or a refill of a negative group (the only refill
+  that can change a group sign). It clears every flag and ``calm_q`` at once.
+* A word operation or group visit of a resting entry is taken from the sweep and dropped at issue. The issue checks
+  the disturbance of its own cycle, because the clear lands one edge later. An operation still waiting behind a
+  charge is therefore issued in full.
+* Hints are not refreshed for a resting entry. They could only change through a group sign, a charge or a table
+  write, and each of these is a disturbance.
+
+The rate macro is still read in every sweep cycle, so the period does not change. Under traffic every decision is a
+charge, nothing rests and the pipelines run as before.
+
+.. list-table:: Gates inside the unit
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Open while
+   * - ``u_gate_bulk``
+     - both pipelines and their macros, hints, group signs, resting flags, charge stages, table state
+     - an operation or visit to issue or in flight, ``charge_valid`` or a charge in progress, a table request,
+       access or response, initialisation, reset
+   * - ``u_gate_channel``
+     - both channel buckets
+     - a channel bucket moving, a charge in progress, reset
+   * - ``u_sweep.u_gate_hold``
+     - rate word of the even LLID
+     - its read data returns
+   * - ``u_sweep.u_gate_op``
+     - word operation (word, lanes, rates)
+     - the operation is formed
+
+The sweep counters, the rate macro, the initialisation, the idle flag and ``calm_q`` stay on ``shaper_clk``. The gate
+enables are combinational from flops and are timed against the clock at the gate, which arrives ahead of the
+registers behind it. Every gate takes ``test_enable``, so scan shift clocks every
+flop.
+
+A channel bucket also counts as moving while its registered ceiling differs from ``CHn_BURST``. Without that term a
+burst written while its clock is stopped would leave stale operands behind, and the next refill would cap at the old
+burst.
 
 * ``tbl_req_ready`` is low while idle. The request itself raises ``shaper_busy``, the gate opens, the first edge
   clears idle and the request is taken on the next cycle. A ready left high could take a request on an edge that does
@@ -272,5 +321,10 @@ bench).
    * - synthesis at the slow corner, 1.25 ns
      - met by the estimate, also at 1.05 ns. About 8,900 cells and 2,000 flops
 
-The timing figures rest on typical-only macro views and a layout estimate, so they are estimates. The unit has not
-been run in the top-level testbench or through placement.
+The timing figures rest on typical-only macro views and a layout estimate, so they are estimates.
+
+The runs above predate the resting entries and the inner gates. Since then the unit bench has been run once more at
+NUM_LLID 256 with its channel check taken out, because its channel model predates the one-cycle charge of the channel
+bucket. Every charge answer, level, table read and the closed gate in its idle section agree with the RTL before the
+change. Its visit count fails, as expected, because resting entries are no longer refilled once per period. The
+top-level testbench and the routed idle run cover the unit as it is now.
