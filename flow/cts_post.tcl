@@ -11,6 +11,12 @@ proc leaf_nets {net} {
             continue
         }
         set inst [$iterm getInst]
+
+        # A clock gate's net is not a register leaf, because the tree places the gate early to balance what lies
+        # behind it. A macro hung there would be clocked ahead of the registers.
+        if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+            continue
+        }
         if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
