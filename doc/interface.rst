@@ -150,7 +150,8 @@ request to the edge that takes each of its beats, and the latency may differ fro
 ``fetch_rsp_ready`` is low do not count. Within that bound no frame underruns on a channel.
 
 Requests are issued only while the channel's FIFO has room for the whole request, and alternate between the channels when
-both have work. ``fetch_rsp_ready`` is low only during a core reset and while a channel's input buffer is full.
+both have work. Up to eight decided frames wait for each channel before their first read, besides the frame being read,
+so a drain of a channel's backlog takes the line time of those frames too. ``fetch_rsp_ready`` is low only during a core reset and while a channel's input buffer is full.
 
 A frame's header is released to its channel no earlier than 64 core cycles after the frame's first read request was
 taken, counted like the latency (cycles with ``fetch_rsp_ready`` low do not count). The frame's first read has then
@@ -460,7 +461,7 @@ Values after a core reset are given. Counters count modulo 2^32 and clear on a c
      - ``QSTAT_DEPTH``
      - RO
      - 0
-     - 10:0 frames queued for that LLID
+     - 10:0 frames queued for that LLID and not yet decided
 
 Tables
 ------
