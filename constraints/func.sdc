@@ -107,10 +107,6 @@ set_input_delay {*}$ref_outside 0 [get_ports ref_rst_n]
 # core_rst_n clears the core_clk registers at any time, so it is bounded by one core_clk period.
 set_max_delay -ignore_clock_latency 1250 -from [get_ports core_rst_n]
 
-# The AXI readies fall as soon as core_rst_n is asserted, through the asynchronous clear of the axi_clk copy of the
-# core reset. The assertion is asynchronous to axi_clk, so it is bounded by one axi_clk period to the ports, output
-# budget included, and not by the core_clk period.
-set_max_delay -ignore_clock_latency 2500 -from [get_ports core_rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
 set_false_path -hold -from [get_ports core_rst_n] ;# asserted at any time, no hold
 
 # axi_rst_n clears the axi_clk registers at any time, so it is bounded by one axi_clk period.
