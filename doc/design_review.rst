@@ -87,7 +87,8 @@ Plan review
      - A sweep visit reads group G before a charge to G is written and then overwrites it, so a group capped at
        10 Gb/s with 64-byte frames runs about 3% over.
      - serious
-     - The sweep does not write an entry held by CHARGE, and CHARGE forwards the sweep's writes.
+     - Sweep visits and charges share one in-order read-modify-write pipeline per bucket macro, with forwarding of
+       every older write, so neither write can lose the other.
      - ``+test=shaping``, scenario 3
    * - 12
      - Decisions read the rate macro for the group and the sweep takes the other three cycles, so table writes hang or
@@ -153,7 +154,8 @@ Second review
      - The sweep skips an LLID or group held in CHARGE and its refill is lost, so a 15 Gb/s LLID with 64-byte frames
        settles near 13 Gb/s.
      - serious
-     - The sweep hands its refill to the decision in CHARGE, which adds it in its own write, on a deny too.
+     - No visit is skipped. Sweep visits and charges go through one in-order pipeline per bucket macro with full
+       forwarding, so a refill that meets a charge is added with it, on a deny too.
      - ``+test=shaping``, scenario 4
    * - R5
      - A tx0 reset while the fetch gate is closed resets only the read pointer, so the channel later sends 20 stale
