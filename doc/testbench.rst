@@ -80,15 +80,17 @@ model counts 1, 0, 1, 0, 0 ticks at successive ``ref_clk`` edges from the third 
 
 These checks run at every core edge:
 
-- ``desc_ready``, ``gate_req_ready`` and ``fetch_rsp_ready`` are low while ``core_rst_n`` is low, and
-  ``fetch_req_valid`` is low from the second edge of a core reset on,
-- ``desc_ready`` is low in the two edges after a core reset and has risen within 270 edges,
+- ``desc_ready``, ``gate_req_ready`` and ``fetch_rsp_ready`` are low at every edge at which ``core_rst_n`` is low,
+  the first one included, and ``fetch_req_valid`` is low from the second edge of a core reset on,
+- ``desc_ready`` is low in the two edges after a core reset and has risen by the 261st edge after the release
+  (tables cleared within 260 cycles, then one registered edge),
 - a store below ``1024 - NUM_LLID`` descriptors (by the bench's own count) takes a held descriptor within 4 cycles,
 - no read is issued in the 128 core cycles after a core reset, and none for a channel from the seventh edge of its
   reset to 128 cycles after it.
 
-The AXI readies must be low at every edge of an AXI reset and from the third AXI edge of a core reset. A read of an
-address without a register must answer SLVERR with data 0.
+The AXI readies must be low at every ``axi_clk_out`` edge at which ``axi_rst_n`` or ``core_rst_n`` is low, from the
+first edge of either reset on. A read of an address without a register must answer SLVERR with data 0. At a channel
+reset only the oldest grant of that channel, the one in hand-over, may be lost.
 
 Allowances
 ----------
@@ -113,6 +115,12 @@ here.
      - accepted for GATEs launched up to 30 ns after a ref reset, or 11 ref cycles and 30 ns after a load response
    * - frames lost at a channel reset
      - frames already read for that channel, and the eight oldest waiting frames of each LLID that may use it
+   * - reads at a channel reset
+     - reads for the channel may still be issued up to the sixth core edge of its reset
+   * - reads at a core reset
+     - ``fetch_req_valid`` may still be high at the first core edge of a core reset
+   * - frames after a channel mask change
+     - a frame may be read for a channel of the previous mask up to 2 us after the table write
    * - class of the next head
      - at most one other frame between a class 3 frame and the class 0 frame queued behind it
    * - idle before a ready frame
@@ -138,8 +146,9 @@ Runs
        read latency, then random lengths and latencies with grants
      - figures, counters after the drain
    * - ``idle``
-     - LLIDs enabled, no descriptors and no grants for 6 us
-     - idle words only, no read, counters at 0
+     - LLIDs enabled, no descriptors and no grants for 6 us, then every reset again with ``test_mode`` at 1 and four
+       frames and four grants
+     - idle words only, no read, counters at 0, then the frames and GATEs with every reset taken from its port
    * - ``reset_core``
      - core reset in mid-frame with AXI reads and writes running, then traffic again
      - reset values in the first access after release, frames cut with an error character, clean frames afterwards
@@ -153,15 +162,17 @@ Runs
      - one, two and three frames on one LLID and on a bonded LLID, two LLIDs on alternate channels with queues of
        one to three frames, and two class cases in one LLID
      - every frame once and in order, class 1 of another LLID ahead of a class 3 head, a class 0 frame behind a
-       class 3 frame not held back
+       class 3 frame not held back, the first three frames of an idle bonded LLID on alternate channels,
+       frame-start reads alternating between two busy channels (never three in a row), round robin over LLIDs 25
+       to 29, and no further deny for an LLID at rate 0 whose bucket stays negative
    * - ``shaping``
-     - the five scenarios of ``tests/cases/shaping.hex``, each after a core reset, as the note Test cases from the
+     - the eight scenarios of ``tests/cases/shaping.hex``, each after a core reset, as the note Test cases from the
        reference model describes
      - bytes per LLID and group in the window, and buckets, against the reference model
    * - ``capacity``
-     - scheduler off, the store filled over every LLID, then 16 LLIDs enabled
+     - scheduler off, the store filled over every LLID, then 16 LLIDs enabled, then every LLID enabled at rate 0
      - exactly ``1024 - NUM_LLID`` descriptors taken, ``desc_ready`` low while full and rising after a decision,
-       drops and ``QSTAT_DEPTH``
+       drops and ``QSTAT_DEPTH``, and ``CNT_DENY`` unchanged over 5 sweeps once every LLID has sent its one frame
    * - ``gate``
      - 120 grants with tx clocks 0.4% slow and 0.3% fast, GATEs mixed with data, two time loads during GATE traffic
        (the second from 0x1002 to 0x1234_0000)
@@ -171,16 +182,19 @@ Runs
        second read, back-to-back 64-byte frames, read requests held off 60% of the time
      - no spare idle word before a ready frame, no underrun
    * - ``ready_reset``
-     - each reset with valid held high, AXI reads and writes cut by a core reset at four delays, channel resets with
-       the block idle, core and channel resets with reads outstanding
-     - readies during each reset, answers to interrupted accesses, clean frames afterwards
+     - each reset with valid held high, a GATE cut by a core reset on each channel, AXI reads and writes cut by a
+       core reset at four delays, channel resets with the block idle, core and channel resets with reads outstanding
+     - readies during each reset, the error character of the cut GATE, answers to interrupted accesses, clean
+       frames afterwards
    * - ``regs``
      - every register and table
      - reset values, field widths, byte strobes, writes to read-only registers ignored, SLVERR on holes, table read
-       back, bucket fill by the sweep, counters, ``QSTAT_DEPTH``, ``STATUS``, ``TIME_NOW`` and ``TIME_LOAD``
+       back, bucket fill by the sweep, counters, ``QSTAT_DEPTH``, ``STATUS``, ``TIME_NOW``, ``TIME_LOAD``, and GATE
+       stamps on both channels after four more loads, chosen so that bit 3 of the offset between the loaded time and
+       the tick count takes both values
 
-Scenario byte counts in ``shaping.hex`` are written for ``NUM_LLID`` = 256. Since rates count per sweep period, the run
-scales them by 344 core cycles over the period that ``PARAMS`` reports.
+The expected values in ``shaping.hex`` hold for one ``NUM_LLID``, because rates count per sweep period. The file
+starts with that value, and ``shaping`` fails at once when ``PARAMS`` reports another.
 
 Figures
 -------
@@ -199,4 +213,4 @@ Figures
        divided by the tx cycles from the 4th frame start to the second last one. A channel that keeps every gap at
        the minimum reaches 1.0.
 
-Known failures are listed in ``tb/pending``, one row per run with its reason.
+Known failures are listed in ``signoff/pending``, one row per run with its reason.

@@ -10,6 +10,7 @@ SLOT_CYCLES = 4
 SLOT_NS = SLOT_CYCLES * CORE_NS
 
 MIN_FRAME = 64
+NUM_LLID = 240                  # RTL default
 
 # CONTROL CHARACTERS
 IDLE = 0x07
@@ -214,24 +215,24 @@ def stamp_within_one_tick(stamp, time_at_port, phy_offset):
 
 
 # BUCKET ARITHMETIC
-def sweep_period_cycles(num_llid=256):
+def sweep_period_cycles(num_llid=NUM_LLID):
     return SLOT_CYCLES * math.ceil(num_llid / 3)
 
 
-def sweep_period_slots(num_llid=256):
+def sweep_period_slots(num_llid=NUM_LLID):
     return sweep_period_cycles(num_llid) // SLOT_CYCLES
 
 
-def sweep_period_ns(num_llid=256):
+def sweep_period_ns(num_llid=NUM_LLID):
     return sweep_period_cycles(num_llid) * CORE_NS
 
 
-def rate_units(bits_per_second, num_llid=256):
+def rate_units(bits_per_second, num_llid=NUM_LLID):
     # table rate for a given line rate, in 1/16 byte per sweep period
     return round(bits_per_second / 8 * sweep_period_ns(num_llid) * 1e-9 * FRACTION)
 
 
-def rate_bits_per_second(units, num_llid=256):
+def rate_bits_per_second(units, num_llid=NUM_LLID):
     return units / FRACTION * 8 / (sweep_period_ns(num_llid) * 1e-9)
 
 
@@ -367,7 +368,7 @@ class Channel:
 
 
 class Scheduler:
-    def __init__(self, llids, groups, channels=None, loads=None, num_llid=256,
+    def __init__(self, llids, groups, channels=None, loads=None, num_llid=NUM_LLID,
                  faults=(), room_frames=8, fetch_ns=100.0, full_at_start=True):
         unknown = set(faults) - FAULTS
         if unknown:
@@ -585,7 +586,7 @@ class Scheduler:
 
 
 def predict(llids, groups, loads, warmup_cycles, window_cycles, channels=None,
-            num_llid=256, faults=(), watch=(), full_at_start=True):
+            num_llid=NUM_LLID, faults=(), watch=(), full_at_start=True):
     scheduler = Scheduler(llids, groups, channels, loads, num_llid=num_llid, faults=faults,
                           full_at_start=full_at_start)
     end_cycles = warmup_cycles + window_cycles

@@ -157,11 +157,13 @@ def test_stamp_error_wraps():
 
 # BUCKET ARITHMETIC
 def test_sweep_period_and_rate_unit():
+    assert hm.sweep_period_cycles() == 320
     assert hm.sweep_period_cycles(256) == 344
     assert hm.sweep_period_cycles(128) == 172
-    assert hm.rate_units(1e9) == 860
-    assert hm.rate_units(15e9) == 12900
-    assert hm.rate_bits_per_second(860) == pytest.approx(1e9)
+    assert hm.rate_units(1e9) == 800
+    assert hm.rate_units(15e9) == 12000
+    assert hm.rate_units(1e9, 256) == 860
+    assert hm.rate_bits_per_second(800) == pytest.approx(1e9)
     assert hm.rate_bits_per_second(1, 128) == pytest.approx(2.326e6, rel=1e-3)
     assert hm.channel_rate_bits_per_second(0x400) == pytest.approx(25.6e9)
 
@@ -223,10 +225,11 @@ def test_round_robin_within_class():
 
 def test_shaped_rate_is_met():
     rate = hm.rate_units(2e9)
+    period = hm.sweep_period_cycles()
     llids = {4: hm.LlidConfig(peak_rate=rate, peak_burst=20, channels=1)}
     scheduler, totals = hm.predict(llids, {0: hm.GroupConfig(rate=0xFFFF, burst=0xFFF)},
-                                   {4: hm.Load(length=256)}, 8 * 344, 64 * 344)
-    assert totals[4] == pytest.approx(2e9 / 8 * 64 * 430e-9, abs=rate / 16 + 3 * 256)
+                                   {4: hm.Load(length=256)}, 8 * period, 64 * period)
+    assert totals[4] == pytest.approx(2e9 / 8 * 64 * hm.sweep_period_ns() * 1e-9, abs=rate / 16 + 3 * 256)
 
 
 def test_unknown_fault_is_refused():
@@ -251,3 +254,39 @@ def test_scenario_1_sees_yellow_charging_committed():
 def test_scenario_2_sees_hints_ignoring_the_group():
     assert (gen_cases.BYTES_LLID, 200) in failing_checks(gen_cases.scenario_capped_groups,
                                                          ["hints_ignore_group"])
+
+
+def test_scenario_6_sees_a_sweep_write_dropping_a_charge():
+    caught = failing_checks(gen_cases.scenario_group_charge_at_visit, ["sweep_overwrites_charge"])
+    assert len(caught) >= 2
+
+
+def test_scenario_6_sees_group_refills_skipped_in_charge():
+    caught = failing_checks(gen_cases.scenario_group_charge_at_visit, ["skipped_refill_lost"])
+    assert len(caught) >= 3
+
+
+def test_scenario_7_sees_llid_refills_skipped_in_charge():
+    assert (gen_cases.BYTES_LLID, 90) in failing_checks(gen_cases.scenario_refill_during_charge,
+                                                        ["skipped_refill_lost"])
+
+
+def test_scenario_8_is_held_by_the_channel_buckets():
+    scenario = gen_cases.scenario_channel_buckets()
+    _, results = gen_cases.evaluate(scenario)
+    for kind, index, expected, tolerance in results:
+        mask = scenario["llids"][index].channels
+        assert expected == pytest.approx(gen_cases.channel_refill(scenario, mask) * scenario["window"], abs=tolerance)
+        assert gen_cases.channel_refill(scenario, mask) < gen_cases.line_bytes(scenario["loads"][index].length, mask)
+
+
+def test_scenarios_fit_the_sweep():
+    for build in gen_cases.SCENARIOS:
+        scenario = build()
+        assert max(scenario["llids"]) < hm.NUM_LLID
+        assert max(scenario["groups"]) < 64
+
+
+def test_line_rate_of_64_byte_frames():
+    # 10 words and 2.1875 idle words on average per frame
+    assert gen_cases.line_bytes(64, 1) == pytest.approx(320 * 1.25 / (12.1875 * 2.56) * 64)

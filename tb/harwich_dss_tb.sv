@@ -2,6 +2,7 @@ module harwich_dss_tb;
   import tb_pkg::*;
 
   // CLOCKS AND RESETS
+  logic test_mode = 1'b0;
   logic core_clk;
   logic tx0_clk;
   logic tx1_clk;
@@ -69,7 +70,7 @@ module harwich_dss_tb;
     .core_rst_n        (core_rst_n),
     .ref_clk           (ref_clk),
     .ref_rst_n         (ref_rst_n),
-    .test_mode         (1'b0),
+    .test_mode         (test_mode),
     .scan_en           (1'b0),
     .scan_in           (12'd0),
     .scan_out          (scan_out),
@@ -214,7 +215,7 @@ module harwich_dss_tb;
   // RUN SETTINGS
   string   test_name = "workload";
   real     core_period = 1.25;
-  real     sweep_ns = 430.0;
+  real     sweep_ns = 400.0;
   realtime watchdog_ns = 0.0;
   int      pointer_index = 0;
 
@@ -450,7 +451,7 @@ module harwich_dss_tb;
     end
     if (desc_ready !== 1'b1)
       bench::fail("desc_ready never rose after the core reset");
-    else if (cycles > 270)
+    else if (cycles > 261)
       bench::fail($sformatf("desc_ready rose %0d core cycles after the core reset", cycles));
     u_axi.read_ok(ADDR_STATUS, status);
     if (!status[0])
@@ -601,6 +602,29 @@ module harwich_dss_tb;
     check_counters();
     if (u_monitor0.data_frames + u_monitor1.data_frames + u_monitor0.gate_frames + u_monitor1.gate_frames != 0)
       bench::fail("frames sent in the idle run");
+
+    // a little traffic with test_mode at 1, every reset taken from its port
+    test_mode = 1'b1;
+    fork
+      u_clocks.drive_reset("ref", 1'b0);
+      u_clocks.drive_reset("tx0", 1'b0);
+      u_clocks.drive_reset("tx1", 1'b0);
+      u_clocks.drive_reset("axi", 1'b0);
+      u_clocks.drive_reset("core", 1'b0);
+    join
+    #20.0;
+    start_up();
+    configure_common();
+    open_llid(1, 2'b01);
+    open_llid(2, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    for (int i = 0; i < 4; i++) begin
+      queue_frame(1 + i % 2, random_length(64, 600));
+      queue_grant(i % 2, i);
+    end
+    wait_drain(4000.0);
+    check_counters();
   endtask
 
   // ORDER
@@ -620,6 +644,9 @@ module harwich_dss_tb;
     int position_first;
     int position_second;
     int order[$];
+    int first;
+    logic [31:0] denied_before;
+    logic [31:0] denied_after;
     watchdog_ns = 80000.0;
     start_up();
     configure_common();
@@ -684,14 +711,62 @@ module harwich_dss_tb;
     if (position_second - position_first > 2)
       bench::fail($sformatf("class 0 frame sent %0d frames after the class 3 frame ahead of it; other LLIDs held class 3",
                      position_second - position_first - 1));
+
+    // a bonded LLID alternates between two idle channels
+    first = frames.size();
+    load_then_enable({12}, {4});
+    for (int i = first + 1; i < first + 3; i++) begin
+      if (frames[i].channel == frames[i - 1].channel)
+        bench::fail($sformatf("frames %0d and %0d of bonded LLID 12 both went to channel %0d with both channels idle",
+                              i - 1, i, frames[i].channel));
+    end
+
+    // frame-start reads alternate while both channels have work
+    first = read_channels.size();
+    load_then_enable({5, 9}, {4, 4});
+    for (int i = first + 2; i < first + 8; i++) begin
+      if (read_channels[i] == read_channels[i - 1] && read_channels[i] == read_channels[i - 2])
+        bench::fail($sformatf("three frames in a row read for channel %0d while both channels had work",
+                              read_channels[i]));
+    end
+
+    // round robin over LLIDs in the upper half of a pick group
+    for (int llid = 25; llid < 30; llid++)
+      open_llid(llid, 2'b01);
+    wait_sweeps(2);
+    order = sent_order[0];
+    load_then_enable({25, 26, 27, 28, 29}, {3, 3, 3, 3, 3});
+    for (int i = order.size() + 1; i < sent_order[0].size() && i < order.size() + 10; i++) begin
+      for (int back = 1; back < 5 && i - back >= order.size(); back++) begin
+        if (frames[sent_order[0][i]].llid == frames[sent_order[0][i - back]].llid)
+          bench::fail($sformatf("LLID %0d served again after %0d frames while five LLIDs of its class waited",
+                                frames[sent_order[0][i]].llid, back - 1));
+      end
+    end
+
+    // an LLID whose bucket stays negative is not tried again
+    configure_llid(30, llid_word(0, 0, 0, 0, 0, 2'b01), 0);
+    wait_sweeps(2);
+    for (int n = 0; n < 3; n++)
+      queue_frame(30, 64);
+    wait_source_empty();
+    wait_sweeps(3);
+    u_axi.read_ok(ADDR_CNT_DENY, denied_before);
+    keep_backlog({5, 9}, 64, 256, 2, $realtime + 3000.0);
+    u_axi.read_ok(ADDR_CNT_DENY, denied_after);
+    bench::note($sformatf("CNT_DENY %0d before and %0d after 3 us with LLID 30 at rate 0", denied_before, denied_after));
+    if (denied_after != denied_before)
+      bench::fail($sformatf("CNT_DENY rose from %0d to %0d while only an LLID with rate 0 and a negative bucket waited",
+                            denied_before, denied_after));
+    if (llid_waiting[30].size() != 2)
+      bench::fail($sformatf("LLID 30 with rate 0 sent %0d frames, expected one", 3 - llid_waiting[30].size()));
+    wait_drain(4000.0);
     check_counters();
   endtask
 
   // SHAPING
   // The scenarios, expected byte counts and tolerances come from the reference model, as its note on the test
-  // cases describes. They are written for NUM_LLID = 256. Rates count per sweep period, so byte counts scale with the period that
-  // PARAMS reports.
-  real model_sweep_ns = 430.0;
+  // cases describes.
   logic [63:0] shaping_words[0:4095];
   int          shaping_at;
 
@@ -823,10 +898,6 @@ module harwich_dss_tb;
           measured = (kind == 2) ? longint'($signed(buckets[31:0])) : longint'($signed(buckets[63:32]));
         end
       endcase
-      if (kind < 2) begin
-        expected = longint'(real'(expected) * model_sweep_ns / sweep_ns);
-        tolerance = longint'(real'(tolerance) * model_sweep_ns / sweep_ns);
-      end
       bench::note($sformatf("shaping scenario %0d check %0d of %0d: measured %0d, expected %0d +/- %0d", number,
                             kind, index, measured, expected, tolerance));
       if (measured > expected + tolerance || measured < expected - tolerance)
@@ -838,7 +909,8 @@ module harwich_dss_tb;
 
   task automatic run_shaping();
     int scenarios;
-    watchdog_ns = 250000.0;
+    int generated_for;
+    watchdog_ns = 320000.0;
     for (int i = 0; i < 4096; i++)
       shaping_words[i] = 'x;
     $readmemh("tests/cases/shaping.hex", shaping_words);
@@ -849,10 +921,13 @@ module harwich_dss_tb;
     start_up();
     configure_common();
     shaping_at = 0;
+    generated_for = int'(next_shaping_word());
     scenarios = int'(next_shaping_word());
-    if (num_llid != 256)
-      bench::note($sformatf("NUM_LLID is %0d, so expected byte counts are scaled by %0.4f", num_llid,
-                            model_sweep_ns / sweep_ns));
+    if (generated_for != num_llid) begin
+      bench::fail($sformatf("tests/cases/shaping.hex was generated for NUM_LLID = %0d, the design has %0d",
+                            generated_for, num_llid));
+      return;
+    end
     repeat (scenarios)
       run_scenario();
   endtask
@@ -861,7 +936,10 @@ module harwich_dss_tb;
   task automatic run_capacity();
     int capacity;
     int held;
+    logic [31:0] denied_before;
+    logic [31:0] denied_after;
     logic [31:0] depth;
+    logic [31:0] allowed;
     watchdog_ns = 60000.0;
     start_up();
     configure_common();
@@ -912,6 +990,34 @@ module harwich_dss_tb;
     if (u_desc.backlog() >= held)
       bench::fail("desc_ready did not rise after decisions freed slots");
     wait_drain(20000.0);
+
+    // every LLID at rate 0 sends one frame and is not tried again
+    set_control(0);
+    for (int llid = 0; llid < 16; llid++) begin
+      queue_frame(llid, 64);
+      queue_frame(llid, 64);
+    end
+    wait_source_empty();
+    for (int llid = 0; llid < num_llid; llid++)
+      configure_llid(llid, llid_word(0, 0, 0, 0, 0, llid[0] ? 2'b10 : 2'b01), 0);
+    set_control(1);
+    wait_sweeps(2);
+    u_axi.read_ok(ADDR_CNT_DENY, denied_before);
+    wait_sweeps(5);
+    u_axi.read_ok(ADDR_CNT_DENY, denied_after);
+    bench::note($sformatf("CNT_DENY %0d before and %0d after 5 sweeps with every LLID at rate 0", denied_before,
+                          denied_after));
+    if (denied_after != denied_before)
+      bench::fail($sformatf("CNT_DENY rose from %0d to %0d while every LLID had rate 0 and a negative bucket",
+                            denied_before, denied_after));
+
+    // the channels take about nine sweeps to send one frame of every LLID
+    for (int i = 0; i < 20; i++) begin
+      u_axi.read_ok(ADDR_CNT_ALLOW, allowed);
+      if (allowed == frames_started)
+        break;
+      wait_sweeps(1);
+    end
     check_counters();
   endtask
 
@@ -1220,6 +1326,7 @@ module harwich_dss_tb;
   task automatic run_ready_reset();
     int llids[$];
     int slverr_count;
+    int aborted_before;
     watchdog_ns = 60000.0;
     start_up();
     traffic_setup(llids);
@@ -1252,6 +1359,23 @@ module harwich_dss_tb;
       end
     join
     wait_drain(6000.0);
+
+    // a GATE cut by a core reset, on each channel
+    for (int channel = 0; channel < 2; channel++) begin
+      aborted_before = channel == 0 ? u_monitor0.aborted_frames : u_monitor1.aborted_frames;
+      for (int i = 0; i < 4; i++)
+        queue_grant(channel, 40 + i);
+      for (int i = 0; i < 4000 && !(channel == 0 ? u_monitor0.in_gate_frame() : u_monitor1.in_gate_frame()); i++)
+        @(posedge core_clk);
+      u_grants.flush();
+      wait_cycles(3);
+      core_reset_pulse(20.0);
+      wait_initialised();
+      if ((channel == 0 ? u_monitor0.aborted_frames : u_monitor1.aborted_frames) == aborted_before)
+        bench::fail($sformatf("the core reset cut no GATE on channel %0d", channel));
+      llids.delete();
+      traffic_setup(llids);
+    end
 
     // AXI accesses interrupted by a core reset
     slverr_count = 0;
@@ -1454,6 +1578,17 @@ module harwich_dss_tb;
     u_axi.read_ok(ADDR_TIME_NOW, data);
     if (!bench::time_now_fits(data, base_before, time_base))
       bench::fail($sformatf("TIME_NOW reads %h after a load, expected about %h", data, time_base + delta_now[0]));
+
+    // GATE stamps on both channels after loads. The offsets put bit 3 of the distance between the loaded
+    // time and the tick count at both values, whatever the few ticks the load takes to land.
+    for (int load = 0; load < 4; load++) begin
+      load_time(time_base + 32'h0123_4560 + 32'(12 - 4 * load));
+      #(12.0 * u_clocks.ref_period + 100.0);
+      for (int i = 0; i < 4; i++)
+        queue_grant(i % 2, 200 + i);
+      wait_drain(4000.0);
+    end
+    check_counters();
   endtask
 
   // RUN SELECTION

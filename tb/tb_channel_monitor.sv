@@ -357,6 +357,10 @@ module tb_channel_monitor #(
     return state == DATA;
   endfunction
 
+  function automatic bit in_gate_frame();
+    return state == GATE;
+  endfunction
+
   // FIGURES
   // Frame words plus required idle words per tx cycle, from the start of frame first to the start of frame last.
   function automatic real words_per_cycle(int first, int last);

@@ -106,6 +106,7 @@ package tb_pkg;
   int     grants_taken;
   int     gates_sent[2];
   int     sent_order[2][$];
+  int     read_channels[$];       // channel of every frame-start read, in order
   int     llid_in_source[256];
   int     llid_taken[256];
   int     llid_on_port[256];
@@ -310,6 +311,7 @@ package tb_pkg;
       frames[id].channel = channel;
       frames[id].first_request_at = $realtime;
       channel_jobs[channel].push_back(id);
+      read_channels.push_back(channel);
       descriptors_stored--;
       frames_started++;
       fetch_frame[channel] = id;
@@ -378,7 +380,7 @@ package tb_pkg;
         frames[channel_jobs[channel][i]].lost = 1;
       channel_jobs[channel].delete();
       mark_decided_frames(channel);
-      for (int i = 0; i < grants[channel].size() && i < 2; i++)
+      for (int i = 0; i < grants[channel].size() && i < 1; i++)
         grants[channel][i].may_be_lost = 1;
     endfunction
 
@@ -592,6 +594,7 @@ package tb_pkg;
         gates_sent[channel] = 0;
         sent_order[channel].delete();
       end
+      read_channels.delete();
       abort_until = -1.0;
       olt_mac = '0;
       phy_offset = '0;

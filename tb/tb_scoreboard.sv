@@ -24,7 +24,7 @@ module tb_scoreboard (
   import tb_pkg::*;
 
   localparam int FLUSH_CYCLES = 128;
-  localparam int INIT_CYCLES = 270;     // table clearing plus the reset synchronizer
+  localparam int INIT_CYCLES = 261;     // tables cleared within 260 cycles of the release, then a registered ready
 
   bit     enabled = 0;
   bit     store_count_exact = 0;        // no decision runs, so the bench count of stored descriptors is exact
@@ -34,7 +34,6 @@ module tb_scoreboard (
   longint since_tx_release[2] = '{1000000, 1000000};
   bit     ready_seen = 0;
   int     stalled = 0;
-  int     axi_core_low_edges = 0;
   realtime first_frame_requests[$];     // times of frame-start read requests, for the decision rate
 
   // RESET EVENTS
@@ -142,10 +141,8 @@ module tb_scoreboard (
   end
 
   // AXI READIES
-  // The slave sees a core reset through a synchronizer, so the first two AXI edges of a core reset are exempt.
   always @(posedge axi_clk) begin
-    axi_core_low_edges = (core_rst_n !== 1'b1) ? axi_core_low_edges + 1 : 0;
-    if (enabled && (axi_rst_n !== 1'b1 || axi_core_low_edges > 2)) begin
+    if (enabled && (axi_rst_n !== 1'b1 || core_rst_n !== 1'b1)) begin
       if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
         bench::fail($sformatf("AXI readies %b%b%b are not low during %s reset", axi_awready, axi_wready, axi_arready,
                        (axi_rst_n !== 1'b1) ? "an AXI" : "a core"));
