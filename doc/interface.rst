@@ -244,9 +244,12 @@ at 0. Every word that carries a frame lane (start, data and end words) adds 14 t
 below 64. Only then may the next start word follow. A frame of W words is therefore followed by ceil((14 W - 63)/64) idle
 words or one, whichever is more, with the remainder carried into the next frame. A channel sending back to back frames
 under this rule sends one word in every tx cycle with no other gap, which is the sense of ``tx_words_per_cycle`` = 1.0.
+A frame whose first read was taken 125 ns or more before the previous frame ends follows it at this minimum gap.
 
 GATE frames. A grant is sent as a 64-byte MPCPDU with the grant's LLID in the start word. It is inserted at the next frame
-boundary, ahead of a data frame that is waiting, and follows the same idle rule.
+boundary, ahead of a data frame that is waiting, and follows the same idle rule. A grant taken 200 ns or more before a
+frame boundary is sent at that boundary. After a time load or a ref reset this holds from 300 ns after the new time has
+reached the channel.
 
 .. list-table:: GATE MPCPDU, byte offsets
    :header-rows: 1
@@ -297,7 +300,8 @@ at least 12.8 ns apart, and a write during a ref reset or in the 8 ref cycles af
 Timestamp. The timestamp equals the MPCP time at
 the tx edge where the GATE's start word is on the channel port, plus ``PHY_OFFSET``, within one tick. The channel samples
 its copy of MPCP time a fixed number of tx cycles (at most 5) before the start word and adds ``PHY_OFFSET`` plus one tick
-to cover the synchronizer lag.
+to cover the synchronizer lag. A GATE that starts within 30 ns after ``ref_rst_n`` is asserted, or after a load takes
+effect, may carry the old time.
 
 AXI4-Lite port
 --------------
@@ -521,13 +525,15 @@ Where requests meet
      - Outcome
    * - the same LLID in consecutive decision slots
      - allowed while it has frames not yet in a decision. Each decision takes the next frame in order. If one is denied,
-       every younger decision of that LLID still in flight is cancelled and its frame stays queued
+       every younger decision of that LLID still in flight is cancelled and its frame stays queued. The class of the
+       LLID's next frame takes effect at most one decision after the frame ahead of it was picked
    * - enqueue and dequeue of one LLID in one cycle
      - both take effect. A descriptor taken while the LLID's last frame is being sent is queued behind it and can be picked
        from the next decision slot
    * - configuration write to an LLID, group or channel that is in a decision
      - the decision finishes with the values it read. A new rate or burst acts from the sweep's next visit, a new channel
-       mask or group from the next pick. A frame already picked leaves on the channel it was picked for
+       mask or group from the next pick. A frame already picked leaves on the channel it was picked for, and is read
+       within 2 us of the write
    * - a GATE and a data frame at the same frame boundary
      - the GATE goes first
    * - a time load or a ref reset during GATE traffic
@@ -549,17 +555,21 @@ Resets of one domain
      - First access after release
    * - ``core_rst_n``
      - All queues, tables, counters and registers return to reset values. The tables are cleared in the first 260 core
-       cycles after release. Both channels end a frame in progress with an error character and send idle; frames in
-       the FIFOs and grants not yet sent are dropped. Read data requested before the reset is taken and discarded for
-       128 core cycles after release, and no read is issued in that time. An AXI access already taken is answered with
-       SLVERR; ``axi_awready``, ``axi_wready`` and ``axi_arready`` stay low while the core is in reset. ``axi_clk_out``
-       keeps running.
+       cycles after release. Both channels end a frame in progress with an error character within 60 ns of the
+       assertion and send idle; frames in the FIFOs and grants not yet sent are dropped. ``fetch_req_valid`` is low from
+       the second core edge of the reset, and the data of a request taken at the first edge is discarded with the rest:
+       read data requested before the reset is taken and discarded for 128 core cycles after release, and no read is
+       issued in that time. An accepted AXI access whose response is already valid completes OKAY with its data; every
+       other accepted access is answered with SLVERR and data 0. ``axi_awready``, ``axi_wready`` and ``axi_arready``
+       are low from the first ``axi_clk_out`` edge at which ``core_rst_n`` is low until the core is out of reset.
+       ``axi_clk_out`` keeps running.
      - ``desc_ready`` rises when the tables are cleared; the first descriptor is then taken. An AXI access in the first
        cycle reads reset values
    * - ``tx0_rst_n`` (likewise ``tx1_rst_n``)
-     - Channel 0 sends idle. Its FIFO is emptied on both sides, frames decided for it and not yet sent are dropped, and
-       a grant in hand-over to it is dropped. Its read data requested before the reset is discarded for 128 core cycles
-       after release and no read is issued for it in that time. No decision picks channel 0 until then; bonded LLIDs use
+     - Channel 0 sends idle. Its FIFO is emptied on both sides, frames decided for it and not yet sent are dropped (at
+       most eight waiting and the one being read), and a grant in hand-over to it is dropped. Its read data requested
+       before the reset is discarded for 128 core cycles after release, and no read is issued for it from the seventh
+       core edge of its reset until then. No decision picks channel 0 until then; bonded LLIDs use
        channel 1. Channel 1 is unaffected.
      - the first word is idle; the next frame for channel 0 is sent complete
    * - ``ref_rst_n``
