@@ -262,8 +262,10 @@ value. The bit-to-bit skew of the bus must stay under 1.0 ns, which the constrai
 the routed design.
 
 A load from ``TIME_LOAD`` or a ref reset changes many bits at once, so it is never sent over the Gray bus. The new value
-crosses as held data behind a synchronized toggle. Each receiver holds its last value until the new one arrives, and the
-channels start no GATE in the meantime.
+crosses as held data: the Gray bus carries a free tick count, and MPCP time is that count plus a held base. A load
+changes only the base, and a ref reset drops a synchronized ready level until every receiver holds. Each receiver holds
+its last value until the new one arrives, and the channels start no GATE in the meantime. The channel note gives the
+details.
 
 Clocks
 ------
