@@ -54,3 +54,13 @@ Runs
      - 0
      - 8,231
      - r03_first_signoff.rst
+   * - S2
+     - commit 5db2962
+     - routed, GDS, whole sign-off
+     - +33 ps (SS)
+     - 0
+     - +4.9 ps (FF, shift)
+     - none
+     - 0
+     - 8,418
+     - r04_second_signoff.rst
