@@ -168,7 +168,7 @@ idle-power:
 	$(call idle_power,$(CHECK_STAGE),$(CHECK_DIR)/power)
 
 # SIGN-OFF AND CONTINUOUS INTEGRATION
-# ci is the test command: the model's own tests, the sign-off command on the sources (lock, design, bench and
+# ci is the test command: the model's own tests, the sign-off command on the sources (lock, design, bench, coverage and
 # mutants), the flow through placement with its floorplan check, the equivalence of the placed netlist, the
 # four-state reset simulation and the early sign-off of the placed DEF. signoff builds the GDS, runs the project's
 # own scripts on the final stage and then the whole sign-off command.
@@ -183,7 +183,7 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
 
 ci: model-test
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
 	$(MAKE) --no-print-directory xprop

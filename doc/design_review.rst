@@ -89,7 +89,7 @@ Plan review
      - serious
      - Sweep visits and charges share one in-order read-modify-write pipeline per bucket macro, with forwarding of
        every older write, so neither write can lose the other.
-     - ``+test=shaping``, scenario 3
+     - ``+test=shaping``, scenarios 3 and 6
    * - 12
      - Decisions read the rate macro for the group and the sweep takes the other three cycles, so table writes hang or
        stretch the sweep period.
@@ -156,7 +156,7 @@ Second review
      - serious
      - No visit is skipped. Sweep visits and charges go through one in-order pipeline per bucket macro with full
        forwarding, so a refill that meets a charge is added with it, on a deny too.
-     - ``+test=shaping``, scenario 4
+     - ``+test=shaping``, scenarios 4 and 7
    * - R5
      - A tx0 reset while the fetch gate is closed resets only the read pointer, so the channel later sends 20 stale
        words as a frame.
@@ -174,11 +174,10 @@ Second review
 Coverage notes
 --------------
 
-* Findings 11 and R4 need a charge in the same slot as the sweep visit of the same entry. The sweep refills an entry
-  once per period, and a backlogged LLID or group then spends that refill within the period, so in the reference
-  model these visits rarely meet a charge. The model with the fault injected gives the same byte counts in scenarios 3
-  and 4 as without it. Those two scenarios therefore show that the rates are met, but they do not force the
-  collision.
-* Scenarios 1 and 2 do catch their faults in the model. With yellow frames charging the committed bucket, the
-  committed bucket check of scenario 1 fails. With hints set regardless of the group, LLID 200 of scenario 2 gets
-  about 1% of its rate.
+* Findings 11 and R4 need a charge in the same slot as the sweep visit of the same entry, which scenarios 3 and 4 seldom
+  produce. Scenario 6 places each group's sweep visit two to five slots after that of its one bonded LLID, so a charge
+  is in flight at every group visit, and scenario 7 holds a bonded LLID at the line rate, so that a lost refill lowers
+  its rate. Both fail on copies of the RTL with the shaper's forwarding removed, where scenarios 3 and 4 still pass.
+* Scenarios 1 and 2 catch their faults in the model. With yellow frames charging the committed bucket, the committed
+  bucket check of scenario 1 fails. With hints set regardless of the group, LLID 200 of scenario 2 gets about 1% of its
+  rate.
