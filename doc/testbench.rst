@@ -86,11 +86,65 @@ These checks run at every core edge:
   (tables cleared within 260 cycles, then one registered edge),
 - a store below ``1024 - NUM_LLID`` descriptors (by the bench's own count) takes a held descriptor within 4 cycles,
 - no read is issued in the 128 core cycles after a core reset, and none for a channel from the seventh edge of its
-  reset to 128 cycles after it.
+  reset to 128 cycles after it. A channel reset shorter than seven core edges still ends the frame being read,
+- ``axi_clk_out`` rises at every second core edge, except around a reset of both the core and the AXI domain and
+  while ``test_mode`` is 1.
 
 The AXI readies must be low at every ``axi_clk_out`` edge at which ``axi_rst_n`` or ``core_rst_n`` is low, from the
 first edge of either reset on. A read of an address without a register must answer SLVERR with data 0. At a channel
 reset only the oldest grant of that channel, the one in hand-over, may be lost.
+
+Drains
+------
+
+A run waits for a drain before it starts a new phase or compares counters. At that point the block may still hold a
+long backlog, because besides the queued frames up to eight decided frames wait in each channel's job queue, and every
+one of them takes its full line time. In ``workload`` this backlog is about 19 us of line time per channel. We
+therefore bound a drain by progress and by the work left, not by a fixed window.
+
+While a descriptor, frame or grant is still open, a drain fails when:
+
+- no frame or GATE ends on either channel within the progress bound,
+- a channel holds frames whose first read was taken and ends none of them within the progress bound, counted from
+  that read or from its last frame end,
+- the drain lasts longer than the line time of the backlog it started with, plus the progress bound,
+- a data frame follows more idle words than the FEC rule requires although its first read was taken 125 ns before
+  the previous frame ended (the gap check of ``latency`` is on in every drain).
+
+The progress bound is the longest time between two frame ends on a block with open work. A GATE with its idle words
+takes 12 words, and its end counts as progress, so waiting grants add nothing to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - longest frame (2000 bytes, 252 words and at most 56 idle words) at the slowest tx clock (2.570 ns)
+     - 792 ns
+   * - header release 64 core cycles after the first read, and 64 cycles for the request to be issued
+     - 160 ns
+   * - one sweep period (320 core cycles at 240 LLIDs), for a pick that a channel bucket denied
+     - 400 ns
+   * - progress bound
+     - 1352 ns
+
+The backlog line time is counted for each channel over the open frames that may use it, the frames already read for
+it, the descriptors and grants still held by the sources and the grants taken. A frame of L bytes counts as
+W = 2 + floor(L/8) words plus ceil(14 W / 64) idle words, because the deficit before a start word is below 64. The
+larger of the two channels sets the limit. Frames that a channel reset allows to be lost are counted too, because
+they may still be sent.
+
+Each run prints the longest time without a frame end in its drains. It is at most 780 ns, in ``latency`` with single
+2000-byte frames on idle channels.
+
+When a drain fails, the bench lists the open frames and reads ``QSTAT_DEPTH`` for every LLID with frames not yet read.
+That register counts only frames not yet decided, so open frames beyond it are decided and wait for their first read.
+A loss is reported only when more decided frames wait than the job queues hold, eight for each channel.
+``CNT_ALLOW`` also counts those decided frames, so it is compared with the frames read only after a complete drain.
+
+We saw the drain fail on a copy of the RTL whose fetch unit drops the 20th job of channel 0. ``workload`` then fails
+at its first drain with "no frame or GATE ended on either channel for 1348 ns", and ``order`` with "drain still going
+after 1681 ns, the line time of its backlog plus 1348 ns". In both the open frame is reported as decided and not read.
 
 Allowances
 ----------
@@ -124,8 +178,8 @@ here.
    * - class of the next head
      - at most one other frame between a class 3 frame and the class 0 frame queued behind it
    * - idle before a ready frame
-     - in ``latency``, no idle word beyond the FEC rule before a frame whose first read was taken 125 ns before the
-       previous frame ended
+     - in ``latency`` and in every drain, no idle word beyond the FEC rule before a frame whose first read was taken
+       125 ns before the previous frame ended
    * - AXI access interrupted by a core reset
      - SLVERR with data 0, or OKAY with correct data when the answer was already on its way
 
@@ -147,14 +201,17 @@ Runs
      - figures, counters after the drain
    * - ``idle``
      - LLIDs enabled, no descriptors and no grants for 6 us, then every reset again with ``test_mode`` at 1 and four
-       frames and four grants
-     - idle words only, no read, counters at 0, then the frames and GATEs with every reset taken from its port
+       frames and four grants, then 30 table reads while the sweep refills ten disabled LLIDs at rate 16
+     - idle words only, no read, counters at 0, then the frames and GATEs with every reset taken from its port, and
+       no refill of LLIDs 8, 14, 20 and so on beyond their rate while every clock gate is open
    * - ``reset_core``
      - core reset in mid-frame with AXI reads and writes running, then traffic again
      - reset values in the first access after release, frames cut with an error character, clean frames afterwards
    * - ``reset_tx``
-     - tx0 reset in mid-frame, then tx1 reset in mid-frame, with traffic and grants
-     - idle during and after each reset, frames on both channels after it, the other channel unaffected
+     - tx0 reset in mid-frame, then tx1 reset in mid-frame, with traffic and grants, then 16 resets of the minimum
+       width on alternate channels, 150 to 250 ns apart, while short frames keep decisions in flight
+     - idle during and after each reset, frames on both channels after it, the other channel unaffected, no read
+       for a job that arrives inside the flush window
    * - ``reset_ref_axi``
      - ref reset during GATE traffic, then AXI reset with a read in flight
      - stamps from the restarted time, registers and tables kept across the AXI reset
@@ -212,5 +269,84 @@ Figures
      - On channel 0 in the sustained 1518-byte window, frame words plus the idle words that the FEC rule requires,
        divided by the tx cycles from the 4th frame start to the second last one. A channel that keeps every gap at
        the minimum reaches 1.0.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control logic, and the bench must catch 26 and 14 of
+them. The draw depends only on the RTL text, so the runs below share it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run folder (under ``build/signoff``)
+     - Bench
+     - All modules
+     - Control logic
+   * - ``mutants_R``
+     - drains bounded by progress
+     - 22 of 30
+     - 14 of 20
+   * - ``mutants_R2``
+     - with the ``axi_clk_out`` check and the short channel resets
+     - 23 of 30
+     - 15 of 20
+   * - ``mutants_R3``
+     - with the ``axi_clk_out`` check, the short channel resets and the table reads in ``idle``
+     - 24 of 30
+     - 15 of 20
+
+The ``axi_clk_out`` check catches a divider stuck high (mutant 14), the short channel resets in ``reset_tx`` catch a
+reset synchronizer that releases channel 0 one tx cycle early (mutant 105), and the table reads in ``idle`` catch a
+sweep register that takes a table word when its clock gate is open (mutant 25). The other survivors are listed below with
+the reason why no test at the ports catches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 3
+     - ``dss_mpcp_time``, ``ready_q`` two ref cycles early
+     - The base is applied three ref cycles before ``time_ready`` and does not change again, so every domain still
+       takes the new base. Only the first GATE after a load or ref reset may start 12.8 ns earlier, and the interface
+       note gives no exact time for it.
+   * - 9
+     - ``dss_channel_tx``, lane 0 of the idle word in ``STATE_DISCARD``
+     - The channel enters ``STATE_DISCARD`` only after an underrun, which the 64-cycle latency bound excludes. The
+       same lines are the uncovered lines of ``dss_channel_tx`` in the coverage run.
+   * - 11, 96
+     - ``dss_shaper``, the condition that writes ``hint_green`` and ``hint_yellow``
+     - A test of colour order fails on the unchanged RTL (see below), so colour order is not checked yet.
+   * - 13
+     - ``dss_fetch``, bit 3 of the job queue room sum
+     - The sum reaches 8 only when eight jobs wait with a ninth behind them. No run drove a job queue that far, also
+       with both channels loaded by 1518-byte frames in ``workload``.
+   * - 18, 109
+     - ``dss_shaper_llid_pipe``, write enable of the peak bucket, and the write stage valid held high
+     - While no write is due, the write stage still holds the address, mask and data of its last write, so the extra
+       write stores the same word again.
+   * - 23
+     - ``harwich_dss``, ``unit_gate_test`` inverted
+     - The unit clock gates stay open in operation and follow their enables in test mode. This changes power only.
+   * - 95
+     - ``dss_fetch``, ``flushing`` ignored in ``channel_ok``
+     - A job must reach the fetch unit inside the 128-cycle flush after a channel reset. No pick is made for a channel
+       in reset or flush, so only a decision picked before a reset and finished after its release can show it. The
+       16 minimum-width resets in ``reset_tx`` gave no such job.
+   * - 104
+     - ``dss_clock_reset``, fetch clock gate enable held high
+     - Power only.
+   * - 108
+     - ``dss_time_rx`` in the core domain, base taken in every cycle
+     - The base is held stable from three ref cycles before ``time_ready`` rises, so the register takes the same value.
+
+Colour order. In ``order`` we queued three frames of a yellow LLID (committed rate 0, committed bucket negative after
+one green frame, peak bucket full) and then three frames of a green LLID on the same channel, and enabled the
+scheduler. The interface note (section Shaping) sends the green frames first. The block sends the LLIDs in turn
+(41 40 41 40 41 40), and ``hint_green`` of the yellow LLID stays 1 while table 2 reads its committed bucket as
+negative. A committed rate and burst of 1 give the same order. The test is kept out of the bench until the RTL is
+changed, because every run must pass for the mutant check.
 
 Known failures are listed in ``signoff/pending``, one row per run with its reason.

@@ -225,6 +225,7 @@ module harwich_dss_tb;
     int          table_number;
     int          index;
     bit          write;
+    bit          data_loaded;      // TABLE_DATA already holds the word
     logic [63:0] word;
   } table_request_t;
 
@@ -233,12 +234,14 @@ module harwich_dss_tb;
   int             tables_done = 0;
   logic [63:0]    table_results[int];
 
-  task automatic table_access(input int table_number, input int index, input bit write, inout logic [63:0] word);
+  task automatic table_access(input int table_number, input int index, input bit write, inout logic [63:0] word,
+                              input bit data_loaded = 0);
     table_request_t request;
     int ticket;
     request.table_number = table_number;
     request.index = index;
     request.write = write;
+    request.data_loaded = data_loaded;
     request.word = word;
     ticket = table_tickets;
     table_tickets++;
@@ -259,7 +262,7 @@ module harwich_dss_tb;
       while (table_queue.size() == 0)
         @(posedge core_clk);
       request = table_queue.pop_front();
-      if (request.write) begin
+      if (request.write && !request.data_loaded) begin
         u_axi.write_ok(ADDR_TABLE_LO, request.word[31:0]);
         u_axi.write_ok(ADDR_TABLE_HI, request.word[63:32]);
       end
@@ -292,10 +295,10 @@ module harwich_dss_tb;
     return {mask, 6'(group), 12'(peak_burst), 12'(committed_burst), 16'(peak_rate), 16'(committed_rate)};
   endfunction
 
-  task automatic configure_llid(input int llid, input logic [63:0] word, input bit drains = 1);
+  task automatic configure_llid(input int llid, input logic [63:0] word, input bit drains = 1, input bit data_loaded = 0);
     logic [63:0] value;
     value = word;
-    table_access(0, llid, 1, value);
+    table_access(0, llid, 1, value, data_loaded);
     bench::set_llid(llid, word, drains);
   endtask
 
@@ -386,18 +389,97 @@ module harwich_dss_tb;
     end
   endtask
 
-  task automatic wait_drain(input realtime limit);
-    realtime deadline;
-    deadline = $realtime + limit;
-    while ($realtime < deadline) begin
-      if (u_desc.backlog() == 0 && u_grants.backlog() == 0 && bench::frames_outstanding() == 0
-          && bench::grants_outstanding() == 0 && u_monitor0.between_frames() && u_monitor1.between_frames())
-        break;
-      #20.0;
+  // DRAIN
+  bit      drained = 1;
+  realtime longest_stall = 0.0;
+
+  function automatic real slowest_tx_period();
+    return (u_clocks.tx0_period > u_clocks.tx1_period) ? u_clocks.tx0_period : u_clocks.tx1_period;
+  endfunction
+
+  // Longest time between two frame ends while work is open: the longest frame with its idle words, the header
+  // release 64 cycles behind the first read plus 64 cycles for the request, and one sweep period for a pick
+  // that a channel bucket denied. A GATE ends well within this, so waiting grants add nothing.
+  function automatic realtime progress_limit();
+    return real'(bench::line_words(2000)) * slowest_tx_period() + 128.0 * core_period + sweep_ns;
+  endfunction
+
+  function automatic realtime backlog_time();
+    longint words[2];
+    logic [63:0] word;
+    for (int channel = 0; channel < 2; channel++) begin
+      words[channel] = bench::open_words(channel);
+      for (int i = 0; i <= u_desc.waiting.size(); i++) begin
+        if (i == u_desc.waiting.size() && !desc_valid)
+          break;
+        word = (i == u_desc.waiting.size()) ? desc_data : u_desc.waiting[i];
+        if (llid_mask[word[63:56]][channel])
+          words[channel] += bench::line_words(int'(word[42:32]));
+      end
+      for (int i = 0; i < u_grants.backlog(); i++)
+        words[channel] += bench::line_words(64);
     end
-    if ($realtime >= deadline) begin
-      bench::fail($sformatf("%0d frames and %0d grants still open after %0.0f ns", bench::frames_outstanding(),
-                            bench::grants_outstanding(), limit));
+    return real'(words[0] > words[1] ? words[0] : words[1]) * slowest_tx_period();
+  endfunction
+
+  function automatic bit all_done();
+    return u_desc.backlog() == 0 && u_grants.backlog() == 0 && bench::frames_outstanding() == 0
+           && bench::grants_outstanding() == 0 && u_monitor0.between_frames() && u_monitor1.between_frames();
+  endfunction
+
+  // The drain lasts as long as the work left takes on the line. It fails when no frame or GATE ends on either
+  // channel for progress_limit(), when a channel holds frames already read and ends none for that long, or when
+  // it outlasts the line time of the backlog it started with. No idle word beyond the FEC rule may precede a
+  // frame read long before.
+  task automatic wait_drain();
+    realtime started;
+    realtime limit;
+    realtime bound;
+    realtime last_end;
+    realtime since;
+    bit      gap_check[2];
+    string   reason;
+    started = $realtime;
+    bound = progress_limit();
+    limit = backlog_time() + bound;
+    gap_check[0] = u_monitor0.gap_check;
+    gap_check[1] = u_monitor1.gap_check;
+    u_monitor0.gap_check = 1;
+    u_monitor1.gap_check = 1;
+    reason = "";
+    while (!all_done() && reason == "") begin
+      #20.0;
+      last_end = started;
+      if (u_monitor0.last_completion > last_end)
+        last_end = u_monitor0.last_completion;
+      if (u_monitor1.last_completion > last_end)
+        last_end = u_monitor1.last_completion;
+      if ($realtime - last_end > longest_stall)
+        longest_stall = $realtime - last_end;
+      if ($realtime - last_end > bound)
+        reason = $sformatf("no frame or GATE ended on either channel for %0.0f ns", bound);
+      for (int channel = 0; channel < 2; channel++) begin
+        if (channel_jobs[channel].size() == 0)
+          continue;
+        since = frames[channel_jobs[channel][0]].first_request_at;
+        if ((channel == 0 ? u_monitor0.last_completion : u_monitor1.last_completion) > since)
+          since = (channel == 0) ? u_monitor0.last_completion : u_monitor1.last_completion;
+        if (started > since)
+          since = started;
+        if ($realtime - since > bound)
+          reason = $sformatf("channel %0d holds %0d frames already read and ended none for %0.0f ns", channel,
+                             channel_jobs[channel].size(), bound);
+      end
+      if ($realtime - started > limit)
+        reason = $sformatf("drain still going after %0.0f ns, the line time of its backlog plus %0.0f ns", limit,
+                           bound);
+    end
+    u_monitor0.gap_check = gap_check[0];
+    u_monitor1.gap_check = gap_check[1];
+    drained = reason == "";
+    if (!drained) begin
+      bench::fail($sformatf("%0d frames and %0d grants still open: %s", bench::frames_outstanding(),
+                            bench::grants_outstanding(), reason));
       bench::describe_open_frames();
       describe_open_llids();
     end
@@ -416,23 +498,41 @@ module harwich_dss_tb;
     end
   endtask
 
-  // Queue depth and buckets of the first LLIDs with open frames, for locating a stuck LLID
+  // QSTAT_DEPTH counts only frames not yet decided. Open frames beyond it have been decided and wait in a job
+  // queue for their first read, and only more of those than the queues hold (8 per channel) shows a loss.
   task automatic describe_open_llids();
-    int          shown[$];
+    int          unread[int];
+    int          decided[2];
+    int          shared;
+    int          shown;
     logic [31:0] depth;
     logic [63:0] buckets;
     foreach (frames[i]) begin
-      if (!frames[i].sent && !frames[i].lost && !frames[i].may_be_lost && llid_drains[frames[i].llid]
-          && llid_mask[frames[i].llid] != 2'b00 && shown.size() < 3 && !(frames[i].llid inside {shown})) begin
-        shown.push_back(frames[i].llid);
-        u_axi.write_ok(ADDR_QSTAT_SEL, frames[i].llid);
-        wait_cycles(4);
-        u_axi.read_ok(ADDR_QSTAT_DEPTH, depth);
-        table_access(2, frames[i].llid, 0, buckets);
-        bench::note($sformatf("LLID %0d: QSTAT_DEPTH %0d, committed bucket %0d, peak bucket %0d (1/16 byte)",
-                              frames[i].llid, depth[10:0], $signed(buckets[31:0]), $signed(buckets[63:32])));
+      if (bench::frame_open(i) && !frames[i].started)
+        unread[frames[i].llid] = unread.exists(frames[i].llid) ? unread[frames[i].llid] + 1 : 1;
+    end
+    decided = '{0, 0};
+    shared = 0;
+    shown = 0;
+    foreach (unread[llid]) begin
+      u_axi.write_ok(ADDR_QSTAT_SEL, llid);
+      wait_cycles(4);
+      u_axi.read_ok(ADDR_QSTAT_DEPTH, depth);
+      if (llid_mask[llid] == 2'b11)
+        shared += unread[llid] - int'(depth[10:0]);
+      else
+        decided[llid_mask[llid][1]] += unread[llid] - int'(depth[10:0]);
+      if (shown < 4) begin
+        table_access(2, llid, 0, buckets);
+        bench::note($sformatf("LLID %0d: %0d open frames not read, %0d of them undecided (QSTAT_DEPTH), buckets %0d and %0d (1/16 byte)",
+                              llid, unread[llid], depth[10:0], $signed(buckets[31:0]), $signed(buckets[63:32])));
+        shown++;
       end
     end
+    bench::note($sformatf("decided and not yet read: %0d for channel 0, %0d for channel 1, %0d of bonded LLIDs",
+                          decided[0], decided[1], shared));
+    if (decided[0] > 8 || decided[1] > 8 || decided[0] + decided[1] + shared > 16)
+      bench::fail("more decided frames wait for a first read than the job queues hold, so some were lost after their decision");
   endtask
 
   task automatic wait_cycles(input int count);
@@ -507,9 +607,11 @@ module harwich_dss_tb;
     bench::note($sformatf("core reset from %0.3f ns to %0.3f ns", core_reset_at, $realtime));
   endtask
 
+  // CNT_ALLOW also counts decided frames not yet read, so it is compared only after a complete drain.
   task automatic check_counters();
     u_axi.read_expect(ADDR_CNT_DESC, descriptors_taken, '1);
-    u_axi.read_expect(ADDR_CNT_ALLOW, frames_started, '1);
+    if (drained)
+      u_axi.read_expect(ADDR_CNT_ALLOW, frames_started, '1);
     u_axi.read_expect(ADDR_CNT_GRANT, grants_taken, '1);
     u_axi.read_expect(ADDR_CNT_DROP, descriptors_dropped, '1);
   endtask
@@ -521,6 +623,8 @@ module harwich_dss_tb;
     bench::note($sformatf("frames %0d on channel 0, %0d on channel 1, GATEs %0d and %0d, longest read %0d cycles",
                    u_monitor0.data_frames, u_monitor1.data_frames, u_monitor0.gate_frames, u_monitor1.gate_frames,
                    u_buffer.max_latency));
+    bench::note($sformatf("longest time without a frame end in a drain %0.0f ns, limit %0.0f ns", longest_stall,
+                          progress_limit()));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -564,7 +668,7 @@ module harwich_dss_tb;
                         / 11.0 / core_period;
     end
     $display("FIGURE decision_cycles %0.3f", decision_cycles);
-    wait_drain(10000.0);
+    wait_drain();
 
     // sustained 1518-byte frames at the latency limit
     first = u_monitor0.start_cycles.size();
@@ -586,12 +690,15 @@ module harwich_dss_tb;
       keep_backlog(llids, 64, 2000, 2, $realtime + 4000.0);
       keep_grants(5, $realtime + 4000.0);
     join
-    wait_drain(10000.0);
+    wait_drain();
     check_counters();
   endtask
 
   // IDLE
   task automatic run_idle();
+    logic [63:0] word;
+    realtime     configured;
+    int          sweeps;
     watchdog_ns = 20000.0;
     start_up();
     configure_common();
@@ -604,6 +711,7 @@ module harwich_dss_tb;
       bench::fail("frames sent in the idle run");
 
     // a little traffic with test_mode at 1, every reset taken from its port
+    u_scoreboard.axi_divided = 0;
     test_mode = 1'b1;
     fork
       u_clocks.drive_reset("ref", 1'b0);
@@ -623,8 +731,25 @@ module harwich_dss_tb;
       queue_frame(1 + i % 2, random_length(64, 600));
       queue_grant(i % 2, i);
     end
-    wait_drain(4000.0);
+    wait_drain();
     check_counters();
+
+    // With every clock gate open, the sweep's register for an even LLID waiting on its odd partner also clocks
+    // when a table read returns. LLIDs 8, 14, 20 and so on wait across the table slot, so table reads must not
+    // change their refill.
+    configured = $realtime;
+    for (int llid = 8; llid < 68; llid += 6)
+      configure_llid(llid, llid_word(16, 16, 12'hFFF, 12'hFFF, 0, 2'b00));
+    configure_llid(61, llid_word(16'hFFFF, 16'hFFFF, 12'hFFF, 12'hFFF, 0, 2'b00));
+    for (int i = 0; i < 30; i++)
+      table_access(0, 61, 0, word);
+    for (int llid = 8; llid < 68; llid += 6) begin
+      table_access(2, llid, 0, word);
+      sweeps = int'(($realtime - configured) / sweep_ns);
+      if ($signed(word[31:0]) > 16 * (sweeps + 2))
+        bench::fail($sformatf("LLID %0d committed bucket %0d after %0d sweeps at rate 16 with table reads running",
+                              llid, word[31:0], sweeps));
+    end
   endtask
 
   // ORDER
@@ -637,7 +762,7 @@ module harwich_dss_tb;
     wait_source_empty();
     wait_cycles(4);
     set_control(1);
-    wait_drain(8000.0);
+    wait_drain();
   endtask
 
   task automatic run_order();
@@ -682,7 +807,7 @@ module harwich_dss_tb;
     wait_cycles(4);
     order = sent_order[0];
     set_control(1);
-    wait_drain(4000.0);
+    wait_drain();
     if (sent_order[0].size() != order.size() + 3
         || frames[sent_order[0][$ - 2]].llid != 20 || frames[sent_order[0][$ - 1]].llid != 21)
       bench::fail("after a class 0 frame, its LLID's class 3 frame went ahead of another LLID's class 1 frame");
@@ -699,7 +824,7 @@ module harwich_dss_tb;
     wait_cycles(4);
     order = sent_order[0];
     set_control(1);
-    wait_drain(4000.0);
+    wait_drain();
     position_first = -1;
     position_second = -1;
     for (int i = order.size(); i < sent_order[0].size(); i++) begin
@@ -760,7 +885,7 @@ module harwich_dss_tb;
                             denied_before, denied_after));
     if (llid_waiting[30].size() != 2)
       bench::fail($sformatf("LLID 30 with rate 0 sent %0d frames, expected one", 3 - llid_waiting[30].size()));
-    wait_drain(4000.0);
+    wait_drain();
     check_counters();
   endtask
 
@@ -953,7 +1078,7 @@ module harwich_dss_tb;
       if (num_llid < 256 && i % 16 == 0)
         queue_frame(num_llid + i % (256 - num_llid), 64);
     end
-    while (u_desc.backlog() > 4 && $realtime < 30000.0)
+    for (int i = 0; i < 8000 && descriptors_stored < capacity; i++)
       @(posedge core_clk);
     wait_cycles(400);
     if (descriptors_stored != capacity)
@@ -989,7 +1114,7 @@ module harwich_dss_tb;
       @(posedge core_clk);
     if (u_desc.backlog() >= held)
       bench::fail("desc_ready did not rise after decisions freed slots");
-    wait_drain(20000.0);
+    wait_drain();
 
     // every LLID at rate 0 sends one frame and is not tried again
     set_control(0);
@@ -998,8 +1123,10 @@ module harwich_dss_tb;
       queue_frame(llid, 64);
     end
     wait_source_empty();
-    for (int llid = 0; llid < num_llid; llid++)
-      configure_llid(llid, llid_word(0, 0, 0, 0, 0, llid[0] ? 2'b10 : 2'b01), 0);
+    for (int odd = 0; odd < 2; odd++) begin
+      for (int llid = odd; llid < num_llid; llid += 2)
+        configure_llid(llid, llid_word(0, 0, 0, 0, 0, odd ? 2'b10 : 2'b01), 0, llid > 1);
+    end
     set_control(1);
     wait_sweeps(2);
     u_axi.read_ok(ADDR_CNT_DENY, denied_before);
@@ -1053,14 +1180,14 @@ module harwich_dss_tb;
     // format and timestamps over the drifting tx and ref phases
     for (int i = 0; i < 120; i++)
       queue_grant(i % 2, $urandom_range(255));
-    wait_drain(6000.0);
+    wait_drain();
 
     // GATEs and data frames meeting at frame boundaries
     fork
       keep_backlog(llids, 64, 600, 3, $realtime + 3000.0);
       keep_grants(20, $realtime + 3000.0);
     join
-    wait_drain(4000.0);
+    wait_drain();
 
     // time loads during GATE traffic, the second across many Gray bits
     fork
@@ -1071,7 +1198,7 @@ module harwich_dss_tb;
         load_time(32'h1234_0000);
       end
     join
-    wait_drain(4000.0);
+    wait_drain();
     check_counters();
   endtask
 
@@ -1094,13 +1221,13 @@ module harwich_dss_tb;
     u_monitor0.gap_check = 1;
     u_monitor1.gap_check = 1;
     keep_backlog(llids, 64, 2000, 2, $realtime + 5000.0);
-    wait_drain(8000.0);
+    wait_drain();
 
     // single long frames on idle channels, short first read and long second read
     u_buffer.latency_mode = u_buffer.ALTERNATING;
     for (int i = 0; i < 6; i++) begin
       queue_frame(i % 10, 1500 + $urandom_range(500));
-      wait_drain(3000.0);
+      wait_drain();
     end
 
     // back to back short frames at the minimum gap
@@ -1108,7 +1235,7 @@ module harwich_dss_tb;
     u_buffer.latency = LATENCY_LIMIT;
     first = u_monitor0.start_cycles.size();
     keep_backlog({0, 1, 2, 3, 4}, 64, 64, 4, $realtime + 3000.0);
-    wait_drain(4000.0);
+    wait_drain();
     bench::note($sformatf("channel 0 words per cycle with 64-byte frames: %0.4f",
                    u_monitor0.words_per_cycle(first + 4, u_monitor0.start_cycles.size() - 2)));
 
@@ -1119,7 +1246,7 @@ module harwich_dss_tb;
     u_buffer.request_ready_percent = 40;
     keep_backlog(llids, 64, 128, 2, $realtime + 3000.0);
     u_buffer.request_ready_percent = 100;
-    wait_drain(4000.0);
+    wait_drain();
     check_counters();
   endtask
 
@@ -1201,7 +1328,7 @@ module harwich_dss_tb;
       keep_backlog(llids, 64, 2000, 3, $realtime + 3000.0);
       keep_grants(10, $realtime + 3000.0);
     join
-    wait_drain(8000.0);
+    wait_drain();
     check_counters();
   endtask
 
@@ -1231,7 +1358,18 @@ module harwich_dss_tb;
           bench::fail("no frame on channel 1 after its reset");
       end
     join
-    wait_drain(8000.0);
+    wait_drain();
+
+    // Minimum-width channel resets with decisions in flight. A job that lands just after the release must be
+    // dropped, and no read may follow it inside the flush window.
+    fork
+      keep_backlog(llids, 64, 256, 3, $realtime + 4000.0);
+      for (int i = 0; i < 16; i++) begin
+        #(150.0 + $urandom_range(100));
+        pulse_reset(i[0] ? "tx1" : "tx0", 5.2);
+      end
+    join
+    wait_drain();
   endtask
 
   task automatic run_reset_ref_axi();
@@ -1254,7 +1392,7 @@ module harwich_dss_tb;
           grant_blocked_until[channel] = $realtime + 3.0 * u_clocks.ref_period + 300.0;
       end
     join
-    wait_drain(6000.0);
+    wait_drain();
     if (gates_sent[0] + gates_sent[1] < 50)
       bench::fail($sformatf("only %0d GATEs sent around the ref reset", gates_sent[0] + gates_sent[1]));
 
@@ -1280,7 +1418,7 @@ module harwich_dss_tb;
           bench::fail($sformatf("LLID 3 table word %h lost its channel mask across an AXI reset", entry));
       end
     join
-    wait_drain(6000.0);
+    wait_drain();
     check_counters();
   endtask
 
@@ -1342,7 +1480,7 @@ module harwich_dss_tb;
     wait_initialised();
     llids.delete();
     traffic_setup(llids);
-    wait_drain(6000.0);
+    wait_drain();
     fork
       keep_backlog(llids, 64, 600, 3, $realtime + 1500.0);
       keep_grants(10, $realtime + 1500.0);
@@ -1358,7 +1496,7 @@ module harwich_dss_tb;
         join
       end
     join
-    wait_drain(6000.0);
+    wait_drain();
 
     // a GATE cut by a core reset, on each channel
     for (int channel = 0; channel < 2; channel++) begin
@@ -1563,7 +1701,7 @@ module harwich_dss_tb;
       queue_frame(i % 4, random_length(64, 1000));
       queue_grant(i % 2, i);
     end
-    wait_drain(6000.0);
+    wait_drain();
     check_counters();
     u_axi.read_expect(ADDR_QSTAT_DEPTH, 0, 32'h7FF);
     u_axi.read_expect(ADDR_STATUS, 32'h5, 32'h7);
@@ -1586,7 +1724,7 @@ module harwich_dss_tb;
       #(12.0 * u_clocks.ref_period + 100.0);
       for (int i = 0; i < 4; i++)
         queue_grant(i % 2, 200 + i);
-      wait_drain(4000.0);
+      wait_drain();
     end
     check_counters();
   endtask

@@ -47,6 +47,7 @@ module tb_channel_monitor #(
   int     gate_frames = 0;
   int     aborted_frames = 0;
   int     excess_gaps = 0;
+  realtime last_completion = 0.0;  // end of the last frame or GATE, cut ones included
 
   function automatic string describe(logic [63:0] data, logic [7:0] control);
     return $sformatf("txd %h txc %h", data, control);
@@ -77,6 +78,7 @@ module tb_channel_monitor #(
     minimum_idles.push_back(required_idles);
     idles_since_end = 0;
     last_end_launched = time_at_edge;
+    last_completion = time_at_edge;
     state = IDLE;
   endfunction
 

@@ -426,23 +426,46 @@ package tb_pkg;
     endfunction
 
     // OPEN WORK
+    static function bit frame_open(int id);
+      return !frames[id].sent && !frames[id].lost && !frames[id].may_be_lost && llid_drains[frames[id].llid]
+             && llid_mask[frames[id].llid] != 2'b00;
+    endfunction
+
     static function int frames_outstanding();
       int count;
       count = 0;
-      foreach (frames[i]) begin
-        if (!frames[i].sent && !frames[i].lost && !frames[i].may_be_lost && llid_drains[frames[i].llid]
-            && llid_mask[frames[i].llid] != 2'b00)
-          count++;
-      end
+      foreach (frames[i])
+        count += int'(frame_open(i));
       return count;
+    endfunction
+
+    // Channel words of a frame with the idle words after it. The deficit before a start word is below 64, so
+    // ceil(14 W / 64) idle words always suffice.
+    static function int line_words(int length);
+      int words;
+      words = 2 + length / 8;
+      return words + (14 * words + 63) / 64;
+    endfunction
+
+    // Frames that a channel reset allows to be lost are counted too, because they may still be sent.
+    static function longint open_words(int channel);
+      longint words;
+      words = 0;
+      foreach (frames[i]) begin
+        if (!frames[i].sent && !frames[i].lost && llid_drains[frames[i].llid]
+            && (frames[i].started ? frames[i].channel == channel : mask_allows(frames[i].llid, channel)))
+          words += line_words(frames[i].length);
+      end
+      foreach (grants[channel][i])
+        words += line_words(64);
+      return words;
     endfunction
 
     static function void describe_open_frames();
       int shown;
       shown = 0;
       foreach (frames[i]) begin
-        if (!frames[i].sent && !frames[i].lost && !frames[i].may_be_lost && llid_drains[frames[i].llid]
-            && llid_mask[frames[i].llid] != 2'b00 && shown < 6) begin
+        if (frame_open(i) && shown < 6) begin
           note($sformatf("open frame %0d: LLID %0d, length %0d, taken at %0.3f ns, %s", i, frames[i].llid,
                          frames[i].length, frames[i].taken_at,
                          frames[i].started ? $sformatf("read for channel %0d at %0.3f ns", frames[i].channel,

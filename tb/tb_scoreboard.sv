@@ -67,6 +67,9 @@ module tb_scoreboard (
         if (enabled && tx_low_edges[channel] == 7)
           fetch_frame[channel] = -1;
       end else begin
+        // A reset too short to reach the seventh edge still ends the frame being read.
+        if (enabled && tx_low_edges[channel] > 0 && tx_low_edges[channel] < 7)
+          fetch_frame[channel] = -1;
         since_tx_release[channel] = (tx_low_edges[channel] > 0) ? 0 : since_tx_release[channel] + 1;
         tx_low_edges[channel] = 0;
       end
@@ -138,6 +141,27 @@ module tb_scoreboard (
         end
       end
     end
+  end
+
+  // AXI CLOCK
+  // axi_clk_out rises at every second core edge, through a reset of either domain alone. Only a reset of both
+  // stops the divider, and test_mode opens its gate.
+  bit     axi_divided = 1;
+  longint core_edges = 0;
+  longint both_reset_edge = -100;
+  longint axi_rise_edge = -100;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (core_rst_n !== 1'b1 && axi_rst_n !== 1'b1)
+      both_reset_edge = core_edges;
+  end
+
+  always @(posedge axi_clk) begin
+    if (enabled && axi_divided && axi_rise_edge > both_reset_edge + 6 && core_edges - axi_rise_edge != 2)
+      bench::fail($sformatf("axi_clk_out rose %0d core edges after its previous rise, expected 2",
+                            core_edges - axi_rise_edge));
+    axi_rise_edge = core_edges;
   end
 
   // AXI READIES
