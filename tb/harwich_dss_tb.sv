@@ -766,6 +766,7 @@ module harwich_dss_tb;
   endtask
 
   task automatic run_order();
+    logic [63:0] buckets;
     int position_first;
     int position_second;
     int order[$];
@@ -866,6 +867,46 @@ module harwich_dss_tb;
         if (frames[sent_order[0][i]].llid == frames[sent_order[0][i - back]].llid)
           bench::fail($sformatf("LLID %0d served again after %0d frames while five LLIDs of its class waited",
                                 frames[sent_order[0][i]].llid, back - 1));
+      end
+    end
+
+    // green frames of one LLID ahead of a yellow LLID queued first
+    // This case fails on the present RTL, so it runs only with +colour_order (make colour-order) and stays listed
+    // as an open item until the scheduler is mended.
+    if ($test$plusargs("colour_order")) begin
+      configure_llid(40, llid_word(0, 16'hFFFF, 0, 12'hFFF, 0, 2'b01));
+      open_llid(41, 2'b01);
+      wait_sweeps(2);
+      load_then_enable({40}, {1});
+      set_control(0);
+      table_access(2, 40, 0, buckets);
+      if (!buckets[31] || buckets[63])
+        bench::fail($sformatf("LLID 40 buckets read %h after a green frame at committed rate 0, expected a negative committed and a positive peak bucket",
+                              buckets));
+      for (int n = 0; n < 3; n++)
+        queue_frame(40, 64);
+      for (int n = 0; n < 3; n++)
+        queue_frame(41, 64);
+      wait_source_empty();
+      wait_cycles(4);
+      order = sent_order[0];
+      set_control(1);
+      wait_drain();
+      position_first = -1;
+      position_second = -1;
+      for (int i = order.size(); i < sent_order[0].size(); i++) begin
+        if (frames[sent_order[0][i]].llid == 40 && position_first < 0)
+          position_first = i;
+        if (frames[sent_order[0][i]].llid == 41)
+          position_second = i;
+      end
+      if (position_first < position_second) begin
+        string picked;
+        picked = "";
+        for (int i = order.size(); i < sent_order[0].size(); i++)
+          picked = $sformatf("%s %0d", picked, frames[sent_order[0][i]].llid);
+        bench::fail($sformatf("a frame of yellow LLID 40 left ahead of a green frame of LLID 41 (LLIDs in order:%s)",
+                              picked));
       end
     end
 
