@@ -64,3 +64,13 @@ Runs
      - 0
      - 8,418
      - r04_second_signoff.rst
+   * - S3
+     - commit 5ef9cab, layout of S2
+     - whole sign-off with a passing bench
+     - +33 ps (SS)
+     - 0
+     - +4.9 ps (FF, shift)
+     - none
+     - 0
+     - 8,418
+     - r06_third_signoff.rst
