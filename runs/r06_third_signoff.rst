@@ -26,7 +26,7 @@ passes, and with it the checks that rest on the workload run.
      - fail: 21 of 24; reset_tx from seed 2 and reset_ref_axi from seed 1 only
    * - mutants
      - open
-     - open: see below
+     - open: 24 of 30 caught overall (26 needed), 15 of 20 in control logic (14 needed)
    * - goals
      - error
      - decision_cycles 3.909 (at most 4), tx_words_per_cycle 1.000 (at least 1)
@@ -46,4 +46,9 @@ The gate-level misses come from one random start state each and pass from the ot
 register whose value after reset still depends on its power-up state is the likely cause; it is not found yet. The
 power figure rests on the specification's fixed macro powers and a run without cell delays, so it and the drop are
 estimates. The report's verdict lines are in ``runs/signoff_s3/verdicts.txt``, and the recorded figures in
-``runs/signoff.csv``.
+``runs/signoff.csv``. The verdict was SIGNOFF FAIL with 26 checks passed, gatesim failed and mutants open.
+
+The mutant survivors are argued one by one in the testbench note (section Mutants). Two of them, 11 and 96, would be
+caught by the colour-order case, which fails on the present RTL and so runs apart from the bench
+(``make colour-order``): three frames of a yellow LLID alternate with three of a green one, because the yellow LLID's
+green hint stays set.
