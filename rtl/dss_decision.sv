@@ -74,6 +74,7 @@ module dss_decision #(
   logic [1:0]         deny_restore;
   logic [1:0]         deny_class;
   logic [255:0]       llid_ready;
+  logic [255:0]       llid_loading;
   logic [255:0][1:0]  llid_class;
   logic [255:0][1:0]  llid_channels;
   logic               any_queued;
@@ -183,6 +184,7 @@ module dss_decision #(
     .cfg_llid      (cfg_llid_index),
     .cfg_channels  (cfg_llid_channels),
     .llid_ready    (llid_ready),
+    .llid_loading  (llid_loading),
     .llid_class    (llid_class),
     .llid_channels (llid_channels),
     .any_queued    (any_queued)
@@ -194,6 +196,7 @@ module dss_decision #(
     .rst_n            (core_rst_n_sync),
     .phase            (phase),
     .llid_ready       (llid_ready),
+    .llid_loading     (llid_loading),
     .llid_class       (llid_class),
     .llid_channels    (llid_channels),
     .hint_green       (hint_green_all),

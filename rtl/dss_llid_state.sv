@@ -33,6 +33,7 @@ module dss_llid_state #(
   input  logic [1:0]           cfg_channels,
 
   output logic [255:0]         llid_ready,
+  output logic [255:0]         llid_loading,      // queued, but the class of the next frame is still being read
   output logic [255:0][1:0]    llid_class,
   output logic [255:0][1:0]    llid_channels,
   output logic                 any_queued
@@ -165,6 +166,7 @@ module dss_llid_state #(
   always_comb begin
     for (int llid = 0; llid < 256; llid++) begin
       llid_ready[llid] = count_q[llid] != 2'd0 && !pending_q[llid];
+      llid_loading[llid] = count_q[llid] != 2'd0 && pending_q[llid];
     end
   end
 

@@ -5,6 +5,7 @@ module dss_sched_pick (
   input  logic [1:0]         phase,
 
   input  logic [255:0]       llid_ready,
+  input  logic [255:0]       llid_loading,
   input  logic [255:0][1:0]  llid_class,
   input  logic [255:0][1:0]  llid_channels,
   input  logic [255:0]       hint_green,
@@ -30,12 +31,14 @@ module dss_sched_pick (
   logic                  slot_channel;
   logic [7:0][15:0]      group_any;
   logic [7:0]            level_any;
+  logic [1:0]            green_loading;
 
   logic                  last_channel_q;
   logic                  a_valid_q;
   logic                  a_channel_q;
   logic [7:0][15:0]      group_any_q;
   logic [7:0]            level_any_q;
+  logic                  yellow_hold_q;
 
   logic [3:0][3:0]       group_last_q;          // per class
   logic [3:0][15:0][3:0] member_last_q;         // per class and group
@@ -64,11 +67,16 @@ module dss_sched_pick (
   end
 
   // STAGE A, GROUP REQUESTS
+  // A green LLID whose next class is still being read requests too, at a level not yet known. Yellow levels are
+  // held for that slot, so that green goes ahead of yellow whatever the class.
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
       channel_any[channel] = 1'b0;
+      green_loading[channel] = 1'b0;
       for (int llid = 0; llid < 256; llid++) begin
         channel_any[channel] = channel_any[channel] | llid_eligible[llid][channel];
+        green_loading[channel] = green_loading[channel]
+                                 | (llid_loading[llid] && llid_channels[llid][channel] && hint_green[llid]);
       end
       channel_ok[channel] = channel_any[channel]
                             && job_room[channel]
@@ -112,6 +120,7 @@ module dss_sched_pick (
       a_channel_q <= slot_channel;
       group_any_q <= group_any;
       level_any_q <= level_any;
+      yellow_hold_q <= green_loading[slot_channel];
     end
   end
 
@@ -123,7 +132,7 @@ module dss_sched_pick (
   always_comb begin
     slot_level = 3'd0;
     for (int level = 7; level >= 0; level--) begin
-      if (level_any_q[level]) begin
+      if (level_any_q[level] && !(level >= 4 && yellow_hold_q)) begin
         slot_level = 3'(level);
       end
     end
