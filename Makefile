@@ -23,7 +23,7 @@ PLACE_SCRIPTS     := flow/config.mk flow/check_place.tcl flow/layer_rc.tcl flow/
 CTS_SCRIPTS       := flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl flow/cts_post.tcl constraints/func.sdc
 ROUTE_SCRIPTS     := flow/config.mk flow/layer_rc.tcl flow/route_pre.tcl
 
-.PHONY: all synth floorplan place cts route gds picture floorplan-check trunk-report early equiv xprop clean FORCE
+.PHONY: all synth floorplan place cts route gds views picture floorplan-check trunk-report early equiv xprop clean FORCE
 all: place
 
 include tools/tools.mk
@@ -109,6 +109,29 @@ picture: $(PICTURE)
 $(PICTURE): $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
 	    flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Abstract, netlist, timing models at the slow, typical and fast corners (each in a session of its own), the flow's
+# parasitics, the GDS and both modes' constraints.
+VIEWS_DIR     := $(BUILD)/views
+VIEW_CORNERS  := slow typ fast
+
+views: $(FINAL_GDS) flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	grep -v set_driving_cell constraints/func.sdc > $(VIEWS_DIR)/views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	        WORK_HOME=$(abspath $(LAYOUT_DIR)) $(LAYOUT_TOOL_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl) \
+	        RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	        VIEWS_SDC=$(abspath $(VIEWS_DIR))/views.sdc > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	    test -s $(VIEWS_DIR)/$(TOP)_$$corner.lib || { echo "no timing model at $$corner"; exit 1; }; \
+	done
+	test -s $(VIEWS_DIR)/$(TOP).lef && test -s $(VIEWS_DIR)/$(TOP).v
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/$(TOP).spef
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS_DIR)/
+	ls $(VIEWS_DIR)
 
 # CHECKS
 # The clock report reads a saved stage (4_cts unless TRUNK_STAGE names another, such as 6_final) with both corners'
