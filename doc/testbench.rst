@@ -318,7 +318,8 @@ the reason why no test at the ports catches them.
        same lines are the uncovered lines of ``dss_channel_tx`` in the coverage run.
    * - 11, 96
      - ``dss_shaper``, the condition that writes ``hint_green`` and ``hint_yellow``
-     - A test of colour order fails on the unchanged RTL (see below), so colour order is not checked yet.
+     - Each mutation changes the hint write of one LLID only (LLID 229 for 11, word 67 for 96), and no run gives
+       that LLID a negative bucket while others are green.
    * - 13
      - ``dss_fetch``, bit 3 of the job queue room sum
      - The sum reaches 8 only when eight jobs wait with a ninth behind them. No run drove a job queue that far, also
@@ -342,11 +343,11 @@ the reason why no test at the ports catches them.
      - ``dss_time_rx`` in the core domain, base taken in every cycle
      - The base is held stable from three ref cycles before ``time_ready`` rises, so the register takes the same value.
 
-Colour order. In ``order`` we queued three frames of a yellow LLID (committed rate 0, committed bucket negative after
-one green frame, peak bucket full) and then three frames of a green LLID on the same channel, and enabled the
-scheduler. The interface note (section Shaping) sends the green frames first. The block sends the LLIDs in turn
-(41 40 41 40 41 40), and ``hint_green`` of the yellow LLID stays 1 while table 2 reads its committed bucket as
-negative. A committed rate and burst of 1 give the same order. The test is kept out of the bench until the RTL is
-changed, because every run must pass for the mutant check.
+Colour order. In ``order`` we queue three frames of a yellow LLID (committed rate 0, committed bucket negative after
+one green frame, peak bucket full) and then three frames of a green LLID on the same channel, and enable the
+scheduler. The interface note (section Shaping) sends the green frames first. The case failed on the RTL of the
+freeze: the LLIDs went in turn (41 40 41 40 41 40). After a pick the green LLID is masked until the class of its next
+frame has been read, and the yellow LLID took the slots in between. The pick now holds yellow levels for a slot in
+which a green LLID of that channel waits for its class, and the case runs in ``order`` with the other cases.
 
 Known failures are listed in ``signoff/pending``, one row per run with its reason.

@@ -871,9 +871,7 @@ module harwich_dss_tb;
     end
 
     // green frames of one LLID ahead of a yellow LLID queued first
-    // This case fails on the present RTL, so it runs only with +colour_order (make colour-order) and stays listed
-    // as an open item until the scheduler is mended.
-    if ($test$plusargs("colour_order")) begin
+    begin
       configure_llid(40, llid_word(0, 16'hFFFF, 0, 12'hFFF, 0, 2'b01));
       open_llid(41, 2'b01);
       wait_sweeps(2);
