@@ -227,9 +227,11 @@ Runs
        reference model describes
      - bytes per LLID and group in the window, and buckets, against the reference model
    * - ``capacity``
-     - scheduler off, the store filled over every LLID, then 16 LLIDs enabled, then every LLID enabled at rate 0
+     - scheduler off, the store filled over every LLID, then 16 LLIDs enabled, then every LLID enabled at rate 0,
+       then LLIDs 44, 45, 202 and 203 opened for 3 us of green traffic followed by 5 quiet sweeps
      - exactly ``1024 - NUM_LLID`` descriptors taken, ``desc_ready`` low while full and rising after a decision,
-       drops and ``QSTAT_DEPTH``, and ``CNT_DENY`` unchanged over 5 sweeps once every LLID has sent its one frame
+       drops and ``QSTAT_DEPTH``, ``CNT_DENY`` unchanged over 5 sweeps once every LLID has sent its one frame, and
+       ``CNT_DENY`` unchanged through the green traffic and the quiet sweeps with no frame read for any blocked LLID
    * - ``gate``
      - 120 grants with tx clocks 0.4% slow and 0.3% fast, GATEs mixed with data, two time loads during GATE traffic
        (the second from 0x1002 to 0x1234_0000)
@@ -298,8 +300,13 @@ them. The draw depends only on the RTL text, so the runs below share it.
 
 The ``axi_clk_out`` check catches a divider stuck high (mutant 14), the short channel resets in ``reset_tx`` catch a
 reset synchronizer that releases channel 0 one tx cycle early (mutant 105), and the table reads in ``idle`` catch a
-sweep register that takes a table word when its clock gate is open (mutant 25). The other survivors are listed below with
-the reason why no test at the ports catches them.
+sweep register that takes a table word when its clock gate is open (mutant 25). The green LLIDs at the end of
+``capacity`` catch the two mutants of the hint write in ``dss_shaper`` (11 and 96). Mutant 11 writes the green hint of
+LLID 229 from whichever LLID the bucket pipeline updates, and mutant 96 writes the hints of LLIDs 134 and 135 from every
+update except their own. A blocked LLID then looks green, and it is picked and denied. Every LLID except the four green
+ones is blocked in that case, so it catches such a mutant whichever LLID the draw hits. With it the bench catches 25
+of 30 mutants over all modules and 16 of 20 in control logic. The other survivors are listed below with the reason
+why no test at the ports catches them.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +323,6 @@ the reason why no test at the ports catches them.
      - ``dss_channel_tx``, lane 0 of the idle word in ``STATE_DISCARD``
      - The channel enters ``STATE_DISCARD`` only after an underrun, which the 64-cycle latency bound excludes. The
        same lines are the uncovered lines of ``dss_channel_tx`` in the coverage run.
-   * - 11, 96
-     - ``dss_shaper``, the condition that writes ``hint_green`` and ``hint_yellow``
-     - Each mutation changes the hint write of one LLID only (LLID 229 for 11, word 67 for 96), and no run gives
-       that LLID a negative bucket while others are green.
    * - 13
      - ``dss_fetch``, bit 3 of the job queue room sum
      - The sum reaches 8 only when eight jobs wait with a ninth behind them. No run drove a job queue that far, also

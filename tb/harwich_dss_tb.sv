@@ -1104,6 +1104,10 @@ module harwich_dss_tb;
     logic [31:0] denied_after;
     logic [31:0] depth;
     logic [31:0] allowed;
+    int          green[$];
+    bit          is_green[256];
+    int          queued[256];
+    int          started;
     watchdog_ns = 60000.0;
     start_up();
     configure_common();
@@ -1183,6 +1187,37 @@ module harwich_dss_tb;
       if (allowed == frames_started)
         break;
       wait_sweeps(1);
+    end
+    check_counters();
+
+    // green traffic on two even and two odd LLIDs while every other LLID stays blocked
+    green = {44, 45, 202, 203};
+    foreach (green[i])
+      is_green[green[i]] = 1;
+    for (int llid = 0; llid < num_llid; llid++)
+      queued[llid] = llid_waiting[llid].size();
+    started = frames_started;
+    u_axi.read_ok(ADDR_CNT_DENY, denied_before);
+    foreach (green[i])
+      open_llid(green[i], green[i][0] ? 2'b10 : 2'b01);
+    keep_backlog(green, 64, 256, 2, $realtime + 3000.0);
+    wait_drain();
+
+    // The quiet sweeps matter as much as the traffic. Without charges the sweep leaves resting buckets alone and
+    // mostly revisits the green LLIDs, whose buckets still fill.
+    wait_sweeps(5);
+    u_axi.read_ok(ADDR_CNT_DENY, denied_after);
+    bench::note($sformatf("CNT_DENY %0d before and %0d after 3 us of green traffic on LLIDs 44, 45, 202 and 203 (%0d frames) and 5 quiet sweeps",
+                          denied_before, denied_after, frames_started - started));
+    if (denied_after != denied_before)
+      bench::fail($sformatf("CNT_DENY rose from %0d to %0d while LLIDs 44, 45, 202 and 203 were green and every other LLID had rate 0 and a negative bucket",
+                            denied_before, denied_after));
+    if (frames_started == started)
+      bench::fail("LLIDs 44, 45, 202 and 203 sent nothing after their rates were opened");
+    for (int llid = 0; llid < num_llid; llid++) begin
+      if (!is_green[llid] && llid_waiting[llid].size() != queued[llid])
+        bench::fail($sformatf("LLID %0d with rate 0 and a negative bucket sent %0d frames while four other LLIDs were green",
+                              llid, queued[llid] - llid_waiting[llid].size()));
     end
     check_counters();
   endtask
