@@ -562,6 +562,7 @@ module harwich_dss_tb;
     logic [31:0] params;
     bench::clear();
     #12.0;
+    $asserton;
     u_scoreboard.enabled = 1;
     u_monitor0.enabled = 1;
     u_monitor1.enabled = 1;
@@ -1461,6 +1462,9 @@ module harwich_dss_tb;
       keep_grants(30, $realtime + 5000.0);
       begin
         #1500.0;
+        // No GATE starts from the assertion on, so the allowance must hold during the pulse too.
+        for (int channel = 0; channel < 2; channel++)
+          grant_blocked_until[channel] = $realtime + 100.0;
         pulse_reset("ref", 30.0);
         for (int channel = 0; channel < 2; channel++)
           grant_blocked_until[channel] = $realtime + 3.0 * u_clocks.ref_period + 300.0;
@@ -1805,6 +1809,8 @@ module harwich_dss_tb;
 
   // RUN SELECTION
   initial begin
+    // RTL checks wait for the core reset, because rst_n starts from flops in their power-up state.
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("period_ns=%f", core_period))
       u_clocks.core_period = core_period;

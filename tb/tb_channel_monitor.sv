@@ -116,6 +116,8 @@ module tb_channel_monitor #(
       job = channel_jobs[CHANNEL][0];
     else if ($realtime < abort_until && abort_jobs[CHANNEL].size() > 0)
       job = abort_jobs[CHANNEL][0];
+    else if (tx_rst_n !== 1'b1)
+      job = job_at_reset[CHANNEL];      // the port fell after this word left, and its jobs are already dropped
     data_fits = job >= 0 && frames[job].llid == int'(llid);
 
     while (grants[CHANNEL].size() > 0 && grants[CHANNEL][0].may_be_lost && grants[CHANNEL][0].word[55:48] != llid)

@@ -74,6 +74,7 @@ package tb_pkg;
   int     last_started[256][2];
   int     channel_jobs[2][$];
   int     abort_jobs[2][$];
+  int     job_at_reset[2] = '{-1, -1};   // oldest job read for the channel when its reset port fell
   realtime abort_until;
   int     fetch_frame[2];
   int     fetch_offset[2];
@@ -376,6 +377,7 @@ package tb_pkg;
     endfunction
 
     static function void channel_reset(int channel);
+      job_at_reset[channel] = (channel_jobs[channel].size() > 0) ? channel_jobs[channel][0] : -1;
       for (int i = 0; i < channel_jobs[channel].size(); i++)
         frames[channel_jobs[channel][i]].lost = 1;
       channel_jobs[channel].delete();
@@ -506,8 +508,12 @@ package tb_pkg;
       end
     endfunction
 
+    // A GATE launched just after the assertion still carries the old time, but its base is already the restarted
+    // one, so the old offsets are also kept with the old base folded in.
     static function void time_reset_asserted();
       delta_old = delta_now;
+      foreach (delta_now[i])
+        delta_old.push_back(delta_now[i] + time_base);
       delta_now.delete();
       delta_now.push_back(0);
       old_valid_until = $realtime + 30.0;
@@ -608,6 +614,7 @@ package tb_pkg;
       for (int channel = 0; channel < 2; channel++) begin
         channel_jobs[channel].delete();
         abort_jobs[channel].delete();
+        job_at_reset[channel] = -1;
         grants[channel].delete();
         abort_grants[channel].delete();
         grant_blocked_until[channel] = 0.0;
