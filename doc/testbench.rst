@@ -205,8 +205,11 @@ Runs
      - idle words only, no read, counters at 0, then the frames and GATEs with every reset taken from its port, and
        no refill of LLIDs 8, 14, 20 and so on beyond their rate while every clock gate is open
    * - ``reset_core``
-     - core reset in mid-frame with AXI reads and writes running, then traffic again
-     - reset values in the first access after release, frames cut with an error character, clean frames afterwards
+     - core reset in mid-frame with AXI reads and writes running, then traffic again, then a core reset of a quiet
+       block whose eight highest LLIDs hold negative buckets after one 64-byte frame each at rate 0 and burst 0
+     - reset values in the first access after release, frames cut with an error character, clean frames afterwards,
+       both buckets of each charged LLID at -64 bytes before the last reset, and after it the table words of those
+       LLIDs, group 0 and the buckets of every LLID at zero
    * - ``reset_tx``
      - tx0 reset in mid-frame, then tx1 reset in mid-frame, with traffic and grants, then 16 resets of the minimum
        width on alternate channels, 150 to 250 ns apart, while short frames keep decisions in flight
@@ -297,16 +300,32 @@ them. The draw depends only on the RTL text, so the runs below share it.
      - with the ``axi_clk_out`` check, the short channel resets and the table reads in ``idle``
      - 24 of 30
      - 15 of 20
+   * - ``tb18_mut``
+     - with the green LLIDs in ``capacity``, the monitor that matches a start word at a channel reset, and the
+       table reads after a core reset in ``reset_core``
+     - 26 of 30
+     - 16 of 20
 
-The ``axi_clk_out`` check catches a divider stuck high (mutant 14), the short channel resets in ``reset_tx`` catch a
-reset synchronizer that releases channel 0 one tx cycle early (mutant 105), and the table reads in ``idle`` catch a
-sweep register that takes a table word when its clock gate is open (mutant 25). The green LLIDs at the end of
+The ``axi_clk_out`` check catches a divider stuck high (mutant 14), and the table reads in ``idle`` catch a sweep
+register that takes a table word when its clock gate is open (mutant 25). The green LLIDs at the end of
 ``capacity`` catch the two mutants of the hint write in ``dss_shaper`` (11 and 96). Mutant 11 writes the green hint of
 LLID 229 from whichever LLID the bucket pipeline updates, and mutant 96 writes the hints of LLIDs 134 and 135 from every
 update except their own. A blocked LLID then looks green, and it is picked and denied. Every LLID except the four green
-ones is blocked in that case, so it catches such a mutant whichever LLID the draw hits. With it the bench catches 25
-of 30 mutants over all modules and 16 of 20 in control logic. The other survivors are listed below with the reason
-why no test at the ports catches them.
+ones is blocked in that case, so it catches such a mutant whichever LLID the draw hits.
+
+The table reads after the last core reset in ``reset_core`` catch the two mutants of the bucket write stage (18 and
+109). Mutant 18 writes the peak bucket macro in every cycle of its clock, and mutant 109 holds the write stage valid.
+The write stage registers have no reset, so both store the last write from before the reset again once the table
+clear is over. On a quiet block that write is the sweep's refill of one of the last bucket words. The case therefore
+charges the eight highest LLIDs, and a rate of 0 keeps their buckets negative until the reset. With mutant 18 the
+buckets of LLIDs 234 and 235 read ``fffffc0000000000`` after the reset, and with mutant 109 ``fffffc00fffffc00``.
+
+The short channel resets in ``reset_tx`` caught mutant 105, a reset synchronizer that releases channel 0 one tx cycle
+early, only because the monitor rejected a start word sent one tx edge before a channel reset. Such a word belongs to
+the oldest job at the reset, which the monitor now accepts, so mutant 105 survives.
+
+The bench catches 26 of 30 mutants over all modules and 16 of 20 in control logic. The other survivors are listed
+below with the reason why no run catches them.
 
 .. list-table::
    :header-rows: 1
@@ -325,12 +344,9 @@ why no test at the ports catches them.
        same lines are the uncovered lines of ``dss_channel_tx`` in the coverage run.
    * - 13
      - ``dss_fetch``, bit 3 of the job queue room sum
-     - The sum reaches 8 only when eight jobs wait with a ninth behind them. No run drove a job queue that far, also
-       with both channels loaded by 1518-byte frames in ``workload``.
-   * - 18, 109
-     - ``dss_shaper_llid_pipe``, write enable of the peak bucket, and the write stage valid held high
-     - While no write is due, the write stage still holds the address, mask and data of its last write, so the extra
-       write stores the same word again.
+     - The sum cannot reach 8. A pick needs room for four jobs and at most three more decisions are in flight behind
+       it, so a job queue holds at most 7 jobs. A probe in ``workload``, ``order``, ``capacity`` and ``latency`` saw
+       queues at 7 for many cycles and never at 8.
    * - 23
      - ``harwich_dss``, ``unit_gate_test`` inverted
      - The unit clock gates stay open in operation and follow their enables in test mode. This changes power only.
@@ -342,6 +358,10 @@ why no test at the ports catches them.
    * - 104
      - ``dss_clock_reset``, fetch clock gate enable held high
      - Power only.
+   * - 105
+     - ``dss_reset_sync``, channel 0 released one tx cycle early
+     - The 128-cycle read hold after a channel reset then ends about two core cycles early. Only a read for channel 0
+       issued in those cycles could show it, and no run issued one there.
    * - 108
      - ``dss_time_rx`` in the core domain, base taken in every cycle
      - The base is held stable from three ref cycles before ``time_ready`` rises, so the register takes the same value.

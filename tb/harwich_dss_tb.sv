@@ -1405,6 +1405,59 @@ module harwich_dss_tb;
     join
     wait_drain();
     check_counters();
+    tables_after_reset();
+  endtask
+
+  // Buckets left negative before a core reset must read zero after it, like every other table word. The LLIDs have
+  // no rate and no burst, so the sweep leaves their buckets alone until the reset. We charge the highest LLIDs,
+  // because a quiet sweep ends its refills with them and the bucket pipeline still holds that last write at the reset.
+  task automatic tables_after_reset();
+    logic [63:0] word;
+    int          first;
+    int          length;
+    int          wrong;
+
+    // quiet block with the top eight LLIDs charged
+    core_reset_pulse(30.0);
+    wait_initialised();
+    configure_common();
+    first = num_llid - 8;
+    length = 64;
+    for (int llid = first; llid < num_llid; llid++)
+      configure_llid(llid, llid_word(0, 0, 0, 0, 0, llid[0] ? 2'b10 : 2'b01));
+    set_control(1);
+    for (int llid = first; llid < num_llid; llid++)
+      queue_frame(llid, length);
+    wait_drain();
+    for (int llid = first; llid < num_llid; llid++) begin
+      table_access(2, llid, 0, word);
+      if ($signed(word[31:0]) != -16 * length || $signed(word[63:32]) != -16 * length)
+        bench::fail($sformatf("LLID %0d buckets read %h after one %0d-byte frame at rate 0", llid, word, length));
+    end
+    wait_sweeps(4);
+
+    // every word read back as zero
+    core_reset_pulse(30.0);
+    wait_initialised();
+    for (int llid = first; llid < num_llid; llid++) begin
+      table_access(0, llid, 0, word);
+      if (word !== 64'd0)
+        bench::fail($sformatf("LLID %0d table word reads %h after a core reset", llid, word));
+    end
+    table_access(1, 0, 0, word);
+    if (word !== 64'd0)
+      bench::fail($sformatf("group 0 reads %h after a core reset", word));
+    wrong = 0;
+    for (int llid = 0; llid < num_llid; llid++) begin
+      table_access(2, llid, 0, word);
+      if (word !== 64'd0) begin
+        if (wrong < 4)
+          bench::fail($sformatf("LLID %0d buckets read %h after a core reset", llid, word));
+        wrong++;
+      end
+    end
+    if (wrong > 4)
+      bench::fail($sformatf("%0d LLIDs in all have buckets other than zero after a core reset", wrong));
   endtask
 
   task automatic run_reset_tx();
