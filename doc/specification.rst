@@ -98,7 +98,8 @@ the other. The hazards of the pipeline are handled as follows.
   queue is therefore never picked beyond its length, whatever the slot spacing.
 * The class flop of an LLID follows its oldest frame not yet in a decision. The class of a new head is stored only in
   that frame's own slot, so after a pick the link word of the next slot is read as well and its class loaded. This
-  look-ahead read is part of the link bank budget below.
+  look-ahead read is part of the link bank budget below. While a green LLID waits for its next class, no yellow
+  LLID of that channel is picked, so that green goes first whatever the class.
 * A deny squashes the younger decisions of the same LLID, so that the next frame cannot leave ahead of the denied one.
   The squashed frames stay queued and are picked again.
 

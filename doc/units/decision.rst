@@ -281,7 +281,9 @@ the unit alone at the slow corner meets a 1.0 ns clock by its own layout estimat
   eligibility bits of that channel are split by level (green classes 0 to 3, then yellow classes 0 to 3) and ORed
   per group of 16, and the 8 x 16 group bits are registered.
 - Stage B (phase 0). The first level with a request is chosen, then a group by round robin from that class's group
-  pointer.
+  pointer. The yellow levels are left out for a slot in which a green LLID of the slot's channel has its class
+  pending, because that LLID requests at a green level not yet known. Stage A registers this flag with the group
+  bits.
 - Stage C (phase 1). The 16 members of the group are evaluated again from the live flops, and one is chosen by
   round robin from the member pointer of that class and group. A change since stage A can therefore only cost the
   slot, never pick an LLID without a frame.
@@ -373,3 +375,5 @@ Review cases
 
 Because of the lookahead, an LLID with a further frame queued is picked at most every second slot. It is picked in
 consecutive slots only when its next frame is enqueued right after the pick, and head forwarding covers that case.
+The slots in between go to other green LLIDs only. A yellow LLID on the same channel waits, so three green frames
+queued after three yellow ones still leave first (the colour-order case of ``order``).
