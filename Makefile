@@ -213,6 +213,7 @@ ci: model-test
 	$(MAKE) --no-print-directory early
 
 own-checks: gds
+	$(MAKE) --no-print-directory floorplan-check
 	$(MAKE) --no-print-directory trunk-report TRUNK_STAGE=6_final
 	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_final
 	$(MAKE) --no-print-directory gray-skew CHECK_STAGE=6_final
