@@ -41,6 +41,10 @@ time stamp on an unchanged file redoes nothing.
      - the routed DEF, ``flow/config.mk``
      - ``6_1_fill``, ``6_report`` and ``6_final.*``, copied to ``build/layout/final.def`` and
        ``build/layout/final.gds``
+   * - ``make views``
+     - ``6_final.odb`` and ``6_final.spef``, ``flow/views.tcl``
+     - ``build/views/``: LEF abstract, netlist, timing models at slow, typ and fast (one session each, from the func
+       constraints without the input driving cell), SPEF, GDS, ``func.sdc`` and ``shift.sdc``
    * - ``make picture``
      - ``build/layout/final.def``, ``flow/picture.tcl``
      - ``build/layout/harwich_dss.png``
