@@ -74,3 +74,13 @@ Runs
      - 0
      - 8,418
      - r06_third_signoff.rst
+   * - S4
+     - commit 96f45df, clean clone, ``make signoff``
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +38.9 ps (SS)
+     - 0
+     - +10.6 ps (FF, shift output hold)
+     - none
+     - 0
+     - 8,547
+     - r07_fourth_signoff.rst
