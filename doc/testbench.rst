@@ -161,14 +161,16 @@ here.
      - ends with an error character within 60 ns of the reset
    * - grant hand-over
      - a data frame may start ahead of a waiting grant within 200 ns after the grant was taken or the previous GATE
-       started, and within 300 ns after a time load or ref reset has settled
+       started, from the assertion of a ref reset, and within 300 ns after a time load or ref reset has settled
    * - stamps after a time load
      - every ref edge within 10 ref cycles of the response gives a candidate offset, and each stamp keeps the
        candidates it fits
    * - stamps with the old time
-     - accepted for GATEs launched up to 30 ns after a ref reset, or 11 ref cycles and 30 ns after a load response
+     - accepted for GATEs launched up to 30 ns after a ref reset, or 11 ref cycles and 30 ns after a load response,
+       against the base before the reset as well as the restarted one
    * - frames lost at a channel reset
-     - frames already read for that channel, and the eight oldest waiting frames of each LLID that may use it
+     - frames already read for that channel, and the eight oldest waiting frames of each LLID that may use it; a start
+       word sampled at the first tx edge after the reset port falls belongs to the oldest frame read before it
    * - reads at a channel reset
      - reads for the channel may still be issued up to the sixth core edge of its reset
    * - reads at a core reset
@@ -185,6 +187,10 @@ here.
 
 Configuration registers (``OLT_MAC_*``, ``PHY_OFFSET``, ``SYNC_TIME``) are written with ``CTRL`` at 0, because the
 channels copy them only while disabled.
+
+The RTL's assertions are switched off until 12 ns into the run, when the core reset has acted, because the reset
+synchronizer starts from its power-up state. The gate-level runs of sign-off start from random state, and every run
+passes from three random starts and from all ones (run S4).
 
 Runs
 ----
