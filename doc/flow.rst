@@ -82,23 +82,20 @@ under Results.
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle at 54% utilization of cells and macros. The flow takes the areas from the synthesized
-netlist, adds the growth of the scan swap that follows, and sizes the core before it is made. The plan's figures
-give this derivation:
+The outline was fixed at RTL freeze and is held as numbers in ``flow/config.mk`` (``DIE_AREA`` and ``CORE_AREA``),
+because it is the block's contract with chip integration. Its derivation from the frozen netlist is in the
+specification, section Floorplan. The floorplan check holds the starting utilization of each new netlist to 54% +- 2
+on this outline, so a netlist that no longer fits fails there and does not move the block's size.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard cells with scan
-     - 7,000 um2
-   * - Macros (5 x 16.72 x 42.0, 4 x 8.36 x 33.6, 4 x 8.36 x 28.0)
-     - 5,571 um2
-   * - Core at 54%
-     - 23,280 um2, about 187 x 125 um
+   * - Core
+     - 193.59 x 129.06 um at (1.62, 1.08)
    * - Die
-     - core plus 1.62 um each side and 1.08 um top and bottom, which keeps 3:2
+     - 196.83 x 131.22 um, 25,828 um2
 
 Every macro has its pins on its west edge on M4. R0 keeps them west and MY faces them east, and no macro is turned
 by 90 degrees. Macros are found by unit and master name, so the hook does not depend on the wrappers' inner names.

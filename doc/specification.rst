@@ -421,11 +421,33 @@ for the same reason, because the launch is late.
 Floorplan
 ---------
 
-**Area and outline.** We estimate 7,000 um2 of standard cells with scan. The macros take 5,571 um2 (five
+**Area and outline.** The plan estimated 7,000 um2 of standard cells with scan. The macros take 5,571 um2 (five
 ``fakeram_256x64`` of 16.72 x 42.0 um, four ``fakeregfile_128x64`` of 8.36 x 33.6 um and four ``fakeregfile_64x64`` of
-8.36 x 28.0 um). At 54% starting utilization, counting cells and macros, the core needs 12,571 / 0.54 = 23,280 um2. A
-3:2 rectangle of that area is 187 x 125 um. The flow takes the cell area from the synthesized netlist and recomputes the
-outline with the same ratio and utilization.
+8.36 x 28.0 um). The outline was fixed once, at RTL freeze, from the frozen netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 7,162 um2
+   * - Growth of the scan swap (flops to scan flops, synchronizers excluded)
+     - 733 um2
+   * - Macros
+     - 5,571 um2
+   * - Core at 54% starting utilization
+     - 13,466 / 0.54 = 24,937 um2
+   * - Core height, sqrt(24,937 / 1.5) rounded to 0.27 um rows
+     - 129.06 um (478 rows)
+   * - Core width, 1.5 x height rounded to 0.054 um sites
+     - 193.59 um (3,585 sites)
+   * - Die, with 30 sites at each side and 4 rows at top and bottom
+     - 196.83 x 131.22 um, 25,828 um2
+
+Both ratios are 3:2 within the grid's rounding, and the die lies under the locked goal of 25,850 um2. These numbers
+stand in the flow settings. A later netlist is placed in the same outline, and the floorplan check fails it when its
+starting utilization leaves 54% +- 2.
 
 **Macro rows.** Every macro has its pins on one side edge on M4 and faces its logic (R0 with the pins to the west, or MY
 with the pins to the east). None is rotated by 90 degrees. A row under 14 um long gets no tap cells, so a channel

@@ -24,10 +24,12 @@ export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx*
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze and is derived in the specification's floorplan section. The floorplan check
+# holds the frozen netlist to 54% of this core.
+export DIE_AREA            = 0 0 196.83 131.22
+export CORE_AREA           = 1.62 1.08 195.21 130.14
 export OUTLINE_UTILIZATION = 54
-export OUTLINE_ASPECT      = 1.5
 export MACRO_CHANNEL       = 18
-export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
