@@ -16,7 +16,7 @@ FINAL_DEF        := $(LAYOUT_DIR)/final.def
 FINAL_GDS        := $(LAYOUT_DIR)/final.gds
 PICTURE          := $(LAYOUT_DIR)/$(TOP).png
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/read_constraints.tcl flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS := flow/config.mk flow/read_constraints.tcl flow/pins.tcl flow/scan_swap.tcl \
                      flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/check_place.tcl flow/layer_rc.tcl flow/clock_gates.tcl \
                      flow/global_place_post.tcl flow/scan_stitch.tcl
@@ -212,18 +212,31 @@ ci: model-test
 	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory early
 
+# Every own script runs, and each one's result is written to own_checks.txt. make signoff fails when one of them or
+# the sign-off command fails, and names which.
+OWN_CHECKS := floorplan-check trunk-report scan-sim gray-skew vt-share xprop idle-power
+OWN_RESULTS = $(CHECK_DIR)/own_checks.txt
+
 own-checks: gds
-	$(MAKE) --no-print-directory floorplan-check
-	$(MAKE) --no-print-directory trunk-report TRUNK_STAGE=6_final
-	$(MAKE) --no-print-directory scan-sim CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory gray-skew CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory vt-share CHECK_STAGE=6_final
-	$(MAKE) --no-print-directory xprop
-	-$(MAKE) --no-print-directory idle-power CHECK_STAGE=6_final
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(OWN_RESULTS)
+	@for check in $(OWN_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check CHECK_STAGE=6_final TRUNK_STAGE=6_final; then \
+	        echo "PASS $$check" >> $(OWN_RESULTS); \
+	    else \
+	        echo "FAIL $$check" >> $(OWN_RESULTS); \
+	    fi; \
+	done
+	@cat $(OWN_RESULTS)
+	@! grep -q '^FAIL' $(OWN_RESULTS)
 
 signoff: gds picture
-	-$(MAKE) --no-print-directory own-checks
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS)
+	@failed=""; \
+	$(MAKE) --no-print-directory own-checks || failed="own-checks ($$(sed -n 's/^FAIL //p' $(OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
+	echo "make signoff passed: every own script and the sign-off command"
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
