@@ -106,9 +106,25 @@ $(FINAL_DEF): $(FINAL_GDS)
 
 picture: $(PICTURE)
 
+# The cells, the clock tree, the trunk and the region names are drawn at twice the size, laid over each other and
+# halved: the tree in grey, the trunk with its buffers and gates in red, the cells darkened beneath them. Only the
+# coloured pixels of the tree and trunk drawings are kept, which drops the grey outlines of the rows.
+PICTURE_STEM := $(LAYOUT_DIR)/picture
+PICTURE_MASK  = -alpha off -colorspace HSL -channel G -separate +channel -threshold 50%
+
 $(PICTURE): $(FINAL_DEF) flow/picture.tcl
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
-	    flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_STEM=$(PICTURE_STEM) PICTURE_WIDTH=1440 PICTURE_LABEL_SIZE=34 \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	convert $(PICTURE_STEM)_cells.png -alpha off -modulate 75 \
+	    \( $(PICTURE_STEM)_tree.png $(PICTURE_MASK) -fill '#d0d0d0' -opaque white \) -compose lighten -composite \
+	    \( $(PICTURE_STEM)_trunk.png $(PICTURE_MASK) -morphology Dilate Disk:3.5 -colorspace sRGB -fill '#ff3030' \
+	        -opaque white -transparent black \) -compose over -composite \
+	    \( $(PICTURE_STEM)_names.png -alpha off -colorspace gray -threshold 50% -morphology Dilate Disk:3 -negate \) \
+	        -compose multiply -composite \
+	    \( $(PICTURE_STEM)_names.png -alpha off -colorspace gray -threshold 50% \) -compose lighten -composite \
+	    -resize 720x -colors 128 -set comment 'make picture, flow/picture.tcl' -define png:exclude-chunks=date,time \
+	    PNG8:$@
 
 # HAND-OFF VIEWS
 # Abstract, netlist, timing models at the slow, typical and fast corners (each in a session of its own), the flow's
@@ -134,15 +150,25 @@ views: $(FINAL_GDS) flow/views.tcl
 	ls $(VIEWS_DIR)
 
 # CHECKS
-# The clock report reads a saved stage (4_cts unless TRUNK_STAGE names another, such as 6_final) with both corners'
-# libraries, through the stock flow's run target.
-TRUNK_STAGE ?= 4_cts
+# The clock report reads a saved stage (4_cts unless TRUNK_STAGE names another, such as 6_final) through the stock
+# flow's run target, in one session for each corner. Both sessions run, and a miss or a failed session at either
+# fails the target.
+TRUNK_STAGE   ?= 4_cts
+TRUNK_CORNERS := slow fast
+TRUNK_FILE     = $(abspath $(LAYOUT_DIR))/trunk_report_$(TRUNK_STAGE)
 
 trunk-report: $(CTS_RESULT) scripts/trunk_report.tcl
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	    WORK_HOME=$(abspath $(LAYOUT_DIR)) $(LAYOUT_TOOL_SETTINGS) run RUN_SCRIPT=$(abspath scripts/trunk_report.tcl) \
-	    RUN_LOG_NAME_STEM=trunk_report_$(TRUNK_STAGE) TRUNK_STAGE=$(TRUNK_STAGE) \
-	    TRUNK_REPORT=$(abspath $(LAYOUT_DIR))/trunk_report_$(TRUNK_STAGE).txt
+	@rm -f $(TRUNK_FILE).txt $(TRUNK_FILE)_*.txt
+	@status=0; for corner in $(TRUNK_CORNERS); do \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	        WORK_HOME=$(abspath $(LAYOUT_DIR)) $(LAYOUT_TOOL_SETTINGS) run RUN_SCRIPT=$(abspath scripts/trunk_report.tcl) \
+	        RUN_LOG_NAME_STEM=trunk_report_$(TRUNK_STAGE)_$$corner TRUNK_STAGE=$(TRUNK_STAGE) CORNERS=$$corner \
+	        TRUNK_CORNER=$$corner TRUNK_REPORT=$(TRUNK_FILE)_$$corner.txt > $(TRUNK_FILE)_$$corner.log 2>&1 \
+	        || { tail -5 $(TRUNK_FILE)_$$corner.log; status=1; }; \
+	    cat $(TRUNK_FILE)_$$corner.txt >> $(TRUNK_FILE).txt && echo >> $(TRUNK_FILE).txt || status=1; \
+	done; \
+	cat $(TRUNK_FILE).txt; \
+	test $$status = 0 && test $$(grep -c '^trunk_report: .* corner PASS' $(TRUNK_FILE).txt) = $(words $(TRUNK_CORNERS))
 
 floorplan-check: $(FLOORPLAN_RESULT) $(PLACE_RESULT)
 	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_RESULT) --placed $(PLACE_RESULT)
@@ -160,7 +186,7 @@ xprop: $(NETLIST)
 # OWN SIGN-OFF SCRIPTS
 # These read the newest saved stage of the layout unless CHECK_STAGE names one (3_place, 4_cts, 5_route, 6_final).
 # scan-sim takes SCAN_NETLIST in place of the layout's netlist when it is given.
-.PHONY: scan-sim gray-skew vt-share idle-power
+.PHONY: scan-sim gray-skew vt-share idle-power xprop-layout
 
 CHECK_DATABASES := $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
 CHECK_STAGE     ?= $(if $(CHECK_DATABASES),$(basename $(notdir $(firstword $(shell ls -t $(CHECK_DATABASES))))),none)
@@ -170,6 +196,11 @@ SCAN_CHAINS     ?= $(LAYOUT_DIR)/scan_chains.tsv
 scan-sim:
 	$(if $(SCAN_NETLIST),,$(call layout_netlist,$(CHECK_STAGE),$(CHECK_DIR)/scan/layout.v))
 	$(call scan_sim,$(or $(SCAN_NETLIST),$(CHECK_DIR)/scan/layout.v),$(SCAN_CHAINS),$(CHECK_DIR)/scan)
+
+# The four-state reset simulation again, on the layout's netlist with its scan flops, clock trees and tie cells
+xprop-layout:
+	$(call layout_netlist,$(CHECK_STAGE),$(CHECK_DIR)/xprop/layout.v)
+	$(call xprop_sim,$(CHECK_DIR)/xprop/layout.v,$(CHECK_DIR)/xprop)
 
 gray-skew:
 	$(call gray_skew,$(CHECK_STAGE),$(CHECK_DIR)/gray_skew/gray_skew.txt)
@@ -214,7 +245,7 @@ ci: model-test
 
 # Every own script runs, and each one's result is written to own_checks.txt. make signoff fails when one of them or
 # the sign-off command fails, and names which.
-OWN_CHECKS := floorplan-check trunk-report scan-sim gray-skew vt-share xprop idle-power
+OWN_CHECKS := floorplan-check trunk-report scan-sim gray-skew vt-share xprop xprop-layout idle-power
 OWN_RESULTS = $(CHECK_DIR)/own_checks.txt
 
 own-checks: gds

@@ -377,46 +377,92 @@ chain ends on the first stage of a synchronizer. The clock gates take ``scan_en`
 Clock tree
 ----------
 
-core_clk enters at the middle of the south edge and runs as a planned trunk to the die centre, 62 um away. The four
-regional gates (queues, shaper, scheduler, fetch) sit at the end of the trunk. The GATE queue, the register file, the
-axi_clk divider, the reset logic and the four enable flops are on the ungated branch. tx0_clk and tx1_clk enter on the
-east edge beside their channel ports, and ref_clk on the south edge next to the MPCP time counter.
+core_clk enters at the middle of the south edge and runs as a planned trunk of two buffers to the die centre, 62 um
+away. The four regional gates (queues, shaper, scheduler, fetch) and the axi_clk divider are placed at the end of the
+trunk for global placement, so that their enable logic is drawn to the centre. The tree builder then moves each gate
+towards its sinks (the queues and scheduler gates by about 50 um to the west), so a gate is reached through the first
+levels of the tree and not straight from the trunk. The GATE queue, the register file, the axi_clk divider, the reset
+logic, the four enable flops and some registers of the grant and fetch paths are on the ungated branch. tx0_clk and
+tx1_clk enter on the east edge beside their channel ports, and ref_clk on the south edge next to the MPCP time
+counter.
 
 The requirements allow 350 ps of insertion delay (420 ps on axi_clk) and 80 ps of skew in every domain. We share the
-core_clk delay out as follows. The farthest sink from the centre is about 112 um away.
+core_clk delay out as follows. The farthest sink from the centre is about 112 um away. The measured figures are the
+trunk report's at the slow corner on the final layout of sign-off run S4, each from the worst branch for its segment,
+so they do not add up to the total.
 
 .. list-table::
    :header-rows: 1
 
    * - Segment
      - core_clk budget
+     - core_clk measured
      - axi_clk budget
+     - axi_clk measured
    * - port to trunk end
      - 120 ps
+     - 68.5 ps
      - 120 ps
-   * - regional or divider gate
+     - 68.5 ps
+   * - trunk end to the gate output
      - 40 ps
+     - 84.7 ps (scheduler)
      - 40 ps
+     - 81.7 ps
    * - tree below the gate
      - 150 ps
+     - 187.6 ps (shaper)
      - 150 ps
+     - 102.0 ps
    * - margin
      - 40 ps
+     - 50.8 ps
      - 110 ps
+     - 167.8 ps
    * - total
      - 350 ps
+     - 299.2 ps
      - 420 ps
+     - 252.2 ps
+
+The gate segment is over its budget because the gates no longer sit at the trunk end. The shaper's tree is over because
+its gate is reached first (99.7 ps) and the tree builder balances the rest below it, and because its rate macro is
+late (see below). The total keeps 51 ps of margin.
 
 All five branches at the trunk end are balanced as one tree, so the 80 ps skew limit holds across the regions and
-between core_clk and axi_clk. The tx and ref trees are small and have no gates, so they meet the same limits with more
-room.
+between core_clk and axi_clk. At the slow corner the skew is 61.4 ps on core_clk, 12.4 ps on axi_clk, 14.3 ps on
+tx0_clk, 23.0 ps on tx1_clk and 3.1 ps on ref_clk. The tx and ref trees are small and have no gates, so they meet the
+limits with more room.
+
+**What limits the ungated branch.** The 869 registers of the ungated branch arrive within 11 ps of each other (237.7 to
+248.9 ps). Its one macro, the GATE queue, arrives at 299.2 ps and sets both the branch's 61.4 ps and the core_clk skew.
+Each macro clock pin hangs on a leaf buffer of its own, a copy of the register leaf driver nearest to it. The GATE
+queue's neighbour drives a few flops and is a ``BUFx4``, so its copy drives the macro's two 25 fF clock pins with 114 ps
+of slew and takes 76 ps. The rate macro on the shaper branch (287.3 ps) and the channel FIFOs' read clocks, the latest
+tx0_clk and tx1_clk sinks, sit behind small copies in the same way. Giving every macro leaf a ``BUFx12f`` was tried on
+the same netlist. It took the ungated branch to 15.7 ps and core_clk to 40.8 ps, and setup slack rose by 5.7 ps, but
+sign-off's hold slack fell by 0.1 ps (10.63 to 10.53 ps, the forwarded ``axi_clk_out`` in shift mode at the fast
+corner) and the worst register hold in functional mode at the fast corner by 1.1 ps, so the tree was left as it is.
+
+**Trunk report.** ``make trunk-report`` reads a saved stage (``TRUNK_STAGE``, 4_cts by default, 6_final under ``make
+signoff``) with extracted parasitics on the final stage and estimated ones before it. It runs once at the slow and once
+at the fast corner, each in a session of its own, because with both loaded the divided clock would take the slow
+latency up to its gate at the fast corner too. For each branch (the four regional gates, the ungated branch, axi_clk
+behind its divider, tx0_clk, tx1_clk and ref_clk) it gives the arrival at the gate's clock input and output, the number
+of sinks, their earliest, mean and latest insertion delay, the skew within the branch and the largest difference to a
+sink of another branch of the same port. It names the earliest and latest sink of each branch, and gives the latency at
+the trunk end and a verdict for each domain. The limits are judged at the slow corner only. The target fails when a
+limit is missed, when a branch, gate or the trunk end cannot be found, when an arrival cannot be read, or when either
+session fails. It was seen to fail on the placed stage (3_place), which has no trunk, and on the final layout with the
+skew limit set to 60 ps (``TRUNK_MAX_SKEW``), against the 61.4 ps of core_clk.
 
 **Gate enables.** An enable flop clocked at its gate would run about 150 ps ahead of the gated flops that feed it, which
-breaks the skew limit. Each enable flop is therefore an ordinary balanced sink placed beside its gate, with no logic
-after it and its inputs registered in the regions. Its launch clock arrives up to 150 ps after the gate's capture clock,
-plus up to 80 ps of skew. From 1250 ps we take 37.5 ps of setup uncertainty, those 230 ps, about 60 ps of
-clock-to-output and about 50 ps of gate setup, which leaves about 870 ps on the enable path. Hold at the gate is easy
-for the same reason, because the launch is late.
+breaks the skew limit. Each enable flop is therefore an ordinary balanced sink, with no logic after it and its inputs
+registered in the regions. The enable flops stay near the die centre while the tree builder moves the gates towards
+their sinks, which adds up to about 60 um of wire to an enable path. The enable flop's launch clock arrives up to 150 ps
+after the gate's capture clock, plus up to 80 ps of skew. From 1250 ps we take 37.5 ps of setup uncertainty, those 230
+ps, about 60 ps of clock-to-output and about 50 ps of gate setup, which leaves about 870 ps on the enable path. Hold at
+the gate is easy for the same reason, because the launch is late.
 
 Floorplan
 ---------
