@@ -25,7 +25,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # and sign-off, which can't read them.
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it. 60 ps leaves 20 ps of the 80 ps limit
 # for routing.
-LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TREE_ARGS='-max_skew 60'
+# In the post-route ECO, laypnr's hold repair also pads endpoints that meet the margin unless -hold_missed_only is
+# given, which took 1,203 buffers on the routed layout against 45. Once routed, its new wires left five endpoints up
+# to 0.8 ps under the margin, so it aims 2 ps past it.
+LAYOUT_TOOL_SETTINGS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TREE_ARGS='-max_skew 60' \
+                       ECO_HOLD_ARGS='-hold_missed_only -hold_beyond 2'
 write_def = DB_IN=$(1) DEF_OUT=$(2) $(ROUTER_EXE) -no_init -no_splash -exit flow/write_def.tcl > $(2).log 2>&1 || { cat $(2).log; exit 1; }
 
 # Both modes' constraints are read into the synthesized design, and a name that matches nothing stops the run.
