@@ -12,6 +12,8 @@ FLOORPLAN_RESULT := $(RESULTS)/2_floorplan.def
 PLACE_RESULT     := $(RESULTS)/3_place.def
 CTS_RESULT       := $(RESULTS)/4_cts.def
 ROUTE_RESULT     := $(RESULTS)/5_route.def
+ECO_RESULT       := $(RESULTS)/5_4_eco.def
+ECO_REPORT       := $(LAYOUT_DIR)/reports/asap7/$(TOP)/base/5_4_eco.rpt
 FINAL_DEF        := $(LAYOUT_DIR)/final.def
 FINAL_GDS        := $(LAYOUT_DIR)/final.gds
 PICTURE          := $(LAYOUT_DIR)/$(TOP).png
@@ -22,6 +24,7 @@ PLACE_SCRIPTS     := flow/config.mk flow/check_place.tcl flow/layer_rc.tcl flow/
                      flow/global_place_post.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS       := flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl flow/cts_post.tcl constraints/func.sdc
 ROUTE_SCRIPTS     := flow/config.mk flow/layer_rc.tcl flow/route_pre.tcl
+ECO_SCRIPTS       := flow/config.mk flow/layer_rc.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: all synth floorplan place cts route gds views picture floorplan-check trunk-report early equiv xprop clean FORCE
 all: place
@@ -90,14 +93,32 @@ $(ROUTE_RESULT): $(LAYOUT_DIR)/route.sha
 	$(ORFS) do-route
 	$(call write_def,$(RESULTS)/5_route.odb,$@)
 
-# The final report writes 6_final.def, and KLayout merges the cell layouts into 6_final.gds.
+# The ECO repairs the routed database in both modes and reroutes only the nets that it changed. It fails when the
+# router leaves violations or a check ends below its margin and worse than before.
+.PHONY: eco
+eco: $(ECO_RESULT)
+
+$(LAYOUT_DIR)/eco.sha: $(ROUTE_RESULT) $(ECO_SCRIPTS) tools/tools.mk FORCE
+	$(stamp)
+
+$(ECO_RESULT): $(LAYOUT_DIR)/eco.sha
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(LAYOUT_DIR)/eco.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/eco.log; exit 1; }
+	sed -n '/^Post-route ECO/,/^Router violations/p;/^Hold endpoints under the margin after/,/^$$/p' $(ECO_REPORT)
+	grep -E '^(Cells|Nets) ' $(ECO_REPORT)
+	$(call write_def,$(RESULTS)/5_4_eco.odb,$@)
+
+# The final stage starts from the ECO's database. It takes the place of 6_1_fill, which on this platform only copies
+# 5_route.odb. The final report writes 6_final.def, and KLayout merges the cell layouts into 6_final.gds.
 gds: $(FINAL_DEF) $(FINAL_GDS)
 
-$(LAYOUT_DIR)/final.sha: $(ROUTE_RESULT) $(ROUTE_SCRIPTS) tools/tools.mk FORCE
+$(LAYOUT_DIR)/final.sha: $(ECO_RESULT) $(ROUTE_SCRIPTS) tools/tools.mk FORCE
 	$(stamp)
 
 $(FINAL_GDS): $(LAYOUT_DIR)/final.sha
-	$(ORFS) do-finish
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(ORFS) do-gds
 	cp $(RESULTS)/6_final.def $(FINAL_DEF)
 	cp $(RESULTS)/6_final.gds $@

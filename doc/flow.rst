@@ -3,8 +3,8 @@ Implementation flow
 
 harwich_dss is implemented as one flat block in ASAP7. We synthesize the RTL at the slow corner, then run
 OpenROAD-flow-scripts with our own hooks for the outline, pins, macros, taps, power grid, scan swap and stitch and
-the core_clk trunk, through clock trees, routing, fill and GDS. The tools that run each step and their versions are
-listed in ``tools/README.rst``.
+the core_clk trunk, through clock trees, routing, fill, a post-route ECO and GDS. The tools that run each step and
+their versions are listed in ``tools/README.rst``.
 
 Stages
 ------
@@ -37,10 +37,14 @@ time stamp on an unchanged file redoes nothing.
    * - ``make route``
      - the tree DEF, ``flow/config.mk``, ``flow/layer_rc.tcl``, ``flow/route_pre.tcl``
      - ``5_1_grt`` to ``5_3_fillcell``, ``5_route.odb`` and ``5_route.def``
+   * - ``make eco``
+     - the routed DEF, ``flow/config.mk``, ``flow/layer_rc.tcl``, ``flow/eco.tcl``, both SDC files
+     - ``5_4_eco.odb`` and ``5_4_eco.def``, the report ``5_4_eco.rpt`` in ``build/layout/reports/``, and a failure
+       when the router leaves violations or a check ends under its margin and worse than it began
    * - ``make gds``
-     - the routed DEF, ``flow/config.mk``
-     - ``6_1_fill``, ``6_report`` and ``6_final.*``, copied to ``build/layout/final.def`` and
-       ``build/layout/final.gds``
+     - the ECO's DEF, ``flow/config.mk``
+     - ``6_1_fill`` (a copy of ``5_4_eco.odb``), ``6_report`` and ``6_final.*``, copied to
+       ``build/layout/final.def`` and ``build/layout/final.gds``
    * - ``make views``
      - ``6_final.odb`` and ``6_final.spef``, ``flow/views.tcl``
      - ``build/views/``: LEF abstract, netlist, timing models at slow, typ and fast (one session each, from the func
@@ -302,7 +306,7 @@ Signals route on M2 to M7 (M1 carries the cell pins), clock nets on M4 to M7, an
 judge a run at global route and start detailed routing only with no overflow on the real tracks and timing nearly
 met. Antennas are checked and repaired after global and detailed routing, though the ASAP7 technology LEF has no
 antenna rules. Filler and decap cells close the rows after routing. The platform has no density fill rules, so
-``6_1_fill`` only copies the routed database.
+``6_1_fill`` is only a copy of the database before the final report, and ``make gds`` takes it from the ECO.
 
 The fakeregfile pins are 24 nm squares on M4 at the macro edge, and a quarter of them lie in line with a supply bar
 that begins 24 nm inside the macro. The router first reached them with a via from the M5 track at the pin edge,
@@ -315,6 +319,74 @@ The final report writes ``6_final.def``, ``6_final.v`` and ``6_final.spef`` (fro
 merges the cell layouts into ``6_final.gds``. The kit's fakeram and fakeregfile macros have no layout, so they stay
 empty cells in the GDS (``GDS_ALLOW_EMPTY = fake.*``). ``make picture`` draws the final DEF without the supply nets
 into ``build/layout/harwich_dss.png``.
+
+Post-route ECO
+--------------
+
+The routed layout met timing but left hold slack under the 20 ps margin that the repairs before routing aim for.
+``flow/eco.tcl`` repairs the routed database and reroutes only what it changed. It runs through the stock flow's
+``run`` target, reads ``5_route.odb`` and writes ``5_4_eco.odb``, its DEF and the report ``5_4_eco.rpt``, which
+lists every cell added, resized, removed or moved, every net rerouted and the worst setup and hold slack of each mode
+and corner before and after.
+
+The session times both modes at both corners, four scenes in all. The routed nets are extracted with the platform's
+rules, and every scene reads the SPEF for itself. The platform has one set of rules, so the corners differ in their
+libraries alone. Both SDC files are read with the tree marked as built, so that port budgets count from a register
+near the mean clock arrival. The constraints choose that register over every scene in the session, so they are read
+while only the fast scenes exist and the slow scenes are added after. Port setup at the slow corner thus counts from
+the register chosen at the fast corner.
+
+The steps are:
+
+- remove the fillers and open an incremental global route,
+- put buffers (``ECO_FORWARD_BUFFER``) in front of each forwarded clock port in ``ECO_FORWARDED_CLOCKS``, one at a
+  time, until its output hold at the fast corner meets the margin in both modes, because the repair does not pad a
+  path whose data is a clock,
+- repair slew and capacitance, then setup to ``SETUP_SLACK_MARGIN``, then hold on the endpoints under
+  ``HOLD_SLACK_MARGIN`` alone, aiming 2 ps past it because the routed wires came out a little slower than the
+  repair's estimate,
+- legalize the new and resized cells with every other cell locked,
+- destroy the wires of each net whose pins changed net, moved or changed master, close the incremental global route
+  and route in detail,
+- place the fillers again, connect the supplies and extract again for the slack after.
+
+The stage fails when the router's violation report lists a violation, a net stays unrouted, an antenna violation is
+found, a setup or hold check ends under its margin and worse than it began, or there are more slew, capacitance or
+fanout misses than before. A check that keeps its margin may lose a little to the new wires around it.
+``DETAILED_ROUTE_ARGS`` of the stock flow replaces the router's default arguments. With arguments that stop the
+router after one second, the stage failed on 201 violations.
+
+.. list-table:: ECO settings in ``flow/config.mk``
+   :header-rows: 1
+
+   * - Variable
+     - Value
+     - Use
+   * - ``SHIFT_SDC``
+     - ``constraints/shift.sdc``
+     - constraints of the shift mode
+   * - ``ECO_HOLD_ARGS``
+     - set in ``tools/tools.mk``
+     - further options of the hold repair, which keep it to the endpoints under the margin and aim 2 ps past it
+   * - ``ECO_FORWARDED_CLOCKS``
+     - ``axi_clk_out``
+     - output ports of forwarded clocks
+   * - ``ECO_FORWARD_BUFFER``, ``ECO_FORWARD_BUFFERS``
+     - ``BUFx2_ASAP7_75t_R``, 4
+     - the buffer put in front of such a port, and the most that one port takes
+
+The final stage reads the ECO's database. The stock final stage copies ``5_route.odb`` to ``6_1_fill.odb`` and
+reports from that, so ``make gds`` copies ``5_4_eco.odb`` there instead and runs the rest of the stock final stage and
+the GDS merge. ``5_route.odb`` thus stays the router's own result, and the ECO can be redone from it.
+
+The session reads hold at the outputs more pessimistically than sign-off. On the same routed layout it put the output
+hold of ``axi_clk_out`` in shift at -7.9 ps, where sign-off had +10.6 ps, and that of ``desc_ready`` at 14.1 ps
+against 37.5 ps. The register that the port budgets count from differs between the two, and the session's required
+time at an output takes the late arrival at that register. The ECO therefore pads the outputs more than sign-off
+would ask. ``desc_ready`` stays at 14.1 ps in the session, under the margin, because its setup at the slow corner
+reads only 20.6 ps there and a hold buffer would take more than that. At some inputs and macro pins the session reads
+hold about 2 ps better than sign-off, so sign-off's worst hold after the ECO was 18.1 ps (``axi_wdata[7]`` in shift),
+where the session read 20.1 ps.
 
 Constraints
 -----------

@@ -434,15 +434,14 @@ between core_clk and axi_clk. At the slow corner the skew is 61.4 ps on core_clk
 tx0_clk, 23.0 ps on tx1_clk and 3.1 ps on ref_clk. The tx and ref trees are small and have no gates, so they meet the
 limits with more room.
 
-**What limits the ungated branch.** The 869 registers of the ungated branch arrive within 11 ps of each other (237.7 to
-248.9 ps). Its one macro, the GATE queue, arrives at 299.2 ps and sets both the branch's 61.4 ps and the core_clk skew.
-Each macro clock pin hangs on a leaf buffer of its own, a copy of the register leaf driver nearest to it. The GATE
-queue's neighbour drives a few flops and is a ``BUFx4``, so its copy drives the macro's two 25 fF clock pins with 114 ps
-of slew and takes 76 ps. The rate macro on the shaper branch (287.3 ps) and the channel FIFOs' read clocks, the latest
-tx0_clk and tx1_clk sinks, sit behind small copies in the same way. Giving every macro leaf a ``BUFx12f`` was tried on
-the same netlist. It took the ungated branch to 15.7 ps and core_clk to 40.8 ps, and setup slack rose by 5.7 ps, but
-sign-off's hold slack fell by 0.1 ps (10.63 to 10.53 ps, the forwarded ``axi_clk_out`` in shift mode at the fast
-corner) and the worst register hold in functional mode at the fast corner by 1.1 ps, so the tree was left as it is.
+**Macro clock leaves.** Each macro clock pin hangs on a leaf buffer of its own, fed from the net of the register leaf
+driver nearest to it and placed beside that driver. At first the leaf was a copy of that driver. The 869 registers of
+the ungated branch arrived within 11 ps of each other (237.7 to 248.9 ps), but the GATE queue's neighbour drives a few
+flops and is a ``BUFx4``, so its copy drove the macro's two 25 fF clock pins with 114 ps of slew and clocked it at
+299.2 ps. That one macro set the branch's 61.4 ps and the core_clk skew, and the rate macro (287.3 ps) and the channel
+FIFOs' read clocks were late for the same reason. Every macro leaf is now a ``BUFx12f`` (``MACRO_CLOCK_BUFFER``). On
+the same netlist this took the core_clk skew to 40.8 ps and the tx0_clk and tx1_clk skew to 3.7 and 13.7 ps, and
+setup slack rose by 3 ps. Alone it cost about 1 ps of hold at the fast corner, which the post-route ECO repairs.
 
 **Trunk report.** ``make trunk-report`` reads a saved stage (``TRUNK_STAGE``, 4_cts by default, 6_final under ``make
 signoff``) with extracted parasitics on the final stage and estimated ones before it. It runs once at the slow and once

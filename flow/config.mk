@@ -61,6 +61,7 @@ export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.tsv
 export TRUNK_BUFFER           = BUFx12f_ASAP7_75t_SL
 export CTS_BUFFERS            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER        = BUFx16f_ASAP7_75t_SL
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_SL
 export CTS_TREE_ARGS         ?=
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
@@ -75,3 +76,12 @@ export GDS_ALLOW_EMPTY = fake.*
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
+
+# POST-ROUTE ECO
+# The output hold of a forwarded clock is repaired by buffers in front of its port, at most ECO_FORWARD_BUFFERS. The
+# hold repair's further options are set with the tools.
+export SHIFT_SDC            = $(PROJECT_DIR)/constraints/shift.sdc
+export ECO_HOLD_ARGS       ?=
+export ECO_FORWARDED_CLOCKS = axi_clk_out
+export ECO_FORWARD_BUFFER   = BUFx2_ASAP7_75t_R
+export ECO_FORWARD_BUFFERS  = 4

@@ -33,9 +33,11 @@ proc leaf_nets {net} {
     return $leaves
 }
 
-# Each macro takes a copy of the leaf driver nearest to its clock pin, fed from the same net and placed beside it, so
-# that its clock arrives with the registers'. Only the copy's wire runs to the macro, and the other leaves keep their
-# load. Both clock pins of a two-port macro on one clock share the copy.
+# Each macro takes a leaf buffer of its own, fed from the net of the leaf driver nearest to its clock pin and placed
+# beside that driver, so that its clock arrives with the registers'. Only that buffer's wire runs to the macro, and the
+# other leaves keep their load. Both clock pins of a two-port macro on one clock share it. A copy of the nearest
+# driver was too weak where that driver is a BUFx4: it drove the two 25 fF pins of the GATE queue with 114 ps of slew
+# and clocked the macro 55 ps after the registers of its branch.
 set macro_leaves [dict create]
 foreach record $::macro_clock_pins {
     lassign $record inst_name pin_name net_name
@@ -63,7 +65,7 @@ foreach record $::macro_clock_pins {
             error "cts_post: no leaf of $net_name for $inst_name/$pin_name"
         }
         set index [dict size $macro_leaves]
-        set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$index"]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] "clkbuf_macro_$index"]
         set leaf [odb::dbNet_create $block "clknet_macro_$index"]
         $leaf setSigType CLOCK
         $buffer setSourceType TIMING

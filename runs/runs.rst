@@ -84,3 +84,23 @@ Runs
      - 0
      - 8,547
      - r07_fourth_signoff.rst
+   * - E1
+     - commit 9795af7 with the ECO stage, ``make eco``, ``make gds``
+     - post-route ECO, GDS, sign-off slack, electrical and routing
+     - +38.9 ps (SS)
+     - 0
+     - +18.1 ps (FF, shift)
+     - none
+     - 0
+     -
+     - r08_route_eco.rst
+   * - E2
+     - commit 0710194 with the ECO and ``BUFx12f`` macro clock leaves, ``make gds``
+     - post-route ECO, GDS, sign-off slack, clocks, electrical and routing
+     - +42.1 ps (SS)
+     - 0
+     - +19.2 ps (FF)
+     - none
+     - 0
+     -
+     - r08_route_eco.rst
