@@ -95,6 +95,7 @@
    "tb/tb_axi_master.sv",
    "tb/tb_channel_monitor.sv",
    "tb/tb_mpcp_time.sv",
+   "tb/tb_gate_checker.sv",
    "tb/tb_scoreboard.sv",
    "tb/harwich_dss_tb.sv"
   ],

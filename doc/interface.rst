@@ -149,6 +149,12 @@ Read latency. The block tolerates any latency from zero up to 64 core cycles (80
 request to the edge that takes each of its beats, and the latency may differ from one request to the next. Cycles in which
 ``fetch_rsp_ready`` is low do not count. Within that bound no frame underruns on a channel.
 
+Late reads. A beat taken later than the bound can leave a channel without the next word of a frame. The channel then
+sends the error word (``FE`` in lane 0, idle in lanes 1 to 7, ``txc`` = ``0xFF``) in the tx cycle of the first missing
+word, and idle words until the rest of that frame has arrived and been dropped. The error word counts as a frame word
+for the FEC idle rule. The next frame of the channel is sent complete when its own reads keep to the bound. The cut
+frame has already counted in ``CNT_ALLOW``, and no register counts the underrun.
+
 Requests are issued only while the channel's FIFO has room for the whole request, and alternate between the channels when
 both have work. Up to eight decided frames wait for each channel before their first read, besides the frame being read,
 so a drain of a channel's backlog takes the line time of those frames too. ``fetch_rsp_ready`` is low only during a core reset and while a channel's input buffer is full.
@@ -567,7 +573,8 @@ Resets of one domain
        cycle reads reset values
    * - ``tx0_rst_n`` (likewise ``tx1_rst_n``)
      - Channel 0 sends idle. Its FIFO is emptied on both sides, frames decided for it and not yet sent are dropped (at
-       most eight waiting and the one being read), and a grant in hand-over to it is dropped. Its read data requested
+       most eight waiting and the one being read), and a grant in hand-over to it is dropped. A frame picked before
+       the reset whose decision ends after the release is dropped as well, and is never read. Its read data requested
        before the reset is discarded for 128 core cycles after release, and no read is issued for it from the seventh
        core edge of its reset until then. No decision picks channel 0 until then; bonded LLIDs use
        channel 1. Channel 1 is unaffected.

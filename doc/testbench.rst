@@ -34,6 +34,10 @@ Structure
      - handshakes on the west ports, read requests and the readies during resets
    * - ``tb/tb_mpcp_time.sv``
      - feeds ``ref_clk`` edges and ``ref_rst_n`` to the MPCP time model
+   * - ``tb/tb_gate_checker.sv``
+     - edge counts of the clock gates and the gate checks
+   * - ``tb/harwich_dss_gate_tb.sv``
+     - the gate bench, the main bench with a probe bound to every clock gate cell
 
 Stimulus
 --------
@@ -51,7 +55,8 @@ gets one latency (fixed, drawn from 1 to 64 cycles, or alternately 16 and 64 cyc
 beat takes when nothing is in the way. Beats return one per cycle in request order, so the beats of one channel stay
 in order and the two channels interleave. A beat is released early enough that it is taken within 64 cycles behind
 the beats ahead of it, counting only cycles with ``fetch_rsp_ready`` high. The packet buffer is never reset, so data
-requested before a reset arrives after it.
+requested before a reset arrives after it. For the underrun case the bench can name one request address, whose beats
+then come a given number of cycles after their latency, and the beats behind them wait.
 
 The AXI master changes its outputs on falling edges of ``axi_clk_out`` and samples on rising edges. Reads and writes
 are queued and served one at a time on each channel. An AXI reset drops the access in flight.
@@ -69,7 +74,8 @@ Each monitor parses every word of its channel:
 
 - between frames only idle words and start words are allowed,
 - a start word must equal the fixed lanes with the LLID and its CRC-8, and must obey the FEC idle rule,
-- a data frame must be the next frame read for that channel, with every byte and the end word exact,
+- a data frame must be the next frame read for that channel, with every byte and the end word exact, except that
+  the frame whose read the bench made late may end with the error word of an underrun,
 - a GATE must be the oldest grant of that channel, with every byte exact except the timestamp, and a correct FCS,
 - the timestamp must be within one tick of the MPCP time model at the edge that launched the start word, plus
   ``PHY_OFFSET``,
@@ -93,6 +99,31 @@ These checks run at every core edge:
 The AXI readies must be low at every ``axi_clk_out`` edge at which ``axi_rst_n`` or ``core_rst_n`` is low, from the
 first edge of either reset on. A read of an address without a register must answer SLVERR with data 0. At a channel
 reset only the oldest grant of that channel, the one in hand-over, may be lost.
+
+Clock gates
+-----------
+
+The main bench may not reach inside the design, so the clock gates are judged in a second bench,
+``harwich_dss_gate_tb``. It places the main bench and binds a probe to every ICG cell of the kit, which counts the
+edges of the clock and of the gated clock. Each of the 23 gates is one such cell behind ``dss_clock_gate``, and the
+cell keeps its place in the flat model of the mutant runs, where the wrapper is gone. The sign-off command runs the
+gate bench with ``+test=idle`` as an extra bench, which counts for coverage and mutants but not at a release. In the
+main bench the same phases run, and the gate checks print that no probes are present. A gate added to the RTL
+changes the probe count, which fails every gate check until ``GATE_COUNT`` and the table of gate states follow.
+
+The checks follow the table of gate states in the note Clocks, resets and register access (section Clocks and gates).
+In ``idle`` they are:
+
+- from 2 us after the scheduler is enabled to the end of the 6 us idle window, no gate passes an edge except the
+  divider, the shaper gate and the four gates inside the shaper, whose buckets still fill at the full rate and burst,
+- with ``test_mode`` at 1, every gate passes every edge of its clock for 200 ns,
+- in operation again, the four regional gates pass every edge from the second edge of a core reset,
+- with a burst of 64 bytes for LLID 1 and group 0, a window of 1 us that starts 3 us after the configuration sees no
+  edge at any gate but the divider,
+- a descriptor for LLID 1 opens the queues, scheduler and shaper gates by the second core edge at which
+  ``desc_valid`` is high, and 2 us after its frame has left, a window of 1 us again sees no edge,
+- a tx1 reset of the quiet block opens the fetch gate by the fifth core edge after the port falls, and 1 us after the
+  release a window of 500 ns sees no edge.
 
 Drains
 ------
@@ -184,6 +215,9 @@ here.
        125 ns before the previous frame ended
    * - AXI access interrupted by a core reset
      - SLVERR with data 0, or OKAY with correct data when the answer was already on its way
+   * - frame decided before a channel reset
+     - in the sweep of ``reset_tx``, the block reads a frame that is still queued about 190 ns after the release, so
+       one not read 320 ns after it counts as dropped with its job
 
 Configuration registers (``OLT_MAC_*``, ``PHY_OFFSET``, ``SYNC_TIME``) are written with ``CTRL`` at 0, because the
 channels copy them only while disabled.
@@ -207,9 +241,11 @@ Runs
      - figures, counters after the drain
    * - ``idle``
      - LLIDs enabled, no descriptors and no grants for 6 us, then every reset again with ``test_mode`` at 1 and four
-       frames and four grants, then 30 table reads while the sweep refills ten disabled LLIDs at rate 16
+       frames and four grants, then 30 table reads while the sweep refills ten disabled LLIDs at rate 16, then back
+       in operation one frame and a tx1 reset on a block whose buckets reach their caps
      - idle words only, no read, counters at 0, then the frames and GATEs with every reset taken from its port, and
-       no refill of LLIDs 8, 14, 20 and so on beyond their rate while every clock gate is open
+       no refill of LLIDs 8, 14, 20 and so on beyond their rate while every clock gate is open. In the gate bench
+       also the clock gates, as above
    * - ``reset_core``
      - core reset in mid-frame with AXI reads and writes running, then traffic again, then a core reset of a quiet
        block whose eight highest LLIDs hold negative buckets after one 64-byte frame each at rate 0 and burst 0
@@ -218,9 +254,11 @@ Runs
        LLIDs, group 0 and the buckets of every LLID at zero
    * - ``reset_tx``
      - tx0 reset in mid-frame, then tx1 reset in mid-frame, with traffic and grants, then 16 resets of the minimum
-       width on alternate channels, 150 to 250 ns apart, while short frames keep decisions in flight
+       width on alternate channels, 150 to 250 ns apart, while short frames keep decisions in flight, then on each
+       channel 28 resets of the minimum width, 0 to 27 core cycles after a lone 64-byte descriptor was taken
      - idle during and after each reset, frames on both channels after it, the other channel unaffected, no read
-       for a job that arrives inside the flush window
+       for a job that arrives inside the flush window, and a frame not read 320 ns after the release of its sweep
+       reset never read later
    * - ``reset_ref_axi``
      - ref reset during GATE traffic, then AXI reset with a read in flight
      - stamps from the restarted time, registers and tables kept across the AXI reset
@@ -247,8 +285,10 @@ Runs
      - GATE format, FCS and stamps over all phases, GATE ahead of a waiting data frame
    * - ``latency``
      - random latency per request with all length remainders, single long frames with a short first read and a long
-       second read, back-to-back 64-byte frames, read requests held off 60% of the time
-     - no spare idle word before a ready frame, no underrun
+       second read, back-to-back 64-byte frames, read requests held off 60% of the time, then a 600-byte frame on
+       channel 0 whose second read returns 200 cycles late, and a 300-byte frame after it
+     - no spare idle word before a ready frame, no underrun within the bound, then the late frame cut by one error
+       word in place of byte 128, idle until the next start word, and the next frame complete
    * - ``ready_reset``
      - each reset with valid held high, a GATE cut by a core reset on each channel, AXI reads and writes cut by a
        core reset at four delays, channel resets with the block idle, core and channel resets with reads outstanding
@@ -311,6 +351,58 @@ them. The draw depends only on the RTL text, so the runs below share it.
        table reads after a core reset in ``reset_core``
      - 26 of 30
      - 16 of 20
+   * - ``mut_tbcase2``
+     - with the underrun case in ``latency``, the reset sweep in ``reset_tx`` and the gate bench
+     - 28 of 30 (26 by the main bench alone)
+     - 18 of 20 (17 by the main bench alone)
+
+The run ``mut_tbcase2`` was made in a working copy of the repository. Mutant 20 holds the test pin of the ICG cell in
+``u_grant1.u_gate_held`` high. Earlier runs set it aside as proved equivalent and drew mutant 32 in its place. The gate
+bench catches it, so it now counts and mutant 32 is not drawn. Only the gate bench catches 20, 23 and 104. For the
+main bench alone, which is what binds at a release, the sign-off command reports 26 of 30 and 17 of 20.
+
+Four cases were added for the survivors 9, 23, 95 and 104. Each was first run on a copy of the RTL outside the
+repository with the mutant written in by hand, and failed there as below. The unchanged RTL passes every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Case
+     - Failure on the patched copy
+   * - 9, ``dss_channel_tx``, lane 0 of the idle word in ``STATE_DISCARD``
+     - underrun case at the end of ``latency``
+     - ``channel 0 sends txd 0707070707070787 txc ff between frames``, from the word after the error word until the
+       rest of the frame was dropped
+   * - 95, ``dss_fetch``, ``flushing`` of channel 0 ignored in ``channel_ok``
+     - reset sweep at the end of ``reset_tx``
+     - ``read issued for channel 0 during its reset or within 128 cycles after it``, at two offsets of the sweep
+   * - 23, ``harwich_dss``, ``unit_gate_test`` inverted
+     - gate bench, ``idle``
+     - every unit gate on an ungated clock passes every edge in the idle window (for example ``clock gate
+       u_chan0.u_gate_frame passed 1563 of 1563 edges in an idle block``), and with ``test_mode`` at 1 the unit
+       gates pass only their enabled edges (``u_axi.u_gate_capture passed 0 of 160 edges``)
+   * - 104, ``dss_clock_reset``, fetch clock gate enable held high
+     - gate bench, ``idle``
+     - ``clock gate u_clock_reset.u_gate_fetch passed 3200 of 3200 edges in an idle block``, and the same in the
+       three windows of the operation phase
+
+The underrun case. The packet buffer answers the second read of a lone 600-byte frame on channel 0 200 cycles past
+its latency. The interface note (section Packet buffer read port) gives the outcome, and the case checks all of it:
+one error word in place of byte 128, idle words until the rest of the frame has been dropped, the frame never counted
+as sent, and a 300-byte frame queued after it sent complete. ``CNT_ALLOW`` then still equals the frames read, because
+the cut frame was read. The interface defines no underrun counter, so none is checked.
+
+The reset sweep. On each channel a lone 64-byte descriptor is taken, and a reset of the minimum width falls 0 to 27
+core cycles later. On the unchanged RTL the jobs of offsets 3 to 17 are dropped on channel 0 and of 4 to 17 on channel
+1. Below them the reset comes before the pick, and the frame is read after the flush. Above them the frame was read
+before the reset. A frame not read 320 ns after the release counts as dropped, and a later read of it fails.
+
+Each new check was also seen to fail on a bad input of its own. The underrun case with no late read fails with
+"0 error words on channel 0" and "the frame with the late read was not discarded". The sweep with a wait of 60 ns in
+place of 320 ns fails with "read a second time or after it was dropped". A queues gate enable delayed by one more flop
+fails the descriptor check, and a fetch gate enable that is closed while tx1 is in reset fails the core reset check and
+the tx1 reset check.
 
 The ``axi_clk_out`` check catches a divider stuck high (mutant 14), and the table reads in ``idle`` catch a sweep
 register that takes a table word when its clock gate is open (mutant 25). The green LLIDs at the end of
@@ -330,8 +422,8 @@ The short channel resets in ``reset_tx`` caught mutant 105, a reset synchronizer
 early, only because the monitor rejected a start word sent one tx edge before a channel reset. Such a word belongs to
 the oldest job at the reset, which the monitor now accepts, so mutant 105 survives.
 
-The bench catches 26 of 30 mutants over all modules and 16 of 20 in control logic. The other survivors are listed
-below with the reason why no run catches them.
+The main bench catches 26 of 30 mutants over all modules and 17 of 20 in control logic, and the gate bench adds 20,
+23 and 104. The other survivors are listed below with the reason why no run catches them.
 
 .. list-table::
    :header-rows: 1
@@ -344,26 +436,11 @@ below with the reason why no run catches them.
      - The base is applied three ref cycles before ``time_ready`` and does not change again, so every domain still
        takes the new base. Only the first GATE after a load or ref reset may start 12.8 ns earlier, and the interface
        note gives no exact time for it.
-   * - 9
-     - ``dss_channel_tx``, lane 0 of the idle word in ``STATE_DISCARD``
-     - The channel enters ``STATE_DISCARD`` only after an underrun, which the 64-cycle latency bound excludes. The
-       same lines are the uncovered lines of ``dss_channel_tx`` in the coverage run.
    * - 13
      - ``dss_fetch``, bit 3 of the job queue room sum
      - The sum cannot reach 8. A pick needs room for four jobs and at most three more decisions are in flight behind
        it, so a job queue holds at most 7 jobs. A probe in ``workload``, ``order``, ``capacity`` and ``latency`` saw
        queues at 7 for many cycles and never at 8.
-   * - 23
-     - ``harwich_dss``, ``unit_gate_test`` inverted
-     - The unit clock gates stay open in operation and follow their enables in test mode. This changes power only.
-   * - 95
-     - ``dss_fetch``, ``flushing`` ignored in ``channel_ok``
-     - A job must reach the fetch unit inside the 128-cycle flush after a channel reset. No pick is made for a channel
-       in reset or flush, so only a decision picked before a reset and finished after its release can show it. The
-       16 minimum-width resets in ``reset_tx`` gave no such job.
-   * - 104
-     - ``dss_clock_reset``, fetch clock gate enable held high
-     - Power only.
    * - 105
      - ``dss_reset_sync``, channel 0 released one tx cycle early
      - The 128-cycle read hold after a channel reset then ends about two core cycles early. Only a read for channel 0

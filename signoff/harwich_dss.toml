@@ -130,3 +130,14 @@ from = ["u_regfile.sync_time_q", "u_regfile.phy_offset_q", "u_regfile.olt_mac_q"
 to = ["u_chan0.sync_time_q", "u_chan0.phy_offset_q", "u_chan0.olt_mac_q",
       "u_chan1.sync_time_q", "u_chan1.phy_offset_q", "u_chan1.olt_mac_q"]
 reason = "quasi-static settings, copied by a channel only while its synchronized enable is low and it is idle"
+
+# CLOCK GATE BENCH
+# The main bench with a probe on every clock gate. The probes reach inside the design, so they stand in a bench of
+# their own, and the idle run judges the gates only here.
+[[extra_bench]]
+top = "harwich_dss_gate_tb"
+files = ["tb/tb_pkg.sv", "tb/tb_clock_reset.sv", "tb/tb_desc_source.sv", "tb/tb_packet_buffer.sv", "tb/tb_grant_source.sv",
+         "tb/tb_axi_master.sv", "tb/tb_channel_monitor.sv", "tb/tb_mpcp_time.sv", "tb/tb_gate_checker.sv",
+         "tb/tb_scoreboard.sv", "tb/harwich_dss_tb.sv", "tb/harwich_dss_gate_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle"]

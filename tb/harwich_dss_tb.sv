@@ -187,6 +187,8 @@ module harwich_dss_tb;
     .ref_rst_n (ref_rst_n)
   );
 
+  tb_gate_checker u_gates ();
+
   tb_scoreboard u_scoreboard (
     .core_clk          (core_clk),
     .axi_clk           (axi_clk_out),
@@ -706,7 +708,7 @@ module harwich_dss_tb;
     for (int llid = 0; llid < 8; llid++)
       open_llid(llid, llid[1:0] == 2'b11 ? 2'b11 : (llid[0] ? 2'b10 : 2'b01));
     set_control(1);
-    #6000.0;
+    gates_closed_in_idle(6000.0);
     check_counters();
     if (u_monitor0.data_frames + u_monitor1.data_frames + u_monitor0.gate_frames + u_monitor1.gate_frames != 0)
       bench::fail("frames sent in the idle run");
@@ -751,6 +753,8 @@ module harwich_dss_tb;
         bench::fail($sformatf("LLID %0d committed bucket %0d after %0d sweeps at rate 16 with table reads running",
                               llid, word[31:0], sweeps));
     end
+    gates_open_in_test_mode();
+    gates_in_operation();
   endtask
 
   // ORDER
@@ -1322,6 +1326,7 @@ module harwich_dss_tb;
     keep_backlog(llids, 64, 128, 2, $realtime + 3000.0);
     u_buffer.request_ready_percent = 100;
     wait_drain();
+    underrun_case();
     check_counters();
   endtask
 
@@ -1498,6 +1503,7 @@ module harwich_dss_tb;
       end
     join
     wait_drain();
+    reset_pick_sweep();
   endtask
 
   task automatic run_reset_ref_axi();
@@ -1858,6 +1864,169 @@ module harwich_dss_tb;
       wait_drain();
     end
     check_counters();
+  endtask
+
+  // UNDERRUN
+  // The second read of a lone 600-byte frame on channel 0 is answered 200 cycles past the latency bound. The frame
+  // must end with the error word in place of byte 128, the channel sends idle while it drops the rest, and the next
+  // frame leaves complete.
+  task automatic underrun_case();
+    int id;
+    int sent_before;
+    u_buffer.latency_mode = u_buffer.FIXED;
+    u_buffer.latency = LATENCY_LIMIT;
+    queue_frame(0, 600);
+    wait_source_empty();
+    id = frames.size() - 1;
+    if (frames[id].llid != 0 || frames[id].length != 600) begin
+      bench::fail("underrun case: the 600-byte frame of LLID 0 was not the last descriptor taken");
+      return;
+    end
+    u_buffer.late_address = frames[id].pointer + 32'd128;
+    u_buffer.late_cycles = 200;
+    u_monitor0.late_pointer = frames[id].pointer;
+    sent_before = u_monitor0.data_frames;
+    #1000.0;
+    if (u_buffer.late_address != '1 || u_buffer.late_pending != 0)
+      bench::fail("underrun case: the late read was not issued or has not returned after 1 us");
+    if (u_monitor0.underruns != 1 || u_monitor0.underrun_byte != 128)
+      bench::fail($sformatf("underrun case: %0d error words on channel 0, the last in place of byte %0d, expected one at byte 128",
+                            u_monitor0.underruns, u_monitor0.underrun_byte));
+    if (u_monitor0.data_frames != sent_before || !frames[id].lost)
+      bench::fail("underrun case: the frame with the late read was not discarded");
+
+    queue_frame(0, 300);
+    wait_drain();
+    if (u_monitor0.data_frames != sent_before + 1)
+      bench::fail("underrun case: the next frame on channel 0 did not leave");
+    u_monitor0.late_pointer = '1;
+    bench::note($sformatf("underrun case: error word in place of byte %0d, %0d beats later than %0d cycles",
+                          u_monitor0.underrun_byte, u_buffer.late_beats, LATENCY_LIMIT));
+  endtask
+
+  // CHANNEL RESET AROUND A PICK
+  // A decision picked just before a channel reset may reach the fetch unit after the release, inside the flush.
+  // Its job must be dropped, and no read may follow for that channel within 128 cycles of the release (the
+  // scoreboard checks the reads). The reset falls 0 to 27 core cycles after a lone descriptor is taken, which
+  // covers the pick and the three stages behind it. On an otherwise idle block a frame still queued is read about
+  // 190 ns after the release, so one not read 320 ns after it was dropped with its job and must never be read.
+  task automatic reset_pick_sweep();
+    int      id;
+    int      llid;
+    int      dropped[2];
+    realtime released;
+    u_buffer.latency_mode = u_buffer.FIXED;
+    u_buffer.latency = 8;
+    dropped = '{0, 0};
+    for (int channel = 0; channel < 2; channel++) begin
+      llid = (channel == 0) ? 0 : 5;
+      for (int offset = 0; offset < 28; offset++) begin
+        queue_frame(llid, 64);
+        wait_source_empty();
+        id = frames.size() - 1;
+        wait_cycles(offset);
+        u_clocks.drive_reset(channel == 0 ? "tx0" : "tx1", 1'b0);
+        #5.2;
+        u_clocks.drive_reset(channel == 0 ? "tx0" : "tx1", 1'b1);
+        released = $realtime;
+        while (!frames[id].sent && !frames[id].lost && $realtime < released + 320.0)
+          #5.0;
+        if (!frames[id].started && !frames[id].lost) begin
+          dropped[channel]++;
+          bench::frame_cut(id);
+          foreach (llid_waiting[llid][i]) begin
+            if (llid_waiting[llid][i] == id) begin
+              llid_waiting[llid].delete(i);
+              descriptors_stored--;
+              break;
+            end
+          end
+        end
+        while (!(channel == 0 ? u_monitor0.between_frames() : u_monitor1.between_frames()))
+          #5.0;
+      end
+    end
+    wait_drain();
+    bench::note($sformatf("reset sweep: %0d of 28 jobs dropped on channel 0, %0d of 28 on channel 1",
+                          dropped[0], dropped[1]));
+  endtask
+
+  // CLOCK GATES
+  // Gates of the shaper are left out while its buckets still fill after the configuration.
+  task automatic gates_closed_in_idle(input realtime length);
+    #2000.0;
+    u_gates.snapshot();
+    #(length - 2000.0);
+    u_gates.expect_closed("in an idle block", '{"u_clock_reset.u_gate_axi", "u_clock_reset.u_gate_shaper",
+                          "u_shaper.u_gate_bulk", "u_shaper.u_gate_channel", "u_shaper.u_sweep.u_gate_hold",
+                          "u_shaper.u_sweep.u_gate_op"});
+  endtask
+
+  task automatic gates_open_in_test_mode();
+    u_gates.snapshot();
+    #200.0;
+    u_gates.expect_all_edges("with test_mode at 1", '{});
+  endtask
+
+  // Back in operation, with buckets that reach their caps within a sweep period, every gate but the divider must
+  // close. A descriptor opens the queues, scheduler and shaper gates, and a channel reset the fetch gate.
+  task automatic gates_in_operation();
+    string regional[$];
+    watchdog_ns = $realtime + 15000.0;
+    regional = '{"u_clock_reset.u_gate_queues", "u_clock_reset.u_gate_shaper", "u_clock_reset.u_gate_sched",
+                 "u_clock_reset.u_gate_fetch"};
+    fork
+      u_clocks.drive_reset("ref", 1'b0);
+      u_clocks.drive_reset("tx0", 1'b0);
+      u_clocks.drive_reset("tx1", 1'b0);
+      u_clocks.drive_reset("axi", 1'b0);
+    join
+    test_mode = 1'b0;
+    u_clocks.drive_reset("core", 1'b0);
+    wait_cycles(1);
+    #0.1;
+    u_gates.snapshot();
+    wait_cycles(8);
+    #0.1;
+    u_gates.expect_all_edges("from the second core edge of a core reset", regional, 0);
+    start_up();
+    u_scoreboard.axi_divided = 1;
+    u_axi.write_ok(ADDR_CTRL, 32'd0);
+    configure_group(0, 16'hFFFF, 1);
+    configure_llid(1, llid_word(16'hFFFF, 16'hFFFF, 1, 1, 0, 2'b01));
+    set_control(1);
+    #3000.0;
+    u_gates.snapshot();
+    #1000.0;
+    u_gates.expect_closed("in an idle block with every bucket at its cap", '{"u_clock_reset.u_gate_axi"});
+
+    u_gates.snapshot();
+    queue_frame(1, 64);
+    do
+      @(posedge core_clk);
+    while (desc_valid !== 1'b1);
+    @(posedge core_clk);
+    #0.1;
+    foreach (regional[i]) begin
+      if (regional[i] != "u_clock_reset.u_gate_fetch")
+        u_gates.expect_opened("by the second core edge of a descriptor offered to an idle block", regional[i]);
+    end
+    wait_drain();
+    #2000.0;
+    u_gates.snapshot();
+    #1000.0;
+    u_gates.expect_closed("once the frame has left", '{"u_clock_reset.u_gate_axi"});
+
+    u_gates.snapshot();
+    u_clocks.drive_reset("tx1", 1'b0);
+    wait_cycles(5);
+    #0.1;
+    u_gates.expect_opened("by the fifth core edge of a tx1 reset of an idle block", "u_clock_reset.u_gate_fetch");
+    u_clocks.drive_reset("tx1", 1'b1);
+    #1000.0;
+    u_gates.snapshot();
+    #500.0;
+    u_gates.expect_closed("once the flush after a tx1 reset is over", '{"u_clock_reset.u_gate_axi"});
   endtask
 
   // RUN SELECTION

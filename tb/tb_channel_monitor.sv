@@ -10,8 +10,11 @@ module tb_channel_monitor #(
 
   typedef enum int {IDLE, DATA, GATE, CHOOSE, RESYNC} state_t;
 
+  localparam logic [63:0] UNDERRUN_WORD = {{7{CHAR_IDLE}}, CHAR_ERROR};
+
   bit     enabled = 0;
   bit     gap_check = 0;           // excess idle before a frame that was read long ago fails
+  logic [31:0] late_pointer = '1;  // frame with one read answered past the latency bound
   state_t state = IDLE;
 
   // FEC IDLE RULE
@@ -47,6 +50,8 @@ module tb_channel_monitor #(
   int     gate_frames = 0;
   int     aborted_frames = 0;
   int     excess_gaps = 0;
+  int     underruns = 0;
+  int     underrun_byte = -1;
   realtime last_completion = 0.0;  // end of the last frame or GATE, cut ones included
 
   function automatic string describe(logic [63:0] data, logic [7:0] control);
@@ -227,6 +232,11 @@ module tb_channel_monitor #(
       end
       byte_index += 8;
     end else if ($realtime < abort_until && is_error_word(data, control)) begin
+      cut_frame();
+      end_frame();
+    end else if (frames[frame_id].pointer == late_pointer && data === UNDERRUN_WORD && control === 8'hFF) begin
+      underruns++;
+      underrun_byte = byte_index;
       cut_frame();
       end_frame();
     end else begin

@@ -48,6 +48,31 @@ gate registers of their own with ``dss_clock_gate``. The top level drives each o
 ``test_mode | scan_en`` (``unit_gate_test``), so scan shift clocks every flop. Their enables are built inside the unit
 from flops and a few gates, and are timed against the clock at the gate.
 
+Idle power is a target, so the gates are part of the function. The table gives when they must be closed and when
+open, counted in edges of the gate's own clock. A quiet block has taken no descriptor, grant or AXI access and sent no
+frame for 2 us, and every LLID, group and channel bucket sits at its cap or has rate 0. The shaper gates close only in
+such a block, because a filling bucket keeps the shaper clocked (shaper note, section Idle and the clock gates).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Gates
+   * - quiet block, ``test_mode`` at 0
+     - every gate except ``u_gate_axi`` passes no edge
+   * - block with no work but buckets still filling
+     - every gate except ``u_gate_axi``, ``u_gate_shaper`` and the four gates inside the shaper passes no edge
+   * - descriptor offered to a quiet block
+     - ``u_gate_queues``, ``u_gate_sched`` and ``u_gate_shaper`` pass the second core edge at which ``desc_valid``
+       is high
+   * - core reset
+     - the four regional gates pass every core edge from the second edge of the reset
+   * - channel reset of a quiet block
+     - ``u_gate_fetch`` passes an edge by the fifth core edge after the port falls (a copy lag of at most three
+       edges, the enable flop and the gate), and none from 1 us after the release, once the flush is over
+   * - ``test_mode`` at 1
+     - every gate passes every edge of its clock
+
 Reset synchronizers
 -------------------
 
