@@ -10,10 +10,9 @@ set_clock_uncertainty -setup 300 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # MODE
-# Scan shift: test_mode opens every clock gate and takes the resets straight from their ports.
+# Test mode: test_mode opens every clock gate and takes the resets straight from their ports.
 set_case_analysis 1 [get_ports test_mode]
-# Scan shift: every scan flop takes SI.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so the shift paths into SI and the capture paths into D are timed together at 100 MHz.
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -34,7 +33,7 @@ set_timing_derate -late 1.10 -cell_delay $memories
 source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports -filter "direction == input" {desc_* fetch_* gate_* axi_* core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_inputs [get_ports -filter "direction == input" {desc_* fetch_* gate_* axi_* core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set core_outputs [get_ports -filter "direction == output" {desc_* fetch_* gate_* axi_* scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
@@ -60,8 +59,8 @@ set_output_delay {*}$ref_outside -max 3000 [get_ports {scan_out[11]}]
 set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[11]}]
 
 # CROSSINGS
-# The synchronizer flops stay out of the chains and keep sampling the other domain while the chains shift. These
-# paths are bounded by one shift period and have no hold check.
+# The synchronizer flops stay out of the chains and keep sampling the other domain while the chains shift. In
+# capture the tester pulses one domain at a time. These paths are bounded by one shift period and have no hold check.
 set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks {tx0_clk tx1_clk ref_clk}]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {tx0_clk tx1_clk ref_clk}] ;# no hold across domains
 
@@ -74,7 +73,8 @@ set_max_delay -ignore_clock_latency 10000 -from [get_clocks ref_clk] -to [get_cl
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks {tx0_clk tx1_clk}] ;# no hold across domains
 
 # RESET PORTS
-# The tester holds every reset deasserted while the chains shift. A reset is still asserted asynchronously at any
-# time, so each reset port is bounded by one shift period and has no removal or hold check, as in functional mode.
+# The tester holds every reset deasserted while the chains shift, and changes a reset port only while the clocks are
+# stopped, also where a pattern uses it in capture. A reset is still asserted asynchronously at any time, so each
+# reset port is bounded by one shift period and has no removal or hold check, as in functional mode.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n axi_rst_n tx0_rst_n tx1_rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n tx0_rst_n tx1_rst_n ref_rst_n}] ;# asserted at any time, no hold

@@ -359,12 +359,12 @@ The block has two timing modes, with one SDC each.
      - Clocks
      - Ports
    * - ``func``
-     - 0, 0
+     - 0, free
      - as in the clock table
      - 550 ps in and 500 ps out on the west edge, 1.1 ns out on the channels, 1.25 ns both ways on AXI, against the
        mean clock arrival
    * - ``shift``
-     - 1, 1
+     - 1, free
      - every clock port at 10 ns, no divided clock
      - 3.0 ns in and out at every port
 
@@ -373,6 +373,20 @@ synchronized resets are taken from the ports directly. Every flop except the res
 scan flop, swapped and stitched by our own script after placement. Each of the 12 chains stays within one clock domain.
 Chains 0 to 8 are on core_clk with axi_clk, 9 on tx0_clk, 10 on tx1_clk and 11 on ref_clk, each about 1,000 flops. No
 chain ends on the first stage of a synchronizer. The clock gates take ``scan_en`` on their test enable.
+
+The ``shift`` mode covers the capture cycle as well. Only test_mode is held by case analysis, so the shift paths into
+``SI`` and the capture paths into ``D`` are timed together at 100 MHz, with the axi_clk flops on core_clk through the
+open divider gate. On the routed layout hold is met at FF with capture included. The worst ``D`` endpoint has +15.5 ps
+(``axi_awaddr[3]`` into ``u_axi``), the worst register-to-register ``D`` path +19.5 ps (a Gray synchronizer stage on
+core_clk), and core_clk into the axi_clk flops +37 ps, so capture needs no hold repair of its own.
+
+Two exceptions of the test mode place a rule on the test program:
+
+* A reset port changes only while the clocks are stopped, because the reset ports have no hold check in either mode.
+  With that exception lifted, every ``D`` and macro input still meets hold at FF (+44.9 ps at the axi_clk divider
+  flop). Only removal at the reset synchronizers misses, by up to 10.6 ps, and test_mode bypasses those flops.
+* In capture one clock domain is pulsed at a time, because the paths between core_clk, tx0_clk, tx1_clk and ref_clk
+  have no hold check.
 
 Clock tree
 ----------

@@ -78,10 +78,8 @@ export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
 
 # POST-ROUTE ECO
-# The output hold of a forwarded clock is repaired by buffers in front of its port, at most ECO_FORWARD_BUFFERS. The
-# hold repair's further options are set with the tools.
+# Forwarded clock ports are not padded, and their slack is left to sign-off. The hold repair's further options are
+# set with the tools.
 export SHIFT_SDC            = $(PROJECT_DIR)/constraints/shift.sdc
-export ECO_HOLD_ARGS       ?=
 export ECO_FORWARDED_CLOCKS = axi_clk_out
-export ECO_FORWARD_BUFFER   = BUFx2_ASAP7_75t_R
-export ECO_FORWARD_BUFFERS  = 4
+export ECO_HOLD_ARGS       ?=

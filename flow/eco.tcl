@@ -66,12 +66,17 @@ read_parasitics $::env(OBJECTS_DIR)/5_4_eco_before.spef
 
 # SLACK
 # Worst setup and hold slack of each scene with its endpoint, and the counts of slew, capacitance and fanout misses
+# The forwarded clock ports are left out and judged by sign-off, since the repair does not pad them (see below).
 proc worst {scene side} {
     set worst ""
-    foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1] {
+    foreach path [find_timing_paths -scenes $scene -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
         set slack [get_property $path slack]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        if {$endpoint in $::env(ECO_FORWARDED_CLOCKS)} {
+            continue
+        }
         if {$worst eq "" || $slack < [lindex $worst 0]} {
-            set worst [list $slack [get_full_name [get_property $path endpoint]]]
+            set worst [list $slack $endpoint]
         }
     }
     if {$worst eq ""} {
@@ -106,7 +111,10 @@ proc short_of_margin {} {
         set_mode $mode
         foreach path [find_timing_paths -scenes $scene -path_delay min -group_path_count 1000 \
                           -endpoint_path_count 1 -slack_max [expr {$::env(HOLD_SLACK_MARGIN) - 0.005}]] {
-            lappend found [list $scene [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+            set endpoint [get_full_name [get_property $path endpoint]]
+            if {$endpoint ni $::env(ECO_FORWARDED_CLOCKS)} {
+                lappend found [list $scene $endpoint [get_property $path slack]]
+            }
         }
     }
     set_mode func
@@ -144,37 +152,10 @@ set original [snapshot]
 global_route -start_incremental
 
 # FORWARDED CLOCKS
-# The repair does not pad a forwarded clock, whose hold check has the clock as its data. A buffer is put in front of
-# such a port, one at a time, until its output hold at the fast corner meets the margin in both modes.
-proc port_hold {port} {
-    set worst ""
-    foreach {mode scene} {func func_fast shift shift_fast} {
-        set_mode $mode
-        foreach path [find_timing_paths -to [get_ports $port] -scenes $scene -path_delay min] {
-            set slack [get_property $path slack]
-            if {$worst eq "" || $slack < $worst} {
-                set worst $slack
-            }
-        }
-    }
-    set_mode func
-    if {$worst eq ""} {
-        error "eco: no hold path to $port"
-    }
-    return $worst
-}
-
-foreach port $::env(ECO_FORWARDED_CLOCKS) {
-    set count 0
-    while {[set slack [port_hold $port]] < $::env(HOLD_SLACK_MARGIN) && $count < $::env(ECO_FORWARD_BUFFERS)} {
-        puts "eco: $port output hold [format %.2f $slack] ps, buffer $count"
-        set net [[$block findBTerm $port] getNet]
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(ECO_FORWARD_BUFFER) \
-            -buffer_name ${port}_hold_ -net_name ${port}_hold_net_
-        incr count
-    }
-    puts "eco: $port output hold [format %.2f $slack] ps after $count buffers"
-}
+# axi_clk_out is not padded. The chip's AXI master runs on it, so its pin must stay within 30 ps of the mean axi_clk
+# arrival at the AXI registers, from which the AXI budgets count. Three buffers for its output hold in shift took it
+# to 89 ps at SS. Its shift output hold keeps the margin that routing left, and the repair below does not pad a port
+# whose data is a clock.
 
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
