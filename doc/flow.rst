@@ -46,9 +46,12 @@ time stamp on an unchanged file redoes nothing.
      - ``6_1_fill`` (a copy of ``5_4_eco.odb``), ``6_report`` and ``6_final.*``, copied to
        ``build/layout/final.def`` and ``build/layout/final.gds``
    * - ``make views``
-     - ``6_final.odb`` and ``6_final.spef``, ``flow/views.tcl``
-     - ``build/views/``: LEF abstract, netlist, timing models at slow, typ and fast (one session each, from the func
-       constraints without the input driving cell), SPEF, GDS, ``func.sdc`` and ``shift.sdc``
+     - ``6_final.odb``, the final DEF and GDS, both SDC files, ``flow/views.tcl``, ``flow/handoff_sdc.tcl``
+     - ``build/views/``: routed database (``.odb`` and DEF), GDS, LEF abstract, netlist, timing models at slow, typ
+       and fast, SPEF and both modes' hand-off SDC, then the read-back (see Hand-off views)
+   * - ``make views-renew``
+     - the views
+     - the committed abstract and timing models in ``views/``
    * - ``make picture``
      - ``build/layout/final.def``, ``flow/picture.tcl``
      - ``build/layout/harwich_dss.png``
@@ -339,9 +342,6 @@ the register chosen at the fast corner.
 The steps are:
 
 - remove the fillers and open an incremental global route,
-- put buffers (``ECO_FORWARD_BUFFER``) in front of each forwarded clock port in ``ECO_FORWARDED_CLOCKS``, one at a
-  time, until its output hold at the fast corner meets the margin in both modes, because the repair does not pad a
-  path whose data is a clock,
 - repair slew and capacitance, then setup to ``SETUP_SLACK_MARGIN``, then hold on the endpoints under
   ``HOLD_SLACK_MARGIN`` alone, aiming 2 ps past it because the routed wires came out a little slower than the
   repair's estimate,
@@ -370,10 +370,7 @@ router after one second, the stage failed on 201 violations.
      - further options of the hold repair, which keep it to the endpoints under the margin and aim 2 ps past it
    * - ``ECO_FORWARDED_CLOCKS``
      - ``axi_clk_out``
-     - output ports of forwarded clocks
-   * - ``ECO_FORWARD_BUFFER``, ``ECO_FORWARD_BUFFERS``
-     - ``BUFx2_ASAP7_75t_R``, 4
-     - the buffer put in front of such a port, and the most that one port takes
+     - output ports of forwarded clocks, which the ECO neither pads nor judges, and which sign-off times
 
 The final stage reads the ECO's database. The stock final stage copies ``5_route.odb`` to ``6_1_fill.odb`` and
 reports from that, so ``make gds`` copies ``5_4_eco.odb`` there instead and runs the rest of the stock final stage and
@@ -383,7 +380,13 @@ The session reads hold at the outputs more pessimistically than sign-off. On the
 hold of ``axi_clk_out`` in shift at -7.9 ps, where sign-off had +10.6 ps, and that of ``desc_ready`` at 14.1 ps
 against 37.5 ps. The register that the port budgets count from differs between the two, and the session's required
 time at an output takes the late arrival at that register. The ECO therefore pads the outputs more than sign-off
-would ask. ``desc_ready`` stays at 14.1 ps in the session, under the margin, because its setup at the slow corner
+would ask.
+
+``axi_clk_out`` is not padded. The chip's AXI master runs on it, and the AXI budgets count from the mean axi_clk
+arrival at the AXI registers, so its pin must stay within 30 ps of that mean (section Constraints). The first ECO run
+(E1) put three buffers in front of it for its output hold in shift, which moved the pin to 89 ps after the mean at SS
+and 48 ps at FF (run E2, ``scripts/forwarded_clock.tcl``). Its output hold in shift therefore keeps what routing left,
++10.6 ps in sign-off, which meets the limit but not the flow's own 20 ps margin. ``desc_ready`` stays at 14.1 ps in the session, under the margin, because its setup at the slow corner
 reads only 20.6 ps there and a hold buffer would take more than that. At some inputs and macro pins the session reads
 hold about 2 ps better than sign-off, so sign-off's worst hold after the ECO was 18.1 ps (``axi_wdata[7]`` in shift),
 where the session read 20.1 ps.
@@ -454,28 +457,256 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
      - 0
      -
 
-In shift, ``test_mode`` and ``scan_en`` are 1 by case analysis and every port has 3000 ps each way.
+``scripts/forwarded_clock.tcl`` reads the routed DEF with its SPEF and the func constraints at one corner, and gives
+the rising edge of ``axi_clk_out`` at its pin against the mean arrival of axi_clk at its registers (FORWARD_DEF,
+FORWARD_SPEF, FORWARD_SDC, FORWARD_CORNER and FORWARD_REPORT). The pin lags the mean by 26.3 ps at SS and 18.5 ps at
+FF, within the 30 ps that we allow before the AXI budgets would be taken from the forwarded clock instead. The rule
+for the chip's AXI master is in the interface note, section AXI4-Lite port.
 
-.. list-table:: Exceptions
+In shift, ``test_mode`` is 1 by case analysis and ``scan_en`` is free, so the capture cycle is timed together with
+the shift (specification, section Modes). Every port has 3000 ps each way.
+
+``scripts/exception_table.py`` counts what each exception covers on the routed layout:
+
+::
+
+    python3 scripts/exception_table.py --def build/layout/final.def --out build/exceptions
+
+It runs ``scripts/exception_count.tcl`` in one OpenROAD session per mode at SS, through ``scripts/read_layout.tcl``.
+The kit's clock gate arcs carry a condition that the timer evaluates as false once ``SE`` is held at 1, which stops
+every gated clock in test mode, so the sequential cells are read from a copy without it. The path exceptions are held back
+while the SDC is read, and each is then asked for the endpoints of the paths that its own filter selects, at setup
+and hold. A case analysis value counts the endpoints in its port's fan-out, timed from core_clk with the value lifted.
+The run fails when a session ends with an error, when a report or count is missing or unreadable, when a path exception
+covers no endpoint, and when a path exception covers a register-to-register endpoint launched and captured by the same
+clock, unless that line is named with ``--proved``. With ``--figures`` it also fails unless its totals equal those of
+a sign-off report. It failed as expected on a copy of the func constraints with a multicycle path inside core_clk
+(49 endpoints) and on a mode whose SDC file is missing.
+
+.. list-table:: Exceptions, with the endpoints each command covers
    :header-rows: 1
 
    * - Exception
+     - Lines, func and shift
+     - func
+     - shift
      - Reason
-   * - ``test_mode`` = 0 (func), ``test_mode`` = 1 and ``scan_en`` = 1 (shift)
+   * - ``test_mode`` by case analysis, 0 in func and 1 in shift
+     - 24, 14
+     - 8,427
+     - 8,427
      - the mode itself
-   * - ``axi_clk`` on the gate output
+   * - ``axi_clk`` generated on the divider gate output
+     - 9
+     -
+     -
      - the divider is a clock gate, and the tree builder fails on a clock generated at a flop
-   * - each reset port: max delay of one period of its domain, no hold
-     - asserted asynchronously, released through a synchronizer
-   * - core_clk to and from tx0_clk, tx1_clk and ref_clk, ref_clk to the tx clocks: max delay of the faster period,
-       no hold
+   * - each reset port, max delay of one period of its domain (one shift period in shift), and no hold
+     - 108 to 126, 79 and 80
+     - 8, 6, 4, 4, 4
+     - 8,418
+     - asserted asynchronously and released through a synchronizer. In test mode the resets come from the ports and
+       are changed only with the clocks stopped
+   * - core_clk into tx0_clk, tx1_clk and ref_clk, max delay of 1250 ps (10000 ps in shift), and no hold
+     - 131 and 132, 64 and 65
+     - 1,456
+     - 1,990
      - two-flop synchronizers and held data behind a synchronized handshake
-   * - FIFO pointers and MPCP time into their first synchronizer stage: max delay 600 ps
+   * - tx0_clk and tx1_clk into core_clk (with ref_clk in shift), max delay of 1250 ps (10000 ps), and no hold
+     - 135 and 136, 68 and 69
+     - 18
+     - 3,554
+     - as above. In test mode the channel reset ports drive the core's copies directly, which gives about 3,450 of
+       the shift endpoints
+   * - ref_clk into core_clk, max delay of 1250 ps, and no hold
+     - 139 and 140
+     - 66
+     -
+     - as above
+   * - ref_clk into tx0_clk and tx1_clk, max delay of 2560 ps (10000 ps), and no hold
+     - 143 and 144, 72 and 73
+     - 130
+     - 130
+     - as above
+   * - FIFO write pointers, read pointers and MPCP time into their first synchronizer stage, max delay of 600 ps
+     - 149, 150, 151
+     - 14, 14, 96
+     -
      - Gray buses, where 600 ps plus 80 ps of launch and 80 ps of capture skew keeps the bit-to-bit skew under 1.0 ns
-   * - shift: the same clock pairs, bounded by 10000 ps
-     - synchronizer flops are not in the chains and keep sampling while the chains shift
 
-There are no clock groups and no false paths other than the hold ones above.
+Each count in a row with two commands holds for each of them. Line numbers are those of ``constraints/func.sdc``
+and ``constraints/shift.sdc``. The generated clock removes no path and is not counted. The SDC files have no
+multicycle path, no clock groups, no disabled arc and no other case analysis.
+
+With ``scan_en`` still held at 1 in shift, the script gave 32 exceptions, 29,450 excepted endpoints and 53,890 timed
+endpoints, exactly the totals of sign-off run S4. With ``scan_en`` free the totals are 31, 31,700 and 63,950, the
+same as the sign-off timing checks give on these constraints. The
+case analysis on ``scan_en`` is gone, the capture paths add 10,060 timed endpoints in shift, and the core_clk
+crossings in shift grow from 865 to 1,990 endpoints with the ``SE`` pins of the tx0_clk, tx1_clk and ref_clk flops,
+which ``scan_en`` reaches with its delay on core_clk. These 1,125 pins therefore have no hold check. In a trial with
+``scan_en`` timed against each chain's own clock as well, they met hold at FF by +60 ps at the least, but the added
+delays put 19,842 more endpoints under the crossing exceptions, so they were not kept.
+
+No path exception in func covers a register-to-register path inside one clock. The reset exceptions start at ports,
+the crossings and the Gray buses join asynchronous clocks, and the case analysis on ``test_mode`` cuts only the paths
+from ``test_mode`` itself and from the reset ports through the test inputs of the reset bypass cells. No exception
+therefore needs a proof or a bench assertion.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views for chip integration to ``build/views/`` from the final layout. The
+abstract, the netlist and the timing models come from the router's database, each timing model in a session of its
+own at one corner. The constraints and the parasitics come from an OpenROAD session on the final DEF, as sign-off
+reads the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written by
+   * - ``harwich_dss.odb``, ``harwich_dss.def``
+     - routed database, copies of ``6_final.odb`` and the final DEF (the ``.odb`` opens only in the router)
+     - the final report
+   * - ``harwich_dss.gds``
+     - layout
+     - the GDS merge
+   * - ``harwich_dss.lef``
+     - abstract
+     - ``flow/views.tcl``
+   * - ``harwich_dss.v``
+     - netlist
+     - ``flow/views.tcl``
+   * - ``harwich_dss_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF
+     - ``flow/views.tcl``, from the hand-off func constraints without ``set_driving_cell``
+   * - ``harwich_dss.spef``
+     - parasitics for every corner
+     - ``flow/handoff_sdc.tcl``
+   * - ``harwich_dss_func.sdc``, ``harwich_dss_shift.sdc``
+     - hand-off constraints of both modes
+     - ``flow/handoff_sdc.tcl``
+
+Constraints
+~~~~~~~~~~~
+
+The committed SDC files take their port budgets from sign-off's ``at_mean_arrival``, which is sourced from the
+build machine, so they can't be read anywhere else. ``flow/handoff_sdc.tcl`` reads each mode's SDC in the routed
+layout after the tree, with the slow, typical and fast libraries loaded, and writes a copy that sources nothing.
+Every ``{*}$..._outside`` budget is replaced by its clock and the reference pin that ``at_mean_arrival`` chose, so
+the port delays are kept as a reference pin and not as numbers, and count from that register's clock pin at every
+corner. Clocks, generated clocks, uncertainty, case analysis, drive, load, derates and every exception are copied
+as written, with their comments, and ``set_propagated_clock [all_clocks]`` is added after the clocks. The first
+lines name the script, the committed SDC and the DEF with its SHA-256. The script stops on a ``source`` of any
+other file and on any budget call left in its output.
+
+Sign-off reads one corner in each session, so its reference pin differs from corner to corner. On this layout every
+clock counted from another register at SS than at FF, for example core_clk from ``u_shaper.hint_yellow[179]`` at SS
+and from ``u_fetch.g_channel[1].queue_address_q[7][14]`` at FF. The hand-off pin is the one nearest the mean at all
+three corners together, so that the block has one set of budgets. All of these registers lie near the mean, and
+the read-back below differs from sign-off by at most 1.2 ps.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts its own parasitics with the kit's rules and via resistances. ``flow/handoff_sdc.tcl`` extracts the
+same way, and its SPEF equals sign-off's but for the date line. The hand-off carries that SPEF, because it is the
+one that the sign-off figures rest on. The router's extraction in the final report (``6_final.spef``) stays with the
+layout results. Read back with it, the slack moved by up to 3.9 ps:
+
+.. list-table:: Read-back minus sign-off, ps
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, hand-off SPEF
+     - Hold, hand-off SPEF
+     - Setup, ``6_final.spef``
+     - Hold, ``6_final.spef``
+   * - func, SS
+     - +1.03
+     - +0.43
+     - -2.39
+     - -3.95
+   * - func, FF
+     - 0.00
+     - -1.07
+     - -0.09
+     - -3.84
+   * - shift, SS
+     - -1.09
+     - -1.16
+     - +0.81
+     - -2.64
+   * - shift, FF
+     - -0.15
+     - -0.12
+     - +1.46
+     - -1.29
+
+Read-back
+~~~~~~~~~
+
+``make views`` ends with ``make views-readback``. ``scripts/views_readback.py`` starts one OpenSTA session for each
+mode at SS and at FF, which reads the libraries, the hand-off netlist, SPEF and SDC alone. It compares the worst
+setup and hold slack with the figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of a sign-off
+report. The worst slack is OpenSTA's over every late check (setup, recovery, outputs, path delays) and every early
+check, which is what these figures hold. The check fails when a figure differs by more than 2 ps, when a figure or a
+session is missing, or when the report was made on another final DEF (its SHA-256 against the one in the hand-off
+SDC). It also loads each timing model and fails unless the model has clock-to-output, setup and hold arcs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``READBACK_REPORT``
+     - ``build/signoff/harwich_dss/report.json``, the report of a whole sign-off run
+   * - ``READBACK_TOLERANCE``
+     - 2 ps
+   * - ``READBACK_SPEF``
+     - the views' SPEF
+
+The tolerance is about twice the largest difference that one reference pin for each clock gives on this layout.
+
+The kit's clock gates pass the clock only under a ``when`` condition on ``ENA`` and ``SE``, and the timer passes no
+clock through a gate whose ``ENA`` or ``SE`` is held at 1. In shift mode, where ``test_mode`` holds ``SE`` at 1,
+every gated register would then be untimed. The sessions therefore read run-time copies of the sequential libraries
+(``build/view_liberty/``) in which the ``GCLK`` arcs have no condition, as sign-off does. Chip integration needs the
+same change to time shift mode with the kit's libraries.
+
+On the final layout of this netlist the read-back passed against a whole sign-off run (``SIGNOFF PASS``) with the
+differences of the hand-off SPEF in the table above, and each timing model loaded with 610 ports and 1,147 arc
+sets (476 clock-to-output, 328 setup and 323 hold).
+
+With ``READBACK_SPEF`` set to ``6_final.spef`` the read-back fails as it should:
+
+.. code-block:: text
+
+   FAIL func SS setup: 0.036496 ns read back, 0.038887 ns at sign-off
+   FAIL func SS hold: 0.036874 ns read back, 0.040823 ns at sign-off
+   FAIL func FF hold: 0.011197 ns read back, 0.015035 ns at sign-off
+   FAIL shift SS hold: 0.019081 ns read back, 0.021720 ns at sign-off
+   views_readback: FAIL
+
+A typical timing model without its setup and hold arcs failed to load (``no 'setup' arcs``), and a report with a
+removed figure and another DEF digest failed on both (``sign-off figure hold_slack_shift_FF_ns not
+found`` and ``func constraints were written from layout c30a5585..., sign-off read 0000...``).
+
+``make signoff`` builds the views before the sign-off command, so that its rebuilt check compares them, and runs the
+read-back after it. The result is written to ``own_checks.txt`` as ``views-readback``, and a failure fails
+``make signoff`` and is named there.
+
+Committed views
+~~~~~~~~~~~~~~~
+
+``views/`` holds the abstract and the three timing models, and sign-off's rebuilt check holds them equal to the ones
+just built (Liberty figures within 1%). Each file's first line names ``make views`` and ``flow/views.tcl``. The
+layout will still change, so after every change of the final layout we run ``make views-renew``, which builds the
+views and copies them into ``views/``, and commit them with the layout change.
+
+The timing models leave out the path exceptions with ``-through`` or ``-to`` (the Gray bus bounds), so they can be
+tighter than the block.
 
 Floorplan check
 ---------------

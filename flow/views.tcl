@@ -5,10 +5,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
 # CONSTRAINTS
-# The copy of func.sdc has no driving cell on the inputs, since the timing model would add its delay to every arc.
+# The hand-off func constraints without the driving cell on the inputs, since the timing model would add its delay
+# to every arc. The parasitics are the hand-off extraction, as sign-off reads them.
 read_sdc $::env(VIEWS_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-read_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(VIEWS_SPEF)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -16,8 +17,8 @@ set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
 write_timing_model -scene $corner $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT AND NETLIST
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEWS_LEF)
     write_verilog $::env(VIEWS_DIR)/$::env(DESIGN_NAME).v
 }

@@ -107,6 +107,12 @@ modes = ["func"]
 reason = "each side of a crossing sees the other side's synchronized reset through a two-flop synchronizer and flushes its half"
 
 [[crossing]]
+scheme = "other"
+from = ["axi_rst_n", "core_rst_n", "ref_rst_n", "tx0_rst_n", "tx1_rst_n"]
+modes = ["shift"]
+reason = "in test mode each reset port bypasses its synchronizer and drives the resets of every domain directly; the tester changes a reset port only while the clocks are stopped"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_time.base_q"]
 to = ["u_time_rx0.base_q", "u_time_rx1.base_q", "u_time_rx_core.base_q"]
@@ -141,3 +147,13 @@ files = ["tb/tb_pkg.sv", "tb/tb_clock_reset.sv", "tb/tb_desc_source.sv", "tb/tb_
          "tb/tb_scoreboard.sv", "tb/harwich_dss_tb.sv", "tb/harwich_dss_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=idle"]
+
+# HAND-OFF VIEWS
+# make views-renew copies them from the views just built.
+[[rebuilt]]
+committed = "views/harwich_dss.lef"
+built = "$build/views/harwich_dss.lef"
+
+[[rebuilt]]
+committed = "views/harwich_dss_*.lib"
+built = "$build/views/harwich_dss_*.lib"
