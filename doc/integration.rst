@@ -1,0 +1,268 @@
+Integration of harwich_dss
+==========================
+
+harwich_dss is the downstream LLID scheduler and MPCP GATE inserter of one 50G EPON OLT port. The OLT chip places
+four of them, one per PON port. Each is a hardened ASAP7 block with one flat level, 13 SRAM macros inside, its own
+power grid up to M9 and its own clock trees. These notes give what the chip needs to place, connect, time and verify
+it. Port behaviour is in the interface note (Interface of harwich_dss), and the design in the specification
+(Specification of harwich_dss).
+
+Figures marked with a run come from that run's records under ``runs/``. Figures that rest on the SRAMs'
+typical-only timing views, the fixed macro powers or activity without cell delays are estimates.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 196.83 x 131.22 um (25,828 um2), origin at its lower left corner
+   * - Core
+     - 193.59 x 129.06 um at (1.62, 1.08)
+   * - Rows
+     - 478 rows of 0.27 um, sites of 0.054 um
+   * - Top routing layer
+     - M7 for signals and clocks, M8 and M9 for the grid
+
+The outline is fixed and does not follow later netlists. The block was laid out and signed off at R0 only. MY
+(mirrored about the vertical axis) swaps the west and east edges and keeps every layer's direction, so it suits a
+chip that has the packet buffer on the east. MX and R180 move the AXI port to the south edge. Turns by 90 degrees
+are not allowed, because they would put every layer across its preferred direction. Any orientation other than R0
+must be checked at the chip level with the block's abstract. The origin must lie on the M4 and M5 track grids so
+that the pins stay on the chip's tracks.
+
+Pins by edge
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+   * - West
+     - M4
+     - ``desc_`` at the north end, then ``gate_req_``, ``fetch_req_`` and ``fetch_rsp_`` at the south end
+   * - East
+     - M4
+     - channel 0 (``ch0_``, ``tx0_clk``, ``tx0_rst_n``) in the lower half, channel 1 in the upper half
+   * - North
+     - M5
+     - ``axi_`` ports and ``axi_clk_out`` over the middle of the edge
+   * - South
+     - M5
+     - ``core_clk`` at the middle, ``core_rst_n``, ``test_mode``, ``scan_en`` and ``scan_in`` west of it,
+       ``ref_clk``, ``ref_rst_n`` and ``scan_out`` east of it
+
+Every pin is on a track of its layer at the die edge. The exact positions are in the LEF abstract.
+
+Power
+-----
+
+The block has one supply, VDD and VSS at 0.7 V nominal (0.63 V at the slow corner). Its supply pins are the M9 straps, nine
+for each net, 1.6 um wide and running north to south over the core (y = 1.07 to 130.15 um). They stand in pairs, a
+VSS strap and a VDD strap 3.2 um apart from centre to centre, one pair every 21.6 um, with the first VSS strap at
+x = 6.22 um (positions in the LEF abstract). The kit has no layer above M9, so the chip joins every strap on M9
+itself, by continuing it across the north or south edge of the die to the chip's grid.
+Below M9 the block has its own mesh on M8 and M7,
+straps on M6 and M5, and rails on M1 and M2 under the rows.
+
+The static drop was measured at the block with every M9 strap held at the supply (run @@). It was @@% on VDD and
+@@% on VSS, against the limit of 3% per rail. The macros were taken at fixed powers (2 mW for each single-port and
+3 mW for each two-port macro) and the cells at the activity of the sustained workload from a run without cell
+delays, so the figure is an estimate. The chip's own drop down to the M9 straps adds to it, and the sum must stay
+within the chip's budget.
+
+Routing over the block
+----------------------
+
+The block routes signals on M2 to M7 and clocks on M4 to M7 over its whole area, and M8 and M9 carry its grid. The
+LEF abstract therefore obstructs every layer from M1 to M9 over the whole die, and the chip routes no wire across
+the block. Signal pins are reached at the die edge on their own layer, and the supply straps on M9 as given above.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Period
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+   * - ``core_clk``
+     - chip PLL
+     - 1.25 ns (800 MHz)
+     - 248 (238 to 279)
+     - 157 (151 to 186)
+   * - ``axi_clk`` (internal)
+     - core_clk divided by two on the block
+     - 2.5 ns
+     - 250 (241 to 253)
+     - 157 (154 to 159)
+   * - ``tx0_clk``, ``tx1_clk``
+     - each channel's SerDes
+     - 2.56 ns (390.625 MHz)
+     - 142 (140 to 143), 138 (135 to 148)
+     - 86 (83 to 91), 84 (82 to 95)
+   * - ``ref_clk``
+     - OLT reference
+     - 6.4 ns (156.25 MHz)
+     - 106 (103 to 107)
+     - 71 (70 to 72)
+
+Insertion is the mean arrival of the rising edge at the clock pins of the block's registers and macros, with the
+earliest and latest in brackets, from the clock port and with the block's extracted parasitics. The figures are the
+trunk report's on the final layout of run S6 (``runs/trunk_report.txt``), where the tx row gives tx0_clk, then
+tx1_clk. The chip balances its own tree to these figures. Skew inside the block is at most 80 ps per domain at SS
+(40.8 ps on core_clk). tx0_clk, tx1_clk and ref_clk are asynchronous to core_clk and to each other, and every crossing
+inside the block is synchronized.
+
+The AXI port runs on ``axi_clk_out``, a copy of the block's internal axi_clk forwarded to the north edge. The AXI
+budgets count from the mean arrival of axi_clk at the block's AXI registers, and ``axi_clk_out`` reaches its pin 25 ps
+after that mean at SS and 18 ps after it at FF (``make forwarded-clock``, limit 30 ps). The chip's AXI master must
+launch and capture on the rising edge of ``axi_clk_out`` as received from the block, and meet the rule of the
+interface note, section AXI4-Lite port: inputs settled within 1.22 ns of that edge at the block's pins, and the
+master's own hold time plus the 25 ps covered by the board delay of the data less that of the clock.
+
+Resets
+------
+
+Each domain has its own active-low reset port. Each is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, and a pulse must last at least two cycles of that domain's clock (5.12 ns on the
+channels, 12.8 ns on ref_clk). The interface note, section Resets of one domain, gives what each reset does alone and
+the first access after its release. In short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Alone
+   * - ``core_rst_n``
+     - core_clk
+     - Queues, tables, counters and registers return to reset values, and the tables are cleared in the first 260
+       core cycles after release. Both channels end a frame in progress and send idle. ``desc_ready`` rises when
+       the tables are cleared.
+   * - ``axi_rst_n``
+     - axi_clk
+     - The AXI slave drops its accesses. Registers and tables keep their values.
+   * - ``tx0_rst_n``, ``tx1_rst_n``
+     - tx0_clk, tx1_clk
+     - One channel sends idle and drops the frames decided for it. The other channel is unaffected.
+   * - ``ref_rst_n``
+     - ref_clk
+     - MPCP time restarts at 0, and no GATE starts until the new time has reached each domain.
+
+Each reset may be asserted alone, in mid-traffic, and no port accepts a transfer while the logic behind it is in
+reset. The chip needs no order between the resets. After power-up every reset must be asserted while its clock runs
+for at least the pulse width above.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``desc_``, ``fetch_``, ``gate_`` (west)
+     - core_clk
+     - 550 ps
+     - 500 ps
+   * - ``ch0_``, ``ch1_`` (east)
+     - tx0_clk, tx1_clk
+     -
+     - 1.1 ns
+   * - ``axi_`` (north)
+     - axi_clk_out
+     - 1.25 ns
+     - 1.25 ns
+   * - every port in scan shift
+     - its chain's clock at 100 MHz
+     - 3.0 ns
+     - 3.0 ns
+
+The input delay is the time that the chip's logic outside the block takes after the clock edge, and the output
+delay is the time that the chip allows after the block's port. Both count from the mean arrival of the port's clock
+at the block's registers. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 10 fF
+on every output. A stronger load or a weaker driver must be timed at the chip with the block's timing models.
+
+Test mode and scan
+------------------
+
+``test_mode`` is 0 in operation. At 1 it opens every clock gate, puts the AXI domain on core_clk and takes each
+reset straight from its port. ``scan_en`` at 1 shifts the chains. Both are static during a pattern's shift and
+capture, and both must be tied to 0 in the chip's functional mode. Scan runs at 100 MHz on every clock port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 8
+     - core_clk (the AXI domain included)
+     - 992 or 993 flops
+   * - 9
+     - tx0_clk
+     - 493
+   * - 10
+     - tx1_clk
+     - 493
+   * - 11
+     - ref_clk
+     - 139
+
+Synchronizer flops are not in any chain. The chains are made of ``SDFH`` flops, which have only an inverted output,
+so a chain shifts inverted or true depending on its number of inversions. The chain order and polarity are written
+to ``build/layout/scan_chains.tsv`` by the layout flow.
+
+Hand-off views
+--------------
+
+``make views`` writes the hand-off views of the routed block into ``build/views/``. The LEF abstract and the three
+timing models are also committed under ``views/``, and the sign-off command proves them equal to the layout that was
+just built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/views/``
+     - Content
+   * - ``harwich_dss.gds``
+     - layout, with the SRAM macros as empty cells of the kit's abstracts
+   * - ``harwich_dss.lef``
+     - abstract: outline, pins, obstructions and the M9 supply pins (also in ``views/``)
+   * - ``harwich_dss_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models at SS, TT and FF, with the port arcs (also in ``views/``)
+   * - ``harwich_dss.v``
+     - routed netlist
+   * - ``harwich_dss.spef``
+     - parasitics of the routed nets, extracted as sign-off extracts them
+   * - ``harwich_dss_func.sdc``, ``harwich_dss_shift.sdc``
+     - constraints of each mode, standing alone, with the port budgets on reference pins
+   * - ``harwich_dss.odb``, ``harwich_dss.def``
+     - routed database
+
+``make views`` rebuilds them from a clean checkout through the whole flow, and reads them back: the netlist, SPEF
+and constraints of each mode must give sign-off's worst setup and hold slack at SS and FF within 2 ps, and each
+timing model must load with its port arcs. The timing models leave out the Gray bus bounds (path exceptions with
+``-through`` or ``-to``), so they can be tighter than the block. The kit's clock gate cells pass no clock in shift
+mode unless the ``when`` condition of their clock arcs is removed from a run-time copy of the sequential libraries,
+as the Implementation flow note (section Hand-off views) describes.
+
+What rests on estimates
+-----------------------
+
+- The SRAM macros have typical timing views only. The block's timing derates them by 10% at every corner, and every
+  slack through them is an estimate.
+- The macros' powers are fixed figures, so power and static drop are estimates.
+- Power comes from activity of a testbench run on the routed netlist without cell delays.
+- The timing models are written from the routed block with its extracted parasitics and hold only the port arcs.
