@@ -301,7 +301,8 @@ MPCP time. The counter holds 0 while ``ref_rst_n`` is low and for the two ``ref_
 synchronizer after it rises. From the third rising edge on, it adds 1, 0, 1, 0, 0 ticks at successive edges, repeating,
 so two 16 ns ticks every five 6.4 ns cycles. A load from ``TIME_LOAD`` replaces the count at one ``ref_clk`` edge, within
 10 ref cycles of the write's response, and the five-edge pattern carries on unchanged. Two writes to ``TIME_LOAD`` must be
-at least 12.8 ns apart, and a write during a ref reset or in the 8 ref cycles after it is lost.
+at least 12.8 ns apart, and a write during a ref reset or in the 8 ref cycles after it is lost. The exact edges of a
+load are given in the section Times after a reset or a time load.
 
 Timestamp. The timestamp equals the MPCP time at
 the tx edge where the GATE's start word is on the channel port, plus ``PHY_OFFSET``, within one tick. The channel samples
@@ -617,3 +618,88 @@ Resets of one domain
    * - ``axi_rst_n``
      - The AXI slave drops its accesses and holds its readies low. Registers and tables keep their values.
      - the first access is taken normally
+
+Times after a reset or a time load
+----------------------------------
+
+This section gives the edge at which each port works again after a reset or a time load. All edges are rising edges,
+and the n-th edge after an event counts only edges later than the event. The counts hold exactly in a simulation
+without delays. In silicon a synchronizer can take one edge more when its input changes close to its clock edge, so
+each crossing named below may add one edge of its receiving clock.
+
+A register write takes effect at the ``core_clk`` edge one cycle before the edge that raises ``axi_bvalid``. A
+register read takes the values that the registers hold just before the ``core_clk`` edge one cycle before the edge
+that raises ``axi_rvalid``.
+
+MPCP time is not valid in a domain from the moment a ref reset or a load stops it until it is ready again. The block
+marks both moments at ref_clk edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time stops at
+     - Time equals the new value from
+     - Time is ready at (edge R)
+   * - ref reset
+     - the first ref edge after ``ref_rst_n`` falls
+     - the release of ``ref_rst_n`` (0, counting from the third ref edge)
+     - the 9th ref edge after ``ref_rst_n`` rises
+   * - ``TIME_LOAD`` write taken at core edge W
+     - the 3rd ref edge after W (the request)
+     - the 4th ref edge after the request
+     - the 7th ref edge after the request, which is the 10th after W
+
+Each domain follows these edges through its own synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Not valid from
+     - Valid again from
+   * - ``tx0_clk``, ``tx1_clk``
+     - a few tx cycles after time stops. No GATE starts in between
+     - the 8th tx edge after R. The first GATE's start word leaves at exactly this edge when a grant waits and the
+       channel is idle and enabled
+   * - ``core_clk``
+     - the 3rd core edge after time stops. ``STATUS`` bit 2 then reads 0 and ``TIME_NOW`` holds its last value
+     - the 4th core edge after R. A read that takes the registers after this edge sees bit 2 at 1 and the new time
+
+The first GATE after a ref reset or a load carries the new time. Its stamp is within one tick of the new MPCP time at
+its start word plus ``PHY_OFFSET``, and the allowance for the old time in section Channel ports does not apply to it.
+After a ref reset the first GATE can therefore start between 69.1 ns and 78.1 ns after ``ref_rst_n`` rises (8 ref
+cycles and 7 tx cycles, up to 9 ref cycles and 8 tx cycles).
+
+After a channel reset, the core sees the release of ``tx0_rst_n`` at the 2nd ``core_clk`` edge after the 2nd
+``tx0_clk`` edge after the port rises (likewise for channel 1). The read hold for that channel ends 128 core cycles
+later, at edge H. No read is issued for the channel before H. A frame that waits for the channel is then decided in
+the first decision slot that allows it, and its first read request is taken between the 17th and the 20th core edge
+after H, with ``fetch_req_ready`` high. The slot phase is internal, so the note gives these four edges and not one.
+
+After a core reset, the block leaves reset at the 2nd ``core_clk`` edge after ``core_rst_n`` rises. After an AXI
+reset, the slave leaves reset at the 2nd ``axi_clk_out`` edge after ``axi_rst_n`` rises. The first transfer on each
+port is taken at the edge below when the port holds valid high across the release, and the port's ready is low at
+every edge before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Port
+     - First transfer taken at
+   * - ``core_rst_n``
+     - ``gate_req``
+     - the 4th core edge after ``core_rst_n`` rises
+   * - ``core_rst_n``
+     - ``desc``
+     - the 259th core edge after ``core_rst_n`` rises, once the tables are cleared
+   * - ``core_rst_n``
+     - ``axi_aw``, ``axi_w``, ``axi_ar``
+     - the 2nd ``axi_clk_out`` edge after the 2nd core edge after ``core_rst_n`` rises
+   * - ``axi_rst_n``
+     - ``axi_aw``, ``axi_w``, ``axi_ar``
+     - the 3rd ``axi_clk_out`` edge after ``axi_rst_n`` rises
+   * - ``ref_rst_n``
+     - channel ports
+     - the first GATE, at the 8th tx edge after R as above

@@ -38,6 +38,8 @@ Structure
      - edge counts of the clock gates and the gate checks
    * - ``tb/harwich_dss_gate_tb.sv``
      - the gate bench, the main bench with a probe bound to every clock gate cell
+   * - ``tb/tb_reset_timing.sv``
+     - the exact edges after resets and time loads, counted from the clock and reset ports
 
 Stimulus
 --------
@@ -124,6 +126,38 @@ In ``idle`` they are:
   ``desc_valid`` is high, and 2 us after its frame has left, a window of 1 us again sees no edge,
 - a tx1 reset of the quiet block opens the fetch gate by the fifth core edge after the port falls, and 1 us after the
   release a window of 500 ns sees no edge.
+
+Times after resets and loads
+----------------------------
+
+``tb_reset_timing`` counts the rising edges of every clock and places the edges that the interface note gives in its
+section Times after a reset or a time load. It finds the core edge that takes a ``TIME_LOAD`` write from the rise of
+``axi_bvalid``, and the core edge at which a read takes the registers from the rise of ``axi_rvalid``. Its checks
+are armed by the timing cases at the end of ``reset_ref_axi``:
+
+- the first GATE on each channel after a ref reset or a load starts at exactly the 8th tx edge after the edge at which
+  time is ready again, and its stamp is within one tick of the time counted from the restart or from the exact edge
+  of the load, with no old-time allowance,
+- ``STATUS`` bit 2 reads 0 from the 3rd core edge after time stops up to the 4th core edge after it is ready, and 1
+  after, and ``TIME_NOW`` does not change in between,
+- the first read for a channel after its reset is taken between the 17th and 20th core edge after the read hold ends,
+- ``gate_req``, ``desc`` and the three AXI address and data channels are held valid across core and AXI resets, and
+  each is taken at exactly its first allowed edge with its ready low at every edge before.
+
+At the end of the run the bench fails unless each of these checks ran the expected number of times (36 GATEs and
+stamps, 18 first reads on each channel, 13 first transfers, and ``STATUS`` reads on both sides of the rise).
+
+The read window is four edges wide because the decision slot phase is internal. With a frame queued during the
+reset, the first read fell at each of the four edges in our runs. On the unchanged RTL the checks failed when we
+moved the read window, the GATE edge or any first transfer edge by one edge either way. The ``STATUS`` check is exact
+for each read, but the polled reads are about ten core cycles apart, so it did not fail when we moved its edge by
+one. It sees a shift of several cycles, such as the two ref cycles of mutant 3.
+
+The timing cases pass on the synthesized and on the final netlist from three random starts and from all ones
+(``gatesim_timing2``). In an earlier run of the same kind (``gatesim_timing1``), ``order`` failed once on the final
+netlist from random start 2 with "three frames in a row read for channel 0 while both channels had work". The bench
+without the timing cases fails the same way on that build and start, so the cause lies in the random power-up state
+and not in the new cases. It did not recur in ``gatesim_timing2``, and we have not found its cause.
 
 Drains
 ------
@@ -260,8 +294,11 @@ Runs
        for a job that arrives inside the flush window, and a frame not read 320 ns after the release of its sweep
        reset never read later
    * - ``reset_ref_axi``
-     - ref reset during GATE traffic, then AXI reset with a read in flight
-     - stamps from the restarted time, registers and tables kept across the AXI reset
+     - ref reset during GATE traffic, then AXI reset with a read in flight, then the timing cases: 6 ref resets and
+       12 loads with a grant waiting on each idle channel while ``STATUS`` and ``TIME_NOW`` are polled, 36 short
+       channel resets with a 64-byte frame queued during each, an AXI reset and two core resets with every port held
+     - stamps from the restarted time, registers and tables kept across the AXI reset, and the checks of
+       ``tb_reset_timing``
    * - ``order``
      - one, two and three frames on one LLID and on a bonded LLID, two LLIDs on alternate channels with queues of
        one to three frames, and two class cases in one LLID
@@ -355,14 +392,23 @@ them. The draw depends only on the RTL text, so the runs below share it.
      - with the underrun case in ``latency``, the reset sweep in ``reset_tx`` and the gate bench
      - 28 of 30 (26 by the main bench alone)
      - 18 of 20 (17 by the main bench alone)
+   * - ``mut_timing2``
+     - with the timing cases at the end of ``reset_ref_axi``, without the cases of ``mut_tbcase2``
+     - 27 of 30
+     - 18 of 20
+   * - ``tbmerge``
+     - both sets of cases and the gate bench
+     - 29 of 30 (27 by the main bench alone)
+     - 19 of 20 (19 by the main bench alone)
 
-The run ``mut_tbcase2`` was made in a working copy of the repository. Mutant 20 holds the test pin of the ICG cell in
+The runs ``mut_tbcase2`` and ``mut_timing2`` were made in working copies of the repository, each with one set of
+the new cases, and ``tbmerge`` on the merged bench. Mutant 20 holds the test pin of the ICG cell in
 ``u_grant1.u_gate_held`` high. Earlier runs set it aside as proved equivalent and drew mutant 32 in its place. The gate
-bench catches it, so it now counts and mutant 32 is not drawn. Only the gate bench catches 20, 23 and 104. For the
-main bench alone, which is what binds at a release, the sign-off command reports 26 of 30 and 17 of 20.
+bench catches it, so it now counts and mutant 32 is not drawn. Only the gate bench catches 20 and 23. At a release
+only the main bench counts, and it catches 27 of 30 and 19 of 20.
 
-Four cases were added for the survivors 9, 23, 95 and 104. Each was first run on a copy of the RTL outside the
-repository with the mutant written in by hand, and failed there as below. The unchanged RTL passes every run.
+Each new case was first run on a copy of the RTL outside the repository with the mutant written in by hand, and
+failed there as below. The unchanged RTL passes every run.
 
 .. list-table::
    :header-rows: 1
@@ -383,9 +429,17 @@ repository with the mutant written in by hand, and failed there as below. The un
        u_chan0.u_gate_frame passed 1563 of 1563 edges in an idle block``), and with ``test_mode`` at 1 the unit
        gates pass only their enabled edges (``u_axi.u_gate_capture passed 0 of 160 edges``)
    * - 104, ``dss_clock_reset``, fetch clock gate enable held high
-     - gate bench, ``idle``
-     - ``clock gate u_clock_reset.u_gate_fetch passed 3200 of 3200 edges in an idle block``, and the same in the
-       three windows of the operation phase
+     - gate bench, ``idle``, and the first read after a channel reset in ``reset_ref_axi``
+     - ``clock gate u_clock_reset.u_gate_fetch passed 3200 of 3200 edges in an idle block``, and the first read
+       after a channel reset 16 edges after the hold
+   * - 3, ``dss_mpcp_time``, ``ready_q`` two ref cycles early
+     - timing cases of ``reset_ref_axi``
+     - 54 checks, among them ``channel 0 first GATE after a ref reset starts at tx edge 3 after edge R, expected 8``
+       and ``STATUS bit 2 reads 1 at core edge 58 after it fell for a ref reset, expected 0``
+   * - 105, ``dss_reset_sync``, channel 0 released one tx cycle early
+     - timing cases of ``reset_ref_axi``
+     - 9 checks, ``channel 0 first read after its reset at core edge 15 after the hold, expected 17 to 20`` five
+       times and the same at edge 16 four times
 
 The underrun case. The packet buffer answers the second read of a lone 600-byte frame on channel 0 200 cycles past
 its latency. The interface note (section Packet buffer read port) gives the outcome, and the case checks all of it:
@@ -404,7 +458,28 @@ place of 320 ns fails with "read a second time or after it was dropped". A queue
 fails the descriptor check, and a fetch gate enable that is closed while tx1 is in reset fails the core reset check and
 the tx1 reset check.
 
-The ``axi_clk_out`` check catches a divider stuck high (mutant 14), and the table reads in ``idle`` catch a sweep
+The timing cases at the end of ``reset_ref_axi`` catch mutants 3, 104 and 105.
+
+- Mutant 3 raises ``time_ready`` two ref cycles early in ``dss_mpcp_time``. The first GATE after every ref reset and
+  load then starts at the 3rd tx edge after the edge at which time should be ready instead of the 8th, ``STATUS``
+  bit 2 reads 1 too early, and ``TIME_NOW`` moves while the time should not be valid.
+- Mutant 105 releases the channel 0 reset synchronizer one tx cycle early. The core then sees the release two or
+  three core cycles early, and the first read after the hold comes 15 or 16 edges after it instead of 17 to 20
+  whenever the slot phase lets the earlier release gain a slot. This happened in 9 of the 18 channel 0 resets of our
+  run on a patched copy, and in 4 of 18 in the sign-off mutant run.
+- Mutant 104 holds the fetch clock gate open. The fetch unit then takes a job one cycle earlier than through its gate,
+  and the first read after a channel reset comes 16 edges after the hold. The interface note now fixes that edge, so
+  this is no longer a power-only change.
+
+We saw the checks fail on patched copies of the RTL outside the repository, run with the same bench in Verilator and
+in the simulator. With ``settle_q[1]`` tied to 1 in the ready compare of ``dss_mpcp_time``, ``reset_ref_axi`` failed
+54 checks in Verilator, among them "channel 0 first GATE after a ref reset starts at tx edge 3 after edge R,
+expected 8" and "STATUS bit 2 reads 1 at core edge 58 after it fell for a ref reset, expected 0". With the first
+stage of the channel 0 reset synchronizer tied to 1, it failed 9 checks, "channel 0 first read after its reset at
+core edge 15 after the hold, expected 17 to 20" five times and the same at edge 16 four times. The simulator gave 55
+and 10 failed checks on the same copies.
+
+The ``axi_clk_out`` check of earlier runs catches a divider stuck high (mutant 14), and the table reads in ``idle`` catch a sweep
 register that takes a table word when its clock gate is open (mutant 25). The green LLIDs at the end of
 ``capacity`` catch the two mutants of the hint write in ``dss_shaper`` (11 and 96). Mutant 11 writes the green hint of
 LLID 229 from whichever LLID the bucket pipeline updates, and mutant 96 writes the hints of LLIDs 134 and 135 from every
@@ -418,12 +493,8 @@ clear is over. On a quiet block that write is the sweep's refill of one of the l
 charges the eight highest LLIDs, and a rate of 0 keeps their buckets negative until the reset. With mutant 18 the
 buckets of LLIDs 234 and 235 read ``fffffc0000000000`` after the reset, and with mutant 109 ``fffffc00fffffc00``.
 
-The short channel resets in ``reset_tx`` caught mutant 105, a reset synchronizer that releases channel 0 one tx cycle
-early, only because the monitor rejected a start word sent one tx edge before a channel reset. Such a word belongs to
-the oldest job at the reset, which the monitor now accepts, so mutant 105 survives.
-
-The main bench catches 26 of 30 mutants over all modules and 17 of 20 in control logic, and the gate bench adds 20,
-23 and 104. The other survivors are listed below with the reason why no run catches them.
+The bench catches 29 of 30 mutants over all modules and 19 of 20 in control logic. The survivors are listed below
+with the reason why no run catches them.
 
 .. list-table::
    :header-rows: 1
@@ -431,23 +502,19 @@ The main bench catches 26 of 30 mutants over all modules and 17 of 20 in control
    * - Mutant
      - Change
      - Reason
-   * - 3
-     - ``dss_mpcp_time``, ``ready_q`` two ref cycles early
-     - The base is applied three ref cycles before ``time_ready`` and does not change again, so every domain still
-       takes the new base. Only the first GATE after a load or ref reset may start 12.8 ns earlier, and the interface
-       note gives no exact time for it.
    * - 13
      - ``dss_fetch``, bit 3 of the job queue room sum
      - The sum cannot reach 8. A pick needs room for four jobs and at most three more decisions are in flight behind
        it, so a job queue holds at most 7 jobs. A probe in ``workload``, ``order``, ``capacity`` and ``latency`` saw
        queues at 7 for many cycles and never at 8.
-   * - 105
-     - ``dss_reset_sync``, channel 0 released one tx cycle early
-     - The 128-cycle read hold after a channel reset then ends about two core cycles early. Only a read for channel 0
-       issued in those cycles could show it, and no run issued one there.
    * - 108
      - ``dss_time_rx`` in the core domain, base taken in every cycle
-     - The base is held stable from three ref cycles before ``time_ready`` rises, so the register takes the same value.
+     - The base register has its own clock gate whose enable is the same condition, so in operation nothing changes.
+       In test mode the gate is open and the register takes ``time_base`` in every cycle. But ``time_base`` changes
+       only while ``time_ready`` is low, four ref cycles after it fell and three before it rises, and the time is
+       built from the base only while the synchronized ready is high. The register then holds the value it would
+       have taken. A patched copy passed all twelve runs, ``idle`` in test mode included. We found no port
+       behaviour that differs, but we have not proved the two equivalent.
 
 Colour order. In ``order`` we queue three frames of a yellow LLID (committed rate 0, committed bucket negative after
 one green frame, peak bucket full) and then three frames of a green LLID on the same channel, and enable the

@@ -205,6 +205,116 @@ class MpcpTime:
         return self.value
 
 
+# TIMES AFTER RESETS AND LOADS
+# Edge counts of the interface note, section Times after a reset or a time load. Every edge is a rising edge, and
+# "the n-th edge after t" counts only edges later than t.
+READY_AFTER_RESTART = 9         # ref edges after ref_rst_n rises
+REQUEST_AFTER_WRITE = 3         # ref edges after the core edge that takes a TIME_LOAD write
+LOAD_AFTER_REQUEST = 4          # ref edges, the count then equals the loaded value
+READY_AFTER_REQUEST = 7         # ref edges
+GATE_AFTER_READY = 8            # tx edges, start word of the first GATE
+VALID_AFTER_READY = 4           # core edges, STATUS bit 2 and TIME_NOW
+VALID_AFTER_FALL = 3            # core edges
+READ_BEFORE_RVALID = 1          # core edges from the edge that samples a read to the edge that raises rvalid
+WRITE_BEFORE_BVALID = 1         # core edges from the edge that takes a write to the edge that raises bvalid
+SYNC_EDGES_RESET = 2            # edges of a reset synchronizer
+CHANNEL_HOLD = 128              # core cycles of the read hold after a channel or core reset
+FIRST_READ_AFTER_HOLD = 17      # core edges to the first slot that can read a waiting frame
+AXI_AFTER_AXI_RELEASE = 3       # axi edges
+GRANT_AFTER_CORE_RELEASE = 4    # core edges
+DESCRIPTOR_AFTER_CORE_RELEASE = 259
+
+
+def clock_edges(period, offset, until):
+    count = int((until - offset) / period) + 2
+    return [offset + n * period for n in range(count) if offset + n * period <= until]
+
+
+def edge_after(edges, at, count):
+    later = [edge for edge in edges if edge > at]
+    return later[count - 1]
+
+
+def write_edge(bvalid_edge, core_edges):
+    return core_edges[core_edges.index(bvalid_edge) - WRITE_BEFORE_BVALID]
+
+
+def read_edge(rvalid_edge, core_edges):
+    return core_edges[core_edges.index(rvalid_edge) - READ_BEFORE_RVALID]
+
+
+def ready_after_restart(release, ref_edges):
+    return edge_after(ref_edges, release, READY_AFTER_RESTART)
+
+
+def load_edges(write_edge, ref_edges):
+    """Ref edges at which time_ready falls, the count takes the loaded value and time_ready rises."""
+    request = edge_after(ref_edges, write_edge, REQUEST_AFTER_WRITE)
+    return (request, edge_after(ref_edges, request, LOAD_AFTER_REQUEST),
+            edge_after(ref_edges, request, READY_AFTER_REQUEST))
+
+
+def first_gate(ready, tx_edges):
+    return edge_after(tx_edges, ready, GATE_AFTER_READY)
+
+
+def core_valid_from(ready, core_edges):
+    return edge_after(core_edges, ready, VALID_AFTER_READY)
+
+
+def core_valid_until(fall, core_edges):
+    return edge_after(core_edges, fall, VALID_AFTER_FALL)
+
+
+def status_read(sampling_edge, fall, ready, core_edges):
+    """STATUS bit 2 as taken by a register read at the given core edge, around a fall and a rise of time_ready."""
+    if sampling_edge <= core_valid_until(fall, core_edges):
+        return True
+    return sampling_edge > core_valid_from(ready, core_edges)
+
+
+def mpcp_time_at(at, ref_edges, release, load=None):
+    """MPCP time after the last ref edge up to at, counted from the release of ref_rst_n and from a load
+    (value, edge) when one is given."""
+    value = 0
+    edges = [edge for edge in ref_edges if release < edge <= at]
+    for number, edge in enumerate(edges, start=1):
+        if number > SYNC_EDGES:
+            value += TICK_PATTERN[(number - SYNC_EDGES - 1) % len(TICK_PATTERN)]
+        if load is not None and edge == load[1]:
+            value = load[0]
+    return value & 0xFFFFFFFF
+
+
+def channel_hold_end(release, tx_edges, core_edges):
+    synchronized = edge_after(tx_edges, release, SYNC_EDGES_RESET)
+    seen = edge_after(core_edges, synchronized, 2)
+    return core_edges.index(seen) + CHANNEL_HOLD
+
+
+def first_read_window(release, tx_edges, core_edges):
+    """Indices of the first and the last core edge at which the first read for the channel can be taken."""
+    hold_end = channel_hold_end(release, tx_edges, core_edges)
+    return hold_end + FIRST_READ_AFTER_HOLD, hold_end + FIRST_READ_AFTER_HOLD + 3
+
+
+def first_axi_after_core_reset(release, core_edges, axi_edges):
+    synchronized = edge_after(core_edges, release, SYNC_EDGES_RESET)
+    return edge_after(axi_edges, synchronized, 2)
+
+
+def first_axi_after_axi_reset(release, axi_edges):
+    return edge_after(axi_edges, release, AXI_AFTER_AXI_RELEASE)
+
+
+def first_grant_after_core_reset(release, core_edges):
+    return edge_after(core_edges, release, GRANT_AFTER_CORE_RELEASE)
+
+
+def first_descriptor_after_core_reset(release, core_edges):
+    return edge_after(core_edges, release, DESCRIPTOR_AFTER_CORE_RELEASE)
+
+
 def stamp_error(stamp, time_at_port, phy_offset):
     difference = (stamp - phy_offset - time_at_port) & 0xFFFFFFFF
     return difference - 2**32 if difference >= 2**31 else difference

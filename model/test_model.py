@@ -290,3 +290,79 @@ def test_scenarios_fit_the_sweep():
 def test_line_rate_of_64_byte_frames():
     # 10 words and 2.1875 idle words on average per frame
     assert gen_cases.line_bytes(64, 1) == pytest.approx(320 * 1.25 / (12.1875 * 2.56) * 64)
+
+
+# TIMES AFTER RESETS AND LOADS
+# Clock edges as the testbench places them: core_clk from 0.625 ns, tx0_clk from 1.65 ns, ref_clk from 4.03 ns.
+CORE_EDGES = hm.clock_edges(hm.CORE_NS, 0.625, 3000.0)
+AXI_EDGES = CORE_EDGES[::2]
+TX_EDGES = hm.clock_edges(hm.TX_NS, 1.65, 3000.0)
+REF_EDGES = hm.clock_edges(hm.REF_NS, 4.03, 3000.0)
+
+
+def test_first_gate_after_restart_worked_example():
+    ready = hm.ready_after_restart(100.0, REF_EDGES)
+    assert ready == pytest.approx(151.23)
+    assert hm.first_gate(ready, TX_EDGES) == pytest.approx(170.61)
+
+
+def test_first_gate_after_restart_over_every_phase():
+    for step in range(640):
+        release = 200.0 + step * 0.01
+        delay = hm.first_gate(hm.ready_after_restart(release, REF_EDGES), TX_EDGES) - release
+        assert 8 * hm.REF_NS + 7 * hm.TX_NS < delay <= 9 * hm.REF_NS + 8 * hm.TX_NS
+
+
+def test_load_lands_four_edges_after_the_request_and_ready_three_later():
+    request, load, ready = hm.load_edges(300.0, REF_EDGES)
+    assert request == pytest.approx(4.03 + 49 * hm.REF_NS)
+    assert load - request == pytest.approx(4 * hm.REF_NS)
+    assert ready - load == pytest.approx(3 * hm.REF_NS)
+
+
+def test_first_gate_after_load_carries_the_new_time():
+    write = hm.write_edge(AXI_EDGES[201], CORE_EDGES)
+    assert write == pytest.approx(501.875)
+    _, load, ready = hm.load_edges(write, REF_EDGES)
+    start = hm.first_gate(ready, TX_EDGES)
+    ticks = hm.mpcp_time_at(start, REF_EDGES, 0.0) - hm.mpcp_time_at(load, REF_EDGES, 0.0)
+    assert hm.mpcp_time_at(start, REF_EDGES, 0.0, load=(0x1234_0000, load)) == 0x1234_0000 + ticks
+    assert ticks in (2, 3)
+
+
+def test_time_model_matches_counter_after_load():
+    counter = hm.MpcpTime()
+    load_edge = REF_EDGES[20]
+    for edge in REF_EDGES[:40]:
+        value = counter.edge(load=0xABC if edge == load_edge else None)
+        assert value == hm.mpcp_time_at(edge, REF_EDGES, 0.0, load=(0xABC, load_edge))
+
+
+def test_status_follows_the_ready_level_in_core_cycles():
+    fall = REF_EDGES[30]
+    ready = REF_EDGES[39]
+    low_from = hm.core_valid_until(fall, CORE_EDGES)
+    high_from = hm.core_valid_from(ready, CORE_EDGES)
+    assert low_from == pytest.approx(hm.edge_after(CORE_EDGES, fall, 3))
+    assert high_from == pytest.approx(hm.edge_after(CORE_EDGES, ready, 4))
+    assert hm.status_read(low_from, fall, ready, CORE_EDGES) is True
+    assert hm.status_read(low_from + hm.CORE_NS, fall, ready, CORE_EDGES) is False
+    assert hm.status_read(high_from, fall, ready, CORE_EDGES) is False
+    assert hm.status_read(high_from + hm.CORE_NS, fall, ready, CORE_EDGES) is True
+    rvalid = hm.edge_after(AXI_EDGES, high_from, 1)
+    assert hm.status_read(hm.read_edge(rvalid, CORE_EDGES), fall, ready, CORE_EDGES) is (rvalid - high_from > hm.CORE_NS)
+
+
+def test_first_read_after_a_channel_reset():
+    # tx0 edges 1002.61 and 1005.17 release the channel, core edges 1005.625 and 1006.875 see it
+    first, last = hm.first_read_window(1000.9, TX_EDGES, CORE_EDGES)
+    assert CORE_EDGES[first - 128 - 17] == pytest.approx(1006.875)
+    assert last - first == 3
+
+
+def test_first_transfers_after_core_and_axi_resets():
+    for release in (1000.9375, 1002.1875):
+        assert hm.first_axi_after_core_reset(release, CORE_EDGES, AXI_EDGES) == pytest.approx(1008.125)
+    assert hm.first_grant_after_core_reset(1000.9375, CORE_EDGES) == pytest.approx(1005.625)
+    assert hm.first_descriptor_after_core_reset(1000.9375, CORE_EDGES) == pytest.approx(1324.375)
+    assert hm.first_axi_after_axi_reset(1000.9375, AXI_EDGES) == pytest.approx(1008.125)

@@ -143,7 +143,7 @@ reason = "quasi-static settings, copied by a channel only while its synchronized
 [[extra_bench]]
 top = "harwich_dss_gate_tb"
 files = ["tb/tb_pkg.sv", "tb/tb_clock_reset.sv", "tb/tb_desc_source.sv", "tb/tb_packet_buffer.sv", "tb/tb_grant_source.sv",
-         "tb/tb_axi_master.sv", "tb/tb_channel_monitor.sv", "tb/tb_mpcp_time.sv", "tb/tb_gate_checker.sv",
+         "tb/tb_axi_master.sv", "tb/tb_channel_monitor.sv", "tb/tb_mpcp_time.sv", "tb/tb_gate_checker.sv", "tb/tb_reset_timing.sv",
          "tb/tb_scoreboard.sv", "tb/harwich_dss_tb.sv", "tb/harwich_dss_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=idle"]

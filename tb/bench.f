@@ -8,4 +8,5 @@ tb/tb_channel_monitor.sv
 tb/tb_mpcp_time.sv
 tb/tb_gate_checker.sv
 tb/tb_scoreboard.sv
+tb/tb_reset_timing.sv
 tb/harwich_dss_tb.sv

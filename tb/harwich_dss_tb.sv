@@ -214,6 +214,42 @@ module harwich_dss_tb;
   );
 
 
+  tb_reset_timing u_timing (
+    .core_clk          (core_clk),
+    .axi_clk           (axi_clk_out),
+    .tx0_clk           (tx0_clk),
+    .tx1_clk           (tx1_clk),
+    .ref_clk           (ref_clk),
+    .core_rst_n        (core_rst_n),
+    .axi_rst_n         (axi_rst_n),
+    .tx0_rst_n         (tx0_rst_n),
+    .tx1_rst_n         (tx1_rst_n),
+    .ref_rst_n         (ref_rst_n),
+    .ch0_txd           (ch0_txd),
+    .ch0_txc           (ch0_txc),
+    .ch1_txd           (ch1_txd),
+    .ch1_txc           (ch1_txc),
+    .desc_valid        (desc_valid),
+    .desc_ready        (desc_ready),
+    .gate_req_valid    (gate_req_valid),
+    .gate_req_ready    (gate_req_ready),
+    .fetch_req_valid   (fetch_req_valid),
+    .fetch_req_ready   (fetch_req_ready),
+    .fetch_req_channel (fetch_req_channel),
+    .axi_awvalid       (axi_awvalid),
+    .axi_awready       (axi_awready),
+    .axi_awaddr        (axi_awaddr),
+    .axi_wvalid        (axi_wvalid),
+    .axi_wready        (axi_wready),
+    .axi_wdata         (axi_wdata),
+    .axi_bvalid        (axi_bvalid),
+    .axi_arvalid       (axi_arvalid),
+    .axi_arready       (axi_arready),
+    .axi_araddr        (axi_araddr),
+    .axi_rvalid        (axi_rvalid),
+    .axi_rdata         (axi_rdata)
+  );
+
   // RUN SETTINGS
   string   test_name = "workload";
   real     core_period = 1.25;
@@ -1511,7 +1547,7 @@ module harwich_dss_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     logic [63:0] entry;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     start_up();
     traffic_setup(llids);
 
@@ -1557,6 +1593,7 @@ module harwich_dss_tb;
     join
     wait_drain();
     check_counters();
+    reset_timing_cases();
   endtask
 
   // READY IN RESET
@@ -2027,6 +2064,132 @@ module harwich_dss_tb;
     u_gates.snapshot();
     #500.0;
     u_gates.expect_closed("once the flush after a tx1 reset is over", '{"u_clock_reset.u_gate_axi"});
+  endtask
+
+  // TIMES AFTER RESETS AND TIME LOADS
+  task automatic poll_time_registers(input realtime duration);
+    logic [31:0] data;
+    realtime     stop;
+    stop = $realtime + duration;
+    while ($realtime < stop) begin
+      u_axi.read_ok(ADDR_STATUS, data);
+      u_axi.read_ok(ADDR_TIME_NOW, data);
+    end
+  endtask
+
+  // Runs at the end of reset_ref_axi, on a drained block with both channels enabled. LLIDs 20 and 21 are
+  // opened for one channel each.
+  task automatic reset_timing_cases();
+    open_llid(20, 2'b01);
+    open_llid(21, 2'b10);
+    wait_sweeps(2);
+    u_timing.enabled = 1;
+
+    // first GATE and STATUS after a ref reset, with a grant waiting on each idle channel
+    for (int i = 0; i < 6; i++) begin
+      #(10.0 + $urandom_range(40));
+      fork
+        pulse_reset("ref", 13.0 + $urandom_range(30));
+        begin
+          #31.0;
+          queue_grant(0, 100 + i);
+          queue_grant(1, 110 + i);
+          u_timing.expect_gate(0);
+          u_timing.expect_gate(1);
+        end
+        poll_time_registers(160.0 + 2.0 * $urandom_range(10));
+      join
+      wait_drain();
+    end
+
+    // the same after time loads
+    for (int i = 0; i < 12; i++) begin
+      #(10.0 + $urandom_range(40));
+      fork
+        begin
+          load_time(time_base + delta_now[0] + 32'h0001_0000 * (i + 1));
+          #20.0;
+          queue_grant(0, 120 + i);
+          queue_grant(1, 130 + i);
+          u_timing.expect_gate(0);
+          u_timing.expect_gate(1);
+        end
+        begin
+          #4.0;
+          poll_time_registers(120.0 + 2.0 * $urandom_range(10));
+        end
+      join
+      wait_drain();
+    end
+
+    // first read after a channel reset, with a frame for the channel queued during the reset. The slot phase
+    // is not under our control, so many resets are needed to place some reads at the early end of the window.
+    for (int i = 0; i < 36; i++) begin
+      #(10.0 + $urandom_range(40));
+      u_timing.expect_read(i % 2);
+      fork
+        pulse_reset(i[0] ? "tx1" : "tx0", 5.2 + $urandom_range(15));
+        begin
+          #10.0;
+          queue_frame(20 + i % 2, 64);
+        end
+      join
+      wait_drain();
+    end
+
+    // first transfers after an AXI reset, with the accesses issued at the release
+    u_timing.expect_axi_after_axi_reset();
+    fork
+      pulse_reset("axi", 20.0);
+      begin
+        @(posedge axi_rst_n);
+        u_axi.read_expect(ADDR_CTRL, 32'h7, 32'h7);
+      end
+      begin
+        @(posedge axi_rst_n);
+        u_axi.write_ok(ADDR_SYNC_TIME, {16'd0, sync_time});
+      end
+    join
+
+    // first transfers after core resets released in both phases of axi_clk_out, every port held during the reset
+    for (int phase = 0; phase < 2; phase++) begin
+      u_timing.expect_after_core_reset();
+      fork
+        begin
+          u_clocks.drive_reset("core", 1'b0);
+          #20.0;
+          @(posedge axi_clk_out);
+          repeat (phase)
+            @(posedge core_clk);
+          u_clocks.drive_reset("core", 1'b1);
+        end
+        begin
+          #5.0;
+          queue_grant(0, 7);
+          queue_frame(20, 64);
+          u_axi.read_expect(ADDR_CTRL, 32'h0, 32'h7);
+        end
+        begin
+          #5.0;
+          u_axi.write_ok(ADDR_SYNC_TIME, {16'd0, sync_time});
+        end
+      join
+      wait_initialised();
+      wait_cycles(20);
+    end
+
+    // every check above must have run
+    if (u_timing.gates_timed[0] != 18 || u_timing.gates_timed[1] != 18 || u_timing.stamps_checked != 36)
+      bench::fail($sformatf("%0d and %0d first GATEs timed and %0d stamps checked, expected 18, 18 and 36",
+                            u_timing.gates_timed[0], u_timing.gates_timed[1], u_timing.stamps_checked));
+    if (u_timing.status_reads[0] == 0 || u_timing.status_reads[1] == 0)
+      bench::fail($sformatf("STATUS read %0d times while the time was not valid and %0d times after, expected both",
+                            u_timing.status_reads[0], u_timing.status_reads[1]));
+    if (u_timing.reads_timed[0] != 18 || u_timing.reads_timed[1] != 18)
+      bench::fail($sformatf("%0d and %0d first reads timed after channel resets, expected 18 each",
+                            u_timing.reads_timed[0], u_timing.reads_timed[1]));
+    if (u_timing.ports_timed != 13)
+      bench::fail($sformatf("%0d first transfers timed after AXI and core resets, expected 13", u_timing.ports_timed));
   endtask
 
   // RUN SELECTION
