@@ -342,13 +342,13 @@ is answered with SLVERR (``resp`` = 2) and read data 0. Other accesses answer OK
 
 The AXI master runs on ``axi_clk_out`` and both launches and captures on its rising edge. The block's budgets are
 1.25 ns each way in the 2.5 ns cycle, counted from the mean arrival of axi_clk at the AXI registers inside the block.
-On the routed layout that mean lies 26 ps ahead of the rising edge at the ``axi_clk_out`` pin at SS and 19 ps ahead at
-FF. Measured from the rising edge at our ``axi_clk_out`` pin, the master must meet the following:
+On the routed layout of run S6 that mean lies 25 ps ahead of the rising edge at the ``axi_clk_out`` pin at SS and
+18 ps ahead at FF. Measured from the rising edge at our ``axi_clk_out`` pin, the master must meet the following:
 
 - every ``axi_`` input is settled at our pin within 1.22 ns of the edge,
-- an input may change from 26 ps before the edge on, which a master that launches on the edge it receives always meets,
-- every ``axi_`` output is settled at our pin within 1.22 ns of the edge, and the budget lets it change from 26 ps
-  before the edge on, so the master's hold time plus 26 ps must be covered by the board delay of the data less that
+- an input may change from 25 ps before the edge on, which a master that launches on the edge it receives always meets,
+- every ``axi_`` output is settled at our pin within 1.22 ns of the edge, and the budget lets it change from 25 ps
+  before the edge on, so the master's hold time plus 25 ps must be covered by the board delay of the data less that
   of the clock.
 
 .. list-table:: Rising edge of axi_clk, after the core_clk edge at its port
@@ -359,17 +359,18 @@ FF. Measured from the rising edge at our ``axi_clk_out`` pin, the master must me
      - mean at the AXI registers
      - difference
    * - SS
-     - 257.3 ps
-     - 231.1 ps
-     - 26.3 ps
+     - 255.9 ps
+     - 230.9 ps
+     - 25.1 ps
    * - FF
-     - 164.6 ps
-     - 146.1 ps
-     - 18.5 ps
+     - 163.3 ps
+     - 145.7 ps
+     - 17.6 ps
 
-Each time is midway between the early and late arrival, with extracted parasitics. On the same layout the outputs
-change no earlier than 57 ps after the edge at the pin at FF (130 ps at SS), and every ``axi_`` input and output has
-at least 0.70 ns of setup slack at SS.
+Each time is midway between the early and late arrival, with extracted parasitics (``make forwarded-clock``, which
+fails past 30 ps). On the layout of run S5, before the post-route ECO, the outputs changed no earlier than 57 ps after
+the edge at the pin at FF (130 ps at SS), and every ``axi_`` input and output had at least 0.70 ns of setup slack at
+SS.
 
 Registers
 ---------
