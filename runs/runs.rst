@@ -84,6 +84,16 @@ Runs
      - 0
      - 8,547
      - r07_fourth_signoff.rst
+   * - S5
+     - commit 9795af7, clean clone, ``make signoff`` with a missing scan chain file
+     - routed, GDS, whole sign-off, SIGNOFF PASS; ``make signoff`` fails on ``scan-sim``, as it should
+     - +38.9 ps (SS)
+     - 0
+     - +10.6 ps (FF, shift output hold)
+     - none
+     - 0
+     - 8,547
+     - r09_signoff_exit.rst
    * - E1
      - commit 9795af7 with the ECO stage, ``make eco``, ``make gds``
      - post-route ECO, GDS, sign-off slack, electrical and routing
