@@ -36,6 +36,13 @@ is missing.
      - ``tests/power/power_tb.sv``, ``scripts/idle_power.tcl``
      - statement of work, section Targets, and the specification, section Power
 
+``make signoff`` also runs the floorplan check, the trunk report, the four-state reset simulation on the
+synthesized and on the routed netlist (``make xprop``, ``make xprop-layout``), the forwarded clock check
+(``make forwarded-clock``), the exception count (``make exceptions``) and the read-back of the hand-off views
+(``views-readback``). They are described in the Implementation flow note and the specification. Every one of them is
+run, and each writes PASS or FAIL to ``build/checks/own_checks.txt``. ``make signoff`` fails when any of them or the
+sign-off command fails, and names each failure (run S5, ``runs/r09_signoff_exit.rst``).
+
 The scripts read the newest of ``3_place``, ``4_cts``, ``5_route`` and ``6_final`` in the layout's results, unless
 ``CHECK_STAGE`` names one. Their reports and logs go to ``build/checks/``. The tools that run each step are listed in
 ``tools/README.rst``.
