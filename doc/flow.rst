@@ -952,17 +952,16 @@ The M5 closure and the moved west ports are kept, and the density went back to 0
 Open items
 ----------
 
-- Sign-off was run on the final DEF of the RTL before the reset bypass cell, for slack, the electrical rules and the
-  clocks only (``signoff run signoff/harwich_dss.toml --only slack,electrical,clocks``, 28 minutes). The electrical
-  rules and the clock checks (31 items) pass, and setup and hold are met in func at all three corners, with 50 ps of
-  setup slack. Removal failed in shift at every corner (-27 ps at SS) on the reset ports into the reset synchronizers
-  (``u_clock_reset.u_rst_*``), because the shift constraints then had no hold exception on the reset ports and the
-  flow repairs hold on func.sdc alone. ``constraints/shift.sdc`` now gives each reset port the same exception as
-  func.sdc, and sign-off has not been run again with it.
-- The stock final report reads one extraction for both corners, so its fast-corner hold is only a guide.
-- The stock final report's static analysis puts the worst drop at 57.7 mV on VDD and 60.5 mV on VSS, with its own
-  power estimate at its default corner. The sign-off IR check with the macro powers of the specification is still
-  to come.
-- The scan chains are written to ``build/layout/scan_chains.tsv``. No shift simulation runs through them yet.
+- ``axi_clk_out`` keeps the output hold that routing left in shift (+11 ps in sign-off), under the flow's own 20 ps
+  margin, because padding it would move the forwarded clock away from the AXI data (section Post-route ECO).
+- In the ECO's own timing session ``desc_ready`` stays under the 20 ps hold margin at FF (15 ps), because its setup at
+  SS leaves no room for a hold buffer there. Sign-off reads it with more margin, since it counts the port budgets from
+  another register.
+- The timing models leave out the path exceptions with ``-through`` or ``-to``, so they can be tighter than the block.
+- In one gate-level run of the bench on the final netlist of layout E2, ``order`` failed once from random start 2
+  (three frame reads in a row for channel 0 while both channels had work). It did not recur on the next layout, nor
+  at RTL from eight random starts, and its cause is not known (testbench note, section Times after resets and loads).
+- Power and static drop rest on fixed macro powers and on activity from runs without cell delays, so they are
+  estimates. Every slack through an SRAM rests on its typical-only view.
 - The router warns that ``tx1_clk`` has M4 within the spacing of the die edge. That only matters if the block is
   abutted on its east side.
