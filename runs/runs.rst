@@ -114,3 +114,13 @@ Runs
      - 0
      -
      - r08_route_eco.rst
+   * - S6
+     - commit 2efb195, clean clone, ``make signoff SIGNOFF_ARGS=--record``
+     - routed with the post-route ECO, GDS, views, whole sign-off, SIGNOFF PASS, every own script passes
+     - +42.1 ps (SS)
+     - 0
+     - +11.0 ps (FF, shift output hold of ``axi_clk_out``), +19.2 ps at registers
+     - none
+     - 0
+     - 8,540
+     - r10_release.rst

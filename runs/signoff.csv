@@ -1,16 +1,16 @@
 name,figure,value
 harwich_dss,bench_decision_cycles,3.909
 harwich_dss,bench_tx_words_per_cycle,1
-harwich_dss,cell_area_um2,8547.45
+harwich_dss,cell_area_um2,8540.44
 harwich_dss,core_area_um2,24984.7
 harwich_dss,die_area_um2,25828
-harwich_dss,excepted_endpoints,29450
-harwich_dss,exceptions,32
-harwich_dss,hold_slack_ns,0.010627
+harwich_dss,excepted_endpoints,31700
+harwich_dss,exceptions,31
+harwich_dss,hold_slack_ns,0.010984
 harwich_dss,max_delays_ns,23.31
 harwich_dss,period_ns,1.25
-harwich_dss,power_mw,84.4945
-harwich_dss,setup_slack_ns,0.038887
+harwich_dss,power_mw,84.5037
+harwich_dss,setup_slack_ns,0.042137
 harwich_dss,synth_cells,52725
-harwich_dss,timed_endpoints,53885
-harwich_dss,wire_length_um,429489
+harwich_dss,timed_endpoints,63950
+harwich_dss,wire_length_um,429435
