@@ -271,8 +271,9 @@ and routed on M4 and above.
 
 The tree builder clocked the SRAMs on a branch of their own, about 140 ps ahead of the registers. Their clock pins are
 therefore taken off before the tree is built. Afterwards (``POST_CTS_TCL``, ``flow/cts_post.tcl``) each macro gets a
-leaf buffer of its own, of the same size as the nearest register leaf driver, fed from the same net and placed beside
-it. Hanging the macros straight on the nearest leaf nets put them up to 80 ps late, because of the long wire to the
+leaf buffer of its own (``MACRO_CLOCK_BUFFER``, a ``BUFx12f``), fed from the net of the nearest register leaf driver
+and placed beside that driver. A copy of the nearest driver was used at first, and where that was a ``BUFx4`` it
+clocked the GATE queue 55 ps after the registers of its branch (specification, section Clock tree). Hanging the macros straight on the nearest leaf nets put them up to 80 ps late, because of the long wire to the
 macro pin. The SLVT buffers and the separate macro leaves together took the core_clk insertion delay from 353 ps to
 281 ps on the same netlist.
 
@@ -280,11 +281,14 @@ macro pin. The SLVT buffers and the separate macro leaves together took the core
 from the mean clock arrival, propagates the clocks and repairs setup and hold (20 ps hold margin) before
 legalization.
 
-``scripts/trunk_report.tcl`` checks the trees on a saved stage at the slow corner. For each sink (a register or
-macro clock pin) it takes the late arrival of the rising clock edge, and groups the sinks by the regional gate that
-they lie behind, also where a unit's own clock gate follows it. It reports the arrival at each gate's clock pin with
-the spread of its sinks, and for each domain the insertion delay (latest sink) and the skew (latest minus earliest
-sink). It exits with 1 when a domain misses a limit.
+``scripts/trunk_report.tcl`` checks the trees on a saved stage, once at the slow and once at the fast corner, each
+in a session of its own. For each sink (a register or macro clock pin) it takes the late arrival of the rising clock
+edge, and groups the sinks by the regional gate that they lie behind, also where a unit's own clock gate follows it.
+It reports the arrival at each gate's clock pin and output, the earliest, mean and latest sink of each branch with
+their names, the skew within and across branches, and for each domain the insertion delay (latest sink) and the skew
+(latest minus earliest sink). It exits with 1 when a domain misses a limit at the slow corner or a figure cannot be
+read. The specification (section Clock tree) sets the report's figures against the budget, and
+``runs/trunk_report.txt`` holds the report of the release run.
 
 .. list-table::
    :header-rows: 1

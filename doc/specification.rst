@@ -402,7 +402,7 @@ counter.
 
 The requirements allow 350 ps of insertion delay (420 ps on axi_clk) and 80 ps of skew in every domain. We share the
 core_clk delay out as follows. The farthest sink from the centre is about 112 um away. The measured figures are the
-trunk report's at the slow corner on the final layout of sign-off run S4, each from the worst branch for its segment,
+trunk report's at the slow corner on the final layout of sign-off run S6, each from the worst branch for its segment,
 so they do not add up to the total.
 
 .. list-table::
@@ -415,37 +415,37 @@ so they do not add up to the total.
      - axi_clk measured
    * - port to trunk end
      - 120 ps
-     - 68.5 ps
+     - 68.8 ps
      - 120 ps
-     - 68.5 ps
+     - 68.8 ps
    * - trunk end to the gate output
      - 40 ps
-     - 84.7 ps (scheduler)
+     - 85.0 ps (scheduler)
      - 40 ps
-     - 81.7 ps
+     - 81.5 ps
    * - tree below the gate
      - 150 ps
-     - 187.6 ps (shaper)
+     - 168.7 ps (shaper)
      - 150 ps
-     - 102.0 ps
+     - 102.4 ps
    * - margin
      - 40 ps
-     - 50.8 ps
+     - 71.2 ps
      - 110 ps
-     - 167.8 ps
+     - 167.3 ps
    * - total
      - 350 ps
-     - 299.2 ps
+     - 278.8 ps
      - 420 ps
-     - 252.2 ps
+     - 252.7 ps
 
 The gate segment is over its budget because the gates no longer sit at the trunk end. The shaper's tree is over because
-its gate is reached first (99.7 ps) and the tree builder balances the rest below it, and because its rate macro is
-late (see below). The total keeps 51 ps of margin.
+its gate is reached first (99.9 ps) and the tree builder balances the rest below it. The total keeps 71 ps of
+margin.
 
 All five branches at the trunk end are balanced as one tree, so the 80 ps skew limit holds across the regions and
-between core_clk and axi_clk. At the slow corner the skew is 61.4 ps on core_clk, 12.4 ps on axi_clk, 14.3 ps on
-tx0_clk, 23.0 ps on tx1_clk and 3.1 ps on ref_clk. The tx and ref trees are small and have no gates, so they meet the
+between core_clk and axi_clk. At the slow corner the skew is 40.8 ps on core_clk, 12.0 ps on axi_clk, 3.7 ps on
+tx0_clk, 13.7 ps on tx1_clk and 3.2 ps on ref_clk (run S6). The tx and ref trees are small and have no gates, so they meet the
 limits with more room.
 
 **Macro clock leaves.** Each macro clock pin hangs on a leaf buffer of its own, fed from the net of the register leaf
@@ -467,7 +467,7 @@ sink of another branch of the same port. It names the earliest and latest sink o
 the trunk end and a verdict for each domain. The limits are judged at the slow corner only. The target fails when a
 limit is missed, when a branch, gate or the trunk end cannot be found, when an arrival cannot be read, or when either
 session fails. It was seen to fail on the placed stage (3_place), which has no trunk, and on the final layout with the
-skew limit set to 60 ps (``TRUNK_MAX_SKEW``), against the 61.4 ps of core_clk.
+skew limit set to 60 ps (``TRUNK_MAX_SKEW``) on the layout of run S4, against its 61.4 ps on core_clk.
 
 **Gate enables.** An enable flop clocked at its gate would run about 150 ps ahead of the gated flops that feed it, which
 breaks the skew limit. Each enable flop is therefore an ordinary balanced sink, with no logic after it and its inputs
