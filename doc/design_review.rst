@@ -189,7 +189,7 @@ below names its cause, the fix and the run that covers it.
      - The flow recomputed the outline from every synthesis, so a new netlist moved the block's size.
      - The core and die are fixed numbers in ``flow/config.mk`` (196.83 x 131.22 um), derived once in the
        specification (section Floorplan). The floorplan check holds the starting utilization to 54% +- 2.
-     - ``make floorplan-check``, the ``die_area_um2`` goal in sign-off
+     - ``make floorplan-check``, the ``die_area_um2`` goal in sign-off (runs S5 to S7)
    * - C2
      - ``make signoff`` ignored the exit status of its own scripts.
      - Every own script runs and writes PASS or FAIL to ``own_checks.txt``, and ``make signoff`` fails naming each
@@ -198,23 +198,23 @@ below names its cause, the fix and the run that covers it.
    * - C3
      - The shift constraints held ``scan_en`` at 1, so the capture paths of test mode were never timed for hold.
      - ``scan_en`` is free in ``constraints/shift.sdc``, so shift and capture are timed together at 100 MHz.
-     - sign-off slack in shift mode at FF
+     - sign-off slack in shift mode at FF (runs S6 and S7)
    * - C4
      - The AXI budgets count from the mean arrival of axi_clk at the AXI registers, but the chip's master runs on
        ``axi_clk_out``.
      - The forwarded clock's pin is held within 30 ps of that mean, and the rule for the AXI master is given in the
        interface note (section AXI4-Lite port).
-     - ``make forwarded-clock``
+     - ``make forwarded-clock`` (25.1 ps at SS, run S7)
    * - C5
      - The exceptions were not counted, and same-clock paths under an exception were not shown to be proved.
      - A table of every exception with its endpoints per mode and its reason (Implementation flow, section
        Constraints). No path exception in func covers a same-clock register path.
-     - ``make exceptions``
+     - ``make exceptions`` (31 exceptions, 31,700 of 63,950 endpoints, run S7)
    * - C6
      - Eight mutants survived.
      - New bench checks: a late read return (9), a channel reset swept across a pick (95), the clock gates in a
        bench of their own (23, 104), exact first accesses after resets and time loads (3, 105, 108).
-     - sign-off mutants, testbench note (section Mutants)
+     - sign-off mutants (run ``tbmerge``, run S7), testbench note (section Mutants)
    * - C7
      - Hold was under the flow's 20 ps margin after routing, and the flow had no stage after detailed routing.
      - A post-route ECO stage (``make eco``) repairs the routed database in both modes from extracted parasitics
@@ -223,16 +223,27 @@ below names its cause, the fix and the run that covers it.
    * - C8
      - The four-state reset simulation ran on the synthesized netlist only.
      - ``make xprop-layout`` runs it on the final routed netlist inside ``make signoff``.
-     - ``make signoff``
+     - ``make signoff`` (runs S6 and S7)
    * - C9
      - The ungated core_clk branch used 61 ps of the 80 ps skew budget.
      - The trunk report showed one macro on a weak leaf buffer. Every macro clock leaf is now a ``BUFx12f``, which
        took core_clk skew to 40.8 ps.
-     - ``make trunk-report``, run E2
+     - ``make trunk-report``, runs E2 and S7
    * - C10
      - The layout picture showed mostly routing.
      - ``make picture`` draws the cells by clock branch, the tree and the trunk, without signal routing.
      - ``runs/layout.png``
+   * - C11
+     - The hand-off constraints sourced a script of this machine, the routed database was not among the views, and no
+       tool read the views back.
+     - ``make views`` writes standalone constraints for each mode, puts the routed database beside the other views
+       and reads them back against the sign-off run; the abstract and timing models are committed and listed as
+       rebuilt.
+     - ``views-readback`` and rebuilt in runs S6 and S7
+   * - C12
+     - There were no integration notes.
+     - ``doc/integration.rst``, with figures from runs S6 and S7
+     - the trunk report, ``make forwarded-clock`` and ``make views`` in run S7
 
 Coverage notes
 --------------

@@ -70,8 +70,9 @@ itself, by continuing it across the north or south edge of the die to the chip's
 Below M9 the block has its own mesh on M8 and M7,
 straps on M6 and M5, and rails on M1 and M2 under the rows.
 
-The static drop was measured at the block with every M9 strap held at the supply (run @@). It was @@% on VDD and
-@@% on VSS, against the limit of 3% per rail. The macros were taken at fixed powers (2 mW for each single-port and
+The static drop was measured at the block with every M9 strap held at the supply (runs S6 and S7). It was 2.62%
+(18.3 mV) on VDD and 2.53% (17.7 mV) on VSS, against the limit of 3% per rail, both worst at the shaper's bucket
+macros near the north edge. The macros were taken at fixed powers (2 mW for each single-port and
 3 mW for each two-port macro) and the cells at the activity of the sustained workload from a run without cell
 delays, so the figure is an estimate. The chip's own drop down to the M9 straps adds to it, and the sum must stay
 within the chip's budget.
@@ -117,7 +118,7 @@ Clocks
 
 Insertion is the mean arrival of the rising edge at the clock pins of the block's registers and macros, with the
 earliest and latest in brackets, from the clock port and with the block's extracted parasitics. The figures are the
-trunk report's on the final layout of run S6 (``runs/trunk_report.txt``), where the tx row gives tx0_clk, then
+trunk report's on the final layout of runs S6 and S7 (``runs/trunk_report.txt``), where the tx row gives tx0_clk, then
 tx1_clk. The chip balances its own tree to these figures. Skew inside the block is at most 80 ps per domain at SS
 (40.8 ps on core_clk). tx0_clk, tx1_clk and ref_clk are asynchronous to core_clk and to each other, and every crossing
 inside the block is synchronized.

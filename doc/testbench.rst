@@ -405,7 +405,8 @@ The runs ``mut_tbcase2`` and ``mut_timing2`` were made in working copies of the 
 the new cases, and ``tbmerge`` on the merged bench. Mutant 20 holds the test pin of the ICG cell in
 ``u_grant1.u_gate_held`` high. Earlier runs set it aside as proved equivalent and drew mutant 32 in its place. The gate
 bench catches it, so it now counts and mutant 32 is not drawn. Only the gate bench catches 20 and 23. At a release
-only the main bench counts, and it catches 27 of 30 and 19 of 20.
+only the main bench counts. The release run S7 gave 28 of 30 and 19 of 20 there, with 13, 23 and 108 surviving
+(without the gate bench, mutant 20 was again counted as equivalent and mutant 32 drawn and caught in its place).
 
 Each new case was first run on a copy of the RTL outside the repository with the mutant written in by hand, and
 failed there as below. The unchanged RTL passes every run.

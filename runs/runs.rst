@@ -124,3 +124,14 @@ Runs
      - 0
      - 8,540
      - r10_release.rst
+   * - S7
+     - commit fd5b055 (release 1.0), clean clone, ``make signoff SIGNOFF_ARGS=--release``
+     - routed with the post-route ECO, GDS, views, whole sign-off with the release bars, SIGNOFF PASS, every own
+       script passes
+     - +42.1 ps (SS)
+     - 0
+     - +11.0 ps (FF, shift output hold of ``axi_clk_out``), +19.2 ps at registers
+     - none
+     - 0
+     - 8,540
+     - r10_release.rst
