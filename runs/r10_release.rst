@@ -92,8 +92,8 @@ What was not run or stays open
 
 - ``signoff run --release`` ran inside ``make signoff`` of S7, not as a separate command.
 - The timing models were loaded and their arcs counted, but not compared against the block's own timing.
-- Mutants 13 and 108 survive, argued in the testbench note. The clock gate bench catches 20 and 23 but does not count
-  at a release.
+- At the release mutants 13, 23 and 108 survive, argued in the testbench note. The clock gate bench catches 23 but
+  does not count at a release.
 - One gate-level run on layout E2 failed ``order`` from a random start. It did not recur in S6, S7 or at RTL from
   eight random starts, and its cause is not known.
 - ``axi_clk_out`` keeps +11.0 ps of shift output hold, under the flow's own 20 ps margin, for the reason given in the
