@@ -11,7 +11,12 @@ status. The bench has new cases for the surviving mutants.
 - S7 ran ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` on commit fd5b055, the release commit, which adds the
   merged bench and the renewed record to S6's sources (37 minutes). Its lines are in ``runs/signoff_s7/``.
 
-The layout of S6 and S7 is the same, since no input of the layout changed between the two commits.
+After S7, ``signoff run signoff/harwich_dss.toml --release`` also ran on its own on S7's build (21 minutes) and gave
+``SIGNOFF PASS harwich_dss: 30 passed; not applicable: frozen, antenna, levels, faults``
+(``runs/signoff_s7/release_alone.txt``).
+
+The layout of S6 and S7 is the same, since no input of the layout changed between the two commits. The record that S7
+passed was renewed by S6 with ``--record``, on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +95,6 @@ views' read-back. ``runs/trunk_report.txt`` is S6's trunk report, which S7 repea
 What was not run or stays open
 ------------------------------
 
-- ``signoff run --release`` ran inside ``make signoff`` of S7, not as a separate command.
 - The timing models were loaded and their arcs counted, but not compared against the block's own timing.
 - At the release mutants 13, 23 and 108 survive, argued in the testbench note. The clock gate bench catches 23 but
   does not count at a release.
@@ -98,3 +102,5 @@ What was not run or stays open
   eight random starts, and its cause is not known.
 - ``axi_clk_out`` keeps +11.0 ps of shift output hold, under the flow's own 20 ps margin, for the reason given in the
   Implementation flow note (section Post-route ECO).
+- A CI run from a clean clone with an empty HOME passed on commit fd5b055 (8.4 minutes) and on commit 4f58159, which
+  adds only documents and records (10.2 minutes).
