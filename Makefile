@@ -155,7 +155,7 @@ VIEWS_DIR          := $(BUILD)/views
 VIEW_CORNERS       := slow typ fast
 VIEW_MODES         := func shift
 VIEW_LEF           := $(VIEWS_DIR)/$(TOP).lef
-VIEW_LIBERTY_DIR   := $(BUILD)/view_liberty
+KIT_LIBERTY_DIR    := $(BUILD)/kit_liberty
 PORT_BUDGET_SCRIPT := /opt/signoff/sdc.tcl
 SEQ_LIBERTY        := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
@@ -165,24 +165,24 @@ views: $(VIEW_LEF)
 	$(MAKE) --no-print-directory views-readback
 
 $(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc flow/views.tcl \
-                        flow/handoff_sdc.tcl flow/view_liberty.tcl tools/tools.mk FORCE
+                        flow/handoff_sdc.tcl flow/kit_views.tcl tools/tools.mk FORCE
 	$(stamp)
 
-# Each sequential library has exactly ten clock gate arcs with the condition, see flow/view_liberty.tcl.
-$(VIEW_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+# Each sequential library has exactly ten clock gate arcs with the condition, see flow/kit_views.tcl.
+$(KIT_LIBERTY_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	awk 'last ~ /timing_type : combinational_fall;/ && /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";/ { last = $$0; next } \
 	    { print; last = $$0 }' $< > $@.new
 	test $$(( $$(wc -l < $<) - $$(wc -l < $@.new) )) -eq 10 || { echo "$<: not ten clock gate conditions"; exit 1; }
 	mv $@.new $@
 
-VIEW_LIBERTY := $(addprefix $(VIEW_LIBERTY_DIR)/,$(SEQ_LIBERTY))
+KIT_LIBERTY := $(addprefix $(KIT_LIBERTY_DIR)/,$(SEQ_LIBERTY))
 
-$(VIEW_LEF): $(VIEWS_DIR)/views.sha $(VIEW_LIBERTY)
+$(VIEW_LEF): $(VIEWS_DIR)/views.sha $(KIT_LIBERTY)
 	find $(VIEWS_DIR) -maxdepth 1 -type f ! -name views.sha -delete
 	for mode in $(VIEW_MODES); do \
 	    extract=$$([ $$mode = $(firstword $(VIEW_MODES)) ] && echo 1 || echo 0); \
-	    FLOW_HOME=$(FLOW_HOME) VIEW_LIBERTY_DIR=$(VIEW_LIBERTY_DIR) HANDOFF_DEF=$(FINAL_DEF) \
+	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) HANDOFF_DEF=$(FINAL_DEF) \
 	        HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP).spef HANDOFF_EXTRACT=$$extract HANDOFF_CONSTRAINTS=constraints/$$mode.sdc \
 	        PORT_BUDGET_SCRIPT=$(PORT_BUDGET_SCRIPT) HANDOFF_DIR=$(VIEWS_DIR) DESIGN_NAME=$(TOP) \
 	        openroad -no_init -no_splash -threads 4 -exit flow/handoff_sdc.tcl \
@@ -217,8 +217,8 @@ READBACK_REPORT    ?= build/signoff/$(TOP)/report.json
 READBACK_TOLERANCE ?= 2
 READBACK_DIR       ?= $(BUILD)/readback
 
-views-readback: $(VIEW_LIBERTY)
-	FLOW_HOME=$(FLOW_HOME) VIEW_LIBERTY_DIR=$(VIEW_LIBERTY_DIR) VIEW_LIBERTY_SCRIPT=flow/view_liberty.tcl \
+views-readback: $(KIT_LIBERTY)
+	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) KIT_VIEWS_SCRIPT=flow/kit_views.tcl \
 	    python3 scripts/views_readback.py --views $(VIEWS_DIR) --design $(TOP) --report $(READBACK_REPORT) \
 	    --work $(READBACK_DIR) --tolerance-ps $(READBACK_TOLERANCE) $(if $(READBACK_SPEF),--spef $(READBACK_SPEF))
 
@@ -278,10 +278,10 @@ scan-sim:
 # with the final stage's parasitics. More than 30 ps apart fails, since the AXI budgets count from that mean.
 FORWARD_CORNERS := SS FF
 
-forwarded-clock:
+forwarded-clock: $(KIT_LIBERTY)
 	@mkdir -p $(CHECK_DIR)/forwarded
 	@status=0; for corner in $(FORWARD_CORNERS); do \
-	    FORWARD_DEF=$(RESULTS)/6_final.def FORWARD_SPEF=$(RESULTS)/6_final.spef FORWARD_SDC=constraints/func.sdc \
+	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) FORWARD_DEF=$(RESULTS)/6_final.def FORWARD_SPEF=$(RESULTS)/6_final.spef FORWARD_SDC=constraints/func.sdc \
 	    FORWARD_CORNER=$$corner FORWARD_REPORT=$(CHECK_DIR)/forwarded/axi_clk_out_$$corner.txt \
 	        openroad -no_init -no_splash -exit scripts/forwarded_clock.tcl > $(CHECK_DIR)/forwarded/$$corner.log 2>&1 \
 	        || status=1; \
@@ -290,8 +290,8 @@ forwarded-clock:
 
 # Endpoints under each timing exception in each mode on the final layout. A path exception over same-clock register
 # paths fails unless a proof or a bench assertion is named for it.
-exceptions:
-	python3 scripts/exception_table.py --def $(RESULTS)/6_final.def --out $(CHECK_DIR)/exceptions
+exceptions: $(KIT_LIBERTY)
+	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) python3 scripts/exception_table.py --def $(RESULTS)/6_final.def --out $(CHECK_DIR)/exceptions
 
 # The four-state reset simulation again, on the layout's netlist with its scan flops, clock trees and tie cells
 xprop-layout:

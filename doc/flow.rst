@@ -463,8 +463,11 @@ Setup uncertainty is 3% of each period and hold uncertainty 8 ps.
 
 ``scripts/forwarded_clock.tcl`` reads the routed DEF with its SPEF and the func constraints at one corner, and gives
 the rising edge of ``axi_clk_out`` at its pin against the mean arrival of axi_clk at its registers (FORWARD_DEF,
-FORWARD_SPEF, FORWARD_SDC, FORWARD_CORNER and FORWARD_REPORT). The pin lags the mean by 26.3 ps at SS and 18.5 ps at
-FF, within the 30 ps that we allow before the AXI budgets would be taken from the forwarded clock instead. The rule
+FORWARD_SPEF, FORWARD_SDC, FORWARD_CORNER and FORWARD_REPORT), and fails when they lie more than ``FORWARD_LIMIT``
+(30 ps) apart. ``make forwarded-clock`` runs it at SS and FF on the final stage. On the layout before the post-route
+ECO the pin lagged the mean by 26.3 ps at SS and 18.5 ps at FF, and on the release layout (run S7) by 25.1 ps and
+17.6 ps, within the 30 ps that we allow before the AXI budgets would be taken from the forwarded clock instead. With
+``FORWARD_LIMIT=10`` on the release layout it failed at both corners, as it should. The rule
 for the chip's AXI master is in the interface note, section AXI4-Lite port.
 
 In shift, ``test_mode`` is 1 by case analysis and ``scan_en`` is free, so the capture cycle is timed together with
@@ -676,8 +679,10 @@ The tolerance is about twice the largest difference that one reference pin for e
 The kit's clock gates pass the clock only under a ``when`` condition on ``ENA`` and ``SE``, and the timer passes no
 clock through a gate whose ``ENA`` or ``SE`` is held at 1. In shift mode, where ``test_mode`` holds ``SE`` at 1,
 every gated register would then be untimed. The sessions therefore read run-time copies of the sequential libraries
-(``build/view_liberty/``) in which the ``GCLK`` arcs have no condition, as sign-off does. Chip integration needs the
-same change to time shift mode with the kit's libraries.
+(``build/kit_liberty/``) in which the ``GCLK`` arcs have no condition, as sign-off does. ``flow/kit_views.tcl``
+gives these libraries and the kit's abstracts to every timing session outside the flow: the hand-off constraints, the
+read-back, the forwarded clock check and the exception count. Chip integration needs the same change to time shift
+mode with the kit's libraries.
 
 On the final layout of this netlist the read-back passed against a whole sign-off run (``SIGNOFF PASS``) with the
 differences of the hand-off SPEF in the table above, and each timing model loaded with 610 ports and 1,147 arc

@@ -125,7 +125,7 @@ inside the block is synchronized.
 
 The AXI port runs on ``axi_clk_out``, a copy of the block's internal axi_clk forwarded to the north edge. The AXI
 budgets count from the mean arrival of axi_clk at the block's AXI registers, and ``axi_clk_out`` reaches its pin 25 ps
-after that mean at SS and 18 ps after it at FF (``make forwarded-clock``, limit 30 ps). The chip's AXI master must
+after that mean at SS and 18 ps after it at FF (``make forwarded-clock`` in run S7, limit 30 ps). The chip's AXI master must
 launch and capture on the rising edge of ``axi_clk_out`` as received from the block, and meet the rule of the
 interface note, section AXI4-Lite port: inputs settled within 1.22 ns of that edge at the block's pins, and the
 master's own hold time plus the 25 ps covered by the board delay of the data less that of the clock.
@@ -221,7 +221,7 @@ capture, and both must be tied to 0 in the chip's functional mode. Scan runs at 
      - ref_clk
      - 139
 
-Synchronizer flops are not in any chain. The chains are made of ``SDFH`` flops, which have only an inverted output,
+The chain lengths are those of the scan shift simulation in run S7. Synchronizer flops are not in any chain. The chains are made of ``SDFH`` flops, which have only an inverted output,
 so a chain shifts inverted or true depending on its number of inversions. The chain order and polarity are written
 to ``build/layout/scan_chains.tsv`` by the layout flow.
 

@@ -1,20 +1,13 @@
-source [file join [file dirname [info script]] view_liberty.tcl]
+source [file join [file dirname [info script]] kit_views.tcl]
 
 # CELLS AND MACROS
-set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-    read_lef $lef_dir/$macro.lef
-}
+read_kit_lefs
 
 # LIBRARIES, one scene per corner
 set corners {slow SS typ TT fast FF}
 define_corners {*}[dict keys $corners]
 dict for {corner tag} $corners {
-    foreach library [view_liberty $tag] { read_liberty -corner $corner $library }
+    foreach library [kit_liberty $tag] { read_liberty -corner $corner $library }
 }
 read_def $::env(HANDOFF_DEF)
 

@@ -1,11 +1,5 @@
-set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
-    read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
-    read_lef $lef_dir/$macro.lef
-}
+source [file join [file dirname [info script]] kit_views.tcl]
+read_kit_lefs
 read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 

@@ -5,8 +5,7 @@ set root [file normalize [expr {[info exists ::env(EXCEPTION_ROOT)] ? $::env(EXC
 
 # LAYOUT
 source [file join [file dirname [info script]] read_layout.tcl]
-read_layout $::env(EXCEPTION_DEF) $corner [expr {[info exists ::env(EXCEPTION_SPEF)] ? $::env(EXCEPTION_SPEF) : ""}] \
-    [file dirname $::env(EXCEPTION_REPORT)]/liberty_${mode}_$corner
+read_layout $::env(EXCEPTION_DEF) $corner [expr {[info exists ::env(EXCEPTION_SPEF)] ? $::env(EXCEPTION_SPEF) : ""}]
 
 # HELD EXCEPTIONS
 # Path exceptions are recorded and applied only after each has been asked what it covers. Case analysis acts at once,

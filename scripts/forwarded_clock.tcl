@@ -4,7 +4,7 @@ set master [expr {[info exists ::env(FORWARD_MASTER)] ? $::env(FORWARD_MASTER) :
 
 # LAYOUT AND CONSTRAINTS
 source [file join [file dirname [info script]] read_layout.tcl]
-read_layout $::env(FORWARD_DEF) $corner $::env(FORWARD_SPEF) [file dirname $::env(FORWARD_REPORT)]/liberty_$corner
+read_layout $::env(FORWARD_DEF) $corner $::env(FORWARD_SPEF)
 # The port budgets take their reference register from the built tree.
 set ::clock_tree_built 1
 source $::env(FORWARD_SDC)

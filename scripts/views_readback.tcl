@@ -1,10 +1,10 @@
-source $::env(VIEW_LIBERTY_SCRIPT)
+source $::env(KIT_VIEWS_SCRIPT)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 
-foreach library [view_liberty $corner] { read_liberty $library }
+foreach library [kit_liberty $corner] { read_liberty $library }
 read_verilog $views/$design.v
 link_design $design
 read_spef $::env(READBACK_SPEF)
