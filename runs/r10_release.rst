@@ -102,5 +102,9 @@ What was not run or stays open
   eight random starts, and its cause is not known.
 - ``axi_clk_out`` keeps +11.0 ps of shift output hold, under the flow's own 20 ps margin, for the reason given in the
   Implementation flow note (section Post-route ECO).
+- Commit e9d1e53 shares one script for the kit's libraries and abstracts among the timing sessions outside the
+  flow. On S7's build, ``make forwarded-clock``, ``make exceptions``, ``make picture`` and ``make views`` gave the same
+  results (the views byte for byte equal to the committed ones, the read-back within 1.27 ps), and
+  ``make forwarded-clock FORWARD_LIMIT=10`` failed at both corners. No whole ``make signoff`` ran on that commit.
 - A CI run from a clean clone with an empty HOME passed on commit fd5b055 (8.4 minutes) and on commit 4f58159, which
   adds only documents and records (10.2 minutes).
