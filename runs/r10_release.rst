@@ -107,4 +107,5 @@ What was not run or stays open
   results (the views byte for byte equal to the committed ones, the read-back within 1.27 ps), and
   ``make forwarded-clock FORWARD_LIMIT=10`` failed at both corners. No whole ``make signoff`` ran on that commit.
 - A CI run from a clean clone with an empty HOME passed on commit fd5b055 (8.4 minutes) and on commit 4f58159, which
-  adds only documents and records (10.2 minutes).
+  adds only documents and records (10.2 minutes), and on commit 768594e with the shared kit views script (7.4
+  minutes).
