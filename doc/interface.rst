@@ -153,7 +153,10 @@ Late reads. A beat taken later than the bound can leave a channel without the ne
 sends the error word (``FE`` in lane 0, idle in lanes 1 to 7, ``txc`` = ``0xFF``) in the tx cycle of the first missing
 word, and idle words until the rest of that frame has arrived and been dropped. The error word counts as a frame word
 for the FEC idle rule. The next frame of the channel is sent complete when its own reads keep to the bound. The cut
-frame has already counted in ``CNT_ALLOW``, and no register counts the underrun.
+frame has already counted in ``CNT_ALLOW``. From release 1.1 the cut frame also counts in ``CNT_UNDERRUN0`` or
+``CNT_UNDERRUN1``, by the fourth ``core_clk`` edge after the ``tx`` edge that sends the error word (the third in a
+simulation without delays). A frame cut by a core reset (the error word of the reset) or ended by a channel reset does
+not count. In release 1.0 no register counts the underrun.
 
 Requests are issued only while the channel's FIFO has room for the whole request, and alternate between the channels when
 both have work. Up to eight decided frames wait for each channel before their first read, besides the frame being read,
@@ -375,7 +378,8 @@ SS.
 Registers
 ---------
 
-Values after a core reset are given. Counters count modulo 2^32 and clear on a core reset.
+Values after a core reset are given. Counters count modulo 2^32 and clear on a core reset. A channel or ref reset leaves
+them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -505,6 +509,16 @@ Values after a core reset are given. Counters count modulo 2^32 and clear on a c
      - RO
      - 0
      - 10:0 frames queued for that LLID and not yet decided
+   * - 0x06C
+     - ``CNT_UNDERRUN0``
+     - RO
+     - 0
+     - frames cut on channel 0 because a data word was missing when due (late reads); from release 1.1
+   * - 0x070
+     - ``CNT_UNDERRUN1``
+     - RO
+     - 0
+     - as ``CNT_UNDERRUN0``, channel 1; from release 1.1
 
 Tables
 ------
@@ -601,7 +615,9 @@ Resets of one domain
        issued in that time. An accepted AXI access whose response is already valid completes OKAY with its data; every
        other accepted access is answered with SLVERR and data 0. ``axi_awready``, ``axi_wready`` and ``axi_arready``
        are low from the first ``axi_clk_out`` edge at which ``core_rst_n`` is low until the core is out of reset.
-       ``axi_clk_out`` keeps running.
+       ``axi_clk_out`` keeps running. The error word of a frame cut by the reset is not counted in ``CNT_UNDERRUN0``
+       or ``CNT_UNDERRUN1``; both read 0 after the release and count again once the core has been out of reset for 16
+       core cycles.
      - ``desc_ready`` rises when the tables are cleared; the first descriptor is then taken. An AXI access in the first
        cycle reads reset values
    * - ``tx0_rst_n`` (likewise ``tx1_rst_n``)
@@ -610,7 +626,8 @@ Resets of one domain
        the reset whose decision ends after the release is dropped as well, and is never read. Its read data requested
        before the reset is discarded for 128 core cycles after release, and no read is issued for it from the seventh
        core edge of its reset until then. No decision picks channel 0 until then; bonded LLIDs use
-       channel 1. Channel 1 is unaffected.
+       channel 1. Channel 1 is unaffected. ``CNT_UNDERRUN0`` keeps its value: a frame ended by the reset is not
+       counted, and neither is a later frame that the reset left short.
      - the first word is idle; the next frame for channel 0 is sent complete
    * - ``ref_rst_n``
      - MPCP time restarts at 0. The new time reaches each domain as held data behind a handshake; each domain holds its
