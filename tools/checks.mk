@@ -41,7 +41,7 @@ endef
 # before then fails the run.
 define activity_sim
 @rm -f $(1)/$(2).vcd
-$(SIM_GATES) --top power_tb $(1)/netlist.v $(GATE_MODELS) -f tb/bench.f tests/power/power_tb.sv \
+$(SIM_GATES) --top power_tb $(1)/netlist.v $(GATE_MODELS) -f $(BENCH_LIST) tests/power/power_tb.sv \
     +test=$(2) +activity_vcd=$(1)/$(2).vcd +settle_ns=$(3) +window_ns=$(4) > $(1)/$(2).log 2>&1 \
     || { tail -20 $(1)/$(2).log; exit 1; }
 @! grep -E 'CHECK FAILED|BENCH FAIL' $(1)/$(2).log
@@ -77,4 +77,21 @@ POWER_WORKLOAD_VCD=$(abspath $(2))/workload.vcd POWER_IDLE_VCD=$(abspath $(2))/i
     $(call check_run,$(2),scripts/idle_power.tcl) > $(2)/idle_power.log 2>&1 || { tail -25 $(2)/idle_power.log; exit 1; }
 cat $(2)/idle_power.txt
 @grep -q '^idle_power: .*: PASS' $(2)/idle_power.txt
+endef
+
+# UNDERRUN CROSSING
+# rtl folder, work folder, seeds. A seed passes only with its closing PASS line, so a bench that did not build or
+# run fails too.
+CROSSING_BENCH = tests/crossing/underrun_tb.sv
+
+define underrun_crossing
+@test -f $(1)/dss_event_sync.sv || { echo "no release 1.1 RTL in '$(1)': dss_event_sync.sv is missing"; exit 1; }
+@mkdir -p $(2)
+@status=0; for seed in $(3); do \
+    $(SIM_EXE) sim --top underrun_tb --timescale 1ns/1ps --threads 1 --build-threads $(CHECK_SIM_THREADS) \
+        --seed $$seed -GCLEAR_ON_TX_RESET=$(CROSSING_CLEAR_ON_TX_RESET) $(1)/dss_sync.sv $(1)/dss_event_sync.sv \
+        $(CROSSING_BENCH) > $(2)/seed_$$seed.log 2>&1 || status=1; \
+    grep -E '^UNDERRUN CROSSING' $(2)/seed_$$seed.log | head -24 | sed "s/^/seed $$seed: /"; \
+    grep -q '^UNDERRUN CROSSING PASS' $(2)/seed_$$seed.log || status=1; \
+done; test $$status = 0
 endef
