@@ -1,10 +1,80 @@
 `timescale 1ns / 1ps
 
+// REGISTER CENSUS
+// A probe is bound into every flip-flop cell that synthesis and the scan swap use. The probes report on request,
+// under the register's RTL name, which is its instance name up to the "$_" suffix that synthesis appends.
+package xprop_census;
+  event take;
+  bit   reset_register[string];                  // RTL names of the registers that a reset forces
+  int   registers;
+  int   reset_registers;
+  int   unknown_other;
+  string  unknown_names[$];
+  longint unknown_edges[$];                      // last rising clock edge of each, in ps
+
+  function automatic void clear();
+    registers = 0;
+    reset_registers = 0;
+    unknown_other = 0;
+    unknown_names.delete();
+    unknown_edges.delete();
+  endfunction
+endpackage
+
+module xprop_register_probe (
+  input logic clk,
+  input logic q
+);
+  string  rtl_name;
+  longint last_edge_ps = -1;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    rtl_name = path.substr(13, path.len() - 7);  // drop "xprop_tb.dut." and ".probe"
+    for (int i = rtl_name.len() - 2; i > 0; i--)
+      if (rtl_name[i] == "$" && rtl_name[i + 1] == "_") begin
+        rtl_name = rtl_name.substr(0, i - 1);
+        break;
+      end
+  end
+
+  always @(posedge clk)
+    last_edge_ps = longint'($realtime * 1000.0);
+
+  always @(xprop_census::take) begin
+    xprop_census::registers++;
+    if (xprop_census::reset_register.exists(rtl_name)) begin
+      xprop_census::reset_registers++;
+      if ($isunknown(q)) begin
+        xprop_census::unknown_names.push_back(rtl_name);
+        xprop_census::unknown_edges.push_back(last_edge_ps);
+      end
+    end else if ($isunknown(q)) begin
+      xprop_census::unknown_other++;
+    end
+  end
+endmodule
+
+bind DFFHQNx1_ASAP7_75t_R    xprop_register_probe probe (.clk(CLK), .q(QN));
+bind DFFHQNx2_ASAP7_75t_R    xprop_register_probe probe (.clk(CLK), .q(QN));
+bind DFFHQNx3_ASAP7_75t_R    xprop_register_probe probe (.clk(CLK), .q(QN));
+bind DFFASRHQNx1_ASAP7_75t_R xprop_register_probe probe (.clk(CLK), .q(QN));
+bind SDFHx1_ASAP7_75t_R      xprop_register_probe probe (.clk(CLK), .q(QN));
+bind SDFHx2_ASAP7_75t_R      xprop_register_probe probe (.clk(CLK), .q(QN));
+bind SDFHx3_ASAP7_75t_R      xprop_register_probe probe (.clk(CLK), .q(QN));
+bind SDFHx4_ASAP7_75t_R      xprop_register_probe probe (.clk(CLK), .q(QN));
+
 module xprop_tb;
 
   localparam realtime RESET_NS  = 200.0;
   localparam realtime SETTLE_NS = 20.0;          // two ref_clk cycles of the slowest synchronizer, with margin
   localparam realtime RUN_NS    = 3000.0;
+
+  localparam realtime CORE_HALF_NS  = 0.625;
+  localparam realtime TX_HALF_NS    = 1.28;
+  localparam realtime TX1_OFFSET_NS = 0.37;
+  localparam realtime REF_HALF_NS   = 3.2;
 
   // CLOCKS
   logic core_clk = 1'b0;
@@ -12,14 +82,14 @@ module xprop_tb;
   logic tx1_clk  = 1'b0;
   logic ref_clk  = 1'b0;
 
-  always #0.625 core_clk = ~core_clk;
-  always #1.28 tx0_clk = ~tx0_clk;
-  always #3.2 ref_clk = ~ref_clk;
+  always #CORE_HALF_NS core_clk = ~core_clk;
+  always #TX_HALF_NS tx0_clk = ~tx0_clk;
+  always #REF_HALF_NS ref_clk = ~ref_clk;
 
   // The channels run at the same rate, so tx1 is started off phase to keep its edges apart from tx0.
   initial begin
-    #0.37;
-    forever #1.28 tx1_clk = ~tx1_clk;
+    #TX1_OFFSET_NS;
+    forever #TX_HALF_NS tx1_clk = ~tx1_clk;
   end
 
   // RESETS
@@ -174,10 +244,105 @@ module xprop_tb;
       check("ch1_txc", ch1_txc);
   end
 
+  // REGISTER CHECK
+  // Every register that a reset forces in the RTL must be known at the end of the run. The list comes from the RTL
+  // (+reset_registers), and the number of flip-flops in the netlist (+registers) must match the probes. Registers
+  // are judged at the end and not at release, because the time synchronizers in tx0, tx1 and core load unknown
+  // stages until the ref domain publishes its first time. Without cell delays every register is clocked at the
+  // instant of its source clock's edge, so its last edge names the clock. axi_clk and the gated clocks are cut
+  // from core_clk and count under it.
+  int    expected_registers;
+  string reset_list;
+  int    listed_names;
+  int    failures;
+
+  function automatic int read_reset_list(string file);
+    int    fd;
+    int    count;
+    string line;
+    fd = $fopen(file, "r");
+    if (fd == 0)
+      return 0;
+    while ($fgets(line, fd)) begin
+      while (line.len() > 0 && (line[line.len() - 1] == "\n" || line[line.len() - 1] == " "))
+        line = line.substr(0, line.len() - 2);
+      if (line.len() == 0)
+        continue;
+      xprop_census::reset_register[line] = 1'b1;
+      count++;
+    end
+    $fclose(fd);
+    return count;
+  endfunction
+
+  function automatic bit on_edge_grid(longint edge_ps, realtime first_ns, realtime period_ns);
+    longint first_ps  = longint'(first_ns * 1000.0);
+    longint period_ps = longint'(period_ns * 1000.0);
+    return edge_ps >= first_ps && (edge_ps - first_ps) % period_ps == 0;
+  endfunction
+
+  function automatic string clock_of(longint edge_ps);
+    if (edge_ps < 0)
+      return "no clock";
+    if (on_edge_grid(edge_ps, CORE_HALF_NS, 2.0 * CORE_HALF_NS))
+      return "core_clk";
+    if (on_edge_grid(edge_ps, TX_HALF_NS, 2.0 * TX_HALF_NS))
+      return "tx0_clk";
+    if (on_edge_grid(edge_ps, TX1_OFFSET_NS + TX_HALF_NS, 2.0 * TX_HALF_NS))
+      return "tx1_clk";
+    if (on_edge_grid(edge_ps, REF_HALF_NS, 2.0 * REF_HALF_NS))
+      return "ref_clk";
+    return $sformatf("a clock with an edge at %0d ps", edge_ps);
+  endfunction
+
+  task automatic take_census();
+    xprop_census::clear();
+    -> xprop_census::take;
+    #0.001;
+  endtask
+
+  function automatic void fail(string message);
+    $display("XPROP FAIL: %s", message);
+    failures++;
+  endfunction
+
+  function automatic void judge_registers();
+    int    unknown_on[string];
+    string first_on[string];
+    foreach (xprop_census::unknown_names[i]) begin
+      string clock_name = clock_of(xprop_census::unknown_edges[i]);
+      if (!unknown_on.exists(clock_name)) begin
+        unknown_on[clock_name] = 0;
+        first_on[clock_name] = xprop_census::unknown_names[i];
+      end
+      unknown_on[clock_name]++;
+    end
+    $display("%0d registers, %0d of them reset in the RTL; %0d reset and %0d other registers unknown at the end",
+             xprop_census::registers, xprop_census::reset_registers, xprop_census::unknown_names.size(),
+             xprop_census::unknown_other);
+    if (xprop_census::registers != expected_registers)
+      fail($sformatf("%0d registers probed against %0d flip-flops in the netlist", xprop_census::registers,
+                     expected_registers));
+    if (xprop_census::reset_registers == 0)
+      fail("no register of the reset list found in the netlist");
+    foreach (unknown_on[clock_name])
+      fail($sformatf("%0d reset registers unknown on %s at the end of the run, first %s", unknown_on[clock_name],
+                     clock_name, first_on[clock_name]));
+  endfunction
+
   // SEQUENCE
   initial begin
     if (!$value$plusargs("skip_reset=%s", skipped_reset))
       skipped_reset = "";
+    if (!$value$plusargs("registers=%d", expected_registers))
+      fail("no flip-flop count given (+registers)");
+    if (!$value$plusargs("reset_registers=%s", reset_list))
+      fail("no reset register list given (+reset_registers)");
+    else begin
+      listed_names = read_reset_list(reset_list);
+      if (listed_names == 0)
+        fail($sformatf("reset register list %s is missing or empty", reset_list));
+    end
 
     core_rst_n = skipped_reset == "core";
     axi_rst_n  = skipped_reset == "axi";
@@ -204,6 +369,9 @@ module xprop_tb;
 
     #(SETTLE_NS);
     judged = 1'b1;
+    take_census();
+    $display("%0d reset registers unknown at %0.3f ns, after the last release, not judged",
+             xprop_census::unknown_names.size(), $realtime);
 
     #(RUN_NS);
     checking = 1'b0;
@@ -213,15 +381,19 @@ module xprop_tb;
       $display("%s unknown in %0d samples in reset, not judged", name, unknown_in_reset[name]);
     foreach (unknown_after_reset[name])
       $display("%s unknown in %0d samples after reset", name, unknown_after_reset[name]);
-    if (sample_count == 0 || axi_clock_rises == 0) begin
-      $display("XPROP FAIL: %0d samples, %0d rising edges of axi_clk_out", sample_count, axi_clock_rises);
-      $error("no check ran on a live clock");
-    end else if (unknown_count != 0) begin
-      $display("XPROP FAIL: %0d of %0d samples unknown after reset", unknown_count, sample_count);
-      $error("control outputs unknown after reset");
-    end else begin
-      $display("XPROP PASS: %0d samples after reset, no control output unknown", sample_count);
-    end
+    if (sample_count == 0 || axi_clock_rises == 0)
+      fail($sformatf("%0d samples, %0d rising edges of axi_clk_out", sample_count, axi_clock_rises));
+    if (unknown_count != 0)
+      fail($sformatf("%0d of %0d samples unknown after reset", unknown_count, sample_count));
+
+    take_census();
+    judge_registers();
+
+    if (failures != 0)
+      $error("%0d checks failed", failures);
+    else
+      $display("XPROP PASS: %0d samples after reset, no control output unknown, %0d reset registers known",
+               sample_count, xprop_census::reset_registers);
     $finish;
   end
 
