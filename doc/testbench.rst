@@ -358,6 +358,175 @@ Figures
        divided by the tx cycles from the 4th frame start to the second last one. A channel that keeps every gap at
        the minimum reaches 1.0.
 
+Underrun cases of release 1.1
+-----------------------------
+
+Release 1.1 counts the cut frames in ``CNT_UNDERRUN0`` and ``CNT_UNDERRUN1``. The note gives three rules for them
+(sections Packet buffer read port, Registers and Resets of one domain):
+
+- a frame cut by a late read counts on its channel by the third core edge after the tx edge that sends its error
+  word, in a simulation without delays,
+- a core reset clears both counters, and a frame cut by the reset does not count,
+- a channel reset leaves both counters as they are, and a frame that it ends does not count.
+
+The bench of release 1.1 is the patch ``eco/patches/30-bench-underrun.patch``, which applies to ``tb/`` after the
+RTL patch of the release. It changes the bench as follows, and leaves the other cases and checks as they are.
+
+- The register map gains both counters. ``regs`` reads them at their reset value 0, writes to them and reads 0 again,
+  and takes two other holes (0x074 and 0x078) in place of their addresses.
+- The bench counts a cut frame when a monitor accepts the error word of a late read, and clears its count at a core
+  reset. Every run compares both counters with that count in its counter checks and once more at its end. Only
+  ``latency`` makes late reads, so every other run expects both counters at 0.
+- ``tb_reset_timing`` holds every OKAY read of an underrun counter, in every run, to the same count. It places the
+  tx edge that sent the newest counted error word among the core edges. A read that takes the registers after the
+  third core edge past it must show the frame, and one that takes them at or before that tx edge must not. Reads in
+  between may show either value, since the note gives the third edge as the latest. After a core reset the
+  counters must read 0 until the next cut frame.
+- ``tb_reset_timing`` can time a lone read held across a core reset outside the timing cases. It must be taken at
+  the first edge that the note allows, with ``axi_arready`` low at every edge before it.
+- The packet buffer takes a list of late request addresses, one for each channel.
+
+The end of ``latency`` runs the cases below in order, in place of the single underrun case. Each cut frame flips a
+toggle inside its channel, so after one cut frame on each channel both toggles stand at 1 when the resets come. A
+reset that clears a toggle by mistake then shows as one frame too many.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - What it checks
+   * - cut frame on channel 0, then on channel 1
+     - the underrun case above on LLID 0 and then on LLID 5, with the counter of the channel read back to back
+       before the start word and after the error word, and one read aimed at the third core edge after it
+     - every read against the edge rule, both counters after the drain
+   * - tx0 reset, then tx1 reset
+     - a 2000-byte frame on the channel, and a reset of 20 ns inside it
+     - both counters still at 1, read at once after the release and again 1 us later
+   * - core reset inside data frames
+     - a 2000-byte frame on each channel, a core reset of 20 ns inside both, with a read of ``CNT_UNDERRUN1``
+       offered during the reset
+     - both frames cut, the read taken at the first AXI edge the note allows, both counters at 0 there and 1 us
+       later
+   * - cut frames again
+     - the underrun case on each channel after the core reset
+     - counting from 0 again, each counter at 1
+   * - shortest core reset of a quiet block
+     - a read of ``CNT_UNDERRUN0`` offered, then a core reset of two core cycles before the next ``axi_clk_out``
+       edge
+     - the read taken at the first allowed edge, both counters at 0 there and 1 us later
+
+AXI needs no wait after a channel reset, so the first reads there follow the release at once. After a core reset
+the read held across the release is taken at the first allowed edge, the second ``axi_clk_out`` edge after the
+second core edge after ``core_rst_n`` rises, and the other counter is read right after it.
+
+The polled reads come about ten core cycles apart, so they rarely take the registers exactly at the third edge. The
+case therefore times one read from the start word of the cut frame, since the error word leaves 17 tx cycles after
+it. In our runs a read taken at core edge E took the registers after edge E + 2. Read addresses are taken only at
+every second core edge, so the aimed read lands on the third edge or, with the other phase, on the fourth. The run
+fails unless all four aimed reads landed there and at least one landed on the third. In the sign-off run ``b11``
+(Verilator), the two reads on channel 1 took the registers after the third edge and the two on channel 0 after the
+fourth. The simulator gave the opposite phases on the same bench.
+
+The cases add 8.5 us to ``latency``, which now ends at 35.1 us instead of 26.6 us, and took 2.2 s in ``b11``. All
+twelve runs took 32.8 s there, under the limit of 40 s in ``design.json``, and no run was shortened.
+
+We saw the cases fail on patched copies of the 1.1 RTL outside the repository, built with the same bench in
+Verilator. On each copy every printed failure was a read of an underrun counter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy of the 1.1 RTL
+     - Failure in ``latency``
+   * - the channel's toggle also cleared by its own reset (``!core_ok || !rst_n``)
+     - 12 checks, first ``CNT_UNDERRUN0 reads 2 at core edge 1580 after the error word, expected 1`` after the tx0
+       reset, then the same for ``CNT_UNDERRUN1`` after the tx1 reset
+   * - the counters' clock gate enable without the two underrun events
+     - 200 checks, first ``CNT_UNDERRUN0 reads 0 at core edge 4 after the error word, expected 1``. The count stays
+       at 0, because no other counter event falls in the same cycle
+   * - ``HOLD_CYCLES`` of ``dss_event_sync`` at 0
+     - 16 checks, first ``CNT_UNDERRUN0 reads 1, expected 0 cut frames since the last core reset`` at the shortest
+       core reset, where the cleared toggle reaches the core after the release
+   * - a third synchronizer flop in ``dss_event_sync``, so the count shows one edge late
+     - 2 checks, ``CNT_UNDERRUN1 reads 0 at core edge 3 after the error word, expected 1``, from the two aimed reads
+       on channel 1
+
+The core reset inside data frames lasts 20 ns, which is longer than the way of the cleared toggle into the core, so
+only the shortest reset sees the hold-off. That case is the one that caught ``HOLD_CYCLES`` at 0.
+
+Underrun crossing
+-----------------
+
+The unit bench ``tests/crossing/underrun_tb.sv`` shows by assertion that no underrun event is lost or invented on
+its way from a channel into the core. It places ``dss_event_sync`` and ``dss_sync`` of the 1.1 RTL, a toggle on
+``tx_clk`` as the channel has it (one flip for each cut frame, cleared only by the channel's copy of the core reset),
+and a counter written as in the register file, which takes an edge when the event or the reset opens its clock.
+``make underrun-crossing`` runs it with the simulator on the patched copy of the RTL in ``ECO_RTL_DIR``
+(``build/eco/src/rtl`` by default), once for each of ``CROSSING_SEEDS`` (1 to 4), and fails unless every seed ends
+with ``UNDERRUN CROSSING PASS``. It builds and runs in Verilator as well.
+
+Spacing. Two frames cut on one channel are at least three tx cycles apart: the error word, the one idle word that
+the FEC idle rule requires after it, and the start word of the next frame, whose first data word can be the next
+missing one. Each seed runs 240 segments in turn at that spacing, at every second tx cycle, which no channel can
+produce, and at random spacings of 3 to 12 cycles.
+
+Clocks and resets. ``core_clk`` runs at 1.25 ns and ``tx_clk`` at 2.56 ns, both from a random phase. Each segment
+stretches one low phase of ``tx_clk`` by a random part of its period, and the phase then drifts by 0.06 ns in each tx
+cycle. In 70% of the segments a core reset of 1 to 40 core cycles falls at a random point, half of them drawn from 1 to 4
+cycles, and in 70% a tx reset of 2 to 16 tx cycles. Both ports are asserted asynchronously and released by two
+flops of their own clock, as the note gives for every reset port.
+
+Definition. An event is a flip of the toggle at a tx edge. It must count when the flip comes after the 18th core edge
+after ``core_rst_n`` rises, that is after the core has left its reset (2nd edge) and been out of it for 16 cycles
+(N = 0). It must not count when ``core_rst_n`` is low at the flip. Between the two it may count or not. A falling
+``core_rst_n`` starts the tallies again. At every falling ``core_clk`` edge the bench asserts that the counter holds
+at least every event that must count from the third core edge after its flip on, and at most the events since the
+reset that may count. A toggle cleared by a reset is no event, so a count from it fails the second assertion. With
+the hold count of 15 in ``dss_event_sync``, a flip after the 15th core edge after the rise reaches the counter once
+the hold-off is over, so the definition leaves three edges of margin.
+
+Results of ``make underrun-crossing`` with seeds 1 to 4 on the 1.1 RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Events that must count (3 cycles, 2 cycles, random)
+     - Core resets (clearing a toggle at 1, of those 4 cycles or less)
+     - tx resets with the toggle at 1
+     - Events in a core reset, in the hold-off (counted), within 8 edges after it
+   * - 1
+     - 6210, 9327, 2534
+     - 184 (95, 52)
+     - 68 of 159
+     - 89, 350 (103), 223
+   * - 2
+     - 6380, 9365, 2443
+     - 180 (81, 46)
+     - 76 of 169
+     - 89, 337 (106), 215
+   * - 3
+     - 6564, 9804, 2540
+     - 164 (76, 41)
+     - 87 of 174
+     - 84, 312 (121), 192
+   * - 4
+     - 6616, 9261, 2593
+     - 164 (92, 52)
+     - 95 of 174
+     - 79, 314 (121), 191
+
+Every seed passed. The bench also fails when too few events or resets of each kind occurred, so a run that
+exercised nothing cannot pass.
+
+Bad inputs. With ``HOLD_CYCLES`` at 0 in a copy of ``dss_event_sync.sv`` (``ECO_RTL_DIR`` pointed at the copy),
+seed 1 failed 29,376 checks, the first ``count 1, but only 0 events since the reset may count (0 must)`` after a
+core reset that cleared a toggle at 1. With ``CROSSING_CLEAR_ON_TX_RESET=1``, which makes the bench's channel
+clear its toggle on its own reset too, seed 1 failed 4,697 checks, the first ``count 32, but only 31 events since
+the reset may count (30 must)``. A copy with a third synchronizer flop failed at once with ``count 0, but 1 events
+must have counted by now``.
+
 Mutants
 -------
 
@@ -516,6 +685,35 @@ with the reason why no run catches them.
        built from the base only while the synchronized ready is high. The register then holds the value it would
        have taken. A patched copy passed all twelve runs, ``idle`` in test mode included. We found no port
        behaviour that differs, but we have not proved the two equivalent.
+
+Release 1.1. The patch changes the RTL text, so it changes the draw, and the numbers below belong to the new draw.
+We ran ``signoff run signoff/harwich_dss.toml --only lock,design,bench,coverage,mutants --out build/signoff/b11
+-j 4`` in a working copy with the release patch applied to ``rtl/``, ``rtl/dss_event_sync.sv`` in the file list of
+``design.json`` and the bench of this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check in ``b11``
+     - Result
+   * - bench
+     - all twelve runs pass, 32.8 s of simulation together (``latency`` 2.2 s for 35 us, ``shaping`` 11.2 s)
+   * - line coverage
+     - 99.7%, 1502 of 1506 (not ``dss_shaper_sweep.sv`` lines 167 to 170)
+   * - branch coverage
+     - 99.6%, 722 of 725 (not the two ``else`` branches of ``dss_axi_slave.sv`` lines 199 and 215, nor line 167 of
+       ``dss_shaper_sweep.sv``)
+   * - mutants, all modules
+     - 29 of 30 (27 by the main bench alone), 2 more proved equivalent
+   * - mutants, control logic
+     - 19 of 20 (19 by the main bench alone)
+
+The survivors are 14, bit 3 of the job queue room sum in ``dss_fetch``, and 109, the core-domain base of
+``dss_time_rx`` taken in every cycle. They are the changes of 13 and 108 in the 1.0 draw, and the reasons in the
+table above still hold. Only the gate bench catches 21 and 24, the changes of 20 and 23 in the 1.0 draw. Two of the
+drawn mutants lie in the new logic, and both are caught. Mutant 5 inverts the hold-off compare of ``dss_event_sync``
+and fails ``latency``. Mutant 100 inverts ``tail_q == 3'd0`` in the underrun condition of ``dss_channel_tx`` and
+fails ``order``, whose counter checks expect both underrun counters at 0.
 
 Colour order. In ``order`` we queue three frames of a yellow LLID (committed rate 0, committed bucket negative after
 one green frame, peak bucket full) and then three frames of a green LLID on the same channel, and enable the

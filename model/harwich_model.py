@@ -315,6 +315,53 @@ def first_descriptor_after_core_reset(release, core_edges):
     return edge_after(core_edges, release, DESCRIPTOR_AFTER_CORE_RELEASE)
 
 
+# UNDERRUN COUNTERS
+# CNT_UNDERRUN0 and CNT_UNDERRUN1 from release 1.1 count the frames of their channel that a late read cut. A frame
+# ended by a core reset (its error word) or by a channel reset does not count. Both clear on a core reset and keep
+# their value through a channel or ref reset.
+COUNTER_MODULUS = 2**32
+CUT_CAUSES = ("late read", "core reset", "channel reset")
+COUNT_AFTER_ERROR_WORD = 3      # core edges after the tx edge that sends the error word, without delays
+COUNT_AFTER_ERROR_WORD_SILICON = 4
+COUNTING_AFTER_CORE_RESET = 16  # core cycles out of reset before a cut frame counts again
+
+
+class UnderrunCounters:
+    def __init__(self):
+        self.values = [0, 0]
+
+    def frame_cut(self, channel, cause="late read"):
+        if cause not in CUT_CAUSES:
+            raise ValueError(f"unknown cause {cause!r}")
+        if cause == "late read":
+            self.values[channel] = (self.values[channel] + 1) % COUNTER_MODULUS
+
+    def core_reset(self):
+        self.values = [0, 0]
+
+    def channel_reset(self, channel):
+        pass
+
+    def ref_reset(self):
+        pass
+
+    def read(self, channel):
+        return self.values[channel]
+
+
+def underrun_count_edge(error_word_edge, core_edges, delays=False):
+    """Core edge by which a cut frame shows in its counter."""
+    count = COUNT_AFTER_ERROR_WORD_SILICON if delays else COUNT_AFTER_ERROR_WORD
+    return edge_after(core_edges, error_word_edge, count)
+
+
+def underrun_counting_from(release, core_edges):
+    """Core edge after which a frame cut on a channel counts again, once the core has left its reset at the second
+    core edge after core_rst_n rises and been out of it for 16 cycles."""
+    left = edge_after(core_edges, release, SYNC_EDGES_RESET)
+    return edge_after(core_edges, left, COUNTING_AFTER_CORE_RESET)
+
+
 def stamp_error(stamp, time_at_port, phy_offset):
     difference = (stamp - phy_offset - time_at_port) & 0xFFFFFFFF
     return difference - 2**32 if difference >= 2**31 else difference

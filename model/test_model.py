@@ -366,3 +366,57 @@ def test_first_transfers_after_core_and_axi_resets():
     assert hm.first_grant_after_core_reset(1000.9375, CORE_EDGES) == pytest.approx(1005.625)
     assert hm.first_descriptor_after_core_reset(1000.9375, CORE_EDGES) == pytest.approx(1324.375)
     assert hm.first_axi_after_axi_reset(1000.9375, AXI_EDGES) == pytest.approx(1008.125)
+
+
+# UNDERRUN COUNTERS
+def test_underrun_counts_late_reads_per_channel():
+    counters = hm.UnderrunCounters()
+    counters.frame_cut(0)
+    counters.frame_cut(1)
+    counters.frame_cut(1)
+    assert [counters.read(0), counters.read(1)] == [1, 2]
+
+
+def test_frames_ended_by_a_reset_do_not_count():
+    counters = hm.UnderrunCounters()
+    counters.frame_cut(0, "core reset")
+    counters.frame_cut(1, "channel reset")
+    assert [counters.read(0), counters.read(1)] == [0, 0]
+    with pytest.raises(ValueError):
+        counters.frame_cut(0, "ref reset")
+
+
+def test_underrun_counters_clear_only_on_a_core_reset():
+    counters = hm.UnderrunCounters()
+    counters.frame_cut(0)
+    counters.frame_cut(1)
+    counters.channel_reset(0)
+    counters.channel_reset(1)
+    counters.ref_reset()
+    assert [counters.read(0), counters.read(1)] == [1, 1]
+    counters.core_reset()
+    assert [counters.read(0), counters.read(1)] == [0, 0]
+    counters.frame_cut(0)
+    assert [counters.read(0), counters.read(1)] == [1, 0]
+
+
+def test_underrun_counter_wraps():
+    counters = hm.UnderrunCounters()
+    counters.values[1] = 2**32 - 1
+    counters.frame_cut(1)
+    assert counters.read(1) == 0
+
+
+def test_underrun_shows_by_the_third_core_edge_after_the_error_word():
+    # tx0 edge 1002.61 sends the error word, core edges 1003.125, 1004.375 and 1005.625 follow
+    word = TX_EDGES[391]
+    assert word == pytest.approx(1002.61)
+    assert hm.underrun_count_edge(word, CORE_EDGES) == pytest.approx(1005.625)
+    assert hm.underrun_count_edge(word, CORE_EDGES, delays=True) == pytest.approx(1006.875)
+
+
+def test_underruns_count_again_sixteen_cycles_after_the_core_leaves_reset():
+    release = 1000.9375
+    left = hm.edge_after(CORE_EDGES, release, 2)
+    assert left == pytest.approx(1003.125)
+    assert hm.underrun_counting_from(release, CORE_EDGES) == pytest.approx(left + 16 * hm.CORE_NS)
