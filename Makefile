@@ -18,6 +18,15 @@ FINAL_DEF        := $(LAYOUT_DIR)/final.def
 FINAL_GDS        := $(LAYOUT_DIR)/final.gds
 PICTURE          := $(LAYOUT_DIR)/$(TOP).png
 
+# Inputs of the checks and views, which a release's ECO points at its own copies (see eco/eco.mk). The layout stages
+# read constraints/ and tb/ as released.
+CONSTRAINTS_DIR ?= constraints
+BENCH_LIST      ?= tb/bench.f
+FINAL_PREREQ    ?= $(LAYOUT_DIR)/final.sha
+TRUNK_PREREQ    ?= $(CTS_RESULT)
+FLOORPLAN_CHECK_FLOORPLAN ?= $(FLOORPLAN_RESULT)
+FLOORPLAN_CHECK_PLACED    ?= $(PLACE_RESULT)
+
 FLOORPLAN_SCRIPTS := flow/config.mk flow/read_constraints.tcl flow/pins.tcl flow/scan_swap.tcl \
                      flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
 PLACE_SCRIPTS     := flow/config.mk flow/check_place.tcl flow/layer_rc.tcl flow/clock_gates.tcl \
@@ -116,7 +125,7 @@ gds: $(FINAL_DEF) $(FINAL_GDS)
 $(LAYOUT_DIR)/final.sha: $(ECO_RESULT) $(ROUTE_SCRIPTS) tools/tools.mk FORCE
 	$(stamp)
 
-$(FINAL_GDS): $(LAYOUT_DIR)/final.sha
+$(FINAL_GDS): $(FINAL_PREREQ)
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
 	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed
 	$(ORFS) do-gds
@@ -133,18 +142,24 @@ picture: $(PICTURE)
 PICTURE_STEM := $(LAYOUT_DIR)/picture
 PICTURE_MASK  = -alpha off -colorspace HSL -channel G -separate +channel -threshold 50%
 
+# Cells named by PICTURE_HIGHLIGHT are laid over the rest in yellow.
+PICTURE_HIGHLIGHT ?=
+
 $(PICTURE): $(FINAL_DEF) flow/picture.tcl
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_STEM=$(PICTURE_STEM) PICTURE_WIDTH=1440 PICTURE_LABEL_SIZE=34 \
+	PICTURE_HIGHLIGHT='$(PICTURE_HIGHLIGHT)' \
 	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	convert $(PICTURE_STEM)_cells.png -alpha off -modulate 75 \
 	    \( $(PICTURE_STEM)_tree.png $(PICTURE_MASK) -fill '#d0d0d0' -opaque white \) -compose lighten -composite \
 	    \( $(PICTURE_STEM)_trunk.png $(PICTURE_MASK) -morphology Dilate Disk:3.5 -colorspace sRGB -fill '#ff3030' \
 	        -opaque white -transparent black \) -compose over -composite \
+	    $(if $(strip $(PICTURE_HIGHLIGHT)),\( $(PICTURE_STEM)_patch.png $(PICTURE_MASK) -morphology Dilate Disk:2.5 \
+	        -colorspace sRGB -fill '#ffe000' -opaque white -transparent black \) -compose over -composite) \
 	    \( $(PICTURE_STEM)_names.png -alpha off -colorspace gray -threshold 50% -morphology Dilate Disk:3 -negate \) \
 	        -compose multiply -composite \
 	    \( $(PICTURE_STEM)_names.png -alpha off -colorspace gray -threshold 50% \) -compose lighten -composite \
-	    -resize 720x -colors 128 -set comment 'make picture, flow/picture.tcl' -define png:exclude-chunks=date,time \
+	    -resize 720x -colors 128 -set comment 'make picture, flow/picture.tcl$(if $(strip $(PICTURE_HIGHLIGHT)), with $(PICTURE_HIGHLIGHT) highlighted)' -define png:exclude-chunks=date,time \
 	    PNG8:$@
 
 # HAND-OFF VIEWS
@@ -164,7 +179,7 @@ SEQ_LIBERTY        := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,asap7s
 views: $(VIEW_LEF)
 	$(MAKE) --no-print-directory views-readback
 
-$(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) constraints/func.sdc constraints/shift.sdc flow/views.tcl \
+$(VIEWS_DIR)/views.sha: $(FINAL_DEF) $(FINAL_GDS) $(CONSTRAINTS_DIR)/func.sdc $(CONSTRAINTS_DIR)/shift.sdc flow/views.tcl \
                         flow/handoff_sdc.tcl flow/kit_views.tcl tools/tools.mk FORCE
 	$(stamp)
 
@@ -183,7 +198,7 @@ $(VIEW_LEF): $(VIEWS_DIR)/views.sha $(KIT_LIBERTY)
 	for mode in $(VIEW_MODES); do \
 	    extract=$$([ $$mode = $(firstword $(VIEW_MODES)) ] && echo 1 || echo 0); \
 	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) HANDOFF_DEF=$(FINAL_DEF) \
-	        HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP).spef HANDOFF_EXTRACT=$$extract HANDOFF_CONSTRAINTS=constraints/$$mode.sdc \
+	        HANDOFF_SPEF=$(VIEWS_DIR)/$(TOP).spef HANDOFF_EXTRACT=$$extract HANDOFF_CONSTRAINTS=$(CONSTRAINTS_DIR)/$$mode.sdc \
 	        PORT_BUDGET_SCRIPT=$(PORT_BUDGET_SCRIPT) HANDOFF_DIR=$(VIEWS_DIR) DESIGN_NAME=$(TOP) \
 	        openroad -no_init -no_splash -threads 4 -exit flow/handoff_sdc.tcl \
 	        > $(VIEWS_DIR)/handoff_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/handoff_$$mode.log; exit 1; }; \
@@ -234,7 +249,7 @@ TRUNK_STAGE   ?= 4_cts
 TRUNK_CORNERS := slow fast
 TRUNK_FILE     = $(abspath $(LAYOUT_DIR))/trunk_report_$(TRUNK_STAGE)
 
-trunk-report: $(CTS_RESULT) scripts/trunk_report.tcl
+trunk-report: $(TRUNK_PREREQ) scripts/trunk_report.tcl
 	@rm -f $(TRUNK_FILE).txt $(TRUNK_FILE)_*.txt
 	@status=0; for corner in $(TRUNK_CORNERS); do \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -247,23 +262,55 @@ trunk-report: $(CTS_RESULT) scripts/trunk_report.tcl
 	cat $(TRUNK_FILE).txt; \
 	test $$status = 0 && test $$(grep -c '^trunk_report: .* corner PASS' $(TRUNK_FILE).txt) = $(words $(TRUNK_CORNERS))
 
-floorplan-check: $(FLOORPLAN_RESULT) $(PLACE_RESULT)
-	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_RESULT) --placed $(PLACE_RESULT)
+floorplan-check: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
+	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) \
+	    --placed $(FLOORPLAN_CHECK_PLACED)
 
 early: $(PLACE_RESULT)
 	signoff run signoff/$(TOP).toml --early $(PLACE_RESULT)
+
+# The registers that the RTL resets, by RTL name, for the four-state simulation
+RESET_REGISTERS := $(BUILD)/xprop/reset_registers.txt
+
+$(RESET_REGISTERS): $(RTL_FILES) scripts/reset_registers.py
+	python3 scripts/reset_registers.py --top $(TOP) --parameter NUM_LLID=$(NUM_LLID) \
+	    --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $@ $(RTL_FILES)
 
 # The placed netlist against the RTL, and the synthesized netlist from an unknown state through every reset.
 equiv: $(PLACE_RESULT)
 	$(call equiv_check,$(RESULTS)/3_place.odb,$(EQUIV_DIR),$(SYNTH_DIR)/stages)
 
-xprop: $(NETLIST)
+xprop: $(NETLIST) $(RESET_REGISTERS)
 	$(call xprop_sim,$(XPROP_NETLIST),$(XPROP_DIR))
+
+# The four-state simulation again with each reset left out in turn. Each such run must fail on unknown reset
+# registers of that reset's own clock, and the normal run must pass. axi_clk is cut from core_clk, so the axi
+# registers are reported under core_clk.
+XPROP_SKIPS      := core axi tx0 tx1 ref
+XPROP_SKIP_CLOCK  = $(if $(filter tx0 tx1 ref,$(1)),$(1)_clk,core_clk)
+
+.PHONY: xprop-skips $(addprefix xprop-skip-,$(XPROP_SKIPS))
+
+$(addprefix xprop-skip-,$(XPROP_SKIPS)): xprop-skip-%: $(NETLIST) $(RESET_REGISTERS)
+	$(call xprop_skip,$(XPROP_NETLIST),$(XPROP_DIR)/skip_$*,$*,$(call XPROP_SKIP_CLOCK,$*))
+
+# The simulator keeps one thread of its own beside those that XPROP_THREADS names, so the skip runs take one
+# each and go two at a time, to stay within four cores.
+XPROP_SKIP_JOBS    ?= 2
+XPROP_SKIP_THREADS ?= 1
+
+xprop-skips:
+	@status=0; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	$(MAKE) --no-print-directory -k -j $(XPROP_SKIP_JOBS) --output-sync=target XPROP_THREADS=$(XPROP_SKIP_THREADS) \
+	    $(addprefix xprop-skip-,$(XPROP_SKIPS)) || status=1; \
+	if [ $$status = 0 ]; then echo "xprop-skips: normal run passed, all $(words $(XPROP_SKIPS)) skipped resets caught"; \
+	else echo "xprop-skips FAILED"; exit 1; fi
 
 # OWN SIGN-OFF SCRIPTS
 # These read the newest saved stage of the layout unless CHECK_STAGE names one (3_place, 4_cts, 5_route, 6_final).
 # scan-sim takes SCAN_NETLIST in place of the layout's netlist when it is given.
-.PHONY: scan-sim gray-skew vt-share idle-power xprop-layout forwarded-clock exceptions
+.PHONY: scan-sim gray-skew vt-share idle-power xprop-layout forwarded-clock exceptions scan-en-check seed-sweep underrun-crossing
 
 CHECK_DATABASES := $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
 CHECK_STAGE     ?= $(if $(CHECK_DATABASES),$(basename $(notdir $(firstword $(shell ls -t $(CHECK_DATABASES))))),none)
@@ -281,20 +328,59 @@ FORWARD_CORNERS := SS FF
 forwarded-clock: $(KIT_LIBERTY)
 	@mkdir -p $(CHECK_DIR)/forwarded
 	@status=0; for corner in $(FORWARD_CORNERS); do \
-	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) FORWARD_DEF=$(RESULTS)/6_final.def FORWARD_SPEF=$(RESULTS)/6_final.spef FORWARD_SDC=constraints/func.sdc \
+	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) FORWARD_DEF=$(RESULTS)/6_final.def FORWARD_SPEF=$(RESULTS)/6_final.spef FORWARD_SDC=$(CONSTRAINTS_DIR)/func.sdc \
 	    FORWARD_CORNER=$$corner FORWARD_REPORT=$(CHECK_DIR)/forwarded/axi_clk_out_$$corner.txt \
 	        openroad -no_init -no_splash -exit scripts/forwarded_clock.tcl > $(CHECK_DIR)/forwarded/$$corner.log 2>&1 \
 	        || status=1; \
 	    grep '^forwarded_clock:' $(CHECK_DIR)/forwarded/$$corner.log || { tail -5 $(CHECK_DIR)/forwarded/$$corner.log; status=1; }; \
 	done; test $$status = 0
 
+# Setup and hold checks of every scan flop's SE pin against its own clock in shift, at SS and FF, one session each.
+# A pin with either check missing, or with a negative slack, fails the corner. Both corners run in any case.
+SCAN_EN_DEF     ?= $(RESULTS)/6_final.def
+SCAN_EN_SPEF    ?= $(RESULTS)/6_final.spef
+SCAN_EN_SDC     ?= $(CONSTRAINTS_DIR)/shift.sdc
+SCAN_EN_CORNERS := SS FF
+SCAN_EN_DIR     ?= $(CHECK_DIR)/scan_en
+
+scan-en-check: $(KIT_LIBERTY) $(SCAN_EN_SDC)
+	@mkdir -p $(SCAN_EN_DIR)
+	@status=0; for corner in $(SCAN_EN_CORNERS); do \
+	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) SCAN_EN_DEF=$(SCAN_EN_DEF) SCAN_EN_SPEF=$(SCAN_EN_SPEF) \
+	    SCAN_EN_SDC=$(SCAN_EN_SDC) SCAN_EN_CORNER=$$corner SCAN_EN_REPORT=$(SCAN_EN_DIR)/se_pins_$$corner.tsv \
+	        openroad -no_init -no_splash -threads 4 -exit scripts/scan_en_check.tcl > $(SCAN_EN_DIR)/$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -q '^scan_en_check: [A-Z]* corner, ' $(SCAN_EN_DIR)/$$corner.log || { tail -5 $(SCAN_EN_DIR)/$$corner.log; status=1; }; \
+	    sed -n '/^domain /,/^scan_en_check: /p' $(SCAN_EN_DIR)/$$corner.log; \
+	    grep -q "^scan_en_check: $$corner .*: PASS" $(SCAN_EN_DIR)/$$corner.log || status=1; \
+	done; test $$status = 0
+
+# Bench cases on the RTL from random start states (seeds SEED_SWEEP_SEEDS of every case), as gate-level simulation
+# starts. Every run must pass.
+SEED_SWEEP_SEEDS  ?= 1:3
+SEED_SWEEP_DESIGN ?= design.json
+
+seed-sweep:
+	FLOW_HOME=$(FLOW_HOME) scripts/seed_sweep.sh -j 4 -s $(SEED_SWEEP_SEEDS) -o $(CHECK_DIR)/seed_sweep \
+	    -d $(SEED_SWEEP_DESIGN) -f $(BENCH_LIST)
+
 # Endpoints under each timing exception in each mode on the final layout. A path exception over same-clock register
 # paths fails unless a proof or a bench assertion is named for it.
 exceptions: $(KIT_LIBERTY)
-	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) python3 scripts/exception_table.py --def $(RESULTS)/6_final.def --out $(CHECK_DIR)/exceptions
+	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) python3 scripts/exception_table.py --def $(RESULTS)/6_final.def \
+	    --mode func=$(CONSTRAINTS_DIR)/func.sdc --mode shift=$(CONSTRAINTS_DIR)/shift.sdc --out $(CHECK_DIR)/exceptions
+
+# The underrun event crossing of release 1.1 in a unit bench, on a copy of the RTL with the release patch applied.
+# CROSSING_CLEAR_ON_TX_RESET=1 makes the bench's channel clear its toggle on its own reset too, which must fail.
+ECO_RTL_DIR                ?= $(BUILD)/eco/src/rtl
+CROSSING_SEEDS             ?= 1 2 3 4
+CROSSING_CLEAR_ON_TX_RESET ?= 0
+
+underrun-crossing:
+	$(call underrun_crossing,$(ECO_RTL_DIR),$(CHECK_DIR)/underrun_crossing,$(CROSSING_SEEDS))
 
 # The four-state reset simulation again, on the layout's netlist with its scan flops, clock trees and tie cells
-xprop-layout:
+xprop-layout: $(RESET_REGISTERS)
 	$(call layout_netlist,$(CHECK_STAGE),$(CHECK_DIR)/xprop/layout.v)
 	$(call xprop_sim,$(CHECK_DIR)/xprop/layout.v,$(CHECK_DIR)/xprop)
 
@@ -318,14 +404,16 @@ idle-power:
 	$(call idle_power,$(CHECK_STAGE),$(CHECK_DIR)/power)
 
 # SIGN-OFF AND CONTINUOUS INTEGRATION
-# ci is the test command: the model's own tests, the sign-off command on the sources (lock, design, bench, coverage and
-# mutants), the flow through placement with its floorplan check, the equivalence of the placed netlist, the
-# four-state reset simulation and the early sign-off of the placed DEF. signoff builds the GDS, runs the project's
-# own scripts on the final stage and then the whole sign-off command.
+# ci is the test command: the model's own tests; release 1.0's configuration read with the lock and design checks;
+# the base flow through placement with its floorplan check, the equivalence of the placed netlist and the early
+# sign-off of the placed DEF; and release 1.1's RTL and bench (eco-ci in eco/eco.mk): the sign-off command's lock,
+# design, bench, coverage and mutants, the four-state reset runs with each reset skipped, the underrun crossing bench
+# and the random-start sweep. make signoff builds both layouts and signs off release 1.1 (eco/eco.mk); make
+# signoff-1.0 signs off release 1.0 with its own configuration.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: ci model-test bench signoff own-checks
+.PHONY: ci model-test bench signoff signoff-1.0 own-checks own-checks-run
 
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model
@@ -334,20 +422,25 @@ bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
 
 ci: model-test
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --only lock,design --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory xprop
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory eco-ci
 
-# Every own script runs, and each one's result is written to own_checks.txt. make signoff fails when one of them or
-# the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares
-# the committed ones with them, and the read-back follows it, since it needs that run's figures.
-OWN_CHECKS := floorplan-check trunk-report scan-sim gray-skew vt-share xprop xprop-layout forwarded-clock exceptions \
-              idle-power
+# Every own script runs, and each one's result is written to own_checks.txt. make signoff-1.0 fails when one of them
+# or the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares
+# the committed ones with them, and the read-back follows it, since it needs that run's figures. make signoff, for the
+# current release, is in eco/eco.mk.
+OWN_CHECKS ?= floorplan-check trunk-report scan-sim gray-skew vt-share xprop-skips xprop-layout forwarded-clock \
+              exceptions idle-power
 OWN_RESULTS = $(CHECK_DIR)/own_checks.txt
 
 own-checks: gds
+	@$(MAKE) --no-print-directory own-checks-run
+
+# The checks alone, on the final stage as it stands
+own-checks-run:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(OWN_RESULTS)
 	@for check in $(OWN_CHECKS); do \
@@ -361,15 +454,18 @@ own-checks: gds
 	@cat $(OWN_RESULTS)
 	@! grep -q '^FAIL' $(OWN_RESULTS)
 
-signoff: gds picture
+# Release 1.0 with its own configuration
+signoff-1.0: gds picture
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks || failed="own-checks ($$(sed -n 's/^FAIL //p' $(OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
 	$(MAKE) --no-print-directory $(VIEW_LEF) || failed="$$failed views"; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if $(MAKE) --no-print-directory views-readback; then result=PASS; else result=FAIL; failed="$$failed views-readback"; fi; \
 	mkdir -p $(CHECK_DIR); echo "$$result views-readback" >> $(OWN_RESULTS); \
-	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
-	echo "make signoff passed: every own script, the views' read-back and the sign-off command"
+	if [ -n "$$failed" ]; then echo "make signoff-1.0 FAILED: $$failed"; exit 1; fi; \
+	echo "make signoff-1.0 passed: every own script, the views' read-back and the sign-off command"
+
+include eco/eco.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)

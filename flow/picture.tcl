@@ -144,6 +144,33 @@ dict for {inst group} $region {
 }
 save_image -area $area -width $width $::env(PICTURE_STEM)_cells.png
 
+# PATCH
+# Cells whose names match PICTURE_HIGHLIGHT, such as a functional ECO's, are drawn alone for the recipe to lay over
+# the rest.
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && [string trim $::env(PICTURE_HIGHLIGHT)] ne ""} {
+    gui::clear_highlights -1
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Shape Types/*" visible true
+    gui::set_display_controls "Misc/Highlight selected" visible true
+    set highlighted 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            if {[string match $pattern $name]} {
+                gui::selection_add_inst [$inst getName]
+                incr highlighted
+                break
+            }
+        }
+    }
+    if {$highlighted == 0} {
+        error "picture: no cell matches '$::env(PICTURE_HIGHLIGHT)'"
+    }
+    save_image -area $area -width $width $::env(PICTURE_STEM)_patch.png
+    gui::clear_selections
+    puts "Picture: $highlighted cells of '$::env(PICTURE_HIGHLIGHT)' drawn over the rest"
+}
+
 # TREE AND TRUNK
 # Each is drawn alone, and so are the names of the regions, so that the picture's recipe can lay them over the cells
 # in colours of their own.

@@ -159,7 +159,7 @@ diff -ruN a/rtl/dss_regfile.sv b/rtl/dss_regfile.sv
    // COUNTERS
    always_ff @(posedge count_clk) begin
      if (!rst_n) begin
-@@ -353,12 +378,16 @@
+@@ -353,12 +378,20 @@
        cnt_deny_q  <= '0;
        cnt_grant_q <= '0;
        cnt_drop_q  <= '0;
@@ -171,8 +171,12 @@ diff -ruN a/rtl/dss_regfile.sv b/rtl/dss_regfile.sv
        cnt_deny_q  <= cnt_deny_q  + 32'(event_decision_deny);
        cnt_grant_q <= cnt_grant_q + 32'(event_grant_accepted);
        cnt_drop_q  <= cnt_drop_q  + 32'(event_desc_dropped);
-+      cnt_underrun0_q <= cnt_underrun0_q + 32'(event_underrun0);
-+      cnt_underrun1_q <= cnt_underrun1_q + 32'(event_underrun1);
++      if (event_underrun0) begin
++        cnt_underrun0_q <= cnt_underrun0_q + 32'd1;
++      end
++      if (event_underrun1) begin
++        cnt_underrun1_q <= cnt_underrun1_q + 32'd1;
++      end
      end
    end
  
