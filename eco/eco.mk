@@ -253,9 +253,9 @@ signoff: eco-gds eco-picture
 # COMMITTED FILES FROM THE ECO
 # The [frozen] table and goals (eco/frozen.toml) and the 1.1 views (eco/views) are renewed from a run of the ECO and
 # committed; the sign-off command holds the next run to them.
-eco-frozen-config: $(ECO_RESULTS)/eco_repaired.odb
+eco-frozen-config: $(ECO_FINAL)
 	python3 eco/frozen_config.py --patch-report $(ECO_REPORTS)/eco_patch.rpt --route-report $(ECO_REPORTS)/eco_route.rpt \
-	    --repair-report $(ECO_REPORTS)/eco_repair.rpt --out eco/frozen.toml
+	    --repair-report $(ECO_REPORTS)/eco_repair.rpt --start-def $(FINAL_DEF) --final-def $(ECO_FINAL) --out eco/frozen.toml
 
 eco-views-renew: eco-views
 	mkdir -p eco/views
