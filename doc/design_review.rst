@@ -245,6 +245,91 @@ below names its cause, the fix and the run that covers it.
      - ``doc/integration.rst``, with figures from runs S6 and S7
      - the trunk report, ``make forwarded-clock`` and ``make views`` in run S7
 
+Release 1.1
+-----------
+
+Release 1.1 adds the underrun counters as a functional ECO on the routed release 1.0 (specification, section Underrun
+counters; Implementation flow note, section Functional ECO of release 1.1). The cases below were raised in the review
+of that change, and the findings R1 to R6 in the review of release 1.0. Each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - No.
+     - Case or finding
+     - How it is handled
+     - Covered by
+   * - E1
+     - A change to a base input (RTL, constraints, ECO script, route settings) would make the rebuilt start a new
+       layout, and ``[frozen]`` would then prove nothing.
+     - ``rtl/``, ``constraints/``, ``tb/`` and ``flow/`` stay as released; every 1.1 change is a patch in
+       ``eco/patches`` applied to a copy, and the ECO's scripts live in ``eco/``. make fails unless the rebuilt final
+       DEF has release 1.0's SHA-256.
+     - ``release-1.0-check`` in ``make signoff`` (runs F1, S8, S9)
+   * - E2
+     - A tx reset with the toggle at 1 adds a count; a core reset leaves the tx toggle at 1 and the counter reads 1 a
+       few cycles later; a core reset inside a frame sends the error word and would be counted.
+     - The toggle is cleared only by the channel's copy of the core reset; the core side takes the synchronized toggle
+       without a count in reset and 15 cycles after; the error word of a reset is not an underrun.
+     - the latency run of the bench (each reset alone after odd counts, a core reset inside frames, reads at the first
+       allowed edge and 1 us later), ``make underrun-crossing``
+   * - E3
+     - Copying only the changed registers' cones keeps 1.0's enable of the counters' clock gate, so the new counters
+       step only when another counter event falls in the same cycle.
+     - The plan compares every endpoint, clock gate enables included; the gate's enable is one of the 114 that differ.
+       The placed patch is proved equal to the 1.1 netlist before routing.
+     - ``eco/patch_plan.py`` report, the equivalence check of the placed patch, the bench (a copy without the new
+       enable terms fails 200 checks)
+   * - E4
+     - The post-route repair released resized cells to the detailed placer, which moved three start cells in run E1,
+       so ``[frozen]`` placement would fail.
+     - Every start cell is locked through placement and marked not to be touched through repair; the patch and repair
+       stages fail on a moved, resized or removed start cell.
+     - ``eco/eco_patch.tcl``, ``eco/eco_repair.tcl``, and ``frozen`` with the goal ``cells_moved`` at 0 in sign-off
+   * - E5
+     - The new scan flops change chain lengths and order, so release 1.0's test patterns fail on the chip.
+     - The integration notes (section Release 1.1) give the new chains; the chain file of the ECO is the input for
+       new patterns.
+     - ``make scan-sim`` on the 1.1 chains (12 chains, 1,001 flops on each core chain)
+   * - R1
+     - The gate-level run on layout E2 failed ``order`` from random start 2, with no known cause.
+     - The exact run was repeated from its command file and failed again. The cause is in the bench: it counted a
+       channel with a full FIFO as having work, while the interface note lets requests alternate only between channels
+       that can issue one; the same check failed 15 of 200 RTL seeds from a zero start. The random start only changed
+       which lengths the bench drew, through a junk read taken at power-up. Fixed in the 1.1 bench (patch 25), with a
+       request-level check worded like the note; the note's sentence is made precise.
+     - ``make seed-sweep`` (bench cases from random start states; the old bench failed 17 of 200 order seeds, the
+       new none), the bench and gatesim of runs S8 and S9
+   * - R2
+     - The timing models were loaded and their arcs counted, never compared with the block.
+     - (see the hand-off views' comparison)
+     - ``make views-compare``
+   * - R3
+     - The four-state reset bench passed with the tx0 or ref reset skipped.
+     - The bench now fails when any register that the RTL resets is unknown at the end; each of the five resets left
+       out alone fails.
+     - ``make xprop-skips`` in ``make signoff`` and CI
+   * - R4
+     - The post-route ECO's session and sign-off picked different port reference registers (``desc_ready``: 15 ps of
+       hold at FF in one, more in the other).
+     - The ECO times each mode and corner in a session of its own, as sign-off does, and repairs with the constraints
+       that name those registers. The remaining difference on ``desc_ready`` is the router's timer, which gives no
+       credit for the common clock path of two budgets on one register (13.8 ps against 37.6 ps).
+     - ``make eco-port-compare``: every port path of sign-off within 2 ps in the ECO's timing
+   * - R5
+     - In shift, ``scan_en`` reached 1,125 SE pins of tx0_clk, tx1_clk and ref_clk flops through the core_clk crossing
+       exceptions, with no hold check.
+     - The 1.1 shift constraints budget ``scan_en`` against every chain's clock and cut each budget from the other
+       domains.
+     - ``make scan-en-check`` (fails on the 1.0 constraints with 1,125 pins, passes on 1.1's)
+   * - R6
+     - The router warned that ``tx1_clk`` has M4 within spacing of the east die edge, and the chip places four blocks.
+     - The ECO routes the 18 nets with M5 within 0.4 um of the east edge again with M5 blocked there. The keep-out for
+       the next full layout is in the Implementation flow note, and the spacing the chip must keep in the integration
+       notes.
+     - ``make eco-edge-report``
+
 Coverage notes
 --------------
 

@@ -395,6 +395,83 @@ reads only 20.6 ps there and a hold buffer would take more than that. At some in
 hold about 2 ps better than sign-off, so sign-off's worst hold after the ECO was 18.1 ps (``axi_wdata[7]`` in shift),
 where the session read 20.1 ps.
 
+Functional ECO of release 1.1
+-----------------------------
+
+Release 1.1 adds the underrun counters (specification, section Underrun counters) as a functional ECO on the routed
+database of release 1.0, so that the chip keeps the block's pins, outline and nearly all of its layout. ``eco/eco.mk``
+holds the stages, each redone when the content of its inputs changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage
+     - What it does
+   * - base
+     - ``make gds`` rebuilds release 1.0 from the released ``rtl/``, ``constraints/`` and ``flow/``; the stage fails
+       unless the final DEF has release 1.0's SHA-256 (b0b9cef7...206a0b). The 1.1 changes never touch these folders,
+       so the rebuilt start is release 1.0's layout and ``[frozen]`` compares against it.
+   * - copy
+     - ``eco/patches/*.patch`` apply in name order to a copy of ``rtl/``, ``tb/``, ``constraints/`` and ``tests/`` in
+       ``build/eco/src``: the RTL (10), the shift constraints (20) and the bench (25, 30). No patch may change
+       ``func.sdc``, which synthesis reads as released.
+   * - synthesis
+     - The base rules synthesize the copy into ``build/eco/synth`` (``files.synth`` of the 1.1 configuration).
+   * - plan
+     - ``eco/patch_plan.py`` compares the 1.0 and 1.1 netlists endpoint by endpoint (register data and reset pins,
+       clock gate enables, macro inputs, outputs, and the clock of each register), on 32,768 random values of the
+       cut points that both share; an endpoint whose cone reaches a register that 1.0 lacks differs whatever the
+       values. 114 endpoints differ: the 80 new registers, the 32 read data bits and the error bit of the register
+       response, and the enable of the counters' clock gate. The plan copies each one's whole cone, down to registers,
+       ports and cells that both netlists instantiate by name (the reset test muxes).
+   * - patch
+     - ``eco/eco_patch.tcl`` puts the cones and flops into the routed database, moves the changed endpoints to them and
+       removes the logic left without loads (333 cells). New flops hang on new leaf buffers, each a copy of the nearest
+       leaf buffer of their clock or clock gate and fed from the same net, at most 16 flops each; a flop alone takes
+       the nearest leaf net. Scan flops join the shortest chains of their clock after the nearest member, taking the
+       net that fed the next member's SI (behind its hold buffers); synchronizer stages stay out. Fill is taken out,
+       every start cell is locked, and the legalizer places only the new cells near the mean place of their
+       neighbours. The stage fails if a start cell moved.
+   * - equivalence
+     - The placed netlist is proved equal to the 1.1 netlist before any routing (``tools/eco.mk``).
+   * - route
+     - ``eco/eco_route.tcl`` routes the touched nets again in the global router's incremental mode and the detailed
+       router, and fails on router violations, unrouted nets or antenna violations. The nets with M5 within 0.4 um of
+       the east edge (``eco/edge_clearance.py`` on the 1.0 DEF; tx0_clk, tx1_clk and 16 channel outputs) are routed
+       again with M5 blocked there; the blockage is removed after routing.
+   * - timing
+     - ``eco/eco_measure.tcl`` times each mode at SS and FF in a session of its own, with the kit's views of that
+       corner, OpenROAD's extraction and the mode's constraints, so that every port budget counts from the register
+       that sign-off's session picks at that corner. It writes those constraints with the registers named, and every
+       endpoint's slack.
+   * - repair
+     - ``eco/eco_repair.tcl`` repairs design rules, setup (20 ps past zero) and hold (20 ps margin) in both modes at
+       both corners with those constraints. Every start cell is locked and marked not to be touched, so the repair
+       sizes, buffers and rebuilds only new cells and buffers the nets between start cells; the stage fails if a start
+       cell moved, changed size or went. The nets it changed are routed again incrementally, and fill closes the rows.
+   * - final
+     - The stock flow's final report and GDS merge, as for the base, into ``build/eco/layout``.
+
+``make eco-frozen-config`` writes ``eco/frozen.toml`` from the reports: the ``[frozen]`` table with release 1.0's final
+DEF as start, keeping ports, pins, pin order, outline and placement, an ``except`` list of exactly the 333 cells that the
+patch removes, and goals on the ECO's figures (no cell moved, at most the cells removed, and ceilings on cells added and
+nets routed again a tenth above this ECO's counts). The sign-off command fails a rebuilt ECO that adds more or moves a
+start cell.
+
+The repair runs on the router's timer, which reads a port path whose both ends count from the same reference register
+without the credit for their common clock path. On ``desc_ready`` (a feedthrough from ``desc_valid``) that costs about
+24 ps at FF: the repair reads 13.8 ps of hold where ``eco/eco_measure.tcl`` and sign-off read 37.6 ps. It is the cause
+of the 15 ps that the post-route ECO of release 1.0 reported for ``desc_ready``; the port reference registers agree
+with sign-off's (``make eco-port-compare``).
+
+East edge. The chip places four of these blocks, so the east edge may abut another block's west edge. In the 1.0
+layout 18 nets ran on M5 within 0.4 um of that edge, ``tx0_clk`` for 30 um along it, and the router warned that
+``tx1_clk`` had M4 within spacing of the edge (at the via to its M5 run). The 1.1 ECO routes those 18 nets again clear
+of the edge on M5. M3 and M4 still come within 0.05 um of the edge at many channel outputs, where they reach their M4
+pins from M2 through an M3 jog. For the next full layout: before global routing, block M3 and M5 in a 0.4 um strip
+along every edge that may abut, leaving each pin's own M4 track open, and route the pins in from the west on M4.
+
 Constraints
 -----------
 
@@ -550,7 +627,8 @@ endpoints, exactly the totals of sign-off run S4. With ``scan_en`` free the tota
 same as the sign-off timing checks give on these constraints. The
 case analysis on ``scan_en`` is gone, the capture paths add 10,060 timed endpoints in shift, and the core_clk
 crossings in shift grow from 865 to 1,990 endpoints with the ``SE`` pins of the tx0_clk, tx1_clk and ref_clk flops,
-which ``scan_en`` reaches with its delay on core_clk. These 1,125 pins therefore have no hold check. In a trial with
+which ``scan_en`` reaches with its delay on core_clk. These 1,125 pins therefore have no hold check, until release
+1.1 (Shift constraints for release 1.1, below). In a trial with
 ``scan_en`` timed against each chain's own clock as well, they met hold at FF by +60 ps at the least, but the added
 delays put 19,842 more endpoints under the crossing exceptions, so they were not kept.
 
@@ -558,6 +636,82 @@ No path exception in func covers a register-to-register path inside one clock. T
 the crossings and the Gray buses join asynchronous clocks, and the case analysis on ``test_mode`` cuts only the paths
 from ``test_mode`` itself and from the reset ports through the test inputs of the reset bypass cells. No exception
 therefore needs a proof or a bench assertion.
+
+Shift constraints for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 changes to the constraints are kept as patches in ``eco/patches/``, and ``constraints/`` stays as
+released. ``make build/next/constraints/shift.sdc`` applies them in name order to a copy of both SDC files in
+``build/next/constraints/``.
+
+``eco/patches/20-shift-scan-en.patch`` gives ``scan_en`` the shift budget of the other scan ports (3000 ps max, 0
+min, at the clock's mean arrival) against tx0_clk, tx1_clk and ref_clk, added to its core_clk budget. The SE pins of
+each domain are then timed for setup and hold against their own clock. Each added budget applies only at the flops of
+its own clock, because the tester times ``scan_en`` against each clock at that clock's flops. Its paths into the other
+three domains are cut by a false path, one for each added budget. The core_clk budget still reaches the other domains
+through the core_clk crossing, as before.
+
+.. list-table:: Exceptions added by the patch
+   :header-rows: 1
+
+   * - Exception
+     - Lines, shift
+     - Endpoints
+     - Reason
+   * - tx0_clk, tx1_clk and ref_clk budgets of ``scan_en`` into the other domains, false path
+     - 74, 75, 76
+     - 9,567, 9,567, 9,921
+     - each budget is the tester's timing at the flops of its own clock only
+
+We ran ``scripts/exception_table.py`` in shift on the release layout, on the base file and on the patched copy:
+
+::
+
+    python3 scripts/exception_table.py --def build/scan_en/layout/final.def --mode shift=constraints/shift.sdc \
+        --out build/scan_en/exceptions_base --threads 2
+    python3 scripts/exception_table.py --def build/scan_en/layout/final.def --root build/next \
+        --mode shift=constraints/shift.sdc --out build/scan_en/exceptions_next --threads 2
+
+.. list-table:: Shift exceptions before and after the patch
+   :header-rows: 1
+
+   * - Exception
+     - Base
+     - Patched
+   * - exceptions in shift
+     - 9
+     - 12
+   * - ``test_mode`` by case analysis
+     - 8,427
+     - 8,427
+   * - core_clk into tx0_clk, tx1_clk and ref_clk
+     - 1,990
+     - 1,990
+   * - tx0_clk, tx1_clk and ref_clk into core_clk
+     - 3,554
+     - 12,489
+   * - ref_clk into tx0_clk and tx1_clk
+     - 130
+     - 1,116
+   * - reset ports
+     - 8,418
+     - 8,418
+   * - timed endpoints
+     - 31,958
+     - 31,958
+
+The count of exceptions grows by the three false paths only. The script counts what the filter of each exception
+selects before the false paths are applied, so the two crossings into core_clk and into the channels grow by exactly
+the SE pins that the new false paths take out again (8,935 core_clk pins, and 493 tx0_clk plus 493 tx1_clk pins).
+Without them the crossings cover 3,554 and 130 endpoints, as before, and no other row changes. A budget of
+``scan_en`` against a second clock always reaches the flops of the other domains, so the filter counts of the
+crossings can't stay as they were without changing the crossings themselves. The same 19,842 endpoints are the ones
+that the earlier trial without the false paths left under the crossings.
+
+The SE pins are checked by ``scripts/scan_en_check.tcl`` (Own sign-off scripts, section Scan enable timing). On the
+release layout with the patched copy every SE pin has both checks against its own clock, and the worst hold slack is
+55.1 ps (tx0_clk, FF). On the base file the 1,125 SE pins of tx0_clk (493), tx1_clk (493) and ref_clk (139) have
+neither.
 
 Hand-off views
 --------------
@@ -963,14 +1117,14 @@ Open items
 
 - ``axi_clk_out`` keeps the output hold that routing left in shift (+11 ps in sign-off), under the flow's own 20 ps
   margin, because padding it would move the forwarded clock away from the AXI data (section Post-route ECO).
-- In the ECO's own timing session ``desc_ready`` stays under the 20 ps hold margin at FF (15 ps), because its setup at
-  SS leaves no room for a hold buffer there. Sign-off reads it with more margin, since it counts the port budgets from
-  another register.
+- In release 1.0's post-route ECO session ``desc_ready`` read 15 ps of hold at FF, under the 20 ps margin. The cause
+  is the router's timer, which gives no credit for the common clock path of two port budgets on one reference
+  register (section Functional ECO of release 1.1); sign-off and ``eco/eco_measure.tcl`` read 37.6 ps.
 - The timing models leave out the path exceptions with ``-through`` or ``-to``, so they can be tighter than the block.
-- In one gate-level run of the bench on the final netlist of layout E2, ``order`` failed once from random start 2
-  (three frame reads in a row for channel 0 while both channels had work). It did not recur on the next layout, nor
-  at RTL from eight random starts, and its cause is not known (testbench note, section Times after resets and loads).
+- The gate-level ``order`` failure on layout E2 was the bench's (testbench note): release 1.1's bench has the fix.
 - Power and static drop rest on fixed macro powers and on activity from runs without cell delays, so they are
   estimates. Every slack through an SRAM rests on its typical-only view.
-- The router warns that ``tx1_clk`` has M4 within the spacing of the die edge. That only matters if the block is
-  abutted on its east side.
+- Release 1.0 routes ``tx0_clk``, ``tx1_clk`` and 16 channel outputs on M5 within 0.4 um of the east edge; release 1.1
+  routes them clear. M3 jogs to the M4 pins of the channel outputs remain within 0.05 um of the edge in both; the
+  next full layout should keep a 0.4 um strip (section Functional ECO of release 1.1), and the chip keeps the spacing
+  given in the integration notes until then.

@@ -259,6 +259,53 @@ timing model must load with its port arcs. The timing models leave out the Gray 
 mode unless the ``when`` condition of their clock arcs is removed from a run-time copy of the sequential libraries,
 as the Implementation flow note (section Hand-off views) describes.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CNT_UNDERRUN0`` (0x06C) and ``CNT_UNDERRUN1`` (0x070) as a functional ECO on the routed layout of
+release 1.0 (interface note, Packet buffer read port and register table; Implementation flow note, section Functional
+ECO of release 1.1). For the chip:
+
+- Outline, pins, pin order and the abstract are release 1.0's. The 1.1 LEF equals ``views/harwich_dss.lef`` but for
+  its generator line (``make eco-lef-unchanged``), and sign-off's ``frozen`` check keeps ports, pins, pin order,
+  outline and placement of every start cell.
+- New views, all under ``build/eco/views/`` from ``make eco-views`` (the LEF and timing models also in ``eco/views/``):
+  the timing models at SS, TT and FF, the GDS, the routed netlist, the SPEF, the routed database and both modes'
+  hand-off constraints. The shift constraints budget ``scan_en`` against every chain's clock.
+- Scan: the 80 new registers include 76 scan flops, so the chains change length and order (table below), and release
+  1.0's test patterns fail on release 1.1. Patterns must be generated again from ``build/eco/layout/scan_chains.tsv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Release 1.0
+     - Release 1.1
+   * - 0 to 8
+     - core_clk (the AXI domain included)
+     - 992 or 993 flops
+     - 1,001 flops each
+   * - 9
+     - tx0_clk
+     - 493
+     - 494
+   * - 10
+     - tx1_clk
+     - 493
+     - 494
+   * - 11
+     - ref_clk
+     - 139
+     - 139
+
+- Port timing: PORT_DIFF_PLACEHOLDER
+- East edge: release 1.0 ran ``tx0_clk``, ``tx1_clk`` and 16 channel outputs on M5 within 0.4 um of the east edge.
+  Release 1.1 routes them clear, so that no M5 of the block lies within 0.4 um of that edge. M3 jogs and M4 stubs to
+  the channel output pins still come within EDGE_PLACEHOLDER of the edge. Until a full layout keeps a strip clear, the
+  chip keeps its own wires and an abutting block's wires on M2 to M5 at least the layer's minimum spacing plus 0.1 um
+  from the block's east edge, and does not abut another block's routed edge directly against it.
+
 What rests on estimates
 -----------------------
 

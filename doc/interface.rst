@@ -159,7 +159,8 @@ simulation without delays). A frame cut by a core reset (the error word of the r
 not count. In release 1.0 no register counts the underrun.
 
 Requests are issued only while the channel's FIFO has room for the whole request, and alternate between the channels when
-both have work. Up to eight decided frames wait for each channel before their first read, besides the frame being read,
+both can issue one, that is when each has a frame to read and room in its FIFO for that frame's next request. A channel
+whose FIFO is short of room passes its turn, so the other channel may then issue several requests in a row. Up to eight decided frames wait for each channel before their first read, besides the frame being read,
 so a drain of a channel's backlog takes the line time of those frames too. ``fetch_rsp_ready`` is low only during a core reset and while a channel's input buffer is full.
 
 A frame's header is released to its channel no earlier than 64 core cycles after the frame's first read request was

@@ -37,7 +37,7 @@ is missing.
      - statement of work, section Targets, and the specification, section Power
 
 ``make signoff`` also runs the floorplan check, the trunk report, the four-state reset simulation on the
-synthesized and on the routed netlist (``make xprop``, ``make xprop-layout``), the forwarded clock check
+synthesized and on the routed netlist (``make xprop-skips``, ``make xprop-layout``), the forwarded clock check
 (``make forwarded-clock``), the exception count (``make exceptions``) and the read-back of the hand-off views
 (``views-readback``). They are described in the Implementation flow note and the specification. Every one of them is
 run, and each writes PASS or FAIL to ``build/checks/own_checks.txt``. ``make signoff`` fails when any of them or the
@@ -121,6 +121,85 @@ A run ends when its window closes, and a failed bench check up to then fails the
 stage's database with the typical libraries of the three Vt and the functional SDC, with parasitics as for the Gray
 buses. The dump must give activity to 95% of the pins. Standard-cell power is the sum of the sequential,
 combinational and clock groups, without macros and pads. The simulation has no delays, so glitches are not counted.
+
+Four-state reset
+----------------
+
+The netlist starts from an unknown state with every clock running. Each of the five resets (core, axi, tx0, tx1 and
+ref) is held for 200 ns and released in turn, and the run goes on for 3 us after the last release and 20 ns of
+settling. The inputs are idle, ``test_mode`` and ``scan_en`` are 0, and the netlist is the renamed RVT copy used for
+scan. The bench judges two things:
+
+- every control output, sampled on its own clock from 20 ns after the last release, must be known, and
+  ``axi_clk_out`` must toggle
+- every register that a reset forces in the RTL must be known at the end of the run
+
+``scripts/reset_registers.py`` makes the list of reset registers. Yosys elaborates the RTL, and a register is listed
+when its reset pin is active once every reset net of ``u_clock_reset`` is held asserted and all else is unknown. A
+probe is bound into each flip-flop cell of the netlist and reports its register under the RTL name. The number of
+probes must equal the number of flip-flops in the netlist. Registers are judged at the end of the run and not at
+release, because the time synchronizers of tx0, tx1 and core load unknown stages until the ref domain has published
+its first time (160 registers at release in the normal run). The clock of an unknown register is named from the
+time of its last edge, which is exact because the cells carry no delays. Registers on ``axi_clk`` and on the gated
+clocks are reported under ``core_clk``.
+
+``make xprop-skips`` runs the normal case and then the bench once with each reset left high (``+skip_reset=NAME``).
+The target fails unless the normal run passes and each skip run fails with unknown reset registers on the clock of
+the reset that was left out (``core_clk`` for core and axi).
+
+Before the register check, the bench judged the outputs alone, and the tx0, tx1 and ref skips passed. With tx0 left
+high, 24 reset registers of channel 0 stay unknown (``u_chan0.deficit_q``, ``word_index_q`` and
+``gate_index_q``), but ``ch0_txc`` comes from ``u_chan0.txc_q``, which the copy of the core reset also clears. It is
+the core skip that leaves ``txc_q`` unknown. With ref left high, the MPCP time counter ``u_time`` is never reset, and
+its unknown value reaches the time receivers in tx0, tx1 and core, which no control output shows while the block is
+idle. tx1 behaves as tx0.
+
+.. list-table:: Skip runs on the synthesized netlist (``make xprop-skips``)
+   :header-rows: 1
+
+   * - Reset left high
+     - Output samples unknown
+     - Reset registers unknown at the end
+     - Outputs alone
+     - With registers
+   * - none
+     - 0 of 31,144
+     - 0 of 4,084
+     - pass
+     - pass
+   * - core
+     - 28,598
+     - 3,176 on ``core_clk``, 215 on each tx clock, 3 on ``ref_clk``
+     - fail
+     - fail
+   * - axi
+     - 19,200
+     - 1,857 on ``core_clk``, 118 on each tx clock, 3 on ``ref_clk``
+     - fail
+     - fail
+   * - tx0
+     - 0
+     - 24 on ``tx0_clk``
+     - pass
+     - fail
+   * - tx1
+     - 0
+     - 24 on ``tx1_clk``
+     - pass
+     - fail
+   * - ref
+     - 0
+     - 133 on ``core_clk``, 100 on each tx clock, 4 on ``ref_clk``
+     - pass
+     - fail
+
+The column "Outputs alone" is the bench before the register check, run as ``make xprop XPROP_ARGS=+skip_reset=NAME``.
+The other figures are from ``make xprop-skips`` on the synthesized netlist of the release. The routed netlist gave
+the same counts (``make xprop-layout CHECK_STAGE=6_final``, then ``make xprop-skips
+XPROP_NETLIST=build/checks/xprop/layout.v XPROP_DIR=build/checks/xprop_skips``). Both netlists hold 10,352
+flip-flops, 4,084 of them reset in the RTL. At the end of the normal run 4,734 registers without a listed reset are
+still unknown, and these are counted but not judged. ``make xprop-skips`` took 2 minutes, most of it in the core and
+axi skips, whose unknown clocks make the simulation slow.
 
 Results
 -------
@@ -214,6 +293,84 @@ Each script was run once on a bad input of its own kind. The input copies lie un
    * - ``idle-power``
      - a folder without the idle dump
      - the power script stops at the unreadable dump, exit 2
+   * - ``xprop``
+     - each reset left high in turn (``make xprop-skips``)
+     - five failures, each naming unknown reset registers on the clock of that reset
+   * - ``xprop``
+     - a reset register list that does not exist or is empty, a list with every name changed, and a flip-flop
+       count that leaves out all but ``DFFHQNx1`` (``XPROP_FLOPS``)
+     - the target stops before the simulation, fails on "no register of the reset list found in the netlist", and
+       fails on "10352 registers probed against 10324 flip-flops in the netlist"
+
+Scan enable timing
+------------------
+
+``scripts/scan_en_check.tcl`` takes every flop's ``SE`` pin in shift and asks whether it has a setup check and a hold
+check against the clock of its own domain, and with what slack. It reads the kit views of one corner through
+``flow/kit_views.tcl`` and ``scripts/read_layout.tcl``, the routed DEF with its SPEF, and the shift constraints, with
+propagated clocks. A domain's pins are the ``SE`` pins of the edge-triggered registers of its clock. Only a path
+launched and captured by that clock counts, as a setup or hold check. A path under a max delay or a false path, as
+the crossings are, does not. The session fails and prints the count when a pin lacks either check, when a slack is
+negative, when a flop's ``SE`` pin belongs to no listed domain or to two, or when a domain has no pin.
+
+``make scan-en-check`` runs it at SS and then at FF, one session each, and fails if either does. ``SCAN_EN_DEF``
+and ``SCAN_EN_SPEF`` default to ``6_final`` of the layout, and ``SCAN_EN_SDC`` to the patched copy of the shift
+constraints in ``build/next/constraints/`` (Implementation flow note, section Shift constraints for release 1.1). Each
+pin's slacks are written to ``build/checks/scan_en/se_pins_SS.tsv`` and ``_FF.tsv``. The target is not part of
+``make signoff``.
+
+We ran it on the release layout (``final.def`` and ``6_final.spef``, copied to ``build/scan_en/layout/``),
+on the base shift constraints and on the patched copy:
+
+::
+
+    make scan-en-check SCAN_EN_DEF=build/scan_en/layout/final.def SCAN_EN_SPEF=build/scan_en/layout/6_final.spef \
+        SCAN_EN_SDC=constraints/shift.sdc SCAN_EN_DIR=build/scan_en/check_base
+    make scan-en-check SCAN_EN_DEF=build/scan_en/layout/final.def SCAN_EN_SPEF=build/scan_en/layout/6_final.spef \
+        SCAN_EN_DIR=build/scan_en/check_next
+
+On the base file both corners failed with 1,125 pins, the ``SE`` pins of tx0_clk (493), tx1_clk (493) and ref_clk
+(139), which have neither check. On the patched copy both corners passed.
+
+.. list-table:: Worst slack of the ``SE`` pins against their own clock, patched shift constraints, ps
+   :header-rows: 1
+
+   * - Domain
+     - ``SE`` pins
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - core_clk
+     - 8,935
+     - 6,239.6
+     - 52.9
+     - 6,423.8
+     - 35.9
+   * - tx0_clk
+     - 493
+     - 6,384.1
+     - 88.3
+     - 6,512.0
+     - 55.1
+   * - tx1_clk
+     - 493
+     - 6,384.7
+     - 107.0
+     - 6,509.1
+     - 64.0
+   * - ref_clk
+     - 139
+     - 6,409.2
+     - 110.1
+     - 6,519.3
+     - 67.8
+
+The core_clk figures are the same on both files. No pin misses, so the layout ECO has no hold repair to make on
+``scan_en``. Each session took about 80 s with four threads.
+
+The check does not show that the added budgets leave the other domains' pins alone. That rests on the three false
+paths of the patch, and on the exception counts in the Implementation flow note.
 
 Open points
 -----------
@@ -227,5 +384,13 @@ Open points
   differing connections and fails the simulation, so the file should be kept with the stage it belongs to.
 - A routed stage with shorts is timed on global-route estimates. This happened once, on a ``5_route`` with six nets
   touching another net's metal, where the Gray spreads stayed under 30 ps.
+- The reset register list follows a reset only through logic. Registers that a reset clears through another
+  register, such as ``u_time.tick_q`` behind the one-cycle ``reset_held`` and the registers behind
+  ``u_time.restart_q``, are not listed. 290 bits have a reset pin that is not forced this way, and only 4 registers
+  on ``ref_clk`` are listed. Registers kept in arrays and the 4,734 registers without a listed reset are not judged, nor are the
+  latches inside the clock gates and the macros' outputs.
+- The probe takes the RTL name from the instance name up to the ``$_`` suffix that synthesis appends. A register
+  renamed another way drops out of the check without a message, and only a list that matches no register at all
+  fails.
 - Not measured here: early arrivals on the Gray buses (the crossings have no hold check), glitch power, power at
   other corners, scan capture and test coverage.

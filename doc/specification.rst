@@ -205,8 +205,9 @@ Fetch and FIFOs
 ---------------
 
 A frame job becomes read requests of at most 128 bytes (16 FIFO words). A request is issued only while its channel's
-FIFO has room for all of it, and the requests alternate between the channels when both have work. Each channel has its
-own skid buffer and width converter, which writes two FIFO words per 128-bit beat. The return port carries 16 bytes per
+FIFO has room for all of it, and the requests alternate between the channels that can issue one (a frame to read and
+room for its next request). Each channel has its own skid buffer and width converter, which writes two FIFO words per
+128-bit beat. The return port carries 16 bytes per
 core cycle (102.4 Gb/s), twice what the two channels can send.
 
 **Read latency margin.** The FIFO holds 64 words. When a request leaves, up to 48 words are still queued ahead of it,
@@ -252,6 +253,43 @@ port, with N at most 5, and writes the sample plus ``PHY_OFFSET`` plus one tick.
 
 The stamp and the FCS update run in the cycles between the sample and the port, with no extra stage, because the latency
 is constant and at most 5 tx cycles. The channel note gives the chosen latency and its own, narrower window.
+
+Underrun counters (release 1.1)
+-------------------------------
+
+Release 1.1 counts the frames that a channel cuts because a data word was missing when due (interface note, Packet
+buffer read port, Late reads) in ``CNT_UNDERRUN0`` and ``CNT_UNDERRUN1``. The change is an ECO on the routed layout of
+release 1.0; the RTL of release 1.1 is the patch ``eco/patches/10-underrun-counters.patch`` on ``rtl/``.
+
+The event arises in the tx domain, in ``dss_channel_tx``: the data state sends the error word because ``data_pending_q``
+is low while the frame still has words to send and the channel's copy of the core reset is high. A frame cut by a core
+reset goes through the other branch (``core_ok`` low) and a channel reset ends the frame without the error word, so
+neither is an underrun. The channel flips ``underrun_toggle_q`` at the edge that registers the error word.
+
+The count is kept where the AXI registers read it, on core_clk in ``dss_regfile``. Underruns of one channel are at
+least a frame apart (a cut frame drops its remaining reads, and the next frame needs its header, start word and
+reads), so a toggle into a two-flop synchronizer carries each one: a toggle value stays for at least one tx cycle of
+2.56 ns, more than two core cycles. ``dss_event_sync`` compares the synchronized toggle with its copy one cycle older and
+gives a one-cycle event, which steps the counter on the counters' clock gate (its enable gains both events).
+
+No reset may add or lose a count:
+
+* The toggle is cleared only by the channel's copy of the core reset (``txN_sees_core_rst_n``), never by the channel
+  reset, so a tx reset with the toggle at 1 changes nothing on the core side, and a flip just before a tx reset still
+  arrives.
+* A core reset clears the counters. The channel's copy of it asserts two or three tx edges later and clears the toggle
+  one edge after that, which reaches the core side through the synchronizer about 14 ns after the core reset asserted.
+  While the core is in reset and for 15 core cycles after release (``hold_q``), the core side takes the synchronized
+  toggle into its copy without an event. The core reset is at least one core cycle, so the hold ends at least 20 ns
+  after the assertion, after the cleared toggle has arrived. A core reset inside a frame sends the error word with
+  ``core_ok`` low, which is not an underrun, and an underrun in the few tx cycles before the copy asserts falls in the
+  hold.
+* No frame is sent for at least 260 core cycles after a core reset (the tables are cleared first), so no underrun
+  falls in the hold after release and none is lost.
+
+The synchronizer stages stay out of the scan chains like the others. The count appears by the fourth core edge after
+the tx edge of the error word (the third without a synchronizer delay): two edges of the synchronizer, one for the
+event to step the counter, and one more in silicon when the toggle changes close to a core edge.
 
 MPCP time
 ---------
