@@ -174,7 +174,7 @@ KIT_LIBERTY_DIR    := $(BUILD)/kit_liberty
 PORT_BUDGET_SCRIPT := /opt/signoff/sdc.tcl
 SEQ_LIBERTY        := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-.PHONY: views-readback views-renew
+.PHONY: views-readback views-compare views-renew
 
 views: $(VIEW_LEF)
 	$(MAKE) --no-print-directory views-readback
@@ -227,15 +227,32 @@ $(VIEW_LEF): $(VIEWS_DIR)/views.sha $(KIT_LIBERTY)
 	ls $(VIEWS_DIR)
 
 # The read-back holds the views to the figures of the sign-off run on the same layout, whose report is
-# READBACK_REPORT.
+# READBACK_REPORT, at SS and FF. At TT it holds them to a fresh session on READBACK_DEF under the repository's
+# constraints (and to the sign-off figure where the report has one).
 READBACK_REPORT    ?= build/signoff/$(TOP)/report.json
+READBACK_DEF       ?= $(FINAL_DEF)
 READBACK_TOLERANCE ?= 2
 READBACK_DIR       ?= $(BUILD)/readback
 
 views-readback: $(KIT_LIBERTY)
 	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) KIT_VIEWS_SCRIPT=flow/kit_views.tcl \
 	    python3 scripts/views_readback.py --views $(VIEWS_DIR) --design $(TOP) --report $(READBACK_REPORT) \
-	    --work $(READBACK_DIR) --tolerance-ps $(READBACK_TOLERANCE) $(if $(READBACK_SPEF),--spef $(READBACK_SPEF))
+	    --def $(READBACK_DEF) --work $(READBACK_DIR) --tolerance-ps $(READBACK_TOLERANCE) \
+	    $(if $(READBACK_SPEF),--spef $(READBACK_SPEF))
+
+# The timing models against the block's own timing (the views' netlist and parasitics) at SS, TT and FF, port
+# group by port group. A model may ask COMPARE_TOLERANCE ps less than the block and COMPARE_PESSIMISM ps more.
+COMPARE_MODELS     ?= $(VIEWS_DIR)
+COMPARE_CORNERS    ?= SS TT FF
+COMPARE_TOLERANCE  ?= 2
+COMPARE_PESSIMISM  ?= 25
+COMPARE_DIR        ?= $(BUILD)/compare
+
+views-compare: $(KIT_LIBERTY)
+	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) KIT_VIEWS_SCRIPT=flow/kit_views.tcl \
+	    python3 scripts/views_compare.py --views $(VIEWS_DIR) --design $(TOP) --model-dir $(COMPARE_MODELS) \
+	    --corners "$(COMPARE_CORNERS)" --work $(COMPARE_DIR) --tolerance-ps $(COMPARE_TOLERANCE) \
+	    --pessimism-ps $(COMPARE_PESSIMISM) $(if $(COMPARE_SPEF),--spef $(COMPARE_SPEF))
 
 # The committed abstract and timing models in views/ are renewed from the views just built.
 views-renew: $(VIEW_LEF)
@@ -430,7 +447,8 @@ ci: model-test
 
 # Every own script runs, and each one's result is written to own_checks.txt. make signoff-1.0 fails when one of them
 # or the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares
-# the committed ones with them, and the read-back follows it, since it needs that run's figures. make signoff, for the
+# the committed ones with them, and the read-back and the model comparison follow it, since the read-back needs that
+# run's figures. make signoff, for the
 # current release, is in eco/eco.mk.
 OWN_CHECKS ?= floorplan-check trunk-report scan-sim gray-skew vt-share xprop-skips xprop-layout forwarded-clock \
               exceptions idle-power
@@ -460,10 +478,13 @@ signoff-1.0: gds picture
 	$(MAKE) --no-print-directory own-checks || failed="own-checks ($$(sed -n 's/^FAIL //p' $(OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
 	$(MAKE) --no-print-directory $(VIEW_LEF) || failed="$$failed views"; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	if $(MAKE) --no-print-directory views-readback; then result=PASS; else result=FAIL; failed="$$failed views-readback"; fi; \
-	mkdir -p $(CHECK_DIR); echo "$$result views-readback" >> $(OWN_RESULTS); \
+	mkdir -p $(CHECK_DIR); \
+	for check in views-readback views-compare; do \
+	    if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
+	    echo "$$result $$check" >> $(OWN_RESULTS); \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff-1.0 FAILED: $$failed"; exit 1; fi; \
-	echo "make signoff-1.0 passed: every own script, the views' read-back and the sign-off command"
+	echo "make signoff-1.0 passed: every own script, the views' read-back and model comparison, and the sign-off command"
 
 include eco/eco.mk
 

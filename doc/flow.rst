@@ -641,8 +641,8 @@ Shift constraints for release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release 1.1 changes to the constraints are kept as patches in ``eco/patches/``, and ``constraints/`` stays as
-released. ``make build/next/constraints/shift.sdc`` applies them in name order to a copy of both SDC files in
-``build/next/constraints/``.
+released. ``make eco-src`` applies them in name order to a copy in ``build/eco/src/constraints/`` (section Functional
+ECO of release 1.1).
 
 ``eco/patches/20-shift-scan-en.patch`` gives ``scan_en`` the shift budget of the other scan ports (3000 ps max, 0
 min, at the clock's mean arrival) against tx0_clk, tx1_clk and ref_clk, added to its core_clk budget. The SE pins of
@@ -671,6 +671,8 @@ We ran ``scripts/exception_table.py`` in shift on the release layout, on the bas
         --out build/scan_en/exceptions_base --threads 2
     python3 scripts/exception_table.py --def build/scan_en/layout/final.def --root build/next \
         --mode shift=constraints/shift.sdc --out build/scan_en/exceptions_next --threads 2
+
+(``build/next`` held the patched copy in that run; ``make eco-src`` now makes it in ``build/eco/src``.)
 
 .. list-table:: Shift exceptions before and after the patch
    :header-rows: 1
@@ -809,9 +811,10 @@ Read-back
 ~~~~~~~~~
 
 ``make views`` ends with ``make views-readback``. ``scripts/views_readback.py`` starts one OpenSTA session for each
-mode at SS and at FF, which reads the libraries, the hand-off netlist, SPEF and SDC alone. It compares the worst
-setup and hold slack with the figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of a sign-off
-report. The worst slack is OpenSTA's over every late check (setup, recovery, outputs, path delays) and every early
+mode at SS, TT and FF, which reads the libraries, the hand-off netlist, SPEF and SDC alone. At SS and FF it compares
+the worst setup and hold slack with the figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of
+a sign-off report. At TT it compares them with a fresh session on ``READBACK_DEF`` under the committed constraints,
+and with the report's TT figure where there is one (note Own sign-off scripts, section Read-back at TT). The worst slack is OpenSTA's over every late check (setup, recovery, outputs, path delays) and every early
 check, which is what these figures hold. The check fails when a figure differs by more than 2 ps, when a figure or a
 session is missing, or when the report was made on another final DEF (its SHA-256 against the one in the hand-off
 SDC). It also loads each timing model and fails unless the model has clock-to-output, setup and hold arcs.
@@ -827,6 +830,8 @@ SDC). It also loads each timing model and fails unless the model has clock-to-ou
      - 2 ps
    * - ``READBACK_SPEF``
      - the views' SPEF
+   * - ``READBACK_DEF``
+     - the final DEF, read by the fresh sessions at TT
 
 The tolerance is about twice the largest difference that one reference pin for each clock gives on this layout.
 
@@ -868,8 +873,9 @@ just built (Liberty figures within 1%). Each file's first line names ``make view
 layout will still change, so after every change of the final layout we run ``make views-renew``, which builds the
 views and copies them into ``views/``, and commit them with the layout change.
 
-The timing models leave out the path exceptions with ``-through`` or ``-to`` (the Gray bus bounds), so they can be
-tighter than the block.
+The timing models leave out the path exceptions with ``-through`` or ``-to`` and the path delay bounds.
+``make views-compare`` holds each model to the block's own timing, port by port, and the note Integration of
+harwich_dss (section Timing models against the block) gives the result and which lost exceptions reach a port.
 
 Floorplan check
 ---------------

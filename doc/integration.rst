@@ -253,11 +253,233 @@ just built.
      - routed database
 
 ``make views`` rebuilds them from a clean checkout through the whole flow, and reads them back: the netlist, SPEF
-and constraints of each mode must give sign-off's worst setup and hold slack at SS and FF within 2 ps, and each
-timing model must load with its port arcs. The timing models leave out the Gray bus bounds (path exceptions with
-``-through`` or ``-to``), so they can be tighter than the block. The kit's clock gate cells pass no clock in shift
-mode unless the ``when`` condition of their clock arcs is removed from a run-time copy of the sequential libraries,
-as the Implementation flow note (section Hand-off views) describes.
+and constraints of each mode must give sign-off's worst setup and hold slack at SS and FF within 2 ps, and at TT the
+slack of a fresh session on the routed DEF under the committed constraints within the same 2 ps. Each timing model
+must load with its port arcs. The kit's clock gate cells pass no clock in shift mode unless the ``when`` condition
+of their clock arcs is removed from a run-time copy of the sequential libraries, as the Implementation flow note
+(section Hand-off views) describes.
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` holds each timing model to the block's own timing at its corner. The block is the hand-off
+netlist with the hand-off SPEF, timed by OpenSTA under ``views.sdc``, the constraints that the models were written
+from. The model is instantiated alone in a wrapper and timed by the same timer with the same clocks, load and
+derates, as a chip that derates the block like its own cells would time it. For each input we take the setup and
+hold requirement at the pin against its clock (data delay from the pin, less the capture clock latency, plus the
+register's check), and for each output the delay from the clock edge at the clock pin, late and early. The note
+Own sign-off scripts (section Timing models against the block) gives the method and the tolerance.
+
+The table gives, for each group of ports, the worst figure of the model and of the block and the largest
+difference (model minus block) with the port where it occurs. A positive difference on setup, hold or a late
+clock-to-output delay means that the model asks more than the block. The figures come from ``make views-compare``
+on the release layout (final DEF with SHA-256 ``b0b9cef7...``, the views of the release build).
+
+.. list-table:: Timing models against the block, ps
+   :header-rows: 1
+
+   * - Ports
+     - Figure
+     - SS model / block
+     - SS diff
+     - TT model / block
+     - TT diff
+     - FF model / block
+     - FF diff
+   * - west inputs (246)
+     - setup
+     - 381.86 / 376.19
+     - +10.41 (``fetch_rsp_data[65]``)
+     - 259.68 / 255.59
+     - +5.44 (``desc_data[60]``)
+     - 196.19 / 192.72
+     - +5.07 (``desc_data[61]``)
+   * - west inputs
+     - hold
+     - 121.50 / 119.60
+     - +18.67 (``fetch_rsp_data[55]``)
+     - 107.11 / 106.81
+     - +13.21 (``fetch_rsp_data[122]``)
+     - 112.30 / 112.40
+     - +10.07 (``fetch_rsp_data[122]``)
+   * - west outputs (41)
+     - late
+     - 796.46 / 795.93
+     - +0.52 (``desc_ready``)
+     - 573.67 / 573.50
+     - +0.48 (``fetch_req_valid``)
+     - 449.13 / 435.09
+     - +14.05 (``desc_ready``)
+   * - west outputs
+     - early
+     - 348.74 / 349.11
+     - -0.50 (``fetch_req_channel``)
+     - 255.36 / 255.53
+     - -0.37 (``fetch_req_length[3]``)
+     - 203.72 / 203.85
+     - -0.32 (``gate_req_ready``)
+   * - ``desc_valid`` to ``desc_ready``
+     - late, early
+     - 95.48 / 95.39, 72.38 / 72.38
+     - +0.09, -0.01
+     - 68.48 / 68.32, 54.05 / 54.04
+     - +0.16, +0.01
+     - 54.18 / 54.08, 43.74 / 43.74
+     - +0.10, 0.00
+   * - channel outputs (144)
+     - late
+     - 341.57 / 341.13
+     - +0.50 (``ch0_txd[50]``)
+     - 236.16 / 235.80
+     - +0.37 (``ch0_txd[60]``)
+     - 177.25 / 177.10
+     - +0.16 (``ch0_txc[1]``)
+   * - channel outputs
+     - early
+     - 244.71 / 244.71
+     - -0.06 (``ch0_txd[54]``)
+     - 173.38 / 173.36
+     - -0.07 (``ch0_txd[53]``)
+     - 133.44 / 133.44
+     - -0.05 (``ch0_txd[56]``)
+   * - AXI inputs (61)
+     - setup
+     - 167.98 / 167.58
+     - +5.95 (``axi_bready``)
+     - 93.01 / 93.01
+     - +3.87 (``axi_bready``)
+     - 53.82 / 53.65
+     - +2.93 (``axi_bready``)
+   * - AXI inputs
+     - hold
+     - 142.18 / 141.74
+     - +16.19 (``axi_rready``)
+     - 120.18 / 119.99
+     - +9.44 (``axi_rready``)
+     - 109.65 / 109.53
+     - +5.53 (``axi_rready``)
+   * - AXI outputs (41)
+     - late
+     - 701.84 / 701.76
+     - +0.37 (``axi_rvalid``)
+     - 487.69 / 487.83
+     - +0.43 (``axi_rdata[3]``)
+     - 368.25 / 368.21
+     - +0.38 (``axi_rdata[20]``)
+   * - AXI outputs
+     - early
+     - 355.99 / 356.13
+     - -0.47 (``axi_rdata[3]``)
+     - 258.46 / 258.50
+     - -0.22 (``axi_rdata[29]``)
+     - 204.87 / 204.87
+     - -0.16 (``axi_rdata[21]``)
+   * - ``axi_clk_out``
+     - late, early
+     - 274.37 / 274.13, 227.92 / 228.07
+     - +0.24, -0.15
+     - 208.57 / 208.52, 176.01 / 176.03
+     - +0.05, -0.02
+     - 174.47 / 174.25, 148.28 / 148.37
+     - +0.22, -0.09
+   * - resets (5)
+     - setup
+     - 1.93 / 1.95
+     - +0.11 (``axi_rst_n``)
+     - -7.66 / -7.64
+     - -0.03 (``tx1_rst_n``)
+     - -14.56 / -14.55
+     - +0.03 (``core_rst_n``)
+   * - ``scan_in``, ``scan_en`` (13)
+     - setup
+     - 247.05 / 247.85
+     - -0.80 (``scan_en``)
+     - 175.19 / 175.57
+     - -0.38 (``scan_en``)
+     - 137.76 / 138.06
+     - -0.30 (``scan_en``)
+   * - ``scan_in``, ``scan_en``
+     - hold
+     - 152.10 / 152.19
+     - -0.09 (``scan_in[5]``)
+     - 119.50 / 119.48
+     - +0.09 (``scan_in[1]``)
+     - 105.48 / 105.44
+     - -0.10 (``scan_in[3]``)
+   * - ``scan_out`` (12)
+     - late
+     - 545.34 / 545.17
+     - +0.30 (``scan_out[9]``)
+     - 393.01 / 392.76
+     - +0.32 (``scan_out[9]``)
+     - 310.38 / 310.22
+     - +0.31 (``scan_out[0]``)
+   * - ``scan_out``
+     - early
+     - 304.46 / 304.61
+     - -0.30 (``scan_out[2]``)
+     - 218.96 / 219.04
+     - -0.14 (``scan_out[4]``)
+     - 173.27 / 173.36
+     - -0.23 (``scan_out[3]``)
+
+Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 0.6 ps, except ``desc_ready`` at FF.
+The models ask more than the block on the input setup and hold of the west and AXI ports, by up to 18.7 ps at SS,
+and on ``desc_ready`` at FF by 14.1 ps. No model figure asks less than the block by more than 0.8 ps. The
+differences on the inputs all lie on the safe side. They most likely come from the router's own delay calculation
+in the model writer, which we can't inspect. 24 signal pins have no arc: 23 inputs that nothing inside loads (``desc_data[0..3]``, for example)
+or outputs tied to a constant (``fetch_req_address[0..3]``), and ``test_mode``, which the functional constraints
+hold at 0. The block has no timed path through any of them.
+
+The chip must take these points into account when it times the block with the models:
+
+- The clock-to-output arcs carry no derate, while the setup and hold arcs hold the block's derates. Timed without
+  derates, the late AXI output delays of the slow model read 668.42 ps against the block's 701.76 ps (5% less),
+  while its setup and hold figures matched the derated block. The chip must derate the block's cell delays as the
+  block does (``-early 0.95 -late 1.05 -cell_delay``) and must not derate its checks. The table was made that way.
+- The clocks must be propagated at the block's clock pins. With ideal clocks OpenSTA takes the model's clock tree
+  latency (its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs) out of every clock-to-output delay, which
+  then reads about 254 ps short at SS.
+- The models are written in the functional mode only. Shift mode has no model.
+
+Exceptions that the models lose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router writes the models from ``views.sdc`` and warns that it leaves out path exceptions with ``-through`` or
+``-to``. The models have no way to hold a path delay bound either, because a port arc counts from a clock edge at
+the block's pin. The comparison therefore also times the block with ``views.sdc`` less the 16 exceptions that the
+models cannot hold, with each input launched by every port clock and no crossing between clock trees, and the
+models must match that timing within the tolerance. Against ``views.sdc`` itself the result is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception in ``views.sdc``
+     - Reaches a port path
+     - In the models
+   * - three Gray bus bounds (``set_max_delay 600 -to`` the first synchronizer stages)
+     - no: the bounds end at synchronizer flops, which are in no scan chain and take no port
+     - nothing lost
+   * - bounds of the crossings (``set_max_delay -from`` a clock ``-to`` another) and their ``set_false_path
+       -hold``
+     - yes: ``scan_en`` (input delay on core_clk) drives the scan enable of the tx0_clk, tx1_clk and ref_clk
+       registers
+     - setup and hold arcs of ``scan_en`` against ``tx0_clk``, ``tx1_clk`` and ``ref_clk``, where the hand-off
+       timing has a 1.25 ns bound that ignores clock latency and no hold check
+   * - ``set_max_delay -ignore_clock_latency`` from each reset port
+     - yes: the recovery paths into the reset synchronizers, and the paths into the test input of the reset bypass
+       muxes (``u_clock_reset.u_bypass_*.u_mux/A2``), which ``test_mode`` at 0 cuts
+     - one setup arc per reset port, the recovery check at its synchronizers against its clock pin, without the
+       bound
+   * - ``set_false_path -hold -from`` each reset port
+     - yes
+     - kept: the reset ports have no hold arc, as in the block
+
+The lost exceptions make the ``scan_en`` arcs stricter than the hand-off timing, and ``scan_en`` is static in
+operation. The reset arcs time the release of each reset at its synchronizers, which is the check that matters in
+operation, while the hand-off bound of one clock period from the pin is not in the models. The chip must apply that
+bound to the reset ports itself if it wants it. ``make views-compare`` lists the 18 port figures where the hand-off
+constraints differ from the models in this way, at every corner.
 
 Release 1.1
 -----------
@@ -314,3 +536,4 @@ What rests on estimates
 - The macros' powers are fixed figures, so power and static drop are estimates.
 - Power comes from activity of a testbench run on the routed netlist without cell delays.
 - The timing models are written from the routed block with its extracted parasitics and hold only the port arcs.
+  Their input setup and hold arcs ask up to 18.7 ps more than the block (section Timing models against the block).

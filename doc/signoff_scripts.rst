@@ -38,8 +38,9 @@ is missing.
 
 ``make signoff`` also runs the floorplan check, the trunk report, the four-state reset simulation on the
 synthesized and on the routed netlist (``make xprop-skips``, ``make xprop-layout``), the forwarded clock check
-(``make forwarded-clock``), the exception count (``make exceptions``) and the read-back of the hand-off views
-(``views-readback``). They are described in the Implementation flow note and the specification. Every one of them is
+(``make forwarded-clock``), the exception count (``make exceptions``), the read-back of the hand-off views
+(``views-readback``) and the comparison of the timing models with the block (``views-compare``, below). The others
+are described in the Implementation flow note and the specification. Every one of them is
 run, and each writes PASS or FAIL to ``build/checks/own_checks.txt``. ``make signoff`` fails when any of them or the
 sign-off command fails, and names each failure (run S5, ``runs/r09_signoff_exit.rst``).
 
@@ -263,6 +264,101 @@ the two windows and are not part of the ratio.
      - 1.875
      - 6.514
 
+Timing models against the block
+-------------------------------
+
+``make views-compare`` (``scripts/views_compare.py`` and ``scripts/views_compare.tcl``) holds each hand-off timing
+model to the block it was written from. Three OpenSTA sessions run for each of SS, TT and FF, at most four at a
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Reads
+     - Role
+   * - model
+     - the model alone, in a wrapper whose ports carry the pins' names; clocks, load and global derates of
+       ``views.sdc``; propagated clocks
+     - the figures of the model
+   * - model paths
+     - the views' netlist and SPEF; ``views.sdc`` less the 16 exceptions that a model can't hold, with every data
+       input launched by each port clock and every crossing between clock trees false
+     - the block figures that the model must match
+   * - hand-off
+     - the views' netlist and SPEF under ``views.sdc`` as written
+     - the hand-off column, and the list of port figures that the hand-off constraints hold otherwise
+
+For an input, setup is the data delay from the pin to the register less the capture clock latency plus the
+register's setup time, and hold is the latency less the delay plus the hold time. These are the figures of a
+Liberty constraint arc, without uncertainty. The worst over the registers that the input reaches is taken for each
+capture clock, and the model and the block must list the same clocks (a generated clock counts as its master). For
+an output, the late and early delays are taken from the launching clock edge at the clock pin. ``desc_valid`` to
+``desc_ready`` is compared as a feedthrough, and ``axi_clk_out`` as the arrival of its clock at the pin, because it
+carries no data path in the block. Path arrivals count from the launch edge of the first period, so a path
+launched one core_clk period before an axi_clk capture gives the same figure as the others.
+
+Ports are grouped as west inputs and outputs, channel outputs, AXI inputs and outputs, ``axi_clk_out``, resets,
+scan inputs and scan outputs. The script prints a table for each corner with the worst model and block figure of
+each group and its largest difference with the port, and the same against the hand-off timing. It fails when:
+
+- a model figure is optimistic against the model-paths block by more than ``COMPARE_TOLERANCE`` (2 ps), or
+  pessimistic by more than ``COMPARE_PESSIMISM`` (25 ps), optimistic meaning a smaller setup, hold or late delay
+  or a larger early delay;
+- a signal pin of the LEF has no arc in the model, unless the block has no timed path through it either (an
+  unloaded input, a tied output, or ``test_mode`` under case analysis, each listed with the cells on its net);
+- a figure exists on one side only, or the two sides list different clocks;
+- a session fails, a section (clocks, inputs, outputs) is missing, a line is not understood, or a port falls in
+  no group.
+
+The optimistic tolerance is the read-back's 2 ps. Where both timers calculate the same delays (every clock-to-output
+delay, the feedthrough and ``axi_clk_out``) the release models agree within 0.6 ps at every corner, so 2 ps leaves
+room for table interpolation only. The pessimistic tolerance is looser because the models ask more than OpenSTA
+on the input data paths, by up to 18.7 ps on hold and 10.4 ps on setup at SS, always on the safe side, most likely
+from the router's own delay calculation in the model writer. We set 25 ps after seeing these figures, which is 2%
+of the core_clk period. A chip that times the block with the models loses at most that much of its margin at an
+input, and no sign-off escape follows from it.
+
+On the release layout ``make views-compare`` passed at all three corners (``views_compare: PASS``, 7.4 minutes on
+four threads). The model asked at most 0.80 ps less than the block (``scan_en`` setup at SS) and at most 18.67 ps
+more (``fetch_rsp_data[55]`` hold at SS). The note Integration of harwich_dss (section Timing models against the
+block) gives the table for each group and the exceptions that the models lose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``VIEWS_DIR``
+     - ``build/views``, the netlist, SPEF, ``views.sdc`` and LEF of the block
+   * - ``COMPARE_MODELS``
+     - ``VIEWS_DIR``, the folder of ``harwich_dss_slow.lib``, ``_typ.lib`` and ``_fast.lib``
+   * - ``COMPARE_SPEF``
+     - the views' SPEF
+   * - ``COMPARE_CORNERS``
+     - ``SS TT FF``
+   * - ``COMPARE_TOLERANCE``, ``COMPARE_PESSIMISM``
+     - 2 ps and 25 ps
+
+Read-back at TT
+~~~~~~~~~~~~~~~
+
+``make views-readback`` now reads the views back at TT as well. At SS and FF the slack is held to the sign-off
+report. At TT it is held to a fresh session: OpenROAD reads ``READBACK_DEF`` (the final DEF by default) with the
+kit's abstracts and the slow, typical and fast libraries, extracts the parasitics anew, sources the committed
+constraints of the mode (``scripts/views_fresh.tcl``) and writes the netlist, SPEF and constraints, which OpenSTA
+then times at TT like the views. The fresh slack must agree within the same 2 ps, and the DEF must be the one whose
+digest the hand-off constraints carry. Where the sign-off report has a TT figure, the read-back is held to it too.
+
+The fresh session is timed by OpenSTA and not by OpenROAD's own timer, because the two disagree on this layout. In
+OpenROAD the capture latency of the generated axi_clk at ``u_axi.rdata[29]`` at TT was 226.05 ps with no
+reconvergence credit, against 190.07 ps and 9.77 ps of credit in OpenSTA, so the worst hold of the func mode read
+-8.81 ps in OpenROAD and 30.57 ps in OpenSTA. OpenSTA's figure is the sign-off one.
+
+On the release layout the read-back passed (``views_readback: PASS``). At TT both modes' setup and hold agreed with
+the fresh session and with the sign-off report to 0.00 ps. At SS and FF the differences from sign-off were at most
+1.27 ps.
+
 Seen to fail
 ------------
 
@@ -301,6 +397,23 @@ Each script was run once on a bad input of its own kind. The input copies lie un
        count that leaves out all but ``DFFHQNx1`` (``XPROP_FLOPS``)
      - the target stops before the simulation, fails on "no register of the reset list found in the netlist", and
        fails on "10352 registers probed against 10324 flip-flops in the netlist"
+   * - ``views-compare``
+     - a copy of the slow model (``COMPARE_MODELS``, ``COMPARE_CORNERS=SS``) with the setup tables of
+       ``desc_valid`` scaled by 0.95 and the timing groups of ``scan_out[3]`` removed
+     - ``desc_valid setup: model 362.77 ps, block 376.19 ps``, ``port scan_out[3] of the LEF has no arc in the
+       model`` and no model figure for it, exit 2
+   * - ``views-compare``
+     - the sessions started without ``KIT_VIEWS_SCRIPT`` (before the make target set it)
+     - each block session failed, ``no input section``, ``no output section``, and every port reported without a
+       block figure
+   * - ``views-readback``
+     - the views' SPEF with every capacitance scaled by 1.3 (``READBACK_SPEF``)
+     - func SS setup 26.34 ps and shift FF setup 2.78 ps from sign-off, exit 2. At TT the slack moved by at most
+       1.79 ps, within the tolerance, so this input does not show the TT check failing
+   * - ``views-readback``
+     - the views' SPEF with every capacitance and resistance scaled by 3
+     - at TT, ``func TT setup: -0.178955 ns read back, 0.090469 ns in the fresh timing`` and the same against the
+       report, every TT figure of both modes off by 64.7 to 269.4 ps, exit 2
 
 Scan enable timing
 ------------------
@@ -315,9 +428,9 @@ negative, when a flop's ``SE`` pin belongs to no listed domain or to two, or whe
 
 ``make scan-en-check`` runs it at SS and then at FF, one session each, and fails if either does. ``SCAN_EN_DEF``
 and ``SCAN_EN_SPEF`` default to ``6_final`` of the layout, and ``SCAN_EN_SDC`` to the patched copy of the shift
-constraints in ``build/next/constraints/`` (Implementation flow note, section Shift constraints for release 1.1). Each
-pin's slacks are written to ``build/checks/scan_en/se_pins_SS.tsv`` and ``_FF.tsv``. The target is not part of
-``make signoff``.
+constraints (``CONSTRAINTS_DIR``; ``build/eco/src/constraints/`` in release 1.1's checks, Implementation flow note,
+section Shift constraints for release 1.1). Each pin's slacks are written to ``se_pins_SS.tsv`` and ``_FF.tsv`` in the
+check folder. Release 1.1's ``make signoff`` runs it on the ECO layout with the patched copy.
 
 We ran it on the release layout (``final.def`` and ``6_final.spef``, copied to ``build/scan_en/layout/``),
 on the base shift constraints and on the patched copy:
@@ -372,6 +485,7 @@ The core_clk figures are the same on both files. No pin misses, so the layout EC
 The check does not show that the added budgets leave the other domains' pins alone. That rests on the three false
 paths of the patch, and on the exception counts in the Implementation flow note.
 
+
 Open points
 -----------
 
@@ -392,5 +506,12 @@ Open points
 - The probe takes the RTL name from the instance name up to the ``$_`` suffix that synthesis appends. A register
   renamed another way drops out of the check without a message, and only a list that matches no register at all
   fails.
+- The model comparison reads the models through OpenSTA, as a chip would, and not the tables themselves. A table
+  entry away from the operating point (zero input slew, 10 fF load) can be wrong without a failure. The models'
+  arcs are compared only in the functional mode, and against the views' netlist and SPEF, not a fresh extraction.
+- The pessimistic tolerance of 25 ps was set after seeing the release's figures. A model that asks up to 25 ps
+  more than the block at an input passes.
+- The hand-off figures of port paths under a path delay bound are listed, not checked, because their clocked
+  figure is not what the bound asks.
 - Not measured here: early arrivals on the Gray buses (the crossings have no hold check), glitch power, power at
   other corners, scan capture and test coverage.

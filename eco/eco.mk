@@ -245,10 +245,12 @@ signoff: eco-gds eco-picture
 	if $(MAKE) --no-print-directory $(ECO_CHECK_VARS) READBACK_REPORT=$(ECO_SIGNOFF_DIR)/report.json views-readback; \
 	then result=PASS; else result=FAIL; failed="$$failed views-readback"; fi; \
 	echo "$$result views-readback" >> $(ECO_OWN_RESULTS); \
+	if $(MAKE) --no-print-directory $(ECO_CHECK_VARS) views-compare; then result=PASS; else result=FAIL; failed="$$failed views-compare"; fi; \
+	echo "$$result views-compare" >> $(ECO_OWN_RESULTS); \
 	if $(MAKE) --no-print-directory eco-port-compare; then result=PASS; else result=FAIL; failed="$$failed eco-port-compare"; fi; \
 	echo "$$result eco-port-compare" >> $(ECO_OWN_RESULTS); \
 	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
-	echo "make signoff passed: release 1.1, every own script, the views' read-back, the port comparison and the sign-off command"
+	echo "make signoff passed: release 1.1, every own script, the views' read-back and model comparison, the port comparison and the sign-off command"
 
 # COMMITTED FILES FROM THE ECO
 # The [frozen] table and goals (eco/frozen.toml) and the 1.1 views (eco/views) are renewed from a run of the ECO and

@@ -9,6 +9,7 @@ import os
 import sys
 
 GROUPS = [("west", ["desc_*", "fetch_*", "gate_*"]), ("channels", ["ch0_*", "ch1_*"]), ("axi_clk_out", ["axi_clk_out"]),
+          ("clock ports", ["core_clk", "tx0_clk", "tx1_clk", "ref_clk"]),
           ("axi", ["axi_*"]), ("resets", ["*_rst_n"]), ("scan", ["scan_*", "test_mode"])]
 
 

@@ -5,10 +5,10 @@ set mode $::env(READBACK_MODE)
 set corner $::env(READBACK_CORNER)
 
 foreach library [kit_liberty $corner] { read_liberty $library }
-read_verilog $views/$design.v
+read_verilog [expr {[info exists ::env(READBACK_NETLIST)] ? $::env(READBACK_NETLIST) : "$views/$design.v"}]
 link_design $design
 read_spef $::env(READBACK_SPEF)
-read_sdc $views/${design}_$mode.sdc
+read_sdc [expr {[info exists ::env(READBACK_SDC)] ? $::env(READBACK_SDC) : "$views/${design}_$mode.sdc"}]
 
 # Ties and unconnected outputs have no wires, about 1% of the drivers. Many more mean that the SPEF belongs to
 # another netlist.
