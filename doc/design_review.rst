@@ -303,8 +303,11 @@ of that change, and the findings R1 to R6 in the review of release 1.0. Each row
        new none), the bench and gatesim of runs S8 and S9
    * - R2
      - The timing models were loaded and their arcs counted, never compared with the block.
-     - (see the hand-off views' comparison)
-     - ``make views-compare``
+     - ``make views-compare`` times each model alone and the views' netlist and SPEF under the same constraints at SS,
+       TT and FF, port group by port group, and lists the exceptions a model loses and whether any reaches a port path
+       (integration notes, section Hand-off views). The read-back gains TT against a fresh session on the routed DEF.
+     - ``make views-compare`` and ``views-readback`` in ``make signoff`` (release 1.0 views: 0.80 ps optimistic at
+       most; runs S8 and S9 on the 1.1 views)
    * - R3
      - The four-state reset bench passed with the tx0 or ref reset skipped.
      - The bench now fails when any register that the RTL resets is unknown at the end; each of the five resets left

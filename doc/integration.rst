@@ -521,12 +521,20 @@ ECO of release 1.1). For the chip:
      - 139
      - 139
 
-- Port timing: PORT_DIFF_PLACEHOLDER
+- Port timing: the port budgets and clocks are release 1.0's. ``make eco-port-diff`` reads every port's worst setup
+  and hold slack of both layouts as sign-off reads them (release 1.0 under its own constraints, 1.1 under its patched
+  ones). The worst slack of each port group moves by under 3 ps in every mode and corner, for example the west ports'
+  setup at SS from +42.1 to +41.7 ps and their hold at FF from +20.5 to +21.3 ps, and ``axi_clk_out``'s shift output
+  hold at FF from +11.0 to +10.8 ps. Single ports move more where the ECO rerouted them or their logic: the largest
+  are ``axi_awaddr[10]`` hold at SS (+26.7 ps, func), ``scan_out[6]`` (up to -24.7 ps of a 6.2 ns setup slack in shift)
+  and ``axi_rvalid`` setup at SS (-20.4 ps of 710 ps). The list is ``build/eco/work/port_slack_diff.txt``; run S8.
 - East edge: release 1.0 ran ``tx0_clk``, ``tx1_clk`` and 16 channel outputs on M5 within 0.4 um of the east edge.
-  Release 1.1 routes them clear, so that no M5 of the block lies within 0.4 um of that edge. M3 jogs and M4 stubs to
-  the channel output pins still come within EDGE_PLACEHOLDER of the edge. Until a full layout keeps a strip clear, the
-  chip keeps its own wires and an abutting block's wires on M2 to M5 at least the layer's minimum spacing plus 0.1 um
-  from the block's east edge, and does not abut another block's routed edge directly against it.
+  Release 1.1 routes them clear, so that no M5 of the block lies within 0.4 um of that edge (``tx1_clk`` now leaves
+  its pin on M4 and rises to M5 0.5 um inside). The M3 jogs of 119 channel output nets and the M4 of three of them
+  still reach within 0.045 um of the edge (wire centre; their shapes within 0.033 um), as in release 1.0 (run S8,
+  ``make eco-edge-report``). Until a full layout keeps a strip clear, the chip keeps every shape of its own and of an
+  abutting block on M2 to M5 at least 0.1 um outside the block's east edge, which covers the technology LEF's spacing
+  on those layers (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.031 um end to end).
 
 What rests on estimates
 -----------------------
