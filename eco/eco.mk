@@ -158,12 +158,13 @@ cat $(addprefix $(2)/,func_SS.txt func_FF.txt shift_SS.txt shift_FF.txt)
 touch $(2)/done
 endef
 
-$(ECO_WORK)/measure_routed/done: $(ECO_RESULTS)/eco_routed.def $(KIT_LIBERTY) eco/eco_measure.tcl
+$(ECO_WORK)/measure_routed/done: $(ECO_RESULTS)/eco_routed.def $(KIT_LIBERTY) eco/eco_measure.tcl $(ECO_SRC)/applied
 	$(call eco_measure,$(ECO_RESULTS)/eco_routed.def,$(ECO_WORK)/measure_routed)
 
 # REPAIR
 # The margin is written into the stamp by hand: a target-specific setting would reach every stage behind this one.
-$(ECO_WORK)/repair.sha: $(ECO_RESULTS)/eco_routed.def $(ECO_WORK)/measure_routed/done eco/eco_repair.tcl FORCE
+$(ECO_WORK)/repair.sha: $(ECO_RESULTS)/eco_routed.def $(ECO_WORK)/measure_routed/done eco/eco_repair.tcl \
+                        $(ECO_SRC)/constraints/func.sdc $(ECO_SRC)/constraints/shift.sdc FORCE
 	@{ sha256sum $(filter-out FORCE,$^); echo 'ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -191,7 +192,7 @@ $(ECO_FINAL): $(ECO_RESULTS)/eco_repaired.odb
 eco-gds: $(ECO_FINAL)
 
 # TIMING OF THE FINAL LAYOUT, as sign-off reads it, for the port comparison
-$(ECO_WORK)/measure_final/done: $(ECO_FINAL) $(KIT_LIBERTY)
+$(ECO_WORK)/measure_final/done: $(ECO_FINAL) $(KIT_LIBERTY) $(ECO_SRC)/applied
 	$(call eco_measure,$(ECO_FINAL),$(ECO_WORK)/measure_final)
 
 eco-measure: $(ECO_WORK)/measure_final/done

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Port slacks of the layout ECO's timing sessions against the sign-off run's, on the same layout.
 
-For every mode and corner that both have, each path that sign-off lists with a port at one end (an output port as
-endpoint, or an input port as startpoint) is looked up by its endpoint and check in the ECO's timing
-(eco/eco_measure.tcl), and the two worst slacks must agree within the tolerance. A missing report, a mode or corner
+For every mode and corner that both have, each endpoint for which sign-off lists a path with a port at one end (an
+output port as endpoint, or an input port as startpoint) is looked up by its endpoint and check in the ECO's timing
+(eco/eco_measure.tcl), and the worst slacks of the two at that endpoint must agree within the tolerance. A missing report, a mode or corner
 without port paths, or an endpoint that the ECO's timing lacks fails.
 """
 import argparse
@@ -68,14 +68,23 @@ def main():
             rows, ports = read_signoff(signoff_path)
             if not ports:
                 raise SystemExit(f"port_slack_compare: {signoff_path} lists no ports")
+            # Sign-off lists one row for each kind of check at an endpoint (an output has a setup row and an output
+            # setup row, say); the ECO's timing keeps the worst of all, so sign-off's rows are taken the same way.
+            signoff_worst = {}
+            with_port = set()
+            for delay, kind, slack, endpoint, start in rows:
+                check = "setup" if delay == "max" else "hold"
+                key = (check, endpoint)
+                if key not in signoff_worst or slack < signoff_worst[key][0]:
+                    signoff_worst[key] = (slack, start)
+                if endpoint in ports or start in ports:
+                    with_port.add(key)
             compared = 0
             worst = (0.0, "")
             missing = []
-            for delay, kind, slack, endpoint, start in rows:
-                if endpoint not in ports and start not in ports:
-                    continue
-                check = "setup" if delay == "max" else "hold"
-                key = (check, endpoint)
+            for key in sorted(with_port):
+                check, endpoint = key
+                slack, start = signoff_worst[key]
                 if key not in ours:
                     missing.append(f"{check} {endpoint}")
                     continue

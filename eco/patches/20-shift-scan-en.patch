@@ -1,6 +1,14 @@
+Release 1.1, shift constraints: scan_en budgeted against every clock that shifts a chain (review finding on the SE pins).
+Reason: scan_en had an input delay against core_clk only, so the SE pins of the tx0_clk, tx1_clk and ref_clk flops
+lay under the core_clk crossing exceptions and had no hold check. Each chain's clock now times its own SE pins both
+ways; into the other domains each added budget is bounded by one shift period with no hold check, as the crossings
+of the test mode are.
+Applied by make (patch -p1) to the copy under build/eco/src.
+
+diff -ruN a/constraints/shift.sdc b/constraints/shift.sdc
 --- a/constraints/shift.sdc
 +++ b/constraints/shift.sdc
-@@ -58,6 +58,23 @@
+@@ -58,6 +58,26 @@
  set_output_delay {*}$ref_outside -max 3000 [get_ports {scan_out[11]}]
  set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[11]}]
  
@@ -15,11 +23,14 @@
 +set_input_delay {*}$ref_outside -max 3000 -add_delay [get_ports scan_en]
 +set_input_delay {*}$ref_outside -min 0 -add_delay [get_ports scan_en]
 +
-+# Each added budget holds at the flops of its own clock only. The tester times scan_en against each clock at that
-+# clock's flops, so a path from one of these budgets into another domain is no crossing of the chip and is cut.
-+set_false_path -from [get_clocks tx0_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx1_clk ref_clk}] ;# tx0_clk budget, other domains
-+set_false_path -from [get_clocks tx1_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx0_clk ref_clk}] ;# tx1_clk budget, other domains
-+set_false_path -from [get_clocks ref_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx0_clk tx1_clk}] ;# ref_clk budget, other domains
++# Each added budget is the tester's timing at the flops of its own clock. Into the other domains it is bounded by one
++# shift period and has no hold check, as every crossing of the test mode is.
++set_max_delay -ignore_clock_latency 10000 -from [get_clocks tx0_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx1_clk ref_clk}]
++set_false_path -hold -from [get_clocks tx0_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx1_clk ref_clk}] ;# tx0_clk budget, other domains, no hold
++set_max_delay -ignore_clock_latency 10000 -from [get_clocks tx1_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx0_clk ref_clk}]
++set_false_path -hold -from [get_clocks tx1_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx0_clk ref_clk}] ;# tx1_clk budget, other domains, no hold
++set_max_delay -ignore_clock_latency 10000 -from [get_clocks ref_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx0_clk tx1_clk}]
++set_false_path -hold -from [get_clocks ref_clk] -through [get_ports scan_en] -to [get_clocks {core_clk tx0_clk tx1_clk}] ;# ref_clk budget, other domains, no hold
 +
  # CROSSINGS
  # The synchronizer flops stay out of the chains and keep sampling the other domain while the chains shift. In
