@@ -648,8 +648,14 @@ ECO of release 1.1).
 min, at the clock's mean arrival) against tx0_clk, tx1_clk and ref_clk, added to its core_clk budget. The SE pins of
 each domain are then timed for setup and hold against their own clock. Each added budget applies only at the flops of
 its own clock, because the tester times ``scan_en`` against each clock at that clock's flops. Its paths into the other
-three domains are cut by a false path, one for each added budget. The core_clk budget still reaches the other domains
-through the core_clk crossing, as before.
+three domains are bounded by one shift period with no hold check, as every crossing of the test mode is: one
+``set_max_delay -ignore_clock_latency`` and one ``set_false_path -hold`` for each added budget. The core_clk budget
+still reaches the other domains through the core_clk crossing, as before.
+
+A first version cut those paths with plain false paths. The table and the counts below come from it. Sign-off's
+``constrained`` check failed it in run S8, because a false path leaves a crossing without a bound (tx0_clk, tx1_clk
+and ref_clk into the other domains, at 9,009, 494, 139 and 494 SE pins). The bounded form replaced it before run S9;
+it covers the same endpoints.
 
 .. list-table:: Exceptions added by the patch
    :header-rows: 1
@@ -658,10 +664,15 @@ through the core_clk crossing, as before.
      - Lines, shift
      - Endpoints
      - Reason
-   * - tx0_clk, tx1_clk and ref_clk budgets of ``scan_en`` into the other domains, false path
+   * - tx0_clk, tx1_clk and ref_clk budgets of ``scan_en`` into the other domains, false path (first version)
      - 74, 75, 76
      - 9,567, 9,567, 9,921
      - each budget is the tester's timing at the flops of its own clock only
+   * - the same, bounded by one shift period and without hold check (``set_max_delay -ignore_clock_latency 10000``
+       and ``set_false_path -hold``, version of run S9)
+     - 74 to 79
+     - the same endpoints
+     - as above; bounded like every crossing of the test mode
 
 We ran ``scripts/exception_table.py`` in shift on the release layout, on the base file and on the patched copy:
 

@@ -157,7 +157,20 @@ The timing cases pass on the synthesized and on the final netlist from three ran
 (``gatesim_timing2``). In an earlier run of the same kind (``gatesim_timing1``), ``order`` failed once on the final
 netlist from random start 2 with "three frames in a row read for channel 0 while both channels had work". The bench
 without the timing cases fails the same way on that build and start, so the cause lies in the random power-up state
-and not in the new cases. It did not recur in ``gatesim_timing2``, and we have not found its cause.
+and not in the new cases. It did not recur in ``gatesim_timing2``.
+
+The cause was found for release 1.1 by running the failing binary again from its command file, which failed the same
+way. The check counted a channel as having work when it had a frame waiting, even with its FIFO too full for the next
+request; the interface note lets requests alternate only between channels that can issue one, and the fetch unit
+passes a full channel's turn. In the failing run channel 1's FIFO lacked room for its next 90-byte read for 129 ns,
+and channel 0 started two short frames alone. The random start only changed which lengths the bench drew: at
+power-up ``fetch_req_valid`` held its random value for one edge, and the packet buffer model took a junk read whose
+beats used up random numbers. The same check failed 15 of 200 RTL seeds from a zero start. Release 1.1's bench (patch
+``eco/patches/25-bench-order.patch``) runs the frame-start check on frames that always fit, adds a check at request
+level worded like the note, releases every reset port from a falling edge (a reset port that powers up at 0 otherwise
+never clears its synchronizer) and keeps the packet buffer model idle until the first core reset ends.
+``make seed-sweep`` runs every case from random start states: on the old bench ``order`` failed 17 of 200 seeds, on
+the new one none (seeds 1 to 200), and a copy of the RTL with fixed priority to channel 0 failed 4 of 4.
 
 Drains
 ------

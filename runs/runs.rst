@@ -135,3 +135,25 @@ Runs
      - 0
      - 8,540
      - r10_release.rst
+   * - F1
+     - commits 6841c73 to a34bf9a in the working tree, ``make eco-gds`` (release 1.1 ECO on the rebuilt 1.0)
+     - functional ECO: patch, equivalence, routing, repair, final stage and GDS; partial sign-off (frozen, crossings,
+       structure, placement, routing)
+     - +28.0 ps (SS, the ECO's own sessions)
+     - 0
+     - +20.0 ps at registers (FF), +10.8 ps ``axi_clk_out`` (shift, FF)
+     - none
+     - 0
+     - 8,612
+     - r11_release_1_1.rst
+   * - S8
+     - commit 634a41a, clean clone, ``make signoff SIGNOFF_ARGS=--record`` (release 1.1)
+     - 1.0 rebuilt with its digest, ECO to GDS, every own script passes; sign-off 29 passed, ``constrained`` failed
+       (scan_en budgets cut by false paths), ``eco-port-compare`` failed (a fault of the comparison)
+     - +28.0 ps (SS)
+     - 0
+     - +10.8 ps (FF, shift output hold of ``axi_clk_out``), +20.0 ps at registers
+     - none
+     - 0
+     - 8,612
+     - r11_release_1_1.rst

@@ -14,3 +14,18 @@ harwich_dss,setup_slack_ns,0.042137
 harwich_dss,synth_cells,52725
 harwich_dss,timed_endpoints,63950
 harwich_dss,wire_length_um,429435
+harwich_dss-1.1,bench_decision_cycles,3.909
+harwich_dss-1.1,bench_tx_words_per_cycle,1
+harwich_dss-1.1,cell_area_um2,8612.06
+harwich_dss-1.1,core_area_um2,24984.7
+harwich_dss-1.1,die_area_um2,25828
+harwich_dss-1.1,excepted_endpoints,110424
+harwich_dss-1.1,exceptions,37
+harwich_dss-1.1,hold_slack_ns,0.010814
+harwich_dss-1.1,max_delays_ns,23.31
+harwich_dss-1.1,period_ns,1.25
+harwich_dss-1.1,power_mw,84.491
+harwich_dss-1.1,setup_slack_ns,0.027985
+harwich_dss-1.1,synth_cells,52309
+harwich_dss-1.1,timed_endpoints,64414
+harwich_dss-1.1,wire_length_um,439958
