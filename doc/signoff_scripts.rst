@@ -486,6 +486,60 @@ The check does not show that the added budgets leave the other domains' pins alo
 paths of the patch, and on the exception counts in the Implementation flow note.
 
 
+Release 1.1 checks
+------------------
+
+Release 1.1's ``make signoff`` runs the checks above on the ECO layout, with the patched copy of the constraints and
+bench (``ECO_CHECK_VARS`` in ``eco/eco.mk``), and these besides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Check
+     - What it does
+     - Seen failing on
+   * - ``release-1.0-check``
+     - The rebuilt 1.0 final DEF must have release 1.0's SHA-256 before the ECO starts.
+     - a copy of the DEF with one comment line added: ``release-1.0-check: /tmp/bad/final.def has sha256
+       5330483a...``, make error
+   * - ``underrun-crossing``
+     - The unit bench of the underrun toggle's crossing (testbench note).
+     - ``HOLD_CYCLES`` at 0 (29,376 checks) and the toggle cleared by the tx reset (4,697)
+   * - ``seed-sweep``
+     - Every bench case on the RTL from random start states (seeds 1 to 3 in ``make signoff``).
+     - the 1.0 bench: ``order`` failed 17 of 200 seeds
+   * - ``scan-en-check``
+     - Every flop's SE pin has a setup and a hold check against its own clock in shift (section Scan enable timing).
+     - release 1.0's shift constraints: 1,125 pins without either check
+   * - ``eco-edge-report``
+     - Wires of the 1.0 and 1.1 layouts within 0.4 um of the east edge on M3, M4 and M5, and a failure if any 1.1 net
+       has M5 there (``eco/edge_clearance.py``).
+     - the 1.0 DEF with ``--max-nets 0``: 18 nets on M5, exit 1
+   * - ``eco-lef-unchanged``
+     - The 1.1 abstract equals release 1.0's but for its generator line.
+     - a 1.1 LEF with one pin rectangle moved by 24 nm: the difference printed and FAIL
+   * - ``eco-port-diff``
+     - Every port's worst setup and hold slack of both releases, as sign-off reads them, by port group
+       (``eco/port_slack_diff.py``). A report; it fails only on a missing or unreadable input.
+     - 
+   * - ``eco-port-compare``
+     - After the sign-off command: the worst slack at every endpoint of a port path in the ECO's timing
+       (``eco/eco_measure.tcl``) against sign-off's, within 2 ps (``eco/port_slack_compare.py``).
+     - the ECO's timing of the 1.0 layout against sign-off's timing of 1.1: 34,405 paths off or missing, FAIL;
+       in run S8 it failed on its own fault (section below)
+
+The ECO's stages fail on their own conditions: the patch on a moved start cell, the routing on router violations,
+unrouted nets or antennas, and the repair on a start cell moved, resized or removed. In the first runs of the repair
+its timing repair moved start cells along late paths, and the stage failed with ``16 start cells moved in
+placement``; every start cell is now locked and marked not to be touched through the repair.
+
+In run S8 ``eco-port-compare`` set each of sign-off's rows against the ECO's worst at that endpoint. Sign-off lists
+one row for each kind of check at an endpoint, such as a setup row from the core_clk reset and an output setup row
+from the register at an AXI output, so shift showed 6,449 differences of up to 3 ns that were not there. It now takes
+sign-off's worst per endpoint; on S8's data every one of 103,555 port paths agrees within 0.01 ps. Our exception count
+on the 1.1 layout gives 110,424 excepted endpoints where sign-off gives 110,420; the four endpoints were not traced.
+
 Open points
 -----------
 
