@@ -273,7 +273,9 @@ Own sign-off scripts (section Timing models against the block) gives the method 
 The table gives, for each group of ports, the worst figure of the model and of the block and the largest
 difference (model minus block) with the port where it occurs. A positive difference on setup, hold or a late
 clock-to-output delay means that the model asks more than the block. The figures come from ``make views-compare``
-on the release layout (final DEF with SHA-256 ``b0b9cef7...``, the views of the release build).
+on the release 1.0 layout (final DEF with SHA-256 ``b0b9cef7...``, the views of the release build). On release 1.1's
+views (run S9, ``runs/signoff_s9/comparisons.txt``) the models were at most 0.82 ps optimistic (``scan_en`` setup, SS)
+and 18.67 ps pessimistic (``fetch_rsp_data[55]`` hold, SS); 0.39 and 13.22 ps at TT, 0.32 and 14.05 ps at FF.
 
 .. list-table:: Timing models against the block, ps
    :header-rows: 1

@@ -12,7 +12,16 @@ Release 1.1 adds ``CNT_UNDERRUN0`` and ``CNT_UNDERRUN1`` as a functional ECO on 
   F1, ran every own script (all passed) and the sign-off command with the 1.1 configuration: SIGNOFF FAIL, 29 passed,
   ``constrained`` failed. ``make signoff`` also failed on ``eco-port-compare``. Its lines are in
   ``runs/signoff_s8/``.
-- S9 ran ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` on a clean clone of the release commit. RESULT_S9
+- S9 ran ``make signoff SIGNOFF_JOBS=8 SIGNOFF_ARGS=--release`` on a clean clone of commit 6b726c5, the release
+  commit of release 1.1 (57 minutes). It rebuilt release 1.0 with its digest and the ECO to the same final DEF
+  (1942e96a...), and ended with ``SIGNOFF PASS harwich_dss-1.1: 31 passed; not applicable: antenna, levels, faults``
+  with the release bars (frozen 6 of 6, goals 7 of 7, record 17 of 17, rebuilt 4 of 4), every own script passing
+  (19, with the views' read-back, the model comparison and the port comparison), and ``make signoff`` exit 0. Its
+  lines are in ``runs/signoff_s9/``: ``verdicts.txt``, ``own_checks.txt`` and ``comparisons.txt`` (read-back at SS, TT
+  and FF, model comparison, port comparison and port differences from 1.0, east edge).
+- S10 ran ``make signoff-1.0 SIGNOFF_JOBS=4`` on a clean clone of the same commit beside S9 (55 minutes): release 1.0
+  rebuilt from the committed files and signed off with its own configuration, ``SIGNOFF PASS harwich_dss: 30 passed;
+  not applicable: frozen, antenna, levels, faults``, every own script, the read-back and the model comparison passing.
 
 What S8 found and what followed
 -------------------------------
@@ -63,7 +72,7 @@ The ECO
    * - final, sign-off's reading (``eco/eco_measure.tcl``)
      - func SS setup +28.0 ps, func FF hold +20.0 ps at registers, shift FF output hold of ``axi_clk_out`` +10.8 ps
 
-Targets, release 1.0 (S7) against release 1.1 (S8 and S9)
+Targets, release 1.0 (S7) against release 1.1 (S9; S8 gave the same figures)
 ---------------------------------------------------------
 
 .. list-table:: Targets against results: release 1.0 (run S7) and release 1.1 (runs S8 and S9)
@@ -78,7 +87,7 @@ Targets, release 1.0 (S7) against release 1.1 (S8 and S9)
        of ``axi_clk_out`` (shift, FF)
    * - Port budgets; ``axi_clk_out`` against the AXI registers' mean clock (30 ps)
      - sdc and constrained pass; 25.1 ps (SS), 17.6 ps (FF)
-     - sdc and constrained pass; 25.0 ps (SS), 17.5 ps (FF); every port path within 0.01 ps of the ECO's timing
+     - sdc and constrained pass; 25.0 ps (SS), 17.5 ps (FF); 103,555 port paths within 0.01 ps of the ECO's timing
    * - Insertion delay (350 ps, 420 ps on axi_clk), skew (80 ps per domain), trunk report at SS
      - core_clk 278.8 / 40.8 ps, axi_clk 252.7 / 12.0, tx0_clk 143.3 / 3.7, tx1_clk 148.3 / 13.7, ref_clk 106.6 / 3.2
      - core_clk 278.9 / 40.7 ps, axi_clk 252.8 / 12.0, tx0_clk 142.1 / 3.4, tx1_clk 148.1 / 13.7, ref_clk 107.1 / 3.2
@@ -105,13 +114,22 @@ Targets, release 1.0 (S7) against release 1.1 (S8 and S9)
      - 3.909, 1.000
    * - Bench, gate-level simulation, coverage (90% of lines and branches)
      - 12 of 12 runs, gate-level 24 of 24; 99.7% / 99.6%
-     - 12 of 12 runs (26.3 s of the 40 s guide), gate-level 24 of 24; 99.7% / 99.6%
+     - 12 of 12 runs (24.1 s of the 40 s guide), gate-level 24 of 24; 99.7% / 99.6%
    * - Mutants (85% of all, 70% in control logic)
-     - 28 of 30, 19 of 20 (main bench alone)
-     - 29 of 30, 19 of 20
+     - 28 of 30, 19 of 20 (main bench alone, as a release requires)
+     - 28 of 30, 19 of 20 (main bench alone); survivors 14, 24 and 109 are 1.0's 13, 23 and 108
    * - Scan shift, four-state reset
      - 12 chains pass; no control output unknown after reset
      - 12 chains pass (1,001 flops on each core chain); every reset register known, each skipped reset caught
    * - ECO (release 1.1 only): frozen, cells moved, added, removed, nets rerouted
      - 
      - frozen 6 of 6; 0 moved; 902 added (ceiling 1,000); 333 removed (the except list); 2,138 nets (ceiling 2,360)
+
+The views of release 1.1, in S9: the read-back agreed with sign-off within 0.97 ps at SS and FF and with a fresh
+session at TT to 0.00 ps; the timing models were at most 0.82 ps optimistic (``scan_en`` setup, SS) and 18.67 ps
+pessimistic (``fetch_rsp_data[55]`` hold, SS), 0.39 and 13.22 ps at TT, 0.32 and 14.05 ps at FF. The 1.1 abstract equals
+release 1.0's but for its generator line. The trunk report of release 1.1 is ``runs/trunk_report_1_1.txt``: the
+ungated branch, which holds the register file and its own clock gates, gained 78 sinks (947, against 869 in 1.0): the
+64 counter flops on four new leaf buffers of the counters' clock gate, and the 14 hold and synchronizer flops on a new
+leaf buffer of the trunk. Its latest sink is now a new synchronizer stage at 266.6 ps (253.8 ps in 1.0), within the
+core_clk skew of 40.7 ps (40.8 ps in 1.0). The tx0_clk and tx1_clk branches each gained one flop, on an existing leaf.

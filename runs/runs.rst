@@ -157,3 +157,25 @@ Runs
      - 0
      - 8,612
      - r11_release_1_1.rst
+   * - S9
+     - commit 6b726c5 (release 1.1), clean clone, ``make signoff SIGNOFF_ARGS=--release``
+     - 1.0 rebuilt with its digest, ECO to GDS, views, whole sign-off of 1.1 with the release bars, SIGNOFF PASS (31
+       passed), every own script, read-back, model and port comparison passing
+     - +28.0 ps (SS)
+     - 0
+     - +10.8 ps (FF, shift output hold of ``axi_clk_out``), +20.0 ps at registers
+     - none
+     - 0
+     - 8,612
+     - r11_release_1_1.rst
+   * - S10
+     - commit 6b726c5, clean clone, ``make signoff-1.0`` (release 1.0 with its own configuration)
+     - 1.0 rebuilt with its digest, GDS, views, whole sign-off of 1.0, SIGNOFF PASS (30 passed), every own script,
+       read-back and model comparison passing
+     - +42.1 ps (SS)
+     - 0
+     - +11.0 ps (FF, shift output hold of ``axi_clk_out``), +19.2 ps at registers
+     - none
+     - 0
+     - 8,540
+     - r11_release_1_1.rst
