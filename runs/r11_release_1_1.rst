@@ -133,3 +133,9 @@ ungated branch, which holds the register file and its own clock gates, gained 78
 64 counter flops on four new leaf buffers of the counters' clock gate, and the 14 hold and synchronizer flops on a new
 leaf buffer of the trunk. Its latest sink is now a new synchronizer stage at 266.6 ps (253.8 ps in 1.0), within the
 core_clk skew of 40.7 ps (40.8 ps in 1.0). The tx0_clk and tx1_clk branches each gained one flop, on an existing leaf.
+
+Setup at SS fell from +42.1 ps to +28.0 ps. The worst path of 1.1 is a 1.0 path into
+``u_decision.u_llid_state.count_q[271]`` that starts at ``u_regfile.table_index_q[4]``, a register whose output also
+feeds the copied cone of the register read data. The added load took that endpoint from +108.3 ps to +28.0 ps (its 1.0
+worst path started elsewhere). The repair, which may not touch start cells, kept it above its 20 ps margin without
+buffering the net. The counters' own paths, at -124.2 ps before the repair, are above +28.0 ps after it.
