@@ -22,6 +22,8 @@ Release 1.1 adds ``CNT_UNDERRUN0`` and ``CNT_UNDERRUN1`` as a functional ECO on 
 - S10 ran ``make signoff-1.0 SIGNOFF_JOBS=4`` on a clean clone of the same commit beside S9 (55 minutes): release 1.0
   rebuilt from the committed files and signed off with its own configuration, ``SIGNOFF PASS harwich_dss: 30 passed;
   not applicable: frozen, antenna, levels, faults``, every own script, the read-back and the model comparison passing.
+- CI (``.ci/run``, which calls ``make ci``) from clean clones with an empty HOME: rc 0 on commit 634a41a (14.5 minutes,
+  beside S8) and on commit 3f4d564 (12.7 minutes); it checks the 1.1 RTL and bench with the 1.1 configuration.
 
 What S8 found and what followed
 -------------------------------
