@@ -318,20 +318,22 @@ of that change, and the findings R1 to R6 in the review of release 1.0. Each row
        hold at FF in one, more in the other).
      - The ECO times each mode and corner in a session of its own, as sign-off does, and repairs with the constraints
        that name those registers. The remaining difference on ``desc_ready`` is the router's timer, which gives no
-       credit for the common clock path of two budgets on one register (13.8 ps against 37.6 ps).
-     - ``make eco-port-compare``: every port path of sign-off within 2 ps in the ECO's timing
+       credit for the common clock path of two budgets on one register (13.8 ps against 37.6 ps in run S9).
+     - ``make eco-port-compare``: every port path of sign-off within 2 ps in the ECO's timing (103,555 paths within
+       0.01 ps in run S9)
    * - R5
      - In shift, ``scan_en`` reached 1,125 SE pins of tx0_clk, tx1_clk and ref_clk flops through the core_clk crossing
        exceptions, with no hold check.
      - The 1.1 shift constraints budget ``scan_en`` against every chain's clock and cut each budget from the other
        domains.
-     - ``make scan-en-check`` (fails on the 1.0 constraints with 1,125 pins, passes on 1.1's)
+     - ``make scan-en-check`` (fails on the 1.0 constraints with 1,125 pins, passes on 1.1's: 10,136 SE pins at SS
+       and FF in run S9)
    * - R6
      - The router warned that ``tx1_clk`` has M4 within spacing of the east die edge, and the chip places four blocks.
      - The ECO routes the 18 nets with M5 within 0.4 um of the east edge again with M5 blocked there. The keep-out for
        the next full layout is in the Implementation flow note, and the spacing the chip must keep in the integration
        notes.
-     - ``make eco-edge-report``
+     - ``make eco-edge-report`` (run S9: no net with M5 within 0.4 um of the east edge, 18 in release 1.0)
 
 Coverage notes
 --------------

@@ -400,7 +400,8 @@ Functional ECO of release 1.1
 
 Release 1.1 adds the underrun counters (specification, section Underrun counters) as a functional ECO on the routed
 database of release 1.0, so that the chip keeps the block's pins, outline and nearly all of its layout. ``eco/eco.mk``
-holds the stages, each redone when the content of its inputs changes:
+holds the stages, each redone when the content of its inputs changes. The counts below are those of runs S8 and S9,
+which built the same final DEF (sha256 1942e96a...):
 
 .. list-table::
    :header-rows: 1
@@ -461,9 +462,9 @@ start cell.
 
 The repair runs on the router's timer, which reads a port path whose both ends count from the same reference register
 without the credit for their common clock path. On ``desc_ready`` (a feedthrough from ``desc_valid``) that costs about
-24 ps at FF: the repair reads 13.8 ps of hold where ``eco/eco_measure.tcl`` and sign-off read 37.6 ps. It is the cause
-of the 15 ps that the post-route ECO of release 1.0 reported for ``desc_ready``; the port reference registers agree
-with sign-off's (``make eco-port-compare``).
+24 ps at FF: the repair reads 13.8 ps of hold where ``eco/eco_measure.tcl`` and sign-off read 37.6 ps (run S9).
+It is the cause of the 15 ps that the post-route ECO of release 1.0 reported for ``desc_ready``; the port reference
+registers agree with sign-off's (``make eco-port-compare``).
 
 East edge. The chip places four of these blocks, so the east edge may abut another block's west edge. In the 1.0
 layout 18 nets ran on M5 within 0.4 um of that edge, ``tx0_clk`` for 30 um along it, and the router warned that
