@@ -1133,6 +1133,10 @@ The M5 closure and the moved west ports are kept, and the density went back to 0
 Open items
 ----------
 
+- The ECO's scripts repeat code of the base: ``eco/eco_repair.tcl`` the snapshot and touched-net logic of
+  ``flow/eco.tcl``, ``eco/eco_measure.tcl`` the reference-pin resolution of ``flow/handoff_sdc.tcl``, and
+  ``eco/eco_patch.tcl`` and ``eco/eco_repair.tcl`` share a snapshot procedure. The base scripts stay as released, and
+  the ECO's were left as release 1.1 ran them; a shared file belongs to the next full layout.
 - ``axi_clk_out`` keeps the output hold that routing left in shift (+11 ps in sign-off), under the flow's own 20 ps
   margin, because padding it would move the forwarded clock away from the AXI data (section Post-route ECO).
 - In release 1.0's post-route ECO session ``desc_ready`` read 15 ps of hold at FF, under the 20 ps margin. The cause
