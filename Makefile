@@ -473,7 +473,7 @@ own-checks-run:
 	@! grep -q '^FAIL' $(OWN_RESULTS)
 
 # Release 1.0 with its own configuration
-signoff-1.0: gds picture
+signoff-1.0: release-1.0-check gds picture
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks || failed="own-checks ($$(sed -n 's/^FAIL //p' $(OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
 	$(MAKE) --no-print-directory $(VIEW_LEF) || failed="$$failed views"; \

@@ -43,7 +43,7 @@ ECO_EDGE_LAYERS  ?= M5
 
 include tools/eco.mk
 
-.PHONY: release-1.0-check eco-src eco-synth eco-gds eco-measure eco-checks eco-views eco-picture eco-port-compare \
+.PHONY: release-1.0-check release-1.1-check eco-src eco-synth eco-gds eco-measure eco-checks eco-views eco-picture eco-port-compare \
         eco-frozen-config eco-views-renew eco-ci eco-lef-unchanged eco-port-diff \
         eco-edge-report signoff
 
@@ -212,6 +212,19 @@ eco-edge-report: $(ECO_FINAL)
 	grep -E '^M[0-9]' $(ECO_WORK)/edge_1_0.txt $(ECO_WORK)/edge_1_1.txt
 	python3 eco/edge_clearance.py $(ECO_FINAL) --within $(ECO_EDGE_KEEPOUT) --layers $(ECO_EDGE_LAYERS) --max-nets 0
 
+# The final layout is release 1.1's only with its digest. make signoff and every later release that starts from it
+# check it, as the ECO checks release 1.0's.
+RELEASE_1_1_DEF_SHA256 := 1942e96abe041fe2402fdcce3e1f0999028d0d34c1612a76aa648a163457bd26
+
+$(ECO_LAYOUT)/release_1_1.ok: $(ECO_FINAL)
+	@digest=$$(sha256sum $(ECO_FINAL) | cut -d' ' -f1); \
+	if [ "$$digest" != "$(RELEASE_1_1_DEF_SHA256)" ]; then \
+	    echo "release-1.1-check: $(ECO_FINAL) has sha256 $$digest, release 1.1 has $(RELEASE_1_1_DEF_SHA256)"; exit 1; fi
+	echo "$(RELEASE_1_1_DEF_SHA256)" > $@
+	@echo "release-1.1-check: the rebuilt layout is release 1.1's (final DEF sha256 $(RELEASE_1_1_DEF_SHA256))"
+
+release-1.1-check: $(ECO_LAYOUT)/release_1_1.ok
+
 # CHECKS AND VIEWS OF RELEASE 1.1
 # The base's checks and the 1.1 constraint and bench checks run with ECO_CHECK_VARS; the comparisons with release 1.0
 # run here, and all write into one list.
@@ -237,7 +250,7 @@ eco-picture: $(ECO_FINAL)
 
 # make signoff: release 1.1 on the rebuilt 1.0 base, with every own script, the views, the sign-off command with the
 # 1.1 configuration, the views' read-back and the port comparison. It fails naming each failure.
-signoff: eco-gds eco-picture
+signoff: release-1.1-check eco-gds eco-picture
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-checks \
 	    || failed="own-checks ($$(sed -n 's/^FAIL //p' $(ECO_OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
