@@ -27,13 +27,21 @@ TRUNK_PREREQ    ?= $(CTS_RESULT)
 FLOORPLAN_CHECK_FLOORPLAN ?= $(FLOORPLAN_RESULT)
 FLOORPLAN_CHECK_PLACED    ?= $(PLACE_RESULT)
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/read_constraints.tcl flow/pins.tcl flow/scan_swap.tcl \
+# The flow's configuration and the constraints that the layout stages read. A later grade of the block points them at
+# its own; the defaults are the released ones.
+FLOW_CONFIG        ?= flow/config.mk
+FLOW_CONFIG_FILES  ?= flow/config.mk
+LAYOUT_CONSTRAINTS ?= constraints
+SYNTH_CONSTRAINTS  ?= constraints/func.sdc
+SIGNOFF_CONFIG     ?= signoff/$(TOP).toml
+
+FLOORPLAN_SCRIPTS := $(FLOW_CONFIG_FILES) flow/read_constraints.tcl flow/pins.tcl flow/scan_swap.tcl \
                      flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl flow/check_grid.tcl
-PLACE_SCRIPTS     := flow/config.mk flow/check_place.tcl flow/layer_rc.tcl flow/clock_gates.tcl \
+PLACE_SCRIPTS     := $(FLOW_CONFIG_FILES) flow/check_place.tcl flow/layer_rc.tcl flow/clock_gates.tcl \
                      flow/global_place_post.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS       := flow/config.mk flow/layer_rc.tcl flow/clock_trunk.tcl flow/cts_post.tcl constraints/func.sdc
-ROUTE_SCRIPTS     := flow/config.mk flow/layer_rc.tcl flow/route_pre.tcl
-ECO_SCRIPTS       := flow/config.mk flow/layer_rc.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc
+CTS_SCRIPTS       := $(FLOW_CONFIG_FILES) flow/layer_rc.tcl flow/clock_trunk.tcl flow/cts_post.tcl $(LAYOUT_CONSTRAINTS)/func.sdc
+ROUTE_SCRIPTS     := $(FLOW_CONFIG_FILES) flow/layer_rc.tcl flow/route_pre.tcl
+ECO_SCRIPTS       := $(FLOW_CONFIG_FILES) flow/layer_rc.tcl flow/eco.tcl $(LAYOUT_CONSTRAINTS)/func.sdc $(LAYOUT_CONSTRAINTS)/shift.sdc
 
 .PHONY: all synth floorplan place cts route gds views picture floorplan-check trunk-report early equiv xprop clean FORCE
 all: place
@@ -53,25 +61,25 @@ endef
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: STAMP_SETTINGS = NUM_LLID=$(NUM_LLID) $(SYNTH_SETTINGS)
-$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) FORCE
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(SYNTH_SCRIPT) FORCE
 	$(stamp)
 
 # LAYOUT
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
        WORK_HOME=$(abspath $(LAYOUT_DIR)) $(LAYOUT_TOOL_SETTINGS)
 
 floorplan: $(FLOORPLAN_RESULT)
 
-$(LAYOUT_DIR)/floorplan.sha: $(NETLIST) constraints/func.sdc constraints/shift.sdc $(FLOORPLAN_SCRIPTS) tools/tools.mk FORCE
+$(LAYOUT_DIR)/floorplan.sha: $(NETLIST) $(LAYOUT_CONSTRAINTS)/func.sdc $(LAYOUT_CONSTRAINTS)/shift.sdc $(FLOORPLAN_SCRIPTS) tools/tools.mk FORCE
 	$(stamp)
 
 $(FLOORPLAN_RESULT): $(LAYOUT_DIR)/floorplan.sha
 	mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(LAYOUT_CONSTRAINTS)/func.sdc $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
-	$(call read_constraints,$(RESULTS)/1_synth.odb,constraints/func.sdc)
-	$(call read_constraints,$(RESULTS)/1_synth.odb,constraints/shift.sdc)
+	$(call read_constraints,$(RESULTS)/1_synth.odb,$(LAYOUT_CONSTRAINTS)/func.sdc)
+	$(call read_constraints,$(RESULTS)/1_synth.odb,$(LAYOUT_CONSTRAINTS)/shift.sdc)
 	$(ORFS) do-floorplan
 	$(call write_def,$(RESULTS)/2_floorplan.odb,$@)
 
@@ -206,7 +214,7 @@ $(VIEW_LEF): $(VIEWS_DIR)/views.sha $(KIT_LIBERTY)
 	done
 	grep -v set_driving_cell $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_DIR)/views.sdc
 	for corner in $(VIEW_CORNERS); do \
-	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	        WORK_HOME=$(abspath $(LAYOUT_DIR)) $(LAYOUT_TOOL_SETTINGS) run RUN_SCRIPT=$(abspath flow/views.tcl) \
 	        RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	        VIEWS_SDC=$(abspath $(VIEWS_DIR))/views.sdc VIEWS_SPEF=$(abspath $(VIEWS_DIR))/$(TOP).spef \
@@ -269,7 +277,7 @@ TRUNK_FILE     = $(abspath $(LAYOUT_DIR))/trunk_report_$(TRUNK_STAGE)
 trunk-report: $(TRUNK_PREREQ) scripts/trunk_report.tcl
 	@rm -f $(TRUNK_FILE).txt $(TRUNK_FILE)_*.txt
 	@status=0; for corner in $(TRUNK_CORNERS); do \
-	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	        WORK_HOME=$(abspath $(LAYOUT_DIR)) $(LAYOUT_TOOL_SETTINGS) run RUN_SCRIPT=$(abspath scripts/trunk_report.tcl) \
 	        RUN_LOG_NAME_STEM=trunk_report_$(TRUNK_STAGE)_$$corner TRUNK_STAGE=$(TRUNK_STAGE) CORNERS=$$corner \
 	        TRUNK_CORNER=$$corner TRUNK_REPORT=$(TRUNK_FILE)_$$corner.txt > $(TRUNK_FILE)_$$corner.log 2>&1 \
@@ -280,11 +288,11 @@ trunk-report: $(TRUNK_PREREQ) scripts/trunk_report.tcl
 	test $$status = 0 && test $$(grep -c '^trunk_report: .* corner PASS' $(TRUNK_FILE).txt) = $(words $(TRUNK_CORNERS))
 
 floorplan-check: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
-	python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) \
+	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG_FILES) --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) \
 	    --placed $(FLOORPLAN_CHECK_PLACED)
 
 early: $(PLACE_RESULT)
-	signoff run signoff/$(TOP).toml --early $(PLACE_RESULT)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_RESULT)
 
 # The registers that the RTL resets, by RTL name, for the four-state simulation
 RESET_REGISTERS := $(BUILD)/xprop/reset_registers.txt

@@ -342,12 +342,15 @@ def check_vt(placed, masters, report):
 
 def main():
     parser = argparse.ArgumentParser(description="Holds the floorplan and placement to the plan and the flow's settings.")
-    parser.add_argument("--config", required=True, help="the flow's settings (flow/config.mk)")
+    parser.add_argument("--config", required=True, nargs="+",
+                        help="the flow's settings (flow/config.mk, then any file that overrides it)")
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.config)
+    settings = {}
+    for path in arguments.config:
+        settings.update(read_settings(path))
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
     lefs += [os.path.join(platform, macro + ".lef") for macro in ("fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64")]
