@@ -52,7 +52,7 @@ endef
 # LAYOUT READS
 # Scripts that read a saved stage run in the stock flow's run target with both corners' libraries, writing their
 # logs under the work folder and leaving the layout's own folders alone.
-check_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+check_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
             WORK_HOME=$(abspath $(1)) RESULTS_DIR=$(abspath $(RESULTS)) $(LAYOUT_TOOL_SETTINGS) run \
             RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(basename $(notdir $(2)))
 
