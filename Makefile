@@ -43,7 +43,7 @@ CTS_SCRIPTS       := $(FLOW_CONFIG_FILES) flow/layer_rc.tcl flow/clock_trunk.tcl
 ROUTE_SCRIPTS     := $(FLOW_CONFIG_FILES) flow/layer_rc.tcl flow/route_pre.tcl
 ECO_SCRIPTS       := $(FLOW_CONFIG_FILES) flow/layer_rc.tcl flow/eco.tcl $(LAYOUT_CONSTRAINTS)/func.sdc $(LAYOUT_CONSTRAINTS)/shift.sdc
 
-.PHONY: all synth floorplan place cts route gds views picture floorplan-check trunk-report early equiv xprop clean FORCE
+.PHONY: all synth floorplan place cts route gds views picture floorplan-check trunk-report early equiv xprop placed-timing clean FORCE
 all: place
 
 include tools/tools.mk
@@ -294,6 +294,32 @@ floorplan-check: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
 early: $(PLACE_RESULT)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_RESULT)
 
+# Setup at SS and hold at FF in both modes on the placed DEF, with ideal clocks and wires estimated from placement,
+# each in a session of its own. Where PLACED_SETUP_LIMIT is given (ps), a worse setup slack at SS in either mode fails.
+PLACED_TIMING_DIR  ?= $(BUILD)/checks/placed_timing
+PLACED_TIMING_RUNS := func:SS shift:SS func:FF shift:FF
+PLACED_SETUP_LIMIT ?=
+
+placed-timing: $(PLACE_RESULT) $(KIT_LIBERTY) scripts/placed_timing.tcl
+	@mkdir -p $(PLACED_TIMING_DIR)
+	@status=0; pids=""; for run in $(PLACED_TIMING_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) PLACED_CORNER=$$corner PLACED_MODE=$$mode \
+	    PLACED_DEF=$(PLACE_RESULT) PLACED_SDC=$(CONSTRAINTS_DIR)/$$mode.sdc PLACED_REPORT=$(PLACED_TIMING_DIR)/$${mode}_$$corner.txt \
+	        openroad -no_init -no_splash -threads 2 -exit scripts/placed_timing.tcl > $(PLACED_TIMING_DIR)/$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for run in $(PLACED_TIMING_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	    sed -n '1,/^$$/p' $(PLACED_TIMING_DIR)/$${mode}_$$corner.txt 2>/dev/null \
+	        || { tail -3 $(PLACED_TIMING_DIR)/$${mode}_$$corner.log; status=1; }; done; \
+	if [ -n "$(PLACED_SETUP_LIMIT)" ]; then for mode in func shift; do \
+	    worst=$$(awk 'NR > 2 && NF == 4 && $$2 ~ /^-?[0-9.]+$$/ { if (w == "" || $$2 < w) w = $$2 } END { print w }' \
+	        $(PLACED_TIMING_DIR)/$${mode}_SS.txt 2>/dev/null); \
+	    if [ -z "$$worst" ]; then echo "placed-timing: no setup slack read for $$mode"; status=1; \
+	    elif awk "BEGIN { exit !($$worst < $(PLACED_SETUP_LIMIT)) }"; then \
+	        echo "placed-timing: $$mode setup at SS $$worst ps, under $(PLACED_SETUP_LIMIT) ps: FAIL"; status=1; \
+	    else echo "placed-timing: $$mode setup at SS $$worst ps, at least $(PLACED_SETUP_LIMIT) ps: PASS"; fi; \
+	done; fi; test $$status = 0
+
 # The registers that the RTL resets, by RTL name, for the four-state simulation
 RESET_REGISTERS := $(BUILD)/xprop/reset_registers.txt
 
@@ -495,6 +521,7 @@ signoff-1.0: release-1.0-check gds picture
 	echo "make signoff-1.0 passed: every own script, the views' read-back and model comparison, and the sign-off command"
 
 include eco/eco.mk
+include grade_1g/grade.mk
 
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
