@@ -1,0 +1,14 @@
+# The released flow settings, then the grade's own
+include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+
+# CONSTRAINTS
+# LAYOUT_CONSTRAINTS names the grade's patched copy (grade_1g/grade.mk).
+export SDC_FILE  = $(abspath $(LAYOUT_CONSTRAINTS))/func.sdc
+export FUNC_SDC  = $(abspath $(LAYOUT_CONSTRAINTS))/func.sdc
+export SHIFT_SDC = $(abspath $(LAYOUT_CONSTRAINTS))/shift.sdc
+
+# LIBRARIES
+# An LVT base with SLVT where the paths need it. RVT stays loaded for the cells that the RTL instantiates (clock
+# gates and the test mux), and nothing else may take it.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* *_ASAP7_75t_R
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade_1g/floorplan_pre.tcl

@@ -1,0 +1,60 @@
+# RELEASE 1.2: THE 1 GHZ GRADE harwich_dss_1g
+# The grade is release 1.1's function in a layout of its own on release 1.1's outline and pins. Its sources are
+# release 1.1's patched copy (eco/eco.mk) with the patches in grade_1g/patches applied in name order. The base
+# rules of the Makefile run on that copy with G1G_VARS, which point them at the grade's build folder, constraints,
+# flow settings and sign-off configuration. Releases 1.0 and 1.1 keep their own rules and digests.
+G1G_BUILD   ?= $(BUILD)/grade_1g
+G1G_SRC     := $(G1G_BUILD)/src
+G1G_PATCHES := $(sort $(wildcard grade_1g/patches/*.patch))
+G1G_COPIED  := rtl constraints tests
+G1G_CONFIG  := signoff/$(TOP)_1g.toml
+G1G_LAYOUT  := $(G1G_BUILD)/layout
+G1G_RESULTS := $(G1G_LAYOUT)/results/asap7/$(TOP)/base
+G1G_RTL      = $(sort $(wildcard $(G1G_SRC)/rtl/*.sv))
+
+# Vt plan of synthesis: an LVT base with SLVT on the worst paths. RVT is read for the cells that the RTL
+# instantiates, and synthesis maps to it nothing else.
+G1G_SYNTH_VT       ?= LVT RVT SLVT
+G1G_SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+
+G1G_VARS = BUILD=$(G1G_BUILD) RTL_FILES="$(G1G_RTL)" SYNTH_CONSTRAINTS=$(G1G_SRC)/constraints/func.sdc \
+           LAYOUT_CONSTRAINTS=$(G1G_SRC)/constraints CONSTRAINTS_DIR=$(G1G_SRC)/constraints \
+           FLOW_CONFIG=grade_1g/config.mk FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl $(wildcard grade_1g/pdn.mk)" \
+           SIGNOFF_CONFIG=$(G1G_CONFIG) SYNTH_VT="$(G1G_SYNTH_VT)" \
+           SYNTH_DONT_USE="$(G1G_SYNTH_DONT_USE)"
+
+.PHONY: g1g-src g1g-synth g1g-place g1g-placed-timing g1g-equiv g1g-early g1g-ci
+
+# PATCHED COPY
+$(G1G_SRC)/inputs.sha: $(ECO_SOURCE_FILES) $(ECO_PATCHES) $(G1G_PATCHES) FORCE
+	$(stamp)
+
+$(G1G_SRC)/applied: $(G1G_SRC)/inputs.sha $(ECO_SRC)/applied
+	rm -rf $(addprefix $(G1G_SRC)/,$(G1G_COPIED))
+	mkdir -p $(G1G_SRC)
+	cp -r $(addprefix $(ECO_SRC)/,$(G1G_COPIED)) $(G1G_SRC)/
+	for patch in $(G1G_PATCHES); do \
+	    echo "applying $$patch"; patch -p1 --forward --batch --no-backup-if-mismatch -s -d $(G1G_SRC) < $$patch || exit 1; \
+	done
+	touch $@
+
+g1g-src: $(G1G_SRC)/applied
+
+# SYNTHESIS AND PLACEMENT, by the base rules
+g1g-synth: g1g-src
+	$(MAKE) --no-print-directory $(G1G_VARS) synth
+
+g1g-place: g1g-synth
+	$(MAKE) --no-print-directory $(G1G_VARS) place
+
+g1g-equiv: g1g-place
+	$(MAKE) --no-print-directory $(G1G_VARS) equiv
+
+g1g-early: g1g-place
+	$(MAKE) --no-print-directory $(G1G_VARS) early
+
+# Placed timing at SS in both modes must be within 5% of the core period.
+G1G_PLACED_SETUP_LIMIT ?= -50
+
+g1g-placed-timing: g1g-place
+	$(MAKE) --no-print-directory $(G1G_VARS) PLACED_SETUP_LIMIT=$(G1G_PLACED_SETUP_LIMIT) placed-timing
