@@ -12,3 +12,6 @@ export SHIFT_SDC = $(abspath $(LAYOUT_CONSTRAINTS))/shift.sdc
 # gates and the test mux), and nothing else may take it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* *_ASAP7_75t_R
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade_1g/floorplan_pre.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/grade_1g/route_pre.tcl

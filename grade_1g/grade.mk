@@ -19,11 +19,11 @@ G1G_SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 
 G1G_VARS = BUILD=$(G1G_BUILD) RTL_FILES="$(G1G_RTL)" SYNTH_CONSTRAINTS=$(G1G_SRC)/constraints/func.sdc \
            LAYOUT_CONSTRAINTS=$(G1G_SRC)/constraints CONSTRAINTS_DIR=$(G1G_SRC)/constraints \
-           FLOW_CONFIG=grade_1g/config.mk FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl $(wildcard grade_1g/pdn.mk)" \
+           FLOW_CONFIG=grade_1g/config.mk FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/route_pre.tcl $(wildcard grade_1g/pdn.mk)" \
            SIGNOFF_CONFIG=$(G1G_CONFIG) SYNTH_VT="$(G1G_SYNTH_VT)" \
            SYNTH_DONT_USE="$(G1G_SYNTH_DONT_USE)"
 
-.PHONY: g1g-src g1g-synth g1g-place g1g-placed-timing g1g-equiv g1g-early g1g-ci
+.PHONY: g1g-src g1g-synth g1g-place g1g-placed-timing g1g-cts g1g-equiv g1g-early g1g-ci
 
 # PATCHED COPY
 $(G1G_SRC)/inputs.sha: $(ECO_SOURCE_FILES) $(ECO_PATCHES) $(G1G_PATCHES) FORCE
@@ -58,3 +58,6 @@ G1G_PLACED_SETUP_LIMIT ?= -50
 
 g1g-placed-timing: g1g-place
 	$(MAKE) --no-print-directory $(G1G_VARS) PLACED_SETUP_LIMIT=$(G1G_PLACED_SETUP_LIMIT) placed-timing
+
+g1g-cts: g1g-place
+	$(MAKE) --no-print-directory $(G1G_VARS) cts
