@@ -179,3 +179,36 @@ Runs
      - 0
      - 8,540
      - r11_release_1_1.rst
+   * - D1
+     - commit 6d4d447, the 1 GHz grade's RTL (by its own synthesis rule and by the base rule at 1.25 ns) and release
+       1.1's
+     - synthesis; input-to-output paths at SS without clocks: release 1.1 ``desc_valid`` to ``desc_ready``, the grade
+       only the forwarded clock
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_desc_ready.rst
+   * - D2
+     - commit 6d4d447, both RTL copies with the bench and the descriptor probe at 1.25 and 1.0 ns
+     - RTL simulation: every descriptor taken at the same edge in both copies; the grade fails one ready check of
+       ``latency``
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_desc_ready.rst
+   * - D3
+     - commit 6d4d447, the grade's RTL, random start states, seeds 1 to 5 of every case
+     - RTL simulation: 54 of 60; ``latency`` as in D2, ``reset_core`` seed 4 as on release 1.1's RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_desc_ready.rst
