@@ -538,6 +538,50 @@ ECO of release 1.1). For the chip:
   abutting block on M2 to M5 at least 0.1 um outside the block's east edge, which covers the technology LEF's spacing
   on those layers (0.018 um on M2 and M3, 0.024 um on M4 and M5, 0.031 um end to end).
 
+1 GHz grade
+-----------
+
+The 1 GHz grade (``harwich_dss_1g``, release 1.2) runs release 1.1's function with core_clk at 1.0 ns and the same
+port budgets. A path from a west input to a west output then has 1,000 - 550 - 500 - 30 = -80 ps before any logic, so
+no port-to-port path may remain on the west edge. Each of release 1.1's timing models (run S9) holds two
+combinational arcs:
+
+.. list-table:: Combinational arcs of release 1.1's timing models, late and early (ps)
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+     - At 1 GHz
+   * - ``desc_valid`` to ``desc_ready``, negative unate
+     - 95.48, 72.38
+     - 68.48, 54.05
+     - 54.18, 43.74
+     - fails by 175 ps at SS. The grade removes it (specification, section Descriptor ready of the 1 GHz grade)
+   * - ``core_clk`` to ``axi_clk_out``, positive unate
+     - 274.37, 227.92
+     - 208.57, 176.01
+     - 174.47, 148.28
+     - stays. It is the forwarded clock, not a data path, so no port budget applies to it. The chip times it as the
+       generated clock of section Clocks, now 2.0 ns, and the 30 ps limit on its arrival against the AXI registers
+       does not depend on the period
+
+We also checked the grade's RTL for any path from an input port to an output port that passes no register. Its
+netlist from synthesis, timed in OpenSTA without clocks at SS with ``test_mode`` at 0, has none besides ``core_clk``
+to ``axi_clk_out`` (``grade_1g/port_paths.tcl``, run D1). Release 1.1's netlist fails the same check on ``desc_valid``
+to ``desc_ready``. Two kinds of path are outside the models and unchanged in the grade:
+
+- The asynchronous clear of the reset synchronizers takes ``core_rst_n`` to ``desc_ready``, ``gate_req_ready``,
+  ``fetch_rsp_ready`` and the three AXI readies, and ``axi_rst_n`` to the AXI readies and responses. This is the
+  assertion of a reset, bounded by the reset port's own delay limit of one period (section Exceptions that the models
+  lose), not a west budget.
+- With ``test_mode`` at 1, the same reset ports reach the same outputs through the reset bypass muxes. Shift is timed
+  at 100 MHz with 3.0 ns budgets, which the period of the grade does not change.
+
+In the grade ``desc_ready`` is therefore a clock-to-output arc only. It is low while the block is idle, so the chip's
+descriptor source must raise ``desc_valid`` without waiting for it (interface note, section Descriptor port).
+
 What rests on estimates
 -----------------------
 

@@ -53,6 +53,11 @@ A reset pulse must last at least two cycles of its own domain's clock (5.12 ns o
 Each port below belongs to one domain, and its ready output is low from the first edge of its domain's reset until the
 logic behind it is ready again.
 
+In the 1 GHz grade no output follows an input in the same cycle, except ``axi_clk_out``, which is core_clk through the
+divider's clock gate, and the outputs that a reset clears asynchronously (the readies, and the AXI responses on
+``axi_rst_n``), which fall with the assertion of their domain's reset (run D1). In release 1.1 ``desc_ready`` also
+follows ``desc_valid`` (section Descriptor port).
+
 Descriptor port
 ---------------
 
@@ -67,13 +72,36 @@ Descriptor port
      - descriptor offered
    * - ``desc_ready``
      - out
-     - the queue store has a free slot, and the block is out of reset and initialised
+     - the queue store has a free slot, and the block is out of reset and initialised. In the 1 GHz grade the queue
+       store's clock gate is also open
    * - ``desc_data[63:0]``
      - in
      - descriptor, fields below
 
 A descriptor is taken on a ``core_clk`` edge where ``desc_valid`` and ``desc_ready`` are both high. ``desc_valid`` must stay
-high, with the same data, until the descriptor is taken.
+high, with the same data, until the descriptor is taken, and must not wait for ``desc_ready``.
+
+The two grades differ only in ``desc_ready`` while no descriptor is offered. A source that keeps the rule above sees
+every descriptor taken at the same edge in both (run D2).
+
+.. list-table:: ``desc_ready`` in the two grades
+   :header-rows: 1
+
+   * - Case
+     - Release 1.1 (800 MHz)
+     - 1 GHz grade (``harwich_dss_1g``, release 1.2)
+   * - ``desc_valid`` low
+     - high while the store has room
+     - high only while the queue store's clock gate is open, and low once the block is idle
+   * - ``desc_valid`` rises while the block is idle
+     - falls in the same cycle, and rises again once the gate has opened
+     - rises once the gate has opened
+   * - descriptor offered while the block is idle
+     - taken at the 3rd edge that samples ``desc_valid`` high
+     - the same
+   * - inputs that ``desc_ready`` follows in the same cycle
+     - ``desc_valid``
+     - none
 
 .. list-table:: Descriptor word
    :header-rows: 1
@@ -712,7 +740,9 @@ every edge before it.
      - the 4th core edge after ``core_rst_n`` rises
    * - ``core_rst_n``
      - ``desc``
-     - the 259th core edge after ``core_rst_n`` rises, once the tables are cleared
+     - the 259th core edge after ``core_rst_n`` rises, once the tables are cleared, in both grades. With
+       ``desc_valid`` low, release 1.1 keeps ``desc_ready`` high from that edge, while the 1 GHz grade lowers it again
+       once the queue store's clock gate closes (at the 264th edge in simulation)
    * - ``core_rst_n``
      - ``axi_aw``, ``axi_w``, ``axi_ar``
      - the 2nd ``axi_clk_out`` edge after the 2nd core edge after ``core_rst_n`` rises

@@ -291,6 +291,22 @@ The synchronizer stages stay out of the scan chains like the others. The count a
 the tx edge of the error word (the third without a synchronizer delay): two edges of the synchronizer, one for the
 event to step the counter, and one more in silicon when the toggle changes close to a core edge.
 
+Descriptor ready of the 1 GHz grade (release 1.2)
+--------------------------------------------------
+
+The 1 GHz grade (``harwich_dss_1g``) keeps the west port budgets of release 1.1, which leave -80 ps at 1.0 ns for a
+path from a west input to a west output (integration notes, section 1 GHz grade). Release 1.1 has one such path. Its
+``desc_ready`` is high while the queues clock gate is closed and the store has room, and a rising ``desc_valid``
+pulls it low until the gate has opened, because the edge that takes a descriptor must reach the intake register. The
+grade's RTL is release 1.1's with ``grade_1g/patches/40-desc-ready.patch``, which drops ``desc_valid`` from the ready.
+Release 1.1 keeps its own ready.
+
+In the grade, ``desc_ready`` is ANDed with ``awake``, the gate request registered on the gated clock, and reads no
+input. The queues region still wakes from the gate's enable flop, whose request holds ``desc_valid``, so an offered
+descriptor opens the gate for the next edge and is taken at the third edge that samples it, as in release 1.1. The
+only visible difference is that ``desc_ready`` is low while the gate is closed. The decision note (section Clock
+gating) gives the cycles.
+
 MPCP time
 ---------
 
@@ -365,11 +381,12 @@ works as follows.
 
 * **core alone.** Every core_clk register is reset, including the register file and the counters. After release the
   units clear their macros, which takes 256 cycles for the largest and ends within 260, and ``desc_ready`` rises when
-  all are done. The channels see the core reset through their copy, end a frame in progress with an error character and
-  send idle. The FIFOs are emptied, and grants not yet sent are dropped. The fetch unit drops returned beats for 128
-  cycles after release and issues no reads. The AXI slave keeps an accepted access in its own state and answers it with
-  SLVERR, and holds its readies low until the core is out of reset. The first descriptor is taken when ``desc_ready``
-  rises. An AXI access in the first cycle after release reads reset values.
+  all are done (in the 1 GHz grade only while the queues clock gate is open). The channels see the core reset through
+  their copy, end a frame in progress with an error character and send idle. The FIFOs are emptied, and grants not yet
+  sent are dropped. The fetch unit drops returned beats for 128 cycles after release and issues no reads. The AXI
+  slave keeps an accepted access in its own state and answers it with SLVERR, and holds its readies low until the core
+  is out of reset. The first descriptor is taken when ``desc_ready`` rises. An AXI access in the first cycle after
+  release reads reset values.
 * **axi alone.** The AXI slave and its half of the request handshake are reset, and it holds its readies low. The
   register file clears its response toggle, so no access is repeated afterwards. An access already passed to the
   register file may have taken effect. Registers and tables keep their values, and the first access after release is

@@ -339,11 +339,16 @@ Both regions get the same request and therefore keep the same phase.
 - A request made in cycle N opens the gate from cycle N+1, because the gate enable is a flop. The unit keeps a flop
   of the request (``awake``), clocked by the gated clock, which is high only in cycles in which the gate is known to
   be open. ``cfg_llid_ready`` needs it.
-- ``desc_ready`` is high with the gate closed, as the port requires, as long as no descriptor is offered. An offered
+- In release 1.1 ``desc_ready`` is high with the gate closed as long as no descriptor is offered. An offered
   descriptor pulls it low until ``awake`` is set, because the edge that takes the descriptor must reach the intake
   register. A descriptor offered to a closed gate is therefore taken in its third cycle. This is the only path from
   ``desc_valid`` to ``desc_ready``, a few gates long, and it must fit between the input and output budgets of the
   west port (200 ps at 1.25 ns).
+- In the 1 GHz grade (``harwich_dss_1g``, release 1.2) those budgets leave -80 ps, so ``desc_ready`` is ANDed with
+  ``awake`` instead and reads no input (``grade_1g/patches/40-desc-ready.patch``). It is low with the gate closed. An
+  offered descriptor sets the gate enable at its first edge and ``awake`` at its second, and is taken at its third,
+  as in release 1.1. After a core reset with nothing offered, ``desc_ready`` is high from the 259th to the 263rd edge,
+  while the request still holds the gate open after initialisation, and low from then on (run D2).
 
 Depth read
 ----------
