@@ -61,3 +61,14 @@ g1g-placed-timing: g1g-place
 
 g1g-cts: g1g-place
 	$(MAKE) --no-print-directory $(G1G_VARS) cts
+
+# PATHS FROM INPUT TO OUTPUT
+# The grade's netlist may hold no port-to-port path that passes no register, besides the forwarded clock.
+G1G_PORT_PATHS_LOG := $(G1G_BUILD)/port_paths.log
+
+.PHONY: g1g-port-paths
+g1g-port-paths: g1g-synth $(filter %_SS_nldm_220123.lib,$(KIT_LIBERTY))
+	PORT_PATHS_NETLIST=$(G1G_BUILD)/synth/$(TOP).v KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    sta -no_init -exit grade_1g/port_paths.tcl > $(G1G_PORT_PATHS_LOG) 2>&1 || { grep -E '^port_paths' $(G1G_PORT_PATHS_LOG) || tail -5 $(G1G_PORT_PATHS_LOG); exit 1; }
+	grep -E '^port_paths: (func [^,]|PASS)' $(G1G_PORT_PATHS_LOG)
+	@grep -q '^port_paths: PASS' $(G1G_PORT_PATHS_LOG)
