@@ -569,7 +569,7 @@ combinational arcs:
 
 We also checked the grade's RTL for any path from an input port to an output port that passes no register. Its
 netlist from synthesis, timed in OpenSTA without clocks at SS with ``test_mode`` at 0, has none besides ``core_clk``
-to ``axi_clk_out`` (``grade_1g/port_paths.tcl``, run D1). Release 1.1's netlist fails the same check on ``desc_valid``
+to ``axi_clk_out`` (``make g1g-port-paths``, run D1). Release 1.1's netlist fails the same check on ``desc_valid``
 to ``desc_ready``. Two kinds of path are outside the models and unchanged in the grade:
 
 - The asynchronous clear of the reset synchronizers takes ``core_rst_n`` to ``desc_ready``, ``gate_req_ready``,

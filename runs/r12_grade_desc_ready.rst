@@ -41,6 +41,9 @@ base rule)::
     port_paths: func core_clk -> axi_clk_out 463.6 ps (forwarded clock, through ICGx2_ASAP7_75t_R)
     port_paths: PASS (no input-to-output path without a register besides core_clk -> axi_clk_out)
 
+``make g1g-port-paths``, added after these runs, does the same on the grade's netlist. It passes, and it fails on a
+copy made without patch 40 (``desc_valid -> desc_ready 129.3 ps, no register``).
+
 All three netlists also show the same 15 pairs that only an asynchronous clear opens, and the same 15 with
 ``test_mode`` at 1, which the check lists without failing. ``core_rst_n`` reaches ``desc_ready``, ``gate_req_ready``,
 ``fetch_rsp_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready``, and ``axi_rst_n`` reaches the three AXI
