@@ -456,11 +456,11 @@ idle-power:
 
 # SIGN-OFF AND CONTINUOUS INTEGRATION
 # ci is the test command: the model's own tests; release 1.0's configuration read with the lock and design checks;
-# the base flow through placement with its floorplan check, the equivalence of the placed netlist and the early
-# sign-off of the placed DEF; and release 1.1's RTL and bench (eco-ci in eco/eco.mk): the sign-off command's lock,
-# design, bench, coverage and mutants, the four-state reset runs with each reset skipped, the underrun crossing bench
-# and the random-start sweep. make signoff builds both layouts and signs off release 1.1 (eco/eco.mk); make
-# signoff-1.0 signs off release 1.0 with its own configuration.
+# release 1.1's RTL and bench (eco-ci in eco/eco.mk): the sign-off command's lock, design, bench, coverage and
+# mutants, the four-state reset runs with each reset skipped, the underrun crossing bench and the random-start sweep;
+# and the 1 GHz grade (g1g-ci in grade_1g/grade.mk) through placement. Release 1.0's flow left CI with the grade,
+# because make signoff rebuilds it and holds its final DEF to its digest. make signoff builds both released layouts
+# and signs off release 1.1 (eco/eco.mk); make signoff-1.0 signs off release 1.0 with its own configuration.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
@@ -474,10 +474,8 @@ bench:
 
 ci: model-test
 	signoff run signoff/$(TOP).toml --only lock,design --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory equiv
-	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory eco-ci
+	$(MAKE) --no-print-directory g1g-ci
 
 # Every own script runs, and each one's result is written to own_checks.txt. make signoff-1.0 fails when one of them
 # or the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares
