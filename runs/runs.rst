@@ -212,3 +212,63 @@ Runs
      -
      -
      - r12_grade_desc_ready.rst
+   * - P1
+     - working tree after 5a01f31, the 1 GHz grade with patch 50, LVT, RVT and SLVT free
+     - placement (ideal clocks); 54,135 cells synthesized, 8.0% SLVT placed
+     - -196.8 ps (SS, desc_valid to desc_ready)
+     - -610.4 ps
+     - -1.8 ps (FF, ideal clocks)
+     -
+     -
+     - 12,767 (synthesis)
+     - r12_grade_placement.rst
+   * - P2
+     - as P1, no RVT in synthesis
+     - placement; 52,451 cells, 6,155 scan flops turned RVT by the floorplan's repair
+     - -192.5 ps
+     - -2,960.8 ps
+     - +3.2 ps
+     -
+     -
+     - 12,692 (synthesis)
+     - r12_grade_placement.rst
+   * - P3
+     - as P2 with patch 45 and no RVT in the flow
+     - placement; 53,452 cells, 43,591 Vt swaps in the floorplan's repair
+     - -214.7 ps
+     - -1,592.7 ps
+     - -2.8 ps
+     -
+     -
+     - 12,713 (synthesis)
+     - r12_grade_placement.rst
+   * - P4
+     - as P3 with the cell list set before the floorplan's repair
+     - placement; 9.5% SLVT, flops LVT and SLVT only
+     - -213.8 ps
+     - -660.2 ps
+     - -7.6 ps
+     -
+     -
+     - 12,713 (synthesis)
+     - r12_grade_placement.rst
+   * - P5
+     - commit 6de5b09 (patch 46, sums kept)
+     - placement; 53,880 cells, 8.8% SLVT; next path -31.9 ps
+     - -214.6 ps
+     - -341.1 ps
+     - -9.2 ps
+     -
+     -
+     - 12,743 (synthesis)
+     - r12_grade_placement.rst
+   * - P6
+     - commit c9b8077 (patch 40, desc_ready from registers)
+     - placement, floorplan check 66 of 66, equivalence, early sign-off; 53,395 cells, 14.7% SLVT; shift +1,283.5 ps
+     - +3.6 ps (SS)
+     - 0
+     - -8.8 ps (FF, ideal clocks, before hold repair)
+     -
+     -
+     - 12,716 (synthesis)
+     - r12_grade_placement.rst
