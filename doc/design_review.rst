@@ -335,6 +335,56 @@ of that change, and the findings R1 to R6 in the review of release 1.0. Each row
        notes.
      - ``make eco-edge-report`` (run S9: no net with M5 within 0.4 um of the east edge, 18 in release 1.0)
 
+Release 1.2, part 1
+-------------------
+
+Release 1.2 is a 1 GHz grade of the block, ``harwich_dss_1g``: release 1.1's function in a layout of its own on the
+same outline and pins (specification, section 1 GHz grade; Implementation flow note, section The 1 GHz grade). The
+cases below were raised in the review of its plan. Part 1 takes the grade through placement; the rows say where a
+cover waits for the layout of part 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - No.
+     - Case
+     - How it is handled
+     - Covered by
+   * - G1
+     - ``desc_valid`` to ``desc_ready`` (95.5 ps in release 1.1's timing model) meets the west budgets by -175 ps at
+       1 GHz, and a west input to a west output has -80 ps before any logic.
+     - ``desc_ready`` reads only registers in the grade (patch 40). The queues region wakes from the gate enable flop,
+       which registers ``desc_valid``; every descriptor is taken at the same edge as in release 1.1. Release 1.1's
+       timing models have one other port-to-port arc, the forwarded clock ``core_clk`` to ``axi_clk_out``, which
+       keeps its own check.
+     - ``make g1g-port-paths`` (release 1.1's netlist and a copy without patch 40 fail; runs D1), the early sign-off
+       and placed timing of run P6 (+3.6 ps at SS), the bench at 1.0 ns
+   * - G2
+     - The bench's shaping expectations hold only at 1.25 ns, so a line-bound scenario fails at 1.0 ns on a correct
+       design.
+     - The model takes the core period, the cases are generated for each grade's period, and the grade's bench reads
+       the set for its ``+period_ns`` and fails on a period without one. The release 1.1 bench's failures at 1.0 ns
+       are recorded.
+     - the grade's bench at 1.25 ns on release 1.1 and at 1.0 ns on the grade, and failing on a set of the wrong
+       period (record r12_bench_two_periods)
+   * - G3
+     - A grid changed up to M9 changes the supply pins and breaks the drop-in abstract.
+     - The M9 straps stay exactly as in release 1.1, and the drop is cut below M9.
+     - the grade's grid settings (flow note, section Power grid of the 1 GHz grade); the LEF comparison with release
+       1.1 and the ir check wait for the grade's layout (part 2)
+   * - G4
+     - Release 1.1's drop scaled to 1 GHz is 22.9 mV, and a 15% cut leaves 19.4 mV against the specification's
+       18.9 mV.
+     - The grade's locked limit is 2.7% of the power corner's 0.7 V (18.9 mV). The grid is derived from release 1.1's
+       drop map for at least 18% less drop.
+     - the grid evaluation runs in the flow note; the ir check of the grade's configuration waits for part 2
+   * - G5
+     - Nothing proved that release 1.1 still rebuilds once scripts are shared.
+     - make checks release 1.1's final DEF digest as it checks release 1.0's, landed before any released file was
+       generalized; released files are generalized only by variables whose default is the released value.
+     - ``release-1.1-check`` in ``make signoff`` and ``release-1.0-check`` in ``make signoff-1.0``, from a clean clone
+
 Coverage notes
 --------------
 

@@ -1130,6 +1130,82 @@ full run, and the netlist changed between some of them with the RTL:
 
 The M5 closure and the moved west ports are kept, and the density went back to 0.65.
 
+The 1 GHz grade
+---------------
+
+Release 1.2 is a second speed grade, ``harwich_dss_1g``, with core_clk at 1.0 ns and axi_clk at 2.0 ns. It has
+release 1.1's function in a layout of its own on release 1.1's outline, pins and macro plan, and its own sign-off
+configuration (``signoff/harwich_dss_1g.toml``). Releases 1.0 and 1.1 keep their rules and digests.
+
+Sources and rules
+~~~~~~~~~~~~~~~~~
+
+``grade_1g/grade.mk`` copies release 1.1's patched sources (``rtl``, ``constraints``, ``tests`` under
+``build/eco/src``) to ``build/grade_1g/src`` and applies ``grade_1g/patches`` in name order. Each patch names the run
+that showed its reason. The grade then runs the base rules of the Makefile with ``G1G_VARS``, which point them at its
+build folder, RTL, constraints, flow settings (``grade_1g/config.mk``, which includes ``flow/config.mk`` and overrides
+it) and sign-off configuration. For that the Makefile and ``tools/`` read the flow settings, the layout's and
+synthesis's constraints and the sign-off configuration from variables (``FLOW_CONFIG``, ``FLOW_CONFIG_FILES``,
+``LAYOUT_CONSTRAINTS``, ``SYNTH_CONSTRAINTS``, ``SIGNOFF_CONFIG``) whose defaults are the released files. Both
+released layouts were rebuilt with their digests after that change. The grade copies no released script: its own
+files are hooks that source the released ones where they add to them.
+
+Constraints
+~~~~~~~~~~~
+
+Patch 50 is the grade's whole change to the functional constraints: the core_clk period, 3% setup uncertainty on
+core_clk and axi_clk (30 and 60 ps), and the bounds of one core_clk or axi_clk period on the reset ports and the
+crossings into and out of core_clk. The port budgets keep their absolute values, so a west input keeps about 400 ps
+and a west output about 410 ps counted from the mean clock at the registers. The shift constraints are release 1.1's.
+
+Vt plan
+~~~~~~~
+
+Release 1.0 closed at 1,227 ps with 91% RVT, and at SS LVT is about 19% faster than RVT on a NAND2 and 25% on a
+flop's clock-to-output. The grade therefore takes an LVT base and SLVT where the paths need it. Synthesis gets no RVT
+cell (``G1G_SYNTH_DONT_USE``) and neither does the layout (``DONT_USE_CELLS`` in ``grade_1g/config.mk``). RVT stays
+readable for the clock gates and test muxes that the RTL instantiates. The stock floorplan stage repairs timing with
+Vt swaps before it sets the cells that may not be used, and it had turned 6,155 scan flops to RVT (run P2), so
+``grade_1g/floorplan_pre.tcl`` sets that list first. The repair after placement picks SLVT where it pays: 14.7% of the
+cells in run P6, against the limit of 25%.
+
+Placement
+~~~~~~~~~
+
+``make g1g-placed-timing`` places the grade and reads setup at SS and hold at FF in both modes with
+``scripts/placed_timing.tcl`` (ideal clocks, wires from placement, scan flops, clock gates, OCV derates and the
+grade's uncertainty). It fails when setup at SS is worse than -50 ps, 5% of the core period, in either mode. The
+paths from west inputs have about 400 ps, so logic after a late handshake must be short. Three needed the RTL, and
+their patches hold the late signal to a final select (runs P2 to P6, ``runs/r12_grade_placement.rst``). Synthesis
+merges two sums that a late signal selects into one adder carrying that signal, so such sums are marked ``keep``.
+
+East edge strip
+~~~~~~~~~~~~~~~
+
+The chip runs wires along the block's east edge 0.1 um away. ``grade_1g/route_pre.tcl`` sources the released hook and
+closes M2, M6 and M7 over the 0.1 um strip and M4 between the channel pins. The router reaches each east pin only by a
+via on the pin, and with M3 and M5 closed too it found no access point on any of the 148 pins, so those two stay open.
+A route check of the strip and a planar access to the pins belong to the layout of part 2.
+
+axi_clk_out in shift
+~~~~~~~~~~~~~~~~~~~~
+
+In shift, ``axi_clk_out`` is an output of core_clk with no hold budget, and its hold slack is its pin's arrival less
+the mean core_clk arrival at the registers and 8 ps of uncertainty. The forwarded clock check in func holds the same
+pin within 30 ps of the mean axi_clk arrival, and in release 1.1 the pin lies about 19 ps after it at FF, which gives
+the +10.8 ps of shift hold. Delaying the pin alone to the 20 ps margin would take the forwarded clock past 30 ps at SS.
+The plan for the grade's layout is to place the whole axi_clk branch about 10 ps after the core_clk mean. The AXI
+budgets count from the axi_clk registers and do not move, and the pin keeps its place against those registers. The
+paths between core_clk and axi_clk registers then see 10 ps more skew, which the layout must show they can take.
+
+CI
+~~
+
+``make ci`` runs the grade's lock, design, bench, coverage and mutants at 1.0 ns, the input-to-output check, the
+placement with its floorplan check and the placed timing limit, the equivalence of the placed netlist and the early
+sign-off (``g1g-ci``). Release 1.0's flow left CI with it, since ``make signoff`` rebuilds release 1.0 and checks its
+digest.
+
 Open items
 ----------
 
@@ -1148,5 +1224,5 @@ Open items
   estimates. Every slack through an SRAM rests on its typical-only view.
 - Release 1.0 routes ``tx0_clk``, ``tx1_clk`` and 16 channel outputs on M5 within 0.4 um of the east edge; release 1.1
   routes them clear. M3 jogs to the M4 pins of the channel outputs remain within 0.05 um of the edge in both; the
-  next full layout should keep a 0.4 um strip (section Functional ECO of release 1.1), and the chip keeps the spacing
-  given in the integration notes until then.
+  chip keeps the spacing given in the integration notes. The 1 GHz grade closes M2, M4, M6 and M7 over a 0.1 um
+  strip, and a strip clear of M3 and M5 needs a planar access to the pins (section The 1 GHz grade).
