@@ -1156,7 +1156,10 @@ Constraints
 Patch 50 is the grade's whole change to the functional constraints: the core_clk period, 3% setup uncertainty on
 core_clk and axi_clk (30 and 60 ps), and the bounds of one core_clk or axi_clk period on the reset ports and the
 crossings into and out of core_clk. The port budgets keep their absolute values, so a west input keeps about 400 ps
-and a west output about 410 ps counted from the mean clock at the registers. The shift constraints are release 1.1's.
+and a west output about 410 ps counted from the mean clock at the registers. The patch also holds ``scan_en`` at 0 by
+case analysis, as the chip ties it in operation: timed as a 550 ps input, its tree to 10,136 SE pins missed by up to
+114 ps after the clock tree (run P7's record), through crossing bounds that count its budget from a register 275 ps
+into the tree. The shift constraints are release 1.1's and time every SE pin against its own chain's clock.
 
 Vt plan
 ~~~~~~~

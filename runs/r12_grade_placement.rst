@@ -111,6 +111,14 @@ Results
      - 0
      - +1,283.5 ps
      - -8.8 ps
+   * - P7
+     - patch 50 holds scan_en at 0 in func
+     - 53,630
+     - 8.1%
+     - -42.8 ps
+     - 137, -2,247.0 ps
+     - +1,283.5 ps
+     - -8.3 ps
 
 Synthesis of P6 gave 53,395 cells, 10,432 of them registers, with 12,716.4 um2 of cell area. Placed, P6 has 57,795
 cells with taps and buffers, 86.3% LVT, 13.7% SLVT and 27 RVT cells (the instantiated clock gates and test muxes), at
@@ -122,14 +130,39 @@ On P6 the placed netlist is equivalent to the grade's RTL (``make g1g-equiv``, E
 (``make g1g-early``: lock, placement, exceptions, constrained, sdc; 64,414 timed endpoints, 37 exceptions), and the
 floorplan check passes 66 of 66.
 
+scan_en in functional mode
+--------------------------
+
+The tree and its repair ran on P6 as a look ahead, and timing after it (propagated clocks, wires from placement)
+failed only on paths from ``scan_en``: 1,554 SE pins, 421 of core_clk at up to -29.1 ps and 1,133 of tx0_clk, tx1_clk
+and ref_clk at up to -114.0 ps::
+
+    Startpoint: scan_en (input port clocked by core_clk)
+    Endpoint: u_grant1.grant_data_q[50]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by tx1_clk)
+                      550.0  825.3 v input external delay
+                            1067.8   data arrival time
+                     1000.0 1000.0   max_delay
+                            -114.0   slack (VIOLATED)
+
+Its 550 ps budget counts from a core_clk register 275 ps into the tree, and the crossing bound of one core period
+into the channel and ref domains ignores the capturing clock's latency. The pin is tied to 0 in operation (interface
+note), as ``test_mode`` is, so patch 50 now holds it at 0 by case analysis in the functional constraints; the shift
+constraints time every SE pin against its own chain's clock. P7 is P6 with that change. Its placement reads -42.8 ps
+at SS (``u_decision.u_llid_state.count_q[146]`` to ``u_decision.u_pick.level_any_q[4]``, then ``fetch_rsp_valid``
+to the skid buffer of channel 1 at -36.8 ps), within the -50 ps limit; the repair keeps fewer SLVT cells (8.1%) when
+it no longer pushes the ``scan_en`` tree. After the tree and its repair, P7 reads +15.3 ps at SS in func
+(``gate_req_data[56]`` to the GATE queue's write address), +1,649.7 ps in shift, and +10.9 ps of hold at FF in func,
+with one shift hold miss of 18.2 ps on an SE pin for the repair after routing. ``axi_clk_out`` reads +9.5 ps of
+shift output hold at FF.
+
 Beyond placement
 ----------------
 
-The tree and a global route ran on P6 as a look ahead, not as results of this stage. The trunk report passed at SS
-and FF (core_clk 259.5 ps mean insertion, 50.4 ps skew at SS). Global routing used 24.5% of the resources with an
+The tree and a global route ran on P6 and P7 as a look ahead, not as results of this stage. The trunk report passed
+at SS and FF (P7: core_clk 250.7 ps mean insertion, 46.2 ps skew at SS). Global routing used 24.5% of the resources with an
 overflow of 4. The grade's hook before global routing first closed M2 to M7 over the 0.1 um strip along the east
 edge; the router then found no access point on any of the 148 channel pins (DRT-0073), because it reaches them by a
 via on the pin, so M3 and M5 stay open there. A strip clear of vias on the pins is open for the layout.
 
-Not run: timing after the tree or routing, the bench or any simulation on the placed netlist, the redesigned power
-grid (these runs use the released one).
+Not run: timing after routing, the bench or any simulation on the placed netlist, the redesigned power grid (these
+runs use the released one).

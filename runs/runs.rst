@@ -272,3 +272,14 @@ Runs
      -
      - 12,716 (synthesis)
      - r12_grade_placement.rst
+   * - P7
+     - as P6 with ``scan_en`` held at 0 in the functional constraints (patch 50)
+     - placement, floorplan check; 53,630 cells, 8.1% SLVT; after the tree (look ahead) +15.3 ps at SS, +10.9 ps hold
+       at FF
+     - -42.8 ps (SS, placed)
+     - -2,247.0 ps
+     - -8.3 ps (FF, ideal clocks, before hold repair)
+     -
+     -
+     - 12,693 (synthesis)
+     - r12_grade_placement.rst
