@@ -488,5 +488,47 @@ signoff-1.0: release-1.0-check gds picture
 
 include eco/eco.mk
 
+# GRID STUDY
+# flow/pdn.tcl draws the grid again on a finished layout (release 1.1 unless GRID_START_DEF names another) with the
+# settings of the make include GRID_SETTINGS, read ahead of flow/config.mk as a grade's configuration reads it. The
+# result, GRID_DIR/grid.def, keeps the layout's cells and signal wires, which overlap the new straps, so it serves only
+# the static drop check and a picture. Without GRID_SETTINGS the grid must come out as the layout has it.
+GRID_START_DEF ?= $(ECO_FINAL)
+GRID_SETTINGS ?=
+GRID_DIR      ?= $(BUILD)/grid/$(if $(GRID_SETTINGS),$(subst /,_,$(basename $(GRID_SETTINGS))),released)
+
+# The picture shows the supply straps on M5 to M8 over the die, and over the east column of two-port macros.
+GRID_PICTURE_ZOOM ?= 150 40 175 90
+
+.PHONY: grid-study
+grid-study:
+	@test -f $(GRID_START_DEF) || { echo "grid-study: no $(GRID_START_DEF)"; exit 1; }
+	@mkdir -p $(GRID_DIR)
+	MAKEFILES='$(if $(GRID_SETTINGS),$(abspath $(GRID_SETTINGS)))' $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(GRID_DIR))/work OPENROAD_EXE=openroad NUM_CORES=4 run \
+	    RUN_SCRIPT=$(abspath scripts/grid_rebuild.tcl) RUN_LOG_NAME_STEM=grid_rebuild \
+	    GRID_START_DEF=$(abspath $(GRID_START_DEF)) GRID_DIR=$(abspath $(GRID_DIR)) > $(GRID_DIR)/grid_rebuild.log 2>&1 \
+	    || { tail -20 $(GRID_DIR)/grid_rebuild.log; exit 1; }
+	grep -E '^grid_rebuild: ' $(GRID_DIR)/grid_rebuild.log
+	@if [ -z '$(GRID_SETTINGS)' ]; then \
+	    sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' $(GRID_START_DEF) > $(GRID_DIR)/start_grid.txt; \
+	    sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' $(GRID_DIR)/grid.def > $(GRID_DIR)/new_grid.txt; \
+	    cmp $(GRID_DIR)/start_grid.txt $(GRID_DIR)/new_grid.txt \
+	        || { echo "grid-study: the released settings do not give the start layout's supply wiring"; exit 1; }; \
+	    echo "grid-study: the released settings give the start layout's supply wiring exactly"; \
+	fi
+	GRID_PICTURE_DB=$(GRID_DIR)/grid.odb GRID_PICTURE_STEM=$(GRID_DIR)/grid GRID_PICTURE_ZOOM='$(GRID_PICTURE_ZOOM)' \
+	QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash -exit scripts/grid_picture.tcl > $(GRID_DIR)/picture.log 2>&1 \
+	    || { tail -5 $(GRID_DIR)/picture.log; exit 1; }
+	ls $(GRID_DIR)/grid_die.png $(GRID_DIR)/grid_macros.png
+
+# Signal tracks that the straps take on M5, M6 and M7 over the core and over the macros, for each label=DEF given
+GRID_TRACK_DEFS ?= released=$(ECO_FINAL) grade_1g=$(BUILD)/grid/grade_1g_pdn/grid.def
+
+.PHONY: grid-tracks
+grid-tracks:
+	python3 scripts/grid_tracks.py $(GRID_TRACK_DEFS) --core $(shell sed -n 's/^export CORE_AREA *= *//p' flow/config.mk) \
+	    --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR)
