@@ -522,6 +522,27 @@ grid-study:
 	    || { tail -5 $(GRID_DIR)/picture.log; exit 1; }
 	ls $(GRID_DIR)/grid_die.png $(GRID_DIR)/grid_macros.png
 
+# Drop by layer from a sign-off drop check, whose output folder is GRID_DROP_RUN: at the worst point of each rail
+# and at the points GRID_DROP_AT (x,y in um), the share of each layer's wire and via up to M9
+GRID_DROP_RUN    ?= $(BUILD)/signoff/$(TOP)
+GRID_DROP_DIR    ?= $(GRID_DROP_RUN)_drop
+GRID_DROP_AT     ?=
+GRID_DROP_SUPPLY ?= 0.7
+
+.PHONY: grid-drop
+grid-drop:
+	@mkdir -p $(GRID_DROP_DIR)
+	GRID_SPICE_DB=$(GRID_DROP_RUN)/layout/final.odb GRID_SPICE_STEM=$(GRID_DROP_DIR)/grid \
+	    openroad -no_init -no_splash -exit scripts/grid_spice.tcl > $(GRID_DROP_DIR)/grid_spice.log 2>&1 \
+	    || { tail -5 $(GRID_DROP_DIR)/grid_spice.log; exit 1; }
+	@status=0; for net in VDD VSS; do \
+	    supply=$$([ $$net = VDD ] && echo $(GRID_DROP_SUPPLY) || echo 0); echo "== $$net"; \
+	    python3 scripts/grid_drop.py --spice $(GRID_DROP_DIR)/grid_$$net.sp --currents $(GRID_DROP_RUN)/ir/$$net.current.csv \
+	        --voltages $(GRID_DROP_RUN)/ir/$$net.voltage.csv --supply $$supply --at $(GRID_DROP_AT) \
+	        > $(GRID_DROP_DIR)/$$net.txt || status=1; \
+	    cat $(GRID_DROP_DIR)/$$net.txt; \
+	done; test $$status = 0
+
 # Signal tracks that the straps take on M5, M6 and M7 over the core and over the macros, for each label=DEF given
 GRID_TRACK_DEFS ?= released=$(ECO_FINAL) grade_1g=$(BUILD)/grid/grade_1g_pdn/grid.def
 
