@@ -64,6 +64,16 @@ time stamp on an unchanged file redoes nothing.
    * - ``make early``
      - the placed DEF, ``signoff/harwich_dss.toml``
      - sign-off's early verdict in ``build/signoff/harwich_dss.early``
+   * - ``make grid-study``
+     - release 1.1's final DEF, ``flow/pdn.tcl``, ``flow/check_grid.tcl``, the settings in ``GRID_SETTINGS``
+     - ``build/grid/NAME/grid.def`` and ``grid.odb`` with the grid drawn again, pictures of the straps, and a failure
+       when the M9 pins change (see Power grid of the 1 GHz grade)
+   * - ``make grid-drop``
+     - a sign-off drop check's output folder (``GRID_DROP_RUN``)
+     - the drop of each rail split by layer, in ``GRID_DROP_RUN_drop/``
+   * - ``make grid-tracks``
+     - the DEF files in ``GRID_TRACK_DEFS``
+     - the M5, M6 and M7 tracks that the straps take over the core and over the macros
 
 Layout results lie in ``build/layout/results/asap7/harwich_dss/base/``, with logs and reports beside them in
 ``build/layout/logs`` and ``build/layout/reports``. Every stage is also written as DEF, because OpenROAD and sign-off
@@ -185,6 +195,249 @@ Power grid
 Signals route on M2 to M7. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um,
 because the default arrays break the deck's cut spacing there. The kit gives M8 and M9 no resistance, so the grid
 checks set 8.4e-3 and 8.9e-3 ohm per square from the extraction rules.
+
+The straps from M5 to M8 take their options from ``PDN_M5_STRAPS`` to ``PDN_M8_STRAPS`` in ``flow/config.mk``, which
+hold the values above, and ``PDN_EXTRA_TCL`` may name a script of further rules. A speed grade sets these in a make
+include of its own and leaves ``flow/pdn.tcl`` and the M9 straps as they are.
+
+Power grid of the 1 GHz grade
+-----------------------------
+
+The 1 GHz grade keeps the outline, the pins and the M9 straps, which the chip continues. Its limit on static drop is
+2.7% of the 0.7 V at which sign-off computes power, 18.9 mV per rail (3% of the slow corner's 0.63 V). With the
+released grid the grade's power drops 21.6 mV on VDD and 20.9 mV on VSS, so we changed the grid below M9 and aimed
+at 16 mV, to leave room for the grade's LVT cells and hold buffers. The settings are in ``grade_1g/pdn.mk``, for
+the grade's flow configuration to include, and the rules for the two-port macros in ``grade_1g/pdn_extra.tcl``.
+
+.. list-table:: Grid of the 1 GHz grade against the released grid
+   :header-rows: 1
+
+   * - Layer
+     - Released
+     - 1 GHz grade
+   * - M5
+     - 0.12 um at 5.4 um
+     - the same, and over each two-port macro three pairs at 2.7 um in place of the core straps, the middle pair on
+       the macro's centre line
+   * - M6
+     - 0.288 um at 5.4 um
+     - the same
+   * - M7
+     - 0.544 um at 10.8 um
+     - the same, and over each two-port macro one pair on its centre line in place of the core straps
+   * - M8
+     - 1.6 um at 21.6 um, offset 5.4 um
+     - 1.6 um at 10.8 um, offset 3.0 um
+   * - M9
+     - 1.6 um at 21.6 um, the supply pins
+     - the same
+
+Load
+~~~~
+
+The figures below come from sign-off's power and drop checks at 1 GHz on release 1.1's layout. The macros take 88 of
+the 103 mW, because each draws its Liberty power on the workload plus the limits' figure (2.5 mW for a single-port,
+3.75 mW for a two-port macro). A two-port macro (``fakeregfile``) is only 8.36 um wide.
+
+.. list-table:: Load at 1 GHz
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+   * - Standard cells, about 19,400 um2
+     - 14.5
+     - 20.8
+   * - Five single-port macros
+     - 24.4
+     - 34.9
+   * - Eight two-port macros, 7.4 to 9.3 mW each (``u_gate_queue`` the most)
+     - 63.6
+     - 90.9
+   * - Total
+     - 102.6
+     - 146.6
+
+We use the kit's resistances, as the drop check does: 0.487, 0.463, 0.380 and 0.401 ohm per square on M4, M5, M6 and
+M7 (M8 takes M7's), and 11.8, 8.2 and 6.3 ohm per cut on V4 and V5, V6 and V7, and V8. Per micron of length that is
+5.07 ohm on a macro's M4 supply bar (0.096 um), 3.86 ohm on an M5 strap, 1.32 ohm on M6, 0.74 ohm on M7 and
+0.25 ohm on M8. A 1x2 via from an M5 strap to a bar is 5.9 ohm.
+
+Where the drop is
+~~~~~~~~~~~~~~~~~
+
+``make grid-drop`` splits the drop at a point into the share of each layer. From the point it follows, on each layer,
+the wire to the nearest via up and then that via, up to M9. Node drops come from the drop check's own segment
+currents and the grid's resistors, and the split at the worst point adds up to the check's figure. Note that the
+check draws a macro's current at the midpoints of its supply bars, which it ties together.
+
+.. list-table:: Drop at the worst VDD point, by layer (mV)
+   :header-rows: 1
+
+   * - Share
+     - G0, released (``u_committed``)
+     - G1, M8 (``u_gate_queue``)
+     - G2, M5 (``u_gate_queue``)
+     - G3, M7 (``u_groups``)
+   * - M4 bar, V4
+     - 2.50, 2.89
+     - 4.85, 2.10
+     - 0.00, 2.89
+     - 0.00, 0.75
+   * - M5, V5
+     - 0.94, 1.41
+     - 2.58, 0.97
+     - 0.87, 0.85
+     - 3.01, 1.02
+   * - M6, V6
+     - 4.04, 0.50
+     - 3.92, 0.40
+     - 6.89, 0.44
+     - 1.09, 0.58
+   * - M7, V7
+     - 4.62, 0.87
+     - 0.00, 0.26
+     - 0.00, 0.30
+     - 0.00, 0.36
+   * - M8, V8
+     - 3.62, 0.21
+     - 1.68, 0.13
+     - 1.92, 0.15
+     - 2.01, 0.18
+   * - Total
+     - 21.60
+     - 16.88
+     - 14.31
+     - 9.00
+
+In the released grid the drop lies at the two-port macros, and the standard cells see at most 9.9 mV on VDD and
+11.6 mV on VSS. Each change below follows from the split of the step before it.
+
+- **M8 at 10.8 um.** With M8 every 21.6 um per net, a point on an M7 strap lies up to 10.8 um from M8, and up to
+  12.4 um (VDD) and 15.6 um (VSS) in the top band, where the last M8 pair is at y = 114.5 and 117.7 um while the
+  north macros reach the core edge at 130.1 um. Halving the pitch halves both the M7 run and the current that each
+  M8 strap carries. A strap that gathers current along its length drops as the square of its run, so the M7 share
+  falls to a quarter and the M8 and V7 shares to a half. At ``u_committed`` that is 1.2 + 0.4 + 1.8 mV in place
+  of 4.6 + 0.9 + 3.6 mV, about 5.7 mV less. G1 measured 5.8 mV less there (15.8 mV). The offset of 3.0 um puts the
+  top pair at 122.9 and 126.1 um. M8 holds no signal, so this costs no track.
+- **Three M5 pairs over each two-port macro.** After G1 the worst point is ``u_gate_queue`` in the east column. Its
+  VDD straps at x = 158.7 and 164.1 um lie 2.7 um either side of the centre line at 161.4 um, where the check draws
+  the current. Each of the 19 bars carries 13.2 / 19 = 0.69 mA through 2.7 um of bar on each side (6.8 ohm in
+  parallel, 4.7 mV) and two 5.9 ohm vias (2.0 mV). With the middle pair on the centre line the bar share goes to
+  nothing and each bar has three vias. The share moved to M6 instead, because the current now enters at the centre
+  and must reach the core M7 straps 4.8 and 6.0 um away (1.32 ohm per um, 3.5 ohm for both sides), so G2 gained only
+  2.6 mV (14.3 mV).
+- **One M7 pair over each two-port macro.** On the centre line it cuts the M6 run to the 0.5 um between the pair and
+  the centre, and takes the current to M8 within 5.4 um. At ``u_gate_queue`` the M6 share of 6.9 mV should fall to
+  under 1 mV. G3 measured 8.9 mV there, 5.4 mV less, and 9.0 mV at the worst point (``u_groups``).
+- **Vias to the bars.** The pairs treble the vias from M5 to each bar of a two-port macro. The kit also has bar cuts
+  for 0.216 um wide M5 straps (via rule ``M5_M4widePWR0p864``, two cuts of 0.216 x 0.024 um at each bar). With those
+  straps over the two-port macros (G4) the drop fell a further 2 mV, but the straps take another 7% of the M5
+  tracks over those macros, so we keep them in reserve.
+
+The core straps on M5 and M7 stop at the edge of a two-port macro (halo 0), so the rows beside it keep theirs.
+Where a core M7 strap used to cross such a macro, the cells beyond its end now reach M7 over a longer M6 run. That
+is why the worst standard cell on VSS went from 6.6 mV in G2 to 8.3 mV in G3, still far from the limit.
+
+Runs
+~~~~
+
+``make grid-study GRID_SETTINGS=grade_1g/pdn.mk`` removes the supply wiring and pins from release 1.1's final DEF,
+draws the grid again with ``flow/pdn.tcl`` and the grade's settings, and writes ``build/grid/grade_1g_pdn/grid.def``.
+It fails when the M9 pins come out different, and the grid check (``check_power_grid`` as after the floorplan, then
+with every placed cell) found every shape of both nets connected. With the released settings the supply wiring comes
+out byte for byte as in release 1.1. The DEF keeps release 1.1's signal wires, which the new straps overlap, so it
+serves only the drop check.
+
+The drop check ran as ``signoff run CONFIG --only ir -j 4`` with a configuration under ``build/`` that includes the
+grade's limits and names release 1.1's files as ``eco/harwich_dss.toml`` does, with the study's DEF as
+``files.def``. Power runs the clock with the most registers at the mode's SDC period and refuses a workload that
+runs it at another, and the bench takes the design's 1.25 ns unless told otherwise. The mode therefore reads a copy
+of release 1.1's ``func.sdc`` with ``core_clk`` at 1.0 ns (setup uncertainty 30 ps, and 60 ps on ``axi_clk``), and
+``power.workload`` is ``test=workload +period_ns=1.0``. Each run takes 5 to 7 minutes.
+
+.. list-table:: Static drop at 1 GHz (103 mW), sign-off's drop check
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD
+     - VSS
+     - Worst place
+     - Worst single-port macro, standard cell (VDD / VSS)
+   * - G0
+     - released
+     - 21.6 mV, 3.09%
+     - 20.9 mV, 2.98%
+     - ``u_committed`` (VDD), ``u_peak`` (VSS)
+     - 6.6 / 5.9 mV, 9.9 / 11.6 mV
+   * - G1
+     - M8 at 10.8 um
+     - 16.9 mV, 2.41%
+     - 16.5 mV, 2.35%
+     - ``u_gate_queue``
+     - 4.5 / 4.6 mV, 5.1 / 6.7 mV
+   * - G2
+     - G1 and three M5 pairs over each two-port macro
+     - 14.3 mV, 2.04%
+     - 14.4 mV, 2.06%
+     - ``u_gate_queue``
+     - 4.5 / 4.6 mV, 5.2 / 6.6 mV
+   * - G3
+     - G2 and an M7 pair over each two-port macro (``grade_1g/pdn.mk``)
+     - 9.0 mV, 1.29%
+     - 10.6 mV, 1.51%
+     - ``u_groups``
+     - 4.5 / 4.6 mV, 5.0 / 8.3 mV
+   * - G4
+     - G3 with 0.216 um M5 over the two-port macros (kept in reserve)
+     - 7.0 mV, 0.99%
+     - 8.7 mV, 1.25%
+     - ``u_peak``
+     - 4.5 / 4.6 mV, 4.9 / 8.0 mV
+
+Cost to routing
+~~~~~~~~~~~~~~~
+
+``make grid-tracks`` counts a preferred-direction track as taken where a minimum-width wire on it would come within
+0.072 um of a strap, and gives the share of the track length so taken. The core has 4,033 M5 tracks, 2,017 M6 tracks
+and 3,024 M7 tracks. A two-port macro is crossed by 174 M5 and 130 M7 tracks.
+
+.. list-table:: Tracks taken by the grid, release 1.1 against the 1 GHz grade (G3)
+   :header-rows: 1
+
+   * - Layer
+     - Over the core
+     - Over all macros
+     - Over the two-port macros
+   * - M5
+     - 8.9% to 9.4% (359 to 380 full tracks)
+     - 9.1% to 11.7%
+     - 9.8% to 16.8% (about 17 to 29 tracks across each)
+   * - M6
+     - 15.4%, unchanged
+     - 15.9%, unchanged
+     - 15.5%, unchanged
+   * - M7
+     - 12.9% to 13.6% (391 to 410 full tracks)
+     - 11.2% to 14.0%
+     - 6.8% to 14.4% (about 9 to 19 tracks across each)
+
+The cost falls on the two-port macros. The ``axi_`` ports on the north edge, at x = 59.4 to 137.4 um, lie over
+``u_committed``, ``u_peak`` and ``u_groups``, so their routes cross those macros on M5 and M7, where about 145 of 174
+M5 tracks and 111 of 130 M7 tracks remain free over each.
+
+What is estimated or left open:
+
+- The study keeps release 1.1's placement, cells and activity. The grade's layout has LVT cells, hold buffers and a
+  placement of its own, so its own drop check decides.
+- The estimates above take point or uniform loads and no sharing between straps, and are first order.
+- The check draws each macro's current at the midpoints of its bars. The kit's macros have no layout, so how a real
+  macro spreads its current over the bars, and so the M4 and V4 shares, are not known.
+- The new straps were placed by pdngen and checked for connection only. Their spacing to other shapes is checked when
+  the grade's layout is routed and its DRC runs.
+- The grade's flow configuration must count ``grade_1g/pdn.mk`` and ``grade_1g/pdn_extra.tcl`` among the inputs of
+  its floorplan stage, or a change to them will not redo the grid.
 
 Scan
 ----
