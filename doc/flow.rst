@@ -206,8 +206,8 @@ Power grid of the 1 GHz grade
 The 1 GHz grade keeps the outline, the pins and the M9 straps, which the chip continues. Its limit on static drop is
 2.7% of the 0.7 V at which sign-off computes power, 18.9 mV per rail (3% of the slow corner's 0.63 V). With the
 released grid the grade's power drops 21.6 mV on VDD and 20.9 mV on VSS, so we changed the grid below M9 and aimed
-at 16 mV, to leave room for the grade's LVT cells and hold buffers. The settings are in ``grade_1g/pdn.mk``, for
-the grade's flow configuration to include, and the rules for the two-port macros in ``grade_1g/pdn_extra.tcl``.
+at 16 mV, to leave room for the grade's LVT cells and hold buffers. The settings are in ``grade_1g/pdn.mk``, which
+the grade's flow configuration includes, and the rules for the two-port macros in ``grade_1g/pdn_extra.tcl``.
 
 .. list-table:: Grid of the 1 GHz grade against the released grid
    :header-rows: 1
@@ -275,10 +275,10 @@ check draws a macro's current at the midpoints of its supply bars, which it ties
    :header-rows: 1
 
    * - Share
-     - G0, released (``u_committed``)
-     - G1, M8 (``u_gate_queue``)
-     - G2, M5 (``u_gate_queue``)
-     - G3, M7 (``u_groups``)
+     - W0, released (``u_committed``)
+     - W1, M8 (``u_gate_queue``)
+     - W2, M5 (``u_gate_queue``)
+     - W3, M7 (``u_groups``)
    * - M4 bar, V4
      - 2.50, 2.89
      - 4.85, 2.10
@@ -318,26 +318,26 @@ In the released grid the drop lies at the two-port macros, and the standard cell
   north macros reach the core edge at 130.1 um. Halving the pitch halves both the M7 run and the current that each
   M8 strap carries. A strap that gathers current along its length drops as the square of its run, so the M7 share
   falls to a quarter and the M8 and V7 shares to a half. At ``u_committed`` that is 1.2 + 0.4 + 1.8 mV in place
-  of 4.6 + 0.9 + 3.6 mV, about 5.7 mV less. G1 measured 5.8 mV less there (15.8 mV). The offset of 3.0 um puts the
+  of 4.6 + 0.9 + 3.6 mV, about 5.7 mV less. W1 measured 5.8 mV less there (15.8 mV). The offset of 3.0 um puts the
   top pair at 122.9 and 126.1 um. M8 holds no signal, so this costs no track.
-- **Three M5 pairs over each two-port macro.** After G1 the worst point is ``u_gate_queue`` in the east column. Its
+- **Three M5 pairs over each two-port macro.** After W1 the worst point is ``u_gate_queue`` in the east column. Its
   VDD straps at x = 158.7 and 164.1 um lie 2.7 um either side of the centre line at 161.4 um, where the check draws
   the current. Each of the 19 bars carries 13.2 / 19 = 0.69 mA through 2.7 um of bar on each side (6.8 ohm in
   parallel, 4.7 mV) and two 5.9 ohm vias (2.0 mV). With the middle pair on the centre line the bar share goes to
   nothing and each bar has three vias. The share moved to M6 instead, because the current now enters at the centre
-  and must reach the core M7 straps 4.8 and 6.0 um away (1.32 ohm per um, 3.5 ohm for both sides), so G2 gained only
+  and must reach the core M7 straps 4.8 and 6.0 um away (1.32 ohm per um, 3.5 ohm for both sides), so W2 gained only
   2.6 mV (14.3 mV).
 - **One M7 pair over each two-port macro.** On the centre line it cuts the M6 run to the 0.5 um between the pair and
   the centre, and takes the current to M8 within 5.4 um. At ``u_gate_queue`` the M6 share of 6.9 mV should fall to
-  under 1 mV. G3 measured 8.9 mV there, 5.4 mV less, and 9.0 mV at the worst point (``u_groups``).
+  under 1 mV. W3 measured 8.9 mV there, 5.4 mV less, and 9.0 mV at the worst point (``u_groups``).
 - **Vias to the bars.** The pairs treble the vias from M5 to each bar of a two-port macro. The kit also has bar cuts
   for 0.216 um wide M5 straps (via rule ``M5_M4widePWR0p864``, two cuts of 0.216 x 0.024 um at each bar). With those
-  straps over the two-port macros (G4) the drop fell a further 2 mV, but the straps take another 7% of the M5
+  straps over the two-port macros (W4) the drop fell a further 2 mV, but the straps take another 7% of the M5
   tracks over those macros, so we keep them in reserve.
 
 The core straps on M5 and M7 stop at the edge of a two-port macro (halo 0), so the rows beside it keep theirs.
 Where a core M7 strap used to cross such a macro, the cells beyond its end now reach M7 over a longer M6 run. That
-is why the worst standard cell on VSS went from 6.6 mV in G2 to 8.3 mV in G3, still far from the limit.
+is why the worst standard cell on VSS went from 6.6 mV in W2 to 8.3 mV in W3, still far from the limit.
 
 Runs
 ~~~~
@@ -365,32 +365,32 @@ of release 1.1's ``func.sdc`` with ``core_clk`` at 1.0 ns (setup uncertainty 30 
      - VSS
      - Worst place
      - Worst single-port macro, standard cell (VDD / VSS)
-   * - G0
+   * - W0
      - released
      - 21.6 mV, 3.09%
      - 20.9 mV, 2.98%
      - ``u_committed`` (VDD), ``u_peak`` (VSS)
      - 6.6 / 5.9 mV, 9.9 / 11.6 mV
-   * - G1
+   * - W1
      - M8 at 10.8 um
      - 16.9 mV, 2.41%
      - 16.5 mV, 2.35%
      - ``u_gate_queue``
      - 4.5 / 4.6 mV, 5.1 / 6.7 mV
-   * - G2
-     - G1 and three M5 pairs over each two-port macro
+   * - W2
+     - W1 and three M5 pairs over each two-port macro
      - 14.3 mV, 2.04%
      - 14.4 mV, 2.06%
      - ``u_gate_queue``
      - 4.5 / 4.6 mV, 5.2 / 6.6 mV
-   * - G3
-     - G2 and an M7 pair over each two-port macro (``grade_1g/pdn.mk``)
+   * - W3
+     - W2 and an M7 pair over each two-port macro (``grade_1g/pdn.mk``)
      - 9.0 mV, 1.29%
      - 10.6 mV, 1.51%
      - ``u_groups``
      - 4.5 / 4.6 mV, 5.0 / 8.3 mV
-   * - G4
-     - G3 with 0.216 um M5 over the two-port macros (kept in reserve)
+   * - W4
+     - W3 with 0.216 um M5 over the two-port macros (kept in reserve)
      - 7.0 mV, 0.99%
      - 8.7 mV, 1.25%
      - ``u_peak``
@@ -403,7 +403,7 @@ Cost to routing
 0.072 um of a strap, and gives the share of the track length so taken. The core has 4,033 M5 tracks, 2,017 M6 tracks
 and 3,024 M7 tracks. A two-port macro is crossed by 174 M5 and 130 M7 tracks.
 
-.. list-table:: Tracks taken by the grid, release 1.1 against the 1 GHz grade (G3)
+.. list-table:: Tracks taken by the grid, release 1.1 against the 1 GHz grade (W3)
    :header-rows: 1
 
    * - Layer

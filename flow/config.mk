@@ -42,11 +42,11 @@ export MAX_ROUTING_LAYER   = M7
 # POWER GRID
 # The straps below the M9 pins (flow/pdn.tcl) as released, each an add_pdn_stripe option list. A speed grade sets
 # its own in a make include, and PDN_EXTRA_TCL may name a script of further grid rules.
-export PDN_M5_STRAPS ?= -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
-export PDN_M6_STRAPS ?= -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-export PDN_M7_STRAPS ?= -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-export PDN_M8_STRAPS ?= -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-export PDN_EXTRA_TCL ?=
+export PDN_M5_STRAPS = -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+export PDN_M6_STRAPS = -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+export PDN_M7_STRAPS = -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
+export PDN_M8_STRAPS = -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+export PDN_EXTRA_TCL =
 
 # Synchronizer flops stay plain flops and out of the scan chains.
 export SCAN_EXCLUDE = *.stage1_q* *.stage2_q* u_clock_reset.u_rst_*

@@ -1,5 +1,6 @@
 # The released flow settings, then the grade's own
-include $(dir $(lastword $(MAKEFILE_LIST)))../flow/config.mk
+GRADE_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(GRADE_DIR)/../flow/config.mk
 
 # CONSTRAINTS
 # LAYOUT_CONSTRAINTS names the grade's patched copy (grade_1g/grade.mk).
@@ -11,7 +12,10 @@ export SHIFT_SDC = $(abspath $(LAYOUT_CONSTRAINTS))/shift.sdc
 # An LVT base with SLVT where the paths need it. RVT stays loaded for the cells that the RTL instantiates (clock
 # gates and the test mux), and nothing else may take it.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* *_ASAP7_75t_R
-export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/grade_1g/floorplan_pre.tcl
+export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/floorplan_pre.tcl
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/grade_1g/route_pre.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/route_pre.tcl
+
+# POWER GRID
+include $(GRADE_DIR)/pdn.mk

@@ -19,7 +19,8 @@ G1G_SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 
 G1G_VARS = BUILD=$(G1G_BUILD) RTL_FILES="$(G1G_RTL)" SYNTH_CONSTRAINTS=$(G1G_SRC)/constraints/func.sdc \
            LAYOUT_CONSTRAINTS=$(G1G_SRC)/constraints CONSTRAINTS_DIR=$(G1G_SRC)/constraints \
-           FLOW_CONFIG=grade_1g/config.mk FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/route_pre.tcl $(wildcard grade_1g/pdn.mk)" \
+           FLOW_CONFIG=grade_1g/config.mk FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/route_pre.tcl \
+           grade_1g/pdn.mk grade_1g/pdn_extra.tcl" \
            SIGNOFF_CONFIG=$(G1G_CONFIG) SYNTH_VT="$(G1G_SYNTH_VT)" \
            SYNTH_DONT_USE="$(G1G_SYNTH_DONT_USE)"
 

@@ -283,3 +283,64 @@ Runs
      -
      - 12,693 (synthesis)
      - r12_grade_placement.rst
+   * - W0
+     - release 1.1's final placement at the grade's 1 GHz power, released grid (grid study)
+     - drop check alone: 21.6 mV VDD, 20.9 mV VSS (fails 18.9 mV)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_grid.rst
+   * - W1
+     - as W0, M8 at 10.8 um pitch
+     - drop check: 16.9 / 16.5 mV
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_grid.rst
+   * - W2
+     - as W1, three M5 pairs over each two-port macro
+     - drop check: 14.3 / 14.4 mV
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_grid.rst
+   * - W3
+     - as W2, an M7 pair over each two-port macro (the grade's grid, commit 824f236)
+     - drop check: 9.0 / 10.6 mV
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_grid.rst
+   * - W4
+     - as W3, wider M5 over the two-port macros (not taken)
+     - drop check: 7.0 / 8.7 mV
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_grid.rst
+   * - P8
+     - as P7 with the grade's grid (W3)
+     - placement, floorplan check, grid check; after the tree (look ahead) +8.3 ps at SS, +11.3 ps hold at FF; global
+       route overflow 24
+     - -42.2 ps (SS, placed)
+     -
+     - -25.4 ps (FF, shift, one SE pin, after the tree)
+     - 24
+     -
+     - 12,693 (synthesis)
+     - r12_grade_grid.rst
