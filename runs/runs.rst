@@ -344,3 +344,15 @@ Runs
      -
      - 12,693 (synthesis)
      - r12_grade_grid.rst
+   * - S11
+     - commit 0ccd115, clean clone, ``make signoff`` (release 1.1 after the Makefile and ``tools/`` were generalized
+       for the 1 GHz grade)
+     - releases 1.0 and 1.1 rebuilt with their digests, whole sign-off of 1.1, SIGNOFF PASS (31 passed), every own
+       script, read-back, model comparison and port comparison passing
+     - +28.0 ps (SS)
+     - 0
+     - +10.8 ps (FF, shift output hold of ``axi_clk_out``), +20.0 ps at registers
+     - none
+     - 0
+     - 8,612
+     - signoff_s11/
