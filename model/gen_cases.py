@@ -18,7 +18,7 @@ COMMITTED_BUCKET = 2
 PEAK_BUCKET = 3
 
 
-def write_hex(name, words, width):
+def write_hex(folder, name, words, width):
     digits = -(-width // 4)
     lines = [HEADER]
     for word in words:
@@ -26,11 +26,11 @@ def write_hex(name, words, width):
             lines.append(f"// {word}")
         else:
             lines.append(f"{word & ((1 << width) - 1):0{digits}x}")
-    (CASES / name).write_text("\n".join(lines) + "\n")
+    (folder / name).write_text("\n".join(lines) + "\n")
 
 
-def gbps(value):
-    return hm.rate_units(value * 1e9, NUM_LLID)
+def gbps(value, core_ns):
+    return hm.rate_units(value * 1e9, NUM_LLID, core_ns)
 
 
 def burst_for(rate, length, periods=1):
@@ -40,17 +40,19 @@ def burst_for(rate, length, periods=1):
 
 
 # SHAPING SCENARIOS
-def scenario_peak_above_committed():
-    llids = {1: hm.LlidConfig(committed_rate=gbps(0.1), peak_rate=gbps(1.0),
-                              committed_burst=burst_for(gbps(0.1), 128), peak_burst=burst_for(gbps(1.0), 128),
+def scenario_peak_above_committed(core_ns=hm.CORE_NS):
+    committed = gbps(0.1, core_ns)
+    peak = gbps(1.0, core_ns)
+    llids = {1: hm.LlidConfig(committed_rate=committed, peak_rate=peak,
+                              committed_burst=burst_for(committed, 128), peak_burst=burst_for(peak, 128),
                               group=1, channels=1)}
     loads = {1: hm.Load(length=128, traffic_class=0)}
     checks = [(BYTES_LLID, 1), (COMMITTED_BUCKET, 1), (PEAK_BUCKET, 1)]
-    return dict(title="committed rate below peak rate", llids=llids, groups={1: UNCAPPED},
+    return dict(core_ns=core_ns, title="committed rate below peak rate", llids=llids, groups={1: UNCAPPED},
                 loads=loads, outstanding={1: 16}, checks=checks, window=32)
 
 
-def scenario_capped_groups():
+def scenario_capped_groups(core_ns=hm.CORE_NS):
     llids = {}
     loads = {}
     outstanding = {}
@@ -58,61 +60,61 @@ def scenario_capped_groups():
     for offset in range(128):
         index = 16 + offset
         group = 1 + offset % 63
-        groups[group] = hm.GroupConfig(rate=gbps(0.1), burst=2)
-        llids[index] = hm.LlidConfig(peak_rate=gbps(1.0), peak_burst=burst_for(gbps(1.0), 64),
+        groups[group] = hm.GroupConfig(rate=gbps(0.1, core_ns), burst=2)
+        llids[index] = hm.LlidConfig(peak_rate=gbps(1.0, core_ns), peak_burst=burst_for(gbps(1.0, core_ns), 64),
                                      group=group, channels=3)
         loads[index] = hm.Load(length=64)
         outstanding[index] = 2
     # The capped groups refill in step and fill channel 0 for about one period in twelve. A burst of three
     # periods lets LLID 200 keep the refill it could not use meanwhile.
-    llids[200] = hm.LlidConfig(peak_rate=gbps(5.0), peak_burst=burst_for(gbps(5.0), 64, periods=3),
+    llids[200] = hm.LlidConfig(peak_rate=gbps(5.0, core_ns), peak_burst=burst_for(gbps(5.0, core_ns), 64, periods=3),
                                group=0, channels=1)
     loads[200] = hm.Load(length=64)
     outstanding[200] = 24
     checks = [(BYTES_LLID, 200)] + [(BYTES_GROUP, group) for group in range(1, 64)]
     # the capped groups start with a burst of 126 frames that holds LLID 200 back for several periods
-    return dict(title="most groups capped, one LLID uncapped", llids=llids, groups=groups,
+    return dict(core_ns=core_ns, title="most groups capped, one LLID uncapped", llids=llids, groups=groups,
                 loads=loads, outstanding=outstanding, checks=checks, warmup=20, window=48)
 
 
-def scenario_group_at_cap():
-    group_rate = gbps(10.0)
+def scenario_group_at_cap(core_ns=hm.CORE_NS):
+    group_rate = gbps(10.0, core_ns)
     llids = {}
     loads = {}
     for index in range(40, 44):
-        llids[index] = hm.LlidConfig(peak_rate=gbps(15.0), peak_burst=burst_for(gbps(15.0), 64),
+        llids[index] = hm.LlidConfig(peak_rate=gbps(15.0, core_ns), peak_burst=burst_for(gbps(15.0, core_ns), 64),
                                      group=5, channels=3)
         loads[index] = hm.Load(length=64)
     groups = {5: hm.GroupConfig(rate=group_rate, burst=burst_for(group_rate, 64))}
-    return dict(title="group at its cap with 64-byte frames", llids=llids, groups=groups,
+    return dict(core_ns=core_ns, title="group at its cap with 64-byte frames", llids=llids, groups=groups,
                 loads=loads, outstanding={index: 16 for index in llids},
                 checks=[(BYTES_GROUP, 5)], window=32)
 
 
-def scenario_fast_llid():
-    rate = gbps(15.0)
+def scenario_fast_llid(core_ns=hm.CORE_NS):
+    rate = gbps(15.0, core_ns)
     llids = {60: hm.LlidConfig(peak_rate=rate, peak_burst=burst_for(rate, 64), group=6, channels=1)}
     loads = {60: hm.Load(length=64)}
-    return dict(title="15 Gb/s peak LLID with 64-byte frames", llids=llids, groups={6: UNCAPPED},
+    return dict(core_ns=core_ns, title="15 Gb/s peak LLID with 64-byte frames", llids=llids, groups={6: UNCAPPED},
                 loads=loads, outstanding={60: 24}, checks=[(BYTES_LLID, 60)], window=24)
 
 
-def scenario_rate_writes():
+def scenario_rate_writes(core_ns=hm.CORE_NS):
     llids = {}
     loads = {}
     for position, (peak, length, channels) in enumerate(((2.0, 64, 1), (4.0, 128, 2),
                                                            (6.0, 256, 3), (8.0, 512, 3))):
         index = 80 + position
-        llids[index] = hm.LlidConfig(committed_rate=gbps(peak / 2), peak_rate=gbps(peak),
-                                     committed_burst=burst_for(gbps(peak / 2), length),
-                                     peak_burst=burst_for(gbps(peak), length), group=8, channels=channels)
+        llids[index] = hm.LlidConfig(committed_rate=gbps(peak / 2, core_ns), peak_rate=gbps(peak, core_ns),
+                                     committed_burst=burst_for(gbps(peak / 2, core_ns), length),
+                                     peak_burst=burst_for(gbps(peak, core_ns), length), group=8, channels=channels)
         loads[index] = hm.Load(length=length, traffic_class=position)
-    return dict(title="table writes during traffic", llids=llids, groups={8: UNCAPPED},
+    return dict(core_ns=core_ns, title="table writes during traffic", llids=llids, groups={8: UNCAPPED},
                 loads=loads, outstanding={index: 16 for index in llids},
                 checks=[(BYTES_LLID, index) for index in llids], window=56, rewrite=256)
 
 
-def scenario_group_charge_at_visit():
+def scenario_group_charge_at_visit(core_ns=hm.CORE_NS):
     # Each member LLID is visited a few slots before its group, so its burst opens while the group is still
     # untouched and its charges run over the group's own visit. Offsets of two to five slots cover a design
     # whose hints or charges come a slot or two later than in the model.
@@ -120,40 +122,41 @@ def scenario_group_charge_at_visit():
     loads = {}
     groups = {}
     checks = []
-    group_rate = gbps(4.0)
+    group_rate = gbps(4.0, core_ns)
     for number, offset in enumerate(range(2, 6)):
         group = 12 + 16 * number
         index = 3 * (group // 2 - offset)
         groups[group] = hm.GroupConfig(rate=group_rate, burst=burst_for(group_rate, 64, periods=2))
-        llids[index] = hm.LlidConfig(peak_rate=gbps(40.0), peak_burst=0xFFF, group=group, channels=3)
+        llids[index] = hm.LlidConfig(peak_rate=gbps(40.0, core_ns), peak_burst=0xFFF, group=group, channels=3)
         loads[index] = hm.Load(length=64)
         checks.append((BYTES_GROUP, group))
-    return dict(title="group charged in the slot of its sweep visit", llids=llids, groups=groups,
-                loads=loads, outstanding={index: 24 for index in llids}, checks=checks, warmup=6, window=32)
+    return dict(core_ns=core_ns, title="group charged in the slot of its sweep visit", llids=llids,
+                groups=groups, loads=loads, outstanding={index: 24 for index in llids}, checks=checks, warmup=6,
+                window=32)
 
 
-def scenario_refill_during_charge():
+def scenario_refill_during_charge(core_ns=hm.CORE_NS):
     # The channels hold the LLID below its own rate, and a full channel costs no hint, so the LLID stays
     # eligible and sits in CHARGE in about one slot in three, also when the sweep reaches it. Its burst is
     # only two frames above what the channels take in a period, so every lost refill stalls it.
-    rate = gbps(40.0)
-    burst = math.ceil(line_bytes(64, 3) / hm.BURST_UNIT) + 2
+    rate = gbps(40.0, core_ns)
+    burst = math.ceil(line_bytes(64, 3, core_ns) / hm.BURST_UNIT) + 2
     llids = {90: hm.LlidConfig(peak_rate=rate, peak_burst=burst, group=7, channels=3)}
     loads = {90: hm.Load(length=64)}
-    return dict(title="LLID held by the channel line rate", llids=llids, groups={7: UNCAPPED}, loads=loads,
-                outstanding={90: 24}, checks=[(BYTES_LLID, 90)], warmup=6, window=48)
+    return dict(core_ns=core_ns, title="LLID held by the channel line rate", llids=llids, groups={7: UNCAPPED},
+                loads=loads, outstanding={90: 24}, checks=[(BYTES_LLID, 90)], warmup=6, window=48)
 
 
-def scenario_channel_buckets():
+def scenario_channel_buckets(core_ns=hm.CORE_NS):
     # Each channel bucket is set below what its LLID may send, and the two differ, so that a channel bucket
     # that refills too fast, or the other channel's, shows in the byte counts.
-    llids = {100: hm.LlidConfig(peak_rate=gbps(20.0), peak_burst=0xFFF, group=9, channels=1),
-             101: hm.LlidConfig(peak_rate=gbps(20.0), peak_burst=0xFFF, group=9, channels=2)}
+    llids = {100: hm.LlidConfig(peak_rate=gbps(20.0, core_ns), peak_burst=0xFFF, group=9, channels=1),
+             101: hm.LlidConfig(peak_rate=gbps(20.0, core_ns), peak_burst=0xFFF, group=9, channels=2)}
     loads = {100: hm.Load(length=128), 101: hm.Load(length=64)}
     channels = [hm.ChannelConfig(rate=0x180, burst=0x300), hm.ChannelConfig(rate=0x100, burst=0x200)]
-    return dict(title="LLIDs held by the channel buckets", llids=llids, groups={9: UNCAPPED}, loads=loads,
-                channels=channels, outstanding={100: 16, 101: 16}, checks=[(BYTES_LLID, 100), (BYTES_LLID, 101)],
-                warmup=6, window=24)
+    return dict(core_ns=core_ns, title="LLIDs held by the channel buckets", llids=llids, groups={9: UNCAPPED},
+                loads=loads, channels=channels, outstanding={100: 16, 101: 16},
+                checks=[(BYTES_LLID, 100), (BYTES_LLID, 101)], warmup=6, window=24)
 
 
 SCENARIOS = [scenario_peak_above_committed, scenario_capped_groups, scenario_group_at_cap,
@@ -172,11 +175,11 @@ def channel_refill(scenario, mask):
                for channel, config in enumerate(channel_configs(scenario)) if (mask >> channel) & 1)
 
 
-def line_bytes(length, mask):
+def line_bytes(length, mask, core_ns=hm.CORE_NS):
     # bytes that the channels in the mask carry in one sweep period, at the FEC idle rule's average gap
     words = hm.words_in_frame(length)
     gap = max(1.0, words * hm.DEFICIT_PER_FRAME_WORD / hm.DEFICIT_PER_IDLE_WORD)
-    frames = PERIOD * hm.CORE_NS / ((words + gap) * hm.TX_NS)
+    frames = PERIOD * core_ns / ((words + gap) * hm.TX_NS)
     return bin(mask).count("1") * frames * length
 
 
@@ -185,7 +188,7 @@ def llid_limit(scenario, index):
     config = scenario["llids"][index]
     length = scenario["loads"][index].length
     return min(min(config.peak_rate, scenario["groups"][config.group].rate) / hm.FRACTION,
-               channel_refill(scenario, config.channels), line_bytes(length, config.channels))
+               channel_refill(scenario, config.channels), line_bytes(length, config.channels, scenario["core_ns"]))
 
 
 def limiting_refill(scenario, kind, index):
@@ -201,7 +204,8 @@ def evaluate(scenario, faults=(), full_at_start=True):
     watch = [index for kind, index in scenario["checks"] if kind in (COMMITTED_BUCKET, PEAK_BUCKET)]
     scheduler, totals = hm.predict(scenario["llids"], scenario["groups"], scenario["loads"],
                                    warmup, window, channels=channel_configs(scenario), num_llid=NUM_LLID,
-                                   faults=faults, watch=watch, full_at_start=full_at_start)
+                                   faults=faults, watch=watch, full_at_start=full_at_start,
+                                   core_ns=scenario["core_ns"])
     results = []
     for kind, index in scenario["checks"]:
         if kind in (BYTES_LLID, BYTES_GROUP):
@@ -232,10 +236,10 @@ def configured_bytes(scenario, kind, index):
     return per_period * scenario["window"]
 
 
-def shaping_words(verbose=False):
+def shaping_words(verbose=False, core_ns=hm.CORE_NS):
     words = ["NUM_LLID, number of scenarios", NUM_LLID, len(SCENARIOS)]
     for number, build in enumerate(SCENARIOS, start=1):
-        scenario = build()
+        scenario = build(core_ns)
         scheduler, results = evaluate(scenario)
 
         # The bench cannot control how full the buckets are when the scheduler starts, so the
@@ -322,14 +326,16 @@ def time_words(edges=40):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--verbose", action="store_true")
+    parser.add_argument("--period-ns", type=float, default=hm.CORE_NS, help="core_clk period of the shaping cases")
+    parser.add_argument("--out", type=pathlib.Path, default=CASES, help="folder of the case set")
     arguments = parser.parse_args()
 
-    CASES.mkdir(parents=True, exist_ok=True)
-    write_hex("start_crc8.hex", crc8_words(), 8)
-    write_hex("gate_frames.hex", gate_words(), 72)
-    write_hex("fec_idle.hex", fec_words(), 32)
-    write_hex("mpcp_time.hex", time_words(), 32)
-    write_hex("shaping.hex", shaping_words(arguments.verbose), 64)
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    write_hex(arguments.out, "start_crc8.hex", crc8_words(), 8)
+    write_hex(arguments.out, "gate_frames.hex", gate_words(), 72)
+    write_hex(arguments.out, "fec_idle.hex", fec_words(), 32)
+    write_hex(arguments.out, "mpcp_time.hex", time_words(), 32)
+    write_hex(arguments.out, "shaping.hex", shaping_words(arguments.verbose, arguments.period_ns), 64)
 
 
 if __name__ == "__main__":

@@ -3,11 +3,10 @@ from collections import deque
 from dataclasses import dataclass
 
 # CLOCKS AND SIZES
-CORE_NS = 1.25
+CORE_NS = 1.25                  # default period, releases 1.0 and 1.1
 TX_NS = 2.56
 REF_NS = 6.4
 SLOT_CYCLES = 4
-SLOT_NS = SLOT_CYCLES * CORE_NS
 
 MIN_FRAME = 64
 NUM_LLID = 240                  # RTL default
@@ -380,21 +379,21 @@ def sweep_period_slots(num_llid=NUM_LLID):
     return sweep_period_cycles(num_llid) // SLOT_CYCLES
 
 
-def sweep_period_ns(num_llid=NUM_LLID):
-    return sweep_period_cycles(num_llid) * CORE_NS
+def sweep_period_ns(num_llid=NUM_LLID, core_ns=CORE_NS):
+    return sweep_period_cycles(num_llid) * core_ns
 
 
-def rate_units(bits_per_second, num_llid=NUM_LLID):
+def rate_units(bits_per_second, num_llid=NUM_LLID, core_ns=CORE_NS):
     # table rate for a given line rate, in 1/16 byte per sweep period
-    return round(bits_per_second / 8 * sweep_period_ns(num_llid) * 1e-9 * FRACTION)
+    return round(bits_per_second / 8 * sweep_period_ns(num_llid, core_ns) * 1e-9 * FRACTION)
 
 
-def rate_bits_per_second(units, num_llid=NUM_LLID):
-    return units / FRACTION * 8 / (sweep_period_ns(num_llid) * 1e-9)
+def rate_bits_per_second(units, num_llid=NUM_LLID, core_ns=CORE_NS):
+    return units / FRACTION * 8 / (sweep_period_ns(num_llid, core_ns) * 1e-9)
 
 
-def channel_rate_bits_per_second(units):
-    return units / CHANNEL_FRACTION * 8 / (CORE_NS * 1e-9)
+def channel_rate_bits_per_second(units, core_ns=CORE_NS):
+    return units / CHANNEL_FRACTION * 8 / (core_ns * 1e-9)
 
 
 def burst_limit(burst_units):
@@ -526,12 +525,13 @@ class Channel:
 
 class Scheduler:
     def __init__(self, llids, groups, channels=None, loads=None, num_llid=NUM_LLID,
-                 faults=(), room_frames=8, fetch_ns=100.0, full_at_start=True):
+                 faults=(), room_frames=8, fetch_ns=100.0, full_at_start=True, core_ns=CORE_NS):
         unknown = set(faults) - FAULTS
         if unknown:
             raise ValueError(f"unknown faults {sorted(unknown)}")
         self.faults = frozenset(faults)
         self.num_llid = num_llid
+        self.slot_ns = SLOT_CYCLES * core_ns
         self.period = sweep_period_slots(num_llid)
         self.llids = {index: config for index, config in llids.items() if index < num_llid}
         self.groups = dict(groups)
@@ -643,7 +643,7 @@ class Scheduler:
             channel.bucket -= length * CHANNEL_FRACTION
             self.queued[index] -= 1
             self.allowed += 1
-            start_ns = channel.send(length, now_ns + 2 * SLOT_NS)
+            start_ns = channel.send(length, now_ns + 2 * self.slot_ns)
             self.sent.append(SentFrame(index, decision.channel, length, now_ns, start_ns))
         else:
             self.denied += 1
@@ -709,7 +709,7 @@ class Scheduler:
     # SLOT STEP
     def step(self):
         slot = self.slot
-        now_ns = slot * SLOT_NS
+        now_ns = slot * self.slot_ns
         for channel in self.channels:
             channel.refill(SLOT_CYCLES)
         self.arrive(now_ns)
@@ -743,13 +743,13 @@ class Scheduler:
 
 
 def predict(llids, groups, loads, warmup_cycles, window_cycles, channels=None,
-            num_llid=NUM_LLID, faults=(), watch=(), full_at_start=True):
+            num_llid=NUM_LLID, faults=(), watch=(), full_at_start=True, core_ns=CORE_NS):
     scheduler = Scheduler(llids, groups, channels, loads, num_llid=num_llid, faults=faults,
-                          full_at_start=full_at_start)
+                          full_at_start=full_at_start, core_ns=core_ns)
     end_cycles = warmup_cycles + window_cycles
     slots = math.ceil(end_cycles / SLOT_CYCLES) + 64
     scheduler.run(slots, watch=watch, sample_from=warmup_cycles // SLOT_CYCLES,
                   sample_to=end_cycles // SLOT_CYCLES)
-    start_ns = warmup_cycles * CORE_NS
-    end_ns = end_cycles * CORE_NS
+    start_ns = warmup_cycles * core_ns
+    end_ns = end_cycles * core_ns
     return scheduler, scheduler.bytes_in_window(start_ns, end_ns)

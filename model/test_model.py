@@ -238,46 +238,57 @@ def test_unknown_fault_is_refused():
 
 
 # SCENARIO CHECKS SEE THE HAZARDS
-def failing_checks(build, faults):
-    scenario = build()
+# at the period of releases 1.0 and 1.1 and at the 1 GHz grade's
+PERIODS = [hm.CORE_NS, 1.0]
+
+
+def failing_checks(build, faults, core_ns=hm.CORE_NS):
+    scenario = build(core_ns)
     _, good = gen_cases.evaluate(scenario)
     _, bad = gen_cases.evaluate(scenario, faults=faults)
     return [(kind, index) for (kind, index, expected, tolerance), other in zip(good, bad)
             if abs(other[2] - expected) > tolerance]
 
 
-def test_scenario_1_sees_yellow_charging_committed():
+@pytest.mark.parametrize("core_ns", PERIODS)
+def test_scenario_1_sees_yellow_charging_committed(core_ns):
     assert (gen_cases.COMMITTED_BUCKET, 1) in failing_checks(gen_cases.scenario_peak_above_committed,
-                                                             ["yellow_charges_committed"])
+                                                             ["yellow_charges_committed"], core_ns)
 
 
-def test_scenario_2_sees_hints_ignoring_the_group():
+@pytest.mark.parametrize("core_ns", PERIODS)
+def test_scenario_2_sees_hints_ignoring_the_group(core_ns):
     assert (gen_cases.BYTES_LLID, 200) in failing_checks(gen_cases.scenario_capped_groups,
-                                                         ["hints_ignore_group"])
+                                                         ["hints_ignore_group"], core_ns)
 
 
-def test_scenario_6_sees_a_sweep_write_dropping_a_charge():
-    caught = failing_checks(gen_cases.scenario_group_charge_at_visit, ["sweep_overwrites_charge"])
+@pytest.mark.parametrize("core_ns", PERIODS)
+def test_scenario_6_sees_a_sweep_write_dropping_a_charge(core_ns):
+    caught = failing_checks(gen_cases.scenario_group_charge_at_visit, ["sweep_overwrites_charge"], core_ns)
     assert len(caught) >= 2
 
 
-def test_scenario_6_sees_group_refills_skipped_in_charge():
-    caught = failing_checks(gen_cases.scenario_group_charge_at_visit, ["skipped_refill_lost"])
+@pytest.mark.parametrize("core_ns", PERIODS)
+def test_scenario_6_sees_group_refills_skipped_in_charge(core_ns):
+    caught = failing_checks(gen_cases.scenario_group_charge_at_visit, ["skipped_refill_lost"], core_ns)
     assert len(caught) >= 3
 
 
-def test_scenario_7_sees_llid_refills_skipped_in_charge():
+@pytest.mark.parametrize("core_ns", PERIODS)
+def test_scenario_7_sees_llid_refills_skipped_in_charge(core_ns):
     assert (gen_cases.BYTES_LLID, 90) in failing_checks(gen_cases.scenario_refill_during_charge,
-                                                        ["skipped_refill_lost"])
+                                                        ["skipped_refill_lost"], core_ns)
 
 
-def test_scenario_8_is_held_by_the_channel_buckets():
-    scenario = gen_cases.scenario_channel_buckets()
+@pytest.mark.parametrize("core_ns", PERIODS)
+def test_scenario_8_is_held_by_the_channel_buckets(core_ns):
+    scenario = gen_cases.scenario_channel_buckets(core_ns)
     _, results = gen_cases.evaluate(scenario)
     for kind, index, expected, tolerance in results:
         mask = scenario["llids"][index].channels
         assert expected == pytest.approx(gen_cases.channel_refill(scenario, mask) * scenario["window"], abs=tolerance)
-        assert gen_cases.channel_refill(scenario, mask) < gen_cases.line_bytes(scenario["loads"][index].length, mask)
+        assert gen_cases.channel_refill(scenario, mask) < gen_cases.line_bytes(scenario["loads"][index].length, mask,
+                                                                               core_ns)
 
 
 def test_scenarios_fit_the_sweep():
@@ -290,6 +301,51 @@ def test_scenarios_fit_the_sweep():
 def test_line_rate_of_64_byte_frames():
     # 10 words and 2.1875 idle words on average per frame
     assert gen_cases.line_bytes(64, 1) == pytest.approx(320 * 1.25 / (12.1875 * 2.56) * 64)
+
+
+# CORE PERIOD
+# Rates count per sweep period and the bench's windows in core cycles, while the channels' line rate is fixed in ns.
+def test_sweep_period_and_rate_unit_at_one_nanosecond():
+    assert hm.sweep_period_ns(core_ns=1.0) == pytest.approx(320.0)
+    assert hm.rate_units(1e9, core_ns=1.0) == 640
+    assert hm.rate_bits_per_second(640, core_ns=1.0) == pytest.approx(1e9)
+    assert hm.channel_rate_bits_per_second(0x400, core_ns=1.0) == pytest.approx(32e9)
+    assert gen_cases.line_bytes(64, 3, 1.0) == pytest.approx(0.8 * gen_cases.line_bytes(64, 3))
+
+
+def test_shaped_rate_is_met_at_one_nanosecond():
+    rate = hm.rate_units(2e9, core_ns=1.0)
+    period = hm.sweep_period_cycles()
+    llids = {4: hm.LlidConfig(peak_rate=rate, peak_burst=20, channels=1)}
+    scheduler, totals = hm.predict(llids, {0: hm.GroupConfig(rate=0xFFFF, burst=0xFFF)},
+                                   {4: hm.Load(length=256)}, 8 * period, 64 * period, core_ns=1.0)
+    expected = 2e9 / 8 * 64 * hm.sweep_period_ns(core_ns=1.0) * 1e-9
+    assert totals[4] == pytest.approx(expected, abs=rate / 16 + 3 * 256)
+
+
+@pytest.mark.parametrize("core_ns", PERIODS)
+def test_shaping_cases_pass_the_generator_checks(core_ns):
+    words = gen_cases.shaping_words(core_ns=core_ns)
+    assert words[1:3] == [hm.NUM_LLID, len(gen_cases.SCENARIOS)]
+
+
+def test_default_period_keeps_the_release_cases():
+    assert gen_cases.shaping_words() == gen_cases.shaping_words(core_ns=1.25)
+
+
+@pytest.mark.parametrize("built_for, run_at", [(1.25, 1.0), (1.0, 1.25)])
+def test_cases_of_one_period_miss_the_model_at_the_other(built_for, run_at):
+    # Scenario 7 is held by the line rate, so its bytes in a window of fixed core cycles follow the period.
+    scenario = gen_cases.scenario_refill_during_charge(built_for)
+    _, ((_, _, expected, tolerance),) = gen_cases.evaluate(scenario)
+    _, ((_, _, measured, _),) = gen_cases.evaluate(dict(scenario, core_ns=run_at))
+    assert abs(measured - expected) > 4 * tolerance
+
+
+def test_scenario_7_at_one_nanosecond_follows_the_line_rate():
+    scenario = gen_cases.scenario_refill_during_charge(1.0)
+    _, ((_, _, expected, tolerance),) = gen_cases.evaluate(scenario)
+    assert expected == pytest.approx(gen_cases.line_bytes(64, 3, 1.0) * scenario["window"], abs=tolerance)
 
 
 # TIMES AFTER RESETS AND LOADS
