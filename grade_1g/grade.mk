@@ -83,3 +83,5 @@ g1g-ci: g1g-synth
 	$(MAKE) --no-print-directory g1g-placed-timing
 	$(MAKE) --no-print-directory g1g-equiv
 	$(MAKE) --no-print-directory g1g-early
+
+include grade_1g/bench.mk

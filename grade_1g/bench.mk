@@ -1,0 +1,61 @@
+# 1 GHZ GRADE BENCH
+# The grade's bench (grade_1g/tb) reads the shaping cases of its core_clk period from grade_1g/cases/<period in ps>.
+GRADE_BENCH_LIST  := grade_1g/tb/bench.f
+GRADE_CASES       := grade_1g/cases
+GRADE_PERIODS_PS  := 1250 1000
+GRADE_BENCH_BUILD := $(BUILD)/grade_1g/bench
+GRADE_BENCH_JOBS  ?= 4
+
+.PHONY: grade-cases-check grade-bench-wrong-period grade-bench-release-1.1
+
+# CASE SETS
+# Every committed set must be what the model writes for its period, and the default period must still write
+# tests/cases.
+grade-cases-check:
+	@rm -rf $(GRADE_BENCH_BUILD)/cases
+	python3 model/gen_cases.py --out $(GRADE_BENCH_BUILD)/cases/default
+	diff -r -x README.rst tests/cases $(GRADE_BENCH_BUILD)/cases/default
+	test "$$(cd $(GRADE_CASES) && ls -d *ps | sort | tr '\n' ' ')" = "$$(printf '%sps\n' $(GRADE_PERIODS_PS) | sort | tr '\n' ' ')"
+	for ps in $(GRADE_PERIODS_PS); do \
+	    python3 model/gen_cases.py --period-ns $$(awk "BEGIN { print $$ps / 1000 }") \
+	        --out $(GRADE_BENCH_BUILD)/cases/$${ps}ps || exit 1; \
+	    diff -r $(GRADE_CASES)/$${ps}ps $(GRADE_BENCH_BUILD)/cases/$${ps}ps || exit 1; \
+	done
+	@echo "grade-cases-check: tests/cases and the sets of $(GRADE_PERIODS_PS) ps regenerate unchanged"
+
+# WRONG PERIOD
+# The shaping run with the set of the other period, and at a period without a set. Each run must end in BENCH FAIL
+# with its own line, or the target fails. The bench is built on the RTL of GRADE_WRONG_PERIOD_DESIGN.
+GRADE_WRONG_PERIOD_DESIGN ?= eco/design.json
+GRADE_WRONG_PERIOD_DIR    := $(GRADE_BENCH_BUILD)/wrong_period
+GRADE_WRONG_PERIOD_RUNS   := 1250ps_at_1000 1000ps_at_1250 none_at_900
+
+grade_wrong_period_args_1250ps_at_1000 := +period_ns=1.0 +shaping_cases=$(GRADE_CASES)/1250ps
+grade_wrong_period_args_1000ps_at_1250 := +period_ns=1.25 +shaping_cases=$(GRADE_CASES)/1000ps
+grade_wrong_period_args_none_at_900    := +period_ns=0.9
+grade_wrong_period_line_1250ps_at_1000 := CHECK FAILED \[shaping\] .*: shaping scenario 7 check 0 of 90: measured
+grade_wrong_period_line_1000ps_at_1250 := CHECK FAILED \[shaping\] .*: shaping scenario 7 check 0 of 90: measured
+grade_wrong_period_line_none_at_900    := CHECK FAILED \[shaping\] .*: no shaping cases for a core_clk period of 0.900 ns: $(GRADE_CASES)/900ps/shaping.hex does not exist
+
+# run name
+define grade_wrong_period_run
+$(GRADE_WRONG_PERIOD_DIR)/obj/bench +verilator+seed+1 +test=shaping $(grade_wrong_period_args_$(1)) \
+    > $(GRADE_WRONG_PERIOD_DIR)/$(1).log 2>&1 &
+endef
+
+define grade_wrong_period_judge
+log=$(GRADE_WRONG_PERIOD_DIR)/$(1).log; \
+if grep -q -E '$(grade_wrong_period_line_$(1))' $$log && grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; then \
+    echo "$(1): fails as expected: $$(grep -m 1 -E '$(grade_wrong_period_line_$(1))' $$log)"; \
+else \
+    echo "$(1): not the expected failure: $$(grep -m 1 -E 'CHECK FAILED|BENCH' $$log || tail -1 $$log)"; status=1; \
+fi;
+endef
+
+grade-bench-wrong-period: $(if $(filter eco/design.json,$(GRADE_WRONG_PERIOD_DESIGN)),$(ECO_SRC)/applied)
+	@rm -rf $(GRADE_WRONG_PERIOD_DIR)
+	FLOW_HOME=$(FLOW_HOME) grade_1g/bench_build.sh $(GRADE_WRONG_PERIOD_DESIGN) $(GRADE_BENCH_LIST) $(GRADE_WRONG_PERIOD_DIR)
+	ulimit -s 1000000; $(foreach run,$(GRADE_WRONG_PERIOD_RUNS),$(call grade_wrong_period_run,$(run))) wait
+	@status=0; $(foreach run,$(GRADE_WRONG_PERIOD_RUNS),$(call grade_wrong_period_judge,$(run))) \
+	if [ $$status = 0 ]; then echo "grade-bench-wrong-period: all $(words $(GRADE_WRONG_PERIOD_RUNS)) runs fail as expected"; \
+	else echo "grade-bench-wrong-period FAILED"; exit 1; fi
