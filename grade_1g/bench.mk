@@ -25,8 +25,8 @@ grade-cases-check:
 
 # WRONG PERIOD
 # The shaping run with the set of the other period, and at a period without a set. Each run must end in BENCH FAIL
-# with its own line, or the target fails. The bench is built on the RTL of GRADE_WRONG_PERIOD_DESIGN.
-GRADE_WRONG_PERIOD_DESIGN ?= eco/design.json
+# with its own line, or the target fails. The bench is built on the grade's RTL.
+GRADE_WRONG_PERIOD_DESIGN ?= grade_1g/design.json
 GRADE_WRONG_PERIOD_DIR    := $(GRADE_BENCH_BUILD)/wrong_period
 GRADE_WRONG_PERIOD_RUNS   := 1250ps_at_1000 1000ps_at_1250 none_at_900
 
@@ -52,10 +52,28 @@ else \
 fi;
 endef
 
-grade-bench-wrong-period: $(if $(filter eco/design.json,$(GRADE_WRONG_PERIOD_DESIGN)),$(ECO_SRC)/applied)
+grade-bench-wrong-period: $(G1G_SRC)/applied
 	@rm -rf $(GRADE_WRONG_PERIOD_DIR)
 	FLOW_HOME=$(FLOW_HOME) grade_1g/bench_build.sh $(GRADE_WRONG_PERIOD_DESIGN) $(GRADE_BENCH_LIST) $(GRADE_WRONG_PERIOD_DIR)
 	ulimit -s 1000000; $(foreach run,$(GRADE_WRONG_PERIOD_RUNS),$(call grade_wrong_period_run,$(run))) wait
 	@status=0; $(foreach run,$(GRADE_WRONG_PERIOD_RUNS),$(call grade_wrong_period_judge,$(run))) \
 	if [ $$status = 0 ]; then echo "grade-bench-wrong-period: all $(words $(GRADE_WRONG_PERIOD_RUNS)) runs fail as expected"; \
 	else echo "grade-bench-wrong-period FAILED"; exit 1; fi
+
+# RELEASE 1.1 RTL
+# The grade's bench on release 1.1's RTL at 1.25 ns, through the sign-off command: release 1.1's design file and
+# configuration with the grade's bench in place of release 1.1's. Coverage runs the clock gate bench too.
+GRADE_RELEASE_1_1_DESIGN := $(GRADE_BENCH_BUILD)/release_1_1.json
+GRADE_RELEASE_1_1_CONFIG := $(GRADE_BENCH_BUILD)/release_1_1.toml
+
+grade-bench-release-1.1: $(ECO_SRC)/applied
+	@mkdir -p $(GRADE_BENCH_BUILD)
+	python3 -c 'import json, sys; release = json.load(open("eco/design.json")); grade = json.load(open("grade_1g/design.json")); \
+	    release["bench"] = grade["bench"]; json.dump(release, open(sys.argv[1], "w"), indent=1)' $(GRADE_RELEASE_1_1_DESIGN)
+	sed -e 's|^name = "$(ECO_NAME)"$$|name = "$(ECO_NAME)-grade-bench"|' \
+	    -e 's|^design = "eco/design.json"$$|design = "$(GRADE_RELEASE_1_1_DESIGN)"|' \
+	    -e 's|\$$build/eco/src/tb/|grade_1g/tb/|g' $(ECO_CONFIG) > $(GRADE_RELEASE_1_1_CONFIG)
+	grep -q '^design = "$(GRADE_RELEASE_1_1_DESIGN)"$$' $(GRADE_RELEASE_1_1_CONFIG)
+	! grep -q 'eco/src/tb' $(GRADE_RELEASE_1_1_CONFIG)
+	signoff run $(GRADE_RELEASE_1_1_CONFIG) --only design,bench,coverage --out $(BUILD)/signoff/grade-bench-1.1 \
+	    -j $(GRADE_BENCH_JOBS)
