@@ -540,6 +540,119 @@ clear its toggle on its own reset too, seed 1 failed 4,697 checks, the first ``c
 the reset may count (30 must)``. A copy with a third synchronizer flop failed at once with ``count 0, but 1 events
 must have counted by now``.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade (``harwich_dss_1g``) runs release 1.1's function with core_clk at 1.0 ns. Its bench is in
+``grade_1g/tb``, listed in ``grade_1g/tb/bench.f`` and named by ``grade_1g/design.json`` and the gate bench of the
+grade's sign-off configuration. It began as a copy of release 1.1's bench (``build/eco/src/tb``) and differs from it
+in two places, the shaping cases and the descriptor ready rule. It runs on either grade's RTL at either period. The
+runs B1 to B7 are those of the run record 1 GHz grade: the testbench at two core periods.
+
+Two core periods. Table rates count per sweep period and the bench counts its windows in core cycles, but the
+channels carry their line rate in ns. Cases made for 1.25 ns therefore fail at 1.0 ns wherever the line rate limits a
+check, on a correct design. The reference model takes the core period as a parameter (``core_ns``, 1.25 ns by
+default, which writes ``tests/cases`` unchanged), and ``model/gen_cases.py --period-ns P --out FOLDER`` writes the set
+for a period. The grade's sets are ``grade_1g/cases/1250ps`` and ``grade_1g/cases/1000ps``. The bench reads
+``shaping.hex`` from the folder of its ``+period_ns`` in ps and fails at once on a period without one, as it fails
+on a wrong ``NUM_LLID``. ``+shaping_cases=FOLDER`` runs another set.
+
+.. list-table:: Scenario 7, bytes of LLID 90 in the window
+   :header-rows: 1
+
+   * - Set
+     - Run at
+     - Measured against expected
+     - Run
+   * - 1.25 ns
+     - 1.25 ns
+     - 78,848 against 78,784 +/- 1,834
+     - B2, B3
+   * - 1.0 ns
+     - 1.0 ns
+     - 63,040 against 63,040 +/- 1,505
+     - B4
+   * - 1.25 ns
+     - 1.0 ns
+     - 63,040 against 78,784 +/- 1,834, fails
+     - B1, B5
+   * - 1.0 ns
+     - 1.25 ns
+     - 73,728 against 63,040 +/- 1,505, fails
+     - B5
+
+``make grade-cases-check`` regenerates ``tests/cases`` and both sets and compares them with the committed files, and
+``make grade-bench-wrong-period`` passes only when the two crossed runs and a run at 0.9 ns fail with their expected
+lines.
+
+Descriptor ready. Release 1.1's ``desc_ready`` is high whenever the store has room and falls in the cycle in which
+a descriptor is offered to a closed queues clock gate. The grade's reads no input and stays low while that gate is
+closed (patch 40). Every descriptor is taken at the same edge in both (run D2), so the grade's bench judges the
+transfers and no longer the level of ready with ``desc_valid`` low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1's bench
+     - The grade's bench
+   * - ready during a core reset and in the two edges after it
+     - low
+     - low
+   * - a descriptor held across a core reset
+     - taken at the 259th core edge, ready low before it, at the two timed resets of ``reset_ref_axi``
+     - taken within the window ``DESCRIPTOR_FIRST`` to ``DESCRIPTOR_LAST`` (``tb_pkg``), ready low before it at
+       the timed resets, and in the window at every core reset (scoreboard)
+   * - ready after a core reset with ``desc_valid`` low
+     - high by the 261st core edge
+     - not judged
+   * - a descriptor held while the store has room
+     - taken within 4 cycles, from the 262nd edge and once ready has been high
+     - taken within 4 cycles, from the window's last edge
+   * - the wait for the block after a core reset
+     - until ``desc_ready`` is high, at most 261 edges
+     - to the window's last edge, then ``STATUS`` bit 0 must read 1
+
+Both grades take the held descriptor at the 259th edge in every core reset of runs B3, B4 and B7, so the window is
+that one edge. The wait counts edges at falling edges of core_clk and ends at the same edge as release 1.1's wait, so
+on release 1.1's RTL the grade's bench gives the same output as release 1.1's in the simulator (``latency``,
+``reset_core`` and ``workload``). The checks failed on a copy of the grade's RTL whose ready rose one cycle late
+(``descriptor held across a core reset is not taken by core edge 259``), on one whose ready left out the
+initialisation (``taken at core edge 4, before edge 259``), and with the window ending at edge 100 (``STATUS
+00000004 shows initialisation not done``).
+
+.. list-table:: The grade's bench
+   :header-rows: 1
+
+   * - Run
+     - RTL, period
+     - Bench runs
+     - Coverage (lines, branches)
+     - Mutants (all, control)
+   * - B3
+     - release 1.1, 1.25 ns
+     - 12 of 12
+     - 99.7%, 99.6%
+     -
+   * - B7
+     - the grade, 1.25 ns
+     - 12 of 12
+     - 99.7%, 99.6%
+     - 29 of 30 (27 by the main bench alone), 19 of 20; survivors 14 and 109 as in release 1.1
+   * - B4
+     - the grade, 1.0 ns
+     - 11 of 12
+     - not measured
+     - not run
+
+Two checks of release 1.1's bench still fail on a correct design at 1.0 ns, with release 1.1's bench and RTL as
+well. In ``reset_tx`` (seed 1) a grant lost to a tx0 reset and the next grant of that channel have the same LLID, and
+the channel monitor, which matches a GATE to a grant by LLID alone, compares the GATE with the lost one. In
+``latency`` the aimed read of an underrun counter reaches the third core edge after the error word only when the
+word falls in the second half of an ``axi_clk_out`` period, which at 1.0 ns it rarely does (6 of 8 random starts
+fail, none at 1.25 ns). Each needs a change of the bench of its own, and until then the mutants of the grade run at
+1.25 ns only.
+
 Mutants
 -------
 

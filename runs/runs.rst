@@ -356,3 +356,73 @@ Runs
      - 0
      - 8,612
      - signoff_s11/
+   * - B1
+     - commit 502e831, release 1.1's bench and RTL with core_clk at 1.0 ns
+     - RTL simulation: 10 of 12; ``shaping`` scenario 7 63,040 bytes against 78,784 +/- 1,834, ``reset_tx``
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B2
+     - commit 502e831, release 1.1's bench and RTL at 1.25 ns
+     - RTL simulation: 12 of 12
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B3
+     - commit 8aa4a0e, the grade's bench on release 1.1's RTL at 1.25 ns (``make grade-bench-release-1.1``)
+     - RTL simulation: 12 of 12, coverage 99.7% and 99.6%
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B4
+     - commit 8aa4a0e, the grade's bench and RTL at 1.0 ns
+     - RTL simulation: 11 of 12 (``reset_tx``); coverage and mutants not run to the end
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B5
+     - commit 8aa4a0e, ``make grade-bench-wrong-period``
+     - RTL simulation: each case set at the other period and 0.9 ns fail as expected
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B6
+     - commit 8aa4a0e, both benches and RTL copies, random start states
+     - RTL simulation: the grade 43 of 48 at 1.0 ns, 47 of 48 at 1.25 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B7
+     - commit 8aa4a0e, the grade's bench and RTL at 1.25 ns
+     - RTL simulation: 12 of 12, coverage 99.7% and 99.6%, mutants 29 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
