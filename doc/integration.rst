@@ -582,6 +582,12 @@ to ``desc_ready``. Two kinds of path are outside the models and unchanged in the
 In the grade ``desc_ready`` is therefore a clock-to-output arc only. It is low while the block is idle, so the chip's
 descriptor source must raise ``desc_valid`` without waiting for it (interface note, section Descriptor port).
 
+The grade's functional constraints hold ``scan_en`` at 0, as ``test_mode`` is held, so its timing models carry no
+functional arc of ``scan_en``. The chip must tie both to 0 in operation, as section Test mode and scan already asks.
+The grade keeps release 1.1's outline, pins, pin order and M9 supply straps, so its abstract is meant to equal release
+1.1's; its power grid differs only below M9 (Implementation flow note, section Power grid of the 1 GHz grade). The
+abstract comparison and the grade's timing views come with its layout.
+
 What rests on estimates
 -----------------------
 
