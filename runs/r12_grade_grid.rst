@@ -59,7 +59,9 @@ tracks and M7 from 12.9% to 13.6%, and over the two-port macros M5 from 9.8% to 
 P8 is run P7 (``runs/r12_grade_placement.rst``) with W3 in the grade's flow. The grid check passed (every shape of
 VDD and VSS connected), placement read -42.2 ps at SS in func and +1,283.5 ps in shift, and after the tree +8.3 ps at
 SS and +11.3 ps of hold at FF. Global routing used 24.2% of the resources with an overflow of 24 (4 with the released
-grid on P6), the tightest area at 101% of what detailed routing can fill.
+grid on P6), the tightest area at 101% of what detailed routing can fill. On P8 the input-to-output check passes (the
+forwarded clock alone), the placed netlist is equivalent to the RTL, and the early sign-off passes lock, placement,
+exceptions, constrained and sdc (54,255 timed endpoints, 38 exceptions).
 
 Not run: the drop on the grade's own layout, which needs its routed DEF; spacing of the new straps to signal wires,
 which the study DEF overlaps; the LEF comparison with release 1.1. The W runs rest on release 1.1's cells and
