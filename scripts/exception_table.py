@@ -50,13 +50,28 @@ def read_mode(name, report):
 
 
 def read_figures(path):
+    """Each figure with the number of significant digits it was given to, None where it is exact.
+
+    The verdict listing's 'figures:' line prints five significant digits, so 110,424 endpoints read 1.1042e+05 there.
+    report.json holds the exact counts."""
     text = Path(path).read_text()
     if path.endswith(".json"):
-        return {key: float(value) for key, value in json.loads(text)["figures"].items()}
+        return {key: (float(value), None) for key, value in json.loads(text)["figures"].items()}
     line = next((line for line in text.splitlines() if line.startswith("figures:")), None)
     if line is None:
         raise SystemExit(f"no 'figures:' line in {path}")
-    return {key: float(value) for key, value in re.findall(r"(\w+)=([-0-9.e+]+)", line)}
+    figures = {}
+    for key, value in re.findall(r"(\w+)=([-0-9.e+]+)", line):
+        mantissa = value.lower().split("e")[0].lstrip("-").replace(".", "").lstrip("0")
+        figures[key] = (float(value), len(mantissa) if "e" in value.lower() else None)
+    return figures
+
+
+def agrees(count, figure):
+    value, digits = figure
+    if digits is None:
+        return count == value
+    return float(f"{count:.{digits}g}") == value
 
 
 def main():
@@ -118,10 +133,13 @@ def main():
         for key, value in (("exceptions", count), ("excepted_endpoints", covered), ("timed_endpoints", timed)):
             if key not in figures:
                 failures.append(f"{args.figures} gives no {key}")
-            elif int(figures[key]) != value:
-                failures.append(f"{key}: {value} here, {int(figures[key])} in {args.figures}")
+                continue
+            given, digits = figures[key]
+            precision = "" if digits is None else f" to the {digits} significant digits given there"
+            if not agrees(value, figures[key]):
+                failures.append(f"{key}: {value} here, {given:g} in {args.figures}{precision}")
             else:
-                print(f"{key} agrees with {args.figures}")
+                print(f"{key} agrees with {args.figures}{precision}")
 
     for failure in failures:
         print(f"FAIL {failure}")
