@@ -247,12 +247,13 @@ COMPARE_CORNERS    ?= SS TT FF
 COMPARE_TOLERANCE  ?= 2
 COMPARE_PESSIMISM  ?= 25
 COMPARE_DIR        ?= $(BUILD)/compare
+COMPARE_JOBS       ?= 4
 
 views-compare: $(KIT_LIBERTY)
 	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) KIT_VIEWS_SCRIPT=flow/kit_views.tcl \
 	    python3 scripts/views_compare.py --views $(VIEWS_DIR) --design $(TOP) --model-dir $(COMPARE_MODELS) \
 	    --corners "$(COMPARE_CORNERS)" --work $(COMPARE_DIR) --tolerance-ps $(COMPARE_TOLERANCE) \
-	    --pessimism-ps $(COMPARE_PESSIMISM) $(if $(COMPARE_SPEF),--spef $(COMPARE_SPEF))
+	    --pessimism-ps $(COMPARE_PESSIMISM) --jobs $(COMPARE_JOBS) $(if $(COMPARE_SPEF),--spef $(COMPARE_SPEF))
 
 # The committed abstract and timing models in views/ are renewed from the views just built.
 views-renew: $(VIEW_LEF)

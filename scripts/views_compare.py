@@ -58,8 +58,10 @@ def write_constraints(sdc, work, design, inputs):
 
     The model writer leaves out the path delay bounds and every exception with -to or -through. The model paths
     launch each data input by every port clock, and a path between two clock trees is false, because a port arc
-    holds no crossing. The wrapper takes the port clocks, the load and the global derates of the views' constraints,
-    as a consumer that derates the block like its own cells."""
+    holds no crossing. Each output is captured at the port by every port clock, as in the wrapper: an output delay on
+    a reference pin gives each launching register its own common path credit, and the worst slack is then not the
+    latest arrival. The wrapper takes the port clocks, the load and the global derates of the views' constraints, as
+    a consumer that derates the block like its own cells."""
     with open(sdc) as handle:
         text = handle.read()
     paths, dropped, wrapper, masters, roots = [], [], [], {}, []
@@ -68,6 +70,8 @@ def write_constraints(sdc, work, design, inputs):
         if words[0] in EXCEPTIONS and (words[0] in ("set_max_delay", "set_min_delay")
                                        or "-to" in words or "-through" in words):
             dropped.append(command)
+            continue
+        if words[0] == "set_output_delay":
             continue
         paths.append(command)
         if words[0] == "create_clock" and "[get_ports" in command:
@@ -83,6 +87,7 @@ def write_constraints(sdc, work, design, inputs):
     ports = " ".join(sorted(inputs))
     for clock in roots:
         paths.append(f"set_input_delay 0 -clock {clock} -add_delay [get_ports {{{ports}}}]")
+        paths.append(f"set_output_delay 0 -clock {clock} -add_delay [all_outputs]")
     for launch in roots:
         for capture in roots:
             if launch != capture:

@@ -131,7 +131,6 @@ if {$side eq "model"} {
 # OUTPUTS
 # Clock to output counts from the launch edge at the clock port. Paths from data inputs are the feedthroughs.
 foreach min_max {max min} {
-    set seen {}
     foreach path_end [find_timing_paths -from $data_inputs -to [all_outputs] -path_delay $min_max \
                           -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set path [$path_end path]
@@ -141,13 +140,14 @@ foreach min_max {max min} {
         puts "views_compare through $from $name $min_max [ps [expr {[$path arrival] - [$start arrival]}]]"
         set ::timed($from) 1
     }
+    # Every path is listed, and the script takes the latest or earliest of each port. -unique_paths_to_endpoint keeps
+    # one transition of a pin sequence only, which lost the rising edge of desc_ready at FF, 13.8 ps after its fall.
     foreach path_end [find_timing_paths -to [all_outputs] -path_delay $min_max -group_path_count 100000 \
-                          -endpoint_path_count 8 -unique_paths_to_endpoint] {
+                          -endpoint_path_count 32] {
         set path [$path_end path]
         set from [get_full_name [[$path start_path] pin]]
         set name [get_full_name [$path_end pin]]
-        if {$from in $data_names || [dict exists $seen $name]} { continue }
-        dict set seen $name 1
+        if {$from in $data_names} { continue }
         lassign [launch_of $path] clock edge
         set kind [expr {[$path_end is_path_delay] ? "delay" : "check"}]
         puts "views_compare output $name $min_max [ps [expr {[$path arrival] - $edge}]] $kind $clock $from"
