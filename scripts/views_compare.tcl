@@ -22,11 +22,16 @@ proc capture_of {path_end} {
 if {$side eq "block"} {
     source $::env(KIT_VIEWS_SCRIPT)
     foreach library [kit_liberty $corner] { read_liberty $library }
+
+    # A timer that links into a physical database needs the cell abstracts first. COMPARE_HOOK is sourced once the
+    # clocks are propagated, for a setting of the timer.
+    if {[info exists ::env(COMPARE_READ_LEFS)]} { read_kit_lefs }
     read_verilog $views/$design.v
     link_design $design
     read_spef $::env(COMPARE_SPEF)
     read_sdc $::env(COMPARE_SDC)
     set_propagated_clock [all_clocks]
+    if {[info exists ::env(COMPARE_HOOK)]} { source $::env(COMPARE_HOOK) }
 
     with_output_to_variable annotation { report_parasitic_annotation }
     if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> missing]} { error "views_compare: no annotation count" }
