@@ -36,4 +36,4 @@ write_def = DB_IN=$(1) DEF_OUT=$(2) $(ROUTER_EXE) -no_init -no_splash -exit flow
 read_constraints = CONSTRAINTS_DB=$(1) CONSTRAINTS_SDC=$(2) $(ROUTER_EXE) -no_init -no_splash --no-guess -exit \
                    flow/read_constraints.tcl > $(1:.odb=)_$(notdir $(2)).log 2>&1 || { grep -E 'ERROR|run ends' $(1:.odb=)_$(notdir $(2)).log; exit 1; }
 
-include tools/equiv.mk tools/xprop.mk tools/checks.mk
+include tools/equiv.mk tools/xprop.mk tools/checks.mk tools/models.mk

@@ -1,0 +1,1 @@
+set_joint_inputs $::env(JOINT_INPUTS)
