@@ -565,7 +565,8 @@ and hold. A case analysis value counts the endpoints in its port's fan-out, time
 The run fails when a session ends with an error, when a report or count is missing or unreadable, when a path exception
 covers no endpoint, and when a path exception covers a register-to-register endpoint launched and captured by the same
 clock, unless that line is named with ``--proved``. With ``--figures`` it also fails unless its totals equal those of
-a sign-off report. It failed as expected on a copy of the func constraints with a multicycle path inside core_clk
+a sign-off report. A figure from ``report.json`` must be equal, and one from a verdict listing's ``figures:`` line,
+which holds five significant digits, must round to the digits printed there. It failed as expected on a copy of the func constraints with a multicycle path inside core_clk
 (49 endpoints) and on a mode whose SDC file is missing.
 
 .. list-table:: Exceptions, with the endpoints each command covers
@@ -721,6 +722,11 @@ Without them the crossings cover 3,554 and 130 endpoints, as before, and no othe
 ``scan_en`` against a second clock always reaches the flops of the other domains, so the filter counts of the
 crossings can't stay as they were without changing the crossings themselves. The same 19,842 endpoints are the ones
 that the earlier trial without the false paths left under the crossings.
+
+On the release 1.1 layout the table gives 37 exceptions and 110,424 excepted endpoints (3,524 in func and 106,900
+in shift, with the bounded form of the patch), and 64,414 timed endpoints. Sign-off's exceptions check counts the
+same, exception by exception and mode by mode. Its verdict line prints the count as ``1.1042e+05``, which was first
+read as 110,420 endpoints. The two counts never differed (``runs/r12_exception_count.rst``).
 
 The SE pins are checked by ``scripts/scan_en_check.tcl`` (Own sign-off scripts, section Scan enable timing). On the
 release layout with the patched copy every SE pin has both checks against its own clock, and the worst hold slack is

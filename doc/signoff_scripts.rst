@@ -538,7 +538,8 @@ In run S8 ``eco-port-compare`` set each of sign-off's rows against the ECO's wor
 one row for each kind of check at an endpoint, such as a setup row from the core_clk reset and an output setup row
 from the register at an AXI output, so shift showed 6,449 differences of up to 3 ns that were not there. It now takes
 sign-off's worst per endpoint; on S8's data every one of 103,555 port paths agrees within 0.01 ps. Our exception count
-on the 1.1 layout gives 110,424 excepted endpoints where sign-off gives 110,420; the four endpoints were not traced.
+on the 1.1 layout gives 110,424 excepted endpoints, and so does sign-off's report. The 110,420 once quoted for
+sign-off was its verdict line's ``1.1042e+05`` (``runs/r12_exception_count.rst``).
 
 Open points
 -----------

@@ -37,8 +37,8 @@ into the other domains with plain false paths, which leave a crossing without a 
 Patch 20 now bounds them by one shift period without a hold check, as the test mode's other crossings are. The ECO
 repaired and routed the same cells again with the new constraints and gave the same final DEF (sha256 1942e96a...).
 ``signoff run eco/harwich_dss.toml --only sdc,constrained,exceptions,slack --record`` on that build passed and renewed
-the figures that the constraints set (exceptions 37, excepted endpoints 110,420); the other figures of the
-record are S8's, on the same layout and bench.
+the figures that the constraints set (exceptions 37, excepted endpoints 110,424, which the verdict line prints as
+1.1042e+05); the other figures of the record are S8's, on the same layout and bench.
 
 ``eco-port-compare`` failed on a fault of the comparison. Sign-off lists one row for each kind of check at an endpoint
 (an output has a setup row from the core_clk reset and an output setup row from its register, for example), and the
