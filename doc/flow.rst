@@ -566,8 +566,9 @@ The run fails when a session ends with an error, when a report or count is missi
 covers no endpoint, and when a path exception covers a register-to-register endpoint launched and captured by the same
 clock, unless that line is named with ``--proved``. With ``--figures`` it also fails unless its totals equal those of
 a sign-off report. A figure from ``report.json`` must be equal, and one from a verdict listing's ``figures:`` line,
-which holds five significant digits, must round to the digits printed there. It failed as expected on a copy of the func constraints with a multicycle path inside core_clk
-(49 endpoints) and on a mode whose SDC file is missing.
+which holds five significant digits, must round to the digits printed there. It failed as expected on a copy of the
+func constraints with a multicycle path inside core_clk (49 endpoints), on a mode whose SDC file is missing, and on
+sign-off figures of 110,420 and ``1.1043e+05`` excepted endpoints for release 1.1 (``runs/r12_exception_count.rst``).
 
 .. list-table:: Exceptions, with the endpoints each command covers
    :header-rows: 1
