@@ -174,7 +174,7 @@ KIT_LIBERTY_DIR    := $(BUILD)/kit_liberty
 PORT_BUDGET_SCRIPT := /opt/signoff/sdc.tcl
 SEQ_LIBERTY        := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-.PHONY: views-readback views-compare views-renew
+.PHONY: views-readback views-compare views-compare-bad-model views-renew
 
 views: $(VIEW_LEF)
 	$(MAKE) --no-print-directory views-readback
@@ -242,10 +242,13 @@ views-readback: $(KIT_LIBERTY)
 
 # The timing models against the block's own timing (the views' netlist and parasitics) at SS, TT and FF, port
 # group by port group. A model may ask COMPARE_TOLERANCE ps less than the block and COMPARE_PESSIMISM ps more.
+# COMPARE_PESSIMISM is the sum of what the model writer adds at SS, derived in the integration notes (section
+# Pessimism of the timing models): 18.72 ps of joint input switching, 1.96 ps of load interpolation on the output
+# arcs and 0.26 ps between the two timers, rounded up.
 COMPARE_MODELS     ?= $(VIEWS_DIR)
 COMPARE_CORNERS    ?= SS TT FF
 COMPARE_TOLERANCE  ?= 2
-COMPARE_PESSIMISM  ?= 25
+COMPARE_PESSIMISM  ?= 21
 COMPARE_DIR        ?= $(BUILD)/compare
 COMPARE_JOBS       ?= 4
 
@@ -254,6 +257,18 @@ views-compare: $(KIT_LIBERTY)
 	    python3 scripts/views_compare.py --views $(VIEWS_DIR) --design $(TOP) --model-dir $(COMPARE_MODELS) \
 	    --corners "$(COMPARE_CORNERS)" --work $(COMPARE_DIR) --tolerance-ps $(COMPARE_TOLERANCE) \
 	    --pessimism-ps $(COMPARE_PESSIMISM) --jobs $(COMPARE_JOBS) $(if $(COMPARE_SPEF),--spef $(COMPARE_SPEF))
+
+# A copy of the slow model whose hold arc of gate_req_valid asks 5 ps more than the tolerance allows, compared at
+# SS. The target must fail, naming gate_req_valid.
+BAD_MODEL_DIR ?= $(BUILD)/compare_bad_model
+
+views-compare-bad-model:
+	@mkdir -p $(BAD_MODEL_DIR)/models
+	python3 scripts/model_arc_shift.py --liberty $(COMPARE_MODELS)/$(TOP)_slow.lib \
+	    --out $(BAD_MODEL_DIR)/models/$(TOP)_slow.lib --pin gate_req_valid --timing-type hold_rising \
+	    --ps $$(awk 'BEGIN { print $(COMPARE_PESSIMISM) + 5 }')
+	$(MAKE) --no-print-directory views-compare COMPARE_MODELS=$(BAD_MODEL_DIR)/models COMPARE_CORNERS=SS \
+	    COMPARE_DIR=$(BAD_MODEL_DIR)/work
 
 # The committed abstract and timing models in views/ are renewed from the views just built.
 views-renew: $(VIEW_LEF)
