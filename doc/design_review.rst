@@ -335,6 +335,49 @@ of that change, and the findings R1 to R6 in the review of release 1.0. Each row
        notes.
      - ``make eco-edge-report`` (run S9: no net with M5 within 0.4 um of the east edge, 18 in release 1.0)
 
+Release 1.1 review, second round
+--------------------------------
+
+Two points of the release 1.1 review were taken up again, the tolerance of the model comparison and the exception
+count, and the work on the first found a fault in the comparison itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 32 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7
+     - The model comparison let a model ask 25 ps more than the block, a value chosen after release 1.0's views
+       showed 18.67 ps, with the cause of those 18.67 ps unknown. A model 20 to 25 ps too strict at any input passed.
+     - minor
+     - The tolerance is the sum of what the model writer adds where the comparison reads a model (integration notes,
+       section Pessimism of the timing models): 18.72 ps of joint input switching in the writer's timer, 1.96 ps of
+       load interpolation on the output arcs and 0.26 ps between the two timers, rounded up to 21 ps
+       (``COMPARE_PESSIMISM``).
+     - ``make views-compare`` on both releases (pass, 18.67 ps the largest), ``make views-compare-bad-model`` (fails
+       at 26 ps), ``make model-joint-inputs``
+   * - R8
+     - At FF the comparison read the late clock-to-output delay of ``desc_ready`` from its falling edge (435.29 ps)
+       and lost the rising one (449.10 ps), so the model looked 14.05 ps too strict. A model as much too fast on such
+       an output would have passed.
+     - serious
+     - Every path to an output is listed and the latest or earliest taken, and the outputs of the block side are
+       captured at the port by every port clock, as in the wrapper.
+     - ``make views-compare`` on both releases (``desc_ready`` at FF within 0.24 ps, every clock-to-output figure
+       within 0.6 ps)
+   * - R9
+     - The exception table gave 110,424 excepted endpoints on release 1.1 against the 110,420 quoted for sign-off,
+       and ``--figures`` with run S9's verdict listing failed.
+     - minor
+     - No endpoint differs. Sign-off's ``report.json`` holds 110,424 and equals the table exception by exception;
+       110,420 was the verdict line's ``1.1042e+05``. A figure from such a line is now compared to the digits printed.
+     - ``runs/r12_exception_count.rst``; ``--figures`` passes on S9's listing and fails on 110,420 and on
+       ``1.1043e+05``
+
 Coverage notes
 --------------
 

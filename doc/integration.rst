@@ -268,14 +268,14 @@ from. The model is instantiated alone in a wrapper and timed by the same timer w
 derates, as a chip that derates the block like its own cells would time it. For each input we take the setup and
 hold requirement at the pin against its clock (data delay from the pin, less the capture clock latency, plus the
 register's check), and for each output the delay from the clock edge at the clock pin, late and early. The note
-Own sign-off scripts (section Timing models against the block) gives the method and the tolerance.
+Own sign-off scripts (section Timing models against the block) gives the method, and the tolerance is derived
+below (section Pessimism of the timing models).
 
 The table gives, for each group of ports, the worst figure of the model and of the block and the largest
 difference (model minus block) with the port where it occurs. A positive difference on setup, hold or a late
 clock-to-output delay means that the model asks more than the block. The figures come from ``make views-compare``
-on the release 1.0 layout (final DEF with SHA-256 ``b0b9cef7...``, the views of the release build). On release 1.1's
-views (run S9, ``runs/signoff_s9/comparisons.txt``) the models were at most 0.82 ps optimistic (``scan_en`` setup, SS)
-and 18.67 ps pessimistic (``fetch_rsp_data[55]`` hold, SS); 0.39 and 13.22 ps at TT, 0.32 and 14.05 ps at FF.
+on the release 1.0 layout (final DEF with SHA-256 ``b0b9cef7...``, the views of the release build), with the
+comparison that takes every output path (section Pessimism of the timing models gives both releases).
 
 .. list-table:: Timing models against the block, ps
    :header-rows: 1
@@ -310,8 +310,8 @@ and 18.67 ps pessimistic (``fetch_rsp_data[55]`` hold, SS); 0.39 and 13.22 ps at
      - +0.52 (``desc_ready``)
      - 573.67 / 573.50
      - +0.48 (``fetch_req_valid``)
-     - 449.13 / 435.09
-     - +14.05 (``desc_ready``)
+     - 449.13 / 448.89
+     - +0.42 (``fetch_req_valid``)
    * - west outputs
      - early
      - 348.74 / 349.11
@@ -425,13 +425,16 @@ and 18.67 ps pessimistic (``fetch_rsp_data[55]`` hold, SS); 0.39 and 13.22 ps at
      - 173.27 / 173.36
      - -0.23 (``scan_out[3]``)
 
-Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 0.6 ps, except ``desc_ready`` at FF.
-The models ask more than the block on the input setup and hold of the west and AXI ports, by up to 18.7 ps at SS,
-and on ``desc_ready`` at FF by 14.1 ps. No model figure asks less than the block by more than 0.8 ps. The
-differences on the inputs all lie on the safe side. They most likely come from the router's own delay calculation
-in the model writer, which we can't inspect. 24 signal pins have no arc: 23 inputs that nothing inside loads (``desc_data[0..3]``, for example)
-or outputs tied to a constant (``fetch_req_address[0..3]``), and ``test_mode``, which the functional constraints
-hold at 0. The block has no timed path through any of them.
+Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 0.6 ps. The models ask more than the
+block on the input setup and hold of the west and AXI ports, by up to 18.7 ps at SS. No model figure asks less than
+the block by more than 0.8 ps. The differences on the inputs all lie on the safe side. They come from the model
+writer's timer, which takes a gate's inputs that carry one signal as switching together (section Pessimism of the
+timing models). The 14.05 ps on ``desc_ready`` at FF that earlier runs showed was a fault of the comparison, which
+kept the falling output and lost the rising one, 13.8 ps later.
+
+24 signal pins have no arc: 23 inputs that nothing inside loads (``desc_data[0..3]``, for example) or outputs tied
+to a constant (``fetch_req_address[0..3]``), and ``test_mode``, which the functional constraints hold at 0. The
+block has no timed path through any of them.
 
 The chip must take these points into account when it times the block with the models:
 
@@ -443,6 +446,125 @@ The chip must take these points into account when it times the block with the mo
   latency (its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs) out of every clock-to-output delay, which
   then reads about 254 ps short at SS.
 - The models are written in the functional mode only. Shift mode has no model.
+
+Pessimism of the timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` lets a model ask ``COMPARE_PESSIMISM`` more than the block before it fails. We derive that
+value from what the model writer does, term by term, at the point where the comparison reads a model. That point is
+no slew at the data and clock pins (``views.sdc`` has no driving cell, and nothing drives the clock ports), 10 fF on
+every output, and the block's own derates on both sides. A term that the comparison sets up alike on both sides
+adds nothing there, even where it matters to a chip that times the block at another slew or load.
+
+.. list-table:: What the model writer adds, in ps at SS / TT / FF
+   :header-rows: 1
+   :widths: 16 38 30 16
+
+   * - Term
+     - What the writer does
+     - At the comparison's point
+     - Bound
+   * - Rise and fall
+     - Every arc has its own rise and fall table, the clock-to-output arcs an early and a late group.
+     - Each transition is read from its own table.
+     - 0
+   * - Data and clock slew of the checks
+     - Setup and hold arcs are 8 by 8 tables over the clock pin's and the data pin's slew, each index starting at 0.
+     - The first entry of each table, with no interpolation.
+     - 0
+   * - Load of the clock-to-output arcs
+     - Tables over the clock pin's slew (from 0) and the load, with points such as 5.76 and 11.52 fF or 2.88 and
+       23.04 fF around 10 fF.
+     - A straight line between the two points, where the block follows the output driver's own table.
+     - 1.96 / 0.64 / 0.45
+   * - Driving cell and load
+     - The models are written from ``views.sdc``, without the hand-off's ``BUFx4`` on the inputs.
+     - No driver and 10 fF on both sides.
+     - 0
+   * - Clock latency in the arcs
+     - The capture latency of the block's tree is folded into each setup and hold arc.
+     - The block's latency at a clock port without slew (229.35 ps in the writer's timer against 229.38 ps in
+       OpenSTA at ``u_fetch.g_channel[0].skid_data_q[0][55]``).
+     - 0
+   * - Derates
+     - The checks carry the block's derates on data and latency. The clock-to-output arcs carry none.
+     - The wrapper derates the arcs by 1.05 and 0.95 as the block derates its cells. No output path starts at a macro,
+       whose derate is 1.10.
+     - 0
+   * - Ideal clock edge
+     - Setup and hold are taken against the edge at the model's clock pin, without uncertainty.
+     - The block's figure is taken the same way. A path from a port shares no clock path with its capture.
+     - 0
+   * - Worst of several paths
+     - One arc for each port, clock pin and transition, the worst over the registers, paths and clocks on that pin
+       (axi_clk hangs on core_clk).
+     - The comparison takes the same worst for each port.
+     - 0
+   * - Joint input switching
+     - The writer's timer takes the inputs of a gate that carry one signal as switching together, which shortens
+       early delays and lengthens late ones. OpenSTA and sign-off take each input alone.
+     - Measured on the block by the writer's timer, with the setting and without it (``make model-joint-inputs``).
+     - 18.72 / 13.23 / 10.11
+   * - Delay calculation of the two timers
+     - The writer's timer without joint inputs against OpenSTA, on the same netlist, parasitics and constraints.
+     - Measured by the same target.
+     - 0.26 / 0.26 / 0.15
+   * - Written values
+     - Two decimals.
+     - 
+     - 0.005
+   * - Sum
+     - 
+     - 
+     - 20.95 / 14.14 / 10.72
+
+The load term comes from the kit. We took the tables of every cell that drives an output port (``BUFx2``,
+``BUFx3``, ``BUFx6f`` and ``INVx1`` in their Vt flavours), the model's two load points around 10 fF for each port,
+0 to 5 fF of wire before the port, and input slews up to the block's largest at these drivers (121 ps at SS, at
+the buffer before ``fetch_rsp_ready``; 81 ps at TT and 62 ps at FF). A straight line between the model's points
+lies at most 2.07 ps below the kit's own table at 10 fF (``INVx1``, 5.76 and 23.04 fF), which makes an early arc ask
+2.07 x 0.95 = 1.96 ps more, and at most 0.49 ps above it on a late arc.
+
+The joint input term is the largest. Each of 127 of the 128 ``fetch_rsp_data`` bits reaches inputs A2 and A3 of the
+``AO32x1`` that writes it into its skid register. At an input slew of 108 ps the kit's table gives 62.88 ps for the
+early fall from A2, and the writer's timer takes 17.36 ps off for A3 switching with it. The hold arc of
+``fetch_rsp_data[55]`` asks 18.72 ps more for that reason alone, and the other 126 bits up to 18.58 ps. Summing each
+gate's change along every port path of the netlist gives at most 37.1 ps at SS (a full adder behind
+``desc_data[60]`` to ``[63]`` and ``desc_valid``), but that path sets no port's worst figure, so the measured term
+is the bound that the comparison can see. Both releases give the same terms.
+
+Each term adds at most once to a port figure, so their sum bounds what a correct model can ask more than the
+block. It comes to 20.95 ps at SS, which we round up to 21 ps. The slow corner sets the value, and the same value
+holds at TT and FF, where the sum is smaller. ``COMPARE_PESSIMISM`` is 21 in the Makefile, and nowhere else.
+
+With 21 ps the models of both releases pass at all three corners:
+
+.. list-table:: Largest differences of the models from the block, ps
+   :header-rows: 1
+
+   * - Views
+     - Corner
+     - Optimistic
+     - Pessimistic
+   * - release 1.0
+     - SS / TT / FF
+     - 0.80 / 0.38 / 0.30
+     - 18.67 / 13.21 / 10.07
+   * - release 1.1
+     - SS / TT / FF
+     - 0.82 / 0.39 / 0.31
+     - 18.67 / 13.22 / 10.05
+
+The largest figure, 18.67 ps on ``fetch_rsp_data[55]`` hold at SS, lies 2.3 ps inside the tolerance.
+``make views-compare-bad-model`` copies the slow model with the hold arc of ``gate_req_valid`` raised by the
+tolerance plus 5 ps, and the comparison must fail on it. On the 1.1 views it gave ``FAIL SS: gate_req_valid hold:
+model 107.46 ps, block 81.35 ps`` and exit 2.
+
+Two things are not covered by a term. The model's hold arc of ``axi_bready`` asks 6.05 ps (SS), 3.79 ps (TT) and
+2.88 ps (FF) more than the writer's own timer gives for the block with joint inputs, and we have found no cause. It
+passes because the port's figure stays 6.7 ps over the block's, well inside the tolerance. The joint input term is
+measured on these two layouts. A new layout must run ``make model-joint-inputs`` after ``make views-compare``, and
+the tolerance must follow if the term grows.
 
 Exceptions that the models lose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,4 +668,5 @@ What rests on estimates
 - The macros' powers are fixed figures, so power and static drop are estimates.
 - Power comes from activity of a testbench run on the routed netlist without cell delays.
 - The timing models are written from the routed block with its extracted parasitics and hold only the port arcs.
-  Their input setup and hold arcs ask up to 18.7 ps more than the block (section Timing models against the block).
+  Their input setup and hold arcs ask up to 18.7 ps more than the block, from the model writer's joint input
+  switching (section Pessimism of the timing models).

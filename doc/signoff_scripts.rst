@@ -283,7 +283,8 @@ time.
      - the figures of the model
    * - model paths
      - the views' netlist and SPEF; ``views.sdc`` less the 16 exceptions that a model can't hold, with every data
-       input launched by each port clock and every crossing between clock trees false
+       input launched by each port clock, every output captured at the port by each port clock, and every crossing
+       between clock trees false
      - the block figures that the model must match
    * - hand-off
      - the views' netlist and SPEF under ``views.sdc`` as written
@@ -293,7 +294,8 @@ For an input, setup is the data delay from the pin to the register less the capt
 register's setup time, and hold is the latency less the delay plus the hold time. These are the figures of a
 Liberty constraint arc, without uncertainty. The worst over the registers that the input reaches is taken for each
 capture clock, and the model and the block must list the same clocks (a generated clock counts as its master). For
-an output, the late and early delays are taken from the launching clock edge at the clock pin. ``desc_valid`` to
+an output, the late and early delays are taken from the launching clock edge at the clock pin, as the latest and
+earliest of the 32 worst paths to the output, so that both transitions count. ``desc_valid`` to
 ``desc_ready`` is compared as a feedthrough, and ``axi_clk_out`` as the arrival of its clock at the pin, because it
 carries no data path in the block. Path arrivals count from the launch edge of the first period, so a path
 launched one core_clk period before an axi_clk capture gives the same figure as the others.
@@ -313,15 +315,21 @@ each group and its largest difference with the port, and the same against the ha
 
 The optimistic tolerance is the read-back's 2 ps. Where both timers calculate the same delays (every clock-to-output
 delay, the feedthrough and ``axi_clk_out``) the release models agree within 0.6 ps at every corner, so 2 ps leaves
-room for table interpolation only. The pessimistic tolerance is looser because the models ask more than OpenSTA
-on the input data paths, by up to 18.7 ps on hold and 10.4 ps on setup at SS, always on the safe side, most likely
-from the router's own delay calculation in the model writer. We set 25 ps after seeing these figures, which is 2%
-of the core_clk period. A chip that times the block with the models loses at most that much of its margin at an
-input, and no sign-off escape follows from it.
+room for table interpolation only. The pessimistic tolerance, 21 ps, is the sum of what the model writer adds at
+SS, derived term by term in the note Integration of harwich_dss (section Pessimism of the timing models). Almost
+all of it is the writer's timer taking the inputs of a gate that carry one signal as switching together, which
+``make model-joint-inputs`` measures on the views (18.72 ps at SS). A chip that times the block with the models
+loses at most that much of its margin at an input, and no sign-off escape follows from it.
+
+The output figures were first taken from one path for each output, which ``-unique_paths_to_endpoint`` picks
+without regard to its transition. At FF that kept the falling edge of ``desc_ready`` (435.29 ps) and lost the
+rising one (449.10 ps), so the model read 14.05 ps pessimistic where it agrees within 0.24 ps. Only that figure
+changed when every path was taken.
 
 On the release layout ``make views-compare`` passed at all three corners (``views_compare: PASS``, 7.4 minutes on
 four threads). The model asked at most 0.80 ps less than the block (``scan_en`` setup at SS) and at most 18.67 ps
-more (``fetch_rsp_data[55]`` hold at SS). The note Integration of harwich_dss (section Timing models against the
+more (``fetch_rsp_data[55]`` hold at SS). With 21 ps and every output path both releases' views passed again, in
+about 4.5 minutes each with ``COMPARE_JOBS=3``. The note Integration of harwich_dss (section Timing models against the
 block) gives the table for each group and the exceptions that the models lose.
 
 .. list-table::
@@ -338,7 +346,9 @@ block) gives the table for each group and the exceptions that the models lose.
    * - ``COMPARE_CORNERS``
      - ``SS TT FF``
    * - ``COMPARE_TOLERANCE``, ``COMPARE_PESSIMISM``
-     - 2 ps and 25 ps
+     - 2 ps and 21 ps
+   * - ``COMPARE_JOBS``
+     - 4 timing sessions at a time
 
 Read-back at TT
 ~~~~~~~~~~~~~~~
@@ -406,6 +416,13 @@ Each script was run once on a bad input of its own kind. The input copies lie un
      - the sessions started without ``KIT_VIEWS_SCRIPT`` (before the make target set it)
      - each block session failed, ``no input section``, ``no output section``, and every port reported without a
        block figure
+   * - ``views-compare-bad-model``
+     - the 1.1 slow model with the hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps (26 ps)
+     - ``FAIL SS: gate_req_valid hold: model 107.46 ps, block 81.35 ps``, exit 2
+   * - ``model-joint-inputs``
+     - a ``COMPARE_DIR`` without the comparison's constraints, and a block session log without its closing line
+     - ``model-joint-inputs: no build/nothing/harwich_dss_paths.sdc``, exit 2, and ``figure_change: ... is
+       incomplete``, exit 1
    * - ``views-readback``
      - the views' SPEF with every capacitance scaled by 1.3 (``READBACK_SPEF``)
      - func SS setup 26.34 ps and shift FF setup 2.78 ps from sign-off, exit 2. At TT the slack moved by at most
@@ -564,8 +581,10 @@ Open points
 - The model comparison reads the models through OpenSTA, as a chip would, and not the tables themselves. A table
   entry away from the operating point (zero input slew, 10 fF load) can be wrong without a failure. The models'
   arcs are compared only in the functional mode, and against the views' netlist and SPEF, not a fresh extraction.
-- The pessimistic tolerance of 25 ps was set after seeing the release's figures. A model that asks up to 25 ps
-  more than the block at an input passes.
+- A model that asks up to 21 ps more than the block at an input passes. The joint input term of that value is
+  measured on the two release layouts, and a new layout must measure it again (``make model-joint-inputs``).
+- The hold arc of ``axi_bready`` asks 6.05 ps more at SS than the model writer's own timing of the block, and the
+  cause is not known.
 - The hand-off figures of port paths under a path delay bound are listed, not checked, because their clocked
   figure is not what the bound asks.
 - Not measured here: early arrivals on the Gray buses (the crossings have no hold check), glitch power, power at
