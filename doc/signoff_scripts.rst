@@ -305,7 +305,7 @@ scan inputs and scan outputs. The script prints a table for each corner with the
 each group and its largest difference with the port, and the same against the hand-off timing. It fails when:
 
 - a model figure is optimistic against the model-paths block by more than ``COMPARE_TOLERANCE`` (2 ps), or
-  pessimistic by more than ``COMPARE_PESSIMISM`` (25 ps), optimistic meaning a smaller setup, hold or late delay
+  pessimistic by more than ``COMPARE_PESSIMISM`` (21 ps), optimistic meaning a smaller setup, hold or late delay
   or a larger early delay;
 - a signal pin of the LEF has no arc in the model, unless the block has no timed path through it either (an
   unloaded input, a tied output, or ``test_mode`` under case analysis, each listed with the cells on its net);

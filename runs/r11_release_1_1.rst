@@ -129,8 +129,9 @@ Targets, release 1.0 (S7) against release 1.1 (S9; S8 gave the same figures)
 
 The views of release 1.1, in S9: the read-back agreed with sign-off within 0.97 ps at SS and FF and with a fresh
 session at TT to 0.00 ps; the timing models were at most 0.82 ps optimistic (``scan_en`` setup, SS) and 18.67 ps
-pessimistic (``fetch_rsp_data[55]`` hold, SS), 0.39 and 13.22 ps at TT, 0.32 and 14.05 ps at FF. The 1.1 abstract equals
-release 1.0's but for its generator line. The trunk report of release 1.1 is ``runs/trunk_report_1_1.txt``: the
+pessimistic (``fetch_rsp_data[55]`` hold, SS), 0.39 and 13.22 ps at TT, 0.32 and 14.05 ps at FF (the 14.05 ps on
+``desc_ready`` was a fault of the comparison, review finding R8). The 1.1 abstract equals release 1.0's but for its
+generator line. The trunk report of release 1.1 is ``runs/trunk_report_1_1.txt``: the
 ungated branch, which holds the register file and its own clock gates, gained 78 sinks (947, against 869 in 1.0): the
 64 counter flops on four new leaf buffers of the counters' clock gate, and the 14 hold and synchronizer flops on a new
 leaf buffer of the trunk. Its latest sink is now a new synchronizer stage at 266.6 ps (253.8 ps in 1.0), within the

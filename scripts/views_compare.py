@@ -199,7 +199,7 @@ def main():
     parser.add_argument("--model-dir", help="folder of the timing models, the views' own by default")
     parser.add_argument("--corners", default="SS TT FF")
     parser.add_argument("--tolerance-ps", type=float, default=2.0, help="how much less the model may ask than the block")
-    parser.add_argument("--pessimism-ps", type=float, default=25.0, help="how much more the model may ask")
+    parser.add_argument("--pessimism-ps", type=float, required=True, help="how much more the model may ask")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
