@@ -348,7 +348,7 @@ block) gives the table for each group and the exceptions that the models lose.
    * - ``COMPARE_TOLERANCE``, ``COMPARE_PESSIMISM``
      - 2 ps and 21 ps
    * - ``COMPARE_JOBS``
-     - 4 timing sessions at a time
+     - 4 timing runs at a time
 
 Read-back at TT
 ~~~~~~~~~~~~~~~
@@ -420,7 +420,7 @@ Each script was run once on a bad input of its own kind. The input copies lie un
      - the 1.1 slow model with the hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps (26 ps)
      - ``FAIL SS: gate_req_valid hold: model 107.46 ps, block 81.35 ps``, exit 2
    * - ``model-joint-inputs``
-     - a ``COMPARE_DIR`` without the comparison's constraints, and a block session log without its closing line
+     - a ``COMPARE_DIR`` without the comparison's constraints, and a log of the block side without its closing line
      - ``model-joint-inputs: no build/nothing/harwich_dss_paths.sdc``, exit 2, and ``figure_change: ... is
        incomplete``, exit 1
    * - ``views-readback``

@@ -14,7 +14,7 @@ def read(log):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="How much more each port figure of one block session asks than "
+    parser = argparse.ArgumentParser(description="How much more each port figure of one timing log asks than "
                                                  "the same figure of another.")
     parser.add_argument("--before", required=True)
     parser.add_argument("--after", required=True)
@@ -27,7 +27,8 @@ def main():
     for section in ("input", "output", "through"):
         for key in set(before[section]) & set(after[section]):
             port, figure = key
-            change = views_compare.worst(after[section][key], figure)[0] - views_compare.worst(before[section][key], figure)[0]
+            change = (views_compare.worst(after[section][key], figure)[0]
+                      - views_compare.worst(before[section][key], figure)[0])
             changes.append((-change if figure == "min" else change, port, figure))
     if not changes:
         raise SystemExit(f"figure_change: no port figure in both {args.before} and {args.after}")
