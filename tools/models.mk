@@ -3,7 +3,7 @@
 # one signal as switching together: early delays shorter, late ones longer. OpenSTA, like sign-off, times them one by
 # one. The block's port paths are timed here by laypnr as views-compare times them, with 1 and with 0, at each corner.
 # The first line of each corner is the joint input term of the pessimism tolerance; the second is laypnr with 0
-# against OpenSTA's block session of the comparison, so views-compare must have run with the same COMPARE_DIR.
+# against OpenSTA's block side of the comparison, so views-compare must have run with the same COMPARE_DIR.
 JOINT_CORNERS ?= SS TT FF
 JOINT_DIR     ?= $(BUILD)/joint_inputs
 
@@ -19,7 +19,8 @@ model-joint-inputs:
 	        COMPARE_WORK=$(abspath $(JOINT_DIR)) COMPARE_CORNER=$$corner COMPARE_SIDE=block \
 	        COMPARE_SDC=$(COMPARE_DIR)/$(TOP)_paths.sdc COMPARE_READ_LEFS=1 COMPARE_HOOK=tools/joint_inputs.tcl \
 	        JOINT_INPUTS=$$joint $(ROUTER_EXE) -no_init -no_splash -threads 1 -exit scripts/views_compare.tcl \
-	            > $(JOINT_DIR)/block_$${corner}_$$joint.log 2>&1 || { tail -3 $(JOINT_DIR)/block_$${corner}_$$joint.log; status=1; }; \
+	            > $(JOINT_DIR)/block_$${corner}_$$joint.log 2>&1 \
+	            || { tail -3 $(JOINT_DIR)/block_$${corner}_$$joint.log; status=1; }; \
 	    done; \
 	    python3 scripts/figure_change.py --before $(JOINT_DIR)/block_$${corner}_0.log \
 	        --after $(JOINT_DIR)/block_$${corner}_1.log --label "$$corner joint inputs" || status=1; \
