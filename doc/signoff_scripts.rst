@@ -323,8 +323,8 @@ loses at most that much of its margin at an input, and no sign-off escape follow
 
 The output figures were first taken from one path for each output, which ``-unique_paths_to_endpoint`` picks
 without regard to its transition. At FF that kept the falling edge of ``desc_ready`` (435.29 ps) and lost the
-rising one (449.10 ps), so the model read 14.05 ps pessimistic where it agrees within 0.24 ps. Only that figure
-changed when every path was taken.
+rising one (449.10 ps), so the model read 14.05 ps pessimistic where it agrees within 0.24 ps. Of the figures in the
+group table, only that one changed when every path was taken.
 
 On the release layout ``make views-compare`` passed at all three corners (``views_compare: PASS``, 7.4 minutes on
 four threads). The model asked at most 0.80 ps less than the block (``scan_en`` setup at SS) and at most 18.67 ps
