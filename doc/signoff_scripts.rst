@@ -417,8 +417,10 @@ Each script was run once on a bad input of its own kind. The input copies lie un
      - each block session failed, ``no input section``, ``no output section``, and every port reported without a
        block figure
    * - ``views-compare-bad-model``
-     - the 1.1 slow model with the hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps (26 ps)
-     - ``FAIL SS: gate_req_valid hold: model 107.46 ps, block 81.35 ps``, exit 2
+     - the slow model of each release with the hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps
+       (26 ps)
+     - ``FAIL SS: gate_req_valid hold: model 107.46 ps, block 81.35 ps`` on release 1.1 and ``model 100.41 ps, block
+       74.26 ps`` on release 1.0, exit 2 each
    * - ``model-joint-inputs``
      - a ``COMPARE_DIR`` without the comparison's constraints, and a log of the block side without its closing line
      - ``model-joint-inputs: no build/nothing/harwich_dss_paths.sdc``, exit 2, and ``figure_change: ... is
