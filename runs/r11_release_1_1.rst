@@ -37,8 +37,8 @@ into the other domains with plain false paths, which leave a crossing without a 
 Patch 20 now bounds them by one shift period without a hold check, as the test mode's other crossings are. The ECO
 repaired and routed the same cells again with the new constraints and gave the same final DEF (sha256 1942e96a...).
 ``signoff run eco/harwich_dss.toml --only sdc,constrained,exceptions,slack --record`` on that build passed and renewed
-the figures that the constraints set (exceptions 37, excepted endpoints 110,420); the other figures of the
-record are S8's, on the same layout and bench.
+the figures that the constraints set (exceptions 37, excepted endpoints 110,424, which the verdict line prints as
+1.1042e+05); the other figures of the record are S8's, on the same layout and bench.
 
 ``eco-port-compare`` failed on a fault of the comparison. Sign-off lists one row for each kind of check at an endpoint
 (an output has a setup row from the core_clk reset and an output setup row from its register, for example), and the
@@ -129,8 +129,9 @@ Targets, release 1.0 (S7) against release 1.1 (S9; S8 gave the same figures)
 
 The views of release 1.1, in S9: the read-back agreed with sign-off within 0.97 ps at SS and FF and with a fresh
 session at TT to 0.00 ps; the timing models were at most 0.82 ps optimistic (``scan_en`` setup, SS) and 18.67 ps
-pessimistic (``fetch_rsp_data[55]`` hold, SS), 0.39 and 13.22 ps at TT, 0.32 and 14.05 ps at FF. The 1.1 abstract equals
-release 1.0's but for its generator line. The trunk report of release 1.1 is ``runs/trunk_report_1_1.txt``: the
+pessimistic (``fetch_rsp_data[55]`` hold, SS), 0.39 and 13.22 ps at TT, 0.32 and 14.05 ps at FF (the 14.05 ps on
+``desc_ready`` was a fault of the comparison, review finding R8). The 1.1 abstract equals release 1.0's but for its
+generator line. The trunk report of release 1.1 is ``runs/trunk_report_1_1.txt``: the
 ungated branch, which holds the register file and its own clock gates, gained 78 sinks (947, against 869 in 1.0): the
 64 counter flops on four new leaf buffers of the counters' clock gate, and the 14 hold and synchronizer flops on a new
 leaf buffer of the trunk. Its latest sink is now a new synchronizer stage at 266.6 ps (253.8 ps in 1.0), within the

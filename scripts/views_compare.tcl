@@ -22,11 +22,16 @@ proc capture_of {path_end} {
 if {$side eq "block"} {
     source $::env(KIT_VIEWS_SCRIPT)
     foreach library [kit_liberty $corner] { read_liberty $library }
+
+    # A timer that links into a physical database needs the cell abstracts first. COMPARE_HOOK is sourced once the
+    # clocks are propagated, for a setting of the timer.
+    if {[info exists ::env(COMPARE_READ_LEFS)]} { read_kit_lefs }
     read_verilog $views/$design.v
     link_design $design
     read_spef $::env(COMPARE_SPEF)
     read_sdc $::env(COMPARE_SDC)
     set_propagated_clock [all_clocks]
+    if {[info exists ::env(COMPARE_HOOK)]} { source $::env(COMPARE_HOOK) }
 
     with_output_to_variable annotation { report_parasitic_annotation }
     if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> missing]} { error "views_compare: no annotation count" }
@@ -131,7 +136,6 @@ if {$side eq "model"} {
 # OUTPUTS
 # Clock to output counts from the launch edge at the clock port. Paths from data inputs are the feedthroughs.
 foreach min_max {max min} {
-    set seen {}
     foreach path_end [find_timing_paths -from $data_inputs -to [all_outputs] -path_delay $min_max \
                           -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
         set path [$path_end path]
@@ -141,13 +145,14 @@ foreach min_max {max min} {
         puts "views_compare through $from $name $min_max [ps [expr {[$path arrival] - [$start arrival]}]]"
         set ::timed($from) 1
     }
+    # Every path is listed, and the script takes the latest or earliest of each port. -unique_paths_to_endpoint keeps
+    # one transition of a pin sequence only, which lost the rising edge of desc_ready at FF, 13.8 ps after its fall.
     foreach path_end [find_timing_paths -to [all_outputs] -path_delay $min_max -group_path_count 100000 \
-                          -endpoint_path_count 8 -unique_paths_to_endpoint] {
+                          -endpoint_path_count 32] {
         set path [$path_end path]
         set from [get_full_name [[$path start_path] pin]]
         set name [get_full_name [$path_end pin]]
-        if {$from in $data_names || [dict exists $seen $name]} { continue }
-        dict set seen $name 1
+        if {$from in $data_names} { continue }
         lassign [launch_of $path] clock edge
         set kind [expr {[$path_end is_path_delay] ? "delay" : "check"}]
         puts "views_compare output $name $min_max [ps [expr {[$path arrival] - $edge}]] $kind $clock $from"
