@@ -263,6 +263,10 @@ field of the free slots, and a counter of slots never used since reset. A freed 
 they are full, and only then onto the LIFO. The flops are refilled in phase 2 while fewer than three are held.
 
 ``desc_ready`` follows a count of unclaimed slots rather than the flops, and falls exactly when the store is full.
+The count takes one of two sums formed from flops, selected by the late claim. In the 1 GHz grade both sums are kept
+apart in synthesis (``grade_1g/patches/46-free-list-sums.patch``), because synthesis had merged them into one adder
+with the claim, and so ``desc_valid`` and the LLID compare on ``desc_data``, on its carry (-67.8 ps at placement, run
+P4).
 A taken descriptor waits in an intake register. At the end of phase 3 it moves to the enqueue copy, which the
 phase-0 writes use, and the intake register can take the next descriptor at that same edge. The port therefore takes
 one descriptor in every slot while the store has room, whatever the phase in which the descriptor arrives, and never

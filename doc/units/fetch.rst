@@ -67,6 +67,10 @@ the testbench saw underruns. Five entries take a whole 8-beat burst while the co
 cycles, so ready now falls only when one channel receives more than one request back to back.
 
 A beat for a channel with no beats outstanding is discarded, so a stray return cannot shift the frame data.
+In the 1 GHz grade (``grade_1g/patches/45-fetch-outstanding.patch``) the count of outstanding beats takes one of three
+sums formed from flops, with and without a taken request and a kept beat, and the two handshakes, which arrive 550 ps
+after the clock, only select one. The sums are kept apart in synthesis, which would otherwise build one adder with
+the handshakes on its carry (-82.8 ps at placement, run P2). The count is the same in every cycle.
 
 ``fetch_rsp_data`` reaches both skid buffers through 128 AND gates with ``fetch_rsp_valid``, so the bus is zero
 between beats. The interface allows any value on the bus while valid is low, and each bit fans out to ten skid
