@@ -307,6 +307,10 @@ descriptor opens the gate for the next edge and is taken at the third edge that 
 only visible difference is that ``desc_ready`` is low while the gate is closed. The decision note (section Clock
 gating) gives the cycles.
 
+The grade's other patches change no behaviour at the ports or registers. Patches 45 and 46 hold two late handshakes
+of the west ports to a final select between sums formed from flops (fetch and decision notes). Patch 50 runs the
+functional constraints at 1.0 ns and holds ``scan_en`` at 0 in functional mode, as the chip ties it in operation.
+
 MPCP time
 ---------
 
