@@ -426,3 +426,14 @@ Runs
      -
      -
      - r12_bench_two_periods.rst
+   * - S12
+     - commit a602bfa, clean clone, ``make signoff-1.0`` (release 1.0 after the grid straps became flow variables)
+     - release 1.0 rebuilt with its digest, whole sign-off of 1.0, SIGNOFF PASS (30 passed), every own script,
+       read-back and model comparison passing
+     - +42.1 ps (SS)
+     - 0
+     - +11.0 ps (FF, shift output hold of ``axi_clk_out``), +19.2 ps at registers
+     - none
+     - 0
+     - 8,540
+     - signoff_s12/
