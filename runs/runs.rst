@@ -437,3 +437,15 @@ Runs
      - 0
      - 8,540
      - signoff_s12/
+   * - S13
+     - commit bea1ad5, clean clone, ``make signoff`` (release 1.1 after the grid straps became flow variables and the
+       model comparison took its derived 21 ps tolerance and every output path)
+     - releases 1.0 and 1.1 rebuilt with their digests, whole sign-off of 1.1, SIGNOFF PASS (31 passed), every own
+       script, read-back, model comparison (21 ps) and port comparison passing
+     - +28.0 ps (SS)
+     - 0
+     - +10.8 ps (FF, shift output hold of ``axi_clk_out``), +20.0 ps at registers
+     - none
+     - 0
+     - 8,612
+     - signoff_s13/
