@@ -6,7 +6,7 @@ GRADE_PERIODS_PS  := 1250 1000
 GRADE_BENCH_BUILD := $(BUILD)/grade_1g/bench
 GRADE_BENCH_JOBS  ?= 4
 
-.PHONY: grade-cases-check grade-bench-wrong-period grade-bench-release-1.1
+.PHONY: grade-cases-check grade-bench-wrong-period grade-bench-release-1.1 grade-seed-sweep
 
 # CASE SETS
 # Every committed set must be what the model writes for its period, and the default period must still write
@@ -77,3 +77,19 @@ grade-bench-release-1.1: $(ECO_SRC)/applied
 	! grep -q 'eco/src/tb' $(GRADE_RELEASE_1_1_CONFIG)
 	signoff run $(GRADE_RELEASE_1_1_CONFIG) --only design,bench,coverage --out $(BUILD)/signoff/grade-bench-1.1 \
 	    -j $(GRADE_BENCH_JOBS)
+
+# RANDOM STARTS
+# Every case of the grade's bench on the grade's RTL from random start states, at the core_clk period of the grade's
+# design file. Each log must name that period, so a run that ignored it cannot pass.
+GRADE_SWEEP_SEEDS  ?= 1:3
+GRADE_SWEEP_DIR    := $(GRADE_BENCH_BUILD)/seed_sweep
+GRADE_SWEEP_PERIOD := $(shell python3 -c 'import json; print([c for c in json.load(open("grade_1g/design.json"))["clocks"] if c["port"] == "core_clk"][0]["period_ns"])')
+
+grade-seed-sweep: $(G1G_SRC)/applied
+	test -n "$(GRADE_SWEEP_PERIOD)"
+	FLOW_HOME=$(FLOW_HOME) scripts/seed_sweep.sh -j $(GRADE_BENCH_JOBS) -s $(GRADE_SWEEP_SEEDS) -o $(GRADE_SWEEP_DIR) \
+	    -d grade_1g/design.json -f $(GRADE_BENCH_LIST) -p $(GRADE_SWEEP_PERIOD)
+	@ls $(GRADE_SWEEP_DIR)/*.seed*.log > /dev/null
+	@period=$$(printf '%.3f' $(GRADE_SWEEP_PERIOD)); missing=$$(grep -L "core_clk period $$period ns" $(GRADE_SWEEP_DIR)/*.log); \
+	if [ -n "$$missing" ]; then echo "grade-seed-sweep: not run at $$period ns: $$missing"; exit 1; fi; \
+	echo "grade-seed-sweep: $$(ls $(GRADE_SWEEP_DIR)/*.log | wc -l) runs at $$period ns"

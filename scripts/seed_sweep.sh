@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Runs bench cases on the RTL from random start states, one run per case and seed, and fails unless every run passes.
-# Usage: scripts/seed_sweep.sh [-j JOBS] [-s FIRST:LAST] [-o DIR] [-d DESIGN_JSON] [-f BENCH_LIST] [CASE ...]
-# Run from the project's root; the design file names the RTL, the bench list the bench.
+# Usage: scripts/seed_sweep.sh [-j JOBS] [-s FIRST:LAST] [-o DIR] [-d DESIGN_JSON] [-f BENCH_LIST] [-p PERIOD_NS] [CASE ...]
+# Run from the project's root; the design file names the RTL, the bench list the bench. Without -p the bench runs at
+# its own default core_clk period.
 set -euo pipefail
 
 jobs=4
@@ -9,13 +10,15 @@ seeds=1:20
 out=build/seed_sweep
 design=design.json
 bench=tb/bench.f
-while getopts "j:s:o:d:f:" option; do
+period=""
+while getopts "j:s:o:d:f:p:" option; do
   case $option in
     j) jobs=$OPTARG ;;
     s) seeds=$OPTARG ;;
     o) out=$OPTARG ;;
     d) design=$OPTARG ;;
     f) bench=$OPTARG ;;
+    p) period=$OPTARG ;;
     *) exit 2 ;;
   esac
 done
@@ -41,13 +44,15 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   || { tail -20 "$out/build.txt"; echo "seed sweep: the bench did not build"; exit 1; }
 
 # RUNS
+period_arg=${period:+"+period_ns=$period"}
 ulimit -s 1000000
 for name in "${cases[@]}"; do
   for seed in $(seq "$first" "$last"); do
     echo "$name $seed"
   done
 done | xargs -P "$jobs" -L 1 sh -c \
-  '"$0/obj/bench" +test=$1 +verilator+rand+reset+2 +verilator+seed+$2 > "$0/$1.seed$2.log" 2>&1; echo $? > "$0/$1.seed$2.rc"' "$out"
+  '"$0/obj/bench" +test=$2 +verilator+rand+reset+2 +verilator+seed+$3 $1 > "$0/$2.seed$3.log" 2>&1; echo $? > "$0/$2.seed$3.rc"' \
+  "$out" "$period_arg"
 
 # SUMMARY
 # A run passes only with exit code 0 and the bench's own pass line.
