@@ -75,10 +75,14 @@ g1g-port-paths: g1g-synth $(filter %_SS_nldm_220123.lib,$(KIT_LIBERTY))
 	@grep -q '^port_paths: PASS' $(G1G_PORT_PATHS_LOG)
 
 # CONTINUOUS INTEGRATION of the grade: the sign-off command's lock, design, bench, coverage and mutants at 1.0 ns,
-# the input-to-output check on the synthesized netlist, the flow through placement with its floorplan check and the
-# placed timing limit, the equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF
+# the case sets, the bench at the wrong period and from random start states at 1.0 ns, the input-to-output check on
+# the synthesized netlist, the flow through placement with its floorplan check and the placed timing limit, the
+# equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF
 g1g-ci: g1g-synth
 	signoff run $(G1G_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1g -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory grade-cases-check
+	$(MAKE) --no-print-directory grade-bench-wrong-period
+	$(MAKE) --no-print-directory grade-seed-sweep
 	$(MAKE) --no-print-directory g1g-port-paths
 	$(MAKE) --no-print-directory g1g-placed-timing
 	$(MAKE) --no-print-directory g1g-equiv
