@@ -546,8 +546,10 @@ must have counted by now``.
 The 1 GHz grade (``harwich_dss_1g``) runs release 1.1's function with core_clk at 1.0 ns. Its bench is in
 ``grade_1g/tb``, listed in ``grade_1g/tb/bench.f`` and named by ``grade_1g/design.json`` and the gate bench of the
 grade's sign-off configuration. It began as a copy of release 1.1's bench (``build/eco/src/tb``) and differs from it
-in two places, the shaping cases and the descriptor ready rule. It runs on either grade's RTL at either period. The
-runs B1 to B7 are those of the run record 1 GHz grade: the testbench at two core periods.
+in five places: the shaping cases, the descriptor ready rule, the match of a GATE after a channel reset, the timing
+of the underrun case and the settings of a GATE that starts as a core reset asserts. Each run also prints its
+core_clk period. The bench runs on either grade's RTL at either period. The runs B1 to B14 are those of the run
+record 1 GHz grade: the testbench at two core periods.
 
 Two core periods. Table rates count per sweep period and the bench counts its windows in core cycles, but the
 channels carry their line rate in ns. Cases made for 1.25 ns therefore fail at 1.0 ns wherever the line rate limits a
@@ -645,13 +647,74 @@ initialisation (``taken at core edge 4, before edge 259``), and with the window 
      - not measured
      - not run
 
-Two checks of release 1.1's bench still fail on a correct design at 1.0 ns, with release 1.1's bench and RTL as
-well. In ``reset_tx`` (seed 1) a grant lost to a tx0 reset and the next grant of that channel have the same LLID, and
-the channel monitor, which matches a GATE to a grant by LLID alone, compares the GATE with the lost one. In
-``latency`` the aimed read of an underrun counter reaches the third core edge after the error word only when the
-word falls in the second half of an ``axi_clk_out`` period, which at 1.0 ns it rarely does (6 of 8 random starts
-fail, none at 1.25 ns). Each needs a change of the bench of its own, and until then the mutants of the grade run at
-1.25 ns only.
+B3, B4 and B7 ran the bench with the first two changes only. At 1.0 ns two checks taken over from release 1.1's bench
+still failed on a correct design, and a third failed from one random start at both periods. The three changes below
+remove them. Each keeps the check exact.
+
+GATE after a channel reset. At a channel reset the grant in hand-over to that channel may be lost, and only that one.
+The monitor matched a GATE to the oldest grant of its channel with the LLID of the start word. In ``reset_tx`` at
+1.0 ns with seed 1 the grant lost to the tx0 reset and the next grant of channel 0 were both for LLID 50, so the
+monitor compared the second grant's GATE with the lost grant and failed on a correct design (B1, B4). When the oldest
+grant may have been lost and the next grant has the same LLID, the monitor now keeps both as candidates and drops each
+at the first GATE word that differs from its own bytes. For two grants this is normally the word of bytes 16 to 23,
+which holds the first three bytes of the start time. The GATE must match one of them in every byte, and a GATE that
+matches neither fails with both expected words. A grant taken after the reset is never a candidate for loss. The
+check failed in B8 on three copies of the grade's RTL: one that sends the lost grant's bytes in the next GATE, one
+that drops the next grant as well, and one that flips bit 0 of byte 21 in the first GATE after such a reset.
+
+Underrun case. The error word leaves 17 tx cycles after the start word of the cut frame, and the count must show
+from the third core edge after it. A read samples the registers two core edges after the edge that takes its
+address, and addresses are taken only at ``axi_clk_out`` edges. A read can therefore sample at the third edge only
+when the first core edge after the error word is an ``axi_clk_out`` edge. At 1.25 ns that phase changes from case to
+case. At 1.0 ns it was the same in all four cases of a run, and ``latency`` failed on "no read of an underrun
+counter at the third core edge" in 6 of 8 random starts (B6). The case now predicts the error word from the start
+word. When the first core edge after it is not an ``axi_clk_out`` edge, the next low phase of that channel's tx
+clock is lengthened by one core period, which moves the error word by exactly one core edge. The longer cycle is one
+phase step of a clock that the interface note makes asynchronous to core_clk, and it gives the channel's logic more
+time, not less. All four aimed reads must then sample at the third core edge, where release 1.1's bench also accepts
+the fourth and needs only one at the third, and the error word must leave at the predicted time. With a third
+synchronizer flop in ``dss_event_sync`` every aimed read fails at both periods and from every start of B9. With the
+tx clock left alone, the bench fails on the predicted time of every error word that had to move.
+
+Settings after a core reset. A channel copies ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` only while it is disabled
+and idle (interface note, section Tables), and it sees a core reset and the cleared ``CTRL`` through synchronizers. A
+GATE can therefore start in the first tx cycles after ``core_rst_n`` falls, which the bench allows for with the grants
+held at the reset, and it carries the settings from before the reset. The bench cleared its copies at the assertion
+and expected the reset values in that GATE, so ``reset_core`` failed from random start 4 at both periods on both RTL
+copies (runs D3 and B6). The RTL is right. The bench now keeps the settings from before the last core reset and uses
+them for the GATE and stamp of every grant taken before it. A copy of the grade's RTL whose channel takes the
+registers while enabled passes the old bench at that start and fails the new one (B10).
+
+.. list-table:: The grade's bench with all five changes
+   :header-rows: 1
+
+   * - Run
+     - RTL, period
+     - Bench runs
+     - Coverage (lines, branches)
+     - Mutants (all, control)
+   * - B11
+     - release 1.1, 1.25 ns
+     - 12 of 12, 25.9 s
+     - 99.7%, 99.6%
+     -
+   * - B12
+     - the grade, 1.0 ns
+     - 12 of 12, 21.8 s
+     - 99.7%, 99.5%
+     - 29 of 30 (27 by the main bench alone), 19 of 20; survivors 14 and 109 as in release 1.1
+   * - B14
+     - the grade, 1.0 ns, random starts 1 to 3
+     - 36 of 36
+     -
+     -
+
+The times are the simulation time of the twelve runs as the sign-off command reports it. At 1.0 ns one more branch
+is not reached than at 1.25 ns, the squashed deny in ``dss_decision_ctrl`` (line 233, ``commit_squash_q``), which
+needs a denied decision with a younger decision of the same LLID behind it. ``make grade-seed-sweep`` runs every case
+from random start states at the core_clk period of ``grade_1g/design.json`` (seeds 1 to 3). It passes
+``+period_ns`` through the new ``-p`` option of ``scripts/seed_sweep.sh`` and fails unless every log names that
+period. Without ``-p`` the script runs as before.
 
 Mutants
 -------

@@ -426,3 +426,76 @@ Runs
      -
      -
      - r12_bench_two_periods.rst
+   * - B8
+     - commit 9190bee, old and new grade bench, both RTL copies and three bad copies, ``reset_tx`` seed 1 at 1.0 ns
+     - RTL simulation: the new bench passes both copies and fails the three bad ones, the old bench fails all five
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B9
+     - commit 9190bee, old and new grade bench, both RTL copies, ``latency`` from 9 starts at each period
+     - RTL simulation: new bench 36 of 36 with every aimed read at the third core edge, old bench 24 of 36, and the
+       third-flop copy fails every run of the new bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B10
+     - commit 9190bee, old and new grade bench, both RTL copies, ``reset_core`` from random starts 1 to 8 at each period
+     - RTL simulation: new bench 32 of 32, old bench 28 of 32, and a copy that reloads the settings while enabled
+       fails only the new bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B11
+     - commit 9190bee, the grade's bench on release 1.1's RTL at 1.25 ns (``make grade-bench-release-1.1``)
+     - RTL simulation: 12 of 12 in 25.9 s, coverage 99.7% and 99.6%
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B12
+     - commit 9190bee, the grade's bench and RTL at 1.0 ns
+     - RTL simulation: 12 of 12 in 21.8 s, coverage 99.7% and 99.5%, mutants 29 of 30 and 19 of 20 (survivors 14 and
+       109)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B13
+     - commit 9190bee, ``make grade-cases-check`` and ``make grade-bench-wrong-period``
+     - case sets regenerate unchanged, and each set at the other period and 0.9 ns fail as expected
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B14
+     - commit 9190bee, ``make grade-seed-sweep`` and release 1.1's ``seed-sweep`` with the new and old script
+     - RTL simulation: the grade 36 of 36 at 1.0 ns, release 1.1 36 of 36 with its logs unchanged
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
