@@ -1457,9 +1457,10 @@ paths between core_clk and axi_clk registers then see 10 ps more skew, which the
 CI
 ~~
 
-``make ci`` runs the grade's lock, design, bench, coverage and mutants at 1.0 ns, the input-to-output check, the
-placement with its floorplan check and the placed timing limit, the equivalence of the placed netlist and the early
-sign-off (``g1g-ci``). Release 1.0's flow left CI with it, since ``make signoff`` rebuilds release 1.0 and checks its
+``make ci`` runs the grade's lock, design, bench, coverage and mutants at 1.0 ns, the check of its case sets, the
+bench at the wrong period and from random start states at 1.0 ns, the input-to-output check, the placement with its
+floorplan check and the placed timing limit, the equivalence of the placed netlist and the early sign-off
+(``g1g-ci``). Release 1.0's flow left CI with it, since ``make signoff`` rebuilds release 1.0 and checks its
 digest.
 
 Open items
