@@ -401,16 +401,16 @@ cover waits for the layout of part 2.
        which registers ``desc_valid``; every descriptor is taken at the same edge as in release 1.1. Release 1.1's
        timing models have one other port-to-port arc, the forwarded clock ``core_clk`` to ``axi_clk_out``, which
        keeps its own check.
-     - ``make g1g-port-paths`` (release 1.1's netlist and a copy without patch 40 fail; runs D1), the early sign-off
-       and placed timing of run P6 (+3.6 ps at SS), the bench at 1.0 ns
+     - ``make g1g-port-paths`` (release 1.1's netlist and a copy without patch 40 fail; run D1), the early sign-off
+       and placed timing of runs P6 and P8, the grade's bench at 1.0 ns (run B12)
    * - G2
      - The bench's shaping expectations hold only at 1.25 ns, so a line-bound scenario fails at 1.0 ns on a correct
        design.
      - The model takes the core period, the cases are generated for each grade's period, and the grade's bench reads
        the set for its ``+period_ns`` and fails on a period without one. The release 1.1 bench's failures at 1.0 ns
        are recorded.
-     - the grade's bench at 1.25 ns on release 1.1 and at 1.0 ns on the grade, and failing on a set of the wrong
-       period (record r12_bench_two_periods)
+     - release 1.1's bench failing at 1.0 ns (run B1); the grade's bench at 1.25 ns on release 1.1 and at 1.0 ns on
+       the grade (runs B11, B12), and ``make grade-bench-wrong-period`` (run B5), in CI
    * - G3
      - A grid changed up to M9 changes the supply pins and breaks the drop-in abstract.
      - The M9 straps stay exactly as in release 1.1, and the drop is cut below M9.
