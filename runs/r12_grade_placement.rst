@@ -164,5 +164,8 @@ overflow of 4. The grade's hook before global routing first closed M2 to M7 over
 edge; the router then found no access point on any of the 148 channel pins (DRT-0073), because it reaches them by a
 via on the pin, so M3 and M5 stay open there. A strip clear of vias on the pins is open for the layout.
 
+CI runs this stage on every landing (``make g1g-ci``). On a clean clone of commit 2d214bc (run CI1) it read the
+same -42.2 ps as P8, since the layout runs on a fixed count of threads.
+
 Not run: timing after routing, the bench or any simulation on the placed netlist, the redesigned power grid (these
 runs use the released one).

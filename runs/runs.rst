@@ -522,3 +522,15 @@ Runs
      -
      -
      - r12_bench_two_periods.rst
+   * - CI1
+     - commit 2d214bc, clean clone with an empty HOME, ``.ci/run`` (``make ci``)
+     - passed in 20.5 minutes: model tests, release 1.0's lock and design, release 1.1's CI, and the grade's CI
+       (bench 12 of 12 at 1.0 ns, case sets, wrong-period runs, sweep 36 of 36, port paths, placement and floorplan
+       check, placed timing, equivalence, early sign-off)
+     - -42.2 ps (grade, SS, placed)
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_placement.rst
