@@ -534,3 +534,13 @@ Runs
      -
      -
      - r12_grade_placement.rst
+   * - S14
+     - commit b4bfcb8, clean clone, ``make release-1.0-check release-1.1-check``
+     - releases 1.0 and 1.1 rebuilt with their final DEF digests (11.6 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
