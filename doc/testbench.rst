@@ -543,10 +543,12 @@ must have counted by now``.
 1 GHz grade
 -----------
 
-The 1 GHz grade (``harwich_dss_1g``) runs release 1.1's function with core_clk at 1.0 ns. Its bench is in
-``grade_1g/tb``, listed in ``grade_1g/tb/bench.f`` and named by ``grade_1g/design.json`` and the gate bench of the
-grade's sign-off configuration. It began as a copy of release 1.1's bench (``build/eco/src/tb``) and differs from it
-in five places: the shaping cases, the descriptor ready rule, the match of a GATE after a channel reset, the timing
+The 1 GHz grade (``harwich_dss_1g``) runs release 1.1's function with core_clk at 1.0 ns. Its bench is listed in
+``grade_1g/tb/bench.f`` and named by ``grade_1g/design.json`` and the gate bench of the grade's sign-off
+configuration. The seven files that release 1.1 or the grade changes are copies in ``grade_1g/tb``, and the six that
+neither changes are read from ``tb/`` (``make grade-bench-files`` fails when such a file differs from release 1.1's
+patched copy or is missing from the gate bench). The bench began as release 1.1's (``build/eco/src/tb``) and differs
+from it in five places: the shaping cases, the descriptor ready rule, the match of a GATE after a channel reset, the timing
 of the underrun case and the settings of a GATE that starts as a core reset asserts. Each run also prints its
 core_clk period. The bench runs on either grade's RTL at either period. The runs B1 to B14 are those of the run
 record 1 GHz grade: the testbench at two core periods.

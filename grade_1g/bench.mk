@@ -1,12 +1,13 @@
 # 1 GHZ GRADE BENCH
 # The grade's bench (grade_1g/tb) reads the shaping cases of its core_clk period from grade_1g/cases/<period in ps>.
 GRADE_BENCH_LIST  := grade_1g/tb/bench.f
+GRADE_BENCH_FILES := $(shell cat $(GRADE_BENCH_LIST)) tb/harwich_dss_gate_tb.sv
 GRADE_CASES       := grade_1g/cases
 GRADE_PERIODS_PS  := 1250 1000
 GRADE_BENCH_BUILD := $(BUILD)/grade_1g/bench
 GRADE_BENCH_JOBS  ?= 4
 
-.PHONY: grade-cases-check grade-bench-wrong-period grade-bench-release-1.1 grade-seed-sweep
+.PHONY: grade-cases-check grade-bench-wrong-period grade-bench-release-1.1 grade-bench-files grade-seed-sweep
 
 # CASE SETS
 # Every committed set must be what the model writes for its period, and the default period must still write
@@ -72,7 +73,8 @@ grade-bench-release-1.1: $(ECO_SRC)/applied
 	    release["bench"] = grade["bench"]; json.dump(release, open(sys.argv[1], "w"), indent=1)' $(GRADE_RELEASE_1_1_DESIGN)
 	sed -e 's|^name = "$(ECO_NAME)"$$|name = "$(ECO_NAME)-grade-bench"|' \
 	    -e 's|^design = "eco/design.json"$$|design = "$(GRADE_RELEASE_1_1_DESIGN)"|' \
-	    -e 's|\$$build/eco/src/tb/|grade_1g/tb/|g' $(ECO_CONFIG) > $(GRADE_RELEASE_1_1_CONFIG)
+	    $(foreach file,$(GRADE_BENCH_FILES),-e 's|\$$build/eco/src/tb/$(notdir $(file))"|$(file)"|g') \
+	    $(ECO_CONFIG) > $(GRADE_RELEASE_1_1_CONFIG)
 	grep -q '^design = "$(GRADE_RELEASE_1_1_DESIGN)"$$' $(GRADE_RELEASE_1_1_CONFIG)
 	! grep -q 'eco/src/tb' $(GRADE_RELEASE_1_1_CONFIG)
 	signoff run $(GRADE_RELEASE_1_1_CONFIG) --only design,bench,coverage --out $(BUILD)/signoff/grade-bench-1.1 \
@@ -93,3 +95,15 @@ grade-seed-sweep: $(G1G_SRC)/applied
 	@period=$$(printf '%.3f' $(GRADE_SWEEP_PERIOD)); missing=$$(grep -L "core_clk period $$period ns" $(GRADE_SWEEP_DIR)/*.log); \
 	if [ -n "$$missing" ]; then echo "grade-seed-sweep: not run at $$period ns: $$missing"; exit 1; fi; \
 	echo "grade-seed-sweep: $$(ls $(GRADE_SWEEP_DIR)/*.log | wc -l) runs at $$period ns"
+
+# BENCH FILES
+# The grade's bench takes from tb/ the files that neither release 1.1 nor the grade changes, and holds a copy of the
+# others. A file taken from tb/ must equal release 1.1's patched copy, and the gate bench's list must be the same.
+grade-bench-files: $(ECO_SRC)/applied
+	@status=0; for file in $(filter tb/%,$(GRADE_BENCH_FILES)); do \
+	    cmp -s $$file $(ECO_SRC)/$$file || { echo "grade-bench-files: $$file differs from release 1.1's copy"; status=1; }; \
+	done; \
+	for file in $(GRADE_BENCH_FILES); do \
+	    grep -q "\"$$file\"" signoff/$(TOP)_1g.toml || { echo "grade-bench-files: $$file is not in the gate bench"; status=1; }; \
+	done; \
+	test $$status = 0 && echo "grade-bench-files: $(words $(filter tb/%,$(GRADE_BENCH_FILES))) files from tb/, as release 1.1 has them"

@@ -80,6 +80,7 @@ g1g-port-paths: g1g-synth $(filter %_SS_nldm_220123.lib,$(KIT_LIBERTY))
 # equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF
 g1g-ci: g1g-synth
 	signoff run $(G1G_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1g -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory grade-bench-files
 	$(MAKE) --no-print-directory grade-cases-check
 	$(MAKE) --no-print-directory grade-bench-wrong-period
 	$(MAKE) --no-print-directory grade-seed-sweep

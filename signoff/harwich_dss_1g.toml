@@ -156,8 +156,8 @@ reason = "quasi-static settings, copied by a channel only while its synchronized
 # their own, and the idle run judges the gates only here.
 [[extra_bench]]
 top = "harwich_dss_gate_tb"
-files = ["grade_1g/tb/tb_pkg.sv", "grade_1g/tb/tb_clock_reset.sv", "grade_1g/tb/tb_desc_source.sv", "grade_1g/tb/tb_packet_buffer.sv", "grade_1g/tb/tb_grant_source.sv",
-         "grade_1g/tb/tb_axi_master.sv", "grade_1g/tb/tb_channel_monitor.sv", "grade_1g/tb/tb_mpcp_time.sv", "grade_1g/tb/tb_gate_checker.sv", "grade_1g/tb/tb_reset_timing.sv",
-         "grade_1g/tb/tb_scoreboard.sv", "grade_1g/tb/harwich_dss_tb.sv", "grade_1g/tb/harwich_dss_gate_tb.sv"]
+files = ["grade_1g/tb/tb_pkg.sv", "grade_1g/tb/tb_clock_reset.sv", "tb/tb_desc_source.sv", "grade_1g/tb/tb_packet_buffer.sv", "tb/tb_grant_source.sv",
+         "tb/tb_axi_master.sv", "grade_1g/tb/tb_channel_monitor.sv", "tb/tb_mpcp_time.sv", "tb/tb_gate_checker.sv", "grade_1g/tb/tb_reset_timing.sv",
+         "grade_1g/tb/tb_scoreboard.sv", "grade_1g/tb/harwich_dss_tb.sv", "tb/harwich_dss_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=idle"]
