@@ -316,7 +316,7 @@ PLACED_TIMING_DIR  ?= $(BUILD)/checks/placed_timing
 PLACED_TIMING_RUNS := func:SS shift:SS func:FF shift:FF
 PLACED_SETUP_LIMIT ?=
 
-placed-timing: $(PLACE_RESULT) $(KIT_LIBERTY) scripts/placed_timing.tcl
+placed-timing: $(PLACE_RESULT) $(KIT_LIBERTY) scripts/placed_timing.tcl scripts/read_layout.tcl
 	@mkdir -p $(PLACED_TIMING_DIR)
 	@status=0; pids=""; for run in $(PLACED_TIMING_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
 	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) PLACED_CORNER=$$corner PLACED_MODE=$$mode \

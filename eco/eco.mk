@@ -48,13 +48,19 @@ include tools/eco.mk
         eco-edge-report signoff
 
 # BASE
+# A rebuilt release is that release only with its final DEF's digest.
+# release, final DEF, digest
+define release_check
+@digest=$$(sha256sum $(2) | cut -d' ' -f1); \
+if [ "$$digest" != "$(3)" ]; then \
+    echo "release-$(1)-check: $(2) has sha256 $$digest, release $(1) has $(3)"; exit 1; fi
+echo "$(3)" > $@
+@echo "release-$(1)-check: the rebuilt layout is release $(1)'s (final DEF sha256 $(3))"
+endef
+
 # The rebuilt 1.0 layout is the ECO's start only if it is release 1.0's layout.
 $(LAYOUT_DIR)/release_1_0.ok: $(FINAL_DEF)
-	@digest=$$(sha256sum $(FINAL_DEF) | cut -d' ' -f1); \
-	if [ "$$digest" != "$(RELEASE_1_0_DEF_SHA256)" ]; then \
-	    echo "release-1.0-check: $(FINAL_DEF) has sha256 $$digest, release 1.0 has $(RELEASE_1_0_DEF_SHA256)"; exit 1; fi
-	echo "$(RELEASE_1_0_DEF_SHA256)" > $@
-	@echo "release-1.0-check: the rebuilt layout is release 1.0's (final DEF sha256 $(RELEASE_1_0_DEF_SHA256))"
+	$(call release_check,1.0,$(FINAL_DEF),$(RELEASE_1_0_DEF_SHA256))
 
 release-1.0-check: $(LAYOUT_DIR)/release_1_0.ok
 
@@ -217,11 +223,7 @@ eco-edge-report: $(ECO_FINAL)
 RELEASE_1_1_DEF_SHA256 := 1942e96abe041fe2402fdcce3e1f0999028d0d34c1612a76aa648a163457bd26
 
 $(ECO_LAYOUT)/release_1_1.ok: $(ECO_FINAL)
-	@digest=$$(sha256sum $(ECO_FINAL) | cut -d' ' -f1); \
-	if [ "$$digest" != "$(RELEASE_1_1_DEF_SHA256)" ]; then \
-	    echo "release-1.1-check: $(ECO_FINAL) has sha256 $$digest, release 1.1 has $(RELEASE_1_1_DEF_SHA256)"; exit 1; fi
-	echo "$(RELEASE_1_1_DEF_SHA256)" > $@
-	@echo "release-1.1-check: the rebuilt layout is release 1.1's (final DEF sha256 $(RELEASE_1_1_DEF_SHA256))"
+	$(call release_check,1.1,$(ECO_FINAL),$(RELEASE_1_1_DEF_SHA256))
 
 release-1.1-check: $(ECO_LAYOUT)/release_1_1.ok
 

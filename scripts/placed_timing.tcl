@@ -1,17 +1,13 @@
 # Setup and hold of one mode at one corner on a placed DEF, with ideal clocks and wires estimated from placement, in a
 # session of its own. It writes the worst slack, the total negative slack and the failing endpoints of each path
 # group, the worst paths by endpoint, and the full worst path.
-source [file join [file dirname [info script]] .. flow kit_views.tcl]
+source [file join [file dirname [info script]] read_layout.tcl]
 
 set corner $::env(PLACED_CORNER)
 set mode $::env(PLACED_MODE)
 set out $::env(PLACED_REPORT)
 
-foreach library [kit_liberty $corner] {
-    read_liberty $library
-}
-read_kit_lefs
-read_def $::env(PLACED_DEF)
+read_layout $::env(PLACED_DEF) $corner
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
 source $::env(PLACED_SDC)
