@@ -1424,13 +1424,13 @@ into the tree. The shift constraints are release 1.1's and time every SE pin aga
 Vt plan
 ~~~~~~~
 
-Release 1.0 closed at 1,227 ps with 91% RVT, and at SS LVT is about 19% faster than RVT on a NAND2 and 25% on a
-flop's clock-to-output. The grade therefore takes an LVT base and SLVT where the paths need it. Synthesis gets no RVT
+Release 1.0 closed at 1,227 ps with 91% RVT (run S7), and at SS LVT is about 19% faster than RVT on a NAND2 and
+25% on a flop's clock-to-output. The grade therefore takes an LVT base and SLVT where the paths need it. Synthesis gets no RVT
 cell (``G1G_SYNTH_DONT_USE``) and neither does the layout (``DONT_USE_CELLS`` in ``grade_1g/config.mk``). RVT stays
 readable for the clock gates and test muxes that the RTL instantiates. The stock floorplan stage repairs timing with
 Vt swaps before it sets the cells that may not be used, and it had turned 6,155 scan flops to RVT (run P2), so
 ``grade_1g/floorplan_pre.tcl`` sets that list first. The repair after placement picks SLVT where it pays: 14.7% of the
-cells in run P6, against the limit of 25%.
+cells in run P6 and 8.1% in run P8, once the ``scan_en`` tree no longer had to be fast, against the limit of 25%.
 
 Placement
 ~~~~~~~~~
@@ -1456,7 +1456,8 @@ axi_clk_out in shift
 In shift, ``axi_clk_out`` is an output of core_clk with no hold budget, and its hold slack is its pin's arrival less
 the mean core_clk arrival at the registers and 8 ps of uncertainty. The forwarded clock check in func holds the same
 pin within 30 ps of the mean axi_clk arrival, and in release 1.1 the pin lies about 19 ps after it at FF, which gives
-the +10.8 ps of shift hold. Delaying the pin alone to the 20 ps margin would take the forwarded clock past 30 ps at SS.
+the +10.8 ps of shift hold (run S9, where the forwarded clock check read 17.5 ps at FF). Delaying the pin alone to
+the 20 ps margin would take the forwarded clock past 30 ps at SS.
 The plan for the grade's layout is to place the whole axi_clk branch about 10 ps after the core_clk mean. The AXI
 budgets count from the axi_clk registers and do not move, and the pin keeps its place against those registers. The
 paths between core_clk and axi_clk registers then see 10 ps more skew, which the layout must show they can take.
