@@ -544,3 +544,23 @@ Runs
      -
      -
      -
+   * - S15
+     - commit 45b55a2 (one digest rule for both releases), clean clone, ``make release-1.0-check release-1.1-check``
+     - releases 1.0 and 1.1 rebuilt with their final DEF digests (10.4 minutes)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI2
+     - commit 45b55a2, clean clone with an empty HOME, ``.ci/run`` (``make ci``)
+     - passed in 20.2 minutes, the grade's bench reading its six unchanged files from ``tb/`` (``grade-bench-files``)
+     - -42.2 ps (grade, SS, placed)
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_placement.rst
