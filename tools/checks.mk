@@ -38,11 +38,13 @@ endef
 
 # ACTIVITY OF A TESTBENCH RUN
 # netlist folder, test, settle time and window in ns. The run ends when the window closes, and a failed bench check
-# before then fails the run.
+# before then fails the run. ACTIVITY_ARGS gives the bench further plusargs, such as a grade's core period.
+ACTIVITY_ARGS ?=
+
 define activity_sim
 @rm -f $(1)/$(2).vcd
 $(SIM_GATES) --top power_tb $(1)/netlist.v $(GATE_MODELS) -f $(BENCH_LIST) tests/power/power_tb.sv \
-    +test=$(2) +activity_vcd=$(1)/$(2).vcd +settle_ns=$(3) +window_ns=$(4) > $(1)/$(2).log 2>&1 \
+    +test=$(2) +activity_vcd=$(1)/$(2).vcd +settle_ns=$(3) +window_ns=$(4) $(ACTIVITY_ARGS) > $(1)/$(2).log 2>&1 \
     || { tail -20 $(1)/$(2).log; exit 1; }
 @! grep -E 'CHECK FAILED|BENCH FAIL' $(1)/$(2).log
 grep -E '^POWER (MARK|WINDOW)' $(1)/$(2).log
