@@ -24,7 +24,7 @@ G1G_VARS = BUILD=$(G1G_BUILD) RTL_FILES="$(G1G_RTL)" SYNTH_CONSTRAINTS=$(G1G_SRC
            SIGNOFF_CONFIG=$(G1G_CONFIG) SYNTH_VT="$(G1G_SYNTH_VT)" \
            SYNTH_DONT_USE="$(G1G_SYNTH_DONT_USE)"
 
-.PHONY: g1g-src g1g-synth g1g-place g1g-placed-timing g1g-cts g1g-equiv g1g-early g1g-ci
+.PHONY: g1g-src g1g-synth g1g-place g1g-placed-timing g1g-cts g1g-route g1g-eco g1g-gds g1g-equiv g1g-early g1g-ci
 
 # PATCHED COPY
 $(G1G_SRC)/inputs.sha: $(ECO_SOURCE_FILES) $(ECO_PATCHES) $(G1G_PATCHES) FORCE
@@ -62,6 +62,15 @@ g1g-placed-timing: g1g-place
 
 g1g-cts: g1g-place
 	$(MAKE) --no-print-directory $(G1G_VARS) cts
+
+g1g-route: g1g-cts
+	$(MAKE) --no-print-directory $(G1G_VARS) route
+
+g1g-eco: g1g-route
+	$(MAKE) --no-print-directory $(G1G_VARS) eco
+
+g1g-gds: g1g-eco
+	$(MAKE) --no-print-directory $(G1G_VARS) gds
 
 # PATHS FROM INPUT TO OUTPUT
 # The grade's netlist may hold no port-to-port path that passes no register, besides the forwarded clock.
