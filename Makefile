@@ -476,7 +476,8 @@ idle-power:
 # mutants, the four-state reset runs with each reset skipped, the underrun crossing bench and the random-start sweep;
 # and the 1 GHz grade (g1g-ci in grade_1g/grade.mk) through placement. Release 1.0's flow left CI with the grade,
 # because make signoff rebuilds it and holds its final DEF to its digest. make signoff builds both released layouts
-# and signs off release 1.1 (eco/eco.mk); make signoff-1.0 signs off release 1.0 with its own configuration.
+# and signs off the 1 GHz grade, release 1.2 (grade_1g/grade.mk); make signoff-1.1 (eco/eco.mk) and make signoff-1.0
+# sign off releases 1.1 and 1.0 with their own configurations.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
@@ -496,8 +497,7 @@ ci: model-test
 # Every own script runs, and each one's result is written to own_checks.txt. make signoff-1.0 fails when one of them
 # or the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares
 # the committed ones with them, and the read-back and the model comparison follow it, since the read-back needs that
-# run's figures. make signoff, for the
-# current release, is in eco/eco.mk.
+# run's figures. make signoff-1.1 is in eco/eco.mk, and make signoff, for the current release, in grade_1g/grade.mk.
 OWN_CHECKS ?= floorplan-check trunk-report scan-sim gray-skew vt-share xprop-skips xprop-layout forwarded-clock \
               exceptions idle-power
 OWN_RESULTS = $(CHECK_DIR)/own_checks.txt

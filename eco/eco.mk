@@ -45,7 +45,7 @@ include tools/eco.mk
 
 .PHONY: release-1.0-check release-1.1-check eco-src eco-synth eco-gds eco-measure eco-checks eco-views eco-picture eco-port-compare \
         eco-frozen-config eco-views-renew eco-ci eco-lef-unchanged eco-port-diff \
-        eco-edge-report signoff
+        eco-edge-report signoff-1.1
 
 # BASE
 # A rebuilt release is that release only with its final DEF's digest.
@@ -218,7 +218,7 @@ eco-edge-report: $(ECO_FINAL)
 	grep -E '^M[0-9]' $(ECO_WORK)/edge_1_0.txt $(ECO_WORK)/edge_1_1.txt
 	python3 eco/edge_clearance.py $(ECO_FINAL) --within $(ECO_EDGE_KEEPOUT) --layers $(ECO_EDGE_LAYERS) --max-nets 0
 
-# The final layout is release 1.1's only with its digest. make signoff and every later release that starts from it
+# The final layout is release 1.1's only with its digest. make signoff-1.1 and every later release that starts from it
 # check it, as the ECO checks release 1.0's.
 RELEASE_1_1_DEF_SHA256 := 1942e96abe041fe2402fdcce3e1f0999028d0d34c1612a76aa648a163457bd26
 
@@ -250,9 +250,9 @@ eco-views: $(ECO_FINAL)
 eco-picture: $(ECO_FINAL)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) PICTURE_HIGHLIGHT='eco_* *underrun*' picture
 
-# make signoff: release 1.1 on the rebuilt 1.0 base, with every own script, the views, the sign-off command with the
-# 1.1 configuration, the views' read-back and the port comparison. It fails naming each failure.
-signoff: release-1.1-check eco-gds eco-picture
+# make signoff-1.1: release 1.1 on the rebuilt 1.0 base, with every own script, the views, the sign-off command with
+# the 1.1 configuration, the views' read-back and the port comparison. It fails naming each failure.
+signoff-1.1: release-1.1-check eco-gds eco-picture
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-checks \
 	    || failed="own-checks ($$(sed -n 's/^FAIL //p' $(ECO_OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
@@ -265,8 +265,8 @@ signoff: release-1.1-check eco-gds eco-picture
 	echo "$$result views-compare" >> $(ECO_OWN_RESULTS); \
 	if $(MAKE) --no-print-directory eco-port-compare; then result=PASS; else result=FAIL; failed="$$failed eco-port-compare"; fi; \
 	echo "$$result eco-port-compare" >> $(ECO_OWN_RESULTS); \
-	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
-	echo "make signoff passed: release 1.1, every own script, the views' read-back and model comparison, the port comparison and the sign-off command"
+	if [ -n "$$failed" ]; then echo "make signoff-1.1 FAILED: $$failed"; exit 1; fi; \
+	echo "make signoff-1.1 passed: release 1.1, every own script, the views' read-back and model comparison, the port comparison and the sign-off command"
 
 # COMMITTED FILES FROM THE ECO
 # The [frozen] table and goals (eco/frozen.toml) and the 1.1 views (eco/views) are renewed from a run of the ECO and

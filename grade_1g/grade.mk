@@ -98,4 +98,53 @@ g1g-ci: g1g-synth
 	$(MAKE) --no-print-directory g1g-equiv
 	$(MAKE) --no-print-directory g1g-early
 
-include grade_1g/bench.mk
+# CHECKS, VIEWS AND SIGN-OFF OF THE GRADE
+# The base's own checks and views run on the grade's final layout with G1G_CHECK_VARS, and the grade's own checks
+# follow them. Both write into one list.
+G1G_CHECK_VARS = $(G1G_VARS) BENCH_LIST=$(GRADE_BENCH_LIST) ECO_RTL_DIR=$(G1G_SRC)/rtl \
+                 ACTIVITY_ARGS=+period_ns=$(GRADE_SWEEP_PERIOD)
+G1G_OWN_CHECKS     := $(OWN_CHECKS) scan-en-check underrun-crossing
+G1G_RELEASE_CHECKS := grade-seed-sweep g1g-port-paths g1g-east-edge g1g-lef-compare
+G1G_OWN_RESULTS    := $(G1G_BUILD)/checks/own_checks.txt
+G1G_VIEW_LEF       := $(G1G_BUILD)/views/$(TOP).lef
+G1G_SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)_1g
+
+.PHONY: g1g-checks g1g-views g1g-views-renew g1g-picture signoff
+
+g1g-checks: g1g-gds
+	@status=0; $(MAKE) --no-print-directory $(G1G_CHECK_VARS) OWN_CHECKS="$(G1G_OWN_CHECKS)" own-checks-run || status=1; \
+	for check in $(G1G_RELEASE_CHECKS); do \
+	    echo "== $$check"; \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS $$check" >> $(G1G_OWN_RESULTS); \
+	    else echo "FAIL $$check" >> $(G1G_OWN_RESULTS); status=1; fi; \
+	done; \
+	cat $(G1G_OWN_RESULTS); test $$status = 0
+
+g1g-views: g1g-gds
+	$(MAKE) --no-print-directory $(G1G_CHECK_VARS) $(G1G_VIEW_LEF)
+
+g1g-views-renew: g1g-views
+	mkdir -p grade_1g/views
+	cp $(G1G_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(G1G_BUILD)/views/$(TOP)_$(corner).lib) grade_1g/views/
+
+g1g-picture: g1g-gds
+	$(MAKE) --no-print-directory $(G1G_CHECK_VARS) picture
+
+# make signoff: release 1.1 rebuilt with its digest, then the grade with every own script, its views, the sign-off
+# command with the grade's configuration, the views' read-back and the model comparison. It fails naming each
+# failure. make signoff-1.1 and make signoff-1.0 sign off the released layouts with their own configurations.
+signoff: release-1.1-check g1g-gds g1g-picture
+	@failed=""; \
+	$(MAKE) --no-print-directory g1g-checks \
+	    || failed="own-checks ($$(sed -n 's/^FAIL //p' $(G1G_OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
+	$(MAKE) --no-print-directory g1g-views || failed="$$failed views"; \
+	signoff run $(G1G_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	if $(MAKE) --no-print-directory $(G1G_CHECK_VARS) READBACK_REPORT=$(G1G_SIGNOFF_DIR)/report.json views-readback; \
+	then result=PASS; else result=FAIL; failed="$$failed views-readback"; fi; \
+	echo "$$result views-readback" >> $(G1G_OWN_RESULTS); \
+	if $(MAKE) --no-print-directory $(G1G_CHECK_VARS) views-compare; then result=PASS; else result=FAIL; failed="$$failed views-compare"; fi; \
+	echo "$$result views-compare" >> $(G1G_OWN_RESULTS); \
+	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
+	echo "make signoff passed: release 1.1 rebuilt, release 1.2 with every own script, the views' read-back and model comparison and the sign-off command"
+
+include grade_1g/bench.mk grade_1g/lef.mk
