@@ -14,6 +14,12 @@ export SHIFT_SDC = $(abspath $(LAYOUT_CONSTRAINTS))/shift.sdc
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* *_ASAP7_75t_R
 export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/floorplan_pre.tcl
 
+# CLOCK TREES
+# The axi_clk branch is delayed behind its divider gate (grade_1g/cts_post.tcl), see the flow note's section on
+# axi_clk_out in shift.
+export POST_CTS_TCL          = $(GRADE_DIR)/cts_post.tcl
+export AXI_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/route_pre.tcl
 

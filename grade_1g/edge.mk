@@ -1,7 +1,11 @@
 # EAST EDGE STRIP
 # The chip runs its own wires 0.1 um outside the block's east edge, so within that distance of the edge the grade may
-# hold only its pin shapes and vias that lie inside a pin shape of their own net (scripts/east_edge.py).
+# hold only its pin shapes and vias that lie inside a pin shape of their own net (scripts/east_edge.py). The pins are
+# release 1.1's M4 rectangles, 0.084 um long, and no via of the kit fits inside one, so a pin is reached by its own M4
+# wire, which enters the strip 0.016 um west of the pin. Such a wire in the pin's own track is allowed and reported
+# with its area.
 EAST_EDGE_WITHIN  ?= 0.1
+EAST_EDGE_OPTIONS ?= --allow-pin-stubs
 EAST_EDGE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 EAST_EDGE_MACROS  := $(shell sed -n 's/^MACROS *= *//p' flow/config.mk)
 EAST_EDGE_LEFS    := $(EAST_EDGE_LEF_DIR)/asap7_tech_1x_201209.lef \
@@ -11,8 +15,9 @@ EAST_EDGE_LEFS    := $(EAST_EDGE_LEF_DIR)/asap7_tech_1x_201209.lef \
 # $(call east_edge,DEF,REPORT) runs the check, prints its table and verdict and leaves its exit code in status
 define east_edge
 mkdir -p $(dir $(2))
-python3 scripts/east_edge.py --def $(1) $(addprefix --lef ,$(EAST_EDGE_LEFS)) --within $(EAST_EDGE_WITHIN) > $(2); \
-status=$$?; sed -n '1p; /^Layer/,/^$$/p' $(2); sed -n '2,$${/^east_edge:/p}' $(2)
+python3 scripts/east_edge.py --def $(1) $(addprefix --lef ,$(EAST_EDGE_LEFS)) --within $(EAST_EDGE_WITHIN) \
+    $(EAST_EDGE_OPTIONS) > $(2); \
+status=$$?; sed -n '1p; /^Layer/,/^$$/p; /^Pin stubs/p' $(2); sed -n '2,$${/^east_edge:/p}' $(2)
 endef
 
 .PHONY: g1g-east-edge release-1.1-east-edge east-edge-test

@@ -19,7 +19,7 @@ G1G_SYNTH_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
 
 G1G_VARS = BUILD=$(G1G_BUILD) RTL_FILES="$(G1G_RTL)" SYNTH_CONSTRAINTS=$(G1G_SRC)/constraints/func.sdc \
            LAYOUT_CONSTRAINTS=$(G1G_SRC)/constraints CONSTRAINTS_DIR=$(G1G_SRC)/constraints \
-           FLOW_CONFIG=grade_1g/config.mk FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/route_pre.tcl \
+           FLOW_CONFIG=grade_1g/config.mk FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/cts_post.tcl grade_1g/route_pre.tcl \
            grade_1g/pdn.mk grade_1g/pdn_extra.tcl" \
            SIGNOFF_CONFIG=$(G1G_CONFIG) SYNTH_VT="$(G1G_SYNTH_VT)" \
            SYNTH_DONT_USE="$(G1G_SYNTH_DONT_USE)"
@@ -147,4 +147,4 @@ signoff: release-1.1-check g1g-gds g1g-picture
 	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
 	echo "make signoff passed: release 1.1 rebuilt, release 1.2 with every own script, the views' read-back and model comparison and the sign-off command"
 
-include grade_1g/bench.mk grade_1g/lef.mk
+include grade_1g/bench.mk grade_1g/lef.mk grade_1g/edge.mk

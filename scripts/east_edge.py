@@ -1017,7 +1017,7 @@ class Design:
                 continue
             for layer, rect in shapes:
                 if rect[2] > self.west:
-                    offenders.append((layer, rect, owner, f'{kind} {name}'))
+                    offenders.append((layer, rect, owner, f'via {name} ({kind})'))
         return offenders, allowed_vias
 
 
@@ -1075,6 +1075,33 @@ def report(design, offenders, allowed_vias, show):
     return order, by_layer
 
 
+def pin_stub(design, item):
+    """A wire of a pin's own net on the pin's layer that overlaps the pin and keeps to its track."""
+    layer, rect, owner, kind = item
+    if kind.startswith('cell') or kind.startswith('via '):
+        return False
+    return any(pin_layer == layer and overlaps(rect, pin) and pin[1] <= rect[1] and rect[3] <= pin[3]
+               for pin_layer, pin, _ in design.pins.get(owner, []))
+
+
+def report_stubs(design, stubs):
+    units = design.units
+    west = design.west
+    outside = 0.0
+    beyond = 0
+    for layer, rect, owner, _ in stubs:
+        pins = [pin for pin_layer, pin, _ in design.pins.get(owner, []) if pin_layer == layer]
+        clipped = (max(rect[0], west), rect[1], rect[2], rect[3])
+        outside += union_area([clipped] + pins) - union_area(pins)
+        beyond = max(beyond, min(pin[0] for pin in pins) - clipped[0])
+    nets = {owner for _, _, owner, _ in stubs}
+    layers = sorted({layer for layer, _, _, _ in stubs})
+    print()
+    print(f'Pin stubs allowed: {len(stubs)} wire shapes of {len(nets)} nets on {", ".join(layers) or "no layer"} '
+          f'meet their own pins in the pin\'s track, {outside / units ** 2:.5f} um2 in the strip outside the pins, '
+          f'reaching {beyond / units:.3f} um west of a pin')
+
+
 def count_by(shapes):
     counts = {}
     for layer, _ in shapes:
@@ -1093,6 +1120,8 @@ def main():
     parser.add_argument('--lef', action='append', required=True, help='technology LEF, cell and macro LEFs')
     parser.add_argument('--within', type=float, default=0.1, help='width of the strip along the east edge, um')
     parser.add_argument('--show', type=int, default=8, help='shapes listed per layer')
+    parser.add_argument('--allow-pin-stubs', action='store_true',
+                        help='also allow a wire of a pin\'s own net on the pin\'s layer within the pin\'s own track')
     args = parser.parse_args()
 
     # Any exception ends in exit 2, so that a crash can never read as a plain failure or a pass.
@@ -1106,7 +1135,11 @@ def main():
         design = Design(library, args.within)
         design.read(args.def_file)
         offenders, allowed_vias = design.classify()
+        stubs = [item for item in offenders if pin_stub(design, item)] if args.allow_pin_stubs else []
+        offenders = [item for item in offenders if item not in stubs]
         order, by_layer = report(design, offenders, allowed_vias, args.show)
+        if args.allow_pin_stubs:
+            report_stubs(design, stubs)
     except CheckError as problem:
         print(f'east_edge: ERROR {problem}')
         return 2

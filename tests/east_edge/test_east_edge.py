@@ -60,13 +60,13 @@ END DESIGN
 DIE = 'DIEAREA ( 0 0 ) ( 20000 10000 ) ;'
 
 
-def run(tmp_path, lefs=None, **fields):
+def run(tmp_path, lefs=None, options=(), **fields):
     values = {'die': DIE, 'components': '', 'fills': '', 'special': '', 'net_a': '', 'net_b': ''}
     values.update(fields)
     values['component_count'] = 1 + values['components'].count(' - ')
     path = tmp_path / 'edge.def'
     path.write_text(TEMPLATE.format(**values))
-    command = [sys.executable, SCRIPT, '--def', str(path)]
+    command = [sys.executable, SCRIPT, '--def', str(path), *options]
     for lef in LEFS if lefs is None else lefs:
         command += ['--lef', lef]
     result = subprocess.run(command, capture_output=True, text=True, timeout=60)
@@ -117,6 +117,35 @@ def test_via_on_another_nets_pin(tmp_path):
     assert code == 1
     assert set(rows(output)) == {'M4', 'V4', 'M5'}
     assert '1 via inside a pin shape of its own net' in output
+
+
+# PIN STUBS
+# With --allow-pin-stubs a wire of the pin's own net in the pin's own track passes. A wire off that track, a via that
+# is not inside the pin and another net's wire still fail.
+STUB = 'NEW M4 ( 19800 6012 ) ( 19958 * )'
+
+
+def test_pin_stub_fails_without_option(tmp_path):
+    code, output = run(tmp_path, net_b=STUB)
+    assert code == 1, output
+    assert 'M4' in rows(output)
+
+
+def test_pin_stub_passes_with_option(tmp_path):
+    code, output = run(tmp_path, options=['--allow-pin-stubs'], net_b=STUB)
+    assert code == 0, output
+    assert 'Pin stubs allowed: 1 wire shapes of 1 nets on M4' in output
+
+
+@pytest.mark.parametrize('fields, layer', [
+    ({'net_b': 'NEW M4 ( 19800 6030 ) ( 19958 * )'}, 'M4'),
+    ({'net_b': 'NEW M4 ( 19905 6012 ) PIN45'}, 'V4'),
+    ({'net_a': 'NEW M4 ( 19800 6012 ) ( 19958 * )'}, 'M4'),
+])
+def test_pin_stub_option_keeps_other_faults(tmp_path, fields, layer):
+    code, output = run(tmp_path, options=['--allow-pin-stubs'], **fields)
+    assert code == 1, output
+    assert layer in rows(output)
 
 
 # INPUTS THAT STOP THE CHECK
