@@ -83,7 +83,7 @@ Results
 
    * - Run
      - Bench runs passed
-     - Simulation
+     - Simulation (``rtl_simulation_s``)
      - Coverage (lines, branches)
      - Mutants (all, control)
    * - B1, before
@@ -118,10 +118,13 @@ Results
      -
      -
 
-The simulation time is the sum over the twelve runs as the sign-off command reports it. It varied from 15.9 s to
-34.4 s over our runs with the load of the machine, below the 40 s guide at both periods. B7's survivors are release
-1.1's 14 and 109 at the same places, and the testbench note gives their reasons (section Mutants). Mutants 1 and 4 were
-proved equivalent, and the gate bench alone caught two.
+The simulation time is the figure ``rtl_simulation_s`` of each run's ``report.json``. It is the sum of the time that
+each of the twelve simulations prints in its last line (``Verilator: cpu 7.465 s on 1 threads`` for ``shaping`` in
+B15), so it leaves out the bench's build and does not shrink with ``-j``. It is also the figure that sign-off compares
+with the 40 s of the design file. It varied from 15.9 s to 34.4 s over our runs with the load of the machine. The time
+of the bench check in the verdict listing is a different figure, which includes the build (section Bench time, B15 to
+B17). B7's survivors are release 1.1's 14 and 109 at the same places, and the testbench note gives their reasons
+(section Mutants). Mutants 1 and 4 were proved equivalent, and the gate bench alone caught two.
 
 What still failed after B7
 --------------------------
@@ -280,10 +283,11 @@ target's period check then fails (``grade-seed-sweep: not run at 1.000 ns``, see
      - 32 of 32
    * - grade's bench on the grade's RTL at 1.0 ns, sign-off
      - 11 of 12 (B4), no mutants
-     - 12 of 12, 21.8 s, coverage 99.7% and 99.5%, mutants 29 of 30 (27 by the main bench) and 19 of 20
+     - 12 of 12, 21.8 s of simulation, coverage 99.7% and 99.5%, mutants 29 of 30 (27 by the main bench) and 19 of
+       20
    * - grade's bench on release 1.1's RTL at 1.25 ns, sign-off
      - 12 of 12 (B3)
-     - 12 of 12, 25.9 s, coverage 99.7% and 99.6%
+     - 12 of 12, 25.9 s of simulation, coverage 99.7% and 99.6%
    * - the grade's RTL from random starts 1 to 3 at 1.0 ns
      - not run at 1.0 ns (the sweep ran at 1.25 ns)
      - 36 of 36
@@ -319,10 +323,95 @@ What still fails or went unchecked after B14
 - No run of the grade's bench fails now, so none is added to ``signoff/pending``.
 - Mutants 14 and 109 survive at 1.0 ns as at 1.25 ns, and the branch of ``dss_decision_ctrl`` line 233
   (``commit_squash_q``) is reached at 1.25 ns but not at 1.0 ns.
-- The two sets of twelve runs take 21.8 s and 25.9 s, each under the 40 s of the design file. Together they take
-  47.7 s.
+- The two sets of twelve runs take 21.8 s and 25.9 s of simulation (``rtl_simulation_s`` of B12 and B11), each under
+  the 40 s of the design file, 47.7 s together. Neither figure holds the build of the bench, and B12's bench check
+  time was not recorded (section Bench time).
 - The lengthened tx phase is a stimulus that release 1.1's bench does not have. It changes the tx phase for the rest
   of ``latency``, whose later cases do not depend on it.
 - The simulator ran only ``latency``, ``reset_tx`` and ``reset_core`` at 1.0 ns from its own start state, and the
-  third-flop copy. Gate-level simulation of the grade was not run.
+  third-flop copy. Gate-level simulation of the grade was not run in B1 to B14.
 - ``make g1g-ci`` was not run as a whole. Its three new steps took 3 s, 2 min 9 s and 2 min 45 s alone.
+
+Bench time (B15 to B17)
+-----------------------
+
+Sign-off gives two times for the bench. ``rtl_simulation_s`` in ``report.json`` is the sum of the twelve runs'
+own times, the figure of B1 to B14 above, and sign-off's note "the runs took N s in all; over 40 s makes gatesim and
+mutants slow" is this figure rounded. The time on the bench line of the verdict listing runs from the start of the
+check to the end of its last run, so it also holds Verilator's translation and the C++ compile of the bench. To see
+what each counts, we ran the bench check alone at three job counts, then beside coverage, and the grade's build
+script with the twelve runs one after another. All used commit 98f6d06 and the grade's RTL from ``make g1g-src``,
+while other work ran on the machine (load average 4 to 10 on 15 cores)::
+
+    signoff run signoff/harwich_dss_1g.toml --only lock,design,bench -j 3 --out build/signoff/bench-time
+    signoff run signoff/harwich_dss_1g.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench-time-cov
+    FLOW_HOME=/opt/orfs/flow grade_1g/bench_build.sh grade_1g/design.json grade_1g/tb/bench.f build/bench-own
+    build/bench-own/obj/bench +verilator+seed+1 +test=shaping +period_ns=1.0
+
+B15 is the first command, run again with ``-j 1``, ``-j 4`` and ``-j 3`` (each with its own ``--out``), B16 the
+second and B17 the last two, with each of the twelve cases in turn. In B15 and B16 ``rtl_simulation_s`` equals the
+sum of the twelve ``Verilator: cpu`` lines to the millisecond.
+
+.. list-table:: Bench time at 1.0 ns, the grade's bench and RTL (seconds)
+   :header-rows: 1
+
+   * - Run
+     - Command, jobs
+     - Simulation, twelve runs (``rtl_simulation_s``)
+     - ``shaping``, ``workload``, ``latency``, ``reset_tx``
+     - Bench check in the listing
+     - Whole command
+   * - B12
+     - lock to mutants, ``-j 4``
+     - 21.8
+     -
+     -
+     -
+   * - B15
+     - lock, design, bench, ``-j 1``
+     - 22.1
+     - 7.4, 2.0, 1.8, 1.9
+     - 81.4
+     - 83.1
+   * - B15
+     - lock, design, bench, ``-j 3``
+     - 22.5
+     - 7.5, 2.0, 1.8, 2.0
+     - 45.2
+     - 46.8
+   * - B15
+     - lock, design, bench, ``-j 4``
+     - 22.7
+     - 7.4, 2.0, 1.9, 2.0
+     - 46.1
+     - 47.7
+   * - B15
+     - lock, design, bench, ``-j 3`` again
+     - 20.5
+     - 6.9, 1.8, 1.6, 1.8
+     - 42.4
+     - 44.0
+   * - B16
+     - lock, design, bench, coverage, ``-j 4``
+     - 32.3
+     - 11.3, 2.4, 3.1, 2.7
+     - 117.6
+     - 122.0
+   * - B17
+     - ``bench_build.sh`` (Verilator ``-j 4``), then the runs in turn
+     - 22.8 (22.9 from the first run's start to the last one's end)
+     - 7.8, 1.9, 1.9, 2.0
+     - 101.7 for the build
+     - 124.6, build and runs
+
+The job count sets how many runs go side by side and how many compile jobs the C++ build gets, and leaves the sum
+where it was (22.1 s at ``-j 1``, 20.5 s to 22.7 s at ``-j 3`` and 4). It halves the check's time. By the times of
+the files in B15, at ``-j 3`` the translation took 3.5 s, the C++ compile 19.9 s and the twelve runs 9.6 s side by
+side, bounded by ``shaping``; at ``-j 1`` they took 4.0 s, 44.9 s and 22.5 s. The first 9 to 10 s of the check pass
+before its build writes a file. In B16, coverage built and ran in the same four jobs, every run took longer
+(``shaping`` 11.3 s against 7.4 s), and the sum rose by 43% to 32.3 s. The sum therefore counts the simulation
+alone, without the build, but it grows with whatever else runs on the machine.
+
+B12 ran coverage and mutants in the same command at ``-j 4``, so its 21.8 s is ``rtl_simulation_s`` as above, the
+simulation of the twelve runs without the build. The bench check time of B12 was not recorded. Measured alone at
+a fixed job count, the bench takes 20.5 s to 22.7 s of simulation (B15) and its check 42 s to 46 s at ``-j 3`` or 4.

@@ -483,7 +483,8 @@ Runs
      - r12_bench_two_periods.rst
    * - B11
      - commit 9190bee, the grade's bench on release 1.1's RTL at 1.25 ns (``make grade-bench-release-1.1``)
-     - RTL simulation: 12 of 12 in 25.9 s, coverage 99.7% and 99.6%
+     - RTL simulation: 12 of 12 in 25.9 s of simulation (``rtl_simulation_s``, build excluded), coverage 99.7% and
+       99.6%
      -
      -
      -
@@ -493,8 +494,8 @@ Runs
      - r12_bench_two_periods.rst
    * - B12
      - commit 9190bee, the grade's bench and RTL at 1.0 ns
-     - RTL simulation: 12 of 12 in 21.8 s, coverage 99.7% and 99.5%, mutants 29 of 30 and 19 of 20 (survivors 14 and
-       109)
+     - RTL simulation: 12 of 12 in 21.8 s of simulation (``rtl_simulation_s``, build excluded), coverage 99.7% and
+       99.5%, mutants 29 of 30 and 19 of 20 (survivors 14 and 109)
      -
      -
      -
@@ -564,3 +565,35 @@ Runs
      -
      -
      - r12_grade_placement.rst
+   * - B15
+     - commit 98f6d06, ``signoff run signoff/harwich_dss_1g.toml --only lock,design,bench`` at ``-j 1``, 3, 4 and 3
+       again
+     - RTL simulation: 12 of 12 each time, 20.5 s to 22.7 s of simulation (``rtl_simulation_s``); the bench check
+       81.4 s at ``-j 1``, 42.4 s to 46.1 s at ``-j 3`` and 4, build included
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B16
+     - commit 98f6d06, as B15 with coverage, ``-j 4``
+     - RTL simulation: 12 of 12 in 32.3 s of simulation beside coverage's build and runs; the bench check 117.6 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
+   * - B17
+     - commit 98f6d06, ``grade_1g/bench_build.sh``, then the twelve cases in turn
+     - build 101.7 s (Verilator ``-j 4``), then 12 of 12 in 22.8 s of simulation, 22.9 s from start to end
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_bench_two_periods.rst
