@@ -329,7 +329,8 @@ What still fails or went unchecked after B14
 - The lengthened tx phase is a stimulus that release 1.1's bench does not have. It changes the tx phase for the rest
   of ``latency``, whose later cases do not depend on it.
 - The simulator ran only ``latency``, ``reset_tx`` and ``reset_core`` at 1.0 ns from its own start state, and the
-  third-flop copy. Gate-level simulation of the grade was not run in B1 to B14.
+  third-flop copy. Gate-level simulation of the grade was not run in B1 to B14. Run G1 ran it later on the
+  synthesized and placed netlists (``runs/r12_grade_gatesim.rst``).
 - ``make g1g-ci`` was not run as a whole. Its three new steps took 3 s, 2 min 9 s and 2 min 45 s alone.
 
 Bench time (B15 to B17)

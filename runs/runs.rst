@@ -597,3 +597,25 @@ Runs
      -
      -
      - r12_bench_two_periods.rst
+   * - G1
+     - commit 98f6d06, the grade's synthesized netlist and placed DEF (``make g1g-place``), sign-off's gatesim in a
+       copy of the configuration with ``def`` at the placed DEF, ``-j 4``
+     - gate-level simulation: 24 of 24 (every case from three random starts and all ones, on both netlists) in
+       424.5 s; 380.4 s and 613.9 s of simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_gatesim.rst
+   * - G2
+     - commit 98f6d06, sign-off's gatesim in ``signoff/harwich_dss_1g.toml``, ``-j 2``
+     - ERROR: the synthesized netlist passes 12 of 12 again (450.3 s of simulation), no ``final.def`` yet
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_gatesim.rst
