@@ -337,7 +337,7 @@ Bench time (B15 to B17)
 -----------------------
 
 Sign-off gives two times for the bench. ``rtl_simulation_s`` in ``report.json`` is the sum of the twelve runs'
-own times, the figure of B1 to B14 above, and sign-off's note "the runs took N s in all; over 40 s makes gatesim and
+own times, the figure that B1 to B14 give, and sign-off's note "the runs took N s in all; over 40 s makes gatesim and
 mutants slow" is this figure rounded. The time on the bench line of the verdict listing runs from the start of the
 check to the end of its last run, so it also holds Verilator's translation and the C++ compile of the bench. To see
 what each counts, we ran the bench check alone at three job counts, then beside coverage, and the grade's build
@@ -413,6 +413,7 @@ before its build writes a file. In B16, coverage built and ran in the same four 
 (``shaping`` 11.3 s against 7.4 s), and the sum rose by 43% to 32.3 s. The sum therefore counts the simulation
 alone, without the build, but it grows with whatever else runs on the machine.
 
-B12 ran coverage and mutants in the same command at ``-j 4``, so its 21.8 s is ``rtl_simulation_s`` as above, the
-simulation of the twelve runs without the build. The bench check time of B12 was not recorded. Measured alone at
-a fixed job count, the bench takes 20.5 s to 22.7 s of simulation (B15) and its check 42 s to 46 s at ``-j 3`` or 4.
+B12's 21.8 s is therefore ``rtl_simulation_s`` of a sign-off run at ``-j 4`` with coverage and mutants in the same
+command: the simulation of the twelve runs, without the build. Its bench check time was not recorded. B16 shows that
+a command of that kind can read half as much again when the machine is busier. Measured alone at a fixed job count,
+the bench takes 20.5 s to 22.7 s of simulation (B15) and its check 42 s to 46 s at ``-j 3`` or 4.
