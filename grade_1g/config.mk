@@ -14,6 +14,11 @@ export SHIFT_SDC = $(abspath $(LAYOUT_CONSTRAINTS))/shift.sdc
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx* *_ASAP7_75t_R
 export PRE_FLOORPLAN_TCL = $(GRADE_DIR)/floorplan_pre.tcl
 
+# PLACEMENT
+# The tree and the hold repair add about 16% to the placed cells, and their wires, so global placement swells cells
+# until routing demand is at most 80% of capacity, not the default 100%. At 90% one gcell edge still overflowed.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+
 # CLOCK TREES
 # The axi_clk branch is delayed behind its divider gate (grade_1g/cts_post.tcl), see the flow note's section on
 # axi_clk_out in shift.

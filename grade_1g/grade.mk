@@ -109,9 +109,14 @@ G1G_OWN_RESULTS    := $(G1G_BUILD)/checks/own_checks.txt
 G1G_VIEW_LEF       := $(G1G_BUILD)/views/$(TOP).lef
 G1G_SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)_1g
 
-.PHONY: g1g-checks g1g-views g1g-views-renew g1g-picture signoff
+.PHONY: g1g-checks g1g-checks-run g1g-views g1g-views-renew g1g-picture signoff
 
 g1g-checks: g1g-gds
+	@$(MAKE) --no-print-directory g1g-checks-run
+
+# The checks alone, on the grade's layout as it stands
+g1g-checks-run:
+	@mkdir -p $(dir $(G1G_OWN_RESULTS))
 	@status=0; $(MAKE) --no-print-directory $(G1G_CHECK_VARS) OWN_CHECKS="$(G1G_OWN_CHECKS)" own-checks-run || status=1; \
 	for check in $(G1G_RELEASE_CHECKS); do \
 	    echo "== $$check"; \
