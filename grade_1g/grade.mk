@@ -72,6 +72,23 @@ g1g-eco: g1g-route
 g1g-gds: g1g-eco
 	$(MAKE) --no-print-directory $(G1G_VARS) gds
 
+# TIMING AFTER GLOBAL ROUTING
+# Setup at SS in func on the globally routed stage, by path class (grade_1g/route_classes.tcl). route-classes runs
+# with G1G_VARS, so that the layout reads are the grade's.
+ROUTE_CLASSES := $(CHECK_DIR)/route_classes/route_classes.txt
+
+.PHONY: g1g-route-classes route-classes
+g1g-route-classes: g1g-route
+	$(MAKE) --no-print-directory $(G1G_VARS) route-classes
+
+route-classes:
+	@mkdir -p $(dir $(ROUTE_CLASSES))
+	CHECK_STAGE=5_1_grt ROUTE_CLASS_REPORT=$(abspath $(ROUTE_CLASSES)) \
+	    $(call check_run,$(dir $(ROUTE_CLASSES)),grade_1g/route_classes.tcl) > $(ROUTE_CLASSES).log 2>&1 \
+	    || { tail -20 $(ROUTE_CLASSES).log; exit 1; }
+	cat $(ROUTE_CLASSES)
+	@grep -q '^route_classes: .*: PASS' $(ROUTE_CLASSES)
+
 # PATHS FROM INPUT TO OUTPUT
 # The grade's netlist may hold no port-to-port path that passes no register, besides the forwarded clock.
 G1G_PORT_PATHS_LOG := $(G1G_BUILD)/port_paths.log
