@@ -27,3 +27,29 @@ model-joint-inputs:
 	    python3 scripts/figure_change.py --before $(COMPARE_DIR)/paths_$$corner.log \
 	        --after $(JOINT_DIR)/block_$${corner}_0.log --label "$$corner laypnr against OpenSTA" || status=1; \
 	done; test $$status = 0
+
+# MODELS WRITTEN AGAIN WITH JOINT INPUTS AT 0
+# Each corner's model is written again in laypnr's views session twice, with set_joint_inputs 1 and 0. The first
+# must equal the model of the views but for its generator line, or the session is not the writer's. The arcs of the
+# second are compared with those of the views. WRITER_CUT takes input pins off their nets first (instance/pin).
+WRITER_DIR ?= $(BUILD)/model_writer
+WRITER_CUT ?=
+
+.PHONY: model-writer-joint
+
+model-writer-joint:
+	@mkdir -p $(WRITER_DIR)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+	    for joint in 1 0; do \
+	        FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS_DIR) DESIGN_NAME=$(TOP) WRITER_CORNER=$$corner JOINT_INPUTS=$$joint \
+	        WRITER_CUT="$(WRITER_CUT)" WRITER_MODEL=$(abspath $(WRITER_DIR))/$(TOP)_$${corner}_$$joint.lib \
+	        $(ROUTER_EXE) -no_init -no_splash -threads 1 -exit tools/model_writer.tcl \
+	            > $(WRITER_DIR)/writer_$${corner}_$$joint.log 2>&1 \
+	            || { tail -3 $(WRITER_DIR)/writer_$${corner}_$$joint.log; status=1; }; \
+	    done; \
+	    python3 scripts/model_arc_change.py --before $(VIEWS_DIR)/$(TOP)_$$corner.lib \
+	        --after $(WRITER_DIR)/$(TOP)_$${corner}_1.lib --label "$$corner written again" $(if $(strip $(WRITER_CUT)),,--same) \
+	        || status=1; \
+	    python3 scripts/model_arc_change.py --before $(VIEWS_DIR)/$(TOP)_$$corner.lib \
+	        --after $(WRITER_DIR)/$(TOP)_$${corner}_0.lib --label "$$corner joint inputs 0" || status=1; \
+	done; test $$status = 0
