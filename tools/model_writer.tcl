@@ -1,4 +1,4 @@
-# The session of flow/views.tcl outside the stock flow, with the joint input setting of JOINT_INPUTS and the input
+# The timing run of flow/views.tcl outside the stock flow, with the joint input setting of JOINT_INPUTS and the input
 # pins of WRITER_CUT taken off their nets before the model is written.
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner $::env(WRITER_CORNER)

@@ -29,8 +29,8 @@ model-joint-inputs:
 	done; test $$status = 0
 
 # MODELS WRITTEN AGAIN WITH JOINT INPUTS AT 0
-# Each corner's model is written again in laypnr's views session twice, with set_joint_inputs 1 and 0. The first
-# must equal the model of the views but for its generator line, or the session is not the writer's. The arcs of the
+# Each corner's model is written again by laypnr as flow/views.tcl writes it, twice, with set_joint_inputs 1 and 0. The first
+# must equal the model of the views but for its generator line, or the run is not the writer's. The arcs of the
 # second are compared with those of the views. WRITER_CUT takes input pins off their nets first (instance/pin).
 WRITER_DIR ?= $(BUILD)/model_writer
 WRITER_CUT ?=
