@@ -619,3 +619,16 @@ Runs
      -
      -
      - r12_grade_gatesim.rst
+   * - M1
+     - commit 6e63ef7, the grade's views on ``15f53a19...`` (also on ``57dced00...`` and release 1.1's), ``make
+       views-compare``, ``model-joint-inputs`` and ``model-writer-joint`` with and without ``WRITER_CUT``
+     - model comparison: pass; ``axi_bready`` hold arc +4.05 / +2.90 / +2.44 ps (SS / TT / FF) over the router's
+       block with joint inputs (release 1.1: +6.05 / +3.79 / +2.88), all of it the writer's joint inputs at
+       ``_073477_``; 0.00 with joint inputs at 0 or with that gate's A2 cut
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_axi_bready_arc.rst
