@@ -29,11 +29,11 @@ Three sets of views were used, copied from the main build:
     make BUILD=build/grade_1g_b VIEWS_DIR=build/grade_1g_b/views WRITER_DIR=build/grade_1g_b/model_writer_cut \
         WRITER_CUT="_073477_/A2 _074248_/A2" model-writer-joint
 
-The first two targets ran the same way on the other two sets. ``views-compare`` passed on all three (6.5 and 6.6 minutes
-with three jobs on the grade, 12.1 with two on release 1.1). ``make model-writer-joint`` writes every corner's model again in the writer's session, once
-with joint inputs at 1 and once at 0. The first write equals the model of the views at all three corners (``1281
-arcs, 0 changed`` and the same file but for its generator line), so the session is the writer's. On the other two
-sets the same session ran by hand at each corner.
+The first two targets ran the same way on the other two sets. ``views-compare`` passed on all three (6.5 and 6.6
+minutes with three jobs on the grade, 12.1 with two on release 1.1). ``make model-writer-joint`` writes every
+corner's model again as ``flow/views.tcl`` writes it, once with joint inputs at 1 and once at 0. The first write
+equals the model of the views at all three corners (``1281 arcs, 0 changed`` and the same file but for its
+generator line), so the run is the writer's. On the other two sets the same run was made by hand at each corner.
 
 Figures
 -------
