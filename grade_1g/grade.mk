@@ -118,8 +118,13 @@ g1g-ci: g1g-synth
 # CHECKS, VIEWS AND SIGN-OFF OF THE GRADE
 # The base's own checks and views run on the grade's final layout with G1G_CHECK_VARS, and the grade's own checks
 # follow them. Both write into one list.
+# The model comparison's tolerance follows the integration notes' derivation with the joint input term measured on
+# the grade's layout by make model-joint-inputs: 15.42 ps (axi_awvalid hold at SS), 1.96 ps of load interpolation
+# and 0.26 ps between the timers, rounded up.
+G1G_COMPARE_PESSIMISM := 18
+
 G1G_CHECK_VARS = $(G1G_VARS) BENCH_LIST=$(GRADE_BENCH_LIST) ECO_RTL_DIR=$(G1G_SRC)/rtl \
-                 ACTIVITY_ARGS=+period_ns=$(GRADE_SWEEP_PERIOD)
+                 ACTIVITY_ARGS=+period_ns=$(GRADE_SWEEP_PERIOD) COMPARE_PESSIMISM=$(G1G_COMPARE_PESSIMISM)
 G1G_OWN_CHECKS     := $(OWN_CHECKS) scan-en-check underrun-crossing
 G1G_RELEASE_CHECKS := grade-seed-sweep g1g-port-paths g1g-east-edge g1g-lef-compare
 G1G_OWN_RESULTS    := $(G1G_BUILD)/checks/own_checks.txt
