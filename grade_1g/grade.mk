@@ -103,7 +103,8 @@ g1g-port-paths: g1g-synth $(filter %_SS_nldm_220123.lib,$(KIT_LIBERTY))
 # CONTINUOUS INTEGRATION of the grade: the sign-off command's lock, design, bench, coverage and mutants at 1.0 ns,
 # the case sets, the bench at the wrong period and from random start states at 1.0 ns, the input-to-output check on
 # the synthesized netlist, the flow through placement with its floorplan check and the placed timing limit, the
-# equivalence of the placed netlist with the RTL and the early sign-off of the placed DEF
+# equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the committed abstract against
+# release 1.1's with the comparison's bad copies, and the east edge check's own cases
 g1g-ci: g1g-synth
 	signoff run $(G1G_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1g -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory grade-bench-files
@@ -114,6 +115,9 @@ g1g-ci: g1g-synth
 	$(MAKE) --no-print-directory g1g-placed-timing
 	$(MAKE) --no-print-directory g1g-equiv
 	$(MAKE) --no-print-directory g1g-early
+	$(MAKE) --no-print-directory g1g-lef-compare G1G_LEF=grade_1g/views/$(TOP).lef
+	$(MAKE) --no-print-directory g1g-lef-compare-bad
+	$(MAKE) --no-print-directory east-edge-test
 
 # CHECKS, VIEWS AND SIGN-OFF OF THE GRADE
 # The base's own checks and views run on the grade's final layout with G1G_CHECK_VARS, and the grade's own checks

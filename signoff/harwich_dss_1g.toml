@@ -161,3 +161,13 @@ files = ["grade_1g/tb/tb_pkg.sv", "grade_1g/tb/tb_clock_reset.sv", "tb/tb_desc_s
          "grade_1g/tb/tb_scoreboard.sv", "grade_1g/tb/harwich_dss_tb.sv", "tb/harwich_dss_gate_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=idle"]
+
+# HAND-OFF VIEWS
+# The committed abstract and timing models (make g1g-views-renew) must equal the ones built from this layout.
+[[rebuilt]]
+committed = "grade_1g/views/harwich_dss.lef"
+built = "$build/grade_1g/views/harwich_dss.lef"
+
+[[rebuilt]]
+committed = "grade_1g/views/harwich_dss_*.lib"
+built = "$build/grade_1g/views/harwich_dss_*.lib"
