@@ -428,6 +428,61 @@ cover waits for the layout of part 2.
        generalized; released files are generalized only by variables whose default is the released value.
      - ``release-1.1-check`` in ``make signoff`` and ``release-1.0-check`` in ``make signoff-1.0``, from a clean clone
 
+Release 1.2, part 2
+-------------------
+
+Part 2 lays the grade out on release 1.1's outline and pins and signs it off. The review of part 1 raised the cases
+below, and G6 was found while answering the second. Each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - No.
+     - Case
+     - How it is handled
+     - Covered by
+   * - G6
+     - The timing margin of part 1 was thin and moved between runs: -42.2 ps placed (P8), +8.3 ps after the tree as a
+       look ahead, and the placed repair moved from +3.6 ps (P6) to -42.8 ps (P7) with one constraint change.
+     - Setup after global routing with propagated clocks is read by path class before detailed routing: west inputs,
+       the LLID state count to the pick, ``fetch_rsp_valid`` to channel 1's skid buffer, the GATE queue's write index
+       and all of core_clk. Every class met timing with room at global routing, so no class needed a fix at its
+       cause beyond the repair.
+     - ``make g1g-route-classes`` (fails with a 20 ps bar): +14.0 to +37.9 ps on L5
+       (``runs/r12_grade_layout.rst``); sign-off slack of the routed layout (run S16)
+   * - G7
+     - The bench record gave 21.8 s for the grade's twelve runs (run B12) without saying what it counts, while a bench
+       check on a clean clone printed 59 s, and gate-level simulation of the grade had never run.
+     - The figure is sign-off's sum of the twelve simulations' own times, without the build, which is what it holds to
+       40 s. The bench check's time in the verdict listing also holds the build, and both grow with the machine's
+       load. The record names each figure and its run. Gate-level simulation ran early on the synthesized and placed
+       netlists, and on the routed netlist in sign-off.
+     - ``runs/r12_bench_two_periods.rst`` (runs B15 to B17), ``runs/r12_grade_gatesim.rst`` (run G1: 24 of 24 in
+       424.5 s at ``-j 4``), gatesim in run S16
+   * - G8
+     - The grade's timing model's hold arc of ``axi_bready`` asked 6.05 ps more than the router's own timing of the
+       block, with no cause found.
+     - Traced: the model writer joins two inputs of one gate that carry the port on different nets, where the port's
+       fan-out forks and meets again, while its timing of the block joins only inputs on one net. A model written
+       with joint inputs off, or the gate's second input cut, matches the block. The excess is 4.05 ps at SS on the
+       grade's views, inside the tolerance, and no term of the tolerance covers it.
+     - run M1 (``runs/r12_axi_bready_arc.rst``), ``make model-writer-joint``, ``make views-compare``
+   * - G9
+     - Part 1 closed M2, M4, M6 and M7 over the east strip and left M3 and M5 open for the pin vias, so the strip was
+       not measured and the router's access to the pins was unknown.
+     - Every layer but M4 and every cut layer is closed over 0.12 um. M4 stays open, and the router reaches each pin
+       by its own wire in the pin's track. No via of the kit fits inside a pin, so that wire is the one thing in the
+       strip besides the pins, and the check allows it and reports its area.
+     - ``make g1g-east-edge`` (release 1.1 fails it, ``make release-1.1-east-edge``): 148 pin wires, 0.057 um2
+       outside the pins, nothing else (runs L1 to L5, S16)
+   * - G10
+     - The plan for ``axi_clk_out``'s shift hold was only read after the tree on P7 (+9.5 ps).
+     - One LVT ``BUFx2`` behind the axi_clk divider puts the axi_clk branch 9.0 ps after the core_clk mean at FF and
+       19.7 ps at SS. The forwarded clock keeps its place against the axi_clk registers, and the core_clk to axi_clk
+       paths take the skew in both modes.
+     - trunk report and sign-off slack (runs L4, L5, S16), ``make forwarded-clock``
+
 Coverage notes
 --------------
 

@@ -1442,13 +1442,29 @@ paths from west inputs have about 400 ps, so logic after a late handshake must b
 their patches hold the late signal to a final select (runs P2 to P6, ``runs/r12_grade_placement.rst``). Synthesis
 merges two sums that a late signal selects into one adder carrying that signal, so such sums are marked ``keep``.
 
+Placement and routing of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs the released stages with its own settings (``grade_1g/config.mk``). The tree and the hold repair add
+about 16% to the placed cells, mostly hold buffers on the scan hops between LVT and SLVT flops, and with the placer's
+routability target at the default of 1.0 global routing ended with 15 gcell edges one track over capacity, on M4 in
+the LLID state region beside two core M5 straps. The placer therefore aims at 80% of the routing capacity
+(``-routability_target_rc_metric 0.8``), and global routing ends with none (runs L2 and XC to XJ,
+``runs/r12_grade_layout.rst``). ``make g1g-route-classes`` then reads setup at SS in func on the global routes, with
+propagated clocks, for the path classes that set the placed timing, and fails on a class under 0 ps.
+
 East edge strip
 ~~~~~~~~~~~~~~~
 
 The chip runs wires along the block's east edge 0.1 um away. ``grade_1g/route_pre.tcl`` sources the released hook and
-closes M2, M6 and M7 over the 0.1 um strip and M4 between the channel pins. The router reaches each east pin only by a
-via on the pin, and with M3 and M5 closed too it found no access point on any of the 148 pins, so those two stay open.
-A route check of the strip and a planar access to the pins belong to the layout of part 2.
+closes M2, M3, M5, M6, M7 and every cut layer over a 0.12 um strip, so that no via enclosure reaches the 0.1 um
+either. M4 stays open. Its tracks there end at the edge, so only a pin's own wire can use them, and the router reaches
+every channel pin by that wire in the pin's track. An M4 obstruction between the pins left 308 spacing markers
+against those wires (run L1), and with it the router had found no access point once M3 and M5 were closed too (part
+1). ``make g1g-east-edge`` (``scripts/east_edge.py``) measures the final DEF layer by layer, supply grid and cells
+included, and fails on anything but the pins, vias inside a pin, and a pin's own M4 wire in its track, whose area it
+reports. No via of the kit fits inside these pins, which are release 1.1's and 0.084 um long, so that wire cannot be
+avoided. Release 1.1 fails the check (``make release-1.1-east-edge``).
 
 axi_clk_out in shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -1456,20 +1472,24 @@ axi_clk_out in shift
 In shift, ``axi_clk_out`` is an output of core_clk with no hold budget, and its hold slack is its pin's arrival less
 the mean core_clk arrival at the registers and 8 ps of uncertainty. The forwarded clock check in func holds the same
 pin within 30 ps of the mean axi_clk arrival, and in release 1.1 the pin lies about 19 ps after it at FF, which gives
-the +10.8 ps of shift hold (run S9, where the forwarded clock check read 17.5 ps at FF). Delaying the pin alone to
-the 20 ps margin would take the forwarded clock past 30 ps at SS.
-The plan for the grade's layout is to place the whole axi_clk branch about 10 ps after the core_clk mean. The AXI
-budgets count from the axi_clk registers and do not move, and the pin keeps its place against those registers. The
-paths between core_clk and axi_clk registers then see 10 ps more skew, which the layout must show they can take.
+the +10.8 ps of shift hold (run S9). Delaying the pin alone to the 20 ps margin would take the forwarded clock past
+30 ps at SS. The grade therefore delays the whole axi_clk branch. ``grade_1g/cts_post.tcl`` puts the buffers of
+``AXI_CLOCK_DELAY_CELLS``, one LVT ``BUFx2``, behind the divider gate once the tree is built, before the released
+repair, and the axi_clk mean moves from 1.5 ps before the core_clk mean to 9.0 ps after it at FF (19.7 ps at SS,
+run L4). The AXI budgets count from the axi_clk registers and do not move. The paths between core_clk and axi_clk
+registers take the skew in both modes (run S16); five AXI input registers end within 2.8 ps under the flow's 20 ps
+hold margin in shift, and positive in sign-off.
 
 CI
 ~~
 
 ``make ci`` runs the grade's lock, design, bench, coverage and mutants at 1.0 ns, the check of its case sets, the
 bench at the wrong period and from random start states at 1.0 ns, the input-to-output check, the placement with its
-floorplan check and the placed timing limit, the equivalence of the placed netlist and the early sign-off
+floorplan check and the placed timing limit, the equivalence of the placed netlist, the early sign-off, the
+committed abstract against release 1.1's with the comparison's bad copies, and the east edge check's own cases
 (``g1g-ci``). Release 1.0's flow left CI with it, since ``make signoff`` rebuilds release 1.0 and checks its
-digest.
+digest. ``make signoff`` builds the grade to GDS, runs its checks, views and the sign-off command with
+``signoff/harwich_dss_1g.toml``; ``make signoff-1.1`` and ``make signoff-1.0`` sign off the released layouts.
 
 Open items
 ----------
@@ -1478,8 +1498,9 @@ Open items
   ``flow/eco.tcl``, ``eco/eco_measure.tcl`` the reference-pin resolution of ``flow/handoff_sdc.tcl``, and
   ``eco/eco_patch.tcl`` and ``eco/eco_repair.tcl`` share a snapshot procedure. The base scripts stay as released, and
   the ECO's were left as release 1.1 ran them; a shared file belongs to the next full layout.
-- ``axi_clk_out`` keeps the output hold that routing left in shift (+11 ps in sign-off), under the flow's own 20 ps
-  margin, because padding it would move the forwarded clock away from the AXI data (section Post-route ECO).
+- In releases 1.0 and 1.1, ``axi_clk_out`` keeps the output hold that routing left in shift (+11 ps in sign-off),
+  under the flow's own 20 ps margin, because padding it would move the forwarded clock away from the AXI data
+  (section Post-route ECO). The grade delays its axi_clk branch instead (section The 1 GHz grade).
 - In release 1.0's post-route ECO session ``desc_ready`` read 15 ps of hold at FF, under the 20 ps margin. The cause
   is the router's timer, which gives no credit for the common clock path of two port budgets on one reference
   register (section Functional ECO of release 1.1); sign-off and ``eco/eco_measure.tcl`` read 37.6 ps.
@@ -1489,5 +1510,7 @@ Open items
   estimates. Every slack through an SRAM rests on its typical-only view.
 - Release 1.0 routes ``tx0_clk``, ``tx1_clk`` and 16 channel outputs on M5 within 0.4 um of the east edge; release 1.1
   routes them clear. M3 jogs to the M4 pins of the channel outputs remain within 0.05 um of the edge in both; the
-  chip keeps the spacing given in the integration notes. The 1 GHz grade closes M2, M4, M6 and M7 over a 0.1 um
-  strip, and a strip clear of M3 and M5 needs a planar access to the pins (section The 1 GHz grade).
+  chip keeps the spacing given in the integration notes. The 1 GHz grade keeps a 0.1 um strip clear of all but the
+  pins and each pin's own M4 wire (section The 1 GHz grade).
+- The grade's layout holds 11,287 hold buffers, most of them on scan hops between fast flops, which the 20 ps hold
+  margin of the repair after the tree asks for (run L5).

@@ -535,7 +535,8 @@ is the bound that the comparison can see. Both releases give the same terms.
 
 Each term adds at most once to a port figure, so their sum bounds what a correct model can ask more than the
 block. It comes to 20.95 ps at SS, which we round up to 21 ps. The slow corner sets the value, and the same value
-holds at TT and FF, where the sum is smaller. ``COMPARE_PESSIMISM`` is 21 in the Makefile, and nowhere else.
+holds at TT and FF, where the sum is smaller. ``COMPARE_PESSIMISM`` is 21 in the Makefile for the released layouts,
+and the 1 GHz grade sets its own from its layout (below).
 
 With 21 ps the models of both releases pass at all three corners:
 
@@ -560,11 +561,21 @@ The largest figure, 18.67 ps on ``fetch_rsp_data[55]`` hold at SS, lies 2.3 ps i
 tolerance plus 5 ps, and the comparison must fail on it. On the 1.1 views it gave ``FAIL SS: gate_req_valid hold:
 model 107.46 ps, block 81.35 ps`` and exit 2.
 
-Two things are not covered by a term. The model's hold arc of ``axi_bready`` asks 6.05 ps (SS), 3.79 ps (TT) and
-2.88 ps (FF) more than the writer's own timer gives for the block with joint inputs, and we have found no cause. It
-passes because the port's figure stays 6.7 ps over the block's, well inside the tolerance. The joint input term is
-measured on these two layouts. A new layout must run ``make model-joint-inputs`` after ``make views-compare``, and
-the tolerance must follow if the term grows.
+Two things are not covered by a term. The first is a second kind of joint input switching. The model writer also
+joins the inputs of a gate that carry one input port on different nets, where the port's fan-out forks and meets
+again, while the writer's own timing of the block joins only inputs on one net. On release 1.1 the hold arc of
+``axi_bready`` asks 6.05 ps (SS), 3.79 ps (TT) and 2.88 ps (FF) more than that timing, at the ``OA332x1`` that takes
+the port at B3 and, through an inverter and an ``AND2x2``, at A1, B1 and C1. On the grade's views it asks 4.05, 2.90
+and 2.44 ps more, at an ``OAI21x1`` that takes the port at B and, through an ``AND3x1``, at A2. A model written with
+joint inputs off matches the block at these arcs, and taking the second input off its net removes the excess (run
+M1). Not every such gate adds to an arc, and we do not know which ones the writer joins. ``make model-writer-joint``
+shows the excess arc by arc. It passes because these figures stay far inside the tolerance. The second is that the
+joint input term is measured on a given layout. A new layout must run ``make model-joint-inputs`` after ``make
+views-compare``, and the tolerance must follow.
+
+The grade's layout gives a joint input term of 15.42 ps at SS (``axi_awvalid`` hold), so its tolerance is 18 ps
+(15.42 + 1.96 + 0.26, rounded up), set as ``G1G_COMPARE_PESSIMISM`` in ``grade_1g/grade.mk``. Its largest figure is
+15.38 ps, on ``axi_awvalid`` hold at SS (run L5), and a model 23 ps too strict fails.
 
 Exceptions that the models lose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,9 +717,102 @@ descriptor source must raise ``desc_valid`` without waiting for it (interface no
 
 The grade's functional constraints hold ``scan_en`` at 0, as ``test_mode`` is held, so its timing models carry no
 functional arc of ``scan_en``. The chip must tie both to 0 in operation, as section Test mode and scan already asks.
-The grade keeps release 1.1's outline, pins, pin order and M9 supply straps, so its abstract is meant to equal release
-1.1's; its power grid differs only below M9 (Implementation flow note, section Power grid of the 1 GHz grade). The
-abstract comparison and the grade's timing views come with its layout.
+Drop-in for release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.1's outline, pins, pin order and M9 supply straps, and its power grid differs only below M9
+(Implementation flow note, section Power grid of the 1 GHz grade). ``make g1g-lef-compare`` holds the grade's
+abstract to release 1.1's. It reads the macro's class, size, origin, symmetry and site and every pin's direction, use
+and port shapes, and compares the shapes exactly, the VDD and VSS straps on M9 included. A header difference, a
+missing or extra pin, or an added, removed, moved or relayered pin shape fails it. Obstructions are listed by layer
+and do not fail it. ``make g1g-lef-compare-bad`` shows it failing on four bad copies of release 1.1's abstract (a pin
+one track east, a pin on another layer, a narrower VDD strap, a missing pin). The grade's abstract passes with no
+difference at all: 594 pins, 610 shapes, and the same full-area obstruction on each of the 15 layers (run L5). The
+committed copy is ``grade_1g/views/harwich_dss.lef``.
+
+Clocks and budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are release 1.1's, counted from the mean clock arrival at the registers. The clock trees follow
+release 1.1's plan, with one change: a buffer behind the axi_clk divider puts the whole axi_clk branch 9.0 ps after
+the core_clk mean at FF and 19.7 ps after it at SS (run L4). ``axi_clk_out`` keeps its place against the axi_clk
+registers, from which the AXI budgets count, and lies 28.7 ps (SS) and 19.3 ps (FF) after their mean, within the
+30 ps of section Clocks. In shift, where ``axi_clk_out`` is an output of core_clk, its hold is then 19.1 ps at FF
+(run S16).
+
+.. list-table:: Clock trees of the grade at SS (sign-off, run S16, and trunk report, run L5)
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion
+     - Latest sink
+     - Skew
+   * - core_clk
+     - 233 ps
+     - 279.7 ps
+     - 37.4 ps
+   * - axi_clk
+     - 251 ps
+     - 275.0 ps
+     - 10.5 ps
+   * - tx0_clk, tx1_clk
+     - 122 ps, 121 ps
+     - 135.8 ps, 138.6 ps
+     - 7.4 ps, 8.7 ps
+   * - ref_clk
+     - 106 ps
+     - 113.8 ps
+     - 3.6 ps
+
+Scan chains of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is a new layout, so its chains are stitched anew and release 1.1's test patterns do not apply. Patterns
+must be generated from ``build/grade_1g/layout/scan_chains.tsv``, which gives each chain's order and polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+     - Shifts
+   * - 0 to 8
+     - core_clk (the AXI domain included)
+     - 1,001 flops each
+     - inverted
+   * - 9
+     - tx0_clk
+     - 494
+     - true
+   * - 10
+     - tx1_clk
+     - 494
+     - true
+   * - 11
+     - ref_clk
+     - 139
+     - inverted
+
+The scan shift simulation on the routed netlist passes every chain (``make scan-sim`` in ``make signoff``, run S16).
+
+Power and drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At TT and 1 GHz, on the sustained workload of the routed netlist, the standard cells draw 16.8 mW and 2.2 mW when
+idle (13.0%, limit 15%), and the block 103.5 mW with the macros' fixed powers of the limits (88.0 mW). The static drop
+is 10.6 mV (1.51% of 0.7 V) against the specification's 18.9 mV (run S16). Both rest on fixed macro powers and are
+estimates.
+
+East edge of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's wires run 0.1 um outside the east edge. The grade keeps that strip clear of everything but the 148 channel
+pins and the M4 wire that meets each pin in the pin's own track: no other layer, no via and no cell reaches it
+(``make g1g-east-edge``, which counts every drawn shape, supply grid and cells included). The pin wires add 0.057 um2
+in the strip outside the pins, reaching 0.016 um west of a pin's west end. This is less than the requirement of
+nothing but the pins and vias inside them, which these pins cannot meet: a pin is 0.084 x 0.024 um and no via of the
+kit fits inside it (runs L1 to L5). Release 1.1 fails the same check with M2 and M3 jogs within 0.031 um of the edge.
 
 What rests on estimates
 -----------------------

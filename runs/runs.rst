@@ -620,7 +620,7 @@ Runs
      -
      - r12_grade_gatesim.rst
    * - M1
-     - commit 6e63ef7, the grade's views on ``15f53a19...`` (also on ``57dced00...`` and release 1.1's), ``make
+     - commit 246399c, the grade's views on ``15f53a19...`` (also on ``57dced00...`` and release 1.1's), ``make
        views-compare``, ``model-joint-inputs`` and ``model-writer-joint`` with and without ``WRITER_CUT``
      - model comparison: pass; ``axi_bready`` hold arc +4.05 / +2.90 / +2.44 ps (SS / TT / FF) over the router's
        block with joint inputs (release 1.1: +6.05 / +3.79 / +2.88), all of it the writer's joint inputs at
@@ -632,3 +632,63 @@ Runs
      -
      -
      - r12_axi_bready_arc.rst
+   * - L1
+     - commit 98f6d06, P8 through the tree and routing, the east strip of part 1
+     - detailed routing, stopped with 314 markers
+     - +19.1 ps (after global routing)
+     - 0
+     -
+     - 24 edges, 15 after the repair
+     - 314 (308 M4 spacing at the east strip)
+     -
+     - r12_grade_layout.rst
+   * - L2
+     - commit 9f2cbce, every layer but M4 closed over the strip (M3 and M5 too)
+     - GDS; sign-off timing T1 (slack, electrical, clocks, sdc, constrained) passes
+     - +19.3 ps (ECO), +26.7 ps (T1)
+     - 0
+     - +10.8 ps (T1, ``axi_clk_out`` in shift)
+     - 15 edges, all with free tracks
+     - 0
+     -
+     - r12_grade_layout.rst
+   * - L4
+     - commit 9fb9755, one LVT ``BUFx2`` behind the axi_clk divider
+     - GDS; axi_clk mean 9.0 ps after core_clk at FF, 19.7 ps at SS
+     -
+     -
+     -
+     - 15 edges
+     - 0
+     -
+     - r12_grade_layout.rst
+   * - XA to XJ
+     - copies of L1 or L2, one change each: strip layers, placement density, routability target, layer adjustments
+     - detailed or global routing
+     - +6.4 to +19.5 ps (after global routing, where read)
+     -
+     -
+     - 0 to 15 edges (XJ, target 0.8: none)
+     - 0 where routed
+     -
+     - r12_grade_layout.rst
+   * - L5
+     - commit 266764d, routability target 0.8, strip with the cut layers over 0.12 um
+     - GDS; the grade as it lands
+     - +13.3 ps (ECO), +14.0 ps after global routing
+     - 0
+     - +17.2 ps (ECO, shift at FF)
+     - 0
+     - 0
+     - 9,286 (69,288 cells)
+     - r12_grade_layout.rst
+   * - S16
+     - commit 266764d, L5, ``signoff run signoff/harwich_dss_1g.toml`` in the working build
+     - SIGNOFF FAIL: 29 passed, record failed (no row yet)
+     - +22.3 ps (func, SS)
+     - 0
+     - +15.9 ps (shift, FF)
+     - 0
+     - 0
+     - 9,286
+     - r12_grade_signoff.rst
