@@ -697,12 +697,12 @@ registers while enabled passes the old bench at that start and fails the new one
      - Mutants (all, control)
    * - B11
      - release 1.1, 1.25 ns
-     - 12 of 12, 25.9 s
+     - 12 of 12, 25.9 s of simulation
      - 99.7%, 99.6%
      -
    * - B12
      - the grade, 1.0 ns
-     - 12 of 12, 21.8 s
+     - 12 of 12, 21.8 s of simulation
      - 99.7%, 99.5%
      - 29 of 30 (27 by the main bench alone), 19 of 20; survivors 14 and 109 as in release 1.1
    * - B14
@@ -711,7 +711,9 @@ registers while enabled passes the old bench at that start and fails the new one
      -
      -
 
-The times are the simulation time of the twelve runs as the sign-off command reports it. At 1.0 ns one more branch
+The times are the sum of the twelve runs' own simulation times, without the bench's build, as the sign-off command
+reports it (``rtl_simulation_s``) and holds it to 40 s. The bench check's time in the verdict listing also holds the
+build, and both grow with the machine's load (runs B15 to B17, ``runs/r12_bench_two_periods.rst``). At 1.0 ns one more branch
 is not reached than at 1.25 ns, the squashed deny in ``dss_decision_ctrl`` (line 233, ``commit_squash_q``), which
 needs a denied decision with a younger decision of the same LLID behind it. ``make grade-seed-sweep`` runs every case
 from random start states at the core_clk period of ``grade_1g/design.json`` (seeds 1 to 3). It passes
