@@ -29,3 +29,18 @@ harwich_dss-1.1,setup_slack_ns,0.027985
 harwich_dss-1.1,synth_cells,52309
 harwich_dss-1.1,timed_endpoints,64414
 harwich_dss-1.1,wire_length_um,439958
+harwich_dss_1g,bench_decision_cycles,3.909
+harwich_dss_1g,bench_tx_words_per_cycle,1
+harwich_dss_1g,cell_area_um2,9285.72
+harwich_dss_1g,core_area_um2,24984.7
+harwich_dss_1g,die_area_um2,25828
+harwich_dss_1g,excepted_endpoints,108158
+harwich_dss_1g,exceptions,38
+harwich_dss_1g,hold_slack_ns,0.015917
+harwich_dss_1g,max_delays_ns,22.56
+harwich_dss_1g,period_ns,1
+harwich_dss_1g,power_mw,103.489
+harwich_dss_1g,setup_slack_ns,0.022336
+harwich_dss_1g,synth_cells,53617
+harwich_dss_1g,timed_endpoints,54255
+harwich_dss_1g,wire_length_um,449829
