@@ -236,17 +236,18 @@ $(VIEW_LEF): $(VIEWS_DIR)/views.sha $(KIT_LIBERTY)
 
 # The read-back holds the views to the figures of the sign-off run on the same layout, whose report is
 # READBACK_REPORT, at SS and FF. At TT it holds them to a fresh session on READBACK_DEF under the repository's
-# constraints (and to the sign-off figure where the report has one).
+# constraints, or those of READBACK_CONSTRAINTS (and to the sign-off figure where the report has one).
 READBACK_REPORT    ?= build/signoff/$(TOP)/report.json
 READBACK_DEF       ?= $(FINAL_DEF)
 READBACK_TOLERANCE ?= 2
 READBACK_DIR       ?= $(BUILD)/readback
+READBACK_CONSTRAINTS ?=
 
 views-readback: $(KIT_LIBERTY)
 	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) KIT_VIEWS_SCRIPT=flow/kit_views.tcl \
 	    python3 scripts/views_readback.py --views $(VIEWS_DIR) --design $(TOP) --report $(READBACK_REPORT) \
 	    --def $(READBACK_DEF) --work $(READBACK_DIR) --tolerance-ps $(READBACK_TOLERANCE) \
-	    $(if $(READBACK_SPEF),--spef $(READBACK_SPEF))
+	    $(if $(READBACK_SPEF),--spef $(READBACK_SPEF)) $(if $(READBACK_CONSTRAINTS),--constraints $(READBACK_CONSTRAINTS))
 
 # The timing models against the block's own timing (the views' netlist and parasitics) at SS, TT and FF, port
 # group by port group. A model may ask COMPARE_TOLERANCE ps less than the block and COMPARE_PESSIMISM ps more.

@@ -75,7 +75,9 @@ def main():
     except (OSError, ValueError, KeyError) as error:
         print(f"views_readback: no sign-off figures in {args.report}: {error}")
         return 1
-    signed = next((digest for name, digest in inputs.items() if name.endswith("final.def")), None)
+    # Sign-off may read more than one DEF, such as a start layout under [frozen], so the one read back is taken by name.
+    signed = inputs.get(os.path.normpath(args.layout),
+                        next((digest for name, digest in inputs.items() if name.endswith("final.def")), None))
     try:
         with open(args.layout, "rb") as handle:
             layout = hashlib.sha256(handle.read()).hexdigest()
