@@ -127,8 +127,14 @@ g1g-ci: g1g-synth
 # and 0.26 ps between the timers, rounded up.
 G1G_COMPARE_PESSIMISM := 18
 
+# The hand-off constraints take one reference register for each clock's port budgets at all corners, and sign-off the
+# register nearest the mean clock arrival at each corner. On the grade's layout the two lie up to 3.2 ps apart
+# (axi_clk_out's setup in shift at SS), so the read-back allows 4 ps where the released layouts kept 2 ps.
+G1G_READBACK_TOLERANCE := 4
+
 G1G_CHECK_VARS = $(G1G_VARS) BENCH_LIST=$(GRADE_BENCH_LIST) ECO_RTL_DIR=$(G1G_SRC)/rtl \
-                 ACTIVITY_ARGS=+period_ns=$(GRADE_SWEEP_PERIOD) COMPARE_PESSIMISM=$(G1G_COMPARE_PESSIMISM)
+                 ACTIVITY_ARGS=+period_ns=$(GRADE_SWEEP_PERIOD) COMPARE_PESSIMISM=$(G1G_COMPARE_PESSIMISM) \
+                 READBACK_CONSTRAINTS=$(G1G_SRC)/constraints READBACK_TOLERANCE=$(G1G_READBACK_TOLERANCE)
 G1G_OWN_CHECKS     := $(OWN_CHECKS) scan-en-check underrun-crossing
 G1G_RELEASE_CHECKS := grade-seed-sweep g1g-port-paths g1g-east-edge g1g-lef-compare
 G1G_OWN_RESULTS    := $(G1G_BUILD)/checks/own_checks.txt
