@@ -23,7 +23,7 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 # The axi_clk branch is delayed behind its divider gate (grade_1g/cts_post.tcl), see the flow note's section on
 # axi_clk_out in shift.
 export POST_CTS_TCL          = $(GRADE_DIR)/cts_post.tcl
-export AXI_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L
+export AXI_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(GRADE_DIR)/route_pre.tcl
