@@ -478,10 +478,12 @@ below, and G6 was found while answering the second. Each row names what covers i
        outside the pins, nothing else (runs L1 to L5, S16)
    * - G10
      - The plan for ``axi_clk_out``'s shift hold was only read after the tree on P7 (+9.5 ps).
-     - One LVT ``BUFx2`` behind the axi_clk divider puts the axi_clk branch 9.0 ps after the core_clk mean at FF and
-       19.7 ps at SS. The forwarded clock keeps its place against the axi_clk registers, and the core_clk to axi_clk
-       paths take the skew in both modes.
-     - trunk report and sign-off slack (runs L4, L5, S16), ``make forwarded-clock``
+     - Buffers behind the axi_clk divider delay the whole axi_clk branch. One LVT ``BUFx2`` gave the plan's 9 ps at FF
+       by the trunk report, but sign-off, which counts from a register 4.6 ps earlier, read 15.9 ps of shift hold on
+       the pin. With a second, SLVT ``BUFx2`` the branch runs 14.6 ps after the core_clk mean at FF (35.2 ps at SS),
+       and the pin has 24.2 ps. The forwarded clock keeps its place against the axi_clk registers (28.8 ps at SS,
+       limit 30 ps), and the core_clk to axi_clk paths take the skew in both modes.
+     - trunk report and sign-off slack (runs L4, S17, XK, L6 and the release run), ``make forwarded-clock``
 
 Coverage notes
 --------------

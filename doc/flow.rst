@@ -1474,11 +1474,15 @@ the mean core_clk arrival at the registers and 8 ps of uncertainty. The forwarde
 pin within 30 ps of the mean axi_clk arrival, and in release 1.1 the pin lies about 19 ps after it at FF, which gives
 the +10.8 ps of shift hold (run S9). Delaying the pin alone to the 20 ps margin would take the forwarded clock past
 30 ps at SS. The grade therefore delays the whole axi_clk branch. ``grade_1g/cts_post.tcl`` puts the buffers of
-``AXI_CLOCK_DELAY_CELLS``, one LVT ``BUFx2``, behind the divider gate once the tree is built, before the released
-repair, and the axi_clk mean moves from 1.5 ps before the core_clk mean to 9.0 ps after it at FF (19.7 ps at SS,
-run L4). The AXI budgets count from the axi_clk registers and do not move. The paths between core_clk and axi_clk
-registers take the skew in both modes (run S16); five AXI input registers end within 2.8 ps under the flow's 20 ps
-hold margin in shift, and positive in sign-off.
+``AXI_CLOCK_DELAY_CELLS`` behind the divider gate once the tree is built, before the released repair. One LVT
+``BUFx2`` moved the axi_clk mean from 1.5 ps before the core_clk mean to 9.0 ps after it at FF by the trunk report
+(run L4), the plan's figure, but sign-off still read 15.9 ps of shift hold on the pin (run S17), because its
+reference register for the shift budgets arrives 4.6 ps before the axi_clk mean at FF. A second, SLVT ``BUFx2``
+puts the axi_clk mean 14.6 ps after the core_clk mean at FF and 35.2 ps at SS by the trunk report, and sign-off
+reads 24.2 ps of hold on the pin at FF (runs XK, L6). The AXI budgets count from the axi_clk registers and do not
+move, and the pin stays 19.4 ps (FF) to 28.8 ps (SS) after their mean, within the forwarded clock check's 30 ps. The
+paths between core_clk and axi_clk registers take the skew in both modes, and the post-route ECO leaves no hold
+endpoint under its margin.
 
 CI
 ~~

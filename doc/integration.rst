@@ -734,13 +734,12 @@ Clocks and budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The port budgets are release 1.1's, counted from the mean clock arrival at the registers. The clock trees follow
-release 1.1's plan, with one change: a buffer behind the axi_clk divider puts the whole axi_clk branch 9.0 ps after
-the core_clk mean at FF and 19.7 ps after it at SS (run L4). ``axi_clk_out`` keeps its place against the axi_clk
-registers, from which the AXI budgets count, and lies 28.7 ps (SS) and 19.3 ps (FF) after their mean, within the
-30 ps of section Clocks. In shift, where ``axi_clk_out`` is an output of core_clk, its hold is then 19.1 ps at FF
-(run S16).
+release 1.1's plan, with one change: two buffers behind the axi_clk divider put the whole axi_clk branch 14.6 ps after
+the core_clk mean at FF and 35.2 ps after it at SS (run L6). ``axi_clk_out`` keeps its place against the axi_clk
+registers, from which the AXI budgets count, and lies 28.8 ps (SS) and 19.4 ps (FF) after their mean, within the
+30 ps of section Clocks. In shift, where ``axi_clk_out`` is an output of core_clk, its hold is then 24.2 ps at FF.
 
-.. list-table:: Clock trees of the grade at SS (sign-off, run S16, and trunk report, run L5)
+.. list-table:: Clock trees of the grade at SS (trunk report, run L6)
    :header-rows: 1
 
    * - Clock
@@ -748,21 +747,21 @@ registers, from which the AXI budgets count, and lies 28.7 ps (SS) and 19.3 ps (
      - Latest sink
      - Skew
    * - core_clk
-     - 233 ps
-     - 279.7 ps
-     - 37.4 ps
+     - 250.6 ps
+     - 279.0 ps
+     - 38.4 ps
    * - axi_clk
-     - 251 ps
-     - 275.0 ps
-     - 10.5 ps
+     - 285.8 ps
+     - 290.2 ps
+     - 10.7 ps
    * - tx0_clk, tx1_clk
-     - 122 ps, 121 ps
-     - 135.8 ps, 138.6 ps
-     - 7.4 ps, 8.7 ps
+     - 132.7 ps, 132.3 ps
+     - 136.4 ps, 139.3 ps
+     - 7.5 ps, 8.3 ps
    * - ref_clk
-     - 106 ps
-     - 113.8 ps
-     - 3.6 ps
+     - 112.2 ps
+     - 113.4 ps
+     - 3.5 ps
 
 Scan chains of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~

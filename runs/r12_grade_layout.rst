@@ -1,4 +1,4 @@
-1 GHz grade: clock tree, routing and post-route ECO (L1 to L5)
+1 GHz grade: clock tree, routing and post-route ECO (L1 to L6)
 ==============================================================
 
 The grade's layout continues from placement run P8 through the stock flow's tree, global and detailed routing and
@@ -143,7 +143,7 @@ Every class was taken by the repair, so no RTL or placement change followed.
 L5
 --
 
-L5 is the grade as it lands: P8's netlist with the routability target of 0.8, the XF strip and the delayed axi_clk
+L5 is P8's netlist with the routability target of 0.8, the XF strip and the delayed axi_clk
 branch. Global routing ends with no overflow and detailed routing with no marker. The post-route ECO repaired both
 modes at SS and FF and rerouted 374 nets::
 
@@ -193,5 +193,29 @@ from AXI inputs, which the delayed axi_clk branch moved 9 ps closer; sign-off re
      - 112.6
      - 113.8
      - 3.6
+
+L6
+--
+
+Sign-off of L5 (run S17) read ``axi_clk_out``'s output hold in shift at 15.9 ps at FF, still under the flow's 20 ps
+margin. Sign-off's core_clk reference register for the shift budgets arrives 4.6 ps before the axi_clk mean at FF,
+not the 9.0 ps that the trunk report's means give, so the branch needed more delay than the plan's 10 ps by the
+trunk report. XK added an SLVT ``BUFx2`` behind the first buffer (``AXI_CLOCK_DELAY_CELLS``) and gave 24.2 ps at FF
+and 49.9 ps at SS in sign-off's timing (``--only slack,clocks``, both passing). L6 is XK built in the repository, with
+the same final DEF (sha256 1f076366...), and is the grade as it lands.
+
+Global routing of L6 ends its first pass with one edge one track over on M4, which its incremental routing after the
+repair clears, so detailed routing starts with no overflow. Detailed routing ends with no marker, and the ECO::
+
+    mode   scene       check     before     after  endpoint after
+    func   func_slow   setup      22.81     22.80  u_shaper.u_llid_pipe.write_peak_data_q[20]$_DFFE_PP_/D
+    func   func_fast   hold       13.14     20.05  u_shaper.hint_green[196]$_SDFFE_PP0P_/SI
+    shift  shift_fast  hold      -28.14     20.05  u_shaper.hint_green[196]$_SDFFE_PP0P_/SI
+    Router violations after: 0, antenna violations: 0
+    Hold endpoints under the margin after: 0
+
+It added 204 cells and rerouted 492 nets. The final layout holds 69,312 standard cells (28 RVT, 64,733 LVT, 4,551
+SLVT, 6.6%), 11,327 of them hold buffers (10,456 inserted after the tree and 678 after global routing, the rest in
+the ECO).
 
 Not checked in these runs: the X runs were judged at global or detailed routing only, and XE2 to XI were not timed.
