@@ -123,9 +123,9 @@ g1g-ci: g1g-synth
 # The base's own checks and views run on the grade's final layout with G1G_CHECK_VARS, and the grade's own checks
 # follow them. Both write into one list.
 # The model comparison's tolerance follows the integration notes' derivation with the joint input term measured on
-# the grade's layout by make model-joint-inputs: 15.42 ps (axi_awvalid hold at SS), 1.96 ps of load interpolation
-# and 0.26 ps between the timers, rounded up.
-G1G_COMPARE_PESSIMISM := 18
+# the grade's layout by make model-joint-inputs: 14.76 ps (fetch_rsp_data[102] hold at SS), 1.96 ps of load
+# interpolation and 0.26 ps between the timers, rounded up.
+G1G_COMPARE_PESSIMISM := 17
 
 # The hand-off constraints take one reference register for each clock's port budgets at all corners, and sign-off the
 # register nearest the mean clock arrival at each corner. On the grade's layout the two lie up to 3.2 ps apart
