@@ -573,9 +573,10 @@ shows the excess arc by arc. It passes because these figures stay far inside the
 joint input term is measured on a given layout. A new layout must run ``make model-joint-inputs`` after ``make
 views-compare``, and the tolerance must follow.
 
-The grade's layout gives a joint input term of 15.42 ps at SS (``axi_awvalid`` hold), so its tolerance is 18 ps
-(15.42 + 1.96 + 0.26, rounded up), set as ``G1G_COMPARE_PESSIMISM`` in ``grade_1g/grade.mk``. Its largest figure is
-15.38 ps, on ``axi_awvalid`` hold at SS (run L5), and a model 23 ps too strict fails.
+The grade's layout gives a joint input term of 14.76 ps at SS (``fetch_rsp_data[102]`` hold), so its tolerance is
+17 ps (14.76 + 1.96 + 0.26, rounded up), set as ``G1G_COMPARE_PESSIMISM`` in ``grade_1g/grade.mk``. Its largest
+figure is 14.56 ps, on the same port at SS (run L6), and a model 22 ps too strict fails. The grade's first layout,
+L5, gave 15.42 ps and 18 ps, so the tolerance was derived again for L6.
 
 Exceptions that the models lose
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

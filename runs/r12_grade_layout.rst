@@ -116,27 +116,33 @@ Timing after global routing
 classes that set the placed timing (finding 1 of the review of part 1). It fails with a 20 ps bar on L5 (core_clk
 +14.0 ps) and passes at 0:
 
-.. list-table:: L5 after global routing, func setup at SS
+.. list-table:: After global routing, func setup at SS (L5 and L6)
    :header-rows: 1
 
    * - Class
-     - Worst
-     - Path
+     - L5
+     - L6
+     - Worst path on L6
    * - west inputs
      - +19.6 ps
-     - ``gate_req_data[56]`` to ``u_gate_queue.write_index_q[4]``
+     - +18.6 ps
+     - ``fetch_rsp_valid`` to ``u_fetch.rsp_ready_q``
    * - LLID state count to the pick
      - +17.1 ps
-     - ``u_llid_state.count_q[329]`` to ``u_pick.level_any_q[1]``
+     - +18.3 ps
+     - ``u_llid_state.count_q[311]`` to ``u_pick.level_any_q[7]``
    * - ``fetch_rsp_valid`` to channel 1's skid buffer
      - +37.9 ps
-     - to ``skid_data_q[3][21]``
+     - +23.7 ps
+     - to ``skid_data_q[1][70]``
    * - GATE queue write index (the macro's write address)
      - +19.6 ps
+     - +24.5 ps
      - ``gate_req_data[56]`` to ``write_index_q[4]``
    * - all of core_clk
      - +14.0 ps
-     - ``u_llid_pipe.compute_refill_q`` to ``write_committed_data_q[43]``
+     - +18.2 ps
+     - ``u_llid_pipe.write_committed_data_q[40]`` to ``u_shaper.word_resting_q[38]``
 
 Every class was taken by the repair, so no RTL or placement change followed.
 
