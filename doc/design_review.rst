@@ -449,8 +449,9 @@ below, and G6 was found while answering the second. Each row names what covers i
        the LLID state count to the pick, ``fetch_rsp_valid`` to channel 1's skid buffer, the GATE queue's write index
        and all of core_clk. Every class met timing with room at global routing, so no class needed a fix at its
        cause beyond the repair.
-     - ``make g1g-route-classes`` (fails with a 20 ps bar): +14.0 to +37.9 ps on L5
-       (``runs/r12_grade_layout.rst``); sign-off slack of the routed layout (run S16)
+     - ``make g1g-route-classes`` (fails with a 20 ps bar on L5): +18.2 to +24.5 ps on L6
+       (``runs/r12_grade_layout.rst``); sign-off setup of the routed layout, +30.5 ps at SS (runs XK and the release
+       run)
    * - G7
      - The bench record gave 21.8 s for the grade's twelve runs (run B12) without saying what it counts, while a bench
        check on a clean clone printed 59 s, and gate-level simulation of the grade had never run.
@@ -459,7 +460,7 @@ below, and G6 was found while answering the second. Each row names what covers i
        load. The record names each figure and its run. Gate-level simulation ran early on the synthesized and placed
        netlists, and on the routed netlist in sign-off.
      - ``runs/r12_bench_two_periods.rst`` (runs B15 to B17), ``runs/r12_grade_gatesim.rst`` (run G1: 24 of 24 in
-       424.5 s at ``-j 4``), gatesim in run S16
+       424.5 s at ``-j 4``), gatesim on the routed netlist in runs S16, S17 and the release run
    * - G8
      - The grade's timing model's hold arc of ``axi_bready`` asked 6.05 ps more than the router's own timing of the
        block, with no cause found.
@@ -475,7 +476,7 @@ below, and G6 was found while answering the second. Each row names what covers i
        by its own wire in the pin's track. No via of the kit fits inside a pin, so that wire is the one thing in the
        strip besides the pins, and the check allows it and reports its area.
      - ``make g1g-east-edge`` (release 1.1 fails it, ``make release-1.1-east-edge``): 148 pin wires, 0.057 um2
-       outside the pins, nothing else (runs L1 to L5, S16)
+       outside the pins, nothing else (runs L1 to L6)
    * - G10
      - The plan for ``axi_clk_out``'s shift hold was only read after the tree on P7 (+9.5 ps).
      - Buffers behind the axi_clk divider delay the whole axi_clk branch. One LVT ``BUFx2`` gave the plan's 9 ps at FF

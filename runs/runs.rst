@@ -692,3 +692,34 @@ Runs
      - 0
      - 9,286
      - r12_grade_signoff.rst
+   * - S17
+     - commit 266764d, L5, as S16 with ``--record`` and the committed views
+     - SIGNOFF PASS: 30 passed, 15 figures written to ``runs/signoff.csv``
+     - +22.3 ps (func, SS)
+     - 0
+     - +15.9 ps (``axi_clk_out``, shift, FF)
+     - 0
+     - 0
+     - 9,286
+     - r12_grade_signoff.rst
+   * - XK
+     - commit e33df9f in a build folder of its own, ``AXI_CLOCK_DELAY_CELLS`` with a second (SLVT) ``BUFx2`` on the
+       command line; sign-off ``--only slack,clocks``
+     - GDS; slack and clocks pass
+     - +30.5 ps (func, SS)
+     - 0
+     - +18.5 ps (func and shift, FF); ``axi_clk_out`` +24.2 ps (shift, FF)
+     - 1 edge in the first pass, 0 after the repair
+     - 0
+     -
+     - r12_grade_layout.rst
+   * - L6
+     - commit 0ffa214, XK's settings in the repository (the same final DEF, sha256 1f076366...)
+     - GDS; every own script passes; views, model comparison at 17 ps
+     - +22.8 ps (ECO), +18.2 ps after global routing
+     - 0
+     - +20.05 ps (ECO)
+     - 0 before detailed routing
+     - 0
+     -
+     - r12_grade_layout.rst
