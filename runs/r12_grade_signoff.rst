@@ -47,5 +47,24 @@ from clean clones with the release bars, together with releases 1.1 and 1.0.
    * - lines, branches; mutants all, control
      - 99.7%, 99.5%; 29 of 30 (27 by the main bench alone), 19 of 20
 
-The worst setup path at SS runs in the shaper's LLID pipe into ``write_committed_data_q``, as after the ECO; the
-worst hold is a scan hop in shift at FF. ``axi_clk_out``'s output hold in shift is no longer the worst hold.
+The worst hold of S17 was ``axi_clk_out``'s output hold in shift at FF, 15.9 ps, under the flow's 20 ps margin,
+which led to layout L6 (a second axi_clk delay buffer, ``runs/r12_grade_layout.rst``).
+
+Layout L6
+---------
+
+- XK, the same layout as L6 in a build folder of its own, passed sign-off's slack and clocks (``--only slack,clocks``):
+  setup +30.5 ps (func, SS), hold +18.5 ps (func and shift, FF), ``axi_clk_out`` output hold in shift +24.2 ps (FF)
+  and +49.9 ps (SS), port registers within 36.4 ps of their mean clock (limit 50 ps).
+- ``make g1g-checks-run`` on L6: all 16 own scripts passed, the abstract comparison included (no difference). Idle
+  power 13.1% (2.213 against 16.831 mW), forwarded clock 28.8 ps (SS) and 19.4 ps (FF).
+- ``make model-joint-inputs`` on L6's views gave 14.76 ps at SS, so the grade's tolerance became 17 ps (commit
+  e05ddc1); the comparison passed with 14.56 ps at most, and a model 22 ps too strict failed (``FAIL SS:
+  gate_req_valid hold: model 112.50 ps, block 90.53 ps``).
+- The read-back first failed on L5's views: it took release 1.1's digest from the report (the grade's configuration
+  reads two final DEFs), its fresh session read the released constraints, and three figures differed by 2.2 to
+  3.2 ps, because the hand-off constraints take one reference register per clock for all corners and sign-off the one
+  nearest the mean at each. With the digest taken by name, the grade's constraints and a 4 ps tolerance it passed
+  (commits 1f47048 and 02b7446).
+- ``runs/signoff.csv`` keeps S17's figures from L5. L6 moves setup and hold by 8.2 and 2.6 ps, inside the record
+  check's 2% of the period.
