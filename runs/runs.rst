@@ -723,3 +723,24 @@ Runs
      - 0
      -
      - r12_grade_layout.rst
+   * - S19
+     - commit 0ffa214, clean clone, ``make signoff-1.1 SIGNOFF_JOBS=6`` (69 minutes)
+     - release 1.1: both digests reproduced; SIGNOFF PASS harwich_dss-1.1, 31 passed; 19 own scripts, read-back,
+       model and port comparisons pass
+     - +28.0 ps (func, SS)
+     - 0
+     - +10.8 ps (shift, FF)
+     - 
+     - 0
+     - 8,612
+     - r12_grade_signoff.rst
+   * - CI3
+     - commit 4f2836d, clean clone, empty HOME, ``.ci/run`` beside run S19
+     - rc 0 in 25.2 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_signoff.rst
