@@ -143,7 +143,7 @@ G1G_SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)_1g
 
 .PHONY: g1g-checks g1g-checks-run g1g-views g1g-views-renew g1g-picture signoff
 
-g1g-checks: g1g-gds
+g1g-checks: g1g-views
 	@$(MAKE) --no-print-directory g1g-checks-run
 
 # The checks alone, on the grade's layout as it stands
@@ -167,14 +167,14 @@ g1g-views-renew: g1g-views
 g1g-picture: g1g-gds
 	$(MAKE) --no-print-directory $(G1G_CHECK_VARS) picture
 
-# make signoff: release 1.1 rebuilt with its digest, then the grade with every own script, its views, the sign-off
-# command with the grade's configuration, the views' read-back and the model comparison. It fails naming each
-# failure. make signoff-1.1 and make signoff-1.0 sign off the released layouts with their own configurations.
+# make signoff: release 1.1 rebuilt with its digest, then the grade with its views, every own script (the abstract
+# comparison reads the views), the sign-off command with the grade's configuration, the views' read-back and the
+# model comparison. It fails naming each failure. make signoff-1.1 and make signoff-1.0 sign off the released layouts with their own configurations.
 signoff: release-1.1-check g1g-gds g1g-picture
 	@failed=""; \
+	$(MAKE) --no-print-directory g1g-views || failed="views"; \
 	$(MAKE) --no-print-directory g1g-checks \
-	    || failed="own-checks ($$(sed -n 's/^FAIL //p' $(G1G_OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
-	$(MAKE) --no-print-directory g1g-views || failed="$$failed views"; \
+	    || failed="$$failed own-checks ($$(sed -n 's/^FAIL //p' $(G1G_OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
 	signoff run $(G1G_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	if $(MAKE) --no-print-directory $(G1G_CHECK_VARS) READBACK_REPORT=$(G1G_SIGNOFF_DIR)/report.json views-readback; \
 	then result=PASS; else result=FAIL; failed="$$failed views-readback"; fi; \
