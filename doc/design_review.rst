@@ -450,8 +450,7 @@ below, and G6 was found while answering the second. Each row names what covers i
        and all of core_clk. Every class met timing with room at global routing, so no class needed a fix at its
        cause beyond the repair.
      - ``make g1g-route-classes`` (fails with a 20 ps bar on L5): +18.2 to +24.5 ps on L6
-       (``runs/r12_grade_layout.rst``); sign-off setup of the routed layout, +30.5 ps at SS (runs XK and the release
-       run)
+       (``runs/r12_grade_layout.rst``); sign-off setup of the routed layout, +30.5 ps at SS (runs XK and S22)
    * - G7
      - The bench record gave 21.8 s for the grade's twelve runs (run B12) without saying what it counts, while a bench
        check on a clean clone printed 59 s, and gate-level simulation of the grade had never run.
@@ -460,7 +459,7 @@ below, and G6 was found while answering the second. Each row names what covers i
        load. The record names each figure and its run. Gate-level simulation ran early on the synthesized and placed
        netlists, and on the routed netlist in sign-off.
      - ``runs/r12_bench_two_periods.rst`` (runs B15 to B17), ``runs/r12_grade_gatesim.rst`` (run G1: 24 of 24 in
-       424.5 s at ``-j 4``), gatesim on the routed netlist in runs S16, S17 and the release run
+       424.5 s at ``-j 4``), gatesim on the routed netlist in runs S16, S17 and S22
    * - G8
      - The grade's timing model's hold arc of ``axi_bready`` asked 6.05 ps more than the router's own timing of the
        block, with no cause found.
@@ -484,7 +483,7 @@ below, and G6 was found while answering the second. Each row names what covers i
        the pin. With a second, SLVT ``BUFx2`` the branch runs 14.6 ps after the core_clk mean at FF (35.2 ps at SS),
        and the pin has 24.2 ps. The forwarded clock keeps its place against the axi_clk registers (28.8 ps at SS,
        limit 30 ps), and the core_clk to axi_clk paths take the skew in both modes.
-     - trunk report and sign-off slack (runs L4, S17, XK, L6 and the release run), ``make forwarded-clock``
+     - trunk report and sign-off slack (runs L4, S17, XK, L6 and S22), ``make forwarded-clock``
 
 Coverage notes
 --------------

@@ -794,15 +794,15 @@ must be generated from ``build/grade_1g/layout/scan_chains.tsv``, which gives ea
      - 139
      - inverted
 
-The scan shift simulation on the routed netlist passes every chain (``make scan-sim`` in ``make signoff``, run S16).
+The scan shift simulation on the routed netlist passes every chain (``make scan-sim`` in ``make signoff``, run S22).
 
 Power and drop of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At TT and 1 GHz, on the sustained workload of the routed netlist, the standard cells draw 16.8 mW and 2.2 mW when
-idle (13.0%, limit 15%), and the block 103.5 mW with the macros' fixed powers of the limits (88.0 mW). The static drop
-is 10.6 mV (1.51% of 0.7 V) against the specification's 18.9 mV (run S16). Both rest on fixed macro powers and are
-estimates.
+idle (13.1%, limit 15%, run L6), and the block 103.5 mW with the macros' fixed powers of the limits (88.0 mW).
+The static drop is 10.6 mV (1.51% of 0.7 V) against the specification's 18.9 mV (run S22). Both rest on fixed
+macro powers and are estimates.
 
 East edge of the grade
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -68,3 +68,44 @@ Layout L6
   (commits 1f47048 and 02b7446).
 - ``runs/signoff.csv`` keeps S17's figures from L5. L6 moves setup and hold by 8.2 and 2.6 ps, inside the record
   check's 2% of the period.
+
+Release runs
+------------
+
+- S19 ran ``make signoff-1.1 SIGNOFF_JOBS=6`` on a clean clone of commit 0ffa214 (69 minutes, with a CI dry run
+  beside it). It rebuilt release 1.0 and release 1.1 with their digests and ended with ``SIGNOFF PASS
+  harwich_dss-1.1: 31 passed`` and ``make signoff-1.1 passed``: all 19 own scripts, the read-back, the model
+  comparison and the port comparison (``runs/signoff_s19/``).
+- S21 ran ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 6563df1 and was stopped: its own scripts
+  ran before the views, so the abstract comparison found no grade LEF and failed. Commit 40389fd builds the views
+  first.
+- S22 ran ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6`` on a clean clone of commit 40389fd (67
+  minutes). It rebuilt releases 1.0 and 1.1 with their digests, built the grade to the same final DEF as L6 (sha256
+  1f076366...), passed all 16 own scripts, built the views, and ended with ``SIGNOFF PASS harwich_dss_1g: 31 passed;
+  not applicable: antenna, levels, faults`` with the release bars (frozen 4 of 4, goals 3 of 3, record 17 of 17,
+  rebuilt 4 of 4), the read-back passing (at most 1.91 ps from sign-off) and the model comparison at 17 ps (14.56 ps at most)
+  (``runs/signoff_s22/``).
+- S20 ran ``make signoff-1.0 SIGNOFF_JOBS=6`` in S19's clone (commit 0ffa214) after S22's sign-off command, with
+  release 1.0's layout already built there: S20_RESULT.
+- CI3 ran ``.ci/run`` on a clean clone of commit 4f2836d with an empty HOME beside S19: rc 0 in 25.2 minutes. The
+  commits after it change make code of the grade's sign-off only, and documents and records.
+
+.. list-table:: Figures of run S22 (the grade as released, layout L6)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS; shift, SS
+     - +30.5 ps; +1,622.5 ps
+   * - hold slack, func and shift, FF; ``axi_clk_out`` output hold in shift, FF
+     - +18.5 ps; +24.2 ps
+   * - clock latency, skew; port registers against their mean clock
+     - 264.7 ps, 45.2 ps; 36.4 ps (limit 50 ps)
+   * - static drop; power at TT, 1 GHz, sustained
+     - 10.6 mV, 1.51% (limit 2.7%); 103.5 mW, 88.0 mW of it in the macros' fixed powers
+   * - cells synthesized, placed; cell area; wire
+     - 53,617, 69,312; 9,273 um2; 448,015 um
+   * - DRC markers judged, router violations
+     - 0, 0
+   * - bench at 1.0 ns, gate-level; lines, branches; mutants all, control (main bench alone)
+     - 12 of 12 (23.4 s of simulation), 24 of 24; 99.7%, 99.5%; 28 of 30, 19 of 20 (survivors 14, 24, 109)

@@ -744,3 +744,24 @@ Runs
      -
      -
      - r12_grade_signoff.rst
+   * - S21
+     - commit 6563df1, clean clone, ``make signoff SIGNOFF_ARGS=--release``
+     - stopped: the abstract comparison ran before the views were built and failed
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_grade_signoff.rst
+   * - S22
+     - commit 40389fd, clean clone, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=6`` (67 minutes)
+     - release 1.2: both released digests reproduced; SIGNOFF PASS harwich_dss_1g, 31 passed with the release bars;
+       16 own scripts, read-back and model comparison pass
+     - +30.5 ps (func, SS)
+     - 0
+     - +18.5 ps (FF)
+     - 0
+     - 0
+     - 9,273 (69,312 cells)
+     - r12_grade_signoff.rst
