@@ -1516,5 +1516,5 @@ Open items
   routes them clear. M3 jogs to the M4 pins of the channel outputs remain within 0.05 um of the edge in both; the
   chip keeps the spacing given in the integration notes. The 1 GHz grade keeps a 0.1 um strip clear of all but the
   pins and each pin's own M4 wire (section The 1 GHz grade).
-- The grade's layout holds 11,287 hold buffers, most of them on scan hops between fast flops, which the 20 ps hold
-  margin of the repair after the tree asks for (run L5).
+- The grade's layout holds 11,327 hold buffers, most of them on scan hops between fast flops, which the 20 ps hold
+  margin of the repair after the tree asks for (run L6).

@@ -728,7 +728,7 @@ and port shapes, and compares the shapes exactly, the VDD and VSS straps on M9 i
 missing or extra pin, or an added, removed, moved or relayered pin shape fails it. Obstructions are listed by layer
 and do not fail it. ``make g1g-lef-compare-bad`` shows it failing on four bad copies of release 1.1's abstract (a pin
 one track east, a pin on another layer, a narrower VDD strap, a missing pin). The grade's abstract passes with no
-difference at all: 594 pins, 610 shapes, and the same full-area obstruction on each of the 15 layers (run L5). The
+difference at all: 594 pins, 610 shapes, and the same full-area obstruction on each of the 15 layers (runs L5, L6 and S22). The
 committed copy is ``grade_1g/views/harwich_dss.lef``.
 
 Clocks and budgets of the grade
@@ -812,7 +812,7 @@ pins and the M4 wire that meets each pin in the pin's own track: no other layer,
 (``make g1g-east-edge``, which counts every drawn shape, supply grid and cells included). The pin wires add 0.057 um2
 in the strip outside the pins, reaching 0.016 um west of a pin's west end. This is less than the requirement of
 nothing but the pins and vias inside them, which these pins cannot meet: a pin is 0.084 x 0.024 um and no via of the
-kit fits inside it (runs L1 to L5). Release 1.1 fails the same check with M2 and M3 jogs within 0.031 um of the edge.
+kit fits inside it (runs L1 to L6, S22). Release 1.1 fails the same check with M2 and M3 jogs within 0.031 um of the edge.
 
 What rests on estimates
 -----------------------
