@@ -86,7 +86,8 @@ Release runs
   rebuilt 4 of 4), the read-back passing (at most 1.91 ps from sign-off) and the model comparison at 17 ps (14.56 ps at most)
   (``runs/signoff_s22/``).
 - S20 ran ``make signoff-1.0 SIGNOFF_JOBS=6`` in S19's clone (commit 0ffa214) after S22's sign-off command, with
-  release 1.0's layout already built there: S20_RESULT.
+  release 1.0's layout already built there: ``SIGNOFF PASS harwich_dss: 30 passed``, every own script, the
+  read-back and the model comparison passing, 55 minutes (``runs/signoff_s20/``).
 - CI3 ran ``.ci/run`` on a clean clone of commit 4f2836d with an empty HOME beside S19: rc 0 in 25.2 minutes. The
   commits after it change make code of the grade's sign-off only, and documents and records.
 

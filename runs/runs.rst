@@ -765,3 +765,13 @@ Runs
      - 0
      - 9,273 (69,312 cells)
      - r12_grade_signoff.rst
+   * - S20
+     - commit 0ffa214, S19's clean clone, ``make signoff-1.0 SIGNOFF_JOBS=6`` (55 minutes, release 1.0 built there)
+     - release 1.0: SIGNOFF PASS harwich_dss, 30 passed; 12 own scripts, read-back and model comparison pass
+     - +42.1 ps (func, SS)
+     - 0
+     - +11.0 ps (shift, FF)
+     -
+     - 0
+     - 8,540
+     - r12_grade_signoff.rst
