@@ -1518,3 +1518,7 @@ Open items
   pins and each pin's own M4 wire (section The 1 GHz grade).
 - The grade's layout holds 11,327 hold buffers, most of them on scan hops between fast flops, which the 20 ps hold
   margin of the repair after the tree asks for (run L6).
+- Release 1.2 repeats code: the DEF point-list parsing of regular and special wiring in ``scripts/east_edge.py``, the
+  one-line stage targets of ``grade_1g/grade.mk`` and its check loop, which has the shape of ``eco/eco.mk``'s, and
+  the argument set of ``scripts/figure_change.py`` in ``scripts/model_arc_change.py``. They were left as signed off in
+  run S22.
