@@ -141,7 +141,7 @@ G1G_OWN_RESULTS    := $(G1G_BUILD)/checks/own_checks.txt
 G1G_VIEW_LEF       := $(G1G_BUILD)/views/$(TOP).lef
 G1G_SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)_1g
 
-.PHONY: g1g-checks g1g-checks-run g1g-views g1g-views-renew g1g-picture signoff
+.PHONY: g1g-checks g1g-checks-run g1g-views g1g-views-renew g1g-picture
 
 g1g-checks: g1g-views
 	@$(MAKE) --no-print-directory g1g-checks-run
@@ -167,10 +167,20 @@ g1g-views-renew: g1g-views
 g1g-picture: g1g-gds
 	$(MAKE) --no-print-directory $(G1G_CHECK_VARS) picture
 
-# make signoff: release 1.1 rebuilt with its digest, then the grade with its views, every own script (the abstract
-# comparison reads the views), the sign-off command with the grade's configuration, the views' read-back and the
-# model comparison. It fails naming each failure. make signoff-1.1 and make signoff-1.0 sign off the released layouts with their own configurations.
-signoff: release-1.1-check g1g-gds g1g-picture
+# The grade's final layout is release 1.2's only with its digest (layout L6). make signoff-1.2 and every later
+# release checks it, as release 1.1 checks release 1.0's.
+RELEASE_1_2_DEF_SHA256 := 1f0763669407581231b9f4f2b4d675491168f2b1fa98b2387e75ca82b1003930
+
+.PHONY: release-1.2-check signoff-1.2
+$(G1G_LAYOUT)/release_1_2.ok: g1g-gds
+	$(call release_check,1.2,$(G1G_LAYOUT)/final.def,$(RELEASE_1_2_DEF_SHA256))
+
+release-1.2-check: $(G1G_LAYOUT)/release_1_2.ok
+
+# make signoff-1.2: release 1.1 rebuilt with its digest, then the grade with its digest and its views, every own
+# script (the abstract comparison reads the views), the sign-off command with the grade's configuration, the views'
+# read-back and the model comparison. It fails naming each failure.
+signoff-1.2: release-1.1-check release-1.2-check g1g-picture
 	@failed=""; \
 	$(MAKE) --no-print-directory g1g-views || failed="views"; \
 	$(MAKE) --no-print-directory g1g-checks \
@@ -181,7 +191,11 @@ signoff: release-1.1-check g1g-gds g1g-picture
 	echo "$$result views-readback" >> $(G1G_OWN_RESULTS); \
 	if $(MAKE) --no-print-directory $(G1G_CHECK_VARS) views-compare; then result=PASS; else result=FAIL; failed="$$failed views-compare"; fi; \
 	echo "$$result views-compare" >> $(G1G_OWN_RESULTS); \
-	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
-	echo "make signoff passed: release 1.1 rebuilt, release 1.2 with every own script, the views' read-back and model comparison and the sign-off command"
+	if [ -n "$$failed" ]; then echo "make signoff-1.2 FAILED: $$failed"; exit 1; fi; \
+	echo "make signoff-1.2 passed: release 1.1 rebuilt, release 1.2 with its digest, every own script, the views' read-back and model comparison and the sign-off command"
+
+# make signoff signs off the current release, which for now is release 1.2.
+.PHONY: signoff
+signoff: signoff-1.2
 
 include grade_1g/bench.mk grade_1g/lef.mk grade_1g/edge.mk
