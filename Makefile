@@ -537,6 +537,7 @@ signoff-1.0: release-1.0-check gds picture
 
 include eco/eco.mk
 include grade_1g/grade.mk
+include r13/r13.mk
 
 # GRID STUDY
 # flow/pdn.tcl draws the grid again on a finished layout (release 1.1 unless GRID_START_DEF names another) with the

@@ -1,0 +1,5 @@
+# RELEASE 1.3: THE 1 GHZ GRADE RECOVERED, WITH SPARE CELLS
+# The grade's settings of release 1.2 (grade_1g/config.mk), then this release's own. The RTL, bench and constraints
+# are release 1.2's, and so is the synthesized netlist (r13/r13.mk).
+R13_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(R13_DIR)/../grade_1g/config.mk
