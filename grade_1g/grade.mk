@@ -194,8 +194,4 @@ signoff-1.2: release-1.1-check release-1.2-check g1g-picture
 	if [ -n "$$failed" ]; then echo "make signoff-1.2 FAILED: $$failed"; exit 1; fi; \
 	echo "make signoff-1.2 passed: release 1.1 rebuilt, release 1.2 with its digest, every own script, the views' read-back and model comparison and the sign-off command"
 
-# make signoff signs off the current release, which for now is release 1.2.
-.PHONY: signoff
-signoff: signoff-1.2
-
 include grade_1g/bench.mk grade_1g/lef.mk grade_1g/edge.mk
