@@ -3,3 +3,13 @@
 # are release 1.2's, and so is the synthesized netlist (r13/r13.mk).
 R13_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(R13_DIR)/../grade_1g/config.mk
+
+# TIMING REPAIR
+# The hold margin is derived in the flow note (section Hold margin of release 1.3).
+export HOLD_SLACK_MARGIN = 12
+
+# The hold repair after the tree and after global routing may use the kit's hold buffers (r13/hold_cells.tcl).
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(R13_DIR)/route_pre.tcl

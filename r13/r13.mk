@@ -7,9 +7,10 @@ R13_BUILD   ?= $(BUILD)/r13
 R13_CONFIG  := signoff/$(TOP)_1g-1.3.toml
 R13_LAYOUT  := $(R13_BUILD)/layout
 R13_RESULTS := $(R13_LAYOUT)/results/asap7/$(TOP)/base
-R13_FLOW_FILES := $(sort $(wildcard r13/*.mk r13/*.tcl))
+R13_FLOW_CONFIG ?= r13/config.mk
+R13_FLOW_FILES  := $(sort $(wildcard r13/*.mk r13/*.tcl))
 
-R13_OVERRIDES = BUILD=$(R13_BUILD) SYNTH_DIR=$(G1G_BUILD)/synth FLOW_CONFIG=r13/config.mk \
+R13_OVERRIDES = BUILD=$(R13_BUILD) SYNTH_DIR=$(G1G_BUILD)/synth FLOW_CONFIG=$(R13_FLOW_CONFIG) \
                 FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/cts_post.tcl \
                 grade_1g/route_pre.tcl grade_1g/pdn.mk grade_1g/pdn_extra.tcl $(R13_FLOW_FILES)" SIGNOFF_CONFIG=$(R13_CONFIG)
 R13_VARS       = $(G1G_VARS) $(R13_OVERRIDES)
