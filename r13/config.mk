@@ -3,3 +3,7 @@
 # are release 1.2's, and so is the synthesized netlist (r13/r13.mk).
 R13_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(R13_DIR)/../grade_1g/config.mk
+
+# CLOCK TREES
+# The scan chains are ordered leaf by leaf once the tree is built, before the grade's steps after the tree.
+export POST_CTS_TCL = $(R13_DIR)/cts_post.tcl
