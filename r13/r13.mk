@@ -16,7 +16,7 @@ R13_VARS       = $(G1G_VARS) $(R13_OVERRIDES)
 R13_CHECK_VARS = $(G1G_CHECK_VARS) $(R13_OVERRIDES)
 
 # LAYOUT STAGES, by the base rules on release 1.2's synthesized netlist
-R13_STAGES := floorplan place cts route eco gds equiv early placed-timing
+R13_STAGES := floorplan place cts route eco gds equiv early placed-timing scan-sim
 
 .PHONY: $(addprefix r13-,$(R13_STAGES))
 $(addprefix r13-,$(R13_STAGES)): r13-%: g1g-synth
