@@ -4,6 +4,10 @@
 R13_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(R13_DIR)/../grade_1g/config.mk
 
+# CLOCK TREES
+# The scan chains are ordered leaf by leaf once the tree is built, before the grade's steps after the tree.
+export POST_CTS_TCL = $(R13_DIR)/cts_post.tcl
+
 # TIMING REPAIR
 # The hold margin is derived in the flow note (section Hold margin of release 1.3).
 export HOLD_SLACK_MARGIN = 12
