@@ -1461,10 +1461,13 @@ closes M2, M3, M5, M6, M7 and every cut layer over a 0.12 um strip, so that no v
 either. M4 stays open. Its tracks there end at the edge, so only a pin's own wire can use them, and the router reaches
 every channel pin by that wire in the pin's track. An M4 obstruction between the pins left 308 spacing markers
 against those wires (run L1), and with it the router had found no access point once M3 and M5 were closed too (part
-1). ``make g1g-east-edge`` (``scripts/east_edge.py``) measures the final DEF layer by layer, supply grid and cells
-included, and fails on anything but the pins, vias inside a pin, and a pin's own M4 wire in its track, whose area it
-reports. No via of the kit fits inside these pins, which are release 1.1's and 0.084 um long, so that wire cannot be
-avoided. Release 1.1 fails the check (``make release-1.1-east-edge``).
+1). ``make g1g-east-edge`` (``scripts/east_edge.tcl``) reads the final DEF in OpenROAD with the kit's LEFs, as the
+other layout checks do, and measures it layer by layer: signal and special wires and vias, every cell with its pin
+and obstruction shapes, and fill. It fails on anything but the pins, vias inside a pin, and a pin's own M4 wire in its
+track that reaches at most ``EAST_EDGE_STUB_REACH`` (0.016 um) beyond the pin. The verdict gives the count, reach and
+area of those wires. No via of the kit fits inside these pins, which are release 1.1's and 0.084 um long, so that
+wire cannot be avoided. Release 1.1 fails the check (``make release-1.1-east-edge``). A warning while the DEF is read
+stops the check like an error, and ``make east-edge-test`` runs it on small DEFs with one fault each.
 
 axi_clk_out in shift
 ~~~~~~~~~~~~~~~~~~~~
@@ -1518,7 +1521,6 @@ Open items
   pins and each pin's own M4 wire (section The 1 GHz grade).
 - The grade's layout holds 11,327 hold buffers, most of them on scan hops between fast flops, which the 20 ps hold
   margin of the repair after the tree asks for (run L6).
-- Release 1.2 repeats code: the DEF point-list parsing of regular and special wiring in ``scripts/east_edge.py``, the
-  one-line stage targets of ``grade_1g/grade.mk`` and its check loop, which has the shape of ``eco/eco.mk``'s, and
-  the argument set of ``scripts/figure_change.py`` in ``scripts/model_arc_change.py``. They were left as signed off in
-  run S22.
+- Release 1.2 repeats code: the one-line stage targets of ``grade_1g/grade.mk`` and its check loop, which has the
+  shape of ``eco/eco.mk``'s, and the argument set of ``scripts/figure_change.py`` in ``scripts/model_arc_change.py``.
+  They were left as signed off in run S22.
