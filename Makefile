@@ -378,7 +378,7 @@ xprop-skips:
 # OWN SIGN-OFF SCRIPTS
 # These read the newest saved stage of the layout unless CHECK_STAGE names one (3_place, 4_cts, 5_route, 6_final).
 # scan-sim takes SCAN_NETLIST in place of the layout's netlist when it is given.
-.PHONY: scan-sim gray-skew vt-share idle-power xprop-layout forwarded-clock exceptions scan-en-check seed-sweep underrun-crossing
+.PHONY: scan-sim gray-skew vt-share idle-power xprop-layout forwarded-clock exceptions scan-en-check seed-sweep underrun-crossing hold-buffers
 
 CHECK_DATABASES := $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
 CHECK_STAGE     ?= $(if $(CHECK_DATABASES),$(basename $(notdir $(firstword $(shell ls -t $(CHECK_DATABASES))))),none)
@@ -422,6 +422,20 @@ scan-en-check: $(KIT_LIBERTY) $(SCAN_EN_SDC)
 	    sed -n '/^domain /,/^scan_en_check: /p' $(SCAN_EN_DIR)/$$corner.log; \
 	    grep -q "^scan_en_check: $$corner .*: PASS" $(SCAN_EN_DIR)/$$corner.log || status=1; \
 	done; test $$status = 0
+
+# Cells that the hold repair inserted (instances hold<N>) in HOLD_BUFFER_DEF, by master. More area than
+# HOLD_BUFFER_AREA_LIMIT um2 fails, and so does a DEF that can't be read or holds no cells.
+HOLD_BUFFER_DEF        ?= $(RESULTS)/6_final.def
+HOLD_BUFFER_AREA_LIMIT ?= 400
+HOLD_BUFFER_LOG        := $(CHECK_DIR)/hold_buffers.log
+
+hold-buffers:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; FLOW_HOME=$(FLOW_HOME) HOLD_BUFFER_DEF=$(HOLD_BUFFER_DEF) HOLD_BUFFER_AREA_LIMIT=$(HOLD_BUFFER_AREA_LIMIT) \
+	    openroad -no_init -no_splash -exit scripts/hold_buffers.tcl > $(HOLD_BUFFER_LOG) 2>&1 || status=1; \
+	grep -q '^hold_buffers: ' $(HOLD_BUFFER_LOG) || { tail -5 $(HOLD_BUFFER_LOG); status=1; }; \
+	sed -n '/^master /,/^hold_buffers: /p;/^hold_buffers: /p' $(HOLD_BUFFER_LOG) | uniq; \
+	grep -q '^hold_buffers: .*: PASS$$' $(HOLD_BUFFER_LOG) || status=1; test $$status = 0
 
 # Bench cases on the RTL from random start states (seeds SEED_SWEEP_SEEDS of every case), as gate-level simulation
 # starts. Every run must pass.
