@@ -553,6 +553,53 @@ include eco/eco.mk
 include grade_1g/grade.mk
 include r13/r13.mk
 
+# HOLD STUDY
+# Hold buffers, hold margin and axi_clk branch of a finished layout (HOLD_STUDY_LAYOUT, the grade's unless given)
+# against a sign-off run of it (HOLD_STUDY_SIGNOFF). scripts/hold_study.tcl runs four sessions through the stock flow:
+# the post-route session of flow/eco.tcl on 6_final.odb, the same with the fast corner alone, the ECO's repair
+# replayed on 5_route.odb up to its rerouting, and power at the typical corner with the activity of HOLD_STUDY_VCD.
+# scripts/hold_study.py joins them with the sign-off figures, the forwarded clock's offsets and the kit's Liberty.
+# The forwarded clock script fails above its 30 ps limit, and the study reports the offset either way.
+# HOLD_STUDY_SESSIONS may name fewer sessions to redo.
+HOLD_STUDY_LAYOUT      ?= $(G1G_LAYOUT)
+HOLD_STUDY_SIGNOFF     ?= $(G1G_SIGNOFF_DIR)
+HOLD_STUDY_CONFIG      ?= grade_1g/config.mk
+HOLD_STUDY_CONSTRAINTS ?= $(G1G_SRC)/constraints
+HOLD_STUDY_VCD         ?= $(G1G_BUILD)/checks/power/workload.vcd
+HOLD_STUDY_DIR         ?= $(BUILD)/hold_study
+HOLD_STUDY_SESSIONS    ?= routed fast eco power
+HOLD_STUDY_RESULTS      = $(HOLD_STUDY_LAYOUT)/results/asap7/$(TOP)/base
+HOLD_STUDY_ECO_SPEF     = $(HOLD_STUDY_LAYOUT)/objects/asap7/$(TOP)/base/5_4_eco_before.spef
+
+.PHONY: hold-study
+hold-study: $(KIT_LIBERTY)
+	@for file in $(HOLD_STUDY_RESULTS)/6_final.odb $(HOLD_STUDY_RESULTS)/6_final.def $(HOLD_STUDY_RESULTS)/6_final.spef \
+	    $(HOLD_STUDY_RESULTS)/5_route.odb $(HOLD_STUDY_ECO_SPEF) $(HOLD_STUDY_VCD) $(HOLD_STUDY_SIGNOFF)/report.json; do \
+	    test -f $$file || { echo "hold-study: no $$file"; exit 1; }; done
+	@mkdir -p $(HOLD_STUDY_DIR)/forwarded
+	@for session in $(HOLD_STUDY_SESSIONS); do \
+	    echo "hold-study: $$session session"; \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(HOLD_STUDY_CONFIG) \
+	        WORK_HOME=$(abspath $(HOLD_STUDY_DIR))/work RESULTS_DIR=$(abspath $(HOLD_STUDY_RESULTS)) \
+	        LAYOUT_CONSTRAINTS=$(abspath $(HOLD_STUDY_CONSTRAINTS)) $(LAYOUT_TOOL_SETTINGS) NUM_CORES=4 run \
+	        RUN_SCRIPT=$(abspath scripts/hold_study.tcl) RUN_LOG_NAME_STEM=hold_study_$$session \
+	        HOLD_STUDY_SESSION=$$session HOLD_STUDY_DIR=$(abspath $(HOLD_STUDY_DIR)) \
+	        HOLD_STUDY_ECO_SPEF=$(abspath $(HOLD_STUDY_ECO_SPEF)) HOLD_STUDY_VCD=$(abspath $(HOLD_STUDY_VCD)) \
+	        POWER_SCOPE=power_tb/bench/dut ACTIVITY_READER=$(abspath tools/read_activity.tcl) \
+	        > $(HOLD_STUDY_DIR)/$$session.log 2>&1 || { tail -20 $(HOLD_STUDY_DIR)/$$session.log; exit 1; }; \
+	    grep '^hold_study: ' $(HOLD_STUDY_DIR)/$$session.log || exit 1; \
+	done
+	@for corner in SS FF; do \
+	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) FORWARD_DEF=$(HOLD_STUDY_RESULTS)/6_final.def \
+	    FORWARD_SPEF=$(HOLD_STUDY_RESULTS)/6_final.spef FORWARD_SDC=$(HOLD_STUDY_CONSTRAINTS)/func.sdc FORWARD_CORNER=$$corner \
+	    FORWARD_REPORT=$(HOLD_STUDY_DIR)/forwarded/axi_clk_out_$$corner.txt \
+	        openroad -no_init -no_splash -exit scripts/forwarded_clock.tcl > $(HOLD_STUDY_DIR)/forwarded/$$corner.log 2>&1; \
+	    grep '^forwarded_clock:' $(HOLD_STUDY_DIR)/forwarded/$$corner.log || { tail -5 $(HOLD_STUDY_DIR)/forwarded/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/hold_study.py --study $(HOLD_STUDY_DIR) --signoff $(HOLD_STUDY_SIGNOFF) --layout $(HOLD_STUDY_LAYOUT) \
+	    --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(HOLD_STUDY_DIR)/hold_study.txt
+	cat $(HOLD_STUDY_DIR)/hold_study.txt
+
 # GRID STUDY
 # flow/pdn.tcl draws the grid again on a finished layout (release 1.1 unless GRID_START_DEF names another) with the
 # settings of the make include GRID_SETTINGS, read ahead of flow/config.mk as a grade's configuration reads it. The
