@@ -775,3 +775,13 @@ Runs
      - 0
      - 8,540
      - r12_grade_signoff.rst
+   * - H1
+     - commit ed9b001, ``make hold-study`` on layout L6 with run S22's sign-off folder (6 minutes, four threads)
+     - hold study, no new layout: derived hold margin 11.76 ps (set as 12), 11,327 hold buffers (888.0 um2)
+     -
+     -
+     - +20.0 ps (post-route session, FF)
+     -
+     -
+     - 9,273 (L6)
+     - r13_hold_study.rst
