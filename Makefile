@@ -423,7 +423,7 @@ scan-en-check: $(KIT_LIBERTY) $(SCAN_EN_SDC)
 	    grep -q "^scan_en_check: $$corner .*: PASS" $(SCAN_EN_DIR)/$$corner.log || status=1; \
 	done; test $$status = 0
 
-# Cells that the hold repair inserted (instances hold<N>) in HOLD_BUFFER_DEF, by master. More area than
+# Cells that the hold repair inserted (instances hold<N>) and the kit's hold cells in HOLD_BUFFER_DEF, by master. More area than
 # HOLD_BUFFER_AREA_LIMIT um2 fails, and so does a DEF that can't be read or holds no cells.
 HOLD_BUFFER_DEF        ?= $(RESULTS)/6_final.def
 HOLD_BUFFER_AREA_LIMIT ?= 400

@@ -8,8 +8,13 @@ include $(R13_DIR)/../grade_1g/config.mk
 # The scan chains are ordered leaf by leaf once the tree is built, before the grade's steps after the tree.
 export POST_CTS_TCL = $(R13_DIR)/cts_post.tcl
 
+# At the 12 ps hold margin one LVT buffer behind the axi_clk divider gives axi_clk_out 15.8 ps of hold in shift at FF
+# (run H1, as run S17 read 15.9 ps on L5). The SLVT buffer that release 1.2 added for its 20 ps margin goes.
+export AXI_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L
+
 # TIMING REPAIR
-# The hold margin is derived in the flow note (section Hold margin of release 1.3).
+# The hold margin is derived in the flow note (section Hold margin of release 1.3): 11.76 ps on layout L6 against
+# run S22, rounded up.
 export HOLD_SLACK_MARGIN = 12
 
 # The hold repair after the tree and after global routing may use the kit's hold buffers (r13/hold_cells.tcl).

@@ -21,13 +21,14 @@ if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
 }
 
 # HOLD BUFFERS
-# The hold repair names every cell that it inserts hold<N>, whichever buffer or delay cell it chose.
+# The hold repair names every cell that it inserts hold<N>, whichever buffer or delay cell it chose. It also resizes
+# port buffers to the kit's hold cells (HB1 to HB4), which count too.
 set dbu [$block getDbUnitsPerMicron]
 set count [dict create]
 set area [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
     set master [$inst getMaster]
+    if {![regexp {^hold[0-9]+$} [$inst getName]] && ![string match HB* [$master getName]]} continue
     dict incr count [$master getName]
     dict set area [$master getName] [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
