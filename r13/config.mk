@@ -4,6 +4,10 @@
 R13_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(R13_DIR)/../grade_1g/config.mk
 
+# PLACEMENT
+# Spare cells go in after global placement, ahead of the released scan stitch (r13/spares.tcl).
+export POST_GLOBAL_PLACE_TCL = $(R13_DIR)/global_place_post.tcl
+
 # CLOCK TREES
 # The scan chains are ordered leaf by leaf once the tree is built, before the grade's steps after the tree.
 export POST_CTS_TCL = $(R13_DIR)/cts_post.tcl
