@@ -80,3 +80,5 @@ signoff-1.3: release-1.1-check release-1.2-check r13-picture
 # make signoff signs off the current release
 .PHONY: signoff
 signoff: signoff-1.3
+
+include r13/spares.mk
