@@ -1498,6 +1498,170 @@ committed abstract against release 1.1's with the comparison's bad copies, and t
 digest. ``make signoff`` builds the grade to GDS, runs its checks, views and the sign-off command with
 ``signoff/harwich_dss_1g.toml``; ``make signoff-1.1`` and ``make signoff-1.0`` sign off the released layouts.
 
+Release 1.3: the grade recovered
+--------------------------------
+
+Release 1.3 is the grade's next full layout: release 1.2's RTL, bench, constraints and synthesized netlist, with
+less area and power and spare cells in its base layers for a later metal-only change. ``r13/r13.mk`` runs the base
+rules with ``R13_VARS``, which are the grade's ``G1G_VARS`` with this release's build folder, flow settings
+(``r13/config.mk``, which includes ``grade_1g/config.mk``) and sign-off configuration
+(``signoff/harwich_dss_1g-1.3.toml``). Synthesis is shared with release 1.2, whose netlist has the same inputs.
+``make release-1.2-check`` holds the rebuilt grade to layout L6's final DEF digest, and the release's own files are
+hooks that source the grade's and the released ones.
+
+Hold margin of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Layout L6 carries 11,327 hold buffers (888.0 um2), three quarters of them on scan hops, because the flow's repairs
+aimed at a 20 ps hold margin that was never derived. The repairs of release 1.3 aim at 12 ps
+(``HOLD_SLACK_MARGIN``), derived on L6 against its sign-off (``make hold-study``, run H1 against run S22,
+``runs/r13_hold_study.rst``). The post-route session, built as ``flow/eco.tcl`` builds it, is compared with sign-off
+at FF endpoint by endpoint, over the endpoints whose sign-off slack lies within 20 ps of the candidate margin, for each
+pair of launch and capture clock in both modes. The candidate started at 20 ps and settled at 11.76 ps in two rounds.
+
+.. list-table:: Optimism of the post-route session against sign-off at FF, window -8.2 to 31.8 ps (run H1 on L6)
+   :header-rows: 1
+
+   * - Mode
+     - Launch > capture
+     - Endpoints
+     - Worst (ps)
+     - Mean (ps)
+     - axi_clk multi-corner, excluded (worst / mean, ps)
+   * - func, shift
+     - core_clk > core_clk
+     - 8,941
+     - +3.35
+     - +0.43
+     -
+   * - func, shift
+     - tx0_clk > tx0_clk, tx1_clk > tx1_clk
+     - 568, 607
+     - +1.50, +1.23
+     - +0.39, +0.34
+     -
+   * - func, shift
+     - ref_clk > ref_clk
+     - 136
+     - +1.09
+     - +0.29
+     -
+   * - func, shift
+     - axi_clk > axi_clk, one corner
+     - 115
+     - +1.64
+     - +0.39
+     - +1.64 / +0.39
+   * - func, shift
+     - axi_clk > core_clk, one corner
+     - 7
+     - +0.79
+     - +0.39
+     - +0.79 / +0.39
+   * - func, shift
+     - core_clk > axi_clk
+     - 56
+     - +1.23
+     - +0.41
+     -
+   * - func; shift
+     - input port > core_clk
+     - 69
+     - +3.43; +3.52
+     - +0.64; +0.74
+     -
+   * - shift
+     - input port > axi_clk
+     - 62
+     - +2.23
+     - -0.28
+     -
+   * - func, shift
+     - tx0_clk, tx1_clk > core_clk
+     - 6, 2
+     - +1.67, +1.54
+     - +1.23, +1.39
+     -
+   * - func
+     - input port > tx1_clk, input port > ref_clk
+     - 1, 1
+     - +3.71, +0.58
+     - +3.71, +0.58
+     -
+
+Paths launched on axi_clk are read in a session with the fast corner alone, as sign-off reads them. A divided clock
+can take the slow corner's latency up to its divider in a session with several corners, but on L6 the 343
+axi_clk-launched endpoints read the same in both sessions to 0.001 ps, so the excluded column equals the one used.
+
+.. list-table:: Hold margin of release 1.3
+   :header-rows: 1
+
+   * - Term
+     - ps
+   * - worst optimism of the post-route session at FF (func, input port > tx1_clk)
+     - 3.71
+   * - parasitics that change after the repair (the worst loss when L6's ECO rerouted its nets)
+     - 2.05
+   * - flat chip timing, where hold inside a block reads 4 to 6 ps worse than the block alone
+     - 6.00
+   * - margin
+     - 11.76, set as 12
+
+The same margin serves the repairs after the tree, after global routing and after detailed routing. The sign-off
+goal on hold is +6 ps, the flat timing term, so an endpoint repaired to the margin keeps it after the other two terms.
+
+Scan order by clock-tree leaf
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A scan hop between flops under one leaf buffer sees almost no skew, while a hop between leaves sees the skew of both
+branches. ``r13/scan_leaf_order.tcl`` runs after the tree is built and before the repair: it groups each clock's scan
+flops by the cell that drives their clock pin, orders the leaves along a short path and the flops of a leaf likewise,
+and cuts the string into that clock's chains of equal length, 9 on core_clk (the AXI domain included) and one each on
+tx0_clk, tx1_clk and ref_clk. It rewires the SI pins and the scan outputs and writes the chain file again. The chains
+then cross leaves 293 times against 2,809 as stitched by location, one fewer than the leaves of each clock, and at the
+20 ps margin the repair after the tree inserted 9,180 hold buffers against L6's 10,456.
+
+Hold cells
+~~~~~~~~~~
+
+The kit's hold buffers (HB1 to HB4) give more delay per area than ``BUFx2``, but the stock list of cells that may not
+be used bars them with every weak cell (``*xp*``). Freed for the whole flow they took the place of 2,663 port and
+repair buffers (trial XD). ``r13/hold_cells.tcl`` therefore splits the stock repair helper, after the tree and after
+global routing, into setup with them barred and hold with them free (``HOLD_CELLS``, the LVT cells). The hold repair
+also resizes some input port buffers to them, which the hold buffer check counts. The post-route ECO keeps
+``BUFx2``. The router reaches their pins with no violation, and DRC passes on the final layout.
+
+Spare cells
+~~~~~~~~~~~
+
+``r13/spares.tcl`` runs after global placement, ahead of the released scan stitch. It places 38 groups of 15 LVT
+cells (two ``INVx1``, an ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, an ``AOI21x1``, an
+``OAI21x1``, an ``XOR2x1``, a tie-high, a tie-low and an ``SDFHx1``), 570 cells and 57.1 um2 in all, about 1% of the
+standard cells. Each region of the clock sinks gets groups in proportion to its cells (queues 8, shaper 8, scheduler
+6, fetch 8, ungated core logic 2, axi 1, tx0 2, tx1 2, ref 1), spread over its densest cells and put on free rows 2 um
+clear of the east strip, the macro halos and the pin rows. Gate inputs and the flop's data input are tied to the
+group's tie cells, and outputs are open. The gates, ties and tie nets are ``dont_touch``, so the repairs leave them,
+while the flop is left free for the tree builder, which hangs it on its region's clock. The released stitch puts each
+spare flop in a chain of its clock, so the chains keep their balance (1,004 or 1,005 flops on core_clk, 496, 496 and
+140). ``make r13-spare-map`` writes the map of the groups from the final DEF and checks every spare's rows, keep-outs,
+ties, open outputs, scan enable, chain and clock.
+
+axi_clk branch
+~~~~~~~~~~~~~~
+
+The delay cells behind the axi_clk divider sit ahead of both ``axi_clk_out`` and the AXI registers, so they move the
+pin's shift hold and leave its offset from the register mean unchanged (28.8 ps at SS on L6, limit 30 ps). At the
+12 ps margin one LVT ``BUFx2`` is enough: it gives 15.8 ps of shift hold at FF by run H1's figures (run S17 read
+15.9 ps on L5 with that branch), 3.8 ps above the margin. The offset's 1.2 ps of room at SS does not depend on the
+branch, and that side, not hold, is the tight one of this port.
+
+Layout runs
+~~~~~~~~~~~
+
+Each idea was judged on a run to GDS from release 1.2's netlist, with the post-route ECO's report and, where it
+decided something, sign-off's slack and power (``runs/r13_layout.rst``). The placer's routability target stays at
+0.8: with the default target global routing ended its first pass with 19 tracks of overflow on 18 edges (run XR).
+
 Open items
 ----------
 

@@ -40,6 +40,10 @@ r13_check = echo "== $(2)"; if $(MAKE) --no-print-directory $(1); then echo "PAS
 
 .PHONY: r13-checks r13-checks-run r13-views r13-views-renew r13-picture signoff-1.3
 
+# Any base rule on this release's layout, such as make r13-check-views-compare or r13-check-model-joint-inputs
+r13-check-%:
+	$(MAKE) --no-print-directory $(R13_CHECK_VARS) $*
+
 r13-checks: r13-views
 	@$(MAKE) --no-print-directory r13-checks-run
 
