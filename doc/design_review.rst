@@ -485,6 +485,69 @@ below, and G6 was found while answering the second. Each row names what covers i
        limit 30 ps), and the core_clk to axi_clk paths take the skew in both modes.
      - trunk report and sign-off slack (runs L4, S17, XK, L6 and S22), ``make forwarded-clock``
 
+Release 1.3
+-----------
+
+Release 1.3 is the grade's next full layout with a derived hold margin, chains ordered by clock-tree leaf, the kit's
+hold cells and spare cells (Implementation flow note, section Release 1.3: the grade recovered). H1 to H4 were raised
+in the review of its plan, and R1 to R4 in the review of release 1.2 as it landed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - No.
+     - Case
+     - How it is handled
+     - Covered by
+   * - H1
+     - A margin taken as the worst optimism over every endpoint is set by axi_clk-launched paths, which read about
+       49 ps optimistic at FF in a session with several corners, and then asks three buffers on every SLVT scan hop.
+     - The optimism is taken by pair of launch and capture clock, only over the endpoints whose sign-off hold slack
+       lies within 20 ps of the candidate margin, and axi_clk-launched paths are read in a session with the fast
+       corner alone. On layout L6 those paths read the same in both sessions, and the margin settles at 11.76 ps.
+     - the derivation table in the flow note (section Hold margin of release 1.3), ``make hold-study`` (run H1)
+   * - H2
+     - A derived margin of about 8 ps leaves nothing for the chip's flat timing, where hold inside a block reads 4 to
+       6 ps worse.
+     - 6 ps for flat timing is part of the margin, and the configuration's goal on hold is +6 ps.
+     - the derivation in the flow note; sign-off hold at FF on the release's layout (goal ``hold_slack_ns`` at least
+       0.006)
+   * - H3
+     - Vt recovery spends the setup room that a metal-only fix through a spare gate needs, and base layers cannot be
+       swapped back in a metal-only change, for about 0.1 mW of leakage.
+     - No Vt recovery in this release. The repairs run as in release 1.2, with the hold cells freed for the hold repair
+       alone.
+     - none needed; the layout runs keep the repair's settings (``runs/r13_layout.rst``)
+   * - H4
+     - Halving L6's hold buffers leaves 8,856 um2, and 500 to 700 spares add 45 to 63 um2, over an area goal of
+       8,900 um2, while a count goal could be met by HB cells alone with no cut in hold delay.
+     - The hold goal is on hold-cell area (400 um2, count beside it), and the area goal is 8,950 um2 with the spares.
+     - ``make hold-buffers`` (fails on L6: 11,327 cells, 888.0 um2; L7: 1,530 cells, 116.8 um2) and the goals of
+       ``signoff/harwich_dss_1g-1.3.toml``
+   * - R1
+     - L6 carries 11,327 hold buffers from an underived 20 ps margin (runs L6, S22).
+     - The margin is derived (H1), chains are ordered by leaf, and the hold repair may use HB cells.
+     - runs H1, XB to XE, A and L7 (``runs/r13_layout.rst``); ``make hold-buffers`` in ``make signoff``
+   * - R2
+     - The east edge check's verdict in run S22 says nothing but pin shapes and vias lie within 0.1 um, while its
+       report allows 148 M4 stubs, and the check is 1,164 lines of DEF text parsing with two near-copies of the point
+       code.
+     - The check is now a short OpenROAD script that reads the DEF with the kit's LEFs as the other checks do, reports
+       every layer, the grid and the cells, and names the stubs it allows in its verdict. Release 1.1's DEF still
+       fails it.
+     - ``make g1g-east-edge``, ``make release-1.1-east-edge`` (650 shapes on 87 nets) and ``make east-edge-test``
+       (30 cases, in CI)
+   * - R3
+     - CI took 25.2 minutes (run CI3) against its aim of 20.
+     - CI runs the releases' steps side by side within the machine's cores, the longest first.
+     - the CI dry run on a clean clone of the release (README, section Release 1.3)
+   * - R4
+     - ``axi_clk_out`` lies 1.2 ps inside its 30 ps forwarded clock check at SS on L6.
+     - The branch delay sits ahead of both the pin and the AXI registers, so it moves the pin's shift hold and not its
+       offset from the register mean. At the 12 ps margin one LVT buffer is enough, and the offset's room is stated.
+     - run H1, ``make forwarded-clock`` and sign-off's shift hold on the release's layout
+
 Coverage notes
 --------------
 

@@ -14,7 +14,12 @@ R13_OVERRIDES = BUILD=$(R13_BUILD) SYNTH_DIR=$(G1G_BUILD)/synth FLOW_CONFIG=$(R1
                 FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/cts_post.tcl \
                 grade_1g/route_pre.tcl grade_1g/pdn.mk grade_1g/pdn_extra.tcl $(R13_FLOW_FILES)" SIGNOFF_CONFIG=$(R13_CONFIG)
 R13_VARS       = $(G1G_VARS) $(R13_OVERRIDES)
-R13_CHECK_VARS = $(G1G_CHECK_VARS) $(R13_OVERRIDES)
+R13_CHECK_VARS = $(G1G_CHECK_VARS) $(R13_OVERRIDES) COMPARE_PESSIMISM=$(R13_COMPARE_PESSIMISM)
+
+# The model comparison's tolerance follows the integration notes' derivation with the joint input term measured on
+# this release's layout by make r13-check-model-joint-inputs: 13.18 ps (fetch_rsp_data[108] hold at SS, layout L7),
+# 1.96 ps of load interpolation and 0.26 ps between the timers, rounded up.
+R13_COMPARE_PESSIMISM := 16
 
 # LAYOUT STAGES, by the base rules on release 1.2's synthesized netlist
 R13_STAGES := floorplan place cts route eco gds equiv early placed-timing scan-sim
@@ -26,10 +31,12 @@ $(addprefix r13-,$(R13_STAGES)): r13-%: g1g-synth
 # CHECKS, VIEWS AND SIGN-OFF OF RELEASE 1.3
 # The base's own checks run on this release's final layout with R13_CHECK_VARS. The grade's checks of the east strip
 # and the abstract run with G1G_BUILD pointed at this release's build, and the checks of release 1.2's netlist and
-# bench (input-to-output paths, random start states) run as they stand, since this release shares both.
+# bench (input-to-output paths, random start states) run as they stand, since this release shares both. The spare map
+# checks every spare cell.
 R13_OWN_CHECKS     := $(G1G_OWN_CHECKS) hold-buffers
 R13_GRADE_CHECKS   := g1g-east-edge g1g-lef-compare
 R13_SHARED_CHECKS  := g1g-port-paths grade-seed-sweep
+R13_RELEASE_CHECKS := r13-spare-map
 R13_OWN_RESULTS    := $(R13_BUILD)/checks/own_checks.txt
 R13_VIEW_LEF       := $(R13_BUILD)/views/$(TOP).lef
 R13_SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)_1g-1.3
@@ -51,7 +58,7 @@ r13-checks-run:
 	@mkdir -p $(dir $(R13_OWN_RESULTS))
 	@status=0; $(MAKE) --no-print-directory $(R13_CHECK_VARS) OWN_CHECKS="$(R13_OWN_CHECKS)" own-checks-run || status=1; \
 	$(foreach check,$(R13_GRADE_CHECKS),$(call r13_check,G1G_BUILD=$(R13_BUILD) $(check),$(check));) \
-	$(foreach check,$(R13_SHARED_CHECKS),$(call r13_check,$(check),$(check));) \
+	$(foreach check,$(R13_SHARED_CHECKS) $(R13_RELEASE_CHECKS),$(call r13_check,$(check),$(check));) \
 	cat $(R13_OWN_RESULTS); test $$status = 0
 
 r13-views: r13-gds
