@@ -814,6 +814,73 @@ in the strip outside the pins, reaching 0.016 um west of a pin's west end. This 
 nothing but the pins and vias inside them, which these pins cannot meet: a pin is 0.084 x 0.024 um and no via of the
 kit fits inside it (runs L1 to L6, S22). Release 1.1 fails the same check with M2 and M3 jogs within 0.031 um of the edge.
 
+Release 1.3 of the 1 GHz grade
+------------------------------
+
+Release 1.3 is the grade's next layout, with release 1.2's RTL, constraints and timing arcs, fewer hold cells and
+spare cells in its base layers. It is drop-in for releases 1.1 and 1.2: ``make g1g-lef-compare`` passes on its
+abstract with no difference (594 pins, 610 shapes, the same obstruction on each of the 15 layers), and sign-off's
+``frozen`` check holds its ports, pins, pin order and outline to release 1.1's final DEF. The committed views are in
+``r13/views``.
+
+Clocks of release 1.3
+~~~~~~~~~~~~~~~~~~~~~
+
+One LVT buffer behind the axi_clk divider, in place of release 1.2's two, runs the axi_clk branch later than the
+core_clk mean by that buffer's delay. ``axi_clk_out`` keeps its place against the axi_clk registers, from which the AXI
+budgets count, and its output hold in shift, where it is an output of core_clk, is +19.4 ps at FF (layout L7).
+
+Scan chains of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are ordered leaf by leaf once the clock tree is built, and each spare flop sits in a chain of its clock,
+so release 1.2's patterns do not apply. Patterns must be generated from ``build/r13/layout/scan_chains.tsv``, which
+gives each chain's order and polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 8
+     - core_clk (the AXI domain included)
+     - 1,004 or 1,005 flops
+   * - 9
+     - tx0_clk
+     - 496
+   * - 10
+     - tx1_clk
+     - 496
+   * - 11
+     - ref_clk
+     - 140
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry 38 groups of 15 LVT spare cells, 570 cells in all, for a later metal-only change. Each group
+lies in one region and clock domain and holds two ``INVx1``, an ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two
+``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, a tie-high, a tie-low and an ``SDFHx1``, named
+``spare_<group>_<cell>``. The gates' inputs are tied to the group's tie-low and their outputs are open. The flop is
+clocked by a leaf of its region's clock and sits in a scan chain, with its data input tied low.
+
+A metal-only change may use:
+
+- any spare gate of a group, by moving its inputs from the tie cell to the signals it needs and joining its output
+  to the loads, in the region whose logic it changes, since a group's place was chosen among that region's cells,
+- the group's flop as a new register of the region's clock, by moving its data input from the tie cell to the new
+  logic. Its clock, scan input, scan enable and output into the chain stay as they are, so scan keeps working and the
+  chain file keeps its order,
+- the tie-high and tie-low of the group, for the constant inputs of the spares it uses.
+
+It must keep every cell in place and leave the fill as it is, since ``[frozen]`` with ``base_layers`` and
+``placement`` is the check of a metal-only change, and it must keep the east strip clear as the routed layout does.
+The spares are kept from the repairs by ``dont_touch`` in the routed database, which the change must clear on the
+cells it uses. The map below gives each group's place.
+
+.. include:: spare_map.rst
+
 What rests on estimates
 -----------------------
 

@@ -23,3 +23,8 @@ r13-spare-check: r13-place
 # The release picture draws the spare groups in yellow. R13_PICTURE_HIGHLIGHT= leaves them out.
 R13_PICTURE_HIGHLIGHT ?= $(R13_SPARES)
 r13-picture: export PICTURE_HIGHLIGHT = $(R13_PICTURE_HIGHLIGHT)
+
+# The integration notes include the map of the release's final layout.
+.PHONY: r13-spare-map-renew
+r13-spare-map-renew: r13-spare-map
+	cp $(R13_SPARE_MAP) doc/spare_map.rst
