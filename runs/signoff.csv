@@ -44,3 +44,18 @@ harwich_dss_1g,setup_slack_ns,0.022336
 harwich_dss_1g,synth_cells,53617
 harwich_dss_1g,timed_endpoints,54255
 harwich_dss_1g,wire_length_um,449829
+harwich_dss_1g-1.3,bench_decision_cycles,3.909
+harwich_dss_1g-1.3,bench_tx_words_per_cycle,1
+harwich_dss_1g-1.3,cell_area_um2,8582.44
+harwich_dss_1g-1.3,core_area_um2,24984.7
+harwich_dss_1g-1.3,die_area_um2,25828
+harwich_dss_1g-1.3,excepted_endpoints,108460
+harwich_dss_1g-1.3,exceptions,38
+harwich_dss_1g-1.3,hold_slack_ns,0.011084
+harwich_dss_1g-1.3,max_delays_ns,22.56
+harwich_dss_1g-1.3,period_ns,1
+harwich_dss_1g-1.3,power_mw,103.45
+harwich_dss_1g-1.3,setup_slack_ns,0.03611
+harwich_dss_1g-1.3,synth_cells,53617
+harwich_dss_1g-1.3,timed_endpoints,54369
+harwich_dss_1g-1.3,wire_length_um,445110
