@@ -93,3 +93,4 @@ signoff-1.3: release-1.1-check release-1.2-check r13-picture
 signoff: signoff-1.3
 
 include r13/spares.mk
+include r13/metal.mk
