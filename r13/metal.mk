@@ -17,8 +17,11 @@ R13_METAL_ORFS     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: r13-metal-trial r13-metal-trial-layout
 
-# The release's own build is made first when it is the start.
-r13-metal-trial-layout: $(if $(filter $(R13_LAYOUT),$(R13_METAL_START)),r13-gds,g1g-synth)
+# The start is only read, and never built here: make r13-gds builds the release's own layout.
+r13-metal-trial-layout: g1g-synth
+	@for file in results/asap7/$(TOP)/base/6_final.odb results/asap7/$(TOP)/base/5_route.sdc final.def; do \
+	    test -f $(R13_METAL_START)/$$file || { echo "r13-metal-trial: no $$file in $(R13_METAL_START)"; exit 1; }; \
+	done
 	rm -rf $(R13_METAL_DIR)
 	mkdir -p $(R13_METAL_RESULTS)
 	cp $(R13_METAL_START)/results/asap7/$(TOP)/base/5_route.sdc $(R13_METAL_RESULTS)/
