@@ -862,8 +862,9 @@ Spare cells
 The base layers carry 38 groups of 15 LVT spare cells, 570 cells in all, for a later metal-only change. Each group
 lies in one region and clock domain and holds two ``INVx1``, an ``INVx2``, two ``BUFx2``, two ``NAND2x1``, two
 ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``XOR2x1``, a tie-high, a tie-low and an ``SDFHx1``, named
-``spare_<group>_<cell>``. The gates' inputs are tied to the group's tie-low and their outputs are open. The flop is
-clocked by a leaf of its region's clock and sits in a scan chain, with its data input tied low.
+``spare_<group>_<cell>``. The inputs of the NAND2 and OAI21 cells are tied to the group's tie-high, every other
+input to its tie-low, and the outputs are open. The flop is clocked by a leaf of its region's clock and sits in a scan
+chain, with its data input tied low.
 
 A metal-only change may use:
 
@@ -876,8 +877,11 @@ A metal-only change may use:
 
 It must keep every cell in place and leave the fill as it is, since ``[frozen]`` with ``base_layers`` and
 ``placement`` is the check of a metal-only change, and it must keep the east strip clear as the routed layout does.
-The spares are kept from the repairs by ``dont_touch`` in the routed database, which the change must clear on the
-cells it uses. The map below gives each group's place.
+The spares and the group's two tie nets are kept from the repairs by ``dont_touch`` in the routed database, which
+the change must clear on the cells it uses and on the tie nets it moves inputs off (the router refuses the change
+otherwise), and may set again on the tie nets afterwards. Each tie net serves the whole group, so every input moved off
+it reroutes that net. The trial metal-only change (``make r13-metal-trial``, ``runs/r13_metal_trial.rst``) shows the
+sequence on a copy of the routed layout. The map below gives each group's place.
 
 .. include:: spare_map.rst
 

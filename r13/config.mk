@@ -16,6 +16,9 @@ export POST_CTS_TCL = $(R13_DIR)/cts_post.tcl
 # (run H1, as run S17 read 15.9 ps on L5). The SLVT buffer that release 1.2 added for its 20 ps margin goes.
 export AXI_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L
 
+# Driver of axi_clk_out, whose pin must stay within 30 ps of the AXI registers' mean clock (r13/cts_post.tcl)
+export FORWARD_CLOCK_BUFFER = BUFx6f_ASAP7_75t_SL
+
 # TIMING REPAIR
 # The hold margin is derived in the flow note (section Hold margin of release 1.3): 11.76 ps on layout L6 against
 # run S22, rounded up.

@@ -8,7 +8,8 @@ R13_CONFIG  := signoff/$(TOP)_1g-1.3.toml
 R13_LAYOUT  := $(R13_BUILD)/layout
 R13_RESULTS := $(R13_LAYOUT)/results/asap7/$(TOP)/base
 R13_FLOW_CONFIG ?= r13/config.mk
-R13_FLOW_FILES  := $(sort $(wildcard r13/*.mk r13/*.tcl))
+# The flow settings and hooks, whose content the layout stages' stamps hold; the metal-only trial is not one of them.
+R13_FLOW_FILES  := r13/config.mk $(sort $(filter-out r13/metal_trial.tcl,$(wildcard r13/*.tcl)))
 
 R13_OVERRIDES = BUILD=$(R13_BUILD) SYNTH_DIR=$(G1G_BUILD)/synth FLOW_CONFIG=$(R13_FLOW_CONFIG) \
                 FLOW_CONFIG_FILES="flow/config.mk grade_1g/config.mk grade_1g/floorplan_pre.tcl grade_1g/cts_post.tcl \
