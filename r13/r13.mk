@@ -18,8 +18,8 @@ R13_VARS       = $(G1G_VARS) $(R13_OVERRIDES)
 R13_CHECK_VARS = $(G1G_CHECK_VARS) $(R13_OVERRIDES) COMPARE_PESSIMISM=$(R13_COMPARE_PESSIMISM)
 
 # The model comparison's tolerance follows the integration notes' derivation with the joint input term measured on
-# this release's layout by make r13-check-model-joint-inputs: 13.18 ps (fetch_rsp_data[108] hold at SS, layout L7),
-# 1.96 ps of load interpolation and 0.26 ps between the timers, rounded up.
+# this release's layout by make r13-check-model-joint-inputs: 12.79 ps (fetch_rsp_data[108] hold at SS, layout L8;
+# 13.18 ps on L7), 1.96 ps of load interpolation and 0.26 ps between the timers, rounded up.
 R13_COMPARE_PESSIMISM := 16
 
 # LAYOUT STAGES, by the base rules on release 1.2's synthesized netlist

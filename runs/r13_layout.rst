@@ -1,10 +1,11 @@
 Release 1.3: layout runs (X runs and L7)
 ========================================
 
-Every run starts from release 1.2's synthesized netlist and runs the release's stages to GDS (``make r13-gds``) on
-four threads, 5 to 9 minutes with other runs beside it. X runs used ``R13_BUILD`` folders of their own under
-``/var/cache`` with the settings named in the table given on make's command line or by a hook of the trial, and L7 is
-the repository at commit 3d1ee59 (its layout folder is ``build/r13``). Hold cells are counted as ``make
+Every run starts from release 1.2's synthesized netlist and runs the release's stages to GDS (``make r13-gds``), 5
+to 9 minutes with other runs beside it. X runs used ``R13_BUILD`` folders of their own under ``/var/cache`` with the
+settings named in the table given on make's command line or by a hook of the trial, on four threads. L7 is the
+repository at commit 3d1ee59 on four threads, and L8, the release's layout, is commit 46d7d88 on the flow's eight
+threads, as ``make signoff`` builds it (layout folder ``build/r13``, final DEF sha256 6b156c31...). Hold cells are counted as ``make
 hold-buffers`` counts them: the repair's ``hold<N>`` cells and every HB cell. Flow figures are from the post-route
 ECO's report (``5_4_eco.rpt``); sign-off figures are from ``signoff run ... --only`` on the same final DEF.
 
@@ -82,6 +83,13 @@ ECO's report (``5_4_eco.rpt``); sign-off figures are from ``signoff run ... --on
      - +32.11, +12.07
      - +36.1, +11.1
      - 103.45
+   * - L8
+     - L7 with ``axi_clk_out``'s port buffer upsized to ``BUFx6f``, eight threads
+     - 1,565 (119.8)
+     -
+     - +23.06, +12.07
+     - +33.5, +11.8
+     - 103.42
 
 Hold margin
 -----------
@@ -138,4 +146,38 @@ the worst scan hops at FF start at a spare flop (+11.9 ps, sign-off). Sign-off (
 setup +36.1 ps at SS, hold +11.1 ps at FF (shift, ``axi_arvalid`` to ``u_axi.ar_held_q``), ``axi_clk_out`` +19.4 ps
 of output hold in shift at FF, cell area 8,582.4 um2 and power 103.45 mW.
 
-Not run on these trials: DRC, LVS, the drop and the own checks, which run on the release's final layout.
+Forwarded clock
+---------------
+
+On L7 ``make forwarded-clock`` put ``axi_clk_out`` 29.8 ps after the AXI registers' mean at SS, 0.2 ps inside the
+30 ps limit. The pin takes its clock from an axi_clk leaf through its port buffer, a ``BUFx3`` driving the pin's 10 fF
+from the north edge. ``r13/cts_post.tcl`` upsizes that buffer to ``BUFx6f`` (``FORWARD_CLOCK_BUFFER``) after the tree
+and ahead of the repair, and keeps it from the repair. On L8 the pin lies 22.9 ps after the mean at SS and 17.1 ps at
+FF, and its output hold in shift is +16.6 ps at FF in sign-off, 4.6 ps above the margin.
+
+.. list-table:: axi_clk_out on L7 and L8
+   :header-rows: 1
+
+   * - Layout
+     - Port buffer
+     - Offset from the AXI registers' mean, SS / FF (ps)
+     - Shift hold at FF, sign-off (ps)
+   * - L6 (release 1.2)
+     - ``BUFx3``, two delay buffers
+     - 28.8 / 19.4
+     - +24.2
+   * - L7
+     - ``BUFx3``, one delay buffer
+     - 29.8 / 20.0
+     - +19.4
+   * - L8
+     - ``BUFx6f``, one delay buffer
+     - 22.9 / 17.1
+     - +16.6
+
+Global routing of L8 ended its first pass with no overflow. After the repair one edge was one track over, which the
+last incremental routing cleared, so detailed routing started with none and ended with no violation. The ECO
+inserted 72 hold buffers.
+
+Not run on the trials: DRC, LVS, the drop and the own checks, which run on the release's layout (run S25 on L7 and
+``make signoff`` on L8).
