@@ -545,8 +545,10 @@ in the review of its plan, and R1 to R4 in the review of release 1.2 as it lande
    * - R4
      - ``axi_clk_out`` lies 1.2 ps inside its 30 ps forwarded clock check at SS on L6.
      - The branch delay sits ahead of both the pin and the AXI registers, so it moves the pin's shift hold and not its
-       offset from the register mean. At the 12 ps margin one LVT buffer is enough, and the offset's room is stated.
-     - run H1, ``make forwarded-clock`` and sign-off's shift hold on the release's layout
+       offset from the register mean. At the 12 ps margin one LVT buffer is enough. The offset follows the pin's own
+       port buffer, which is upsized after the tree.
+     - run H1; ``make forwarded-clock`` on L7 (29.8 ps at SS behind a ``BUFx3``) and L8 (22.9 ps with the port
+       buffer upsized to ``BUFx6f``), sign-off's shift hold of the pin on L8 (+16.6 ps at FF)
 
 Coverage notes
 --------------

@@ -1652,8 +1652,11 @@ axi_clk branch
 The delay cells behind the axi_clk divider sit ahead of both ``axi_clk_out`` and the AXI registers, so they move the
 pin's shift hold and leave its offset from the register mean unchanged (28.8 ps at SS on L6, limit 30 ps). At the
 12 ps margin one LVT ``BUFx2`` is enough: it gives 15.8 ps of shift hold at FF by run H1's figures (run S17 read
-15.9 ps on L5 with that branch), 3.8 ps above the margin. The offset's 1.2 ps of room at SS does not depend on the
-branch, and that side, not hold, is the tight one of this port.
+15.9 ps on L5 with that branch), 3.8 ps above the margin. The offset does not depend on the branch, and on layout L7
+it reached 29.8 ps at SS, 0.2 ps inside the limit, behind the port's ``BUFx3``. The pin takes its clock from an
+axi_clk leaf through that buffer, so ``r13/cts_post.tcl`` upsizes it to ``BUFx6f`` after the tree and keeps it from
+the repair (``FORWARD_CLOCK_BUFFER``). On layout L8 the pin lies 22.9 ps after the mean at SS (7.1 ps of room) and
+17.1 ps at FF, and its shift hold at FF is +16.6 ps in sign-off, 4.6 ps above the margin.
 
 Layout runs
 ~~~~~~~~~~~

@@ -827,8 +827,9 @@ Clocks of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~
 
 One LVT buffer behind the axi_clk divider, in place of release 1.2's two, runs the axi_clk branch later than the
-core_clk mean by that buffer's delay. ``axi_clk_out`` keeps its place against the axi_clk registers, from which the AXI
-budgets count, and its output hold in shift, where it is an output of core_clk, is +19.4 ps at FF (layout L7).
+core_clk mean by that buffer's delay. The pin's port buffer is a ``BUFx6f``, which puts ``axi_clk_out`` 22.9 ps (SS) and 17.1 ps
+(FF) after the mean clock of the AXI registers, from which the AXI budgets count, within the 30 ps of section Clocks.
+Its output hold in shift, where it is an output of core_clk, is +16.6 ps at FF (layout L8).
 
 Scan chains of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
