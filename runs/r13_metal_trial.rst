@@ -204,8 +204,37 @@ Nothing in the spare design stopped the change, but two things must be known to 
   is. Each tie net serves the whole group (the tie-high 7 inputs, the tie-low 15), so every input moved off it makes
   the tie net a changed net. Here both were routed again with no trouble.
 
-The section on spare cells in the integration notes (``doc/integration.rst``) says that the gates' inputs are tied
-to the tie-low and that the flag is cleared on the cells used. Both statements need the corrections above.
+The integration notes' section on spare cells now gives both, with the sequence of this trial.
+
+Run M2 on the release's layout L8
+---------------------------------
+
+Run M2 is ``make r13-metal-trial`` at commit 42b4f37 on layout L8 (final DEF sha256 6b156c31...), the release's
+layout, on four threads. It chose net ``_043415_`` in group queues_0 (``_086537_/Y`` to ``_095473_/A1``, setup
+205.3 ps at SS and hold 53.6 ps at FF before, 170.1 ps and 67.6 ps after), used the same NAND2 and inverter, and
+rerouted five nets (the net, the two new ones and both tie nets) with no router violation and no other net moved.
+Sign-off on the copy, each run with its own ``--out``:
+
+.. list-table:: Sign-off of the trial copy of L8 (run M2)
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Time
+   * - ``frozen`` (base_layers, placement)
+     - PASS, 2 of 2; no cell added, removed, resized or moved; 5 nets rerouted
+     - 106 s
+   * - ``drc``
+     - PASS, 3 of 3
+     - 712 s
+   * - ``lvs``
+     - PASS, 7 of 7
+     - 119 s
+   * - ``equiv``
+     - PASS, 6 of 6
+     - 48 s
+
+The trial's final DEF has sha256 0731d225... The spare design of L8 serves a metal-only change as L7's did.
 
 Not tried or not checked
 ------------------------
@@ -220,4 +249,4 @@ Not tried or not checked
 - The net was timed in functional mode only, on the router's extraction. Sign-off's timing was not run on the copy.
 - The router moved no other net here. A change in a busier place may move neighbours' wires, which nets_rerouted
   would count.
-- M1 started from L7. The release's final layout should be tried again with ``make r13-metal-trial`` once it is built.
+- M1 started from L7, and M2 repeats it on the release's layout L8.
