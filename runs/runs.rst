@@ -785,3 +785,143 @@ Runs
      -
      - 9,273 (L6)
      - r13_hold_study.rst
+   * - XB
+     - release 1.2 netlist, release 1.3 flow at commit 1594acf with a 12 ps hold margin, four threads
+     - GDS; sign-off --only timing
+     - +31.9 ps (sign-off, SS)
+     - 0
+     - +11.5 ps (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 4,817 hold cells (409.3 um2)
+     - r13_layout.rst
+   * - XD
+     - as XB, HB1 to HB4 freed for the whole flow
+     - GDS
+     - +23.98 ps (ECO, SS)
+     - 0
+     - +12.04 ps (ECO, FF)
+     - 0
+     - 0 (router)
+     - 5,905 HB and hold cells (382.5 um2)
+     - r13_layout.rst
+   * - XE
+     - as XB, HB cells for the hold repair alone
+     - GDS
+     - +29.95 ps (ECO, SS)
+     - 0
+     - +12.07 ps (ECO, FF)
+     - 0 (1 edge cleared)
+     - 0 (router)
+     - 3,684 hold cells (248.0 um2)
+     - r13_layout.rst
+   * - A
+     - commit 38efc1e: XE with chains ordered by clock-tree leaf
+     - GDS; sign-off --only slack, clocks, placement, power
+     - +34.0 ps (sign-off, SS)
+     - 0
+     - +9.7 ps (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 1,673 hold cells (124.9 um2); 103.38 mW
+     - r13_layout.rst
+   * - XR
+     - as A, the placer's default routability target
+     - GDS
+     - +28.56 ps (ECO, SS)
+     - 0
+     - +12.38 ps (ECO, FF)
+     - 19 tracks, 21 after repair
+     - 0 (router)
+     - 1,677 hold cells
+     - r13_layout.rst
+   * - XP1
+     - commit 7c8136b, tree without BUFx16f
+     - GDS; sign-off --only power
+     - +31.33 ps (ECO, SS)
+     - 0
+     - +12.21 ps (ECO, FF)
+     - 0
+     - 0 (router)
+     - 103.40 mW
+     - r13_layout.rst
+   * - XP2
+     - commit 7c8136b, tree slew aim eased by a tenth
+     - GDS; sign-off --only power
+     - +27.82 ps (ECO, SS)
+     - 0
+     - +12.08 ps (ECO, FF)
+     - 0
+     - 0 (router)
+     - 103.24 mW
+     - r13_layout.rst
+   * - L7
+     - commit 3d1ee59 with the spare cells, four threads
+     - GDS; sign-off --only slack, power, placement
+     - +36.1 ps (sign-off, SS)
+     - 0
+     - +11.1 ps (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 8,582 (1,530 hold cells, 116.8 um2)
+     - r13_layout.rst
+   * - S25
+     - layout L7, signoff run --only (every group but lock, design, coverage, mutants, gatesim, rebuilt) --record
+     - 23 passed, goals fail on power_mw 103.45 mW; figures recorded
+     - +36.1 ps (func, SS)
+     - 0
+     - +11.1 ps (FF)
+     - 0
+     - 0
+     - 8,582
+     - signoff_s25/
+   * - M1
+     - layout L7, ``make r13-metal-trial`` (two spares into one net, 5 nets rerouted)
+     - frozen, DRC, LVS and equiv pass on the copy
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - r13_metal_trial.rst
+   * - L8
+     - commit 46d7d88, axi_clk_out's port buffer upsized, eight threads (final DEF 6b156c31...)
+     - GDS; sign-off --only slack, power, placement, clocks
+     - +33.5 ps (sign-off, SS)
+     - 0
+     - +11.8 ps (sign-off, FF)
+     - 0 (1 edge cleared)
+     - 0 (router)
+     - 8,579 (1,565 hold cells, 119.8 um2); 103.42 mW
+     - r13_layout.rst
+   * - M2
+     - layout L8, ``make r13-metal-trial`` at commit 42b4f37
+     - frozen, DRC, LVS and equiv pass on the copy
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - r13_metal_trial.rst
+   * - S23
+     - commit 9e65c63, clean clone, ``make signoff-1.0 SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` (78 minutes)
+     - release 1.0: SIGNOFF PASS harwich_dss, 30 passed; 10 own scripts, read-back and model comparison pass
+     - +42.1 ps (func, SS)
+     - 0
+     - +11.0 ps (FF)
+     - 
+     - 0
+     - 8,540
+     - signoff_s23/
+   * - S24
+     - commit 3d1ee59, clean clone, ``make signoff-1.1 SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` (84 minutes)
+     - release 1.1: both digests; SIGNOFF PASS harwich_dss-1.1, 31 passed; 16 own scripts, read-back, model and port comparison pass
+     - +28.0 ps (func, SS)
+     - 0
+     - +10.8 ps (FF)
+     - 
+     - 0
+     - 8,612
+     - signoff_s24/
