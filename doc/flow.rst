@@ -1686,8 +1686,15 @@ Open items
   routes them clear. M3 jogs to the M4 pins of the channel outputs remain within 0.05 um of the edge in both; the
   chip keeps the spacing given in the integration notes. The 1 GHz grade keeps a 0.1 um strip clear of all but the
   pins and each pin's own M4 wire (section The 1 GHz grade).
-- The grade's layout holds 11,327 hold buffers, most of them on scan hops between fast flops, which the 20 ps hold
-  margin of the repair after the tree asks for (run L6).
+- Release 1.2's layout holds 11,327 hold buffers, most of them on scan hops, which the underived 20 ps hold margin of
+  the repair after the tree asks for (run L6). Release 1.3 has 1,565 hold cells at the derived 12 ps (layout L8).
+- Release 1.3's power at TT is 103.42 mW against its goal of 103.0 mW (layout L8). The hold cells drew too little
+  power for their recovery to reach it, and the rest of the standard cells' power is at the flops' clock pins and in
+  the clock tree (section Release 1.3: the grade recovered, and ``runs/r13_layout.rst``).
+- The hold cells replace ``BUFx2`` only in the repairs after the tree and after global routing. The post-route ECO
+  (``flow/eco.tcl``, released) keeps ``BUFx2``, 72 cells on L8.
+- Only one spare group and two cell types were wired by the trial metal-only change, and the spare flop was not
+  used (runs M1 and M2).
 - Release 1.2 repeats code: the one-line stage targets of ``grade_1g/grade.mk`` and its check loop, which has the
   shape of ``eco/eco.mk``'s, and the argument set of ``scripts/figure_change.py`` in ``scripts/model_arc_change.py``.
   They were left as signed off in run S22.
