@@ -280,12 +280,31 @@ eco-views-renew: eco-views
 	cp $(ECO_VIEW_LEF) $(foreach corner,$(VIEW_CORNERS),$(ECO_BUILD)/views/$(TOP)_$(corner).lib) eco/views/
 
 # CONTINUOUS INTEGRATION of release 1.1: the patched RTL and bench with the 1.1 configuration, and the four-state reset
-# runs and the crossing bench on the 1.1 netlist and RTL
-eco-ci: eco-synth
+# runs and the crossing bench on the 1.1 netlist and RTL. The steps are independent, and make ci runs them side by side.
+ECO_CI_STEPS := eco-ci-signoff eco-ci-xprop eco-ci-crossing eco-ci-sweep
+
+.PHONY: $(ECO_CI_STEPS)
+eco-ci: $(ECO_CI_STEPS)
+
+eco-ci-signoff: eco-src
+	$(ci_begin)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1.1 -j $(SIGNOFF_JOBS)
+	$(ci_end)
+
+eco-ci-xprop: eco-synth
+	$(ci_begin)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) xprop-skips
+	$(ci_end)
+
+eco-ci-crossing: eco-src
+	$(ci_begin)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) underrun-crossing
+	$(ci_end)
+
+eco-ci-sweep: eco-src
+	$(ci_begin)
 	$(MAKE) --no-print-directory $(ECO_CHECK_VARS) seed-sweep
+	$(ci_end)
 
 # The 1.1 abstract is release 1.0's: pins, outline and obstructions, all but the generator line.
 eco-lef-unchanged: eco-views
