@@ -104,20 +104,72 @@ g1g-port-paths: g1g-synth $(filter %_SS_nldm_220123.lib,$(KIT_LIBERTY))
 # the case sets, the bench at the wrong period and from random start states at 1.0 ns, the input-to-output check on
 # the synthesized netlist, the flow through placement with its floorplan check and the placed timing limit, the
 # equivalence of the placed netlist with the RTL, the early sign-off of the placed DEF, the committed abstract against
-# release 1.1's with the comparison's bad copies, and the east edge check's own cases
-g1g-ci: g1g-synth
+# release 1.1's with the comparison's bad copies, and the east edge check's own cases. make ci runs the steps side by
+# side, and release 1.3's (r13/ci.mk) with them.
+G1G_CI_STEPS := g1g-ci-signoff g1g-ci-place g1g-ci-early g1g-ci-benches g1g-ci-placed-timing g1g-ci-equiv \
+                g1g-ci-port-paths g1g-ci-cases g1g-ci-abstract
+
+# The patched copies and the synthesized netlist are made once, ahead of the steps, whose own makes take them as
+# they stand (-o): two makes that rewrite one content stamp at the same time can leave it broken. The same holds for
+# the placed DEF in the steps that read it.
+G1G_CI_BUILT  = -o $(ECO_SRC)/applied -o $(G1G_SRC)/applied -o g1g-src -o g1g-synth -o $(G1G_BUILD)/synth/$(TOP).v
+G1G_CI_PLACED = -o $(G1G_RESULTS)/3_place.def
+
+# The wrong-period run and the random-start sweep build the same bench, so the second build takes the first one's
+# objects from a compiler cache. The sweep runs when the wrong-period run has failed too, as do the checks that
+# share a step with a failed one.
+G1G_CI_BENCH_CACHE = OBJCACHE=ccache CCACHE_DIR=$(abspath $(G1G_BUILD))/bench_cache
+
+.PHONY: $(G1G_CI_STEPS)
+g1g-ci: $(G1G_CI_STEPS)
+
+g1g-ci-signoff: g1g-src
+	$(ci_begin)
 	signoff run $(G1G_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-1g -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory grade-bench-files
-	$(MAKE) --no-print-directory grade-cases-check
-	$(MAKE) --no-print-directory grade-bench-wrong-period
-	$(MAKE) --no-print-directory grade-seed-sweep
-	$(MAKE) --no-print-directory g1g-port-paths
-	$(MAKE) --no-print-directory g1g-placed-timing
-	$(MAKE) --no-print-directory g1g-equiv
-	$(MAKE) --no-print-directory g1g-early
-	$(MAKE) --no-print-directory g1g-lef-compare G1G_LEF=grade_1g/views/$(TOP).lef
-	$(MAKE) --no-print-directory g1g-lef-compare-bad
-	$(MAKE) --no-print-directory east-edge-test
+	$(ci_end)
+
+g1g-ci-cases: g1g-src
+	$(ci_begin)
+	$(MAKE) --no-print-directory -k $(G1G_CI_BUILT) grade-bench-files grade-cases-check
+	$(ci_end)
+
+g1g-ci-benches: g1g-src
+	$(ci_begin)
+	@status=0; \
+	$(G1G_CI_BENCH_CACHE) $(MAKE) --no-print-directory $(G1G_CI_BUILT) grade-bench-wrong-period || status=1; \
+	$(G1G_CI_BENCH_CACHE) $(MAKE) --no-print-directory $(G1G_CI_BUILT) grade-seed-sweep || status=1; \
+	test $$status = 0
+	$(ci_end)
+
+g1g-ci-port-paths: g1g-synth
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(G1G_CI_BUILT) g1g-port-paths
+	$(ci_end)
+
+g1g-ci-place: g1g-synth
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(G1G_VARS) $(G1G_CI_BUILT) place
+	$(ci_end)
+
+g1g-ci-placed-timing: g1g-ci-place
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(G1G_VARS) $(G1G_CI_PLACED) PLACED_SETUP_LIMIT=$(G1G_PLACED_SETUP_LIMIT) placed-timing
+	$(ci_end)
+
+g1g-ci-equiv: g1g-ci-place
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(G1G_VARS) $(G1G_CI_PLACED) equiv
+	$(ci_end)
+
+g1g-ci-early: g1g-ci-place
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(G1G_VARS) $(G1G_CI_PLACED) early
+	$(ci_end)
+
+g1g-ci-abstract:
+	$(ci_begin)
+	$(MAKE) --no-print-directory -k G1G_LEF=grade_1g/views/$(TOP).lef g1g-lef-compare g1g-lef-compare-bad east-edge-test
+	$(ci_end)
 
 # CHECKS, VIEWS AND SIGN-OFF OF THE GRADE
 # The base's own checks and views run on the grade's final layout with G1G_CHECK_VARS, and the grade's own checks
