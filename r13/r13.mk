@@ -95,3 +95,4 @@ signoff: signoff-1.3
 
 include r13/spares.mk
 include r13/metal.mk
+include r13/ci.mk
