@@ -486,17 +486,18 @@ idle-power:
 	$(call idle_power,$(CHECK_STAGE),$(CHECK_DIR)/power)
 
 # SIGN-OFF AND CONTINUOUS INTEGRATION
-# ci is the test command: the model's own tests; release 1.0's configuration read with the lock and design checks;
-# release 1.1's RTL and bench (eco-ci in eco/eco.mk): the sign-off command's lock, design, bench, coverage and
-# mutants, the four-state reset runs with each reset skipped, the underrun crossing bench and the random-start sweep;
-# and the 1 GHz grade (g1g-ci in grade_1g/grade.mk) through placement. Release 1.0's flow left CI with the grade,
-# because make signoff rebuilds it and holds its final DEF to its digest. make signoff builds both released layouts
-# and signs off the 1 GHz grade, release 1.2 (grade_1g/grade.mk); make signoff-1.1 (eco/eco.mk) and make signoff-1.0
-# sign off releases 1.1 and 1.0 with their own configurations.
+# ci is the test command. It runs four parts side by side: release 1.0 (ci-1.0: the model's own tests and the
+# configuration read with the lock and design checks); release 1.1's RTL and bench (eco-ci in eco/eco.mk: the sign-off
+# command's lock, design, bench, coverage and mutants, the four-state reset runs with each reset skipped, the underrun
+# crossing bench and the random-start sweep); the 1 GHz grade through placement (g1g-ci in grade_1g/grade.mk); and
+# release 1.3 through placement (r13-ci in r13/ci.mk). Release 1.0's flow left CI with the grade, because make signoff
+# rebuilds it and holds its final DEF to its digest. make signoff builds both released layouts and signs off the 1 GHz
+# grade, release 1.2 (grade_1g/grade.mk); make signoff-1.1 (eco/eco.mk) and make signoff-1.0 sign off releases 1.1
+# and 1.0 with their own configurations.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: ci model-test bench signoff signoff-1.0 own-checks own-checks-run
+.PHONY: ci ci-1.0 model-test bench signoff signoff-1.0 own-checks own-checks-run
 
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model
@@ -504,10 +505,53 @@ model-test:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
 
-ci: model-test
+ci-1.0: model-test
+	$(ci_begin)
 	signoff run signoff/$(TOP).toml --only lock,design --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory eco-ci
-	$(MAKE) --no-print-directory g1g-ci
+	$(ci_end)
+
+# The patched copies and both synthesized netlists are made first, the two syntheses side by side. The parts' steps
+# then run CI_JOBS at a time and take them as they stand (-o). The two sign-off runs with mutants are the longest, at
+# about ten minutes with four threads each, so they start first, with the placements and the longest bench runs
+# beside them at two threads each. That keeps the pinned threads at 12, but for a few steps that set their own: the
+# 1.1 random-start sweep runs four benches at a time, the placed timing four sessions and the early sign-off six in
+# its first minute. A step's whole output is printed when it ends. Every step runs even after one has failed, and ci
+# then fails, naming each step that failed or could not start. Each step notes its start and end in CI_DIR.
+CI_PREPARED = -o eco-src -o g1g-src -o eco-synth -o g1g-synth
+CI_FIRST    = g1g-ci-signoff eco-ci-signoff g1g-ci-place r13-ci-place g1g-ci-benches eco-ci-sweep g1g-ci-early \
+              r13-ci-early eco-ci-xprop
+CI_STEPS    = $(CI_FIRST) $(filter-out $(CI_FIRST),ci-1.0 $(ECO_CI_STEPS) $(G1G_CI_STEPS) $(R13_CI_STEPS))
+CI_DIR          ?= $(BUILD)/ci
+CI_JOBS         ?= 4
+CI_SIGNOFF_JOBS ?= 4
+CI_THREADS      ?= 2
+CI_SETTINGS      = SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) SYNTH_THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS) \
+                   EQUIV_THREADS=$(CI_THREADS) GRADE_BENCH_JOBS=$(CI_THREADS)
+
+ci_begin = @echo "== $@"; mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/$@.end && date +%s > $(CI_DIR)/$@.begin
+ci_end   = @date +%s > $(CI_DIR)/$@.end; \
+           echo "== $@ passed in $$(( $$(cat $(CI_DIR)/$@.end) - $$(cat $(CI_DIR)/$@.begin) )) s"
+
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
+	@status=0; date +%s > $(CI_DIR)/ci-prep.begin; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse SYNTH_THREADS=6 eco-synth g1g-synth \
+	    && date +%s > $(CI_DIR)/ci-prep.end || status=1; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=recurse $(CI_SETTINGS) $(CI_PREPARED) $(CI_STEPS) \
+	    || status=1; \
+	start=$$(cat $(CI_DIR)/start); failed=""; \
+	echo "ci steps: start and length in seconds"; \
+	for step in ci-prep $(CI_STEPS); do \
+	    if [ -f $(CI_DIR)/$$step.end ]; then \
+	        begin=$$(cat $(CI_DIR)/$$step.begin); end=$$(cat $(CI_DIR)/$$step.end); \
+	        printf '  %-22s %5d %5d  passed\n' $$step $$((begin - start)) $$((end - begin)); \
+	    elif [ -f $(CI_DIR)/$$step.begin ]; then \
+	        printf '  %-22s %5d     -  FAILED\n' $$step $$(($$(cat $(CI_DIR)/$$step.begin) - start)); failed="$$failed $$step"; \
+	    else printf '  %-22s     -     -  not started\n' $$step; failed="$$failed $$step"; fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	if [ -n "$$failed" ] || [ $$status != 0 ]; then echo "make ci FAILED:$${failed:- (see the errors above)}"; exit 1; fi; \
+	echo "make ci passed: ci-prep and all $(words $(CI_STEPS)) steps"
 
 # Every own script runs, and each one's result is written to own_checks.txt. make signoff-1.0 fails when one of them
 # or the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares
