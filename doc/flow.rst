@@ -1494,9 +1494,13 @@ CI
 bench at the wrong period and from random start states at 1.0 ns, the input-to-output check, the placement with its
 floorplan check and the placed timing limit, the equivalence of the placed netlist, the early sign-off, the
 committed abstract against release 1.1's with the comparison's bad copies, and the east edge check's own cases
-(``g1g-ci``). Release 1.0's flow left CI with it, since ``make signoff`` rebuilds release 1.0 and checks its
-digest. ``make signoff`` builds the grade to GDS, runs its checks, views and the sign-off command with
-``signoff/harwich_dss_1g.toml``; ``make signoff-1.1`` and ``make signoff-1.0`` sign off the released layouts.
+(``g1g-ci``), and the same flow checks for release 1.3 (``r13-ci``). Release 1.0's flow left CI with it, since
+``make signoff`` rebuilds release 1.0 and checks its digest. The steps of the four parts run four at a time after the
+source copies and both syntheses are built, the two sign-off runs with mutants first, since they take 10 to 11
+minutes each at four jobs and set the total. The floorplan check runs once, after placement, and the grade's second
+bench build takes its objects from a compiler cache. ``make signoff`` signs off release 1.3 after rebuilding the
+three released layouts with their digests; ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` sign
+off the released layouts.
 
 Release 1.3: the grade recovered
 --------------------------------
