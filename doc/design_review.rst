@@ -541,7 +541,8 @@ in the review of its plan, and R1 to R4 in the review of release 1.2 as it lande
    * - R3
      - CI took 25.2 minutes (run CI3) against its aim of 20.
      - CI runs the releases' steps side by side within the machine's cores, the longest first.
-     - the CI dry run on a clean clone of the release (README, section Release 1.3)
+     - the CI dry run on a clean clone of b2c42fd with an empty HOME, 10.2 minutes beside a sign-off run (run CI4,
+       20 steps, the longest 7.8 minutes)
    * - R4
      - ``axi_clk_out`` lies 1.2 ps inside its 30 ps forwarded clock check at SS on L6.
      - The branch delay sits ahead of both the pin and the AXI registers, so it moves the pin's shift hold and not its

@@ -925,3 +925,13 @@ Runs
      - 0
      - 8,612
      - signoff_s24/
+   * - CI4
+     - commit b2c42fd, clean clone, empty HOME, ``.ci/run`` beside run S26
+     - make ci passed: ci-prep and 20 steps, 614 s (the two sign-off runs with mutants 450 and 466 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
