@@ -523,12 +523,12 @@ in the review of its plan, and R1 to R4 in the review of release 1.2 as it lande
      - Halving L6's hold buffers leaves 8,856 um2, and 500 to 700 spares add 45 to 63 um2, over an area goal of
        8,900 um2, while a count goal could be met by HB cells alone with no cut in hold delay.
      - The hold goal is on hold-cell area (400 um2, count beside it), and the area goal is 8,950 um2 with the spares.
-     - ``make hold-buffers`` (fails on L6: 11,327 cells, 888.0 um2; L7: 1,530 cells, 116.8 um2) and the goals of
+     - ``make hold-buffers`` (fails on L6: 11,327 cells, 888.0 um2; passes on L8: 1,565 cells, 119.8 um2) and the goals of
        ``signoff/harwich_dss_1g-1.3.toml``
    * - R1
      - L6 carries 11,327 hold buffers from an underived 20 ps margin (runs L6, S22).
      - The margin is derived (H1), chains are ordered by leaf, and the hold repair may use HB cells.
-     - runs H1, XB to XE, A and L7 (``runs/r13_layout.rst``); ``make hold-buffers`` in ``make signoff``
+     - runs H1, XB to XE, A, L7 and L8 (``runs/r13_layout.rst``); ``make hold-buffers`` in ``make signoff`` (run S26)
    * - R2
      - The east edge check's verdict in run S22 says nothing but pin shapes and vias lie within 0.1 um, while its
        report allows 148 M4 stubs, and the check is 1,164 lines of DEF text parsing with two near-copies of the point
