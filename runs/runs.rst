@@ -935,3 +935,13 @@ Runs
      -
      -
      -
+   * - S26
+     - commit 42b4f37, clean clone, empty HOME, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` (66 minutes to the verdict)
+     - the three released digests; release 1.3 (L8): SIGNOFF FAIL harwich_dss_1g-1.3, 30 passed, goals fail on power_mw 103.42 mW (pending); 18 own scripts, read-back and model comparison pass
+     - +33.5 ps (func, SS)
+     - 0
+     - +11.8 ps (FF)
+     - 0
+     - 0
+     - 8,579 (60,216 cells; 1,565 hold cells, 119.8 um2)
+     - r13_signoff.rst, signoff_s26/
