@@ -13,7 +13,7 @@ together with the released layouts, each with its own configuration.
   to the same final DEF as layout L8 (sha256 6b156c31...), ran our 18 own scripts (all pass) and the views, and ended
   with ``SIGNOFF FAIL harwich_dss_1g-1.3 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels,
   faults``. The one failing item is the power goal, which stands in ``signoff/pending``; under ``--release`` an open
-  item fails the run. The read-back that follows in ``make signoff`` was cut off when the session's shell was
+  item fails the run. The read-back that follows in ``make signoff`` was cut off when the shell that ran it was
   restarted (the disk had filled and no command would start), so ``make r13-check-views-readback`` and ``make
   r13-check-views-compare`` ran again in the same clone: the views read back within 1.86 ps of the sign-off figures,
   and the largest model excess is 12.72 ps (``fetch_rsp_data[108]`` hold at SS) against the tolerance of 16 ps.
