@@ -1629,7 +1629,7 @@ Hold cells
 ~~~~~~~~~~
 
 The kit's hold buffers (HB1 to HB4) give more delay per area than ``BUFx2``, but the stock list of cells that may not
-be used bars them with every weak cell (``*xp*``). Freed for the whole flow they took the place of 2,663 port and
+be used bars them with every weak cell (``*xp*``). Freed for the whole flow they took the place of 2,667 port and
 repair buffers (trial XD). ``r13/hold_cells.tcl`` therefore splits the stock repair helper, after the tree and after
 global routing, into setup with them barred and hold with them free (``HOLD_CELLS``, the LVT cells). The hold repair
 also resizes some input port buffers to them, which the hold buffer check counts. The post-route ECO keeps
