@@ -19,7 +19,10 @@ together with the released layouts, each with its own configuration.
   and the largest model excess is 12.72 ps (``fetch_rsp_data[108]`` hold at SS) against the tolerance of 16 ps.
 - S23 (``make signoff-1.0``, clean clone of 9e65c63, 78 minutes) and S24 (``make signoff-1.1``, clean clone of
   3d1ee59, 84 minutes) signed off releases 1.0 and 1.1 with SIGNOFF PASS and every own script. S27 (``make
-  signoff-1.2``, clean clone of e1c9cfe) S27_RESULT
+  signoff-1.2``, clean clone of e1c9cfe) rebuilt releases 1.0 to 1.2 with their digests and ended with ``SIGNOFF PASS
+  harwich_dss_1g: 31 passed`` and all 16 own scripts. It was stopped with the shell at the sign-off command after 35
+  minutes and ran again in the same clone, 66 minutes to the verdict. The read-back and the model comparison pass, and ``make
+  signoff-1.2`` passed (80 minutes for the run in the same clone).
 
 The lines of S23 to S27 are in ``runs/signoff_s23/`` to ``runs/signoff_s27/``. The commits after each clean clone
 change no file that its target reads but documents and records, and for S23 and S24 also the files of release 1.3,

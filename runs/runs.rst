@@ -945,3 +945,13 @@ Runs
      - 0
      - 8,579 (60,216 cells; 1,565 hold cells, 119.8 um2)
      - r13_signoff.rst, signoff_s26/
+   * - S27
+     - commit e1c9cfe, clean clone, empty HOME, ``make signoff-1.2 SIGNOFF_ARGS=--release SIGNOFF_JOBS=4`` (35 minutes, stopped, then 66 minutes to the verdict in the same clone)
+     - release 1.2: the three digests; SIGNOFF PASS harwich_dss_1g, 31 passed; 16 own scripts, read-back and model comparison pass
+     - +30.5 ps (func, SS)
+     - 0
+     - +18.5 ps (FF)
+     - 0
+     - 0
+     - 9,273
+     - r13_signoff.rst, signoff_s27/
