@@ -1630,7 +1630,7 @@ Hold cells
 
 The kit's hold buffers (HB1 to HB4) give more delay per area than ``BUFx2``, but the stock list of cells that may not
 be used bars them with every weak cell (``*xp*``). Freed for the whole flow they took the place of 2,667 port and
-repair buffers (trial XD). ``r13/hold_cells.tcl`` therefore splits the stock repair helper, after the tree and after
+repair buffers (trial XD). ``r13/hold_cells.tcl`` therefore splits the stock repair step, after the tree and after
 global routing, into setup with them barred and hold with them free (``HOLD_CELLS``, the LVT cells). The hold repair
 also resizes some input port buffers to them, which the hold buffer check counts. The post-route ECO keeps
 ``BUFx2``. The router reaches their pins with no violation, and DRC passes on the final layout.
@@ -1699,6 +1699,11 @@ Open items
   (``flow/eco.tcl``, released) keeps ``BUFx2``, 72 cells on L8.
 - Only one spare group and two cell types were wired by the trial metal-only change, and the spare flop was not
   used (runs M1 and M2).
+- Release 1.3 repeats code: ``make signoff-1.3`` has the recipe shape of ``make signoff-1.2``, ``r13/ci.mk`` the
+  step shape of ``g1g-ci``, ``scripts/hold_study.tcl`` the scene set-up of ``flow/eco.tcl`` (it must time as that
+  session does), ``r13/scan_leaf_order.tcl`` the rewiring of ``flow/scan_stitch.tcl``, and ``r13/metal_trial.tcl``
+  the snapshot and wire removal of ``flow/eco.tcl`` and ``eco/eco_route.tcl``. The released scripts stay as they
+  are, since the released digests rest on them.
 - Release 1.2 repeats code: the one-line stage targets of ``grade_1g/grade.mk`` and its check loop, which has the
   shape of ``eco/eco.mk``'s, and the argument set of ``scripts/figure_change.py`` in ``scripts/model_arc_change.py``.
   They were left as signed off in run S22.

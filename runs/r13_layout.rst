@@ -103,7 +103,7 @@ Hold cells
 
 XD freed HB1 to HB4 by taking them out of the list of cells that may not be used. The hold repair took them, but so
 did the buffering of the input ports in the floorplan stage, which put ``HB2xp67`` behind 2,667 inputs and repair
-buffers. XE frees them only for the hold repair: ``r13/hold_cells.tcl`` replaces the stock repair helper after the
+buffers. XE frees them only for the hold repair: ``r13/hold_cells.tcl`` replaces the stock repair procedure after the
 tree and after global routing by a setup repair with the cells barred and a hold repair with them free. 75 HB cells
 remain outside the repair's own names, 73 of them input port buffers that the hold repair resized. The hold buffer
 check counts those too. Global routing of XE ended its first pass with one edge one track over on M4, which the
