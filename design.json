@@ -7,6 +7,7 @@
   "rtl/dss_clock_reset.sv",
   "rtl/dss_decision.sv",
   "rtl/dss_decision_ctrl.sv",
+  "rtl/dss_event_sync.sv",
   "rtl/dss_fetch.sv",
   "rtl/dss_frame_fifo.sv",
   "rtl/dss_free_list.sv",
@@ -30,8 +31,8 @@
   "rtl/dss_shaper_update.sv",
   "rtl/dss_sram_256x64.sv",
   "rtl/dss_sync.sv",
-  "rtl/dss_time_rx.sv",
   "rtl/dss_test_mux.sv",
+  "rtl/dss_time_rx.sv",
   "rtl/harwich_dss.sv"
  ],
  "inc": [],

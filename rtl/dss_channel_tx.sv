@@ -21,7 +21,8 @@ module dss_channel_tx (
   input  logic        time_valid,
 
   output logic [63:0] txd,
-  output logic [7:0]  txc
+  output logic [7:0]  txc,
+  output logic        underrun_toggle      // flips on each frame cut by a missing word
 );
 
   localparam logic [63:0] IDLE_WORD  = {8{8'h07}};
@@ -436,6 +437,24 @@ module dss_channel_tx (
     end
   end
 
+  // UNDERRUN
+  // A frame cut because its next word was missing, not by a reset. The toggle is cleared only by this channel's copy
+  // of the core reset, so a channel reset neither adds nor drops a count.
+  logic underrun;
+  logic underrun_toggle_q;
+
+  assign underrun = (state_q == STATE_DATA) && core_ok && !(word_index_q == full_words_q && tail_q == 3'd0)
+                    && !data_pending_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_ok) begin
+      underrun_toggle_q <= 1'b0;
+    end else if (underrun) begin
+      underrun_toggle_q <= !underrun_toggle_q;
+    end
+  end
+
+  assign underrun_toggle = underrun_toggle_q;
   assign txd        = txd_q;
   assign txc        = txc_q;
   assign grant_take = take_q;

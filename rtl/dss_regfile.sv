@@ -57,6 +57,8 @@ module dss_regfile #(
   input  logic        event_decision_allow,
   input  logic        event_decision_deny,
   input  logic        event_grant_accepted,
+  input  logic        underrun0_toggle,    // tx0_clk
+  input  logic        underrun1_toggle,    // tx1_clk
 
   // MPCP TIME
   output logic [31:0] time_load_value,
@@ -91,6 +93,8 @@ module dss_regfile #(
   localparam logic [11:0] ADDR_CNT_DENY      = 12'h058;
   localparam logic [11:0] ADDR_CNT_GRANT     = 12'h05C;
   localparam logic [11:0] ADDR_CNT_DROP      = 12'h060;
+  localparam logic [11:0] ADDR_CNT_UNDERRUN0 = 12'h06C;
+  localparam logic [11:0] ADDR_CNT_UNDERRUN1 = 12'h070;
   localparam logic [11:0] ADDR_QSTAT_SEL     = 12'h064;
   localparam logic [11:0] ADDR_QSTAT_DEPTH   = 12'h068;
 
@@ -115,6 +119,10 @@ module dss_regfile #(
   logic [31:0] cnt_deny_q;
   logic [31:0] cnt_grant_q;
   logic [31:0] cnt_drop_q;
+  logic [31:0] cnt_underrun0_q;
+  logic [31:0] cnt_underrun1_q;
+  logic        event_underrun0;
+  logic        event_underrun1;
   logic [7:0]  qstat_sel_q;
 
   // REQUEST DECODE
@@ -162,6 +170,8 @@ module dss_regfile #(
       ADDR_CNT_DENY:      read_value = cnt_deny_q;
       ADDR_CNT_GRANT:     read_value = cnt_grant_q;
       ADDR_CNT_DROP:      read_value = cnt_drop_q;
+      ADDR_CNT_UNDERRUN0: read_value = cnt_underrun0_q;
+      ADDR_CNT_UNDERRUN1: read_value = cnt_underrun1_q;
       ADDR_QSTAT_SEL:     read_value = {24'd0, qstat_sel_q};
       ADDR_QSTAT_DEPTH:   read_value = {21'd0, qstat_depth};
       default:            addr_hit = 1'b0;
@@ -178,7 +188,7 @@ module dss_regfile #(
 
   assign access_clock_on = access | ~rst_n | ~core_sees_ref_rst_n | (table_rsp_wait_q & tbl_rsp_valid);
   assign count_clock_on = event_desc_accepted | event_decision_allow | event_decision_deny | event_grant_accepted
-                          | event_desc_dropped | ~rst_n;
+                          | event_desc_dropped | event_underrun0 | event_underrun1 | ~rst_n;
 
   dss_clock_gate u_gate_access (
     .clk         (clk),
@@ -345,6 +355,21 @@ module dss_regfile #(
   assign cfg_llid_group    = table_data_q[61:56];
   assign cfg_llid_channels = table_data_q[63:62];
 
+  // UNDERRUN EVENTS
+  dss_event_sync u_underrun0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .toggle      (underrun0_toggle),
+    .event_pulse (event_underrun0)
+  );
+
+  dss_event_sync u_underrun1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .toggle      (underrun1_toggle),
+    .event_pulse (event_underrun1)
+  );
+
   // COUNTERS
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
@@ -353,12 +378,20 @@ module dss_regfile #(
       cnt_deny_q  <= '0;
       cnt_grant_q <= '0;
       cnt_drop_q  <= '0;
+      cnt_underrun0_q <= '0;
+      cnt_underrun1_q <= '0;
     end else begin
       cnt_desc_q  <= cnt_desc_q  + 32'(event_desc_accepted);
       cnt_allow_q <= cnt_allow_q + 32'(event_decision_allow);
       cnt_deny_q  <= cnt_deny_q  + 32'(event_decision_deny);
       cnt_grant_q <= cnt_grant_q + 32'(event_grant_accepted);
       cnt_drop_q  <= cnt_drop_q  + 32'(event_desc_dropped);
+      if (event_underrun0) begin
+        cnt_underrun0_q <= cnt_underrun0_q + 32'd1;
+      end
+      if (event_underrun1) begin
+        cnt_underrun1_q <= cnt_underrun1_q + 32'd1;
+      end
     end
   end
 

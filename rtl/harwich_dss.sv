@@ -209,6 +209,9 @@ module harwich_dss #(
   logic [31:0] core_time_now;
   logic        core_time_valid;
 
+  logic ch0_underrun_toggle;
+  logic ch1_underrun_toggle;
+
   dss_regfile #(
     .NUM_LLID (NUM_LLID)
   ) u_regfile (
@@ -257,6 +260,8 @@ module harwich_dss #(
     .event_decision_allow (event_decision_allow),
     .event_decision_deny  (event_decision_deny),
     .event_grant_accepted (event_grant_accepted),
+    .underrun0_toggle     (ch0_underrun_toggle),
+    .underrun1_toggle     (ch1_underrun_toggle),
     .time_load_value      (time_load_value),
     .time_load_toggle     (time_load_toggle),
     .time_now             (core_time_now),
@@ -582,7 +587,8 @@ module harwich_dss #(
     .time_now     (ch0_time_now),
     .time_valid   (ch0_time_valid),
     .txd          (ch0_txd),
-    .txc          (ch0_txc)
+    .txc          (ch0_txc),
+    .underrun_toggle (ch0_underrun_toggle)
   );
 
   dss_channel_tx u_chan1 (
@@ -603,7 +609,8 @@ module harwich_dss #(
     .time_now     (ch1_time_now),
     .time_valid   (ch1_time_valid),
     .txd          (ch1_txd),
-    .txc          (ch1_txc)
+    .txc          (ch1_txc),
+    .underrun_toggle (ch1_underrun_toggle)
   );
 
 endmodule

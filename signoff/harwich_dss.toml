@@ -63,6 +63,12 @@ from = ["u_fifo0.publish_gray_q", "u_fifo0.rd_gray_q", "u_fifo1.publish_gray_q",
 reason = "Gray-coded FIFO pointers and MPCP time, four-phase grant hand-over, the time load toggle and the channel enables, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_chan0.underrun_toggle_q", "u_chan1.underrun_toggle_q"]
+to = ["u_regfile.u_underrun0.u_sync.stage1_q", "u_regfile.u_underrun1.u_sync.stage1_q"]
+reason = "each channel's underrun toggle, one flip per cut frame and at least a frame apart, into a two-flop synchronizer on core_clk; a flip is counted once, and not during a core reset or the 15 cycles after it (interface note, Packet buffer read port)"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clock_reset.u_rst_core.stage1_q", "u_clock_reset.u_rst_core.stage2_q",

@@ -128,6 +128,7 @@ module harwich_dss_tb;
 
   tb_packet_buffer u_buffer (
     .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
     .fetch_req_valid   (fetch_req_valid),
     .fetch_req_ready   (fetch_req_ready),
     .fetch_req_address (fetch_req_address),
@@ -247,7 +248,8 @@ module harwich_dss_tb;
     .axi_arready       (axi_arready),
     .axi_araddr        (axi_araddr),
     .axi_rvalid        (axi_rvalid),
-    .axi_rdata         (axi_rdata)
+    .axi_rdata         (axi_rdata),
+    .axi_rresp         (axi_rresp)
   );
 
   // RUN SETTINGS
@@ -653,6 +655,13 @@ module harwich_dss_tb;
       u_axi.read_expect(ADDR_CNT_ALLOW, frames_started, '1);
     u_axi.read_expect(ADDR_CNT_GRANT, grants_taken, '1);
     u_axi.read_expect(ADDR_CNT_DROP, descriptors_dropped, '1);
+    check_underrun_counters();
+  endtask
+
+  // Only the underrun cases of latency make late reads, so every other run expects both counters at 0.
+  task automatic check_underrun_counters();
+    u_axi.read_expect(ADDR_CNT_UNDERRUN0, underruns_counted[0], '1);
+    u_axi.read_expect(ADDR_CNT_UNDERRUN1, underruns_counted[1], '1);
   endtask
 
   task automatic finish_run();
@@ -794,11 +803,11 @@ module harwich_dss_tb;
   endtask
 
   // ORDER
-  task automatic load_then_enable(input int llids[$], input int counts[$]);
+  task automatic load_then_enable(input int llids[$], input int counts[$], input int longest = 300);
     set_control(0);
     foreach (llids[i]) begin
       for (int n = 0; n < counts[i]; n++)
-        queue_frame(llids[i], random_length(64, 300), 0);
+        queue_frame(llids[i], random_length(64, longest), 0);
     end
     wait_source_empty();
     wait_cycles(4);
@@ -889,13 +898,28 @@ module harwich_dss_tb;
     end
 
     // frame-start reads alternate while both channels have work
-    first = read_channels.size();
-    load_then_enable({5, 9}, {4, 4});
-    for (int i = first + 2; i < first + 8; i++) begin
-      if (read_channels[i] == read_channels[i - 1] && read_channels[i] == read_channels[i - 2])
-        bench::fail($sformatf("three frames in a row read for channel %0d while both channels had work",
-                              read_channels[i]));
+    // Reads alternate only between channels whose FIFO has room for the next request. Frames of at most 100 bytes
+    // take one read each, and four of them fit a 64-word FIFO with their headers, so room never holds a channel
+    // back here and every read starts a frame. Longer frames let a full FIFO pass its turn, as the note allows.
+    for (int round = 0; round < 4; round++) begin
+      first = read_channels.size();
+      load_then_enable({5, 9}, {4, 4}, 100);
+      for (int i = first + 2; i < first + 8; i++) begin
+        if (read_channels[i] == read_channels[i - 1] && read_channels[i] == read_channels[i - 2])
+          bench::fail($sformatf("three frames in a row read for channel %0d while both channels had work",
+                                read_channels[i]));
+      end
     end
+
+    // reads alternate while both channels are inside a frame with room for the next read
+    // The packet buffer takes a request in 40% of the cycles, so both channels wait inside a frame at once.
+    u_buffer.request_ready_percent = 40;
+    for (int round = 0; round < 4; round++) begin
+      bench::start_turns();
+      load_then_enable({5, 9}, {4, 4});
+      check_turns = 0;
+    end
+    u_buffer.request_ready_percent = 100;
 
     // round robin over LLIDs in the upper half of a pick group
     for (int llid = 25; llid < 30; llid++)
@@ -1362,7 +1386,7 @@ module harwich_dss_tb;
     keep_backlog(llids, 64, 128, 2, $realtime + 3000.0);
     u_buffer.request_ready_percent = 100;
     wait_drain();
-    underrun_case();
+    underrun_cases();
     check_counters();
   endtask
 
@@ -1765,7 +1789,7 @@ module harwich_dss_tb;
     logic [63:0] word;
     logic [63:0] words[5];
     int          indices[5];
-    logic [11:0] holes[8] = '{12'h028, 12'h02C, 12'h04C, 12'h06C, 12'h070, 12'h0FC, 12'h400, 12'hFFC};
+    logic [11:0] holes[8] = '{12'h028, 12'h02C, 12'h04C, 12'h074, 12'h078, 12'h0FC, 12'h400, 12'hFFC};
     realtime     configured;
     int          sweeps_low;
     int          sweeps_high;
@@ -1793,6 +1817,8 @@ module harwich_dss_tb;
       u_axi.read_expect(address, 32'd0, '1);
     u_axi.read_expect(ADDR_QSTAT_SEL, 32'd0, 32'hFF);
     u_axi.read_expect(ADDR_QSTAT_DEPTH, 32'd0, 32'h7FF);
+    u_axi.read_expect(ADDR_CNT_UNDERRUN0, 32'd0, '1);
+    u_axi.read_expect(ADDR_CNT_UNDERRUN1, 32'd0, '1);
 
     // read-write fields
     check_read_write(ADDR_PHY_OFFSET, 32'hFFFF);
@@ -1826,6 +1852,10 @@ module harwich_dss_tb;
     u_axi.read_expect(ADDR_CNT_DESC, 32'd0, '1);
     u_axi.write_ok(ADDR_QSTAT_DEPTH, 32'h55);
     u_axi.read_expect(ADDR_QSTAT_DEPTH, 32'd0, 32'h7FF);
+    u_axi.write_ok(ADDR_CNT_UNDERRUN0, 32'hFFFF_FFFF);
+    u_axi.write_ok(ADDR_CNT_UNDERRUN1, 32'h0000_0001);
+    u_axi.read_expect(ADDR_CNT_UNDERRUN0, 32'd0, '1);
+    u_axi.read_expect(ADDR_CNT_UNDERRUN1, 32'd0, '1);
 
     // addresses without a register
     foreach (holes[i])
@@ -1904,41 +1934,220 @@ module harwich_dss_tb;
   endtask
 
   // UNDERRUN
-  // The second read of a lone 600-byte frame on channel 0 is answered 200 cycles past the latency bound. The frame
-  // must end with the error word in place of byte 128, the channel sends idle while it drops the rest, and the next
-  // frame leaves complete.
-  task automatic underrun_case();
-    int id;
-    int sent_before;
-    u_buffer.latency_mode = u_buffer.FIXED;
-    u_buffer.latency = LATENCY_LIMIT;
-    queue_frame(0, 600);
-    wait_source_empty();
-    id = frames.size() - 1;
-    if (frames[id].llid != 0 || frames[id].length != 600) begin
-      bench::fail("underrun case: the 600-byte frame of LLID 0 was not the last descriptor taken");
+  // The second read of a lone 600-byte frame is answered 200 cycles past the latency bound. The frame must end with
+  // the error word in place of byte 128, the channel sends idle while it drops the rest, the next frame leaves
+  // complete, and the channel's underrun counter counts the cut frame. tb_reset_timing checks every read of the
+  // counters against the edge at which the cut frame must show.
+  bit      polling = 0;
+  int      aimed_reads = 0;
+  realtime core_rise_at = 0.0;
+  realtime axi_rise_at = 0.0;
+
+  always @(posedge core_clk)
+    core_rise_at = $realtime;
+
+  always @(posedge axi_clk_out)
+    axi_rise_at = $realtime;
+
+  task automatic poll_counter(input int channel);
+    logic [31:0] data;
+    while (polling)
+      u_axi.read_ok(channel == 0 ? ADDR_CNT_UNDERRUN0 : ADDR_CNT_UNDERRUN1, data);
+  endtask
+
+  // A read address taken at core edge E samples the registers after edge E + 2, so a read taken at the first core
+  // edge after the error word samples at the third, the first at which the count must show. Read addresses are
+  // taken only where axi_clk_out rises, at every second core edge, so the read falls on the fourth edge when the
+  // third is not one of them. The master takes a queued read at the second axi_clk_out edge.
+  task automatic aimed_read(input int channel, input realtime word_at);
+    realtime take_at;
+    logic [31:0] data;
+    take_at = core_rise_at + $ceil((word_at - core_rise_at) / core_period) * core_period;
+    if ((int'($floor((take_at - axi_rise_at) / core_period + 0.5)) % 2) != 0)
+      take_at += core_period;
+    if (take_at - 3.0 * core_period < $realtime) begin
+      bench::fail($sformatf("underrun case: the error word on channel %0d comes too soon for the aimed read", channel));
       return;
     end
-    u_buffer.late_address = frames[id].pointer + 32'd128;
+    #(take_at - 3.0 * core_period - $realtime);
+    u_axi.read_ok(channel == 0 ? ADDR_CNT_UNDERRUN0 : ADDR_CNT_UNDERRUN1, data);
+    aimed_reads++;
+  endtask
+
+  function automatic int channel_llid(int channel);
+    return channel == 0 ? 0 : 5;
+  endfunction
+
+  function automatic int frames_on(int channel);
+    return channel == 0 ? u_monitor0.data_frames : u_monitor1.data_frames;
+  endfunction
+
+  task automatic underrun_case(input int channel);
+    int      id;
+    int      sent_before;
+    int      cut_before;
+    int      cut;
+    int      cut_byte;
+    realtime deadline;
+    realtime start_at;
+    u_buffer.latency_mode = u_buffer.FIXED;
+    u_buffer.latency = LATENCY_LIMIT;
+    queue_frame(channel_llid(channel), 600);
+    wait_source_empty();
+    deadline = $realtime + 700.0;
+    id = frames.size() - 1;
+    if (frames[id].llid != channel_llid(channel) || frames[id].length != 600) begin
+      bench::fail($sformatf("underrun case: the 600-byte frame of LLID %0d was not the last descriptor taken",
+                            channel_llid(channel)));
+      return;
+    end
+    u_buffer.late_addresses.push_back(frames[id].pointer + 32'd128);
     u_buffer.late_cycles = 200;
-    u_monitor0.late_pointer = frames[id].pointer;
-    sent_before = u_monitor0.data_frames;
-    #1000.0;
-    if (u_buffer.late_address != '1 || u_buffer.late_pending != 0)
-      bench::fail("underrun case: the late read was not issued or has not returned after 1 us");
-    if (u_monitor0.underruns != 1 || u_monitor0.underrun_byte != 128)
-      bench::fail($sformatf("underrun case: %0d error words on channel 0, the last in place of byte %0d, expected one at byte 128",
-                            u_monitor0.underruns, u_monitor0.underrun_byte));
-    if (u_monitor0.data_frames != sent_before || !frames[id].lost)
+    if (channel == 0)
+      u_monitor0.late_pointer = frames[id].pointer;
+    else
+      u_monitor1.late_pointer = frames[id].pointer;
+    sent_before = frames_on(channel);
+    cut_before = channel == 0 ? u_monitor0.underruns : u_monitor1.underruns;
+
+    // polled reads up to the start word, one aimed read, polled reads again
+    polling = 1;
+    fork
+      poll_counter(channel);
+      begin
+        while ($realtime < deadline && !(channel == 0 ? u_monitor0.in_data_frame() && u_monitor0.frame_id == id
+                                                      : u_monitor1.in_data_frame() && u_monitor1.frame_id == id))
+          @(posedge core_clk);
+        polling = 0;
+      end
+    join
+    start_at = channel == 0 ? u_monitor0.start_launched : u_monitor1.start_launched;
+    if ($realtime < deadline)
+      aimed_read(channel, start_at + 17.0 * (channel == 0 ? u_clocks.tx0_period : u_clocks.tx1_period));
+    polling = 1;
+    fork
+      poll_counter(channel);
+      begin
+        #(deadline - $realtime);
+        polling = 0;
+      end
+    join
+
+    cut = (channel == 0 ? u_monitor0.underruns : u_monitor1.underruns) - cut_before;
+    cut_byte = channel == 0 ? u_monitor0.underrun_byte : u_monitor1.underrun_byte;
+    if (u_buffer.late_addresses.size() != 0 || u_buffer.late_pending != 0)
+      bench::fail("underrun case: the late read was not issued or has not returned after 700 ns");
+    if (cut != 1 || cut_byte != 128)
+      bench::fail($sformatf("underrun case: %0d error words on channel %0d, the last in place of byte %0d, expected one at byte 128",
+                            cut, channel, cut_byte));
+    if (frames_on(channel) != sent_before || !frames[id].lost)
       bench::fail("underrun case: the frame with the late read was not discarded");
 
-    queue_frame(0, 300);
+    queue_frame(channel_llid(channel), 300);
     wait_drain();
-    if (u_monitor0.data_frames != sent_before + 1)
-      bench::fail("underrun case: the next frame on channel 0 did not leave");
-    u_monitor0.late_pointer = '1;
-    bench::note($sformatf("underrun case: error word in place of byte %0d, %0d beats later than %0d cycles",
-                          u_monitor0.underrun_byte, u_buffer.late_beats, LATENCY_LIMIT));
+    if (frames_on(channel) != sent_before + 1)
+      bench::fail($sformatf("underrun case: the next frame on channel %0d did not leave", channel));
+    if (channel == 0)
+      u_monitor0.late_pointer = '1;
+    else
+      u_monitor1.late_pointer = '1;
+    check_underrun_counters();
+    bench::note($sformatf("underrun case on channel %0d: error word in place of byte %0d, %0d beats later than %0d cycles so far",
+                          channel, cut_byte, u_buffer.late_beats, LATENCY_LIMIT));
+  endtask
+
+  // A channel reset ends a long frame. Both counters keep their values, read at once after the release and 1 us
+  // later, since AXI needs no wait after a channel reset.
+  task automatic underrun_channel_reset(input int channel);
+    queue_frame(channel_llid(channel), 2000);
+    wait_data_frame(channel);
+    if (!(channel == 0 ? u_monitor0.in_data_frame() : u_monitor1.in_data_frame()))
+      bench::fail($sformatf("underrun case: no data frame on channel %0d for its reset", channel));
+    pulse_reset(channel == 0 ? "tx0" : "tx1", 20.0);
+    check_underrun_counters();
+    #1000.0;
+    check_underrun_counters();
+    wait_drain();
+  endtask
+
+  // A read held across a core reset is taken at the first edge that the note allows and must see both counters
+  // at 0, and so must the reads 1 us later.
+  task automatic read_through_core_reset(input int channel);
+    logic [31:0] data;
+    logic [1:0]  resp;
+    u_axi.read(channel == 0 ? ADDR_CNT_UNDERRUN0 : ADDR_CNT_UNDERRUN1, data, resp);
+    if (resp !== RESP_OKAY || data !== 32'd0)
+      bench::fail($sformatf("CNT_UNDERRUN%0d read across a core reset answered %0d with %h, expected OKAY and 0",
+                            channel, resp, data));
+    u_axi.read_expect(channel == 0 ? ADDR_CNT_UNDERRUN1 : ADDR_CNT_UNDERRUN0, 32'd0, '1);
+  endtask
+
+  task automatic underrun_core_reset_in_frame();
+    int aborted_before[2];
+    queue_frame(channel_llid(0), 2000);
+    queue_frame(channel_llid(1), 2000);
+    for (int i = 0; i < 4000 && !(u_monitor0.in_data_frame() && u_monitor1.in_data_frame()); i++)
+      @(posedge core_clk);
+    if (!(u_monitor0.in_data_frame() && u_monitor1.in_data_frame()))
+      bench::fail("underrun case: no data frame on both channels for the core reset");
+    aborted_before = '{u_monitor0.aborted_frames, u_monitor1.aborted_frames};
+    u_timing.expect_read_after_core_reset();
+    fork
+      core_reset_pulse(20.0);
+      begin
+        #5.0;
+        read_through_core_reset(1);
+      end
+    join
+    if (u_monitor0.aborted_frames == aborted_before[0] || u_monitor1.aborted_frames == aborted_before[1])
+      bench::fail("underrun case: the core reset cut no frame on one of the channels");
+    #1000.0;
+    check_underrun_counters();
+    wait_initialised();
+  endtask
+
+  // The read is offered before the reset and the port falls before the next axi_clk_out edge, so the read waits
+  // across a core reset of two core cycles.
+  task automatic underrun_short_core_reset();
+    fork
+      read_through_core_reset(0);
+      begin
+        wait (axi_arvalid === 1'b1);
+        u_timing.expect_read_after_core_reset();
+        core_reset_pulse(1.5);
+      end
+    join
+    #1000.0;
+    check_underrun_counters();
+  endtask
+
+  task automatic underrun_cases();
+    // one cut frame on each channel, which leaves both toggles at 1
+    underrun_case(0);
+    underrun_case(1);
+
+    // each channel reset alone, then a core reset, each inside data frames
+    underrun_channel_reset(0);
+    underrun_channel_reset(1);
+    underrun_core_reset_in_frame();
+
+    // counting again, then the shortest core reset of a quiet block
+    configure_common();
+    open_llid(channel_llid(0), 2'b01);
+    open_llid(channel_llid(1), 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    underrun_case(0);
+    underrun_case(1);
+    underrun_short_core_reset();
+    bench::note($sformatf("CNT_UNDERRUN reads by core edge 0 to 7 after the newest error word: channel 0 %p, channel 1 %p",
+                          u_timing.reads_after_word[0], u_timing.reads_after_word[1]));
+    if (aimed_reads != 4 || u_timing.reads_after_word[0][3] + u_timing.reads_after_word[0][4] < 2
+        || u_timing.reads_after_word[1][3] + u_timing.reads_after_word[1][4] < 2)
+      bench::fail($sformatf("%0d aimed reads of the underrun counters, expected four at the third or fourth core edge after the error word",
+                            aimed_reads));
+    if (u_timing.reads_after_word[0][3] + u_timing.reads_after_word[1][3] == 0)
+      bench::fail("no read of an underrun counter at the third core edge after the error word");
   endtask
 
   // CHANNEL RESET AROUND A PICK
@@ -2215,6 +2424,7 @@ module harwich_dss_tb;
       "regs":          run_regs();
       default:         bench::fail($sformatf("unknown run %s", test_name));
     endcase
+    check_underrun_counters();
     finish_run();
   end
 

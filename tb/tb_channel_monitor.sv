@@ -237,6 +237,8 @@ module tb_channel_monitor #(
     end else if (frames[frame_id].pointer == late_pointer && data === UNDERRUN_WORD && control === 8'hFF) begin
       underruns++;
       underrun_byte = byte_index;
+      underruns_counted[CHANNEL]++;
+      underrun_word_at[CHANNEL] = time_at_edge;
       cut_frame();
       end_frame();
     end else begin

@@ -20,6 +20,16 @@ module tb_clock_reset (
     tx0_clk = 1'b0;
     tx1_clk = 1'b0;
     ref_clk = 1'b0;
+
+    // Every reset port falls once, before the first clock edge. The simulator may start a port at a random 0, and
+    // an asynchronous clear that sees no falling edge leaves its synchronizer at a random value. The axi_clk
+    // synchronizers have no clock during the power-on reset, so they would release the AXI slave at once.
+    core_rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    tx0_rst_n = 1'b1;
+    tx1_rst_n = 1'b1;
+    ref_rst_n = 1'b1;
+    #0.1;
     core_rst_n = 1'b0;
     axi_rst_n = 1'b0;
     tx0_rst_n = 1'b0;

@@ -25,6 +25,8 @@ package tb_pkg;
   localparam logic [11:0] ADDR_CNT_DROP    = 12'h060;
   localparam logic [11:0] ADDR_QSTAT_SEL   = 12'h064;
   localparam logic [11:0] ADDR_QSTAT_DEPTH = 12'h068;
+  localparam logic [11:0] ADDR_CNT_UNDERRUN0 = 12'h06C;
+  localparam logic [11:0] ADDR_CNT_UNDERRUN1 = 12'h070;
 
   localparam logic [1:0] RESP_OKAY   = 2'd0;
   localparam logic [1:0] RESP_SLVERR = 2'd2;
@@ -78,6 +80,10 @@ package tb_pkg;
   realtime abort_until;
   int     fetch_frame[2];
   int     fetch_offset[2];
+  bit     check_turns;            // both FIFOs were empty when the counts below were cleared
+  int     words_claimed[2];       // FIFO words of the reads since then, headers included
+  int     reads_claimed[2];
+  int     last_read_channel;
 
   grant_t grants[2][$];
   grant_t abort_grants[2][$];
@@ -105,6 +111,8 @@ package tb_pkg;
   int     descriptors_stored;
   int     frames_started;
   int     grants_taken;
+  int     underruns_counted[2];   // frames cut by a late read since the last core reset
+  realtime underrun_word_at[2];   // tx edge that sent the last counted error word
   int     gates_sent[2];
   int     sent_order[2][$];
   int     read_channels[$];       // channel of every frame-start read, in order
@@ -337,9 +345,38 @@ package tb_pkg;
         fail($sformatf("channel %0d read %h length %0d, expected %h length %0d (frame %0d, LLID %0d, length %0d)",
                        channel, address, length, expected_address, expected_length, id, frames[id].llid,
                        frames[id].length));
+      if (check_turns)
+        check_turn(channel, expected_length, fetch_offset[channel] == 0);
       fetch_offset[channel] += expected_length;
       if (fetch_offset[channel] >= frames[id].length)
         fetch_frame[channel] = -1;
+    endfunction
+
+    // A channel inside a frame is eligible while its next read fits its FIFO. Reads since the FIFOs were empty
+    // bound the words in use from above, so a channel that passed over the other one while that bound left room
+    // broke the alternation. Six reads or fewer also keep the other channel's request tracking below its limit.
+    static function void check_turn(int channel, int bytes, bit first);
+      int other;
+      int other_bytes;
+      other = 1 - channel;
+      if (channel == last_read_channel && fetch_frame[other] >= 0 && reads_claimed[other] <= 6) begin
+        other_bytes = frames[fetch_frame[other]].length - fetch_offset[other];
+        if (other_bytes > 128)
+          other_bytes = 128;
+        if (words_claimed[other] + (other_bytes + 7) / 8 <= 64)
+          fail($sformatf("channel %0d read twice in a row while channel %0d was inside a frame with room for its next read (%0d words claimed)",
+                         channel, other, words_claimed[other]));
+      end
+      words_claimed[channel] += (bytes + 7) / 8 + int'(first);
+      reads_claimed[channel]++;
+      last_read_channel = channel;
+    endfunction
+
+    static function void start_turns();
+      check_turns = 1;
+      words_claimed = '{0, 0};
+      reads_claimed = '{0, 0};
+      last_read_channel = -1;
     endfunction
 
     // FRAMES ON THE CHANNELS
@@ -411,6 +448,7 @@ package tb_pkg;
       descriptors_dropped = 0;
       frames_started = 0;
       grants_taken = 0;
+      underruns_counted = '{0, 0};
       olt_mac = '0;
       phy_offset = '0;
       sync_time = '0;
@@ -625,6 +663,7 @@ package tb_pkg;
         sent_order[channel].delete();
       end
       read_channels.delete();
+      check_turns = 0;
       abort_until = -1.0;
       olt_mac = '0;
       phy_offset = '0;
@@ -634,6 +673,8 @@ package tb_pkg;
       descriptors_stored = 0;
       frames_started = 0;
       grants_taken = 0;
+      underruns_counted = '{0, 0};
+      underrun_word_at = '{-1.0, -1.0};
       time_base = 0;
       pattern_phase = 0;
       sync_edges = 0;

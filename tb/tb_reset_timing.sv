@@ -31,7 +31,8 @@ module tb_reset_timing (
   input logic        axi_arready,
   input logic [11:0] axi_araddr,
   input logic        axi_rvalid,
-  input logic [31:0] axi_rdata
+  input logic [31:0] axi_rdata,
+  input logic [1:0]  axi_rresp
 );
   import tb_pkg::*;
 
@@ -48,6 +49,7 @@ module tb_reset_timing (
   localparam int SEEN_AFTER_RELEASE  = 2;     // core edges from the channel's second tx edge to the core's view
   localparam int CHANNEL_HOLD        = 128;   // core cycles
   localparam int FIRST_READ_AFTER    = 17;    // core edges from the end of the hold to the earliest first read
+  localparam int COUNT_AFTER_WORD    = 3;     // core edges from the tx edge of an error word to its count
 
   bit enabled = 0;
 
@@ -80,6 +82,59 @@ module tb_reset_timing (
   bit          frozen_known = 0;
   int          status_reads[2] = '{0, 0};   // reads checked while bit 2 is expected low and high
   realtime     core_edge_times[$];
+
+  function automatic longint core_edges_before(realtime at);
+    longint count;
+    count = core_edge - core_edge_times.size();
+    foreach (core_edge_times[i])
+      if (core_edge_times[i] < at)
+        count++;
+    return count;
+  endfunction
+
+  // UNDERRUN COUNTS
+  // Every OKAY read of CNT_UNDERRUN0 or CNT_UNDERRUN1 is held to the bench's count of cut frames. The newest cut
+  // frame of a channel must show from the third core edge after the tx edge that sent its error word, and may not
+  // show at or before that tx edge. Reads in between may see either value.
+  int     read_counter = -1;
+  int     counts_known[2] = '{0, 0};
+  longint word_edge[2] = '{-1000, -1000};    // core edges up to the tx edge of the newest error word
+  int     counter_reads = 0;
+  int     reads_after_word[2][0:7];          // reads of a counter by sampled core edge after its newest error word
+
+  function automatic void follow_underruns();
+    for (int channel = 0; channel < 2; channel++) begin
+      if (underruns_counted[channel] > counts_known[channel])
+        word_edge[channel] = core_edges_before(underrun_word_at[channel]);
+      else if (underruns_counted[channel] < counts_known[channel])
+        word_edge[channel] = -1000;
+      counts_known[channel] = underruns_counted[channel];
+    end
+  endfunction
+
+  function automatic void check_counter_read(int channel, longint sampled, logic [31:0] data);
+    longint after;
+    bit     newest_shows;
+    bit     newest_missing;
+    counter_reads++;
+    after = sampled - word_edge[channel];
+    if (after >= 0 && after < 8)
+      reads_after_word[channel][after]++;
+    newest_shows = data === 32'(counts_known[channel]);
+    newest_missing = counts_known[channel] > 0 && word_edge[channel] >= 0 && data === 32'(counts_known[channel] - 1);
+    if (word_edge[channel] < 0 && !newest_shows)
+      bench::fail($sformatf("CNT_UNDERRUN%0d reads %0d, expected %0d cut frames since the last core reset",
+                            channel, data, counts_known[channel]));
+    else if (after >= COUNT_AFTER_WORD && !newest_shows)
+      bench::fail($sformatf("CNT_UNDERRUN%0d reads %0d at core edge %0d after the error word, expected %0d",
+                            channel, data, after, counts_known[channel]));
+    else if (after <= 0 && !newest_missing)
+      bench::fail($sformatf("CNT_UNDERRUN%0d reads %0d at core edge %0d after the error word, expected %0d",
+                            channel, data, after, counts_known[channel] - 1));
+    else if (after > 0 && after < COUNT_AFTER_WORD && !newest_shows && !newest_missing)
+      bench::fail($sformatf("CNT_UNDERRUN%0d reads %0d at core edge %0d after the error word, expected %0d or %0d",
+                            channel, data, after, counts_known[channel] - 1, counts_known[channel]));
+  endfunction
 
   function automatic void new_event(string cause);
     event_cause = cause;
@@ -314,6 +369,15 @@ module tb_reset_timing (
     arm_core_reset = 1;
   endfunction
 
+  // Only a read held across the release is timed. This runs outside the timing cases too.
+  bit arm_read_only = 0;
+  bit read_only = 0;
+
+  function automatic void expect_read_after_core_reset();
+    arm_core_reset = 1;
+    arm_read_only = 1;
+  endfunction
+
   always @(posedge axi_rst_n)
     if (arm_axi_reset) begin
       arm_axi_reset = 0;
@@ -331,8 +395,10 @@ module tb_reset_timing (
       core_edges_since = 0;
       axi_edges_after_seen = 0;
       core_seen_at = -1.0;
+      read_only = arm_read_only;
+      arm_read_only = 0;
       for (int i = 0; i < 5; i++)
-        port_pending[i] = 1;
+        port_pending[i] = !read_only || i == 0;
     end
 
   function automatic void check_port(int port, logic valid, logic ready, bit at_edge, string position);
@@ -393,6 +459,9 @@ module tb_reset_timing (
         end
       end
     end
+    follow_underruns();
+    if (axi_rvalid === 1'b1 && !rvalid_before && read_counter >= 0 && axi_rresp === RESP_OKAY)
+      check_counter_read(read_counter, core_edge - 2 - RVALID_AFTER_READ, axi_rdata);
     rvalid_before = axi_rvalid === 1'b1;
 
     // first reads and the first transfers after a core reset
@@ -400,7 +469,7 @@ module tb_reset_timing (
       check_read(int'(fetch_req_channel));
     if (enabled)
       check_read_missing();
-    if (enabled && core_wait) begin
+    if ((enabled || read_only) && core_wait) begin
       core_edges_since++;
       if (core_edges_since == AXI_AFTER_CORE_RELEASE)
         core_seen_at = $realtime;
@@ -408,7 +477,7 @@ module tb_reset_timing (
                  $sformatf("core edge %0d after the core reset", core_edges_since));
       check_port(4, desc_valid, desc_ready, core_edges_since == DESCRIPTOR_AFTER_RELEASE,
                  $sformatf("core edge %0d after the core reset", core_edges_since));
-      core_wait = port_pending[3] || port_pending[4];
+      core_wait = port_pending[3] || port_pending[4] || core_edges_since < AXI_AFTER_CORE_RELEASE;
     end
   end
 
@@ -425,8 +494,9 @@ module tb_reset_timing (
     if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
       read_is_status = axi_araddr == ADDR_STATUS;
       read_is_time = axi_araddr == ADDR_TIME_NOW;
+      read_counter = (axi_araddr == ADDR_CNT_UNDERRUN0) ? 0 : (axi_araddr == ADDR_CNT_UNDERRUN1) ? 1 : -1;
     end
-    if (enabled && axi_wait != WAIT_NONE) begin
+    if ((enabled || read_only) && axi_wait != WAIT_NONE) begin
       if (axi_wait == WAIT_AXI_RESET) begin
         axi_edges_since++;
         at_edge = axi_edges_since == AXI_AFTER_AXI_RELEASE;
@@ -441,8 +511,10 @@ module tb_reset_timing (
       check_port(0, axi_arvalid, axi_arready, at_edge, position);
       check_port(1, axi_awvalid, axi_awready, at_edge, position);
       check_port(2, axi_wvalid, axi_wready, at_edge, position);
-      if (!port_pending[0] && !port_pending[1] && !port_pending[2])
+      if (!port_pending[0] && !port_pending[1] && !port_pending[2]) begin
         axi_wait = WAIT_NONE;
+        read_only = 0;
+      end
     end
   end
 
