@@ -452,14 +452,14 @@ exceptions: $(KIT_LIBERTY)
 	FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) python3 scripts/exception_table.py --def $(RESULTS)/6_final.def \
 	    --mode func=$(CONSTRAINTS_DIR)/func.sdc --mode shift=$(CONSTRAINTS_DIR)/shift.sdc --out $(CHECK_DIR)/exceptions
 
-# The underrun event crossing of release 1.1 in a unit bench, on a copy of the RTL with the release patch applied.
-# CROSSING_CLEAR_ON_TX_RESET=1 makes the bench's channel clear its toggle on its own reset too, which must fail.
-ECO_RTL_DIR                ?= $(BUILD)/eco/src/rtl
+# The underrun event crossing in a unit bench on the RTL. CROSSING_CLEAR_ON_TX_RESET=1 makes the bench's channel
+# clear its toggle on its own reset too, which must fail.
+CROSSING_RTL_DIR           ?= rtl
 CROSSING_SEEDS             ?= 1 2 3 4
 CROSSING_CLEAR_ON_TX_RESET ?= 0
 
 underrun-crossing:
-	$(call underrun_crossing,$(ECO_RTL_DIR),$(CHECK_DIR)/underrun_crossing,$(CROSSING_SEEDS))
+	$(call underrun_crossing,$(CROSSING_RTL_DIR),$(CHECK_DIR)/underrun_crossing,$(CROSSING_SEEDS))
 
 # The four-state reset simulation again, on the layout's netlist with its scan flops, clock trees and tie cells
 xprop-layout: $(RESET_REGISTERS)
@@ -486,18 +486,14 @@ idle-power:
 	$(call idle_power,$(CHECK_STAGE),$(CHECK_DIR)/power)
 
 # SIGN-OFF AND CONTINUOUS INTEGRATION
-# ci is the test command. It runs four parts side by side: release 1.0 (ci-1.0: the model's own tests and the
-# configuration read with the lock and design checks); release 1.1's RTL and bench (eco-ci in eco/eco.mk: the sign-off
-# command's lock, design, bench, coverage and mutants, the four-state reset runs with each reset skipped, the underrun
-# crossing bench and the random-start sweep); the 1 GHz grade through placement (g1g-ci in grade_1g/grade.mk); and
-# release 1.3 through placement (r13-ci in r13/ci.mk). Release 1.0's flow left CI with the grade, because make signoff
-# rebuilds it and holds its final DEF to its digest. make signoff builds both released layouts and signs off the 1 GHz
-# grade, release 1.2 (grade_1g/grade.mk); make signoff-1.1 (eco/eco.mk) and make signoff-1.0 sign off releases 1.1
-# and 1.0 with their own configurations.
+# ci is the test command: the model's own tests; the sign-off command's lock, design, bench, coverage and mutants
+# steps; the four-state reset runs with each reset skipped; the underrun crossing bench; the random-start sweep; the
+# block through placement with the floorplan check, the placed timing, the equivalence of the placed netlist and the
+# early sign-off; and the abstract checks. make signoff builds the layout and signs it off.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-.PHONY: ci ci-1.0 model-test bench signoff signoff-1.0 own-checks own-checks-run
+.PHONY: ci model-test bench signoff own-checks own-checks-run lef-compare ci-prep
 
 model-test:
 	python3 -m pytest -p no:cacheprovider -q model
@@ -505,28 +501,22 @@ model-test:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff/bench -j $(SIGNOFF_JOBS)
 
-ci-1.0: model-test
-	$(ci_begin)
-	signoff run signoff/$(TOP).toml --only lock,design --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
-	$(ci_end)
-
-# The patched copies and both synthesized netlists are made first, the two syntheses side by side. The parts' steps
-# then run CI_JOBS at a time and take them as they stand (-o). The two sign-off runs with mutants are the longest, at
-# about ten minutes with four threads each, so they start first, with the placements and the longest bench runs
-# beside them at two threads each. That keeps the pinned threads at 12, but for a few steps that set their own: the
-# 1.1 random-start sweep runs four benches at a time, the placed timing four sessions and the early sign-off six in
-# its first minute. A step's whole output is printed when it ends. Every step runs even after one has failed, and ci
+# The synthesized netlist is made first. The steps then run CI_JOBS at a time and take it as it stands (-o), since two
+# makes that rewrite one content stamp at the same time can leave it broken; the same holds for the placed DEF in the
+# steps that read it. The sign-off run with mutants is the longest, so it starts first, beside the placement and the
+# random-start sweep. A step's whole output is printed when it ends. Every step runs even after one has failed, and ci
 # then fails, naming each step that failed or could not start. Each step notes its start and end in CI_DIR.
-CI_PREPARED = -o eco-src -o g1g-src -o eco-synth -o g1g-synth
-CI_FIRST    = g1g-ci-signoff eco-ci-signoff g1g-ci-place r13-ci-place g1g-ci-benches eco-ci-sweep g1g-ci-early \
-              r13-ci-early eco-ci-xprop
-CI_STEPS    = $(CI_FIRST) $(filter-out $(CI_FIRST),ci-1.0 $(ECO_CI_STEPS) $(G1G_CI_STEPS) $(R13_CI_STEPS))
+CI_STEPS = ci-signoff ci-place ci-sweep ci-xprop ci-early ci-placed-timing ci-equiv ci-crossing ci-model ci-abstract
+.PHONY: $(CI_STEPS)
 CI_DIR          ?= $(BUILD)/ci
 CI_JOBS         ?= 4
 CI_SIGNOFF_JOBS ?= 4
 CI_THREADS      ?= 2
 CI_SETTINGS      = SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS) SYNTH_THREADS=$(CI_THREADS) NUM_CORES=$(CI_THREADS) \
-                   EQUIV_THREADS=$(CI_THREADS) GRADE_BENCH_JOBS=$(CI_THREADS)
+                   EQUIV_THREADS=$(CI_THREADS)
+CI_BUILT         = -o $(NETLIST) -o $(SYNTH_DIR)/inputs.sha
+CI_PLACED        = $(CI_BUILT) -o $(PLACE_RESULT) -o $(LAYOUT_DIR)/place.sha -o $(FLOORPLAN_RESULT) \
+                   -o $(LAYOUT_DIR)/floorplan.sha
 
 ci_begin = @echo "== $@"; mkdir -p $(CI_DIR) && rm -f $(CI_DIR)/$@.end && date +%s > $(CI_DIR)/$@.begin
 ci_end   = @date +%s > $(CI_DIR)/$@.end; \
@@ -534,10 +524,9 @@ ci_end   = @date +%s > $(CI_DIR)/$@.end; \
 
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR) && date +%s > $(CI_DIR)/start
-	@status=0; date +%s > $(CI_DIR)/ci-prep.begin; \
-	$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse SYNTH_THREADS=6 eco-synth g1g-synth \
-	    && date +%s > $(CI_DIR)/ci-prep.end || status=1; \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=recurse $(CI_SETTINGS) $(CI_PREPARED) $(CI_STEPS) \
+	@status=0; \
+	$(MAKE) --no-print-directory SYNTH_THREADS=8 ci-prep || status=1; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=recurse $(CI_SETTINGS) $(CI_BUILT) $(CI_STEPS) \
 	    || status=1; \
 	start=$$(cat $(CI_DIR)/start); failed=""; \
 	echo "ci steps: start and length in seconds"; \
@@ -553,12 +542,77 @@ ci:
 	if [ -n "$$failed" ] || [ $$status != 0 ]; then echo "make ci FAILED:$${failed:- (see the errors above)}"; exit 1; fi; \
 	echo "make ci passed: ci-prep and all $(words $(CI_STEPS)) steps"
 
-# Every own script runs, and each one's result is written to own_checks.txt. make signoff-1.0 fails when one of them
-# or the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares
-# the committed ones with them, and the read-back and the model comparison follow it, since the read-back needs that
-# run's figures. make signoff-1.1 is in eco/eco.mk, and make signoff, for the current release, in grade_1g/grade.mk.
+ci-prep:
+	$(ci_begin)
+	$(MAKE) --no-print-directory synth
+	$(ci_end)
+
+ci-model:
+	$(ci_begin)
+	$(MAKE) --no-print-directory model-test
+	$(ci_end)
+
+ci-signoff:
+	$(ci_begin)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci -j $(SIGNOFF_JOBS)
+	$(ci_end)
+
+ci-xprop:
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(CI_BUILT) xprop-skips
+	$(ci_end)
+
+ci-crossing:
+	$(ci_begin)
+	$(MAKE) --no-print-directory underrun-crossing
+	$(ci_end)
+
+ci-sweep:
+	$(ci_begin)
+	$(MAKE) --no-print-directory seed-sweep
+	$(ci_end)
+
+# place also runs the floorplan check.
+ci-place:
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(CI_BUILT) place
+	$(ci_end)
+
+ci-placed-timing: ci-place
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(CI_PLACED) placed-timing
+	$(ci_end)
+
+ci-equiv: ci-place
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(CI_PLACED) equiv
+	$(ci_end)
+
+ci-early: ci-place
+	$(ci_begin)
+	$(MAKE) --no-print-directory $(CI_PLACED) early
+	$(ci_end)
+
+# The committed abstract against release 1.1's, bad copies of that abstract, and the east edge check's own cases
+ci-abstract:
+	$(ci_begin)
+	$(MAKE) --no-print-directory -k lef-compare LEF_CANDIDATE=views/$(TOP).lef g1g-lef-compare-bad east-edge-test
+	$(ci_end)
+
+# The block is drop-in for release 1.1: its abstract must have release 1.1's size, pins, pin shapes and M9 supply
+# straps (scripts/lef_compare.py). Obstructions are listed, not judged.
+LEF_CANDIDATE ?= $(VIEW_LEF)
+
+lef-compare:
+	@mkdir -p $(CHECK_DIR)/lef_compare
+	$(LEF_COMPARE) --candidate $(LEF_CANDIDATE) --out $(CHECK_DIR)/lef_compare/lef_compare.txt
+
+# Every own script runs, and each one's result is written to own_checks.txt. make signoff fails when one of them or
+# the sign-off command fails, and names which. The views are built ahead of the sign-off command, which compares the
+# committed ones with them, and the read-back and the model comparison follow it, since the read-back needs that run's
+# figures.
 OWN_CHECKS ?= floorplan-check trunk-report scan-sim gray-skew vt-share xprop-skips xprop-layout forwarded-clock \
-              exceptions idle-power
+              exceptions idle-power scan-en-check underrun-crossing seed-sweep
 OWN_RESULTS = $(CHECK_DIR)/own_checks.txt
 
 own-checks: gds
@@ -579,77 +633,30 @@ own-checks-run:
 	@cat $(OWN_RESULTS)
 	@! grep -q '^FAIL' $(OWN_RESULTS)
 
-# Release 1.0 with its own configuration
-signoff-1.0: release-1.0-check gds picture
+signoff: gds picture
 	@failed=""; \
 	$(MAKE) --no-print-directory own-checks || failed="own-checks ($$(sed -n 's/^FAIL //p' $(OWN_RESULTS) 2>/dev/null | tr '\n' ' '))"; \
 	$(MAKE) --no-print-directory $(VIEW_LEF) || failed="$$failed views"; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	mkdir -p $(CHECK_DIR); \
-	for check in views-readback views-compare; do \
+	for check in views-readback views-compare lef-compare; do \
 	    if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; failed="$$failed $$check"; fi; \
 	    echo "$$result $$check" >> $(OWN_RESULTS); \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.0 FAILED: $$failed"; exit 1; fi; \
-	echo "make signoff-1.0 passed: every own script, the views' read-back and model comparison, and the sign-off command"
+	if [ -n "$$failed" ]; then echo "make signoff FAILED: $$failed"; exit 1; fi; \
+	echo "make signoff passed: every own script, the views' read-back, model comparison and abstract comparison, and the sign-off command"
 
-include eco/eco.mk
-include grade_1g/grade.mk
-include r13/r13.mk
-
-# HOLD STUDY
-# Hold buffers, hold margin and axi_clk branch of a finished layout (HOLD_STUDY_LAYOUT, the grade's unless given)
-# against a sign-off run of it (HOLD_STUDY_SIGNOFF). scripts/hold_study.tcl runs four sessions through the stock flow:
-# the post-route session of flow/eco.tcl on 6_final.odb, the same with the fast corner alone, the ECO's repair
-# replayed on 5_route.odb up to its rerouting, and power at the typical corner with the activity of HOLD_STUDY_VCD.
-# scripts/hold_study.py joins them with the sign-off figures, the forwarded clock's offsets and the kit's Liberty.
-# The forwarded clock script fails above its 30 ps limit, and the study reports the offset either way.
-# HOLD_STUDY_SESSIONS may name fewer sessions to redo.
-HOLD_STUDY_LAYOUT      ?= $(G1G_LAYOUT)
-HOLD_STUDY_SIGNOFF     ?= $(G1G_SIGNOFF_DIR)
-HOLD_STUDY_CONFIG      ?= grade_1g/config.mk
-HOLD_STUDY_CONSTRAINTS ?= $(G1G_SRC)/constraints
-HOLD_STUDY_VCD         ?= $(G1G_BUILD)/checks/power/workload.vcd
-HOLD_STUDY_DIR         ?= $(BUILD)/hold_study
-HOLD_STUDY_SESSIONS    ?= routed fast eco power
-HOLD_STUDY_RESULTS      = $(HOLD_STUDY_LAYOUT)/results/asap7/$(TOP)/base
-HOLD_STUDY_ECO_SPEF     = $(HOLD_STUDY_LAYOUT)/objects/asap7/$(TOP)/base/5_4_eco_before.spef
-
-.PHONY: hold-study
-hold-study: $(KIT_LIBERTY)
-	@for file in $(HOLD_STUDY_RESULTS)/6_final.odb $(HOLD_STUDY_RESULTS)/6_final.def $(HOLD_STUDY_RESULTS)/6_final.spef \
-	    $(HOLD_STUDY_RESULTS)/5_route.odb $(HOLD_STUDY_ECO_SPEF) $(HOLD_STUDY_VCD) $(HOLD_STUDY_SIGNOFF)/report.json; do \
-	    test -f $$file || { echo "hold-study: no $$file"; exit 1; }; done
-	@mkdir -p $(HOLD_STUDY_DIR)/forwarded
-	@for session in $(HOLD_STUDY_SESSIONS); do \
-	    echo "hold-study: $$session session"; \
-	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(HOLD_STUDY_CONFIG) \
-	        WORK_HOME=$(abspath $(HOLD_STUDY_DIR))/work RESULTS_DIR=$(abspath $(HOLD_STUDY_RESULTS)) \
-	        LAYOUT_CONSTRAINTS=$(abspath $(HOLD_STUDY_CONSTRAINTS)) $(LAYOUT_TOOL_SETTINGS) NUM_CORES=4 run \
-	        RUN_SCRIPT=$(abspath scripts/hold_study.tcl) RUN_LOG_NAME_STEM=hold_study_$$session \
-	        HOLD_STUDY_SESSION=$$session HOLD_STUDY_DIR=$(abspath $(HOLD_STUDY_DIR)) \
-	        HOLD_STUDY_ECO_SPEF=$(abspath $(HOLD_STUDY_ECO_SPEF)) HOLD_STUDY_VCD=$(abspath $(HOLD_STUDY_VCD)) \
-	        POWER_SCOPE=power_tb/bench/dut ACTIVITY_READER=$(abspath tools/read_activity.tcl) \
-	        > $(HOLD_STUDY_DIR)/$$session.log 2>&1 || { tail -20 $(HOLD_STUDY_DIR)/$$session.log; exit 1; }; \
-	    grep '^hold_study: ' $(HOLD_STUDY_DIR)/$$session.log || exit 1; \
-	done
-	@for corner in SS FF; do \
-	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) FORWARD_DEF=$(HOLD_STUDY_RESULTS)/6_final.def \
-	    FORWARD_SPEF=$(HOLD_STUDY_RESULTS)/6_final.spef FORWARD_SDC=$(HOLD_STUDY_CONSTRAINTS)/func.sdc FORWARD_CORNER=$$corner \
-	    FORWARD_REPORT=$(HOLD_STUDY_DIR)/forwarded/axi_clk_out_$$corner.txt \
-	        openroad -no_init -no_splash -exit scripts/forwarded_clock.tcl > $(HOLD_STUDY_DIR)/forwarded/$$corner.log 2>&1; \
-	    grep '^forwarded_clock:' $(HOLD_STUDY_DIR)/forwarded/$$corner.log || { tail -5 $(HOLD_STUDY_DIR)/forwarded/$$corner.log; exit 1; }; \
-	done
-	python3 scripts/hold_study.py --study $(HOLD_STUDY_DIR) --signoff $(HOLD_STUDY_SIGNOFF) --layout $(HOLD_STUDY_LAYOUT) \
-	    --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --out $(HOLD_STUDY_DIR)/hold_study.txt
-	cat $(HOLD_STUDY_DIR)/hold_study.txt
+# The abstract comparison and its bad copies, and the east edge check's cases, are the 1 GHz grade's, which writes
+# under G1G_BUILD.
+G1G_BUILD ?= $(BUILD)/grade_1g
+include grade_1g/lef.mk grade_1g/edge.mk
 
 # GRID STUDY
-# flow/pdn.tcl draws the grid again on a finished layout (release 1.1 unless GRID_START_DEF names another) with the
+# flow/pdn.tcl draws the grid again on a finished layout (the block unless GRID_START_DEF names another) with the
 # settings of the make include GRID_SETTINGS, read ahead of flow/config.mk as a grade's configuration reads it. The
 # result, GRID_DIR/grid.def, keeps the layout's cells and signal wires, which overlap the new straps, so it serves only
 # the static drop check and a picture. Without GRID_SETTINGS the grid must come out as the layout has it.
-GRID_START_DEF ?= $(ECO_FINAL)
+GRID_START_DEF ?= $(FINAL_DEF)
 GRID_SETTINGS ?=
 GRID_DIR      ?= $(BUILD)/grid/$(if $(GRID_SETTINGS),$(subst /,_,$(basename $(GRID_SETTINGS))),released)
 
@@ -700,7 +707,7 @@ grid-drop:
 	done; test $$status = 0
 
 # Signal tracks that the straps take on M5, M6 and M7 over the core and over the macros, for each label=DEF given
-GRID_TRACK_DEFS ?= released=$(ECO_FINAL) grade_1g=$(BUILD)/grid/grade_1g_pdn/grid.def
+GRID_TRACK_DEFS ?= released=$(FINAL_DEF)
 
 .PHONY: grid-tracks
 grid-tracks:
