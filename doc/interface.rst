@@ -614,8 +614,8 @@ Where requests meet
        from the next decision slot
    * - configuration write to an LLID, group or channel that is in a decision
      - the decision finishes with the values it read. A new rate or burst acts from the sweep's next visit, a new channel
-       mask or group from the next pick. A frame already picked leaves on the channel it was picked for, and is read
-       within 2 us of the write
+       mask or group from the next pick. A frame already picked leaves on the channel it was picked for, after the
+       frames decided for that channel before it
    * - a GATE and a data frame at the same frame boundary
      - the GATE goes first
    * - a time load or a ref reset during GATE traffic

@@ -6,7 +6,7 @@ LLID, ONU group and channel with token buckets, decides one frame every four cor
 packet buffer and sends it on one of two 25G channels. It also builds MPCP GATE frames from grants, stamps them with
 MPCP local time and inserts them between data frames. The block is hardened as one flat level in ASAP7 at 800 MHz, with
 about 50,000 cells and 13 SRAM macros. The top module is ``harwich_dss`` with the parameter ``NUM_LLID`` (128 to 256,
-256 by default).
+240 by default).
 
 Everything visible at the ports and registers is defined in the interface note (Interface of harwich_dss), and we do not
 repeat it here.
