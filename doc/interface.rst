@@ -50,6 +50,8 @@ Clocks and resets
 
 Every ``*_rst_n`` port is asserted asynchronously and released through a two-flop synchronizer in its own clock domain.
 A reset pulse must last at least two cycles of its own domain's clock (5.12 ns on the channels, 12.8 ns on ref_clk).
+During the first reset after power-up, ``fetch_req_valid`` is low from the 3rd core edge and each channel sends idle
+from the 2nd tx edge.
 Each port below belongs to one domain, and its ready output is low from the first edge of its domain's reset until the
 logic behind it is ready again.
 
@@ -282,12 +284,14 @@ at 0. Every word that carries a frame lane (start, data and end words) adds 14 t
 below 64. Only then may the next start word follow. A frame of W words is therefore followed by ceil((14 W - 63)/64) idle
 words or one, whichever is more, with the remainder carried into the next frame. A channel sending back to back frames
 under this rule sends one word in every tx cycle with no other gap, which is the sense of ``tx_words_per_cycle`` = 1.0.
-A frame whose first read was taken 125 ns or more before the previous frame ends follows it at this minimum gap.
+A frame whose first read was taken 125 ns or more before the previous frame ends, not counting core cycles in which
+``fetch_rsp_ready`` was low, follows it at this minimum gap.
 
 GATE frames. A grant is sent as a 64-byte MPCPDU with the grant's LLID in the start word. It is inserted at the next frame
-boundary, ahead of a data frame that is waiting, and follows the same idle rule. A grant taken 200 ns or more before a
-frame boundary is sent at that boundary. After a time load or a ref reset this holds from 300 ns after the new time has
-reached the channel.
+boundary, ahead of a data frame that is waiting, and follows the same idle rule. A frame boundary is each tx edge at
+which no frame is in progress and the idle rule allows a start word. A grant taken 200 ns or more before a frame
+boundary is sent at that boundary. After a time load or a ref reset this holds from 300 ns after the new time has
+reached the channel. After a channel reset this holds from 300 ns after its release.
 
 .. list-table:: GATE MPCPDU, byte offsets
    :header-rows: 1
@@ -345,10 +349,11 @@ effect, may carry the old time.
 AXI4-Lite port
 --------------
 
-The ``axi_`` ports are timed on ``axi_clk_out``. Addresses are byte addresses, 12 bits, and every register is 32 bits
-wide; ``axi_wstrb`` is honoured per byte on read-write registers. There is no ``prot`` signal. The slave takes one read and
-one write at a time. Every access to an address that holds no register, and every access that a core reset interrupts,
-is answered with SLVERR (``resp`` = 2) and read data 0. Other accesses answer OKAY.
+The ``axi_`` ports are timed on ``axi_clk_out``. Addresses are byte addresses, 12 bits. Address bits 1:0 are ignored.
+Every register is 32 bits wide; ``axi_wstrb`` is honoured per byte on read-write registers. There is no ``prot``
+signal. The slave takes one read and one write at a time. Every access to an address that holds no register, and
+every access that a core reset interrupts, is answered with SLVERR (``resp`` = 2) and read data 0. Other accesses
+answer OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +412,8 @@ SS.
 Registers
 ---------
 
-Values after a core reset are given. Counters count modulo 2^32 and clear on a core reset. A channel or ref reset leaves
-them unchanged.
+Values after a core reset are given. Bits that the table does not name read as 0 and ignore writes. Counters count
+modulo 2^32 and clear on a core reset. A channel or ref reset leaves them unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +452,7 @@ them unchanged.
      - ``TIME_LOAD``
      - RW
      - 0
-     - a write loads MPCP time with the value written
+     - a write loads MPCP time with the register's new value
    * - 0x018
      - ``PHY_OFFSET``
      - RW
@@ -537,7 +542,7 @@ them unchanged.
      - ``QSTAT_DEPTH``
      - RO
      - 0
-     - 10:0 frames queued for that LLID and not yet decided
+     - 10:0 frames queued for that LLID and not yet decided, 0 for an LLID of ``NUM_LLID`` or more
    * - 0x06C
      - ``CNT_UNDERRUN0``
      - RO
@@ -559,6 +564,7 @@ leaves the word in ``TABLE_DATA_LO`` and ``TABLE_DATA_HI``. Writes to ``TABLE_CM
 nothing. A write to a read-only register is answered OKAY and changes nothing. ``OLT_MAC``, ``PHY_OFFSET`` and
 ``SYNC_TIME`` are taken by a channel only while it is disabled in ``CTRL`` and idle. Every table
 word is zero after a core reset, so every LLID starts disabled. An access completes within 64 core cycles.
+An access written while the tables are cleared after a core reset starts when the clearing ends.
 
 .. list-table::
    :header-rows: 1
@@ -593,6 +599,8 @@ Green frames go ahead of yellow frames. Within a colour, class 0 goes first, and
 The scheduler makes one decision every 4 core cycles while any LLID has an eligible frame and its channel has room.
 Decision slots alternate between the channels, and a channel without room gives its slot to the other. A bonded LLID
 sends on whichever channel's slot picks it, and its frames keep their order on each channel.
+A channel disabled in ``CTRL`` still takes decisions while it has room for them; those frames, a bonded LLID's too,
+leave once it is enabled.
 
 A decision that a bucket denies sends nothing and charges nothing. The LLID is tried again once the sweep finds its
 buckets eligible again.
@@ -637,11 +645,13 @@ Resets of one domain
      - First access after release
    * - ``core_rst_n``
      - All queues, tables, counters and registers return to reset values. The tables are cleared in the first 260 core
-       cycles after release. Both channels end a frame in progress with an error character within 60 ns of the
-       assertion and send idle; frames in the FIFOs and grants not yet sent are dropped. ``fetch_req_valid`` is low from
-       the second core edge of the reset, and the data of a request taken at the first edge is discarded with the rest:
-       read data requested before the reset is taken and discarded for 128 core cycles after release, and no read is
-       issued in that time. An accepted AXI access whose response is already valid completes OKAY with its data; every
+       cycles after release. A core reset alone does not stop MPCP time: reads after the release see ``STATUS`` bit 2
+       and ``TIME_NOW`` as if there had been no reset. Both channels end a frame in progress with an error character
+       within 60 ns of the assertion and send idle; frames in the FIFOs and grants not yet sent are dropped.
+       ``fetch_req_valid`` is low from the second core edge of the reset, and the data of a request taken at the first
+       edge is discarded with the rest: read data requested before the reset is taken and discarded for 128 core
+       cycles after release, and no read is issued in that time. Beats of reads taken before the reset must arrive
+       within this window. An accepted AXI access whose response is already valid completes OKAY with its data; every
        other accepted access is answered with SLVERR and data 0. ``axi_awready``, ``axi_wready`` and ``axi_arready``
        are low from the first ``axi_clk_out`` edge at which ``core_rst_n`` is low until the core is out of reset.
        ``axi_clk_out`` keeps running. The error word of a frame cut by the reset is not counted in ``CNT_UNDERRUN0``
@@ -654,9 +664,10 @@ Resets of one domain
        most eight waiting and the one being read), and a grant in hand-over to it is dropped. A frame picked before
        the reset whose decision ends after the release is dropped as well, and is never read. Its read data requested
        before the reset is discarded for 128 core cycles after release, and no read is issued for it from the seventh
-       core edge of its reset until then. No decision picks channel 0 until then; bonded LLIDs use
-       channel 1. Channel 1 is unaffected. ``CNT_UNDERRUN0`` keeps its value: a frame ended by the reset is not
-       counted, and neither is a later frame that the reset left short.
+       core edge of its reset until then. Beats of reads taken before the reset must arrive within this window. No
+       decision picks channel 0 until then; bonded LLIDs use channel 1. Channel 1 is unaffected. ``CNT_UNDERRUN0``
+       keeps its value: a frame ended by the reset is not counted, and neither is a later frame that the reset left
+       short.
      - the first word is idle; the next frame for channel 0 is sent complete
    * - ``ref_rst_n``
      - MPCP time restarts at 0. The new time reaches each domain as held data behind a handshake; each domain holds its
@@ -707,8 +718,8 @@ Each domain follows these edges through its own synchronizer.
      - Valid again from
    * - ``tx0_clk``, ``tx1_clk``
      - a few tx cycles after time stops. No GATE starts in between
-     - the 8th tx edge after R. The first GATE's start word leaves at exactly this edge when a grant waits and the
-       channel is idle and enabled
+     - the 8th tx edge after R. The first GATE's start word leaves at exactly this edge when a grant taken 60 ns or
+       more before that edge waits and the channel is idle and enabled
    * - ``core_clk``
      - the 3rd core edge after time stops. ``STATUS`` bit 2 then reads 0 and ``TIME_NOW`` holds its last value
      - the 4th core edge after R. A read that takes the registers after this edge sees bit 2 at 1 and the new time

@@ -263,7 +263,8 @@ Resets and cut frames
   lanes 1 to 7, then idle. The header in hand and the rest of the frame are dropped, because the FIFO is emptied on
   both sides. The error word counts as a frame word for the idle rule.
 - **Channel reset.** The port shows idle from the first edge of the reset, with no error word, and the first word after
-  release is idle. The deficit counter starts at 0.
+  release is idle. The deficit counter starts at 0. During the first reset after power-up the idle word comes one edge
+  later, because ``frame_clock_on_q`` starts at random and may hold the frame clock for the first edge.
 - **FIFO underrun.** If a data word is missing when it is due, the channel sends the error word and then reads and drops
   the rest of the frame as it arrives, so the next header is found again. The header release rule of the fetch unit
   should make this case unreachable.

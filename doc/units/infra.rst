@@ -228,10 +228,10 @@ The register file sits on the ungated branch, so all but five of its flops are c
 MPCP time load
 ~~~~~~~~~~~~~~
 
-A write to ``TIME_LOAD`` stores the value in ``time_load_value`` and flips ``time_load_toggle``. Both are cleared by
-``core_sees_ref_rst_n`` and not by the core reset, so a core reset alone never looks like a load to the time unit.
-A write made while the ref domain is in reset is dropped, because the time restarts at 0 in any case. The readback of
-``TIME_LOAD`` is a separate register that follows the core reset.
+A write to ``TIME_LOAD`` stores the register's new value in ``time_load_value`` and flips ``time_load_toggle``. Both
+are cleared by ``core_sees_ref_rst_n`` and not by the core reset, so a core reset alone never looks like a load to the
+time unit. A write made while the ref domain is in reset is dropped, because the time restarts at 0 in any case. The
+readback of ``TIME_LOAD`` is a separate register that follows the core reset.
 
 Table access
 ~~~~~~~~~~~~
