@@ -734,6 +734,7 @@ committed copy is ``grade_1g/views/harwich_dss.lef``.
 Clocks and budgets of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The grade runs at any core_clk period from 1.0 ns to 1.25 ns.
 The port budgets are release 1.1's, counted from the mean clock arrival at the registers. The clock trees follow
 release 1.1's plan, with one change: two buffers behind the axi_clk divider put the whole axi_clk branch 14.6 ps after
 the core_clk mean at FF and 35.2 ps after it at SS (run L6). ``axi_clk_out`` keeps its place against the axi_clk
