@@ -273,8 +273,8 @@ first. The control characters are idle ``0x07``, start ``0xFB``, terminate ``0xF
      - the last frame bytes, terminate in the lane after them, idle in the rest. When the length is a multiple of 8 the
        terminate word has the terminate character in lane 0
 
-The CRC-8 of the start word covers lanes 2 to 6 with the polynomial x^8 + x^2 + x + 1, initial value 0, each byte taken
-most significant bit first, without reflection or final inversion.
+The CRC-8 of the start word is that of IEEE 802.3 clause 65 over lanes 2 to 6 (x^8 + x^2 + x + 1, initial value 0,
+each byte least significant bit first), which gives 0x07 for LLID 0, 0x96 for LLID 1 and 0xC8 for LLID 0xFF.
 
 FEC idle rule. The PCS adds parity after every LDPC codeword, so the channel leaves room for it. A deficit counter starts
 at 0. Every word that carries a frame lane (start, data and end words) adds 14 to it. Every idle word subtracts 64, down to

@@ -28,6 +28,7 @@ module dss_channel_tx (
   localparam logic [63:0] IDLE_WORD  = {8{8'h07}};
   localparam logic [63:0] TERM_WORD  = {{7{8'h07}}, 8'hFD};
   localparam logic [63:0] ERROR_WORD = {{7{8'h07}}, 8'hFE};
+  localparam logic [7:0]  CRC8_POLY  = 8'hE0;            // x^8 + x^2 + x + 1, reflected
   localparam logic [31:0] CRC32_POLY = 32'hEDB8_8320;
   localparam logic [11:0] FRAME_WORD_DEFICIT = 12'd14;
   localparam logic [11:0] IDLE_WORD_CREDIT   = 12'd64;
@@ -40,11 +41,12 @@ module dss_channel_tx (
   } state_t;
 
   // CRC FUNCTIONS
+  // Start-word CRC-8 of IEEE 802.3 clause 65, each octet least significant bit first
   function automatic logic [7:0] crc8_byte(input logic [7:0] crc, input logic [7:0] data);
     logic [7:0] value;
     value = crc ^ data;
     for (int i = 0; i < 8; i++) begin
-      value = value[7] ? ({value[6:0], 1'b0} ^ 8'h07) : {value[6:0], 1'b0};
+      value = value[0] ? ({1'b0, value[7:1]} ^ CRC8_POLY) : {1'b0, value[7:1]};
     end
     return value;
   endfunction

@@ -104,8 +104,9 @@ A 65-byte frame (W = 10 words) goes out as follows, with s the edge at which the
      - idle
      - ``FF``
 
-The CRC-8 of the start word is computed from the LLID each time. Four of its five input bytes are constant, so
-synthesis folds it to a few gates.
+The CRC-8 of the start word (interface note, section Channel ports) is computed from the LLID each time. It shifts
+right with 0xE0, the polynomial reflected, so each octet is taken least significant bit first. Four of its five input
+bytes are constant, so synthesis folds it to a few gates.
 
 When the length is a multiple of 8 the last data word is full and a word with ``FD`` in lane 0 follows it. A frame of
 L bytes therefore has W = 2 + floor(L/8) words.
@@ -336,7 +337,9 @@ start-word edge.
    * - Case
      - Result
    * - frames of 64, 65, 71, 72, 1518 and 2000 bytes and 20 random lengths, back to back
-     - bytes, framing and CRC-8 correct. Every gap is the least the idle rule allows
+     - bytes and framing correct. Every gap is the least the idle rule allows
+   * - start words of LLID 0, 1 and 0xFF, from the channel's own function in a stand-alone simulation
+     - CRC-8 0x07, 0x96 and 0xC8
    * - 201 GATEs among data frames, one GATE and one frame at the same boundary
      - FCS and fields correct. The GATE leaves ahead of the waiting frame
    * - 400 GATEs each at 40 tx start phases (0 to 31.2 ns) and tx periods of 2.558, 2.560 and 2.562 ns
@@ -350,8 +353,8 @@ start-word edge.
      - no change of the CRC and stamp registers
 
 Each check was also seen to fail on a bad input: a wrong ``PHY_OFFSET`` in the checker, one flipped FCS bit, one idle
-word removed, a Gray bus forced to jump while ``time_ready`` was high, and a register file that clears its load toggle
-after the restart instead of during it.
+word removed, a Gray bus forced to jump while ``time_ready`` was high, a register file that clears its load toggle
+after the restart instead of during it, and a CRC-8 that shifts left with 0x07.
 
 Not checked here: the unit with the real FIFO and grant hand-over, timing after placement, and the Gray bus skew on
 the routed design.
