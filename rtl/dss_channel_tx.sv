@@ -120,7 +120,6 @@ module dss_channel_tx (
   logic [15:0] phy_offset_q;
   logic [15:0] sync_time_q;
 
-  logic        take_q;
   logic [31:0] gate_start_q;
   logic [15:0] gate_length_q;
   logic [31:0] stamp_q;
@@ -145,26 +144,29 @@ module dss_channel_tx (
 
   // FRAME CLOCK
   // The frame, GATE and FCS registers and the port word are clocked only around frames, while a grant or a header
-  // waits, and while the channel is disabled or in reset. The enable is a flop set one cycle ahead: a frame
-  // starts at the earliest one cycle after its header or grant is seen, and the word after a frame's last word
-  // still reloads the idle word. State, deficit and time history stay on the tx clock.
+  // waits, and while the channel is disabled or in reset. The enable is a flop set one cycle ahead: a data frame
+  // starts at the earliest one cycle after its header is seen, and the word after a frame's last word still reloads
+  // the idle word. A GATE can start in the first cycle of its grant, so grant_valid, a flop of the hand-over, also
+  // opens the gate directly. State, deficit and time history stay on the tx clock.
   logic frame_clk;
   logic frame_clock_on_q;
+  logic frame_clock_on;
 
   always_ff @(posedge clk) begin
     frame_clock_on_q <= !rst_n
                         || !enable_sync
                         || state_q != STATE_IDLE
                         || state_next != STATE_IDLE
-                        || grant_valid
                         || header_read
                         || header_pending_q
                         || header_valid_q;
   end
 
+  assign frame_clock_on = frame_clock_on_q || grant_valid;
+
   dss_clock_gate u_gate_frame (
     .clk         (clk),
-    .enable      (frame_clock_on_q),
+    .enable      (frame_clock_on),
     .test_enable (test_enable),
     .gated_clk   (frame_clk)
   );
@@ -192,9 +194,10 @@ module dss_channel_tx (
   // TIME HISTORY
   // The stamp takes time_now as it was three cycles before the start decision. Only the two low bits are
   // kept: when they differ from the current ones a tick has passed, and the stamp drops its one-tick
-  // correction instead. Ticks reach this domain at least four tx cycles apart.
+  // correction instead. Ticks reach this domain at least four tx cycles apart. The history runs whether or not a
+  // grant waits, so a grant can start a GATE in the first cycle it is offered.
   always_ff @(posedge clk) begin
-    if (!rst_n || !grant_valid) begin
+    if (!rst_n) begin
       history_valid_q <= '0;
     end else begin
       history_valid_q <= {history_valid_q[1:0], time_valid};
@@ -204,7 +207,7 @@ module dss_channel_tx (
 
   assign stepped    = time_now[1:0] != history_low_q[5:4];
   assign stamp_next = time_now + {16'd0, phy_offset_q} + {31'd0, !stepped};
-  assign gate_ready = grant_valid && !take_q && time_valid && (&history_valid_q);
+  assign gate_ready = grant_valid && time_valid && (&history_valid_q);
 
   // GATE WORDS
   assign fcs = ~crc32_zero_half(crc_q);
@@ -363,10 +366,8 @@ module dss_channel_tx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= STATE_IDLE;
-      take_q  <= 1'b0;
     end else begin
       state_q <= state_next;
-      take_q  <= start_gate;
     end
   end
 
@@ -456,9 +457,11 @@ module dss_channel_tx (
     end
   end
 
+  // grant_take is the start decision itself, not a registered copy, so the next grant's hand-over starts a cycle
+  // sooner and is in hand by the next frame boundary.
+  assign grant_take      = start_gate;
   assign underrun_toggle = underrun_toggle_q;
-  assign txd        = txd_q;
-  assign txc        = txc_q;
-  assign grant_take = take_q;
+  assign txd             = txd_q;
+  assign txc             = txc_q;
 
 endmodule

@@ -35,7 +35,7 @@ Ports
      - FIFO read side. Data comes the cycle after the read, and ``fifo_words`` no longer counts a word once it is read
    * - ``grant_valid``, ``grant_data[63:0]``, ``grant_take``
      - in, in, out
-     - grant hand-over. ``grant_take`` is a registered one-cycle pulse in the cycle after the GATE start decision
+     - grant hand-over. ``grant_take`` is the GATE start decision itself, high for the one cycle before the start word
    * - ``time_now[31:0]``, ``time_valid``
      - in
      - MPCP time from ``u_time_rxN``
@@ -123,13 +123,14 @@ The enable is a flop, ``frame_clock_on_q``, set for the next cycle while any of 
 
 * the channel is in reset or disabled,
 * a frame is in progress or starts in this cycle,
-* a grant is offered,
 * a header is read, on its way or in hand.
 
-A frame starts at the earliest one cycle after its header or grant is seen, so the gate is open at its start word. A
-frame counts as in progress in the cycle after its last word, which loads the idle word back into ``txd_q``. While
-only idle is sent the port word therefore holds the idle word with its clock stopped. The copies of the configuration
-load one cycle late after a disable, which nothing can see, because no frame starts while the channel is disabled.
+A data frame starts at the earliest one cycle after its header is seen, so the gate is open at its start word. A GATE
+can start in the first cycle that its grant is offered, so ``grant_valid``, itself a flop of the hand-over, is ORed
+onto the enable at the gate. A frame counts as in progress in the cycle after its last word, which loads the idle word
+back into ``txd_q``. While only idle is sent the port word therefore holds the idle word with its clock stopped. The
+copies of the configuration load one cycle late after a disable, which nothing can see, because no frame starts while
+the channel is disabled.
 
 Idle rule
 ---------
@@ -152,9 +153,10 @@ GATE frames
 -----------
 
 A GATE has priority over a waiting data frame at every frame boundary. It starts only while ``time_valid`` is high and
-has been high for the three cycles before, and only while the channel is enabled. The grant fields, the stamp and the
-FCS are held in registers that load only when a GATE starts or while its words leave, so this logic does not toggle
-while the channel sends idle and data.
+has been high for the three cycles before, and only while the channel is enabled. The time history runs whether or not
+a grant is offered, so a grant that arrives while the time is valid can start a GATE in its first cycle. The grant
+fields, the stamp and the FCS are held in registers that load only when a GATE starts or while its words leave, so this
+logic does not toggle while the channel sends idle and data.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +164,7 @@ while the channel sends idle and data.
    * - Edge
      - Word on the port (bytes)
    * - s-1
-     - decision. Grant fields and stamp are registered at edge s, ``grant_take`` pulses in cycle s
+     - decision and ``grant_take``. Grant fields and stamp are registered at edge s
    * - s
      - start word with the grant's LLID
    * - s+1
@@ -185,6 +187,11 @@ while the channel sends idle and data.
 The CRC register starts at ``FFFFFFFF`` with the decision and takes one 64-bit word per cycle as the words of edges s+1
 to s+7 are built. In the cycle that builds the last word it is advanced over the four zero bytes 56 to 59 and
 inverted, which gives the FCS with no extra stage.
+
+Queued grants leave at consecutive frame boundaries, ahead of waiting data. The grant is taken with the decision in
+cycle s-1, and the hand-over offers the next grant from edge s+7 or s+8, depending on the phase of the tx clock against
+core_clk. With one extra edge at each of its four synchronizers it comes at s+10 or s+11, still in time for the decision
+in cycle s+11 that starts the next GATE at s+12, the earliest boundary that the idle rule allows.
 
 Timestamp
 ---------
@@ -340,6 +347,10 @@ start-word edge.
      - bytes and framing correct. Every gap is the least the idle rule allows
    * - start words of LLID 0, 1 and 0xFF, from the channel's own function in a stand-alone simulation
      - CRC-8 0x07, 0x96 and 0xC8
+   * - 32 queued grants and no data, with the real grant hand-over, at nine tx clock offsets, and again with a third
+       flop in every synchronizer
+     - every gap the least the idle rule allows (12 tx cycles, 13 where the carry asks for it). The next grant is
+       offered at edge s+7 or s+8, and at s+10 or s+11 with the slower synchronizers
    * - 201 GATEs among data frames, one GATE and one frame at the same boundary
      - FCS and fields correct. The GATE leaves ahead of the waiting frame
    * - 400 GATEs each at 40 tx start phases (0 to 31.2 ns) and tx periods of 2.558, 2.560 and 2.562 ns
@@ -354,7 +365,8 @@ start-word edge.
 
 Each check was also seen to fail on a bad input: a wrong ``PHY_OFFSET`` in the checker, one flipped FCS bit, one idle
 word removed, a Gray bus forced to jump while ``time_ready`` was high, a register file that clears its load toggle
-after the restart instead of during it, and a CRC-8 that shifts left with 0x07.
+after the restart instead of during it, a CRC-8 that shifts left with 0x07, and a time history that is cleared while
+no grant is offered.
 
-Not checked here: the unit with the real FIFO and grant hand-over, timing after placement, and the Gray bus skew on
-the routed design.
+Not checked here: the unit with the real FIFO, the real grant hand-over outside the queued-grant case, timing after
+placement, and the Gray bus skew on the routed design.
