@@ -133,9 +133,11 @@ module dss_channel_tx (
   logic        stepped;
 
   // SYNCHRONIZER
+  // Cleared by the core reset, which clears CTRL too, and not by the channel reset, so it follows CTRL across a
+  // channel reset and such a reset never opens the configuration copies below.
   dss_sync #(.WIDTH(1)) u_sync_enable (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (enable),
     .q     (enable_sync)
   );
@@ -172,14 +174,10 @@ module dss_channel_tx (
   );
 
   // CONFIGURATION
-  // The register values are copied only while the channel is disabled and idle, so a write never
-  // reaches a GATE being built. Software sets them before enabling the channel.
+  // The copies have no reset. They are taken only while the channel is disabled in CTRL and idle, so a write while
+  // it is enabled takes effect at the next disable and never reaches a GATE being built.
   always_ff @(posedge frame_clk) begin
-    if (!rst_n) begin
-      olt_mac_q    <= '0;
-      phy_offset_q <= '0;
-      sync_time_q  <= '0;
-    end else if (!enable_sync && state_q == STATE_IDLE) begin
+    if (!enable_sync && state_q == STATE_IDLE) begin
       olt_mac_q    <= olt_mac;
       phy_offset_q <= phy_offset;
       sync_time_q  <= sync_time;

@@ -20,7 +20,8 @@ Ports
      - tx clock and ``txN_rst_n_sync``
    * - ``core_rst_n``
      - in
-     - ``txN_sees_core_rst_n``. Low cuts a frame in progress and drops the header in hand
+     - ``txN_sees_core_rst_n``. Low cuts a frame in progress, drops the header in hand and clears the enable
+       synchronizer
    * - ``test_enable``
      - in
      - ``test_mode`` or ``scan_en``, opens the frame clock gate
@@ -29,7 +30,7 @@ Ports
      - channel enable from ``CTRL`` (core_clk, synchronized inside)
    * - ``olt_mac[47:0]``, ``phy_offset[15:0]``, ``sync_time[15:0]``
      - in
-     - register values (core_clk, held), copied while the channel is disabled
+     - register values (core_clk, held), copied while the channel is disabled and idle
    * - ``fifo_rd_en``, ``fifo_rd_data[63:0]``, ``fifo_words[6:0]``
      - out, in, in
      - FIFO read side. Data comes the cycle after the read, and ``fifo_words`` no longer counts a word once it is read
@@ -277,7 +278,11 @@ Resets and cut frames
   should make this case unreachable.
 - **Channel enable.** Low stops new frames and GATEs. A frame in progress finishes.
 - **Configuration.** ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` are copied into the channel only while it is
-  disabled and idle. A write while the channel is enabled takes effect at the next disable.
+  disabled in ``CTRL`` and idle. A write while the channel is enabled takes effect at the next disable. The copies
+  have no reset, and the enable synchronizer (``u_sync_enable``) is cleared by the core reset, which clears ``CTRL``
+  too, and not by the channel reset. A channel reset therefore never shows an enabled channel as disabled, and it
+  neither clears nor reloads the copies. After a core reset the channel is disabled, so it takes the reset values as
+  soon as it is idle.
 
 Crossings
 ---------
@@ -308,7 +313,7 @@ Crossings
      - level
    * - ``olt_mac``, ``phy_offset``, ``sync_time``
      - ``u_chanN.olt_mac_q``, ``phy_offset_q``, ``sync_time_q``
-     - held data, copied only while the channel is disabled
+     - held data, copied only while the synchronized enable is low and the channel is idle
 
 Review findings
 ---------------
@@ -351,6 +356,9 @@ start-word edge.
        flop in every synchronizer
      - every gap the least the idle rule allows (12 tx cycles, 13 where the carry asks for it). The next grant is
        offered at edge s+7 or s+8, and at s+10 or s+11 with the slower synchronizers
+   * - channel enabled with settings A taken and B written, then a channel reset of 25 ns, and one of 12 ns between the
+       two halves of ``OLT_MAC``, each followed by a GATE, then a disable and a GATE
+     - source MAC, sync time and offset of A in both GATEs after a reset, B after the disable
    * - 201 GATEs among data frames, one GATE and one frame at the same boundary
      - FCS and fields correct. The GATE leaves ahead of the waiting frame
    * - 400 GATEs each at 40 tx start phases (0 to 31.2 ns) and tx periods of 2.558, 2.560 and 2.562 ns
@@ -365,8 +373,8 @@ start-word edge.
 
 Each check was also seen to fail on a bad input: a wrong ``PHY_OFFSET`` in the checker, one flipped FCS bit, one idle
 word removed, a Gray bus forced to jump while ``time_ready`` was high, a register file that clears its load toggle
-after the restart instead of during it, a CRC-8 that shifts left with 0x07, and a time history that is cleared while
-no grant is offered.
+after the restart instead of during it, a CRC-8 that shifts left with 0x07, a time history that is cleared while
+no grant is offered, and copies of the configuration and an enable synchronizer that the channel reset clears.
 
 Not checked here: the unit with the real FIFO, the real grant hand-over outside the queued-grant case, timing after
 placement, and the Gray bus skew on the routed design.

@@ -205,8 +205,8 @@ the implementation.
 - The counters add one for each cycle in which their event input is high.
 - ``PARAMS`` bits 23:16 hold ``ceil(NUM_LLID / 3)``, which is 86 at 256 LLIDs.
 - ``CTRL``, ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` are held registers that the channels use without a
-  handshake. Software must change ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` only while the channel is disabled in
-  ``CTRL``.
+  handshake. A channel takes ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` only while it is disabled in ``CTRL`` and
+  idle, so a write while it is enabled takes effect at its next disable.
 
 The register file sits on the ungated branch, so all but five of its flops are clocked through two gates of its own.
 
