@@ -20,7 +20,8 @@ Ports
      - tx clock and ``txN_rst_n_sync``
    * - ``core_rst_n``
      - in
-     - ``txN_sees_core_rst_n``. Low cuts a frame in progress and drops the header in hand
+     - ``txN_sees_core_rst_n``. Low cuts a frame in progress, drops the header in hand and clears the enable
+       synchronizer
    * - ``test_enable``
      - in
      - ``test_mode`` or ``scan_en``, opens the frame clock gate
@@ -29,13 +30,13 @@ Ports
      - channel enable from ``CTRL`` (core_clk, synchronized inside)
    * - ``olt_mac[47:0]``, ``phy_offset[15:0]``, ``sync_time[15:0]``
      - in
-     - register values (core_clk, held), copied while the channel is disabled
+     - register values (core_clk, held), copied while the channel is disabled and idle
    * - ``fifo_rd_en``, ``fifo_rd_data[63:0]``, ``fifo_words[6:0]``
      - out, in, in
      - FIFO read side. Data comes the cycle after the read, and ``fifo_words`` no longer counts a word once it is read
    * - ``grant_valid``, ``grant_data[63:0]``, ``grant_take``
      - in, in, out
-     - grant hand-over. ``grant_take`` is a registered one-cycle pulse in the cycle after the GATE start decision
+     - grant hand-over. ``grant_take`` is the GATE start decision itself, high for the one cycle before the start word
    * - ``time_now[31:0]``, ``time_valid``
      - in
      - MPCP time from ``u_time_rxN``
@@ -104,8 +105,9 @@ A 65-byte frame (W = 10 words) goes out as follows, with s the edge at which the
      - idle
      - ``FF``
 
-The CRC-8 of the start word is computed from the LLID each time. Four of its five input bytes are constant, so
-synthesis folds it to a few gates.
+The CRC-8 of the start word (interface note, section Channel ports) is computed from the LLID each time. It shifts
+right with 0xE0, the polynomial reflected, so each octet is taken least significant bit first. Four of its five input
+bytes are constant, so synthesis folds it to a few gates.
 
 When the length is a multiple of 8 the last data word is full and a word with ``FD`` in lane 0 follows it. A frame of
 L bytes therefore has W = 2 + floor(L/8) words.
@@ -122,13 +124,14 @@ The enable is a flop, ``frame_clock_on_q``, set for the next cycle while any of 
 
 * the channel is in reset or disabled,
 * a frame is in progress or starts in this cycle,
-* a grant is offered,
 * a header is read, on its way or in hand.
 
-A frame starts at the earliest one cycle after its header or grant is seen, so the gate is open at its start word. A
-frame counts as in progress in the cycle after its last word, which loads the idle word back into ``txd_q``. While
-only idle is sent the port word therefore holds the idle word with its clock stopped. The copies of the configuration
-load one cycle late after a disable, which nothing can see, because no frame starts while the channel is disabled.
+A data frame starts at the earliest one cycle after its header is seen, so the gate is open at its start word. A GATE
+can start in the first cycle that its grant is offered, so ``grant_valid``, itself a flop of the hand-over, is ORed
+onto the enable at the gate. A frame counts as in progress in the cycle after its last word, which loads the idle word
+back into ``txd_q``. While only idle is sent the port word therefore holds the idle word with its clock stopped. The
+copies of the configuration load one cycle late after a disable, which nothing can see, because no frame starts while
+the channel is disabled.
 
 Idle rule
 ---------
@@ -151,9 +154,10 @@ GATE frames
 -----------
 
 A GATE has priority over a waiting data frame at every frame boundary. It starts only while ``time_valid`` is high and
-has been high for the three cycles before, and only while the channel is enabled. The grant fields, the stamp and the
-FCS are held in registers that load only when a GATE starts or while its words leave, so this logic does not toggle
-while the channel sends idle and data.
+has been high for the three cycles before, and only while the channel is enabled. The time history runs whether or not
+a grant is offered, so a grant that arrives while the time is valid can start a GATE in its first cycle. The grant
+fields, the stamp and the FCS are held in registers that load only when a GATE starts or while its words leave, so this
+logic does not toggle while the channel sends idle and data.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +165,7 @@ while the channel sends idle and data.
    * - Edge
      - Word on the port (bytes)
    * - s-1
-     - decision. Grant fields and stamp are registered at edge s, ``grant_take`` pulses in cycle s
+     - decision and ``grant_take``. Grant fields and stamp are registered at edge s
    * - s
      - start word with the grant's LLID
    * - s+1
@@ -184,6 +188,11 @@ while the channel sends idle and data.
 The CRC register starts at ``FFFFFFFF`` with the decision and takes one 64-bit word per cycle as the words of edges s+1
 to s+7 are built. In the cycle that builds the last word it is advanced over the four zero bytes 56 to 59 and
 inverted, which gives the FCS with no extra stage.
+
+Queued grants leave at consecutive frame boundaries, ahead of waiting data. The grant is taken with the decision in
+cycle s-1, and the hand-over offers the next grant from edge s+7 or s+8, depending on the phase of the tx clock against
+core_clk. With one extra edge at each of its four synchronizers it comes at s+10 or s+11, still in time for the decision
+in cycle s+11 that starts the next GATE at s+12, the earliest boundary that the idle rule allows.
 
 Timestamp
 ---------
@@ -270,7 +279,11 @@ Resets and cut frames
   should make this case unreachable.
 - **Channel enable.** Low stops new frames and GATEs. A frame in progress finishes.
 - **Configuration.** ``OLT_MAC``, ``PHY_OFFSET`` and ``SYNC_TIME`` are copied into the channel only while it is
-  disabled and idle. A write while the channel is enabled takes effect at the next disable.
+  disabled in ``CTRL`` and idle. A write while the channel is enabled takes effect at the next disable. The copies
+  have no reset, and the enable synchronizer (``u_sync_enable``) is cleared by the core reset, which clears ``CTRL``
+  too, and not by the channel reset. A channel reset therefore never shows an enabled channel as disabled, and it
+  neither clears nor reloads the copies. After a core reset the channel is disabled, so it takes the reset values as
+  soon as it is idle.
 
 Crossings
 ---------
@@ -301,7 +314,7 @@ Crossings
      - level
    * - ``olt_mac``, ``phy_offset``, ``sync_time``
      - ``u_chanN.olt_mac_q``, ``phy_offset_q``, ``sync_time_q``
-     - held data, copied only while the channel is disabled
+     - held data, copied only while the synchronized enable is low and the channel is idle
 
 Review findings
 ---------------
@@ -337,7 +350,16 @@ start-word edge.
    * - Case
      - Result
    * - frames of 64, 65, 71, 72, 1518 and 2000 bytes and 20 random lengths, back to back
-     - bytes, framing and CRC-8 correct. Every gap is the least the idle rule allows
+     - bytes and framing correct. Every gap is the least the idle rule allows
+   * - start words of LLID 0, 1 and 0xFF, from the channel's own function in a stand-alone simulation
+     - CRC-8 0x07, 0x96 and 0xC8
+   * - 32 queued grants and no data, with the real grant hand-over, at nine tx clock offsets, and again with a third
+       flop in every synchronizer
+     - every gap the least the idle rule allows (12 tx cycles, 13 where the carry asks for it). The next grant is
+       offered at edge s+7 or s+8, and at s+10 or s+11 with the slower synchronizers
+   * - channel enabled with settings A taken and B written, then a channel reset of 25 ns, and one of 12 ns between the
+       two halves of ``OLT_MAC``, each followed by a GATE, then a disable and a GATE
+     - source MAC, sync time and offset of A in both GATEs after a reset, B after the disable
    * - 201 GATEs among data frames, one GATE and one frame at the same boundary
      - FCS and fields correct. The GATE leaves ahead of the waiting frame
    * - 400 GATEs each at 40 tx start phases (0 to 31.2 ns) and tx periods of 2.558, 2.560 and 2.562 ns
@@ -351,8 +373,9 @@ start-word edge.
      - no change of the CRC and stamp registers
 
 Each check was also seen to fail on a bad input: a wrong ``PHY_OFFSET`` in the checker, one flipped FCS bit, one idle
-word removed, a Gray bus forced to jump while ``time_ready`` was high, and a register file that clears its load toggle
-after the restart instead of during it.
+word removed, a Gray bus forced to jump while ``time_ready`` was high, a register file that clears its load toggle
+after the restart instead of during it, a CRC-8 that shifts left with 0x07, a time history that is cleared while
+no grant is offered, and copies of the configuration and an enable synchronizer that the channel reset clears.
 
-Not checked here: the unit with the real FIFO and grant hand-over, timing after placement, and the Gray bus skew on
-the routed design.
+Not checked here: the unit with the real FIFO, the real grant hand-over outside the queued-grant case, timing after
+placement, and the Gray bus skew on the routed design.
