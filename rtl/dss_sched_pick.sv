@@ -24,13 +24,18 @@ module dss_sched_pick (
 );
 
   // Levels 0 to 3 are green classes 0 to 3, levels 4 to 7 the yellow ones.
-  logic [255:0][7:0]     llid_level;
-  logic [255:0][1:0]     llid_eligible;
-  logic [1:0]            channel_any;
+  logic [1:0][255:0]     channel_member;        // per channel
+  logic [1:0][255:0]     class_bit;
+  logic [255:0]          yellow_only;
+  logic [7:0][255:0]     level_member;
+  logic [1:0][255:0]     eligible;
   logic [1:0]            channel_ok;
   logic                  slot_channel;
+  logic [7:0][255:0]     level_request;
   logic [7:0][15:0]      group_any;
   logic [7:0]            level_any;
+  logic [3:0][15:0]      after_last;            // members after the last winner, per class
+  logic [7:0]            rest_any;
   logic [1:0]            green_loading;
 
   logic                  last_channel_q;
@@ -38,10 +43,10 @@ module dss_sched_pick (
   logic                  a_channel_q;
   logic [7:0][15:0]      group_any_q;
   logic [7:0]            level_any_q;
+  logic [7:0]            rest_any_q;
   logic                  yellow_hold_q;
 
-  logic [3:0][3:0]       group_last_q;          // per class
-  logic [3:0][15:0][3:0] member_last_q;         // per class and group
+  logic [3:0][7:0]       class_last_q;          // last winner per class
 
   logic                  slot_valid_q;
   logic                  slot_channel_q;
@@ -53,16 +58,28 @@ module dss_sched_pick (
   logic                  win_channel_q;
 
   // LEVEL OF EACH LLID
+  // The per-LLID fields are regrouped into vectors of 256 LLIDs. Simulation then works on whole words, which
+  // keeps the bench runs short.
   always_comb begin
     for (int llid = 0; llid < 256; llid++) begin
-      for (int level = 0; level < 4; level++) begin
-        llid_level[llid][level] = hint_green[llid] && llid_class[llid] == 2'(level);
-        llid_level[llid][level + 4] = hint_yellow[llid] && !hint_green[llid] && llid_class[llid] == 2'(level);
+      for (int index = 0; index < 2; index++) begin
+        channel_member[index][llid] = llid_channels[llid][index];
+        class_bit[index][llid] = llid_class[llid][index];
       end
-      for (int channel = 0; channel < 2; channel++) begin
-        llid_eligible[llid][channel] = llid_ready[llid] && llid_channels[llid][channel]
-                                       && (hint_green[llid] || hint_yellow[llid]);
-      end
+    end
+  end
+
+  assign yellow_only = hint_yellow & ~hint_green;
+
+  always_comb begin
+    for (int level = 0; level < 4; level++) begin
+      logic [255:0] in_class;
+      in_class = (level[1] ? class_bit[1] : ~class_bit[1]) & (level[0] ? class_bit[0] : ~class_bit[0]);
+      level_member[level] = hint_green & in_class;
+      level_member[level + 4] = yellow_only & in_class;
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      eligible[channel] = llid_ready & channel_member[channel] & (hint_green | hint_yellow);
     end
   end
 
@@ -71,14 +88,8 @@ module dss_sched_pick (
   // held for that slot, so that green goes ahead of yellow whatever the class.
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      channel_any[channel] = 1'b0;
-      green_loading[channel] = 1'b0;
-      for (int llid = 0; llid < 256; llid++) begin
-        channel_any[channel] = channel_any[channel] | llid_eligible[llid][channel];
-        green_loading[channel] = green_loading[channel]
-                                 | (llid_loading[llid] && llid_channels[llid][channel] && hint_green[llid]);
-      end
-      channel_ok[channel] = channel_any[channel]
+      green_loading[channel] = (llid_loading & channel_member[channel] & hint_green) != 256'd0;
+      channel_ok[channel] = eligible[channel] != 256'd0
                             && job_room[channel]
                             && channel_open[channel]
                             && !channel_in_reset[channel]
@@ -90,16 +101,20 @@ module dss_sched_pick (
   // Slots alternate between the channels, and a channel that can't use its slot gives it to the other.
   assign slot_channel = channel_ok[!last_channel_q] ? !last_channel_q : last_channel_q;
 
+  // Requests after the last winner of a class within its own group are flagged per level. They keep the slot in
+  // that group, because the group round robin alone would pass them over for the next group with a request.
   always_comb begin
+    for (int class_index = 0; class_index < 4; class_index++) begin
+      after_last[class_index] = 16'hFFFE << class_last_q[class_index][3:0];
+    end
     for (int level = 0; level < 8; level++) begin
+      level_request[level] = eligible[slot_channel] & level_member[level];
       for (int group = 0; group < 16; group++) begin
-        group_any[level][group] = 1'b0;
-        for (int member = 0; member < 16; member++) begin
-          group_any[level][group] = group_any[level][group]
-              | (llid_eligible[group * 16 + member][slot_channel] && llid_level[group * 16 + member][level]);
-        end
+        group_any[level][group] = level_request[level][group * 16 +: 16] != 16'd0;
       end
       level_any[level] = group_any[level] != 16'd0;
+      rest_any[level] = (level_request[level][class_last_q[level % 4][7:4] * 16 +: 16] & after_last[level % 4])
+                        != 16'd0;
     end
   end
 
@@ -120,13 +135,16 @@ module dss_sched_pick (
       a_channel_q <= slot_channel;
       group_any_q <= group_any;
       level_any_q <= level_any;
+      rest_any_q <= rest_any;
       yellow_hold_q <= green_loading[slot_channel];
     end
   end
 
   // STAGE B, LEVEL AND GROUP
   logic [2:0] slot_level;
+  logic [3:0] last_group;
   logic       group_valid;
+  logic [3:0] next_group;
   logic [3:0] slot_group;
 
   always_comb begin
@@ -138,12 +156,16 @@ module dss_sched_pick (
     end
   end
 
+  assign last_group = class_last_q[slot_level[1:0]][7:4];
+
   dss_rr_pick16 u_group_pick (
     .request     (group_any_q[slot_level]),
-    .last        (group_last_q[slot_level[1:0]]),
+    .last        (last_group),
     .grant_valid (group_valid),
-    .grant_index (slot_group)
+    .grant_index (next_group)
   );
+
+  assign slot_group = rest_any_q[slot_level] ? last_group : next_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -162,8 +184,11 @@ module dss_sched_pick (
   end
 
   // STAGE C, MEMBER
-  // Take the members again from the live flops. A state change since stage A then costs at most the slot.
+  // Take the members again from the live flops. A state change since stage A then costs at most the slot or its
+  // turn order.
   logic [15:0] members;
+  logic [7:0]  slot_last;
+  logic [3:0]  member_last;
   logic        member_valid;
   logic [3:0]  member;
 
@@ -182,9 +207,13 @@ module dss_sched_pick (
     end
   end
 
+  // Outside the last winner's group the round robin starts at member 0.
+  assign slot_last = class_last_q[slot_level_q[1:0]];
+  assign member_last = (slot_group_q == slot_last[7:4]) ? slot_last[3:0] : 4'd15;
+
   dss_rr_pick16 u_member_pick (
     .request     (members),
-    .last        (member_last_q[slot_level_q[1:0]][slot_group_q]),
+    .last        (member_last),
     .grant_valid (member_valid),
     .grant_index (member)
   );
@@ -207,11 +236,9 @@ module dss_sched_pick (
   // STAGE D, POINTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_last_q <= '1;
-      member_last_q <= '1;
+      class_last_q <= '1;
     end else if (win_valid_q) begin
-      group_last_q[slot_level_q[1:0]] <= win_llid_q[7:4];
-      member_last_q[slot_level_q[1:0]][win_llid_q[7:4]] <= win_llid_q[3:0];
+      class_last_q[slot_level_q[1:0]] <= win_llid_q;
     end
   end
 

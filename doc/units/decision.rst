@@ -283,15 +283,21 @@ the unit alone at the slow corner meets a 1.0 ns clock by its own layout estimat
   channel in its mask and a green or yellow hint. The slot goes to the channel after the last one if that channel
   has an eligible LLID, job room, an open bucket and no reset, and otherwise to the other channel. The 256
   eligibility bits of that channel are split by level (green classes 0 to 3, then yellow classes 0 to 3) and ORed
-  per group of 16, and the 8 x 16 group bits are registered.
-- Stage B (phase 0). The first level with a request is chosen, then a group by round robin from that class's group
-  pointer. The yellow levels are left out for a slot in which a green LLID of the slot's channel has its class
-  pending, because that LLID requests at a green level not yet known. Stage A registers this flag with the group
-  bits.
+  per group of 16, and the 8 x 16 group bits are registered. For each level a further bit is registered, which is
+  set when an LLID after the class's last winner in the winner's own group requests.
+- Stage B (phase 0). The first level with a request is chosen. The group is the last winner's group while that
+  level's further bit is set, and otherwise the next group with a request after it, by round robin. The yellow
+  levels are left out for a slot in which a green LLID of the slot's channel has its class pending, because that
+  LLID requests at a green level not yet known. Stage A registers this flag with the group bits.
 - Stage C (phase 1). The 16 members of the group are evaluated again from the live flops, and one is chosen by
-  round robin from the member pointer of that class and group. A change since stage A can therefore only cost the
-  slot, never pick an LLID without a frame.
-- Stage D (phase 2). The winner is applied and the class's group and member pointers move to it.
+  round robin, after the last winner in the last winner's group and from member 0 in any other group. A change
+  since stage A can therefore cost the slot or the turn order within the group, but never picks an LLID without
+  a frame.
+- Stage D (phase 2). The winner is applied and becomes the last winner of its class.
+
+Each class keeps one 8-bit last winner, which its green and yellow levels share. The two levels of round robin
+together serve the requesting LLIDs of a class in turn in LLID order, whatever their group of 16. Five class 1
+LLIDs 2, 9, 15, 138 and 178 are therefore served 2 9 15 138 178 2 9 and so on.
 
 Pickable count
 --------------
