@@ -37,6 +37,7 @@ module dss_sched_pick (
   logic [3:0][15:0]      after_last;            // members after the last winner, per class
   logic [7:0]            rest_any;
   logic [1:0]            green_loading;
+  logic [1:0]            yellow_loading;
 
   logic                  last_channel_q;
   logic                  a_valid_q;
@@ -44,7 +45,8 @@ module dss_sched_pick (
   logic [7:0][15:0]      group_any_q;
   logic [7:0]            level_any_q;
   logic [7:0]            rest_any_q;
-  logic                  yellow_hold_q;
+  logic                  green_loading_q;
+  logic                  yellow_loading_q;
 
   logic [3:0][7:0]       class_last_q;          // last winner per class
 
@@ -84,11 +86,12 @@ module dss_sched_pick (
   end
 
   // STAGE A, GROUP REQUESTS
-  // A green LLID whose next class is still being read requests too, at a level not yet known. Yellow levels are
-  // held for that slot, so that green goes ahead of yellow whatever the class.
+  // An LLID whose next class is still being read requests too, at a class not yet known. Stage B then holds every
+  // level below class 0 of its colour for the slot, so that no lower class goes ahead of it.
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
       green_loading[channel] = (llid_loading & channel_member[channel] & hint_green) != 256'd0;
+      yellow_loading[channel] = (llid_loading & channel_member[channel] & yellow_only) != 256'd0;
       channel_ok[channel] = eligible[channel] != 256'd0
                             && job_room[channel]
                             && channel_open[channel]
@@ -136,11 +139,13 @@ module dss_sched_pick (
       group_any_q <= group_any;
       level_any_q <= level_any;
       rest_any_q <= rest_any;
-      yellow_hold_q <= green_loading[slot_channel];
+      green_loading_q <= green_loading[slot_channel];
+      yellow_loading_q <= yellow_loading[slot_channel];
     end
   end
 
   // STAGE B, LEVEL AND GROUP
+  logic [7:0] level_held;
   logic [2:0] slot_level;
   logic [3:0] last_group;
   logic       group_valid;
@@ -148,9 +153,15 @@ module dss_sched_pick (
   logic [3:0] slot_group;
 
   always_comb begin
+    for (int level = 0; level < 8; level++) begin
+      level_held[level] = (level != 0 && green_loading_q) || (level >= 5 && yellow_loading_q);
+    end
+  end
+
+  always_comb begin
     slot_level = 3'd0;
     for (int level = 7; level >= 0; level--) begin
-      if (level_any_q[level] && !(level >= 4 && yellow_hold_q)) begin
+      if (level_any_q[level] && !level_held[level]) begin
         slot_level = 3'(level);
       end
     end

@@ -286,9 +286,11 @@ the unit alone at the slow corner meets a 1.0 ns clock by its own layout estimat
   per group of 16, and the 8 x 16 group bits are registered. For each level a further bit is registered, which is
   set when an LLID after the class's last winner in the winner's own group requests.
 - Stage B (phase 0). The first level with a request is chosen. The group is the last winner's group while that
-  level's further bit is set, and otherwise the next group with a request after it, by round robin. The yellow
-  levels are left out for a slot in which a green LLID of the slot's channel has its class pending, because that
-  LLID requests at a green level not yet known. Stage A registers this flag with the group bits.
+  level's further bit is set, and otherwise the next group with a request after it, by round robin. An LLID of
+  the slot's channel whose class is pending requests at a level of its colour not yet known, so every level below
+  class 0 of that colour is left out for the slot. A pending green LLID leaves only green class 0 to the slot, and
+  a pending yellow LLID holds yellow classes 1 to 3. Stage A registers one such flag per colour with the group
+  bits.
 - Stage C (phase 1). The 16 members of the group are evaluated again from the live flops, and one is chosen by
   round robin, after the last winner in the last winner's group and from member 0 in any other group. A change
   since stage A can therefore cost the slot or the turn order within the group, but never picks an LLID without
@@ -385,10 +387,14 @@ Review cases
      - spare slot per LLID, capacity ``1024 - NUM_LLID``, ready from the unclaimed count
      - fill to capacity at 256 and 128 LLIDs, then drain
    * - pick uses the class of the previous frame
-     - lookahead read of the next slot in phase 1, LLID masked from the pick until its class is loaded
+     - lookahead read of the next slot in phase 1, LLID masked from the pick until its class is loaded and the
+       lower classes of its colour held meanwhile
      - LLID 5 with classes 0 then 3 against two class 1 LLIDs
 
 Because of the lookahead, an LLID with a further frame queued is picked at most every second slot. It is picked in
 consecutive slots only when its next frame is enqueued right after the pick, and head forwarding covers that case.
-The slots in between go to other green LLIDs only. A yellow LLID on the same channel waits, so three green frames
-queued after three yellow ones still leave first (the colour-order case of ``order``).
+The slot in between can go only to a class 0 LLID of the same colour, or to a green LLID when the loading LLID is
+yellow. It passes without a decision when the channel has no such request, because the slot's channel is fixed in
+stage A. A green class 0 LLID with a backlog therefore sends all its frames ahead of a green class 2 LLID on the
+same channel, one every second slot, and three green frames queued after three yellow ones still leave first (the
+colour-order case of ``order``).
