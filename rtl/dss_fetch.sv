@@ -302,13 +302,14 @@ module dss_fetch (
     end
 
     // OUTSTANDING BEATS
-    // A beat for a channel with nothing outstanding is discarded, so a stray return cannot shift the frame data.
+    // A beat for a channel with nothing outstanding is discarded, so a stray return cannot shift the frame data. A
+    // request taken at the same edge counts as outstanding, because its first beat may come with zero latency.
     logic [5:0] outstanding_q;
     logic       beat_here;
     logic       beat_keep;
 
     assign beat_here = beat & (fetch_rsp_channel == 1'(c));
-    assign beat_keep = beat_here & channel_ok[c] & (outstanding_q != 6'd0);
+    assign beat_keep = beat_here & channel_ok[c] & ((outstanding_q != 6'd0) | take_here);
 
     always_ff @(posedge clk) begin
       if (!reset_n)
@@ -327,8 +328,10 @@ module dss_fetch (
     logic [2:0]   skid_count_next;
     logic         skid_pop;
 
+    // Every beat of the channel is written, so the request handshake stays off the enables of the data registers.
+    // A discarded beat lands in the free entry at the write pointer, which does not move.
     always_ff @(posedge clk) begin
-      if (beat_keep)
+      if (beat_here)
         skid_data_q[skid_write_q] <= rsp_data;
     end
 
@@ -348,7 +351,8 @@ module dss_fetch (
       end
     end
 
-    assign skid_room_next[c] = skid_count_next < 3'(SKID_DEPTH);
+    // Room is judged as if every beat of the channel were kept, for the same reason.
+    assign skid_room_next[c] = (skid_count_q + 3'(beat_here) - 3'(skid_pop)) < 3'(SKID_DEPTH);
 
     // FRAME RECORDS
     // One record per frame from its first read to its release: the time of that read and the FIFO position of

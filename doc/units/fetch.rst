@@ -66,7 +66,10 @@ of each channel in flight, the packet buffer could legally stretch 64 counted cy
 the testbench saw underruns. Five entries take a whole 8-beat burst while the converter drains one beat every two
 cycles, so ready now falls only when one channel receives more than one request back to back.
 
-A beat for a channel with no beats outstanding is discarded, so a stray return cannot shift the frame data.
+A beat for a channel with no beats outstanding is discarded, so a stray return cannot shift the frame data. A
+request taken at the same edge counts as outstanding, so the first beat of a read with zero latency is kept. The skid
+buffer's data registers load every beat of their channel and only the write pointer follows the kept ones, so the
+request handshake reaches the pointer and the count but not the 128-bit enables.
 In the 1 GHz grade (``grade_1g/patches/45-fetch-outstanding.patch``) the count of outstanding beats takes one of three
 sums formed from flops, with and without a taken request and a kept beat, and the two handshakes, which arrive 550 ps
 after the clock, only select one. The sums are kept apart in synthesis, which would otherwise build one adder with
