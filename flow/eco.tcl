@@ -278,8 +278,9 @@ line "Post-route ECO on 5_route.odb, setup margin $::env(SETUP_SLACK_MARGIN) ps,
  hold margin $::env(HOLD_SLACK_MARGIN) ps"
 line ""
 line [format "%-6s %-11s %-6s %9s %9s  %s" mode scene check before after "endpoint after"]
-# A check fails when it ends below its margin and worse than it began. One that keeps its margin may lose a little
-# to the new wires around it.
+# A check fails when it ends below its margin and more than 0.01 ps worse than it began, the report's resolution:
+# rerouting the nets around an endpoint that the repair could not reach moves its slack by thousandths of a ps. One
+# that keeps its margin may lose a little to the new wires around it.
 set margins [dict create setup $::env(SETUP_SLACK_MARGIN) hold $::env(HOLD_SLACK_MARGIN)]
 set worse 0
 foreach {mode scene} $scenes {
@@ -287,7 +288,7 @@ foreach {mode scene} $scenes {
         lassign [dict get $before $scene $check] old
         lassign [dict get $after $scene $check] new endpoint
         line [format "%-6s %-11s %-6s %9.2f %9.2f  %s" $mode $scene $check $old $new $endpoint]
-        if {$new < $old && $new < [dict get $margins $check]} {
+        if {$new < $old - 0.01 && $new < [dict get $margins $check]} {
             incr worse
         }
     }
