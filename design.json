@@ -116,7 +116,7 @@
    "+test=order",
    "+test=shaping",
    "+test=capacity",
-   "+test=gate",
+   "+test=gate,start_crc",
    "+test=latency",
    "+test=ready_reset",
    "+test=regs"

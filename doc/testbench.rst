@@ -16,7 +16,7 @@ Structure
    * - File
      - Contents
    * - ``tb/harwich_dss_tb.sv``
-     - the design and the components below, table access, traffic helpers and the twelve runs
+     - the design and the components below, table access, traffic helpers, the twelve runs and the cases
    * - ``tb/tb_pkg.sv``
      - register map, frame and grant records, and the class ``bench`` with the scoreboard, the packet-buffer
        content, both CRCs and the MPCP time model
@@ -75,7 +75,8 @@ Every read of a new frame puts that frame next in line on its channel.
 Each monitor parses every word of its channel:
 
 - between frames only idle words and start words are allowed,
-- a start word must equal the fixed lanes with the LLID and its CRC-8, and must obey the FEC idle rule,
+- a start word must equal the fixed lanes with the LLID and its CRC-8 (IEEE 802.3 clause 65, each octet least
+  significant bit first), and must obey the FEC idle rule,
 - a data frame must be the next frame read for that channel, with every byte and the end word exact, except that
   the frame whose read the bench made late may end with the error word of an underrun,
 - a GATE must be the oldest grant of that channel, with every byte exact except the timestamp, and a correct FCS,
@@ -353,6 +354,29 @@ Runs
 
 The expected values in ``shaping.hex`` hold for one ``NUM_LLID``, because rates count per sweep period. The file
 starts with that value, and ``shaping`` fails at once when ``PARAMS`` reports another.
+
+Cases
+-----
+
+Sign-off allows twelve runs, and the bench has twelve. Further tests are therefore cases. A case runs alone with
+``+test=NAME``, after start-up and the common configuration, or behind a run on the same block when ``+test`` lists
+it after the run, as in ``+test=gate,start_crc``. The bench's plusargs in ``design.json`` give every case this way, so
+each is part of sign-off. A case opens its own LLIDs, and its check messages carry its own name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behind
+     - What it does
+     - What it checks
+   * - ``start_crc``
+     - ``gate``
+     - a 64-byte frame of LLID 0 on channel 0 and one of LLID 1 on channel 1, a GATE for LLID 0xFF on channel 0 and
+       one for LLID 0 on channel 1
+     - the bench's own start words for LLID 0, 1 and 0xFF against their literal values, and every start word of
+       these LLIDs on both channels against the same values. For LLID 0 the word is ``FB 55 D5 55 55 00 00 07``
+       (lane 0 first), and the CRC-8 is 0x96 for LLID 1 and 0xC8 for LLID 0xFF
 
 Figures
 -------

@@ -29,15 +29,16 @@ DEFICIT_PER_IDLE_WORD = 64
 
 
 # CRC
+# IEEE 802.3 clause 65 preamble CRC, bits taken least significant first as they are sent
 def crc8(data):
     crc = 0
     for byte in data:
         crc ^= byte
         for _ in range(8):
-            if crc & 0x80:
-                crc = ((crc << 1) ^ 0x07) & 0xFF
+            if crc & 1:
+                crc = (crc >> 1) ^ 0xE0
             else:
-                crc = (crc << 1) & 0xFF
+                crc >>= 1
     return crc
 
 

@@ -24,8 +24,32 @@ def test_fcs_leaves_ethernet_residue():
     assert hm.crc32(frame + hm.fcs_bytes(frame)) == 0x2144DF1C
 
 
+def reflect8(value):
+    return int(f"{value:08b}"[::-1], 2)
+
+
 def test_crc8_check_value():
-    assert hm.crc8(b"123456789") == 0xF4
+    assert hm.crc8(b"123456789") == 0x20
+
+
+def test_crc8_is_reflected_form():
+    # bit-serial x^8 + x^2 + x + 1 over each octet least significant bit first
+    generator = random.Random(3)
+    for _ in range(200):
+        data = bytes(generator.randrange(256) for _ in range(generator.randrange(1, 9)))
+        crc = 0
+        for byte in data:
+            for bit in range(8):
+                feedback = ((crc >> 7) & 1) ^ ((byte >> bit) & 1)
+                crc = ((crc << 1) & 0xFF) ^ (0x07 if feedback else 0)
+        assert hm.crc8(data) == reflect8(crc)
+
+
+def test_crc8_of_start_word_values():
+    assert hm.start_crc8(0x00) == 0x07
+    assert hm.start_crc8(0x01) == 0x96
+    assert hm.start_crc8(0xFF) == 0xC8
+    assert hm.start_word(0) == (0x0700005555D555FB, 0x01)
 
 
 def test_crc8_of_start_word():

@@ -2401,15 +2401,105 @@ module harwich_dss_tb;
       bench::fail($sformatf("%0d first transfers timed after AXI and core resets, expected 13", u_timing.ports_timed));
   endtask
 
+  // CASES
+  // A case runs alone after start-up, or behind another run on the same block when +test lists it after that run
+  // (+test=gate,start_crc), so that it adds no run to the bench. Each case opens its own LLIDs.
+  task automatic run_case(input string name);
+    run_name = name;
+    case (name)
+      "start_crc":    case_start_crc();
+      default:        bench::fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  function automatic void split_names(input string list, output string names[$]);
+    int from;
+    names.delete();
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // START WORD CRC
+  // The CRC-8 of clause 65 against its literal values, in the bench package and on both channels, for data frames
+  // and GATEs of LLID 0, 1 and 0xFF.
+  function automatic logic [63:0] literal_start_word(logic [7:0] llid);
+    case (llid)
+      8'h00:   return 64'h0700_0055_55D5_55FB;
+      8'h01:   return 64'h9601_0055_55D5_55FB;
+      default: return 64'hC8FF_0055_55D5_55FB;
+    endcase
+  endfunction
+
+  function automatic string lanes_text(logic [63:0] word);
+    string text;
+    text = $sformatf("%h", word[7:0]);
+    for (int k = 1; k < 8; k++)
+      text = {text, $sformatf(" %h", word[8 * k +: 8])};
+    return text;
+  endfunction
+
+  task automatic case_start_crc();
+    logic [7:0]  llids[3] = '{8'h00, 8'h01, 8'hFF};
+    int          seen[3];
+    logic [63:0] word;
+    watchdog_ns = $realtime + 8000.0;
+    foreach (llids[i]) begin
+      if (bench::start_word(llids[i]) !== literal_start_word(llids[i]))
+        bench::fail($sformatf("bench start word for LLID %h is %s, expected %s", llids[i],
+                              lanes_text(bench::start_word(llids[i])), lanes_text(literal_start_word(llids[i]))));
+    end
+
+    open_llid(0, 2'b01);
+    open_llid(1, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    u_monitor0.clear_launches();
+    u_monitor1.clear_launches();
+    u_monitor0.log_launches = 1;
+    u_monitor1.log_launches = 1;
+    queue_frame(0, 64);
+    queue_frame(1, 64);
+    queue_grant(0, 8'hFF);
+    queue_grant(1, 8'h00);
+    wait_drain();
+    u_monitor0.log_launches = 0;
+    u_monitor1.log_launches = 0;
+
+    seen = '{0, 0, 0};
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int i = 0; i < (channel == 0 ? u_monitor0.start_words.size() : u_monitor1.start_words.size()); i++) begin
+        word = (channel == 0) ? u_monitor0.start_words[i] : u_monitor1.start_words[i];
+        foreach (llids[n]) begin
+          if (word[55:48] !== llids[n])
+            continue;
+          seen[n]++;
+          if (word !== literal_start_word(llids[n]))
+            bench::fail($sformatf("channel %0d start word for LLID %h is %s (lane 0 first), expected %s", channel,
+                                  llids[n], lanes_text(word), lanes_text(literal_start_word(llids[n]))));
+        end
+      end
+    end
+    if (seen[0] != 2 || seen[1] != 1 || seen[2] != 1)
+      bench::fail($sformatf("start words seen for LLID 0, 1 and 0xFF: %0d, %0d and %0d, expected 2, 1 and 1",
+                            seen[0], seen[1], seen[2]));
+  endtask
+
   // RUN SELECTION
   initial begin
+    string names[$];
     // RTL checks wait for the core reset, because rst_n starts from flops in their power-up state.
     $assertoff;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("period_ns=%f", core_period))
       u_clocks.core_period = core_period;
-    run_name = test_name;
-    case (test_name)
+    split_names(test_name, names);
+    run_name = names[0];
+    case (names[0])
       "workload":      run_workload();
       "idle":          run_idle();
       "reset_core":    run_reset_core();
@@ -2422,8 +2512,15 @@ module harwich_dss_tb;
       "latency":       run_latency();
       "ready_reset":   run_ready_reset();
       "regs":          run_regs();
-      default:         bench::fail($sformatf("unknown run %s", test_name));
+      default: begin
+        watchdog_ns = 20000.0;
+        start_up();
+        configure_common();
+        run_case(names[0]);
+      end
     endcase
+    for (int i = 1; i < names.size(); i++)
+      run_case(names[i]);
     check_underrun_counters();
     finish_run();
   end

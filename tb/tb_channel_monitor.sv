@@ -54,6 +54,15 @@ module tb_channel_monitor #(
   int     underrun_byte = -1;
   realtime last_completion = 0.0;  // end of the last frame or GATE, cut ones included
 
+  // LAUNCH LOG
+  bit          log_launches = 0;
+  bit          launch_gate[$];
+  longint      launch_cycle[$];
+  realtime     launch_at[$];
+  int          launch_gap[$];         // tx cycles from the previous start word, 0 if unknown
+  int          launch_least_gap[$];   // the gap that the idle rule asks
+  logic [63:0] start_words[$];
+
   function automatic string describe(logic [63:0] data, logic [7:0] control);
     return $sformatf("txd %h txc %h", data, control);
   endfunction
@@ -110,6 +119,8 @@ module tb_channel_monitor #(
     bit         data_fits;
     bit         grant_fits;
     llid = data[55:48];
+    if (log_launches)
+      start_words.push_back(data);
     if (data !== bench::start_word(llid))
       bench::fail($sformatf("channel %0d start word %h, expected %h for LLID %0d", CHANNEL, data, bench::start_word(llid), llid));
     if (idles_since_end < 1 || deficit >= 64)
@@ -160,8 +171,33 @@ module tb_channel_monitor #(
     end
   endfunction
 
+  function automatic void log_launch(bit gate);
+    if (!log_launches)
+      return;
+    launch_gate.push_back(gate);
+    launch_cycle.push_back(start_cycles[$]);
+    launch_at.push_back(start_launched);
+    if (start_cycles.size() > 1) begin
+      launch_gap.push_back(int'(start_cycles[$] - start_cycles[$ - 1]));
+      launch_least_gap.push_back(words_of_frame[$] + minimum_idles[$]);
+    end else begin
+      launch_gap.push_back(0);
+      launch_least_gap.push_back(0);
+    end
+  endfunction
+
+  function automatic void clear_launches();
+    launch_gate.delete();
+    launch_cycle.delete();
+    launch_at.delete();
+    launch_gap.delete();
+    launch_least_gap.delete();
+    start_words.delete();
+  endfunction
+
   function automatic void begin_data();
     realtime ready_at;
+    log_launch(0);
     state = DATA;
     frame_length = frames[frame_id].length;
     bench::frame_on_port(frame_id, start_launched);
@@ -194,6 +230,7 @@ module tb_channel_monitor #(
   endfunction
 
   function automatic void begin_gate();
+    log_launch(1);
     state = GATE;
     frame_id = -1;
     frame_length = 64;

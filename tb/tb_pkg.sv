@@ -158,11 +158,12 @@ package tb_pkg;
     endfunction
 
     // CRC
+    // The preamble CRC-8 of IEEE 802.3 clause 65 takes each octet least significant bit first, so it runs reflected.
     static function logic [7:0] crc8_step(logic [7:0] crc, logic [7:0] data);
       logic [7:0] value;
       value = crc ^ data;
       for (int i = 0; i < 8; i++)
-        value = value[7] ? ((value << 1) ^ 8'h07) : (value << 1);
+        value = value[0] ? ((value >> 1) ^ 8'hE0) : (value >> 1);
       return value;
     endfunction
 
