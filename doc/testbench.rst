@@ -60,6 +60,11 @@ the beats ahead of it, counting only cycles with ``fetch_rsp_ready`` high. The p
 requested before a reset arrives after it. For the underrun case the bench can name one request address, whose beats
 then come a given number of cycles after their latency, and the beats behind them wait.
 
+For ``zero_latency`` the packet buffer answers with zero latency. When the return port is free and
+``fetch_rsp_ready`` is high for the next edge, it offers the first beat of the request on the port after the falling
+edge of ``core_clk``, so that the request and its first beat are taken at one edge. The other beats of that request
+follow one per cycle.
+
 The AXI master changes its outputs on falling edges of ``axi_clk_out`` and samples on rising edges. Reads and writes
 are queued and served one at a time on each channel. An AXI reset drops the access in flight.
 
@@ -377,6 +382,12 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
      - the bench's own start words for LLID 0, 1 and 0xFF against their literal values, and every start word of
        these LLIDs on both channels against the same values. For LLID 0 the word is ``FB 55 D5 55 55 00 00 07``
        (lane 0 first), and the CRC-8 is 0x96 for LLID 1 and 0xC8 for LLID 0xFF
+   * - ``zero_latency``
+     - ``latency``
+     - one 64-byte frame on channel 0, then frames of 64, 200, 1000 and 129 bytes on alternate channels, each alone
+       on the block, with zero read latency
+     - every frame as read, no error word, both underrun counters unchanged, and for each frame at least one beat
+       taken at the edge that took its request
 
 Figures
 -------

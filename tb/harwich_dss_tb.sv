@@ -2403,11 +2403,14 @@ module harwich_dss_tb;
 
   // CASES
   // A case runs alone after start-up, or behind another run on the same block when +test lists it after that run
-  // (+test=gate,start_crc), so that it adds no run to the bench. Each case opens its own LLIDs.
+  // (+test=gate,start_crc), so that it adds no run to the bench. The run before may end with a core reset, so each
+  // case writes the common registers and opens its own LLIDs.
   task automatic run_case(input string name);
     run_name = name;
+    configure_common();
     case (name)
       "start_crc":    case_start_crc();
+      "zero_latency": case_zero_latency();
       default:        bench::fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -2489,6 +2492,32 @@ module harwich_dss_tb;
                             seen[0], seen[1], seen[2]));
   endtask
 
+  // ZERO LATENCY
+  // The packet buffer offers the first beat of a request in the cycle in which it takes the request, so both are
+  // taken at one edge, and the other beats follow one per cycle. A 64-byte frame on channel 0 comes first, then
+  // frames on both channels, each alone on the block.
+  task automatic case_zero_latency();
+    int lengths[5] = '{64, 64, 200, 1000, 129};
+    int earlier;
+    watchdog_ns = $realtime + 12000.0;
+    open_llid(40, 2'b01);
+    open_llid(41, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    u_buffer.latency_mode = u_buffer.SAME_EDGE;
+    foreach (lengths[i]) begin
+      earlier = u_buffer.same_edge_beats;
+      queue_frame(40 + i % 2, lengths[i]);
+      wait_drain();
+      if (u_buffer.same_edge_beats == earlier)
+        bench::fail($sformatf("no beat of the %0d-byte frame on channel %0d was taken at the edge of its request",
+                              lengths[i], i % 2));
+    end
+    u_buffer.latency_mode = u_buffer.FIXED;
+    check_underrun_counters();
+    bench::note($sformatf("%0d beats taken at the edge of their request", u_buffer.same_edge_beats));
+  endtask
+
   // RUN SELECTION
   initial begin
     string names[$];
@@ -2515,7 +2544,6 @@ module harwich_dss_tb;
       default: begin
         watchdog_ns = 20000.0;
         start_up();
-        configure_common();
         run_case(names[0]);
       end
     endcase
