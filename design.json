@@ -117,7 +117,7 @@
    "+test=shaping",
    "+test=capacity",
    "+test=gate,start_crc",
-   "+test=latency,zero_latency",
+   "+test=latency,zero_latency,shared_ready",
    "+test=ready_reset",
    "+test=regs"
   ]

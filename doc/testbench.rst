@@ -65,6 +65,13 @@ For ``zero_latency`` the packet buffer answers with zero latency. When the retur
 edge of ``core_clk``, so that the request and its first beat are taken at one edge. The other beats of that request
 follow one per cycle.
 
+For ``shared_ready`` every beat waits for its latest counted cycle. Beats stand in request order, which is also the
+order of their limits, and the oldest beat goes when the beats up to some limit need every counted cycle left before
+that limit. When the beat that goes belongs to the bursting channel, every beat of that channel then waiting follows
+in the next counted cycles that the other channel's limits leave free. These beats are placed after the falling edge,
+and only when ``fetch_rsp_ready`` is high for the next edge, so each is taken in the counted cycle chosen for it.
+The bench fails the case if a beat is taken later than 64 counted cycles after its request.
+
 The AXI master changes its outputs on falling edges of ``axi_clk_out`` and samples on rising edges. Reads and writes
 are queued and served one at a time on each channel. An AXI reset drops the access in flight.
 
@@ -388,6 +395,13 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
        on the block, with zero read latency
      - every frame as read, no error word, both underrun counters unchanged, and for each frame at least one beat
        taken at the edge that took its request
+   * - ``shared_ready``
+     - 2000-byte frames back to back on both channels for 4 us, with the beats of channel 1 in bursts and those of
+       channel 0 at their latest counted cycle, then channel 1's frames one at a time, so that each starts from an
+       empty FIFO and its first requests come back in one burst, then both phases with the channels swapped
+     - every frame as read, no error word, both underrun counters unchanged, and every beat within 64 counted
+       cycles. Each phase prints the core cycles with ``fetch_rsp_ready`` low and the longest wait of a first beat
+       in core cycles
 
 Figures
 -------

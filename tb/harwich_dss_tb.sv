@@ -2411,6 +2411,7 @@ module harwich_dss_tb;
     case (name)
       "start_crc":    case_start_crc();
       "zero_latency": case_zero_latency();
+      "shared_ready": case_shared_ready();
       default:        bench::fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -2516,6 +2517,78 @@ module harwich_dss_tb;
     u_buffer.latency_mode = u_buffer.FIXED;
     check_underrun_counters();
     bench::note($sformatf("%0d beats taken at the edge of their request", u_buffer.same_edge_beats));
+  endtask
+
+  // SHARED RETURN READY
+  // Both channels send 2000-byte frames back to back. The beats of one channel wait for their latest counted cycle
+  // and then come with every beat of that channel then waiting, in bursts that fill its input buffer, so that
+  // fetch_rsp_ready falls every other cycle. The beats of the other channel come at their latest counted cycle too,
+  // which the cycles that do not count push later in real time. The bursting channel then gets its frames one at a
+  // time, so that each starts from an empty FIFO with four requests outstanding, the longest burst. Then the channels
+  // swap. A beat past the 64-cycle bound fails the case, because the pattern is then no longer legal.
+  task automatic keep_frames(input int llids[$], input int length, input int depth, input realtime stop_time);
+    while ($realtime < stop_time) begin
+      foreach (llids[i]) begin
+        if (llid_waiting[llids[i]].size() + llid_in_source[llids[i]] < depth)
+          queue_frame(llids[i], length, 0);
+      end
+      #20.0;
+    end
+  endtask
+
+  task automatic keep_lone_frame(input int llid, input int channel, input int length, input realtime stop_time);
+    while ($realtime < stop_time) begin
+      if (llid_waiting[llid].size() + llid_in_source[llid] == 0 && channel_jobs[channel].size() == 0
+          && (channel == 0 ? u_monitor0.between_frames() : u_monitor1.between_frames()))
+        queue_frame(llid, length, 0);
+      #5.0;
+    end
+  endtask
+
+  task automatic case_shared_ready();
+    int late_before;
+    int ready_low;
+    bit counting;
+    watchdog_ns = $realtime + 45000.0;
+    open_llid(42, 2'b01);
+    open_llid(43, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    late_before = u_buffer.late_beats;
+    u_buffer.latency_mode = u_buffer.LATEST;
+    for (int burst = 1; burst >= 0; burst--) begin
+      for (int lone = 0; lone < 2; lone++) begin
+        u_buffer.burst_channel = burst;
+        u_buffer.burst_left = 0;
+        u_buffer.first_beat_cycles = '{0, 0};
+        ready_low = 0;
+        counting = 1;
+        fork
+          while (counting) begin
+            @(posedge core_clk);
+            ready_low += int'(fetch_rsp_ready !== 1'b1);
+          end
+        join_none
+        if (lone) begin
+          fork
+            keep_frames({burst ? 42 : 43}, 2000, 3, $realtime + 4000.0);
+            keep_lone_frame(burst ? 43 : 42, burst, 2000, $realtime + 4000.0);
+          join
+        end else begin
+          keep_frames({42, 43}, 2000, 3, $realtime + 4000.0);
+        end
+        wait_drain();
+        counting = 0;
+        bench::note($sformatf("bursts on channel %0d%s: fetch_rsp_ready low in %0d core cycles, first beats at most %0d and %0d core cycles after their requests",
+                              burst, lone ? " with lone frames" : "", ready_low, u_buffer.first_beat_cycles[0],
+                              u_buffer.first_beat_cycles[1]));
+      end
+    end
+    u_buffer.latency_mode = u_buffer.FIXED;
+    if (u_buffer.late_beats != late_before)
+      bench::fail($sformatf("the packet buffer returned %0d beats later than %0d counted cycles, so the pattern is not legal",
+                            u_buffer.late_beats - late_before, LATENCY_LIMIT));
+    check_underrun_counters();
   endtask
 
   // RUN SELECTION
