@@ -116,7 +116,7 @@
    "+test=order",
    "+test=shaping",
    "+test=capacity",
-   "+test=gate,start_crc",
+   "+test=gate,start_crc,gate_queue",
    "+test=latency,zero_latency,shared_ready",
    "+test=ready_reset",
    "+test=regs"

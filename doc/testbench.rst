@@ -251,8 +251,8 @@ here.
    * - frame cut by a core reset
      - ends with an error character within 60 ns of the reset
    * - grant hand-over
-     - a data frame may start ahead of a waiting grant within 200 ns after the grant was taken or the previous GATE
-       started, from the assertion of a ref reset, and within 300 ns after a time load or ref reset has settled
+     - a data frame may start ahead of a waiting grant within 200 ns after the grant was taken, from the assertion
+       of a ref reset, and within 300 ns after a time load or ref reset has settled
    * - stamps after a time load
      - every ref edge within 10 ref cycles of the response gives a candidate offset, and each stamp keeps the
        candidates it fits
@@ -402,6 +402,12 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
      - every frame as read, no error word, both underrun counters unchanged, and every beat within 64 counted
        cycles. Each phase prints the core cycles with ``fetch_rsp_ready`` low and the longest wait of a first beat
        in core cycles
+   * - ``gate_queue``
+     - 2000-byte frames back to back on channel 0, and twice five grants for channel 0 taken early in a data frame,
+       then 32 grants for channel 0 taken together on a quiet block
+     - the five start words after each set of grants are its GATEs, the first at the boundary that ends the data
+       frame and each of the others at the least gap that the FEC idle rule allows, the grants at least 200 ns
+       before that boundary, and each of the 32 GATEs after the first at the least gap
 
 Figures
 -------

@@ -2412,6 +2412,7 @@ module harwich_dss_tb;
       "start_crc":    case_start_crc();
       "zero_latency": case_zero_latency();
       "shared_ready": case_shared_ready();
+      "gate_queue":   case_gate_queue();
       default:        bench::fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -2589,6 +2590,84 @@ module harwich_dss_tb;
       bench::fail($sformatf("the packet buffer returned %0d beats later than %0d counted cycles, so the pattern is not legal",
                             u_buffer.late_beats - late_before, LATENCY_LIMIT));
     check_underrun_counters();
+  endtask
+
+  // GATES IN A ROW
+  // Channel 0 sends 2000-byte frames back to back, and five grants for it are taken early in a data frame, more than
+  // 200 ns before the boundary that ends it. The next five start words must be the five GATEs, the first at that
+  // boundary and each of the others at the least gap that the idle rule allows after the one before. Then 32 grants
+  // are taken together on a quiet block, and every GATE after the first must again follow at the least gap.
+  task automatic check_gate_row(input string what, input int count, input realtime taken_at, input bit first_at_gap);
+    int gates;
+    gates = 0;
+    for (int i = 0; i < u_monitor0.launch_gate.size() && i < count; i++) begin
+      if (!u_monitor0.launch_gate[i]) begin
+        bench::fail($sformatf("%s: start word %0d on channel 0 at %0.3f ns is a data frame, expected GATE %0d of %0d",
+                              what, i + 1, u_monitor0.launch_at[i], i + 1, count));
+        return;
+      end
+      gates++;
+      if ((i > 0 || first_at_gap) && u_monitor0.launch_gap[i] != u_monitor0.launch_least_gap[i])
+        bench::fail($sformatf("%s: GATE %0d of %0d on channel 0 at %0.3f ns starts %0d tx cycles after the start word before it, where the idle rule allows %0d",
+                              what, i + 1, count, u_monitor0.launch_at[i], u_monitor0.launch_gap[i],
+                              u_monitor0.launch_least_gap[i]));
+    end
+    if (gates != count)
+      bench::fail($sformatf("%s: %0d of %0d GATEs sent on channel 0", what, gates, count));
+    else if (first_at_gap && u_monitor0.launch_at[0] - taken_at < 200.0)
+      bench::fail($sformatf("%s: the last grant was taken %0.1f ns before the boundary, too late for the case",
+                            what, u_monitor0.launch_at[0] - taken_at));
+  endtask
+
+  task automatic take_grants(input int count, input int first_llid, output realtime taken_at);
+    int grants_before;
+    grants_before = grants_taken;
+    for (int i = 0; i < count; i++)
+      queue_grant(0, first_llid + i);
+    for (int i = 0; i < 1000 && grants_taken < grants_before + count; i++)
+      @(posedge core_clk);
+    taken_at = $realtime;
+  endtask
+
+  task automatic case_gate_queue();
+    realtime taken_at;
+    realtime stop_time;
+    int      gates_before;
+    watchdog_ns = $realtime + 30000.0;
+    open_llid(44, 2'b01);
+    set_control(1);
+    wait_sweeps(2);
+
+    // five grants in a long data frame, twice
+    stop_time = $realtime + 6000.0;
+    fork
+      keep_frames({44}, 2000, 3, stop_time);
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 2; i++) begin
+          while (u_monitor0.in_data_frame() && $realtime < stop_time)
+            @(posedge tx0_clk);
+          while (!u_monitor0.in_data_frame() && $realtime < stop_time)
+            @(posedge tx0_clk);
+        end
+        u_monitor0.clear_launches();
+        u_monitor0.log_launches = 1;
+        gates_before = gates_sent[0];
+        take_grants(5, 100 + 5 * round, taken_at);
+        while (gates_sent[0] < gates_before + 5 && $realtime < stop_time)
+          @(posedge tx0_clk);
+        u_monitor0.log_launches = 0;
+        check_gate_row($sformatf("five grants in a data frame, round %0d", round + 1), 5, taken_at, 1);
+      end
+    join
+    wait_drain();
+
+    // 32 grants on a quiet block
+    u_monitor0.clear_launches();
+    u_monitor0.log_launches = 1;
+    take_grants(32, 0, taken_at);
+    wait_drain();
+    u_monitor0.log_launches = 0;
+    check_gate_row("32 grants on a quiet channel", 32, taken_at, 0);
   endtask
 
   // RUN SELECTION

@@ -240,7 +240,6 @@ module tb_channel_monitor #(
       void'(grants[CHANNEL].pop_front());
     else
       void'(abort_grants[CHANNEL].pop_front());
-    grant_blocked_until[CHANNEL] = $realtime + 200.0;
   endfunction
 
   // FRAME WORDS
