@@ -2547,9 +2547,10 @@ module harwich_dss_tb;
   endtask
 
   task automatic case_shared_ready();
-    int late_before;
-    int ready_low;
-    bit counting;
+    string phase[2] = '{"frames back to back", "lone frames"};
+    int    late_before;
+    int    ready_low;
+    bit    counting;
     watchdog_ns = $realtime + 45000.0;
     open_llid(42, 2'b01);
     open_llid(43, 2'b10);
@@ -2580,8 +2581,8 @@ module harwich_dss_tb;
         end
         wait_drain();
         counting = 0;
-        bench::note($sformatf("bursts on channel %0d%s: fetch_rsp_ready low in %0d core cycles, first beats at most %0d and %0d core cycles after their requests",
-                              burst, lone ? " with lone frames" : "", ready_low, u_buffer.first_beat_cycles[0],
+        bench::note($sformatf("bursts on channel %0d, %s: fetch_rsp_ready low in %0d core cycles, first beats at most %0d and %0d core cycles after their requests",
+                              burst, phase[lone], ready_low, u_buffer.first_beat_cycles[0],
                               u_buffer.first_beat_cycles[1]));
       end
     end
