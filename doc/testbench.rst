@@ -396,6 +396,7 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
      - every frame as read, no error word, both underrun counters unchanged, and for each frame at least one beat
        taken at the edge that took its request
    * - ``shared_ready``
+     - ``latency``
      - 2000-byte frames back to back on both channels for 4 us, with the beats of channel 1 in bursts and those of
        channel 0 at their latest counted cycle, then channel 1's frames one at a time, so that each starts from an
        empty FIFO and its first requests come back in one burst, then both phases with the channels swapped
@@ -403,6 +404,7 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
        cycles. Each phase prints the core cycles with ``fetch_rsp_ready`` low and the longest wait of a first beat
        in core cycles
    * - ``gate_queue``
+     - ``gate``
      - 2000-byte frames back to back on channel 0, and twice five grants for channel 0 taken early in a data frame,
        then 32 grants for channel 0 taken together on a quiet block
      - the five start words after each set of grants are its GATEs, the first at the boundary that ends the data
