@@ -2522,11 +2522,11 @@ module harwich_dss_tb;
 
   // SHARED RETURN READY
   // Both channels send 2000-byte frames back to back. The beats of one channel wait for their latest counted cycle
-  // and then come with every beat of that channel then waiting, in bursts that fill its input buffer, so that
-  // fetch_rsp_ready falls every other cycle. The beats of the other channel come at their latest counted cycle too,
-  // which the cycles that do not count push later in real time. The bursting channel then gets its frames one at a
-  // time, so that each starts from an empty FIFO with four requests outstanding, the longest burst. Then the channels
-  // swap. A beat past the 64-cycle bound fails the case, because the pattern is then no longer legal.
+  // and then come with every beat of that channel then waiting, in bursts that may fill its input buffer and lower
+  // fetch_rsp_ready every other cycle. The beats of the other channel come at their latest counted cycle too, which
+  // the cycles that do not count push later in real time. The bursting channel then gets its frames one at a time,
+  // so that each starts from an empty FIFO and its first requests return in one burst, the longest there is. Then
+  // the channels swap. A beat past the 64-cycle bound fails the case, because the pattern is then no longer legal.
   task automatic keep_frames(input int llids[$], input int length, input int depth, input realtime stop_time);
     while ($realtime < stop_time) begin
       foreach (llids[i]) begin
