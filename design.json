@@ -116,8 +116,8 @@
    "+test=order",
    "+test=shaping",
    "+test=capacity",
-   "+test=gate",
-   "+test=latency",
+   "+test=gate,start_crc,gate_queue",
+   "+test=latency,zero_latency,shared_ready",
    "+test=ready_reset",
    "+test=regs"
   ]

@@ -16,7 +16,7 @@ Structure
    * - File
      - Contents
    * - ``tb/harwich_dss_tb.sv``
-     - the design and the components below, table access, traffic helpers and the twelve runs
+     - the design and the components below, table access, traffic helpers, the twelve runs and the cases
    * - ``tb/tb_pkg.sv``
      - register map, frame and grant records, and the class ``bench`` with the scoreboard, the packet-buffer
        content, both CRCs and the MPCP time model
@@ -60,6 +60,18 @@ the beats ahead of it, counting only cycles with ``fetch_rsp_ready`` high. The p
 requested before a reset arrives after it. For the underrun case the bench can name one request address, whose beats
 then come a given number of cycles after their latency, and the beats behind them wait.
 
+For ``zero_latency`` the packet buffer answers with zero latency. When the return port is free and
+``fetch_rsp_ready`` is high for the next edge, it offers the first beat of the request on the port after the falling
+edge of ``core_clk``, so that the request and its first beat are taken at one edge. The other beats of that request
+follow one per cycle.
+
+For ``shared_ready`` every beat waits for its latest counted cycle. Beats stand in request order, which is also the
+order of their limits, and the oldest beat goes when the beats up to some limit need every counted cycle left before
+that limit. When the beat that goes belongs to the bursting channel, every beat of that channel then waiting follows
+in the next counted cycles that the other channel's limits leave free. These beats are placed after the falling edge,
+and only when ``fetch_rsp_ready`` is high for the next edge, so each is taken in the counted cycle chosen for it.
+The bench fails the case if a beat is taken later than 64 counted cycles after its request.
+
 The AXI master changes its outputs on falling edges of ``axi_clk_out`` and samples on rising edges. Reads and writes
 are queued and served one at a time on each channel. An AXI reset drops the access in flight.
 
@@ -75,7 +87,8 @@ Every read of a new frame puts that frame next in line on its channel.
 Each monitor parses every word of its channel:
 
 - between frames only idle words and start words are allowed,
-- a start word must equal the fixed lanes with the LLID and its CRC-8, and must obey the FEC idle rule,
+- a start word must equal the fixed lanes with the LLID and its CRC-8 (IEEE 802.3 clause 65, each octet least
+  significant bit first), and must obey the FEC idle rule,
 - a data frame must be the next frame read for that channel, with every byte and the end word exact, except that
   the frame whose read the bench made late may end with the error word of an underrun,
 - a GATE must be the oldest grant of that channel, with every byte exact except the timestamp, and a correct FCS,
@@ -238,8 +251,8 @@ here.
    * - frame cut by a core reset
      - ends with an error character within 60 ns of the reset
    * - grant hand-over
-     - a data frame may start ahead of a waiting grant within 200 ns after the grant was taken or the previous GATE
-       started, from the assertion of a ref reset, and within 300 ns after a time load or ref reset has settled
+     - a data frame may start ahead of a waiting grant within 200 ns after the grant was taken, from the assertion
+       of a ref reset, and within 300 ns after a time load or ref reset has settled
    * - stamps after a time load
      - every ref edge within 10 ref cycles of the response gives a candidate offset, and each stamp keeps the
        candidates it fits
@@ -353,6 +366,50 @@ Runs
 
 The expected values in ``shaping.hex`` hold for one ``NUM_LLID``, because rates count per sweep period. The file
 starts with that value, and ``shaping`` fails at once when ``PARAMS`` reports another.
+
+Cases
+-----
+
+Sign-off allows twelve runs, and the bench has twelve. Further tests are therefore cases. A case runs alone with
+``+test=NAME``, after start-up and the common configuration, or behind a run on the same block when ``+test`` lists
+it after the run, as in ``+test=gate,start_crc``. The bench's plusargs in ``design.json`` give every case this way, so
+each is part of sign-off. A case opens its own LLIDs, and its check messages carry its own name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behind
+     - What it does
+     - What it checks
+   * - ``start_crc``
+     - ``gate``
+     - a 64-byte frame of LLID 0 on channel 0 and one of LLID 1 on channel 1, a GATE for LLID 0xFF on channel 0 and
+       one for LLID 0 on channel 1
+     - the bench's own start words for LLID 0, 1 and 0xFF against their literal values, and every start word of
+       these LLIDs on both channels against the same values. For LLID 0 the word is ``FB 55 D5 55 55 00 00 07``
+       (lane 0 first), and the CRC-8 is 0x96 for LLID 1 and 0xC8 for LLID 0xFF
+   * - ``zero_latency``
+     - ``latency``
+     - one 64-byte frame on channel 0, then frames of 64, 200, 1000 and 129 bytes on alternate channels, each alone
+       on the block, with zero read latency
+     - every frame as read, no error word, both underrun counters unchanged, and for each frame at least one beat
+       taken at the edge that took its request
+   * - ``shared_ready``
+     - ``latency``
+     - 2000-byte frames back to back on both channels for 4 us, with the beats of channel 1 in bursts and those of
+       channel 0 at their latest counted cycle, then channel 1's frames one at a time, so that each starts from an
+       empty FIFO and its first requests come back in one burst, then both phases with the channels swapped
+     - every frame as read, no error word, both underrun counters unchanged, and every beat within 64 counted
+       cycles. Each phase prints the core cycles with ``fetch_rsp_ready`` low and the longest wait of a first beat
+       in core cycles
+   * - ``gate_queue``
+     - ``gate``
+     - 2000-byte frames back to back on channel 0, and twice five grants for channel 0 taken early in a data frame,
+       then 32 grants for channel 0 taken together on a quiet block
+     - the five start words after each set of grants are its GATEs, the first at the boundary that ends the data
+       frame and each of the others at the least gap that the FEC idle rule allows, the grants at least 200 ns
+       before that boundary, and each of the 32 GATEs after the first at the least gap
 
 Figures
 -------

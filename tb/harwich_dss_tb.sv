@@ -2401,15 +2401,287 @@ module harwich_dss_tb;
       bench::fail($sformatf("%0d first transfers timed after AXI and core resets, expected 13", u_timing.ports_timed));
   endtask
 
+  // CASES
+  // A case runs alone after start-up, or behind another run on the same block when +test lists it after that run
+  // (+test=gate,start_crc), so that it adds no run to the bench. The run before may end with a core reset, so each
+  // case writes the common registers and opens its own LLIDs.
+  task automatic run_case(input string name);
+    run_name = name;
+    configure_common();
+    case (name)
+      "start_crc":    case_start_crc();
+      "zero_latency": case_zero_latency();
+      "shared_ready": case_shared_ready();
+      "gate_queue":   case_gate_queue();
+      default:        bench::fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
+
+  function automatic void split_names(input string list, output string names[$]);
+    int from;
+    names.delete();
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
+  // START WORD CRC
+  // The CRC-8 of clause 65 against its literal values, in the bench package and on both channels, for data frames
+  // and GATEs of LLID 0, 1 and 0xFF.
+  function automatic logic [63:0] literal_start_word(logic [7:0] llid);
+    case (llid)
+      8'h00:   return 64'h0700_0055_55D5_55FB;
+      8'h01:   return 64'h9601_0055_55D5_55FB;
+      default: return 64'hC8FF_0055_55D5_55FB;
+    endcase
+  endfunction
+
+  function automatic string lanes_text(logic [63:0] word);
+    string text;
+    text = $sformatf("%h", word[7:0]);
+    for (int k = 1; k < 8; k++)
+      text = {text, $sformatf(" %h", word[8 * k +: 8])};
+    return text;
+  endfunction
+
+  task automatic case_start_crc();
+    logic [7:0]  llids[3] = '{8'h00, 8'h01, 8'hFF};
+    int          seen[3];
+    logic [63:0] word;
+    watchdog_ns = $realtime + 8000.0;
+    foreach (llids[i]) begin
+      if (bench::start_word(llids[i]) !== literal_start_word(llids[i]))
+        bench::fail($sformatf("bench start word for LLID %h is %s, expected %s", llids[i],
+                              lanes_text(bench::start_word(llids[i])), lanes_text(literal_start_word(llids[i]))));
+    end
+
+    open_llid(0, 2'b01);
+    open_llid(1, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    u_monitor0.clear_launches();
+    u_monitor1.clear_launches();
+    u_monitor0.log_launches = 1;
+    u_monitor1.log_launches = 1;
+    queue_frame(0, 64);
+    queue_frame(1, 64);
+    queue_grant(0, 8'hFF);
+    queue_grant(1, 8'h00);
+    wait_drain();
+    u_monitor0.log_launches = 0;
+    u_monitor1.log_launches = 0;
+
+    seen = '{0, 0, 0};
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int i = 0; i < (channel == 0 ? u_monitor0.start_words.size() : u_monitor1.start_words.size()); i++) begin
+        word = (channel == 0) ? u_monitor0.start_words[i] : u_monitor1.start_words[i];
+        foreach (llids[n]) begin
+          if (word[55:48] !== llids[n])
+            continue;
+          seen[n]++;
+          if (word !== literal_start_word(llids[n]))
+            bench::fail($sformatf("channel %0d start word for LLID %h is %s (lane 0 first), expected %s", channel,
+                                  llids[n], lanes_text(word), lanes_text(literal_start_word(llids[n]))));
+        end
+      end
+    end
+    if (seen[0] != 2 || seen[1] != 1 || seen[2] != 1)
+      bench::fail($sformatf("start words seen for LLID 0, 1 and 0xFF: %0d, %0d and %0d, expected 2, 1 and 1",
+                            seen[0], seen[1], seen[2]));
+  endtask
+
+  // ZERO LATENCY
+  // The packet buffer offers the first beat of a request in the cycle in which it takes the request, so both are
+  // taken at one edge, and the other beats follow one per cycle. A 64-byte frame on channel 0 comes first, then
+  // frames on both channels, each alone on the block.
+  task automatic case_zero_latency();
+    int lengths[5] = '{64, 64, 200, 1000, 129};
+    int earlier;
+    watchdog_ns = $realtime + 12000.0;
+    open_llid(40, 2'b01);
+    open_llid(41, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    u_buffer.latency_mode = u_buffer.SAME_EDGE;
+    foreach (lengths[i]) begin
+      earlier = u_buffer.same_edge_beats;
+      queue_frame(40 + i % 2, lengths[i]);
+      wait_drain();
+      if (u_buffer.same_edge_beats == earlier)
+        bench::fail($sformatf("no beat of the %0d-byte frame on channel %0d was taken at the edge of its request",
+                              lengths[i], i % 2));
+    end
+    u_buffer.latency_mode = u_buffer.FIXED;
+    check_underrun_counters();
+    bench::note($sformatf("%0d beats taken at the edge of their request", u_buffer.same_edge_beats));
+  endtask
+
+  // SHARED RETURN READY
+  // Both channels send 2000-byte frames back to back. The beats of one channel wait for their latest counted cycle
+  // and then come with every beat of that channel then waiting, in bursts that may fill its input buffer and lower
+  // fetch_rsp_ready every other cycle. The beats of the other channel come at their latest counted cycle too, which
+  // the cycles that do not count push later in real time. The bursting channel then gets its frames one at a time,
+  // so that each starts from an empty FIFO and its first requests return in one burst, the longest there is. Then
+  // the channels swap. A beat past the 64-cycle bound fails the case, because the pattern is then no longer legal.
+  task automatic keep_frames(input int llids[$], input int length, input int depth, input realtime stop_time);
+    while ($realtime < stop_time) begin
+      foreach (llids[i]) begin
+        if (llid_waiting[llids[i]].size() + llid_in_source[llids[i]] < depth)
+          queue_frame(llids[i], length, 0);
+      end
+      #20.0;
+    end
+  endtask
+
+  task automatic keep_lone_frame(input int llid, input int channel, input int length, input realtime stop_time);
+    while ($realtime < stop_time) begin
+      if (llid_waiting[llid].size() + llid_in_source[llid] == 0 && channel_jobs[channel].size() == 0
+          && (channel == 0 ? u_monitor0.between_frames() : u_monitor1.between_frames()))
+        queue_frame(llid, length, 0);
+      #5.0;
+    end
+  endtask
+
+  task automatic case_shared_ready();
+    string phase[2] = '{"frames back to back", "lone frames"};
+    int    late_before;
+    int    ready_low;
+    bit    counting;
+    watchdog_ns = $realtime + 45000.0;
+    open_llid(42, 2'b01);
+    open_llid(43, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    late_before = u_buffer.late_beats;
+    u_buffer.latency_mode = u_buffer.LATEST;
+    for (int burst = 1; burst >= 0; burst--) begin
+      for (int lone = 0; lone < 2; lone++) begin
+        u_buffer.burst_channel = burst;
+        u_buffer.burst_left = 0;
+        u_buffer.first_beat_cycles = '{0, 0};
+        ready_low = 0;
+        counting = 1;
+        fork
+          while (counting) begin
+            @(posedge core_clk);
+            ready_low += int'(fetch_rsp_ready !== 1'b1);
+          end
+        join_none
+        if (lone) begin
+          fork
+            keep_frames({burst ? 42 : 43}, 2000, 3, $realtime + 4000.0);
+            keep_lone_frame(burst ? 43 : 42, burst, 2000, $realtime + 4000.0);
+          join
+        end else begin
+          keep_frames({42, 43}, 2000, 3, $realtime + 4000.0);
+        end
+        wait_drain();
+        counting = 0;
+        bench::note($sformatf("bursts on channel %0d, %s: fetch_rsp_ready low in %0d core cycles, first beats at most %0d and %0d core cycles after their requests",
+                              burst, phase[lone], ready_low, u_buffer.first_beat_cycles[0],
+                              u_buffer.first_beat_cycles[1]));
+      end
+    end
+    u_buffer.latency_mode = u_buffer.FIXED;
+    if (u_buffer.late_beats != late_before)
+      bench::fail($sformatf("the packet buffer returned %0d beats later than %0d counted cycles, so the pattern is not legal",
+                            u_buffer.late_beats - late_before, LATENCY_LIMIT));
+    check_underrun_counters();
+  endtask
+
+  // GATES IN A ROW
+  // Channel 0 sends 2000-byte frames back to back, and five grants for it are taken early in a data frame, more than
+  // 200 ns before the boundary that ends it. The next five start words must be the five GATEs, the first at that
+  // boundary and each of the others at the least gap that the idle rule allows after the one before. Then 32 grants
+  // are taken together on a quiet block, and every GATE after the first must again follow at the least gap.
+  task automatic check_gate_row(input string what, input int count, input realtime taken_at, input bit first_at_gap);
+    int gates;
+    gates = 0;
+    for (int i = 0; i < u_monitor0.launch_gate.size() && i < count; i++) begin
+      if (!u_monitor0.launch_gate[i]) begin
+        bench::fail($sformatf("%s: start word %0d on channel 0 at %0.3f ns is a data frame, expected GATE %0d of %0d",
+                              what, i + 1, u_monitor0.launch_at[i], i + 1, count));
+        return;
+      end
+      gates++;
+      if ((i > 0 || first_at_gap) && u_monitor0.launch_gap[i] != u_monitor0.launch_least_gap[i])
+        bench::fail($sformatf("%s: GATE %0d of %0d on channel 0 at %0.3f ns starts %0d tx cycles after the start word before it, where the idle rule allows %0d",
+                              what, i + 1, count, u_monitor0.launch_at[i], u_monitor0.launch_gap[i],
+                              u_monitor0.launch_least_gap[i]));
+    end
+    if (gates != count)
+      bench::fail($sformatf("%s: %0d of %0d GATEs sent on channel 0", what, gates, count));
+    else if (first_at_gap && u_monitor0.launch_at[0] - taken_at < 200.0)
+      bench::fail($sformatf("%s: the last grant was taken %0.1f ns before the boundary, too late for the case",
+                            what, u_monitor0.launch_at[0] - taken_at));
+  endtask
+
+  task automatic take_grants(input int count, input int first_llid, output realtime taken_at);
+    int grants_before;
+    grants_before = grants_taken;
+    for (int i = 0; i < count; i++)
+      queue_grant(0, first_llid + i);
+    for (int i = 0; i < 1000 && grants_taken < grants_before + count; i++)
+      @(posedge core_clk);
+    taken_at = $realtime;
+  endtask
+
+  task automatic case_gate_queue();
+    realtime taken_at;
+    realtime stop_time;
+    int      gates_before;
+    watchdog_ns = $realtime + 30000.0;
+    open_llid(44, 2'b01);
+    set_control(1);
+    wait_sweeps(2);
+
+    // five grants in a long data frame, twice
+    stop_time = $realtime + 6000.0;
+    fork
+      keep_frames({44}, 2000, 3, stop_time);
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < 2; i++) begin
+          while (u_monitor0.in_data_frame() && $realtime < stop_time)
+            @(posedge tx0_clk);
+          while (!u_monitor0.in_data_frame() && $realtime < stop_time)
+            @(posedge tx0_clk);
+        end
+        u_monitor0.clear_launches();
+        u_monitor0.log_launches = 1;
+        gates_before = gates_sent[0];
+        take_grants(5, 100 + 5 * round, taken_at);
+        while (gates_sent[0] < gates_before + 5 && $realtime < stop_time)
+          @(posedge tx0_clk);
+        u_monitor0.log_launches = 0;
+        check_gate_row($sformatf("five grants in a data frame, round %0d", round + 1), 5, taken_at, 1);
+      end
+    join
+    wait_drain();
+
+    // 32 grants on a quiet block
+    u_monitor0.clear_launches();
+    u_monitor0.log_launches = 1;
+    take_grants(32, 0, taken_at);
+    wait_drain();
+    u_monitor0.log_launches = 0;
+    check_gate_row("32 grants on a quiet channel", 32, taken_at, 0);
+  endtask
+
   // RUN SELECTION
   initial begin
+    string names[$];
     // RTL checks wait for the core reset, because rst_n starts from flops in their power-up state.
     $assertoff;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("period_ns=%f", core_period))
       u_clocks.core_period = core_period;
-    run_name = test_name;
-    case (test_name)
+    split_names(test_name, names);
+    run_name = names[0];
+    case (names[0])
       "workload":      run_workload();
       "idle":          run_idle();
       "reset_core":    run_reset_core();
@@ -2422,8 +2694,14 @@ module harwich_dss_tb;
       "latency":       run_latency();
       "ready_reset":   run_ready_reset();
       "regs":          run_regs();
-      default:         bench::fail($sformatf("unknown run %s", test_name));
+      default: begin
+        watchdog_ns = 20000.0;
+        start_up();
+        run_case(names[0]);
+      end
     endcase
+    for (int i = 1; i < names.size(); i++)
+      run_case(names[i]);
     check_underrun_counters();
     finish_run();
   end
