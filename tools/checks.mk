@@ -87,7 +87,7 @@ endef
 CROSSING_BENCH = tests/crossing/underrun_tb.sv
 
 define underrun_crossing
-@test -f $(1)/dss_event_sync.sv || { echo "no release 1.1 RTL in '$(1)': dss_event_sync.sv is missing"; exit 1; }
+@test -f $(1)/dss_event_sync.sv || { echo "no underrun crossing in '$(1)': dss_event_sync.sv is missing"; exit 1; }
 @mkdir -p $(2)
 @status=0; for seed in $(3); do \
     $(SIM_EXE) sim --top underrun_tb --timescale 1ns/1ps --threads 1 --build-threads $(CHECK_SIM_THREADS) \
