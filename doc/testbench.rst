@@ -319,6 +319,13 @@ Runs
        class 3 frame not held back, the first three frames of an idle bonded LLID on alternate channels,
        frame-start reads alternating between two busy channels (never three in a row), round robin over LLIDs 25
        to 29, and no further deny for an LLID at rate 0 whose bucket stays negative
+   * - ``class_order``
+     - channel 0 disabled with 24 frames of LLID 4, so that its job queue fills and every decision slot goes to
+       channel 1, then 30 frames each of green LLIDs 20 (class 0) and 21 (class 2) on channel 1, queued with the
+       scheduler off. Then, with both channels enabled and only channel 1 loaded, 30 frames each of yellow LLIDs 22
+       (class 0) and 23 (class 1), which turned yellow after one green frame at committed rate 0
+     - ``QSTAT_DEPTH`` of LLID 4 above 0 after 1 us, buckets of LLIDs 22 and 23 negative and positive, and in each
+       colour every frame of the class 0 LLID on channel 1 ahead of the first frame of the other LLID
    * - ``shaping``
      - the eight scenarios of ``tests/cases/shaping.hex``, each after a core reset, as the note Test cases from the
        reference model describes

@@ -993,6 +993,113 @@ module harwich_dss_tb;
     check_counters();
   endtask
 
+  // PICK ORDER
+  function automatic string llid_list(int channel, int first, int count);
+    string text;
+    text = "";
+    for (int i = first; i < sent_order[channel].size() && i < first + count; i++)
+      text = $sformatf("%s %0d", text, frames[sent_order[channel][i]].llid);
+    return text;
+  endfunction
+
+  task automatic wait_sent(input int channel, input int count, input realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (sent_order[channel].size() < count && $realtime < deadline)
+      #20.0;
+  endtask
+
+  // Every frame of the leading LLID must leave the channel before the first frame of the other one.
+  task automatic check_backlog_first(input int channel, input int first, input int leader, input int follower,
+                                     input int count, input string what);
+    int position;
+    int leaders;
+    position = -1;
+    leaders = 0;
+    for (int i = first; i < sent_order[channel].size(); i++) begin
+      if (frames[sent_order[channel][i]].llid == leader)
+        leaders++;
+      else if (frames[sent_order[channel][i]].llid == follower && position < 0)
+        position = i - first;
+    end
+    if (leaders != count)
+      bench::fail($sformatf("%s: LLID %0d sent %0d of its %0d frames on channel %0d", what, leader, leaders, count,
+                            channel));
+    else if (position >= 0 && position < count)
+      bench::fail($sformatf("%s: LLID %0d read as frame %0d on channel %0d while LLID %0d still had %0d frames queued (LLIDs in order:%s)",
+                            what, follower, position + 1, channel, leader, count - position,
+                            llid_list(channel, first, 16)));
+  endtask
+
+  // Channel 0 is disabled with LLID 4 backlogged, so its job queue fills and every slot goes to channel 1. Frames
+  // of LLID 4 still undecided show that channel 0 has no room left.
+  task automatic run_class_order();
+    int          first;
+    logic [31:0] depth;
+    logic [63:0] buckets;
+    watchdog_ns = 40000.0;
+    start_up();
+    configure_common();
+    open_llid(4, 2'b01);
+    open_llid(20, 2'b10);
+    open_llid(21, 2'b10);
+    configure_llid(22, llid_word(0, 16'hFFFF, 0, 12'hFFF, 0, 2'b10));
+    configure_llid(23, llid_word(0, 16'hFFFF, 0, 12'hFFF, 0, 2'b10));
+    wait_sweeps(2);
+
+    // channel 0 disabled with a full job queue
+    set_control(1, 0, 1);
+    for (int n = 0; n < 24; n++)
+      queue_frame(4, 64);
+    wait_source_empty();
+    #1000.0;
+    u_axi.write_ok(ADDR_QSTAT_SEL, 4);
+    wait_cycles(4);
+    u_axi.read_ok(ADDR_QSTAT_DEPTH, depth);
+    if (depth[10:0] == 11'd0)
+      bench::fail("class order: channel 0 took every frame of LLID 4 while disabled, so its job queue never filled");
+
+    // green class 0 and class 2 backlogs on channel 1
+    set_control(0, 0, 1);
+    for (int n = 0; n < 30; n++) begin
+      queue_frame(20, 64, 0);
+      queue_frame(21, 64, 2);
+    end
+    wait_source_empty();
+    wait_cycles(4);
+    first = sent_order[1].size();
+    set_control(1, 0, 1);
+    wait_sent(1, first + 60, 8000.0);
+    check_backlog_first(1, first, 20, 21, 30, "class order, green");
+    set_control(1);
+    wait_drain();
+
+    // LLIDs 22 and 23 turn yellow after one green frame each at committed rate 0
+    queue_frame(22, 64);
+    queue_frame(23, 64);
+    wait_drain();
+    for (int llid = 22; llid < 24; llid++) begin
+      table_access(2, llid, 0, buckets);
+      if (!buckets[31] || buckets[63])
+        bench::fail($sformatf("class order: LLID %0d buckets read %h, expected a negative committed and a positive peak bucket",
+                              llid, buckets));
+    end
+
+    // yellow class 0 and class 1 backlogs on channel 1, both channels enabled
+    set_control(0);
+    for (int n = 0; n < 30; n++) begin
+      queue_frame(22, 64, 0);
+      queue_frame(23, 64, 1);
+    end
+    wait_source_empty();
+    wait_cycles(4);
+    first = sent_order[1].size();
+    set_control(1);
+    wait_drain();
+    check_backlog_first(1, first, 22, 23, 30, "class order, yellow");
+    check_counters();
+  endtask
+
   // SHAPING
   // The scenarios, expected byte counts and tolerances come from the reference model, as its note on the test
   // cases describes.
@@ -2416,6 +2523,7 @@ module harwich_dss_tb;
       "reset_tx":      run_reset_tx();
       "reset_ref_axi": run_reset_ref_axi();
       "order":         run_order();
+      "class_order":   run_class_order();
       "shaping":       run_shaping();
       "capacity":      run_capacity();
       "gate":          run_gate();
