@@ -326,6 +326,10 @@ Runs
        (class 0) and 23 (class 1), which turned yellow after one green frame at committed rate 0
      - ``QSTAT_DEPTH`` of LLID 4 above 0 after 1 us, buckets of LLIDs 22 and 23 negative and positive, and in each
        colour every frame of the class 0 LLID on channel 1 ahead of the first frame of the other LLID
+   * - ``round_robin``
+     - 24 frames each of green class 1 LLIDs 2, 9, 15, 138 and 178 on channel 0, queued with the scheduler off.
+       LLIDs 2, 9 and 15 share a block of 16, and 138 and 178 are each alone in theirs
+     - frames in the order 2 9 15 138 178, repeated, from the first frame on
    * - ``shaping``
      - the eight scenarios of ``tests/cases/shaping.hex``, each after a core reset, as the note Test cases from the
        reference model describes

@@ -1100,6 +1100,45 @@ module harwich_dss_tb;
     check_counters();
   endtask
 
+  task automatic run_round_robin();
+    int llids[$];
+    int first;
+    int position;
+    watchdog_ns = 30000.0;
+    start_up();
+    configure_common();
+    llids = {2, 9, 15, 138, 178};
+    foreach (llids[i])
+      open_llid(llids[i], 2'b01);
+    wait_sweeps(2);
+
+    // 24 class 1 frames each, queued with the scheduler off
+    set_control(0);
+    for (int n = 0; n < 24; n++) begin
+      foreach (llids[i])
+        queue_frame(llids[i], 64, 1);
+    end
+    wait_source_empty();
+    wait_cycles(4);
+    first = sent_order[0].size();
+    set_control(1);
+    wait_drain();
+
+    // one frame of each LLID in turn from the first frame on
+    position = -1;
+    for (int i = 0; i < 120 && position < 0; i++) begin
+      if (first + i >= sent_order[0].size() || frames[sent_order[0][first + i]].llid != llids[i % 5])
+        position = i;
+    end
+    if (position >= 0)
+      bench::fail($sformatf("round robin: frame %0d on channel 0 is %s, expected LLID %0d (LLIDs in order:%s)",
+                            position + 1, first + position < sent_order[0].size()
+                                          ? $sformatf("LLID %0d", frames[sent_order[0][first + position]].llid)
+                                          : "missing",
+                            llids[position % 5], llid_list(0, first, 20)));
+    check_counters();
+  endtask
+
   // SHAPING
   // The scenarios, expected byte counts and tolerances come from the reference model, as its note on the test
   // cases describes.
@@ -2524,6 +2563,7 @@ module harwich_dss_tb;
       "reset_ref_axi": run_reset_ref_axi();
       "order":         run_order();
       "class_order":   run_class_order();
+      "round_robin":   run_round_robin();
       "shaping":       run_shaping();
       "capacity":      run_capacity();
       "gate":          run_gate();
