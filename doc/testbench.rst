@@ -267,7 +267,8 @@ here.
        one not read 320 ns after it counts as dropped with its job
 
 Configuration registers (``OLT_MAC_*``, ``PHY_OFFSET``, ``SYNC_TIME``) are written with ``CTRL`` at 0, because the
-channels copy them only while disabled.
+channels copy them only while disabled. Only ``config_hold`` writes them while the channels are enabled, and it keeps
+the bench's copies of the old values until both channels have been disabled and enabled again.
 
 The RTL's assertions are switched off until 12 ns into the run, when the core reset has acted, because the reset
 synchronizer starts from its power-up state. The gate-level runs of sign-off start from random state, and every run
@@ -330,6 +331,13 @@ Runs
      - 24 frames each of green class 1 LLIDs 2, 9, 15, 138 and 178 on channel 0, queued with the scheduler off.
        LLIDs 2, 9 and 15 share a block of 16, and 138 and 178 are each alone in theirs
      - frames in the order 2 9 15 138 178, repeated, from the first frame on
+   * - ``config_hold``
+     - settings A written with the channels disabled and both channels enabled, then settings B written to
+       ``OLT_MAC_LO``, ``OLT_MAC_HI``, ``PHY_OFFSET`` and ``SYNC_TIME`` and a tx0 reset of 10 to 40 ns, a GATE on
+       each channel 200 ns after the release and one more on channel 0 1 us later, a disable and enable of both
+       channels and GATEs again. Then settings C with the tx0 reset between the two MAC writes, in the same order
+     - GATEs on both channels with A's source address, sync time and stamp offset until the disable and with B's
+       after it, then B's until the next disable and C's after it
    * - ``shaping``
      - the eight scenarios of ``tests/cases/shaping.hex``, each after a core reset, as the note Test cases from the
        reference model describes

@@ -1139,6 +1139,86 @@ module harwich_dss_tb;
     check_counters();
   endtask
 
+  // CHANNEL SETTINGS ACROSS A CHANNEL RESET
+  // The mirrors hold the settings a channel must use. Writes made while it is enabled leave them alone until both
+  // channels have been disabled and enabled again.
+  logic [47:0] written_mac;
+  logic [15:0] written_offset;
+  logic [15:0] written_sync;
+
+  task automatic draw_settings();
+    written_mac = {$urandom, $urandom};
+    written_offset = 16'($urandom);
+    written_sync = 16'($urandom);
+  endtask
+
+  task automatic take_written_settings();
+    set_control(1, 0, 0);
+    #200.0;
+    olt_mac = written_mac;
+    phy_offset = written_offset;
+    sync_time = written_sync;
+    set_control(1);
+    #200.0;
+  endtask
+
+  task automatic expect_gates(input int count[2], input string what);
+    int sent_before[2];
+    sent_before = gates_sent;
+    for (int i = 0; i < count[0]; i++)
+      queue_grant(0, 40 + i);
+    for (int i = 0; i < count[1]; i++)
+      queue_grant(1, 50 + i);
+    wait_drain();
+    for (int channel = 0; channel < 2; channel++) begin
+      if (gates_sent[channel] - sent_before[channel] != count[channel])
+        bench::fail($sformatf("%s: %0d of %0d GATEs on channel %0d carried source %h, offset %h and sync time %h",
+                              what, gates_sent[channel] - sent_before[channel], count[channel], channel, olt_mac,
+                              phy_offset, sync_time));
+    end
+  endtask
+
+  task automatic run_config_hold();
+    realtime width;
+    watchdog_ns = 30000.0;
+    start_up();
+    configure_common();
+    set_control(1);
+    wait_sweeps(1);
+    expect_gates('{1, 1}, "settings A");
+
+    // B written while enabled, then a channel 0 reset
+    draw_settings();
+    u_axi.write_ok(ADDR_OLT_MAC_LO, written_mac[31:0]);
+    u_axi.write_ok(ADDR_OLT_MAC_HI, {16'd0, written_mac[47:32]});
+    u_axi.write_ok(ADDR_PHY_OFFSET, {16'd0, written_offset});
+    u_axi.write_ok(ADDR_SYNC_TIME, {16'd0, written_sync});
+    width = 10.0 + $urandom_range(27);
+    pulse_reset("tx0", width);
+    #200.0;
+    expect_gates('{1, 1}, "settings A after a tx0 reset with B written");
+    #1000.0;
+    expect_gates('{1, 0}, "settings A 1 us after a tx0 reset with B written");
+    u_axi.read_expect(ADDR_OLT_MAC_LO, written_mac[31:0], '1);
+    take_written_settings();
+    expect_gates('{1, 1}, "settings B after a disable");
+
+    // C written with the reset between the two halves of the MAC
+    draw_settings();
+    u_axi.write_ok(ADDR_OLT_MAC_LO, written_mac[31:0]);
+    width = 10.0 + $urandom_range(27);
+    pulse_reset("tx0", width);
+    #100.0;
+    u_axi.write_ok(ADDR_OLT_MAC_HI, {16'd0, written_mac[47:32]});
+    u_axi.write_ok(ADDR_PHY_OFFSET, {16'd0, written_offset});
+    u_axi.write_ok(ADDR_SYNC_TIME, {16'd0, written_sync});
+    #200.0;
+    expect_gates('{1, 1}, "settings B after a tx0 reset between the MAC writes");
+    take_written_settings();
+    expect_gates('{1, 1}, "settings C after a disable");
+    check_counters();
+  endtask
+
   // SHAPING
   // The scenarios, expected byte counts and tolerances come from the reference model, as its note on the test
   // cases describes.
@@ -2564,6 +2644,7 @@ module harwich_dss_tb;
       "order":         run_order();
       "class_order":   run_class_order();
       "round_robin":   run_round_robin();
+      "config_hold":   run_config_hold();
       "shaping":       run_shaping();
       "capacity":      run_capacity();
       "gate":          run_gate();
