@@ -114,6 +114,9 @@
    "+test=reset_tx",
    "+test=reset_ref_axi",
    "+test=order",
+   "+test=class_order",
+   "+test=round_robin",
+   "+test=config_hold",
    "+test=shaping",
    "+test=capacity",
    "+test=gate",
