@@ -223,6 +223,43 @@ def test_round_robin_within_class():
     assert [frame.llid for frame in scheduler.sent[:6]] == [3, 7, 9, 3, 7, 9]
 
 
+def backlogged_scheduler(llids, classes, frames):
+    loads = {index: hm.Load(length=64, traffic_class=classes[index]) for index in llids}
+    scheduler = small_scheduler(llids, loads)
+    for index in llids:
+        scheduler.queued[index] = frames
+    return scheduler
+
+
+def test_class_0_backlog_goes_first_in_consecutive_slots():
+    config = hm.LlidConfig(committed_rate=0xFFFF, peak_rate=0xFFFF, committed_burst=0xFFF, peak_burst=0xFFF,
+                           channels=2)
+    scheduler = backlogged_scheduler({20: config, 21: config}, {20: 0, 21: 2}, 30)
+    scheduler.run(3000)
+    assert [frame.llid for frame in scheduler.sent] == [20] * 30 + [21] * 30
+
+
+def test_yellow_class_0_backlog_goes_first_in_consecutive_slots():
+    config = hm.LlidConfig(peak_rate=0xFFFF, peak_burst=0xFFF, channels=2)
+    llids = {22: config, 23: config}
+    scheduler = backlogged_scheduler(llids, {22: 0, 23: 1}, 30)
+    for index in llids:
+        scheduler.committed[index] = -16
+        scheduler.set_hints(index)
+    scheduler.run(3000)
+    assert [frame.llid for frame in scheduler.sent] == [22] * 30 + [23] * 30
+    assert all(scheduler.committed[index] < 0 for index in llids)
+
+
+def test_round_robin_over_llids_in_different_blocks():
+    config = hm.LlidConfig(committed_rate=0xFFFF, peak_rate=0xFFFF, committed_burst=0xFFF, peak_burst=0xFFF,
+                           channels=1)
+    order = [2, 9, 15, 138, 178]
+    scheduler = backlogged_scheduler({index: config for index in order}, {index: 1 for index in order}, 24)
+    scheduler.run(4000)
+    assert [frame.llid for frame in scheduler.sent] == order * 24
+
+
 def test_shaped_rate_is_met():
     rate = hm.rate_units(2e9)
     period = hm.sweep_period_cycles()
