@@ -1031,14 +1031,30 @@ module harwich_dss_tb;
                             llid_list(channel, first, 16)));
   endtask
 
+  // A run that follows another one in the same simulation first takes every reset from its port, so that it
+  // starts from reset values and MPCP time 0 as a run of its own does.
+  task automatic restart_block();
+    if (core_rst_n === 1'b1) begin
+      fork
+        u_clocks.drive_reset("ref", 1'b0);
+        u_clocks.drive_reset("tx0", 1'b0);
+        u_clocks.drive_reset("tx1", 1'b0);
+        u_clocks.drive_reset("axi", 1'b0);
+        u_clocks.drive_reset("core", 1'b0);
+      join
+      #20.0;
+    end
+    start_up();
+  endtask
+
   // Channel 0 is disabled with LLID 4 backlogged, so its job queue fills and every slot goes to channel 1. Frames
   // of LLID 4 still undecided show that channel 0 has no room left.
   task automatic run_class_order();
     int          first;
     logic [31:0] depth;
     logic [63:0] buckets;
-    watchdog_ns = 40000.0;
-    start_up();
+    watchdog_ns = $realtime + 40000.0;
+    restart_block();
     configure_common();
     open_llid(4, 2'b01);
     open_llid(20, 2'b10);
@@ -1104,8 +1120,8 @@ module harwich_dss_tb;
     int llids[$];
     int first;
     int position;
-    watchdog_ns = 30000.0;
-    start_up();
+    watchdog_ns = $realtime + 30000.0;
+    restart_block();
     configure_common();
     llids = {2, 9, 15, 138, 178};
     foreach (llids[i])
@@ -1180,8 +1196,8 @@ module harwich_dss_tb;
 
   task automatic run_config_hold();
     realtime width;
-    watchdog_ns = 30000.0;
-    start_up();
+    watchdog_ns = $realtime + 30000.0;
+    restart_block();
     configure_common();
     set_control(1);
     wait_sweeps(1);
