@@ -993,6 +993,248 @@ module harwich_dss_tb;
     check_counters();
   endtask
 
+  // PICK ORDER
+  function automatic string llid_list(int channel, int first, int count);
+    string text;
+    text = "";
+    for (int i = first; i < sent_order[channel].size() && i < first + count; i++)
+      text = $sformatf("%s %0d", text, frames[sent_order[channel][i]].llid);
+    return text;
+  endfunction
+
+  task automatic wait_sent(input int channel, input int count, input realtime limit);
+    realtime deadline;
+    deadline = $realtime + limit;
+    while (sent_order[channel].size() < count && $realtime < deadline)
+      #20.0;
+  endtask
+
+  // Every frame of the leading LLID must leave the channel before the first frame of the other one.
+  task automatic check_backlog_first(input int channel, input int first, input int leader, input int follower,
+                                     input int count, input string what);
+    int position;
+    int leaders;
+    position = -1;
+    leaders = 0;
+    for (int i = first; i < sent_order[channel].size(); i++) begin
+      if (frames[sent_order[channel][i]].llid == leader)
+        leaders++;
+      else if (frames[sent_order[channel][i]].llid == follower && position < 0)
+        position = i - first;
+    end
+    if (leaders != count)
+      bench::fail($sformatf("%s: LLID %0d sent %0d of its %0d frames on channel %0d", what, leader, leaders, count,
+                            channel));
+    else if (position >= 0 && position < count)
+      bench::fail($sformatf("%s: LLID %0d read as frame %0d on channel %0d while LLID %0d still had %0d frames queued (LLIDs in order:%s)",
+                            what, follower, position + 1, channel, leader, count - position,
+                            llid_list(channel, first, 16)));
+  endtask
+
+  // A run that follows another one in the same simulation first takes every reset from its port, so that it
+  // starts from reset values and MPCP time 0 as a run of its own does.
+  task automatic restart_block();
+    if (core_rst_n === 1'b1) begin
+      fork
+        u_clocks.drive_reset("ref", 1'b0);
+        u_clocks.drive_reset("tx0", 1'b0);
+        u_clocks.drive_reset("tx1", 1'b0);
+        u_clocks.drive_reset("axi", 1'b0);
+        u_clocks.drive_reset("core", 1'b0);
+      join
+      #20.0;
+    end
+    start_up();
+  endtask
+
+  // Channel 0 is disabled with LLID 4 backlogged, so its job queue fills and every slot goes to channel 1. Frames
+  // of LLID 4 still undecided show that channel 0 has no room left.
+  task automatic run_class_order();
+    int          first;
+    logic [31:0] depth;
+    logic [63:0] buckets;
+    watchdog_ns = $realtime + 40000.0;
+    restart_block();
+    configure_common();
+    open_llid(4, 2'b01);
+    open_llid(20, 2'b10);
+    open_llid(21, 2'b10);
+    configure_llid(22, llid_word(0, 16'hFFFF, 0, 12'hFFF, 0, 2'b10));
+    configure_llid(23, llid_word(0, 16'hFFFF, 0, 12'hFFF, 0, 2'b10));
+    wait_sweeps(2);
+
+    // channel 0 disabled with a full job queue
+    set_control(1, 0, 1);
+    for (int n = 0; n < 24; n++)
+      queue_frame(4, 64);
+    wait_source_empty();
+    #1000.0;
+    u_axi.write_ok(ADDR_QSTAT_SEL, 4);
+    wait_cycles(4);
+    u_axi.read_ok(ADDR_QSTAT_DEPTH, depth);
+    if (depth[10:0] == 11'd0)
+      bench::fail("class order: channel 0 took every frame of LLID 4 while disabled, so its job queue never filled");
+
+    // green class 0 and class 2 backlogs on channel 1
+    set_control(0, 0, 1);
+    for (int n = 0; n < 30; n++) begin
+      queue_frame(20, 64, 0);
+      queue_frame(21, 64, 2);
+    end
+    wait_source_empty();
+    wait_cycles(4);
+    first = sent_order[1].size();
+    set_control(1, 0, 1);
+    wait_sent(1, first + 60, 8000.0);
+    check_backlog_first(1, first, 20, 21, 30, "class order, green");
+    set_control(1);
+    wait_drain();
+
+    // LLIDs 22 and 23 turn yellow after one green frame each at committed rate 0
+    queue_frame(22, 64);
+    queue_frame(23, 64);
+    wait_drain();
+    for (int llid = 22; llid < 24; llid++) begin
+      table_access(2, llid, 0, buckets);
+      if (!buckets[31] || buckets[63])
+        bench::fail($sformatf("class order: LLID %0d buckets read %h, expected a negative committed and a positive peak bucket",
+                              llid, buckets));
+    end
+
+    // yellow class 0 and class 1 backlogs on channel 1, both channels enabled
+    set_control(0);
+    for (int n = 0; n < 30; n++) begin
+      queue_frame(22, 64, 0);
+      queue_frame(23, 64, 1);
+    end
+    wait_source_empty();
+    wait_cycles(4);
+    first = sent_order[1].size();
+    set_control(1);
+    wait_drain();
+    check_backlog_first(1, first, 22, 23, 30, "class order, yellow");
+    check_counters();
+  endtask
+
+  task automatic run_round_robin();
+    int llids[$];
+    int first;
+    int position;
+    watchdog_ns = $realtime + 30000.0;
+    restart_block();
+    configure_common();
+    llids = {2, 9, 15, 138, 178};
+    foreach (llids[i])
+      open_llid(llids[i], 2'b01);
+    wait_sweeps(2);
+
+    // 24 class 1 frames each, queued with the scheduler off
+    set_control(0);
+    for (int n = 0; n < 24; n++) begin
+      foreach (llids[i])
+        queue_frame(llids[i], 64, 1);
+    end
+    wait_source_empty();
+    wait_cycles(4);
+    first = sent_order[0].size();
+    set_control(1);
+    wait_drain();
+
+    // one frame of each LLID in turn from the first frame on
+    position = -1;
+    for (int i = 0; i < 120 && position < 0; i++) begin
+      if (first + i >= sent_order[0].size() || frames[sent_order[0][first + i]].llid != llids[i % 5])
+        position = i;
+    end
+    if (position >= 0)
+      bench::fail($sformatf("round robin: frame %0d on channel 0 is %s, expected LLID %0d (LLIDs in order:%s)",
+                            position + 1, first + position < sent_order[0].size()
+                                          ? $sformatf("LLID %0d", frames[sent_order[0][first + position]].llid)
+                                          : "missing",
+                            llids[position % 5], llid_list(0, first, 20)));
+    check_counters();
+  endtask
+
+  // CHANNEL SETTINGS ACROSS A CHANNEL RESET
+  // The mirrors hold the settings a channel must use. Writes made while it is enabled leave them alone until both
+  // channels have been disabled and enabled again.
+  logic [47:0] written_mac;
+  logic [15:0] written_offset;
+  logic [15:0] written_sync;
+
+  task automatic draw_settings();
+    written_mac = {$urandom, $urandom};
+    written_offset = 16'($urandom);
+    written_sync = 16'($urandom);
+  endtask
+
+  task automatic take_written_settings();
+    set_control(1, 0, 0);
+    #200.0;
+    olt_mac = written_mac;
+    phy_offset = written_offset;
+    sync_time = written_sync;
+    set_control(1);
+    #200.0;
+  endtask
+
+  task automatic expect_gates(input int count[2], input string what);
+    int sent_before[2];
+    sent_before = gates_sent;
+    for (int i = 0; i < count[0]; i++)
+      queue_grant(0, 40 + i);
+    for (int i = 0; i < count[1]; i++)
+      queue_grant(1, 50 + i);
+    wait_drain();
+    for (int channel = 0; channel < 2; channel++) begin
+      if (gates_sent[channel] - sent_before[channel] != count[channel])
+        bench::fail($sformatf("%s: %0d of %0d GATEs on channel %0d carried source %h, offset %h and sync time %h",
+                              what, gates_sent[channel] - sent_before[channel], count[channel], channel, olt_mac,
+                              phy_offset, sync_time));
+    end
+  endtask
+
+  task automatic run_config_hold();
+    realtime width;
+    watchdog_ns = $realtime + 30000.0;
+    restart_block();
+    configure_common();
+    set_control(1);
+    wait_sweeps(1);
+    expect_gates('{1, 1}, "settings A");
+
+    // B written while enabled, then a channel 0 reset
+    draw_settings();
+    u_axi.write_ok(ADDR_OLT_MAC_LO, written_mac[31:0]);
+    u_axi.write_ok(ADDR_OLT_MAC_HI, {16'd0, written_mac[47:32]});
+    u_axi.write_ok(ADDR_PHY_OFFSET, {16'd0, written_offset});
+    u_axi.write_ok(ADDR_SYNC_TIME, {16'd0, written_sync});
+    width = 10.0 + $urandom_range(27);
+    pulse_reset("tx0", width);
+    #200.0;
+    expect_gates('{1, 1}, "settings A after a tx0 reset with B written");
+    #1000.0;
+    expect_gates('{1, 0}, "settings A 1 us after a tx0 reset with B written");
+    u_axi.read_expect(ADDR_OLT_MAC_LO, written_mac[31:0], '1);
+    take_written_settings();
+    expect_gates('{1, 1}, "settings B after a disable");
+
+    // C written with the reset between the two halves of the MAC
+    draw_settings();
+    u_axi.write_ok(ADDR_OLT_MAC_LO, written_mac[31:0]);
+    width = 10.0 + $urandom_range(27);
+    pulse_reset("tx0", width);
+    #100.0;
+    u_axi.write_ok(ADDR_OLT_MAC_HI, {16'd0, written_mac[47:32]});
+    u_axi.write_ok(ADDR_PHY_OFFSET, {16'd0, written_offset});
+    u_axi.write_ok(ADDR_SYNC_TIME, {16'd0, written_sync});
+    #200.0;
+    expect_gates('{1, 1}, "settings B after a tx0 reset between the MAC writes");
+    take_written_settings();
+    expect_gates('{1, 1}, "settings C after a disable");
+    check_counters();
+  endtask
+
   // SHAPING
   // The scenarios, expected byte counts and tolerances come from the reference model, as its note on the test
   // cases describes.
@@ -2688,6 +2930,9 @@ module harwich_dss_tb;
       "reset_tx":      run_reset_tx();
       "reset_ref_axi": run_reset_ref_axi();
       "order":         run_order();
+      "class_order":   run_class_order();
+      "round_robin":   run_round_robin();
+      "config_hold":   run_config_hold();
       "shaping":       run_shaping();
       "capacity":      run_capacity();
       "gate":          run_gate();
