@@ -113,16 +113,13 @@
    "+test=reset_core",
    "+test=reset_tx",
    "+test=reset_ref_axi",
-   "+test=order",
-   "+test=class_order",
-   "+test=round_robin",
-   "+test=config_hold",
+   "+test=order,class_order,round_robin",
    "+test=shaping",
    "+test=capacity",
    "+test=gate,start_crc,gate_queue",
    "+test=latency,zero_latency,shared_ready",
    "+test=ready_reset",
-   "+test=regs"
+   "+test=regs,config_hold"
   ]
  },
  "spec": "doc/specification.rst",

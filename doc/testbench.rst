@@ -333,24 +333,6 @@ Runs
        class 3 frame not held back, the first three frames of an idle bonded LLID on alternate channels,
        frame-start reads alternating between two busy channels (never three in a row), round robin over LLIDs 25
        to 29, and no further deny for an LLID at rate 0 whose bucket stays negative
-   * - ``class_order``
-     - channel 0 disabled with 24 frames of LLID 4, so that its job queue fills and every decision slot goes to
-       channel 1, then 30 frames each of green LLIDs 20 (class 0) and 21 (class 2) on channel 1, queued with the
-       scheduler off. Then, with both channels enabled and only channel 1 loaded, 30 frames each of yellow LLIDs 22
-       (class 0) and 23 (class 1), which turned yellow after one green frame at committed rate 0
-     - ``QSTAT_DEPTH`` of LLID 4 above 0 after 1 us, buckets of LLIDs 22 and 23 negative and positive, and in each
-       colour every frame of the class 0 LLID on channel 1 ahead of the first frame of the other LLID
-   * - ``round_robin``
-     - 24 frames each of green class 1 LLIDs 2, 9, 15, 138 and 178 on channel 0, queued with the scheduler off.
-       LLIDs 2, 9 and 15 share a block of 16, and 138 and 178 are each alone in theirs
-     - frames in the order 2 9 15 138 178, repeated, from the first frame on
-   * - ``config_hold``
-     - settings A written with the channels disabled and both channels enabled, then settings B written to
-       ``OLT_MAC_LO``, ``OLT_MAC_HI``, ``PHY_OFFSET`` and ``SYNC_TIME`` and a tx0 reset of 10 to 40 ns, a GATE on
-       each channel 200 ns after the release and one more on channel 0 1 us later, a disable and enable of both
-       channels and GATEs again. Then settings C with the tx0 reset between the two MAC writes, in the same order
-     - GATEs on both channels with A's source address, sync time and stamp offset until the disable and with B's
-       after it, then B's until the next disable and C's after it
    * - ``shaping``
      - the eight scenarios of ``tests/cases/shaping.hex``, each after a core reset, as the note Test cases from the
        reference model describes
@@ -429,6 +411,27 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
      - the five start words after each set of grants are its GATEs, the first at the boundary that ends the data
        frame and each of the others at the least gap that the FEC idle rule allows, the grants at least 200 ns
        before that boundary, and each of the 32 GATEs after the first at the least gap
+   * - ``class_order``
+     - ``order``
+     - channel 0 disabled with 24 frames of LLID 4, so that its job queue fills and every decision slot goes to
+       channel 1, then 30 frames each of green LLIDs 20 (class 0) and 21 (class 2) on channel 1, queued with the
+       scheduler off. Then, with both channels enabled and only channel 1 loaded, 30 frames each of yellow LLIDs 22
+       (class 0) and 23 (class 1), which turned yellow after one green frame at committed rate 0
+     - ``QSTAT_DEPTH`` of LLID 4 above 0 after 1 us, buckets of LLIDs 22 and 23 negative and positive, and in each
+       colour every frame of the class 0 LLID on channel 1 ahead of the first frame of the other LLID
+   * - ``round_robin``
+     - ``order``
+     - 24 frames each of green class 1 LLIDs 2, 9, 15, 138 and 178 on channel 0, queued with the scheduler off.
+       LLIDs 2, 9 and 15 share a block of 16, and 138 and 178 are each alone in theirs
+     - frames in the order 2 9 15 138 178, repeated, from the first frame on
+   * - ``config_hold``
+     - ``regs``
+     - settings A written with the channels disabled and both channels enabled, then settings B written to
+       ``OLT_MAC_LO``, ``OLT_MAC_HI``, ``PHY_OFFSET`` and ``SYNC_TIME`` and a tx0 reset of 10 to 40 ns, a GATE on
+       each channel 200 ns after the release and one more on channel 0 1 us later, a disable and enable of both
+       channels and GATEs again. Then settings C with the tx0 reset between the two MAC writes, in the same order
+     - GATEs on both channels with A's source address, sync time and stamp offset until the disable and with B's
+       after it, then B's until the next disable and C's after it
 
 Figures
 -------

@@ -2655,6 +2655,9 @@ module harwich_dss_tb;
       "zero_latency": case_zero_latency();
       "shared_ready": case_shared_ready();
       "gate_queue":   case_gate_queue();
+      "class_order":  run_class_order();
+      "round_robin":  run_round_robin();
+      "config_hold":  run_config_hold();
       default:        bench::fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -2930,9 +2933,6 @@ module harwich_dss_tb;
       "reset_tx":      run_reset_tx();
       "reset_ref_axi": run_reset_ref_axi();
       "order":         run_order();
-      "class_order":   run_class_order();
-      "round_robin":   run_round_robin();
-      "config_hold":   run_config_hold();
       "shaping":       run_shaping();
       "capacity":      run_capacity();
       "gate":          run_gate();
