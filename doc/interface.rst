@@ -597,6 +597,9 @@ every core cycle by ``CHn_RATE``/256 bytes and stop at ``CHn_BURST``.
 
 Green frames go ahead of yellow frames. Within a colour, class 0 goes first, and LLIDs of one class are served round robin.
 The scheduler makes one decision every 4 core cycles while any LLID has an eligible frame and its channel has room.
+While a picked LLID's next class is not yet known, a slot of that LLID's channel is held for the levels it may reach:
+only green class 0 may take it after a green pick, and yellow classes 1 to 3 wait after a yellow pick. A slot with
+no eligible LLID at a level it may serve passes without a decision.
 Decision slots alternate between the channels, and a channel without room gives its slot to the other. A bonded LLID
 sends on whichever channel's slot picks it, and its frames keep their order on each channel.
 A channel disabled in ``CTRL`` still takes decisions while it has room for them; those frames, a bonded LLID's too,

@@ -362,7 +362,8 @@ tx0_clk, tx1_clk and ref_clk are asynchronous to every other clock. Every crossi
 
 * a two-flop ``dss_sync`` of a level signal, including the cross-domain reset copies,
 * a Gray-coded FIFO pointer or the MPCP time bus through ``dss_sync``,
-* held data qualified by a synchronized toggle (grants, time loads, channel configuration).
+* held data qualified by a synchronized toggle (time loads) or by a four-phase handshake (grants),
+* quasi-static channel settings, taken by a channel only while its synchronized enable is low and it is idle.
 
 Resets
 ------

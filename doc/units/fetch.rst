@@ -227,8 +227,9 @@ waiting, and loads it into ``dss_grant_xfer`` in the next cycle. The hand-over i
 side raises ``request_q`` with the grant held in ``held_data_q``, and the tx side registers the grant when the
 synchronized request rises and shows ``grant_valid``. On ``grant_take`` the tx side raises its acknowledge, and
 both levels then fall in turn. A reset on either side can only lower a level, which the other side takes as a
-withdrawal, never as a new grant. By count of register and synchronizer stages one grant takes about 27 ns per
-channel, less than a GATE frame with its idle words (12 tx cycles, 30.7 ns).
+withdrawal, never as a new grant. The channel takes a grant with the decision that starts its GATE, and the hand-over
+offers the next one from the 7th or 8th tx edge after the GATE's start word (channel note), inside a GATE frame with
+its idle words (12 tx cycles, 30.7 ns).
 
 The two 64-bit data registers of a hand-over are clocked only when they load. ``u_gate_held`` opens on
 ``load & load_ready`` and ``u_gate_grant`` in the tx cycle that takes the grant, and both take ``test_enable``
