@@ -378,7 +378,8 @@ xprop-skips:
 # OWN SIGN-OFF SCRIPTS
 # These read the newest saved stage of the layout unless CHECK_STAGE names one (3_place, 4_cts, 5_route, 6_final).
 # scan-sim takes SCAN_NETLIST in place of the layout's netlist when it is given.
-.PHONY: scan-sim gray-skew vt-share idle-power xprop-layout forwarded-clock exceptions scan-en-check seed-sweep underrun-crossing hold-buffers
+.PHONY: scan-sim gray-skew vt-share idle-power xprop-layout forwarded-clock exceptions scan-en-check reset-paths \
+        seed-sweep underrun-crossing hold-buffers
 
 CHECK_DATABASES := $(wildcard $(addprefix $(RESULTS)/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb))
 CHECK_STAGE     ?= $(if $(CHECK_DATABASES),$(basename $(notdir $(firstword $(shell ls -t $(CHECK_DATABASES))))),none)
@@ -421,6 +422,45 @@ scan-en-check: $(KIT_LIBERTY) $(SCAN_EN_SDC)
 	    grep -q '^scan_en_check: [A-Z]* corner, ' $(SCAN_EN_DIR)/$$corner.log || { tail -5 $(SCAN_EN_DIR)/$$corner.log; status=1; }; \
 	    sed -n '/^domain /,/^scan_en_check: /p' $(SCAN_EN_DIR)/$$corner.log; \
 	    grep -q "^scan_en_check: $$corner .*: PASS" $(SCAN_EN_DIR)/$$corner.log || status=1; \
+	done; test $$status = 0
+
+# Reset assertion from every reset port through the asynchronous clear of its synchronizers to the readies and the
+# AXI responses, in func at SS and FF on the final layout, in two sessions side by side. Each pair is timed against
+# the budget and clock of its output, with the reset launched from a chip register on that clock at the clock's mean
+# arrival. The input delay is the 0 ps that the constraints give the reset ports, so the slack is what the chip has
+# for that register and its wiring. A joined pair without a path, a negative slack, a missing report or a row that
+# can't be read fails the corner, and both corners run in any case. RESET_PATHS_CLEAR_ARCS=0 leaves the clear arcs
+# untimed, as the timer does by default, and must fail.
+RESET_PATHS_DEF         ?= $(RESULTS)/6_final.def
+RESET_PATHS_SPEF        ?= $(RESULTS)/6_final.spef
+RESET_PATHS_SDC         ?= $(CONSTRAINTS_DIR)/func.sdc
+RESET_PATHS_INPUT_DELAY ?= 0
+RESET_PATHS_CLEAR_ARCS  ?= 1
+RESET_PATHS_CORNERS     := SS FF
+RESET_PATHS_DIR         ?= $(CHECK_DIR)/reset_paths
+RESET_PATHS_PAIR        := (SS|FF)\t[a-z0-9_]+_rst_n\t[a-z_]+(\[[0-9]+\])?\t[a-z0-9_]+_clk
+RESET_PATHS_RESULT      := (-?[0-9]+\.[0-9]\t){3}(met|violated)|-\t-\t-\t(none|missing)
+
+reset-paths: $(KIT_LIBERTY) $(RESET_PATHS_SDC)
+	@mkdir -p $(RESET_PATHS_DIR)
+	@status=0; pids=""; for corner in $(RESET_PATHS_CORNERS); do \
+	    rm -f $(RESET_PATHS_DIR)/pairs_$$corner.tsv; \
+	    FLOW_HOME=$(FLOW_HOME) KIT_LIBERTY_DIR=$(KIT_LIBERTY_DIR) RESET_PATHS_DEF=$(RESET_PATHS_DEF) \
+	    RESET_PATHS_SPEF=$(RESET_PATHS_SPEF) RESET_PATHS_SDC=$(RESET_PATHS_SDC) RESET_PATHS_CORNER=$$corner \
+	    RESET_PATHS_INPUT_DELAY=$(RESET_PATHS_INPUT_DELAY) RESET_PATHS_CLEAR_ARCS=$(RESET_PATHS_CLEAR_ARCS) \
+	    RESET_PATHS_REPORT=$(RESET_PATHS_DIR)/pairs_$$corner.tsv \
+	        openroad -no_init -no_splash -threads 2 -exit scripts/reset_paths.tcl > $(RESET_PATHS_DIR)/$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(RESET_PATHS_CORNERS); do \
+	    report=$(RESET_PATHS_DIR)/pairs_$$corner.tsv; \
+	    if [ -s $$report ]; then \
+	        column -t -s "$$(printf '\t')" $$report; \
+	        tail -n +2 $$report | grep -Pv '^$(RESET_PATHS_PAIR)\t($(RESET_PATHS_RESULT))$$' | sed 's/^/reset_paths: unread row: /' | grep . && status=1; \
+	        grep -Pq "^$$corner\t.*\t(met|violated)$$" $$report || { echo "reset_paths: $$corner: no path found"; status=1; }; \
+	    else echo "reset_paths: $$corner: no report $$report"; status=1; fi; \
+	    grep '^reset_paths: ' $(RESET_PATHS_DIR)/$$corner.log || { tail -5 $(RESET_PATHS_DIR)/$$corner.log; status=1; }; \
+	    grep -q "^reset_paths: $$corner corner, .*: PASS$$" $(RESET_PATHS_DIR)/$$corner.log || status=1; \
 	done; test $$status = 0
 
 # Cells that the hold repair inserted (instances hold<N>) and the kit's hold cells in HOLD_BUFFER_DEF, by master. More area than
