@@ -97,7 +97,8 @@ set_output_delay {*}$ref_outside -min 0 [get_ports {scan_out[11]}]
 
 # RESET PORTS
 # Reset ports are asserted asynchronously and released through a two-flop synchronizer in their own domain. The
-# bounds below cover their paths into the synchronizers and through the asynchronous clear to the ready outputs.
+# bounds below end at the synchronizers, because the timer does not follow a flop's asynchronous clear. make
+# reset-paths times the assertion through the clear to the readies and the AXI responses against the output budgets.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_input_delay {*}$axi_outside 0 [get_ports axi_rst_n]
 set_input_delay {*}$tx0_outside 0 [get_ports tx0_rst_n]

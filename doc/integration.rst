@@ -163,6 +163,64 @@ Each reset may be asserted alone, in mid-traffic, and no port accepts a transfer
 reset. The chip needs no order between the resets. After power-up every reset must be asserted while its clock runs
 for at least the pulse width above.
 
+The assertion of ``core_rst_n`` reaches ``desc_ready``, ``gate_req_ready``, ``fetch_rsp_ready`` and the three AXI
+readies, and that of ``axi_rst_n`` the AXI readies and responses, through the asynchronous clear of their
+synchronizers and an AND before each pin. The other three resets reach no output this way. The timing models have no
+arc for these paths. ``make reset-paths`` times them in functional mode at SS and FF on the final layout against the
+output budgets of section Port budgets. Each reset is launched from a chip register on the output's clock, at the
+mean clock arrival and with the 0 ps input delay that the constraints give the reset ports, so the slack is what the
+chip has for that register's clock-to-output and its wiring. On the layout of the current RTL the path to
+``gate_req_ready`` misses its budget at SS, and the check fails there.
+
+.. list-table:: Reset assertion to the outputs, worst path of each row (ps)
+   :header-rows: 1
+
+   * - Reset port
+     - Outputs
+     - Delay at SS
+     - Slack at SS
+     - Delay at FF
+     - Slack at FF
+   * - ``core_rst_n``
+     - ``desc_ready``
+     - 683.7
+     - 28.8
+     - 371.9
+     - 340.6
+   * - ``core_rst_n``
+     - ``gate_req_ready``
+     - 737.4
+     - -24.9
+     - 408.4
+     - 304.1
+   * - ``core_rst_n``
+     - ``fetch_rsp_ready``
+     - 679.6
+     - 32.9
+     - 361.7
+     - 350.8
+   * - ``core_rst_n``
+     - ``axi_awready``, ``axi_wready``, ``axi_arready``
+     - 585.3
+     - 567.7
+     - 289.0
+     - 873.0
+   * - ``axi_rst_n``
+     - the AXI readies, ``axi_bvalid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rresp``
+     - 519.3
+     - 633.7
+     - 259.2
+     - 902.9
+
+The delay counts from the launch at the port, its driving cell included. On the west outputs the delay and the slack
+add up to the period less the 500 ps budget and the 37.5 ps setup uncertainty. On the AXI rows they add up to the
+1,175 ps that the 2.5 ns period leaves after the 1.25 ns budget and 75 ps of uncertainty, less 22.0 ps at SS and
+13.0 ps at FF, the spread between the late launch and the early capture of axi_clk at the reference register.
+
+The AXI rows count from an ``axi_clk_out`` edge. A ``core_rst_n`` launched at a core_clk edge between two
+``axi_clk_out`` edges has 1.25 ns less, which no row meets, so the AXI readies are then low in time only for the
+second ``axi_clk_out`` edge after it.
+
 Port budgets
 ------------
 
@@ -612,10 +670,10 @@ models must match that timing within the tolerance. Against ``views.sdc`` itself
      - kept: the reset ports have no hold arc, as in the block
 
 The lost exceptions make the ``scan_en`` arcs stricter than the hand-off timing, and ``scan_en`` is static in
-operation. The reset arcs time the release of each reset at its synchronizers, which is the check that matters in
-operation, while the hand-off bound of one clock period from the pin is not in the models. The chip must apply that
-bound to the reset ports itself if it wants it. ``make views-compare`` lists the 18 port figures where the hand-off
-constraints differ from the models in this way, at every corner.
+operation. The reset arcs time the release of each reset at its synchronizers, while the hand-off bound of one clock
+period from the pin is not in the models. The chip must apply that bound to the reset ports itself if it wants it.
+``make views-compare`` lists the 18 port figures where the hand-off constraints differ from the models in this way, at
+every corner. The models also lack the assertion of a reset through the clear to the readies (section Resets).
 
 Release 1.1
 -----------
@@ -708,8 +766,8 @@ to ``desc_ready``. Two kinds of path are outside the models and unchanged in the
 
 - The asynchronous clear of the reset synchronizers takes ``core_rst_n`` to ``desc_ready``, ``gate_req_ready``,
   ``fetch_rsp_ready`` and the three AXI readies, and ``axi_rst_n`` to the AXI readies and responses. This is the
-  assertion of a reset, bounded by the reset port's own delay limit of one period (section Exceptions that the models
-  lose), not a west budget.
+  assertion of a reset. Section Resets gives its timing against the output budgets at 800 MHz, and the grade's
+  sign-off does not time it.
 - With ``test_mode`` at 1, the same reset ports reach the same outputs through the reset bypass muxes. Shift is timed
   at 100 MHz with 3.0 ns budgets, which the period of the grade does not change.
 
