@@ -652,7 +652,7 @@ lef-compare:
 # committed ones with them, and the read-back and the model comparison follow it, since the read-back needs that run's
 # figures.
 OWN_CHECKS ?= floorplan-check trunk-report scan-sim gray-skew vt-share xprop-skips xprop-layout forwarded-clock \
-              exceptions idle-power scan-en-check underrun-crossing seed-sweep
+              exceptions idle-power scan-en-check reset-paths underrun-crossing seed-sweep
 OWN_RESULTS = $(CHECK_DIR)/own_checks.txt
 
 own-checks: gds

@@ -28,6 +28,7 @@ module dss_clock_reset (
 
   // SYNCHRONIZED RESETS
   output logic core_rst_n_sync,
+  output logic core_rst_n_ports,        // the same reset, for the west readies alone
   output logic axi_rst_n_sync,
   output logic core_rst_n_axi,          // core reset on axi_clk, for the AXI readies
   output logic tx0_rst_n_sync,
@@ -47,48 +48,56 @@ module dss_clock_reset (
   assign gate_test_enable = test_mode | scan_en;
 
   // RESET SYNCHRONIZERS
-  dss_reset_sync u_rst_core (
-    .clk        (core_clk),
-    .rst_port_n (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n_sync)
+  dss_reset_sync #(.PORT_COPY(1'b1)) u_rst_core (
+    .clk         (core_clk),
+    .rst_port_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_rst_n_sync),
+    .rst_n_ports (core_rst_n_ports)
   );
 
+  // Only the core synchronizer has a port copy.
+  /* verilator lint_off PINCONNECTEMPTY */
   dss_reset_sync u_rst_axi (
-    .clk        (axi_clk),
-    .rst_port_n (axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (axi_rst_n_sync)
+    .clk         (axi_clk),
+    .rst_port_n  (axi_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (axi_rst_n_sync),
+    .rst_n_ports ()
   );
 
   // The AXI readies are timed against axi_clk_out with half of an axi_clk cycle outside, so the core reset that
   // gates them must come from an axi_clk register rather than from core_clk.
   dss_reset_sync u_rst_core_axi (
-    .clk        (axi_clk),
-    .rst_port_n (core_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (core_rst_n_axi)
+    .clk         (axi_clk),
+    .rst_port_n  (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_rst_n_axi),
+    .rst_n_ports ()
   );
 
   dss_reset_sync u_rst_tx0 (
-    .clk        (tx0_clk),
-    .rst_port_n (tx0_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (tx0_rst_n_sync)
+    .clk         (tx0_clk),
+    .rst_port_n  (tx0_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (tx0_rst_n_sync),
+    .rst_n_ports ()
   );
 
   dss_reset_sync u_rst_tx1 (
-    .clk        (tx1_clk),
-    .rst_port_n (tx1_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (tx1_rst_n_sync)
+    .clk         (tx1_clk),
+    .rst_port_n  (tx1_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (tx1_rst_n_sync),
+    .rst_n_ports ()
   );
 
   dss_reset_sync u_rst_ref (
-    .clk        (ref_clk),
-    .rst_port_n (ref_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (ref_rst_n_sync)
+    .clk         (ref_clk),
+    .rst_port_n  (ref_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (ref_rst_n_sync),
+    .rst_n_ports ()
   );
 
   // AXI_CLK DIVIDER
@@ -100,11 +109,13 @@ module dss_clock_reset (
   logic divider_q;
 
   dss_reset_sync u_rst_axi_core (
-    .clk        (core_clk),
-    .rst_port_n (axi_rst_n),
-    .test_mode  (test_mode),
-    .rst_n_sync (axi_rst_n_core)
+    .clk         (core_clk),
+    .rst_port_n  (axi_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (axi_rst_n_core),
+    .rst_n_ports ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign divider_rst = ~core_rst_n_sync & ~axi_rst_n_core;
 

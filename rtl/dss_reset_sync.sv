@@ -1,15 +1,18 @@
 // Reset synchronizer with asynchronous assertion and two-flop release.
-module dss_reset_sync (
+module dss_reset_sync #(
+  parameter bit PORT_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_port_n,
   input  logic test_mode,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_ports
 );
 
   logic stage1_q;
   logic stage2_q;
 
-  // The only asynchronous reset in the block. These two flops stay out of the scan chains.
+  // The only asynchronous reset in the block. These flops stay out of the scan chains.
   always_ff @(posedge clk or negedge rst_port_n) begin
     if (!rst_port_n) begin
       stage1_q <= 1'b0;
@@ -26,5 +29,28 @@ module dss_reset_sync (
     .func_value (stage2_q),
     .out        (rst_n_sync)
   );
+
+  // PORT COPY
+  // A second stage2 flop that gates only the ready outputs. It releases at the same edge as stage2_q, while its clear
+  // reaches those pins without the reset tree behind rst_n_sync.
+  if (PORT_COPY) begin : g_port_copy
+    logic stage2_copy_q;
+
+    always_ff @(posedge clk or negedge rst_port_n) begin
+      if (!rst_port_n)
+        stage2_copy_q <= 1'b0;
+      else
+        stage2_copy_q <= stage1_q;
+    end
+
+    dss_test_mux u_bypass (
+      .test_mode  (test_mode),
+      .test_value (rst_port_n),
+      .func_value (stage2_copy_q),
+      .out        (rst_n_ports)
+    );
+  end else begin : g_no_copy
+    assign rst_n_ports = rst_n_sync;
+  end
 
 endmodule

@@ -72,6 +72,7 @@ module harwich_dss #(
   logic sched_clk;
   logic fetch_clk;
   logic core_rst_n_sync;
+  logic core_rst_n_ports;
   logic axi_rst_n_sync;
   logic core_rst_n_axi;
   logic tx0_rst_n_sync;
@@ -113,6 +114,7 @@ module harwich_dss #(
     .sched_clk           (sched_clk),
     .fetch_clk           (fetch_clk),
     .core_rst_n_sync     (core_rst_n_sync),
+    .core_rst_n_ports    (core_rst_n_ports),
     .axi_rst_n_sync      (axi_rst_n_sync),
     .core_rst_n_axi      (core_rst_n_axi),
     .tx0_rst_n_sync      (tx0_rst_n_sync),
@@ -332,7 +334,7 @@ module harwich_dss #(
     .sched_busy           (sched_busy)
   );
 
-  assign desc_ready = decision_desc_ready & core_rst_n_sync;
+  assign desc_ready = decision_desc_ready & core_rst_n_ports;
 
   // SHAPER
   dss_shaper #(
@@ -408,7 +410,7 @@ module harwich_dss #(
     .fetch_busy        (fetch_busy)
   );
 
-  assign fetch_rsp_ready = fetch_rsp_ready_unit & core_rst_n_sync;
+  assign fetch_rsp_ready = fetch_rsp_ready_unit & core_rst_n_ports;
 
   // FRAME FIFOS
   logic        ch0_fifo_rd_en;
@@ -480,7 +482,7 @@ module harwich_dss #(
     .grant_load_ready     (grant_load_ready)
   );
 
-  assign gate_req_ready = gate_req_ready_unit & core_rst_n_sync;
+  assign gate_req_ready = gate_req_ready_unit & core_rst_n_ports;
 
   dss_grant_xfer u_grant0 (
     .core_clk           (core_clk),

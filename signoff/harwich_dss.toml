@@ -72,6 +72,7 @@ reason = "each channel's underrun toggle, one flip per cut frame and at least a 
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_clock_reset.u_rst_core.stage1_q", "u_clock_reset.u_rst_core.stage2_q",
+      "u_clock_reset.u_rst_core.g_port_copy.stage2_copy_q",
       "u_clock_reset.u_rst_core_axi.stage1_q", "u_clock_reset.u_rst_core_axi.stage2_q"]
 modes = ["func"]
 reason = "asynchronous assertion, released by its synchronizers on core_clk and on axi_clk"
