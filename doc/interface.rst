@@ -656,7 +656,8 @@ Resets of one domain
        cycles after release, and no read is issued in that time. Beats of reads taken before the reset must arrive
        within this window. An accepted AXI access whose response is already valid completes OKAY with its data; every
        other accepted access is answered with SLVERR and data 0. ``axi_awready``, ``axi_wready`` and ``axi_arready``
-       are low from the first ``axi_clk_out`` edge at which ``core_rst_n`` is low until the core is out of reset.
+       are low from the first ``axi_clk_out`` edge that comes 2.5 ns or more after ``core_rst_n`` falls until the
+       core is out of reset.
        ``axi_clk_out`` keeps running. The error word of a frame cut by the reset is not counted in ``CNT_UNDERRUN0``
        or ``CNT_UNDERRUN1``; both read 0 after the release and count again once the core has been out of reset for 16
        core cycles.
