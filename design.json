@@ -117,7 +117,7 @@
    "+test=shaping",
    "+test=capacity",
    "+test=gate,start_crc,gate_queue",
-   "+test=latency,zero_latency,shared_ready",
+   "+test=latency,zero_latency,shared_ready,shared_ready_deadline",
    "+test=ready_reset",
    "+test=regs"
   ]

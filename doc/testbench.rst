@@ -72,6 +72,13 @@ in the next counted cycles that the other channel's limits leave free. These bea
 and only when ``fetch_rsp_ready`` is high for the next edge, so each is taken in the counted cycle chosen for it.
 The bench fails the case if a beat is taken later than 64 counted cycles after its request.
 
+For ``shared_ready_deadline`` the oldest waiting beat goes by the same rule, and its channel then bursts. A bursting
+channel sends every beat it has waiting, and those of the requests that follow, in each counted cycle that no limit
+needs, until it has neither a beat waiting nor a request on the port. Both channels burst. When both do, the later
+burst goes first, so the beats of the earlier one wait for their limits while the later burst fills its own input
+buffer and lowers ``fetch_rsp_ready``. The beats are placed after the falling edge as for ``shared_ready``, and the
+same 64-cycle check applies.
+
 The AXI master changes its outputs on falling edges of ``axi_clk_out`` and samples on rising edges. Reads and writes
 are queued and served one at a time on each channel. An AXI reset drops the access in flight.
 
@@ -403,6 +410,12 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
      - every frame as read, no error word, both underrun counters unchanged, and every beat within 64 counted
        cycles. Each phase prints the core cycles with ``fetch_rsp_ready`` low and the longest wait of a first beat
        in core cycles
+   * - ``shared_ready_deadline``
+     - ``latency``
+     - 2000-byte frames back to back on both channels for 4 us, with the beats of both channels in bursts that start
+       when the oldest beat reaches its limit, the later burst first
+     - the same as ``shared_ready``. It prints the frames sent, the core cycles with ``fetch_rsp_ready`` low, the
+       longest wait of a first beat in core cycles and the longest read in counted cycles
    * - ``gate_queue``
      - ``gate``
      - 2000-byte frames back to back on channel 0, and twice five grants for channel 0 taken early in a data frame,
@@ -410,6 +423,13 @@ each is part of sign-off. A case opens its own LLIDs, and its check messages car
      - the five start words after each set of grants are its GATEs, the first at the boundary that ends the data
        frame and each of the others at the least gap that the FEC idle rule allows, the grants at least 200 ns
        before that boundary, and each of the 32 GATEs after the first at the least gap
+
+A fetch unit whose skid buffers hold five beats passes ``shared_ready``, so that case does not show the shared
+``fetch_rsp_ready`` on its own. The same unit fails ``shared_ready_deadline``. In the sign-off bench run, five frames
+on channel 0 and six on channel 1 end with the error word and the underrun counters read 5 and 6, while no beat is
+taken later than 64 counted cycles and first beats come up to 93 core cycles after their requests. With skid
+buffers of 20 beats ``fetch_rsp_ready`` stays high through the case and it passes. With the bursts made to start one
+counted cycle late, the legality check failed with 89 beats past the bound.
 
 Figures
 -------

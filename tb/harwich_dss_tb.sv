@@ -2409,11 +2409,12 @@ module harwich_dss_tb;
     run_name = name;
     configure_common();
     case (name)
-      "start_crc":    case_start_crc();
-      "zero_latency": case_zero_latency();
-      "shared_ready": case_shared_ready();
-      "gate_queue":   case_gate_queue();
-      default:        bench::fail($sformatf("unknown run %s", name));
+      "start_crc":             case_start_crc();
+      "zero_latency":          case_zero_latency();
+      "shared_ready":          case_shared_ready();
+      "shared_ready_deadline": case_shared_ready_deadline();
+      "gate_queue":            case_gate_queue();
+      default:                 bench::fail($sformatf("unknown run %s", name));
     endcase
   endtask
 
@@ -2587,6 +2588,54 @@ module harwich_dss_tb;
       end
     end
     u_buffer.latency_mode = u_buffer.FIXED;
+    if (u_buffer.late_beats != late_before)
+      bench::fail($sformatf("the packet buffer returned %0d beats later than %0d counted cycles, so the pattern is not legal",
+                            u_buffer.late_beats - late_before, LATENCY_LIMIT));
+    check_underrun_counters();
+  endtask
+
+  // BURSTS AT THE HEAD'S DEADLINE
+  // Both channels send 2000-byte frames back to back, and the packet buffer holds every beat until the oldest one
+  // waiting reaches its limit. That beat goes, and its channel then sends every beat it has waiting, and those of
+  // the requests that follow, back to back. A burst that starts on the other channel goes ahead, so the beats of the
+  // first channel wait for their limits while the new burst lowers fetch_rsp_ready. A beat past the 64-cycle bound
+  // fails the case, because the pattern is then no longer legal.
+  task automatic case_shared_ready_deadline();
+    int frames_before[2];
+    int late_before;
+    int longest_before;
+    int ready_low;
+    bit counting;
+    watchdog_ns = $realtime + 20000.0;
+    open_llid(45, 2'b01);
+    open_llid(46, 2'b10);
+    set_control(1);
+    wait_sweeps(2);
+    frames_before = '{u_monitor0.data_frames, u_monitor1.data_frames};
+    late_before = u_buffer.late_beats;
+    longest_before = u_buffer.max_latency;
+    u_buffer.max_latency = 0;
+    u_buffer.latency_mode = u_buffer.DEADLINE;
+    u_buffer.bursting = '{0, 0};
+    u_buffer.first_beat_cycles = '{0, 0};
+    ready_low = 0;
+    counting = 1;
+    fork
+      while (counting) begin
+        @(posedge core_clk);
+        ready_low += int'(fetch_rsp_ready !== 1'b1);
+      end
+    join_none
+    keep_frames({45, 46}, 2000, 3, $realtime + 4000.0);
+    wait_drain();
+    counting = 0;
+    u_buffer.latency_mode = u_buffer.FIXED;
+    bench::note($sformatf("%0d and %0d frames sent, fetch_rsp_ready low in %0d core cycles, first beats at most %0d and %0d core cycles after their requests, longest read %0d counted cycles",
+                          u_monitor0.data_frames - frames_before[0], u_monitor1.data_frames - frames_before[1],
+                          ready_low, u_buffer.first_beat_cycles[0], u_buffer.first_beat_cycles[1],
+                          u_buffer.max_latency));
+    if (longest_before > u_buffer.max_latency)
+      u_buffer.max_latency = longest_before;
     if (u_buffer.late_beats != late_before)
       bench::fail($sformatf("the packet buffer returned %0d beats later than %0d counted cycles, so the pattern is not legal",
                             u_buffer.late_beats - late_before, LATENCY_LIMIT));
