@@ -534,11 +534,15 @@ second core edge after ``core_rst_n`` rises, and the other counter is read right
 
 The polled reads come about ten core cycles apart, so they rarely take the registers exactly at the third edge. The
 case therefore times one read from the start word of the cut frame, since the error word leaves 17 tx cycles after
-it. In our runs a read taken at core edge E took the registers after edge E + 2. Read addresses are taken only at
-every second core edge, so the aimed read lands on the third edge or, with the other phase, on the fourth. The run
-fails unless all four aimed reads landed there and at least one landed on the third. In the sign-off run ``b11``
-(Verilator), the two reads on channel 1 took the registers after the third edge and the two on channel 0 after the
-fourth. The simulator gave the opposite phases on the same bench.
+it. The read is placed by counting core edges from an ``axi_clk_out`` edge, with the tx and core periods measured in
+the run. The bench's nominal periods are not used, because each half period is rounded to the time precision in
+force, and with the cell models' 10 ps ahead of the bench the core period is 1.26 ns. A core edge at the same time as
+the tx edge of the error word counts as at that edge, since its registers still take the old toggle. In our runs a
+read taken at core edge E took the registers after edge E + 2. Read addresses are taken only at every second core
+edge, so the aimed read lands on the third edge or, with the other phase, on the fourth. The run fails unless all
+four aimed reads landed there and at least one landed on the third. In the sign-off run ``b11`` (Verilator), the two
+reads on channel 1 took the registers after the third edge and the two on channel 0 after the fourth. The simulator
+gave the opposite phases on the same bench.
 
 The cases add 8.5 us to ``latency``, which now ends at 35.1 us instead of 26.6 us, and took 2.2 s in ``b11``. All
 twelve runs took 32.8 s there, under the limit of 40 s in ``design.json``, and no run was shortened.

@@ -2180,16 +2180,8 @@ module harwich_dss_tb;
   // the error word in place of byte 128, the channel sends idle while it drops the rest, the next frame leaves
   // complete, and the channel's underrun counter counts the cut frame. tb_reset_timing checks every read of the
   // counters against the edge at which the cut frame must show.
-  bit      polling = 0;
-  int      aimed_reads = 0;
-  realtime core_rise_at = 0.0;
-  realtime axi_rise_at = 0.0;
-
-  always @(posedge core_clk)
-    core_rise_at = $realtime;
-
-  always @(posedge axi_clk_out)
-    axi_rise_at = $realtime;
+  bit polling = 0;
+  int aimed_reads = 0;
 
   task automatic poll_counter(input int channel);
     logic [31:0] data;
@@ -2201,17 +2193,30 @@ module harwich_dss_tb;
   // edge after the error word samples at the third, the first at which the count must show. Read addresses are
   // taken only where axi_clk_out rises, at every second core edge, so the read falls on the fourth edge when the
   // third is not one of them. The master takes a queued read at the second axi_clk_out edge.
+  // Core edges are counted from an axi_clk_out edge, with the period measured after it rather than core_period,
+  // because the simulator rounds each half period to its time precision (1.26 ns at 10 ps).
   task automatic aimed_read(input int channel, input realtime word_at);
-    realtime take_at;
+    realtime axi_at;
+    realtime period;
+    int      take_edge;
     logic [31:0] data;
-    take_at = core_rise_at + $ceil((word_at - core_rise_at) / core_period) * core_period;
-    if ((int'($floor((take_at - axi_rise_at) / core_period + 0.5)) % 2) != 0)
-      take_at += core_period;
-    if (take_at - 3.0 * core_period < $realtime) begin
+
+    // phase and period as simulated
+    @(posedge axi_clk_out);
+    axi_at = $realtime;
+    @(posedge core_clk);
+    period = $realtime - axi_at;
+
+    // A core edge at the same time as the error word does not see it yet, and the margin keeps rounding from
+    // counting it as the first edge after the word.
+    take_edge = int'($floor((word_at - axi_at) / period + 1.0e-6)) + 1;
+    take_edge += take_edge % 2;
+    if (take_edge - 3 < 1) begin
       bench::fail($sformatf("underrun case: the error word on channel %0d comes too soon for the aimed read", channel));
       return;
     end
-    #(take_at - 3.0 * core_period - $realtime);
+    repeat (take_edge - 4)
+      @(posedge core_clk);
     u_axi.read_ok(channel == 0 ? ADDR_CNT_UNDERRUN0 : ADDR_CNT_UNDERRUN1, data);
     aimed_reads++;
   endtask
@@ -2265,7 +2270,7 @@ module harwich_dss_tb;
     join
     start_at = channel == 0 ? u_monitor0.start_launched : u_monitor1.start_launched;
     if ($realtime < deadline)
-      aimed_read(channel, start_at + 17.0 * (channel == 0 ? u_clocks.tx0_period : u_clocks.tx1_period));
+      aimed_read(channel, start_at + 17.0 * u_timing.tx_period[channel]);
     polling = 1;
     fork
       poll_counter(channel);

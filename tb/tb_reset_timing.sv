@@ -83,11 +83,12 @@ module tb_reset_timing (
   int          status_reads[2] = '{0, 0};   // reads checked while bit 2 is expected low and high
   realtime     core_edge_times[$];
 
-  function automatic longint core_edges_before(realtime at);
+  // A core edge at the same time as the given one counts, because its registers still take the old values.
+  function automatic longint core_edges_until(realtime at);
     longint count;
     count = core_edge - core_edge_times.size();
     foreach (core_edge_times[i])
-      if (core_edge_times[i] < at)
+      if (core_edge_times[i] <= at)
         count++;
     return count;
   endfunction
@@ -105,7 +106,7 @@ module tb_reset_timing (
   function automatic void follow_underruns();
     for (int channel = 0; channel < 2; channel++) begin
       if (underruns_counted[channel] > counts_known[channel])
-        word_edge[channel] = core_edges_before(underrun_word_at[channel]);
+        word_edge[channel] = core_edges_until(underrun_word_at[channel]);
       else if (underruns_counted[channel] < counts_known[channel])
         word_edge[channel] = -1000;
       counts_known[channel] = underruns_counted[channel];
