@@ -57,3 +57,29 @@ dict for {region offset} $places {
     $inst setPlacementStatus FIRM
     puts [format "Clock gate %s at %.2f %.2f um" $region [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
 }
+
+# RESET COPY AT THE WEST EDGE
+# The copy of the core reset synchronizer's second stage gates desc_ready, gate_req_ready and fetch_rsp_ready alone.
+# Its clear path runs from core_rst_n's pin on the south edge to those pins on the west edge, and the flow does not
+# time it (make reset-paths does), so the flop is held at the west edge beside fetch_rsp_ready's pin, on the way
+# between them, instead of beside the rest of the synchronizer.
+set copy [$block findInst {u_clock_reset.u_rst_core.g_port_copy.stage2_copy_q$_DFF_PN0_}]
+set anchor [$block findBTerm fetch_rsp_ready]
+if {$copy eq "NULL" || $anchor eq "NULL"} {
+    error "clock_gates: no reset copy or no fetch_rsp_ready pin"
+}
+lassign [$anchor getFirstPinLocation] pin_found pin_x pin_y
+if {!$pin_found} {
+    error "clock_gates: fetch_rsp_ready has no placed pin"
+}
+set x [expr {[$core xMin] + round(2 * $dbu)}]
+lassign [row_at $x $pin_y] row_y orient site_width row_x
+set width [[$copy getMaster] getWidth]
+set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+while {![clear_of_fixed [list $x $row_y [expr {$x + $width}] [expr {$row_y + $::row_height}]]]} {
+    incr x $site_width
+}
+$copy setOrient $orient
+$copy setLocation $x $row_y
+$copy setPlacementStatus FIRM
+puts [format "Reset copy at %.2f %.2f um" [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
