@@ -177,7 +177,8 @@ in any way.
 
 Read latency. The block tolerates any latency from zero up to 64 core cycles (80 ns), counted from the edge that takes a
 request to the edge that takes each of its beats, and the latency may differ from one request to the next. Cycles in which
-``fetch_rsp_ready`` is low do not count. Within that bound no frame underruns on a channel.
+``fetch_rsp_ready`` is low do not count. Within that bound no frame underruns on a channel,
+while ``fetch_req_ready`` holds each request back for at most 4 core cycles (5 ns).
 
 Late reads. A beat taken later than the bound can leave a channel without the next word of a frame. The channel then
 sends the error word (``FE`` in lane 0, idle in lanes 1 to 7, ``txc`` = ``0xFF``) in the tx cycle of the first missing
@@ -191,7 +192,7 @@ not count. In release 1.0 no register counts the underrun.
 Requests are issued only while the channel's FIFO has room for the whole request, and alternate between the channels when
 both can issue one, that is when each has a frame to read and room in its FIFO for that frame's next request. A channel
 whose FIFO is short of room passes its turn, so the other channel may then issue several requests in a row. Up to eight decided frames wait for each channel before their first read, besides the frame being read,
-so a drain of a channel's backlog takes the line time of those frames too. ``fetch_rsp_ready`` is low only during a core reset and while a channel's input buffer is full.
+so a drain of a channel's backlog takes the line time of those frames too. ``fetch_rsp_ready`` is low only during a core reset and while the input pool shared by both channels is full.
 
 A frame's header is released to its channel no earlier than 64 core cycles after the frame's first read request was
 taken, counted like the latency (cycles with ``fetch_rsp_ready`` low do not count). The frame's first read has then

@@ -206,15 +206,16 @@ Fetch and FIFOs
 
 A frame job becomes read requests of at most 128 bytes (16 FIFO words). A request is issued only while its channel's
 FIFO has room for all of it, and the requests alternate between the channels that can issue one (a frame to read and
-room for its next request). Each channel has its own skid buffer and width converter, which writes two FIFO words per
-128-bit beat. The return port carries 16 bytes per
+room for its next request). Both channels share a pool of 14 skid entries, and each channel has its own width converter, which writes two FIFO
+words per 128-bit beat. The return port carries 16 bytes per
 core cycle (102.4 Gb/s), twice what the two channels can send.
 
 **Read latency margin.** The FIFO holds 64 words. When a request leaves, up to 48 words are still queued ahead of it,
 and the channel needs 48 x 2.56 ns = 123 ns to send them. Against this we count the latency bound of 80 ns (64 core
 cycles) and about 19 ns for the registers and the two pointer crossings. That leaves about 24 ns of margin in steady
-state, which the fetch note (section Read latency budget) counts step by step. The other channel's returns do not enter,
-because each channel has its own skid buffer.
+state, which the fetch note (section Read latency budget) counts step by step. The other channel's returns enter only
+through ready-low cycles of the shared pool, at most 15 within one read's latency, which leaves 4 core cycles for
+waits on ``fetch_req_ready``.
 
 **Start of a frame.** The 48 words exist only once the FIFO has filled, so a frame's header is released to its channel
 no earlier than 64 core cycles after the frame's first request was taken. With an empty FIFO the first four requests are

@@ -42,7 +42,7 @@ module dss_fetch (
   localparam int FIFO_WORDS    = 64;
   localparam int RELEASE_DELAY = 64;
   localparam int FLUSH_CYCLES  = 128;
-  localparam int SKID_DEPTH    = 5;
+  localparam int POOL_DEPTH    = 14;
 
   // JOB INPUT STAGE
   // This stage runs on the ungated clock. A job arrives with no warning, and fetch_busy opens the fetch clock
@@ -88,7 +88,9 @@ module dss_fetch (
   logic [1:0]  flushing;
   logic [1:0]  eligible;
   logic [1:0]  channel_busy;
-  logic [1:0]  skid_room_next;
+  logic [1:0]  skid_pop;
+  logic [1:0]  beat_keep_channel;
+  logic [1:0][3:0] head_index;
   logic [1:0]  req_here;
   logic        req_free;
   logic        req_load;
@@ -128,6 +130,66 @@ module dss_fetch (
       now_q <= '0;
     else if (rsp_ready_q)
       now_q <= now_q + 7'd1;
+  end
+
+  // SKID POOL
+  // Fourteen 128-bit entries hold the returned beats of both channels until their width converters take them. Each
+  // channel keeps the indices of its entries in arrival order. Every beat is written into the lowest free entry,
+  // so the request handshake stays off the enables of the data registers; a discarded beat is not allocated and
+  // the entry stays free. An entry is freed when its converter has written both halves, or when its channel is
+  // reset.
+  logic [127:0]            pool_data_q [POOL_DEPTH];
+  logic [POOL_DEPTH-1:0]   pool_busy_q;
+  logic [POOL_DEPTH-1:0]   pool_owner_q;
+  logic [POOL_DEPTH-1:0]   pool_busy_after_pop;
+  logic [POOL_DEPTH-1:0]   pool_pop_hit;
+  logic [3:0]              pool_write_index;
+  logic [3:0]              pool_used_after_pop;
+  logic                    pool_keep;
+
+  always_comb begin
+    pool_write_index = '0;
+    for (int e = POOL_DEPTH - 1; e >= 0; e--)
+      if (!pool_busy_q[e])
+        pool_write_index = 4'(e);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < POOL_DEPTH; e++)
+      if (beat && (pool_write_index == 4'(e)))
+        pool_data_q[e] <= rsp_data;
+  end
+
+  assign pool_keep = |beat_keep_channel;
+
+  always_comb begin
+    for (int e = 0; e < POOL_DEPTH; e++)
+      pool_pop_hit[e] = (skid_pop[0] & (head_index[0] == 4'(e))) | (skid_pop[1] & (head_index[1] == 4'(e)));
+  end
+
+  assign pool_busy_after_pop = pool_busy_q & ~pool_pop_hit;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < POOL_DEPTH; e++) begin
+      if (!rst_n)
+        pool_busy_q[e] <= 1'b0;
+      else if (pool_keep && (pool_write_index == 4'(e)))
+        pool_busy_q[e] <= 1'b1;
+      else if (pool_pop_hit[e] || !channel_live[pool_owner_q[e]])
+        pool_busy_q[e] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < POOL_DEPTH; e++)
+      if (pool_keep && (pool_write_index == 4'(e)))
+        pool_owner_q[e] <= beat_keep_channel[1];
+  end
+
+  always_comb begin
+    pool_used_after_pop = '0;
+    for (int e = 0; e < POOL_DEPTH; e++)
+      pool_used_after_pop = pool_used_after_pop + 4'(pool_busy_after_pop[e]);
   end
 
   // PER CHANNEL
@@ -318,41 +380,34 @@ module dss_fetch (
         outstanding_q <= outstanding_q + (take_here ? 6'(req_beats_q) : 6'd0) - 6'(beat_keep);
     end
 
-    // SKID BUFFER
-    // Five entries take a whole 128-byte return at one beat per cycle while the writer drains one beat every two
-    // cycles, so a burst on one channel does not lower ready for the other.
-    logic [127:0] skid_data_q [SKID_DEPTH];
-    logic [2:0]   skid_write_q;
-    logic [2:0]   skid_read_q;
-    logic [2:0]   skid_count_q;
-    logic [2:0]   skid_count_next;
-    logic         skid_pop;
+    // ENTRY ORDER
+    // The pool indices of the channel's kept beats, oldest first.
+    logic [3:0] order_q [POOL_DEPTH];
+    logic [3:0] order_write_q;
+    logic [3:0] order_read_q;
+    logic [3:0] skid_count_q;
 
-    // Every beat of the channel is written, so the request handshake stays off the enables of the data registers.
-    // A discarded beat lands in the free entry at the write pointer, which does not move.
+    assign beat_keep_channel[c] = beat_keep;
+    assign head_index[c]        = order_q[order_read_q];
+
     always_ff @(posedge clk) begin
-      if (beat_here)
-        skid_data_q[skid_write_q] <= rsp_data;
+      if (beat_keep)
+        order_q[order_write_q] <= pool_write_index;
     end
-
-    assign skid_count_next = skid_count_q + 3'(beat_keep) - 3'(skid_pop);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        skid_write_q <= '0;
-        skid_read_q  <= '0;
-        skid_count_q <= '0;
+        order_write_q <= '0;
+        order_read_q  <= '0;
+        skid_count_q  <= '0;
       end else begin
         if (beat_keep)
-          skid_write_q <= (skid_write_q == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_write_q + 3'd1;
-        if (skid_pop)
-          skid_read_q <= (skid_read_q == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_read_q + 3'd1;
-        skid_count_q <= skid_count_next;
+          order_write_q <= (order_write_q == 4'(POOL_DEPTH - 1)) ? 4'd0 : order_write_q + 4'd1;
+        if (skid_pop[c])
+          order_read_q <= (order_read_q == 4'(POOL_DEPTH - 1)) ? 4'd0 : order_read_q + 4'd1;
+        skid_count_q <= skid_count_q + 4'(beat_keep) - 4'(skid_pop[c]);
       end
     end
-
-    // Room is judged as if every beat of the channel were kept, for the same reason.
-    assign skid_room_next[c] = (skid_count_q + 3'(beat_here) - 3'(skid_pop)) < 3'(SKID_DEPTH);
 
     // FRAME RECORDS
     // One record per frame from its first read to its release: the time of that read and the FIFO position of
@@ -426,16 +481,16 @@ module dss_fetch (
     assign head_words   = track_words_q[track_read_q[2:0]];
 
     always_comb begin
-      skid_head = skid_data_q[0];
-      for (int i = 1; i < SKID_DEPTH; i++)
-        if (skid_read_q == 3'(i))
-          skid_head = skid_data_q[i];
+      skid_head = pool_data_q[0];
+      for (int i = 1; i < POOL_DEPTH; i++)
+        if (head_index[c] == 4'(i))
+          skid_head = pool_data_q[i];
     end
 
     assign header_write = reset_n & (track_count != 4'd0) & head_first & ~header_done_q;
-    assign data_write   = reset_n & (track_count != 4'd0) & ~(head_first & ~header_done_q) & (skid_count_q != 3'd0);
+    assign data_write   = reset_n & (track_count != 4'd0) & ~(head_first & ~header_done_q) & (skid_count_q != 4'd0);
     assign last_word    = word_index_q == (head_words - 5'd1);
-    assign skid_pop     = data_write & (word_index_q[0] | last_word);
+    assign skid_pop[c]  = data_write & (word_index_q[0] | last_word);
     assign track_pop    = data_write & last_word;
 
     assign header_word = {40'd0,
@@ -473,7 +528,7 @@ module dss_fetch (
                            | (track_count != 4'd0)
                            | (record_count != 4'd0)
                            | (outstanding_q != 6'd0)
-                           | (skid_count_q != 3'd0)
+                           | (skid_count_q != 4'd0)
                            | fifo_wr_busy[c];
 
   end
@@ -521,12 +576,14 @@ module dss_fetch (
   assign fetch_req_channel = req_channel_q;
 
   // RETURN PORT
-  // Ready is registered and the channel of the next beat is unknown, so both skid buffers must have a free entry.
+  // Ready is registered, so it is high when the pool will have a free entry after this edge, judged as if every
+  // beat were kept. The beat selects between two comparisons made without it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       rsp_ready_q <= 1'b0;
     else
-      rsp_ready_q <= &skid_room_next;
+      rsp_ready_q <= beat ? (pool_used_after_pop <= 4'(POOL_DEPTH - 2))
+                          : (pool_used_after_pop <= 4'(POOL_DEPTH - 1));
   end
 
   assign fetch_rsp_ready = rsp_ready_q;

@@ -15,7 +15,7 @@ to each channel. Four modules make up the unit.
    * - ``dss_fetch``
      - ``u_fetch``
      - ``fetch_clk``, job input stage on ``core_clk``
-     - job queues, read requests, skid buffers, width converters, header release, flush after reset
+     - job queues, read requests, shared skid pool, width converters, header release, flush after reset
    * - ``dss_frame_fifo``
      - ``u_fifo0``, ``u_fifo1``
      - ``fetch_clk`` to ``tx0_clk`` or ``tx1_clk``
@@ -55,16 +55,19 @@ channel enters reset before the packet buffer takes it is withdrawn.
 Returns and width conversion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each channel has a skid buffer of five 128-bit beats and a width converter. The converter writes the header word of
-a frame and then two FIFO words per beat, one per cycle, with the lower half first. A request with an odd word count
-ends on the lower half of its last beat. ``fetch_rsp_ready`` is registered and high while both skid buffers will
-have a free entry, because the channel of the next beat is not known in advance.
+Both channels share a pool of 14 entries of 128 bits, and each channel has a width converter. Every beat is written
+into the lowest free entry, and each channel keeps the indices of its kept beats in arrival order. The converter
+writes the header word of a frame and then two FIFO words per beat, one per cycle, with the lower half first, and frees
+the entry after its second word. A request with an odd word count ends on the lower half of its last beat.
+``fetch_rsp_ready`` is registered and high while the pool will have a free entry, because the channel of the next
+beat is not known in advance. A channel reset frees the entries of that channel.
 
-We first built the skid buffer with two entries. A 128-byte return sent back to back on one channel then lowered
-ready every other cycle for both channels, and those cycles do not count towards the read latency. With one request
-of each channel in flight, the packet buffer could legally stretch 64 counted cycles to well over 100 real ones, and
-the testbench saw underruns. Five entries take a whole 8-beat burst while the converter drains one beat every two
-cycles, so ready now falls only when one channel receives more than one request back to back.
+Ready falls only when one channel's returns come faster than its converter drains them, one beat in two cycles, and
+the pool is full. Those cycles do not count towards the other channel's read latency. The cycle model
+``model/pool_bound.py`` (a channel's whole 64-word allowance returned as fast as ready allows, with new requests as
+its tx side frees room) gives at most 15 ready-low cycles within 64 counted cycles for 14 entries, 21 for 12 and 42
+for the five-beat buffers per channel that the unit had; ``model/test_pool_bound.py`` checks the first and the last.
+The model leaves out the other channel's older beats in the pool and the header words.
 
 A beat for a channel with no beats outstanding is discarded, so a stray return cannot shift the frame data. A
 request taken at the same edge counts as outstanding, so the first beat of a read with zero latency is kept. The skid
@@ -133,7 +136,8 @@ must be written and published before then.
    * - total
      - 99.1
 
-This leaves 23.8 ns (19 core cycles) for ready-low cycles and for waits on ``fetch_req_ready``. Later words of the
+This leaves 23.8 ns (19 core cycles) for ready-low cycles and for waits on ``fetch_req_ready``: 15 for the first,
+by the model above, and 4 (5 ns) for the second, the allowance that the interface note gives. Later words of the
 request arrive at one per 1.25 ns and are needed at one per 2.56 ns, so the first word is the critical one. With
 256-byte requests only 32 words (81.9 ns) would be ahead of a request, which does not cover the latency.
 
@@ -209,7 +213,7 @@ Clock enable
 ------------
 
 ``fetch_busy`` is the OR of ``job_valid``, a request on the port, and per channel any job, current frame, tracked
-request, frame record, outstanding beat, skid entry, flush window or FIFO write side that is still flushing or
+request, frame record, outstanding beat, pool entry, flush window or FIFO write side that is still flushing or
 publishing. The clock and reset unit adds both channel resets as seen on core_clk, so the fetch region is clocked
 through a channel reset while its gate was closed, and ``fetch_busy`` keeps it clocked for the flush after release.
 Every legal return arrives while a read is outstanding, so the region is clocked whenever a beat can come.
@@ -350,7 +354,7 @@ Review items
        grant
      - tx0 reset and core reset with reads outstanding, grant in hand-over at a tx0 reset
    * - Plan review, finding 9 (FIFO hides too little latency)
-     - 128-byte requests, five-entry skid buffers, requests alternated between channels, budget above
+     - 128-byte requests, a 14-entry skid pool shared by the channels, requests alternated between channels, budget above
      - 1518-byte frames with every beat at 64 cycles
    * - Plan review, finding 13 (header read too late)
      - The header word is written ahead of each frame's data, so the channel can read it during the last idle word
