@@ -1,0 +1,109 @@
+Release 1.4: eight repairs and their tests (T1 to T8)
+=====================================================
+
+Release 1.4 is release 1.1's function with eight faults mended. Each fault got a test before its mend: a bench case
+for the seven functional faults and the reset-path timing check for the eighth. Each test was run on the RTL of
+commit 390e067 (release 1.1's patches folded into ``rtl/``, nothing mended) and failed, and passes on the mended RTL.
+The bench ran in Verilator as the sign-off command's bench step builds it, and the cases of T2, T5, T6 and T7 also in
+the four-state simulator, with the same result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - Test
+     - On 390e067
+     - Mend
+   * - T1
+     - start-word CRC-8 taken MSB first without reflection
+     - case ``start_crc`` behind ``gate``; model tests of 0x07, 0x96, 0xC8
+     - BENCH FAIL (8 checks): LLID 0 sent ``fb 55 d5 55 55 00 00 d6``, expected ``... 07``; LLID 1 ``d1`` for
+       ``96``; LLID 0xFF ``25`` for ``c8``
+     - ``crc8_byte`` in ``dss_channel_tx`` reflected (shift right with 0xE0); bench package, model and case files
+       follow clause 65
+   * - T2
+     - a beat taken at the edge that takes its request is discarded
+     - case ``zero_latency`` behind ``latency``
+     - BENCH FAIL (18): frame 0 of LLID 40 starts with the bytes of its second beat; ``CNT_UNDERRUN0 reads 2,
+       expected 0``
+     - ``beat_keep`` also counts the request taken at the same edge
+   * - T3
+     - one channel's returns stretch the other's latency through the shared ``fetch_rsp_ready``
+     - case ``shared_ready_deadline`` behind ``latency``
+     - BENCH FAIL (19): 11 error words, ``CNT_UNDERRUN0 reads 5``, ``CNT_UNDERRUN1 reads 6``, ready low in 1,626
+       core cycles, first beats up to 93 core cycles after their requests, every beat within 64 counted cycles
+     - a pool of 14 skid entries shared by both channels
+   * - T4
+     - a grant waiting behind a GATE misses the next frame boundary
+     - case ``gate_queue`` behind ``gate``
+     - BENCH FAIL: start word 2 after five grants is a data frame; ``GATE 2 of 32 ... starts 13 tx cycles after``
+       the previous one, where the idle rule allows 12
+     - the time history runs whether or not a grant waits, and the grant is taken with the start decision
+   * - T5
+     - a lower class of the same colour picked while a class-0 LLID loads its next class
+     - case ``class_order`` behind ``order``
+     - BENCH FAIL (2): green order ``20 21 20 21 ...``, yellow ``22 23 22 23 ...``
+     - a slot after a pick is held for the levels the loading LLID may reach
+   * - T6
+     - round robin over blocks of 16 LLIDs
+     - case ``round_robin`` behind ``order``
+     - BENCH FAIL (1): order ``2 138 178 9 138 178 15 ...``
+     - one last-winner pointer per class over all LLIDs
+   * - T7
+     - a channel reset lets an enabled channel take settings written while enabled
+     - case ``config_hold`` behind ``regs``
+     - BENCH FAIL (6): GATEs after a tx0 reset carry B's source address, stamp offset and sync time, and B's high
+       and C's low MAC bits when the reset falls between the two MAC writes
+     - the settings copies are not reset by the channel reset, and the enable synchronizer is cleared by the core
+       reset only
+   * - T8
+     - the reset-assertion path to the readies is timed nowhere
+     - ``make reset-paths`` (clear arcs enabled, SS and FF, every reset port to every ready and response output)
+     - SS FAIL on layout N1 (release 1.1's RTL with the released flow): ``core_rst_n`` to ``gate_req_ready`` 737.4 ps,
+       slack -24.9 ps
+     - a copy of the core synchronizer's second stage, held at the west edge, gates the three west readies; worst
+       slack +318.1 ps at SS (``core_rst_n`` to ``desc_ready``) and +515.6 ps at FF on layout N4
+
+T3 needed a second case. The first, ``shared_ready``, sends one channel's beats in bursts and the other's at their
+latest counted cycle; with every beat legal it passed on 390e067 (first beats at most 76 to 79 core cycles after
+their requests), so it stays in the bench as a case that does not catch the fault alone. ``shared_ready_deadline``
+holds every beat until the oldest waiting beat reaches its limit and then sends that channel's waiting beats back to
+back, the later burst first, on both channels. It was seen to fail its own legality check when the bursts start one
+counted cycle late.
+
+The bench also lost an allowance of its monitor that the interface note does not give: a data frame could start
+ahead of a waiting grant for 200 ns after the previous GATE. It had hidden T4's fault in ``gate``, ``workload`` and
+``reset_tx``, which failed on it too once it was gone.
+
+Run the cases with ``make bench``; the failing lines above came from the bench on a clone of 390e067.
+
+Layouts
+-------
+
+Each layout ran ``make gds`` from synthesis on the named tree; figures are the flow's own (finish report, ECO log,
+``make floorplan-check``, ``make reset-paths``), not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Figures
+   * - N1
+     - commit 390e067 (release 1.1's RTL)
+     - setup +1.42 ps; floorplan utilization 54.2%; reset-paths SS ``core_rst_n`` to ``gate_req_ready`` -24.9 ps
+   * - N2
+     - pick, channel and fetch beat repairs
+     - setup +22.6 ps; the ECO stopped on hold checks 0.00x ps below its margin, which led to commit 66675d8
+   * - N3
+     - N2 with the reset copy placed by the placer
+     - setup +8.6 ps; reset-paths SS +46.5 ps
+   * - N4
+     - commit 11fc2ad with a 12-entry pool
+     - setup +16.91 ps; floorplan utilization 56.1% (check fails); reset-paths SS +318.1 ps, FF +515.6 ps
+   * - N5
+     - commit 7d1c9e0 (14-entry pool)
+     - setup +14.37 ps, TNS 0; floorplan utilization 56.8% (check fails); bench 18 of 18 items
+
+No sign-off run has been made on release 1.4.
