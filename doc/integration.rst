@@ -169,8 +169,9 @@ synchronizers and an AND before each pin. The other three resets reach no output
 arc for these paths. ``make reset-paths`` times them in functional mode at SS and FF on the final layout against the
 output budgets of section Port budgets. Each reset is launched from a chip register on the output's clock, at the
 mean clock arrival and with the 0 ps input delay that the constraints give the reset ports, so the slack is what the
-chip has for that register's clock-to-output and its wiring. On the layout of the current RTL the path to
-``gate_req_ready`` misses its budget at SS, and the check fails there.
+chip has for that register's clock-to-output and its wiring. On layout N5 (run records of release 1.4)
+every path meets its budget. The three west readies are gated by a copy of the core synchronizer's second stage,
+held at the west edge beside ``fetch_rsp_ready``'s pin.
 
 .. list-table:: Reset assertion to the outputs, worst path of each row (ps)
    :header-rows: 1
@@ -183,34 +184,34 @@ chip has for that register's clock-to-output and its wiring. On the layout of th
      - Slack at FF
    * - ``core_rst_n``
      - ``desc_ready``
-     - 683.7
-     - 28.8
-     - 371.9
-     - 340.6
+     - 545.9
+     - 166.6
+     - 271.5
+     - 441.0
    * - ``core_rst_n``
      - ``gate_req_ready``
-     - 737.4
-     - -24.9
-     - 408.4
-     - 304.1
+     - 484.3
+     - 228.2
+     - 233.1
+     - 479.4
    * - ``core_rst_n``
      - ``fetch_rsp_ready``
-     - 679.6
-     - 32.9
-     - 361.7
-     - 350.8
+     - 497.9
+     - 214.6
+     - 243.5
+     - 469.0
    * - ``core_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - 585.3
-     - 567.7
-     - 289.0
-     - 873.0
+     - 621.9
+     - 531.2
+     - 297.5
+     - 864.4
    * - ``axi_rst_n``
      - the AXI readies, ``axi_bvalid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rresp``
-     - 519.3
-     - 633.7
-     - 259.2
-     - 902.9
+     - 452.0
+     - 701.2
+     - 233.0
+     - 928.9
 
 The delay counts from the launch at the port, its driving cell included. On the west outputs the delay and the slack
 add up to the period less the 500 ps budget and the 37.5 ps setup uncertainty. On the AXI rows they add up to the
