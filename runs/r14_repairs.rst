@@ -63,7 +63,8 @@ the four-state simulator, with the same result.
      - SS FAIL on layout N1 (release 1.1's RTL with the released flow): ``core_rst_n`` to ``gate_req_ready`` 737.4 ps,
        slack -24.9 ps
      - a copy of the core synchronizer's second stage, held at the west edge, gates the three west readies; worst
-       slack +318.1 ps at SS (``core_rst_n`` to ``desc_ready``) and +515.6 ps at FF on layout N4
+       slack +318.1 ps at SS (``core_rst_n`` to ``desc_ready``) and +515.6 ps at FF on layout N4, +166.6 ps and
+       +441.0 ps on N5
 
 T3 needed a second case. The first, ``shared_ready``, sends one channel's beats in bursts and the other's at their
 latest counted cycle; with every beat legal it passed on 390e067 (first beats at most 76 to 79 core cycles after
