@@ -83,7 +83,7 @@ $(FLOORPLAN_RESULT): $(LAYOUT_DIR)/floorplan.sha
 	$(ORFS) do-floorplan
 	$(call write_def,$(RESULTS)/2_floorplan.odb,$@)
 
-place: $(PLACE_RESULT) floorplan-check
+place: $(PLACE_RESULT)
 
 $(LAYOUT_DIR)/place.sha: $(FLOORPLAN_RESULT) $(PLACE_SCRIPTS) tools/tools.mk FORCE
 	$(stamp)
@@ -307,6 +307,19 @@ trunk-report: $(TRUNK_PREREQ) scripts/trunk_report.tcl
 floorplan-check: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG_FILES) --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) \
 	    --placed $(FLOORPLAN_CHECK_PLACED)
+
+# Release 1.4's netlist fills the locked outline to 56.8% at the floorplan, against the planned 54% +- 2, so the
+# floorplan check fails on that item (a listed miss in the README). floorplan-check-listed passes only when that is
+# its one failure, and fails when the check passes or fails on anything else.
+FLOORPLAN_CHECK_OUT = $(LAYOUT_DIR)/floorplan_check.txt
+floorplan-check-listed: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
+	@status=0; python3 scripts/check_floorplan.py --config $(FLOW_CONFIG_FILES) \
+	    --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) --placed $(FLOORPLAN_CHECK_PLACED) > $(FLOORPLAN_CHECK_OUT) || status=$$?; \
+	cat $(FLOORPLAN_CHECK_OUT); \
+	test $$status != 0 && test "$$(grep -c '^FAIL' $(FLOORPLAN_CHECK_OUT))" = 1 && \
+	    grep -q '^FAIL  utilization at the floorplan' $(FLOORPLAN_CHECK_OUT) && \
+	    echo "floorplan-check-listed: the one failure is the listed utilization" || \
+	    { echo "floorplan-check-listed: FAIL, the check's failures are not the listed one alone"; exit 1; }
 
 early: $(PLACE_RESULT)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_RESULT)
@@ -612,10 +625,11 @@ ci-sweep:
 	$(MAKE) --no-print-directory seed-sweep
 	$(ci_end)
 
-# place also runs the floorplan check.
+# The floorplan check runs with its listed miss.
 ci-place:
 	$(ci_begin)
 	$(MAKE) --no-print-directory $(CI_BUILT) place
+	$(MAKE) --no-print-directory $(CI_BUILT) floorplan-check-listed
 	$(ci_end)
 
 ci-placed-timing: ci-place
