@@ -35,6 +35,22 @@ proc clear_of_fixed {box} {
     return 1
 }
 
+# Puts an instance in the row at (x, y), on the row's site grid and east of any fixed cell that it would overlap,
+# and holds it FIRM through global placement.
+proc place_firm {inst x y label} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [row_at $x $y] row_y orient site_width row_x
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
+    while {![clear_of_fixed [list $x $row_y [expr {$x + $width}] [expr {$row_y + $::row_height}]]]} {
+        incr x $site_width
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $row_y
+    $inst setPlacementStatus FIRM
+    puts [format "%s at %.2f %.2f um" $label [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+}
+
 # REGIONAL GATES AT THE CENTRE
 # Queues and scheduler west of the centre, shaper and fetch east of it, the axi_clk divider between them. Each gate
 # is held FIRM through global placement so that its enable logic is drawn to it, and released before legalization.
@@ -45,17 +61,8 @@ dict for {region offset} $places {
         error "clock_gates: no clock gate u_clock_reset.u_gate_$region.u_icg"
     }
     lassign $offset step_x step_row
-    set x [expr {$centre_x + round($step_x * $dbu)}]
-    lassign [row_at $x [expr {$centre_y + $step_row * $::row_height}]] row_y orient site_width row_x
-    set width [[$inst getMaster] getWidth]
-    set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
-    while {![clear_of_fixed [list $x $row_y [expr {$x + $width}] [expr {$row_y + $::row_height}]]]} {
-        incr x $site_width
-    }
-    $inst setOrient $orient
-    $inst setLocation $x $row_y
-    $inst setPlacementStatus FIRM
-    puts [format "Clock gate %s at %.2f %.2f um" $region [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+    place_firm $inst [expr {$centre_x + round($step_x * $dbu)}] [expr {$centre_y + $step_row * $::row_height}] \
+        "Clock gate $region"
 }
 
 # RESET COPY AT THE WEST EDGE
@@ -72,14 +79,4 @@ lassign [$anchor getFirstPinLocation] pin_found pin_x pin_y
 if {!$pin_found} {
     error "clock_gates: fetch_rsp_ready has no placed pin"
 }
-set x [expr {[$core xMin] + round(2 * $dbu)}]
-lassign [row_at $x $pin_y] row_y orient site_width row_x
-set width [[$copy getMaster] getWidth]
-set x [expr {$row_x + (($x - $row_x) / $site_width) * $site_width}]
-while {![clear_of_fixed [list $x $row_y [expr {$x + $width}] [expr {$row_y + $::row_height}]]]} {
-    incr x $site_width
-}
-$copy setOrient $orient
-$copy setLocation $x $row_y
-$copy setPlacementStatus FIRM
-puts [format "Reset copy at %.2f %.2f um" [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+place_firm $copy [expr {[$core xMin] + round(2 * $dbu)}] $pin_y "Reset copy"
