@@ -286,6 +286,12 @@ here.
      - in the sweep of ``reset_tx``, the block reads a frame that is still queued about 190 ns after the release, so
        one not read 320 ns after it counts as dropped with its job
 
+Two of these allowances are not derived from the interface note and can be tighter than it. After a channel mask
+change the note lets a frame picked before the write leave behind the frames already decided for that channel, which
+can take longer than 2 us (eight waiting frames of 2000 bytes take about 5 us), and the note gives no figure for the
+125 ns before a ready frame. No run has failed on either, and a failure there must be read against the note before it
+is taken as a fault of the design.
+
 Configuration registers (``OLT_MAC_*``, ``PHY_OFFSET``, ``SYNC_TIME``) are written with ``CTRL`` at 0, because the
 channels copy them only while disabled. Only ``config_hold`` writes them while the channels are enabled, and it keeps
 the bench's copies of the old values until both channels have been disabled and enabled again.
