@@ -55,7 +55,10 @@ export SCAN_EXCLUDE = *.stage1_q* *.stage2_q* u_clock_reset.u_rst_*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.65
+# Wide logic of the scheduler gathers in the LLID state region, so the placer spreads cells more and aims at 80% of
+# the routing capacity. At 0.65 and the default aim, global routing ended 566 tracks over its capacity there.
+export PLACE_DENSITY         = 0.60
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/clock_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_place.tcl

@@ -31,8 +31,9 @@ module dss_reset_sync #(
   );
 
   // PORT COPY
-  // A second stage2 flop that gates only the ready outputs. It releases at the same edge as stage2_q, while its clear
-  // reaches those pins without the reset tree behind rst_n_sync.
+  // A flop behind stage2_q that gates only the ready outputs. Its clear reaches those pins without the reset tree
+  // behind rst_n_sync, and it releases one edge after stage2_q, so the readies never rise before the logic behind
+  // them has left reset. It takes stage2_q rather than stage1_q, because the first stage may feed only the second.
   if (PORT_COPY) begin : g_port_copy
     logic stage2_copy_q;
 
@@ -40,7 +41,7 @@ module dss_reset_sync #(
       if (!rst_port_n)
         stage2_copy_q <= 1'b0;
       else
-        stage2_copy_q <= stage1_q;
+        stage2_copy_q <= stage2_q;
     end
 
     dss_test_mux u_bypass (
