@@ -170,8 +170,9 @@ arc for these paths. ``make reset-paths`` times them in functional mode at SS an
 output budgets of section Port budgets. Each reset is launched from a chip register on the output's clock, at the
 mean clock arrival and with the 0 ps input delay that the constraints give the reset ports, so the slack is what the
 chip has for that register's clock-to-output and its wiring. On layout N5 (run records of release 1.4)
-every path meets its budget. The three west readies are gated by a copy of the core synchronizer's second stage,
-held at the west edge beside ``fetch_rsp_ready``'s pin.
+every path meets its budget. The three west readies are gated by a flop behind the core synchronizer's second stage,
+held at the west edge beside ``fetch_rsp_ready``'s pin. It is cleared with the synchronizer and releases one core
+edge after it.
 
 .. list-table:: Reset assertion to the outputs, worst path of each row (ps)
    :header-rows: 1
@@ -945,6 +946,30 @@ it reroutes that net. The trial metal-only change (``make r13-metal-trial``, ``r
 sequence on a copy of the routed layout. The map below gives each group's place.
 
 .. include:: spare_map.rst
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the 800 MHz block from the RTL in ``rtl/``, with release 1.1's outline, pins, pin
+order, abstract and supply straps, so it is drop-in for release 1.1 (``make lef-compare``). Every cell is placed
+anew. For the chip:
+
+- Function: the start word's CRC-8 is IEEE 802.3's (clause 65), a beat may be taken at the edge that takes its
+  request, and a GATE waiting behind another leaves at the next frame boundary. Class order and round robin over
+  LLIDs follow the interface note, and a channel reset keeps the settings that the channel has taken.
+- Packet buffer: ``fetch_rsp_ready`` falls only while the return pool shared by both channels is full, and
+  ``fetch_req_ready`` may hold each request back for at most 4 core cycles (5 ns) with the latency bound still
+  holding (interface note, Packet buffer read port).
+- Resets: the clear paths from each reset port to the readies and responses are timed at SS and FF against the
+  output budgets (section Resets).
+- Views: new timing models at SS, TT and FF in ``views/``. The LEF is release 1.1's.
+- Scan: the chains are stitched again, so release 1.1's patterns fail. Chains 0 to 8 (core_clk with the AXI domain)
+  hold 1,048 or 1,049 flops, 9 and 10 (tx0_clk, tx1_clk) 493 each and 11 (ref_clk) 139. Patterns must be generated
+  again from ``build/layout/scan_chains.tsv``.
+- The core is filled to 56.8% at the floorplan, above the planned 54% +- 2 (``signoff/pending``); the layout routes
+  with no overflow.
+
+Releases 1.2 and 1.3 of the 1 GHz grade are built from release 1.1's sources and do not have these repairs.
 
 What rests on estimates
 -----------------------
