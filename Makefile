@@ -308,7 +308,7 @@ floorplan-check: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG_FILES) --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) \
 	    --placed $(FLOORPLAN_CHECK_PLACED)
 
-# Release 1.4's netlist fills the locked outline to 56.8% at the floorplan, against the planned 54% +- 2, so the
+# Release 1.4's netlist fills the locked outline to 56.9% at the floorplan, against the planned 54% +- 2, so the
 # floorplan check fails on that item (a listed miss in the README). floorplan-check-listed passes only when that is
 # its one failure, and fails when the check passes or fails on anything else.
 FLOORPLAN_CHECK_OUT = $(LAYOUT_DIR)/floorplan_check.txt

@@ -1669,6 +1669,74 @@ Each idea was judged on a run to GDS from release 1.2's netlist, with the post-r
 decided something, sign-off's slack and power (``runs/r13_layout.rst``). The placer's routability target stays at
 0.8: with the default target global routing ended its first pass with 19 tracks of overflow on 18 edges (run XR).
 
+Release 1.4
+-----------
+
+Release 1.4 runs the released stages on the repaired RTL in ``rtl/`` with two changes to the settings and one to the
+placement scripts (``runs/r14_repairs.rst``, layouts N1 to N7).
+
+- The reset port copy, the flop that gates ``desc_ready``, ``gate_req_ready`` and ``fetch_rsp_ready``, is held FIRM
+  at the west edge beside ``fetch_rsp_ready``'s pin through global placement (``flow/clock_gates.tcl``), so its clear
+  path from ``core_rst_n`` does not cross the block behind the reset tree. ``make reset-paths`` times that path.
+- The netlist fills the locked outline to 56.9% at the floorplan, and with the stock placement density of 0.65 and
+  the placer's default routability aim, global routing ended 566 tracks over its adjusted capacity on 540 gcell
+  edges, around (46.7, 67.3) um in the LLID state region (layout N6). At a density of 0.60 and an aim of 80% of the
+  routing capacity, as the 1 GHz grade already uses, 18 edges stay one track over, all beside the pin edges of the
+  head and tail tables and the first link bank, and every one of them has free tracks. Detailed routing ends with
+  no violation (layout N7).
+
+.. list-table:: Placement settings, each a run to GDS
+   :header-rows: 1
+
+   * - Run
+     - Density, routability aim
+     - Gcell edges over the adjusted capacity before detailed routing
+     - Routed setup slack
+   * - N6
+     - 0.65, 1.0
+     - 540 (566 tracks) after the first pass
+     - +14.37 ps
+   * - X1
+     - 0.58, 1.0
+     - 130
+     - not read
+   * - X2
+     - 0.60, 1.0
+     - 128
+     - not read
+   * - X3
+     - 0.60, 0.9
+     - 27
+     - +18.89 ps
+   * - X4
+     - 0.65, 0.85
+     - 17
+     - +12.03 ps
+   * - X5
+     - 0.60, 0.85
+     - 37
+     - not read
+   * - X6
+     - 0.65, 0.8
+     - 20
+     - not read
+   * - X7
+     - 0.60, 0.8
+     - 14
+     - +18.88 ps
+   * - X8
+     - 0.65, 0.75
+     - 12
+     - +3.22 ps
+   * - N7
+     - 0.60, 0.8, with the reset copy behind stage 2
+     - 18
+     - +6.04 ps
+
+Runs X1 to X8 were made on the netlist of commit 1e6bb71, before the reset copy moved behind the second stage. We
+kept 0.60 and 0.8, the setting with the fewest edges over among those with more than 15 ps of slack. The edges that stay over lie
+where wires cross the north-row tables on M6, and no placement setting removed them.
+
 Open items
 ----------
 

@@ -966,8 +966,9 @@ anew. For the chip:
 - Scan: the chains are stitched again, so release 1.1's patterns fail. Chains 0 to 8 (core_clk with the AXI domain)
   hold 1,048 or 1,049 flops, 9 and 10 (tx0_clk, tx1_clk) 493 each and 11 (ref_clk) 139. Patterns must be generated
   again from ``build/layout/scan_chains.tsv``.
-- The core is filled to 56.8% at the floorplan, above the planned 54% +- 2 (``signoff/pending``); the layout routes
-  with no overflow.
+- The core is filled to 56.9% at the floorplan, above the planned 54% +- 2 (``signoff/pending``). Global routing ends
+  with 18 gcell edges one track over its adjusted capacity, all with free tracks, and detailed routing with no
+  violation.
 
 Releases 1.2 and 1.3 of the 1 GHz grade are built from release 1.1's sources and do not have these repairs.
 

@@ -2,7 +2,7 @@ Release 1.4: utilization at the floorplan
 =========================================
 
 The floorplan check holds the cells and macros of the synthesized netlist to the planned 54% +- 2 of the core. The
-outline was fixed at RTL freeze, and release 1.4's netlist fills it to 56.8%, where release 1.1's filled 54.2%:
+outline was fixed at RTL freeze, and release 1.4's netlist fills it to 56.9%, where release 1.1's filled 54.2%:
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +22,11 @@ outline was fixed at RTL freeze, and release 1.4's netlist fills it to 56.8%, wh
      - 10,858
      - 13,269.3
      - 56.8%
+   * - release 1.4 (commit 57ce9b2, reset copy behind stage 2)
+     - 59,230
+     - 10,858
+     - 13,284.4
+     - 56.9%
 
 Most of the 608 um2 is the return pool that both channels share: 14 entries of 128 bits, each loaded through a
 multiplexer from the return bus and read by both width converters, where the unit had two buffers of five beats. The

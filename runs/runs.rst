@@ -955,3 +955,73 @@ Runs
      - 0
      - 9,273
      - r13_signoff.rst, signoff_s27/
+   * - N1 to N5
+     - release 1.4 repairs, commits 390e067 to 7d1c9e0
+     - GDS (flow figures)
+     - +1.42 to +22.6 ps (flow)
+     - 0
+     -
+     - not read
+     -
+     - 12,660.9 to 13,269.3 with macros (synthesis)
+     - r14_repairs.rst
+   * - A1 to A3
+     - commit 1e6bb71 and two trial changes
+     - synthesis and floorplan
+     -
+     -
+     -
+     -
+     -
+     - 13,007.7 (A1), 13,266.7 (A2), 13,186.6 (A3), with macros
+     - r14_area.rst
+   * - N6
+     - commit 1e6bb71
+     - GDS
+     - +14.37 ps (flow)
+     - 0
+     -
+     - 566 tracks on 540 edges (adjusted capacity)
+     - 0 (router)
+     - 13,269.3 with macros (synthesis)
+     - r14_repairs.rst
+   * - S28
+     - commit 2108265, working build, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` on N6 (stopped)
+     - own scripts: floorplan check fails on utilization (listed); crossings fails on the reset port copy
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_repairs.rst
+   * - CI5
+     - commit 2108265, clean clone, empty HOME, ``.ci/run``
+     - make ci passed: ci-prep and all 10 steps, 1212 s (ci-signoff with mutants 1200 s)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - X1 to X8
+     - commit 1e6bb71's netlist, placement density and routability aim
+     - GDS
+     - +3.22 to +18.89 ps (flow)
+     - 0
+     -
+     - 12 to 130 edges, one track each
+     - 0 (router)
+     -
+     - Implementation flow note, section Release 1.4
+   * - N7
+     - commit 57ce9b2
+     - GDS
+     - +6.04 ps (flow)
+     - 0
+     -
+     - 18 edges, one track each, all with free tracks
+     - 0 (router)
+     - 13,284.4 with macros (synthesis)
+     - r14_repairs.rst
