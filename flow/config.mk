@@ -77,6 +77,7 @@ export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_SL
 export CTS_TREE_ARGS         ?=
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export FORWARD_CLOCK_BUFFER   = BUFx12f_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC               = $(PROJECT_DIR)/constraints/func.sdc
 

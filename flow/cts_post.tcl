@@ -88,6 +88,15 @@ foreach record $::macro_clock_pins {
 }
 detailed_placement
 
+# FORWARDED CLOCK DRIVER
+# axi_clk_out takes its clock from an axi_clk leaf through its port buffer, and the AXI budgets count from the mean
+# clock of the AXI registers. Behind a BUFx3 the pin lay 37.8 ps after that mean at SS on layout N7, against 30 ps,
+# and 30.3 ps behind a BUFx6f, so the buffer is upsized ahead of the repair and kept from it.
+set forward_driver [[[$block findNet axi_clk_out] getFirstOutput] getInst]
+$forward_driver swapMaster [[ord::get_db] findMaster $::env(FORWARD_CLOCK_BUFFER)]
+set_dont_touch [get_cells [$forward_driver getName]]
+puts "Forwarded clock: [$forward_driver getName] is now $::env(FORWARD_CLOCK_BUFFER)"
+
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again with the tree built, so that port delays count from the mean clock arrival.
 set ::clock_tree_built 1
