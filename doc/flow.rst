@@ -1672,8 +1672,8 @@ decided something, sign-off's slack and power (``runs/r13_layout.rst``). The pla
 Release 1.4
 -----------
 
-Release 1.4 runs the released stages on the repaired RTL in ``rtl/`` with two changes to the settings and one to the
-placement scripts (``runs/r14_repairs.rst``, layouts N1 to N7).
+Release 1.4 runs the released stages on the repaired RTL in ``rtl/`` with changes to the placement settings and to the
+placement scripts (``runs/r14_repairs.rst``, layouts N1 to N8).
 
 - The reset port copy, the flop that gates ``desc_ready``, ``gate_req_ready`` and ``fetch_rsp_ready``, is held FIRM
   at the west edge beside ``fetch_rsp_ready``'s pin through global placement (``flow/clock_gates.tcl``), so its clear
@@ -1684,6 +1684,11 @@ placement scripts (``runs/r14_repairs.rst``, layouts N1 to N7).
   routing capacity, as the 1 GHz grade already uses, 18 edges stay one track over, all beside the pin edges of the
   head and tail tables and the first link bank, and every one of them has free tracks. Detailed routing ends with
   no violation (layout N7).
+
+- With that placement the tree put ``axi_clk_out`` 37.8 ps after the AXI registers' mean clock at SS behind its
+  port buffer, a ``BUFx3`` (layout N7, limit 30 ps). ``flow/cts_post.tcl`` upsizes that buffer after the tree and
+  keeps it from the repair (``FORWARD_CLOCK_BUFFER``): a ``BUFx6f`` gave 30.3 ps and a ``BUFx12f`` gives 27.9 ps at
+  SS and 20.2 ps at FF (layout N8, routed setup +5.54 ps, 22 gcell edges one track over, all with free tracks).
 
 .. list-table:: Placement settings, each a run to GDS
    :header-rows: 1

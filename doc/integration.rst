@@ -169,8 +169,8 @@ synchronizers and an AND before each pin. The other three resets reach no output
 arc for these paths. ``make reset-paths`` times them in functional mode at SS and FF on the final layout against the
 output budgets of section Port budgets. Each reset is launched from a chip register on the output's clock, at the
 mean clock arrival and with the 0 ps input delay that the constraints give the reset ports, so the slack is what the
-chip has for that register's clock-to-output and its wiring. On layout N5 (run records of release 1.4)
-every path meets its budget. The three west readies are gated by a flop behind the core synchronizer's second stage,
+chip has for that register's clock-to-output and its wiring. On layout N8 (run S30) every path
+meets its budget. The three west readies are gated by a flop behind the core synchronizer's second stage,
 held at the west edge beside ``fetch_rsp_ready``'s pin. It is cleared with the synchronizer and releases one core
 edge after it.
 
@@ -185,39 +185,39 @@ edge after it.
      - Slack at FF
    * - ``core_rst_n``
      - ``desc_ready``
-     - 545.9
-     - 166.6
+     - 546.8
+     - 165.7
      - 271.5
      - 441.0
    * - ``core_rst_n``
      - ``gate_req_ready``
-     - 484.3
-     - 228.2
-     - 233.1
-     - 479.4
+     - 453.6
+     - 258.9
+     - 221.0
+     - 491.5
    * - ``core_rst_n``
      - ``fetch_rsp_ready``
-     - 497.9
-     - 214.6
-     - 243.5
-     - 469.0
+     - 471.6
+     - 240.9
+     - 229.7
+     - 482.8
    * - ``core_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - 621.9
-     - 531.2
-     - 297.5
-     - 864.4
+     - 698.9
+     - 452.5
+     - 342.0
+     - 819.1
    * - ``axi_rst_n``
      - the AXI readies, ``axi_bvalid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rresp``
-     - 452.0
-     - 701.2
-     - 233.0
-     - 928.9
+     - 606.6
+     - 544.7
+     - 296.7
+     - 864.5
 
 The delay counts from the launch at the port, its driving cell included. On the west outputs the delay and the slack
 add up to the period less the 500 ps budget and the 37.5 ps setup uncertainty. On the AXI rows they add up to the
-1,175 ps that the 2.5 ns period leaves after the 1.25 ns budget and 75 ps of uncertainty, less 22.0 ps at SS and
-13.0 ps at FF, the spread between the late launch and the early capture of axi_clk at the reference register.
+1,175 ps that the 2.5 ns period leaves after the 1.25 ns budget and 75 ps of uncertainty, less 23.6 ps at SS and
+13.9 ps at FF, the spread between the late launch and the early capture of axi_clk at the reference register.
 
 The AXI rows count from an ``axi_clk_out`` edge. A ``core_rst_n`` launched at a core_clk edge between two
 ``axi_clk_out`` edges has 1.25 ns less, which no row meets, so the AXI readies are then low in time only for the

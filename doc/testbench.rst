@@ -1017,6 +1017,11 @@ drawn mutants lie in the new logic, and both are caught. Mutant 5 inverts the ho
 and fails ``latency``. Mutant 100 inverts ``tail_q == 3'd0`` in the underrun condition of ``dss_channel_tx`` and
 fails ``order``, whose counter checks expect both underrun counters at 0.
 
+Release 1.4. The repairs change the RTL text and so the draw. Run S30 catches 29 of 30 mutants over all modules (27
+by the main bench alone) and 19 of 20 in control logic. The survivors are 14, bit 3 of the job queue room sum in
+``dss_fetch``, and 108, the core-domain base of ``dss_time_rx`` taken in every cycle, the same changes as 13 and 108
+of the 1.0 draw, and the reasons in the table above hold.
+
 Colour order. In ``order`` we queue three frames of a yellow LLID (committed rate 0, committed bucket negative after
 one green frame, peak bucket full) and then three frames of a green LLID on the same channel, and enable the
 scheduler. The interface note (section Shaping) sends the green frames first. The case failed on the RTL of the

@@ -112,6 +112,10 @@ Each layout ran ``make gds`` from synthesis on the named tree; figures are the f
    * - N7
      - commit 57ce9b2 (reset copy behind stage 2, placement density 0.60, routability aim 0.8)
      - setup +6.04 ps, TNS 0; 18 gcell edges one track over, all with free tracks; bench 18 of 18 items
+   * - N8
+     - commit f9128b2 (``axi_clk_out``'s port buffer upsized to ``BUFx12f``)
+     - setup +5.54 ps, TNS 0; 22 gcell edges one track over, all with free tracks; ``axi_clk_out`` 27.9 ps after
+       the AXI registers' mean at SS
 
 Sign-off run S28, ``make signoff`` on layout N6 in the working build, was stopped once it had shown that the
 crossing check fails on the core reset synchronizer:
@@ -127,3 +131,21 @@ The port copy now takes ``stage2_q`` and releases one core edge after it, so the
 logic has left reset; the crossing check passes (17 of 17) and so does the bench. The same run's own scripts passed
 but the floorplan check (utilization, listed in ``signoff/pending``), and global routing was found over capacity,
 which the placement settings of layout N7 answer (Implementation flow note, section Release 1.4).
+
+Run S29, ``make signoff SIGNOFF_ARGS="--release --record"`` on a clean clone of b879968 with an empty HOME (layout
+N7), ran every own script and built the views, but the sign-off command refused the pair of options:
+
+.. code-block:: text
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   forwarded_clock: axi_clk_out 37.8 ps from the mean arrival of axi_clk at SS, limit 30 ps: FAIL
+   FAIL SS: desc_valid hold: model 123.45 ps, block 86.62 ps (u_decision.u_queue_mgr.u_free_list.unclaimed_q[8]$_SDFF_PP1_/D)
+
+The forwarded clock led to layout N8. The timing model's excess on ``desc_valid`` stays on N8 (32.2 ps of hold and
+22.0 ps of setup at SS, against 21 ps) and is listed in ``signoff/pending``.
+
+Run S30, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` on layout N8 in the working build (commit 53d6647),
+ended with ``SIGNOFF PASS harwich_dss: 29 passed; not applicable: frozen, antenna, levels, faults, record`` and wrote
+``runs/signoff.csv``. Every own script passed but the floorplan check (utilization 56.9%), the views' read-back (shift
+at SS 2.03 ps and 2.11 ps off, against 2 ps) and the model comparison (``desc_valid``), all three listed in
+``signoff/pending``. Excerpts are in ``runs/signoff_s30/``.

@@ -1025,3 +1025,45 @@ Runs
      - 0 (router)
      - 13,284.4 with macros (synthesis)
      - r14_repairs.rst
+   * - S29
+     - commit b879968, clean clone, empty HOME, ``make signoff SIGNOFF_ARGS="--release --record" SIGNOFF_JOBS=4`` on N7
+     - own scripts: floorplan (listed) and forwarded clock (37.8 ps at SS) fail; the sign-off command refuses the
+       pair of options; the model comparison fails on ``desc_valid``
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_repairs.rst
+   * - N8
+     - commit f9128b2
+     - GDS
+     - +5.54 ps (flow)
+     - 0
+     -
+     - 22 edges, one track each, all with free tracks
+     - 0 (router)
+     - 13,284.4 with macros (synthesis)
+     - r14_repairs.rst
+   * - S30
+     - commit 53d6647, working build, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` on N8
+     - SIGNOFF PASS harwich_dss, 29 passed; own scripts pass but the floorplan check (listed); read-back fails in shift at SS by 2.11 ps (listed); model
+       comparison fails on ``desc_valid`` (listed)
+     - +44.6 ps (func, SS)
+     - 0
+     - +11.3 ps (shift, FF)
+     - 22 edges (adjusted capacity)
+     - 0
+     - 9,334 (59,118 cells)
+     - signoff_s30/
+   * - CI6
+     - commit 9fb9153, clean clone, empty HOME, ``.ci/run``
+     - make ci passed: ci-prep and all 10 steps, 1154 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
