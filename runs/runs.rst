@@ -1067,3 +1067,13 @@ Runs
      -
      -
      -
+   * - CI7
+     - commit cdd5ead, clean clone, empty HOME, ``.ci/run``
+     - make ci passed: ci-prep and all 10 steps, 1141 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
