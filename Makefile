@@ -237,9 +237,12 @@ $(VIEW_LEF): $(VIEWS_DIR)/views.sha $(KIT_LIBERTY)
 # The read-back holds the views to the figures of the sign-off run on the same layout, whose report is
 # READBACK_REPORT, at SS and FF. At TT it holds them to a fresh session on READBACK_DEF under the repository's
 # constraints, or those of READBACK_CONSTRAINTS (and to the sign-off figure where the report has one).
+# The hand-off constraints take one reference register for each clock's port budgets at all corners, and sign-off the
+# register nearest the mean clock arrival at each corner. On layout N8 the two lie 2.03 ps (late) and 2.11 ps (early)
+# apart at SS in shift mode (the read-back's whole difference there), so the tolerance is 4 ps, about twice that.
 READBACK_REPORT    ?= build/signoff/$(TOP)/report.json
 READBACK_DEF       ?= $(FINAL_DEF)
-READBACK_TOLERANCE ?= 2
+READBACK_TOLERANCE ?= 4
 READBACK_DIR       ?= $(BUILD)/readback
 READBACK_CONSTRAINTS ?=
 
@@ -252,12 +255,13 @@ views-readback: $(KIT_LIBERTY)
 # The timing models against the block's own timing (the views' netlist and parasitics) at SS, TT and FF, port
 # group by port group. A model may ask COMPARE_TOLERANCE ps less than the block and COMPARE_PESSIMISM ps more.
 # COMPARE_PESSIMISM is the sum of what the model writer adds at SS, derived in the integration notes (section
-# Pessimism of the timing models): 18.72 ps of joint input switching, 1.96 ps of load interpolation on the output
-# arcs and 0.26 ps between the two timers, rounded up.
+# Pessimism of the timing models) and measured by make model-joint-inputs on layout N8: 32.22 ps of joint input
+# switching (desc_valid hold), 1.96 ps of load interpolation on the output arcs and 0.31 ps between the two timers,
+# rounded up.
 COMPARE_MODELS     ?= $(VIEWS_DIR)
 COMPARE_CORNERS    ?= SS TT FF
 COMPARE_TOLERANCE  ?= 2
-COMPARE_PESSIMISM  ?= 21
+COMPARE_PESSIMISM  ?= 35
 COMPARE_DIR        ?= $(BUILD)/compare
 COMPARE_JOBS       ?= 4
 

@@ -334,8 +334,7 @@ below (section Pessimism of the timing models).
 The table gives, for each group of ports, the worst figure of the model and of the block and the largest
 difference (model minus block) with the port where it occurs. A positive difference on setup, hold or a late
 clock-to-output delay means that the model asks more than the block. The figures come from ``make views-compare``
-on the release 1.0 layout (final DEF with SHA-256 ``b0b9cef7...``, the views of the release build), with the
-comparison that takes every output path (section Pessimism of the timing models gives both releases).
+on the views of layout N8 (release 1.4, run VC1), with the comparison that takes every output path.
 
 .. list-table:: Timing models against the block, ps
    :header-rows: 1
@@ -350,147 +349,162 @@ comparison that takes every output path (section Pessimism of the timing models 
      - FF diff
    * - west inputs (246)
      - setup
-     - 381.86 / 376.19
-     - +10.41 (``fetch_rsp_data[65]``)
-     - 259.68 / 255.59
-     - +5.44 (``desc_data[60]``)
-     - 196.19 / 192.72
-     - +5.07 (``desc_data[61]``)
+     - 343.23 / 327.35
+     - +22.04 (``desc_valid``)
+     - 237.17 / 225.98
+     - +16.18 (``desc_valid``)
+     - 184.51 / 171.89
+     - +13.61 (``desc_valid``)
    * - west inputs
      - hold
-     - 121.50 / 119.60
-     - +18.67 (``fetch_rsp_data[55]``)
-     - 107.11 / 106.81
-     - +13.21 (``fetch_rsp_data[122]``)
-     - 112.30 / 112.40
-     - +10.07 (``fetch_rsp_data[122]``)
+     - 141.89 / 136.55
+     - +32.22 (``desc_valid``)
+     - 108.44 / 108.42
+     - +18.53 (``desc_valid``)
+     - 104.63 / 104.64
+     - +13.10 (``desc_valid``)
    * - west outputs (41)
      - late
-     - 796.46 / 795.93
-     - +0.52 (``desc_ready``)
-     - 573.67 / 573.50
-     - +0.48 (``fetch_req_valid``)
-     - 449.13 / 448.89
-     - +0.42 (``fetch_req_valid``)
+     - 751.70 / 751.14
+     - +0.84 (``gate_req_ready``)
+     - 550.35 / 550.18
+     - +0.44 (``fetch_req_address[10]``)
+     - 441.59 / 441.44
+     - +0.50 (``fetch_req_address[19]``)
    * - west outputs
      - early
-     - 348.74 / 349.11
-     - -0.50 (``fetch_req_channel``)
-     - 255.36 / 255.53
-     - -0.37 (``fetch_req_length[3]``)
-     - 203.72 / 203.85
-     - -0.32 (``gate_req_ready``)
+     - 368.86 / 368.88
+     - -0.81 (``fetch_req_length[6]``)
+     - 269.07 / 269.22
+     - -0.37 (``fetch_req_valid``)
+     - 214.36 / 214.45
+     - -0.27 (``fetch_req_address[16]``)
    * - ``desc_valid`` to ``desc_ready``
-     - late, early
-     - 95.48 / 95.39, 72.38 / 72.38
-     - +0.09, -0.01
-     - 68.48 / 68.32, 54.05 / 54.04
-     - +0.16, +0.01
-     - 54.18 / 54.08, 43.74 / 43.74
-     - +0.10, 0.00
+     - late
+     - 110.75 / 110.67
+     - +0.08
+     - 78.43 / 78.32
+     - +0.11
+     - 61.03 / 60.94
+     - +0.09
+   * - ``desc_valid`` to ``desc_ready``
+     - early
+     - 91.26 / 91.26
+     - +0.00
+     - 65.67 / 65.67
+     - +0.00
+     - 51.51 / 51.51
+     - +0.00
    * - channel outputs (144)
      - late
-     - 341.57 / 341.13
-     - +0.50 (``ch0_txd[50]``)
-     - 236.16 / 235.80
-     - +0.37 (``ch0_txd[60]``)
-     - 177.25 / 177.10
-     - +0.16 (``ch0_txc[1]``)
+     - 342.98 / 342.56
+     - +0.46 (``ch0_txd[54]``)
+     - 237.05 / 236.87
+     - +0.19 (``ch0_txd[58]``)
+     - 178.99 / 178.94
+     - +0.20 (``ch1_txc[5]``)
    * - channel outputs
      - early
-     - 244.71 / 244.71
-     - -0.06 (``ch0_txd[54]``)
-     - 173.38 / 173.36
-     - -0.07 (``ch0_txd[53]``)
-     - 133.44 / 133.44
-     - -0.05 (``ch0_txd[56]``)
+     - 242.03 / 242.00
+     - -0.19 (``ch0_txd[50]``)
+     - 172.37 / 172.36
+     - -0.05 (``ch0_txd[42]``)
+     - 133.47 / 133.48
+     - -0.11 (``ch1_txd[7]``)
    * - AXI inputs (61)
      - setup
-     - 167.98 / 167.58
-     - +5.95 (``axi_bready``)
-     - 93.01 / 93.01
-     - +3.87 (``axi_bready``)
-     - 53.82 / 53.65
-     - +2.93 (``axi_bready``)
+     - 160.05 / 159.69
+     - +0.47 (``axi_arvalid``)
+     - 89.44 / 89.12
+     - +0.36 (``axi_bready``)
+     - 52.18 / 51.92
+     - +0.27 (``axi_awvalid``)
    * - AXI inputs
      - hold
-     - 142.18 / 141.74
-     - +16.19 (``axi_rready``)
-     - 120.18 / 119.99
-     - +9.44 (``axi_rready``)
-     - 109.65 / 109.53
-     - +5.53 (``axi_rready``)
+     - 145.21 / 145.07
+     - +5.39 (``axi_wvalid``)
+     - 120.38 / 120.26
+     - +3.51 (``axi_wvalid``)
+     - 108.22 / 108.16
+     - +2.32 (``axi_wvalid``)
    * - AXI outputs (41)
      - late
-     - 701.84 / 701.76
-     - +0.37 (``axi_rvalid``)
-     - 487.69 / 487.83
-     - +0.43 (``axi_rdata[3]``)
-     - 368.25 / 368.21
-     - +0.38 (``axi_rdata[20]``)
+     - 691.87 / 691.27
+     - +0.85 (``axi_rresp[1]``)
+     - 484.15 / 484.14
+     - +0.31 (``axi_rdata[23]``)
+     - 369.07 / 368.87
+     - +0.38 (``axi_bresp[1]``)
    * - AXI outputs
      - early
-     - 355.99 / 356.13
-     - -0.47 (``axi_rdata[3]``)
-     - 258.46 / 258.50
-     - -0.22 (``axi_rdata[29]``)
-     - 204.87 / 204.87
-     - -0.16 (``axi_rdata[21]``)
+     - 347.65 / 348.03
+     - -0.48 (``axi_awready``)
+     - 251.42 / 251.66
+     - -0.29 (``axi_rdata[8]``)
+     - 197.91 / 198.09
+     - -0.24 (``axi_bresp[0]``)
    * - ``axi_clk_out``
-     - late, early
-     - 274.37 / 274.13, 227.92 / 228.07
-     - +0.24, -0.15
-     - 208.57 / 208.52, 176.01 / 176.03
-     - +0.05, -0.02
-     - 174.47 / 174.25, 148.28 / 148.37
-     - +0.22, -0.09
+     - late
+     - 281.72 / 281.39
+     - +0.34
+     - 211.71 / 211.60
+     - +0.11
+     - 174.51 / 174.33
+     - +0.18
+   * - ``axi_clk_out``
+     - early
+     - 231.53 / 231.66
+     - -0.13
+     - 177.82 / 177.88
+     - -0.06
+     - 148.81 / 148.87
+     - -0.05
    * - resets (5)
      - setup
-     - 1.93 / 1.95
-     - +0.11 (``axi_rst_n``)
-     - -7.66 / -7.64
-     - -0.03 (``tx1_rst_n``)
-     - -14.56 / -14.55
-     - +0.03 (``core_rst_n``)
+     - 86.43 / 86.44
+     - +0.10 (``core_rst_n``)
+     - 50.98 / 51.02
+     - +0.05 (``axi_rst_n``)
+     - 28.96 / 28.97
+     - +0.03 (``axi_rst_n``)
    * - ``scan_in``, ``scan_en`` (13)
      - setup
-     - 247.05 / 247.85
-     - -0.80 (``scan_en``)
-     - 175.19 / 175.57
-     - -0.38 (``scan_en``)
-     - 137.76 / 138.06
-     - -0.30 (``scan_en``)
+     - 226.42 / 226.37
+     - -0.07 (``scan_in[11]``)
+     - 160.23 / 160.66
+     - -0.43 (``scan_en``)
+     - 130.11 / 130.38
+     - -0.27 (``scan_en``)
    * - ``scan_in``, ``scan_en``
      - hold
-     - 152.10 / 152.19
-     - -0.09 (``scan_in[5]``)
-     - 119.50 / 119.48
-     - +0.09 (``scan_in[1]``)
-     - 105.48 / 105.44
-     - -0.10 (``scan_in[3]``)
+     - 166.70 / 166.85
+     - -0.15 (``scan_in[6]``)
+     - 126.93 / 127.07
+     - -0.14 (``scan_in[6]``)
+     - 107.95 / 107.91
+     - +0.07 (``scan_in[4]``)
    * - ``scan_out`` (12)
      - late
-     - 545.34 / 545.17
-     - +0.30 (``scan_out[9]``)
-     - 393.01 / 392.76
-     - +0.32 (``scan_out[9]``)
-     - 310.38 / 310.22
-     - +0.31 (``scan_out[0]``)
+     - 472.23 / 472.37
+     - -0.42 (``scan_out[4]``)
+     - 349.32 / 349.30
+     - +0.16 (``scan_out[3]``)
+     - 282.83 / 282.58
+     - +0.35 (``scan_out[4]``)
    * - ``scan_out``
      - early
-     - 304.46 / 304.61
-     - -0.30 (``scan_out[2]``)
-     - 218.96 / 219.04
-     - -0.14 (``scan_out[4]``)
-     - 173.27 / 173.36
-     - -0.23 (``scan_out[3]``)
+     - 285.63 / 285.82
+     - -0.36 (``scan_out[0]``)
+     - 209.19 / 209.40
+     - -0.31 (``scan_out[8]``)
+     - 167.82 / 167.92
+     - -0.25 (``scan_out[1]``)
 
-Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 0.6 ps. The models ask more than the
-block on the input setup and hold of the west and AXI ports, by up to 18.7 ps at SS. No model figure asks less than
-the block by more than 0.8 ps. The differences on the inputs all lie on the safe side. They come from the model
-writer's timer, which takes a gate's inputs that carry one signal as switching together (section Pessimism of the
-timing models). The 14.05 ps on ``desc_ready`` at FF that earlier runs showed was a fault of the comparison, which
-kept the falling output and lost the rising one, 13.8 ps later.
+Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 0.9 ps. The models ask more than the
+block on the input setup and hold of the west and AXI ports, by up to 32.2 ps at SS (``desc_valid``). No model
+figure asks less than the block by more than 0.9 ps. The differences on the inputs all lie on the safe side. They
+come from the model writer's timer, which takes a gate's inputs that carry one signal as switching together
+(section Pessimism of the timing models).
 
 24 signal pins have no arc: 23 inputs that nothing inside loads (``desc_data[0..3]``, for example) or outputs tied
 to a constant (``fetch_req_address[0..3]``), and ``test_mode``, which the functional constraints hold at 0. The
@@ -564,11 +578,11 @@ adds nothing there, even where it matters to a chip that times the block at anot
      - The writer's timer takes the inputs of a gate that carry one signal as switching together, which shortens
        early delays and lengthens late ones. OpenSTA and sign-off take each input alone.
      - Measured on the block by the writer's timer, with the setting and without it (``make model-joint-inputs``).
-     - 18.72 / 13.23 / 10.11
+     - 32.22 / 18.54 / 13.58
    * - Delay calculation of the two timers
      - The writer's timer without joint inputs against OpenSTA, on the same netlist, parasitics and constraints.
      - Measured by the same target.
-     - 0.26 / 0.26 / 0.15
+     - 0.31 / 0.34 / 0.16
    * - Written values
      - Two decimals.
      - 
@@ -576,7 +590,7 @@ adds nothing there, even where it matters to a chip that times the block at anot
    * - Sum
      - 
      - 
-     - 20.95 / 14.14 / 10.72
+     - 34.50 / 19.53 / 14.20
 
 The load term comes from the kit. We took the tables of every cell that drives an output port (``BUFx2``,
 ``BUFx3``, ``BUFx6f`` and ``INVx1`` in their Vt flavours), the model's two load points around 10 fF for each port,
@@ -585,45 +599,48 @@ the buffer before ``fetch_rsp_ready``; 81 ps at TT and 62 ps at FF). A straight 
 lies at most 2.07 ps below the kit's own table at 10 fF (``INVx1``, 5.76 and 23.04 fF), which makes an early arc ask
 2.07 x 0.95 = 1.96 ps more, and at most 0.49 ps above it on a late arc.
 
-The joint input term is the largest. Each of 127 of the 128 ``fetch_rsp_data`` bits reaches inputs A2 and A3 of the
-``AO32x1`` that writes it into its skid register. At an input slew of 108 ps the kit's table gives 62.88 ps for the
-early fall from A2, and the writer's timer takes 17.36 ps off for A3 switching with it. The hold arc of
-``fetch_rsp_data[55]`` asks 18.72 ps more for that reason alone, and the other 126 bits up to 18.58 ps. Summing each
-gate's change along every port path of the netlist gives at most 37.1 ps at SS (a full adder behind
-``desc_data[60]`` to ``[63]`` and ``desc_valid``), but that path sets no port's worst figure, so the measured term
-is the bound that the comparison can see. Both releases give the same terms.
+The joint input term is the largest, and it follows the layout. On layout N8 (release 1.4) it is largest on
+``desc_valid``. Behind the port's buffer and an inverter chain, the port reaches the full adder ``_087833_``
+(``FAx1``) in ``u_decision.u_queue_mgr.u_free_list`` twice: at A through one more inverter, and at CI through the
+carry-out of the full adder before it. The writer's timer takes the two as switching together and gives the early
+rise at SN from CI a delay of -22.07 ps, where alone the early rise from A takes 13.73 ps. The hold arc of
+``desc_valid`` asks 32.22 ps more at SS for that reason alone (endpoint ``unclaimed_q[8]``, where the block's own
+worst is ``intake_pointer_q[9]``), and its setup arc 22.04 ps; ``desc_data[62]`` follows with 21.91 ps. The timer
+without joint inputs agrees with OpenSTA within 0.31 ps at every port.
 
 Each term adds at most once to a port figure, so their sum bounds what a correct model can ask more than the
-block. It comes to 20.95 ps at SS, which we round up to 21 ps. The slow corner sets the value, and the same value
-holds at TT and FF, where the sum is smaller. ``COMPARE_PESSIMISM`` is 21 in the Makefile for the released layouts,
-and the 1 GHz grade sets its own from its layout (below).
+block. On N8 it comes to 34.50 ps at SS, which we round up to 35 ps. The slow corner sets the value, and the same
+value holds at TT and FF, where the sum is smaller. ``COMPARE_PESSIMISM`` is 35 in the Makefile, and the 1 GHz grade
+sets its own from its layout (below).
 
-With 21 ps the models of both releases pass at all three corners:
+With 35 ps the models of layout N8 pass at all three corners (``views_compare: PASS``, run VC1 on commit 53d6647's
+views). No model figure is more than 2 ps optimistic, and the largest pessimistic figures are:
 
-.. list-table:: Largest differences of the models from the block, ps
+.. list-table:: Largest pessimistic differences of the models from the block, ps (run VC1)
    :header-rows: 1
 
-   * - Views
-     - Corner
-     - Optimistic
-     - Pessimistic
-   * - release 1.0
-     - SS / TT / FF
-     - 0.80 / 0.38 / 0.30
-     - 18.67 / 13.21 / 10.07
-   * - release 1.1
-     - SS / TT / FF
-     - 0.82 / 0.39 / 0.31
-     - 18.67 / 13.22 / 10.05
+   * - Corner
+     - Port and figure
+     - Difference
+   * - SS
+     - ``desc_valid`` hold
+     - 32.22
+   * - TT
+     - ``desc_valid`` hold
+     - 18.53
+   * - FF
+     - ``desc_valid`` setup
+     - 13.61
 
-The largest figure, 18.67 ps on ``fetch_rsp_data[55]`` hold at SS, lies 2.3 ps inside the tolerance.
-``make views-compare-bad-model`` copies the slow model with the hold arc of ``gate_req_valid`` raised by the
-tolerance plus 5 ps, and the comparison must fail on it. On the 1.1 views it gave ``FAIL SS: gate_req_valid hold:
-model 107.46 ps, block 81.35 ps`` and exit 2.
+Outside the west inputs no group differs by more than 5.39 ps (``axi_wvalid`` hold at SS).
+The largest figure lies 2.8 ps inside the tolerance. ``make views-compare-bad-model`` copies the slow model with the
+hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps, and the comparison must fail on it. On N8's views
+it gave ``FAIL SS: gate_req_valid hold: model 102.68 ps, block 62.96 ps`` and exit 2 (run VC2).
 
 Two things are not covered by a term. The first is a second kind of joint input switching. The model writer also
 joins the inputs of a gate that carry one input port on different nets, where the port's fan-out forks and meets
-again, while the writer's own timing of the block joins only inputs on one net. On release 1.1 the hold arc of
+again, and the writer's own timing of the block does not always join them (on N8 it does at ``_087833_`` above,
+where model and that timing agree within 0.01 ps). On release 1.1 the hold arc of
 ``axi_bready`` asks 6.05 ps (SS), 3.79 ps (TT) and 2.88 ps (FF) more than that timing, at the ``OA332x1`` that takes
 the port at B3 and, through an inverter and an ``AND2x2``, at A1, B1 and C1. On the grade's views it asks 4.05, 2.90
 and 2.44 ps more, at an ``OAI21x1`` that takes the port at B and, through an ``AND3x1``, at A2. A model written with
@@ -980,5 +997,5 @@ What rests on estimates
 - The macros' powers are fixed figures, so power and static drop are estimates.
 - Power comes from activity of a testbench run on the routed netlist without cell delays.
 - The timing models are written from the routed block with its extracted parasitics and hold only the port arcs.
-  Their input setup and hold arcs ask up to 18.7 ps more than the block, from the model writer's joint input
-  switching (section Pessimism of the timing models).
+  Their input setup and hold arcs ask up to 32.2 ps more than the block (``desc_valid`` hold at SS, layout N8), from
+  the model writer's joint input switching (section Pessimism of the timing models).

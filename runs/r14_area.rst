@@ -29,7 +29,10 @@ outline was fixed at RTL freeze, and release 1.4's netlist fills it to 56.9%, wh
      - 56.9%
 
 Most of the 608 um2 is the return pool that both channels share: 14 entries of 128 bits, each loaded through a
-multiplexer from the return bus and read by both width converters, where the unit had two buffers of five beats. The
+multiplexer from the return bus and read by both width converters, where the unit had two buffers of five beats.
+Synthesized alone with the same script and libraries (run A4), the fetch unit grows from 1,661.4 to 2,165.6 um2
+(+504.2) and the scheduler's pick stage, with its per-LLID round robin and held class levels, from 855.9 to
+970.7 um2 (+114.7); the flat netlist shares some of that logic, so the two add up to a little more than 608. The
 pool's size follows from the cycle model of the fetch note and cannot shrink. We tried three ways to win the 190 um2
 that 56% needs. None was kept, and the item stands in ``signoff/pending``.
 

@@ -1077,3 +1077,63 @@ Runs
      -
      -
      -
+   * - J1
+     - views of layout N8 (commit 53d6647), ``make model-joint-inputs``
+     - joint input term 32.22 / 18.54 / 13.58 ps at SS / TT / FF (``desc_valid``), the two timers within 0.31 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - RP1
+     - views of N8, OpenSTA at SS in shift mode
+     - the hand-off's and sign-off's reference pins of core_clk 2.03 ps (late) and 2.11 ps (early) apart
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - VC1
+     - views of N8, ``make views-compare`` with ``COMPARE_PESSIMISM`` 35
+     - pass; largest 32.22 ps (``desc_valid`` hold, SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - VC2
+     - views of N8, ``make views-compare-bad-model`` (40 ps too strict)
+     - fails as it must (``gate_req_valid`` hold, exit 2)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - RB1
+     - views of N8 against run S30's report, ``make views-readback`` with 4 ps
+     - pass; shift at SS -2.03 / -2.11 ps, the rest within 0.38 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - A4
+     - ``dss_fetch`` and ``dss_sched_pick`` synthesized alone, release 1.1 (390e067) and 1.4 (53d6647)
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - fetch 1,661.4 to 2,165.6, pick 855.9 to 970.7
+     - r14_area.rst
