@@ -27,15 +27,13 @@ Model comparison
   .. code-block:: text
 
      figure_change SS joint inputs: 1125 figures, at most +32.22 ps more (desc_valid hold +32.22, desc_valid setup +22.04, desc_data[62] setup +21.91)
-     figure_change SS laypnr against OpenSTA: 1125 figures, at most +0.31 ps more (gate_req_valid setup +0.31, ...)
      figure_change TT joint inputs: 1125 figures, at most +18.54 ps more (desc_valid hold +18.54, ...)
-     figure_change TT laypnr against OpenSTA: 1125 figures, at most +0.34 ps more (gate_req_data[21] setup +0.34, ...)
      figure_change FF joint inputs: 1125 figures, at most +13.58 ps more (desc_valid setup +13.58, ...)
-     figure_change FF laypnr against OpenSTA: 1125 figures, at most +0.16 ps more (gate_req_data[59] setup +0.16, ...)
 
-  With joint inputs the writer's timer gives the block 126.288 ps of hold and 322.220 ps of setup on
-  ``desc_valid`` at SS, the model's figures to 0.01 ps; without them 94.069 and 300.184 ps, OpenSTA's. The whole
-  excess is the joint input term. The hold path to ``unclaimed_q[8]`` shows where: ``desc_valid`` reaches the full
+  The same target times the block without joint inputs against OpenSTA's side of the comparison: at most 0.31,
+  0.34 and 0.16 ps apart at SS, TT and FF. With joint inputs the writer's timer gives the block 126.288 ps of hold
+  and 322.220 ps of setup on ``desc_valid`` at SS, the model's figures to 0.01 ps; without them 94.069 and
+  300.184 ps, OpenSTA's. The whole excess is the joint input term. The hold path to ``unclaimed_q[8]`` shows where: ``desc_valid`` reaches the full
   adder ``_087833_`` (``FAx1``) in ``u_decision.u_queue_mgr.u_free_list`` at A, through an inverter chain, and at
   CI, through the carry-out of the adder ``_087831_``. With joint inputs the early rise at SN from CI takes
   -22.07 ps; without them the early path runs through A, whose rise takes 13.73 ps.
