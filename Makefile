@@ -312,19 +312,6 @@ floorplan-check: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
 	python3 scripts/check_floorplan.py --config $(FLOW_CONFIG_FILES) --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) \
 	    --placed $(FLOORPLAN_CHECK_PLACED)
 
-# Release 1.4's netlist fills the locked outline to 56.9% at the floorplan, against the planned 54% +- 2, so the
-# floorplan check fails on that item (a listed miss in the README). floorplan-check-listed passes only when that is
-# its one failure, and fails when the check passes or fails on anything else.
-FLOORPLAN_CHECK_OUT = $(LAYOUT_DIR)/floorplan_check.txt
-floorplan-check-listed: $(FLOORPLAN_CHECK_FLOORPLAN) $(FLOORPLAN_CHECK_PLACED)
-	@status=0; python3 scripts/check_floorplan.py --config $(FLOW_CONFIG_FILES) \
-	    --floorplan $(FLOORPLAN_CHECK_FLOORPLAN) --placed $(FLOORPLAN_CHECK_PLACED) > $(FLOORPLAN_CHECK_OUT) || status=$$?; \
-	cat $(FLOORPLAN_CHECK_OUT); \
-	test $$status != 0 && test "$$(grep -c '^FAIL' $(FLOORPLAN_CHECK_OUT))" = 1 && \
-	    grep -q '^FAIL  utilization at the floorplan' $(FLOORPLAN_CHECK_OUT) && \
-	    echo "floorplan-check-listed: the one failure is the listed utilization" || \
-	    { echo "floorplan-check-listed: FAIL, the check's failures are not the listed one alone"; exit 1; }
-
 early: $(PLACE_RESULT)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_RESULT)
 
@@ -629,11 +616,10 @@ ci-sweep:
 	$(MAKE) --no-print-directory seed-sweep
 	$(ci_end)
 
-# The floorplan check runs with its listed miss.
 ci-place:
 	$(ci_begin)
 	$(MAKE) --no-print-directory $(CI_BUILT) place
-	$(MAKE) --no-print-directory $(CI_BUILT) floorplan-check-listed
+	$(MAKE) --no-print-directory $(CI_BUILT) floorplan-check
 	$(ci_end)
 
 ci-placed-timing: ci-place
