@@ -255,13 +255,13 @@ views-readback: $(KIT_LIBERTY)
 # The timing models against the block's own timing (the views' netlist and parasitics) at SS, TT and FF, port
 # group by port group. A model may ask COMPARE_TOLERANCE ps less than the block and COMPARE_PESSIMISM ps more.
 # COMPARE_PESSIMISM is the sum of what the model writer adds at SS, derived in the integration notes (section
-# Pessimism of the timing models) and measured by make model-joint-inputs on layout N8: 32.22 ps of joint input
-# switching (desc_valid hold), 1.96 ps of load interpolation on the output arcs and 0.31 ps between the two timers,
+# Pessimism of the timing models) and measured by make model-joint-inputs on layout N9: 14.47 ps of joint input
+# switching (axi_bready hold), 1.96 ps of load interpolation on the output arcs and 0.30 ps between the two timers,
 # rounded up.
 COMPARE_MODELS     ?= $(VIEWS_DIR)
 COMPARE_CORNERS    ?= SS TT FF
 COMPARE_TOLERANCE  ?= 2
-COMPARE_PESSIMISM  ?= 35
+COMPARE_PESSIMISM  ?= 17
 COMPARE_DIR        ?= $(BUILD)/compare
 COMPARE_JOBS       ?= 4
 

@@ -355,11 +355,11 @@ count, and the work on the first found a fault in the comparison itself.
        showed 18.67 ps, with the cause of those 18.67 ps unknown. A model 20 to 25 ps too strict at any input passed.
      - minor
      - The tolerance is the sum of what the model writer adds where the comparison reads a model (integration notes,
-       section Pessimism of the timing models), measured on the layout in hand: on layout N8 32.22 ps of joint input
-       switching in the writer's timer, 1.96 ps of load interpolation on the output arcs and 0.31 ps between the two
-       timers, rounded up to 35 ps (``COMPARE_PESSIMISM``).
-     - ``make views-compare`` on N8 (run VC1: pass, 32.22 ps the largest), ``make views-compare-bad-model`` (run VC2:
-       fails at 40 ps), ``make model-joint-inputs`` (run J1)
+       section Pessimism of the timing models), measured on the layout in hand: on layout N9 14.47 ps of joint input
+       switching in the writer's timer, 1.96 ps of load interpolation on the output arcs and 0.30 ps between the two
+       timers, rounded up to 17 ps (``COMPARE_PESSIMISM``).
+     - ``make views-compare`` on N9 (run VC3: pass, 14.51 ps the largest), ``make views-compare-bad-model`` (run VC4:
+       fails at 22 ps), ``make model-joint-inputs`` (run J2)
    * - R8
      - At FF the comparison read the late clock-to-output delay of ``desc_ready`` from its falling edge (435.29 ps)
        and lost the rising one (449.10 ps), so the model looked 14.05 ps too strict. A model as much too fast on such

@@ -1685,17 +1685,24 @@ placement scripts (``runs/r14_repairs.rst``, layouts N1 to N8).
 - The reset port copy, the flop that gates ``desc_ready``, ``gate_req_ready`` and ``fetch_rsp_ready``, is held FIRM
   at the west edge beside ``fetch_rsp_ready``'s pin through global placement (``flow/clock_gates.tcl``), so its clear
   path from ``core_rst_n`` does not cross the block behind the reset tree. ``make reset-paths`` times that path.
-- The netlist fills the locked outline to 56.9% at the floorplan, and with the stock placement density of 0.65 and
-  the placer's default routability aim, global routing ended 566 tracks over its adjusted capacity on 540 gcell
-  edges, around (46.7, 67.3) um in the LLID state region (layout N6). At a density of 0.60 and an aim of 80% of the
-  routing capacity, as the 1 GHz grade already uses, 18 edges stay one track over, all beside the pin edges of the
-  head and tail tables and the first link bank, and every one of them has free tracks. Detailed routing ends with
-  no violation (layout N7).
+- Before the weak cells were freed (below), the netlist filled the locked outline to 56.9% at the floorplan, and with
+  the stock placement density of 0.65 and the placer's default routability aim, global routing ended 566 tracks over
+  its adjusted capacity on 540 gcell edges, around (46.7, 67.3) um in the LLID state region (layout N6). At a density
+  of 0.60 and an aim of 80% of the routing capacity, as the 1 GHz grade already uses, 18 edges stay one track over,
+  all beside the pin edges of the head and tail tables and the first link bank, and every one of them has free tracks.
+  Detailed routing ends with no violation (layout N7).
 
 - With that placement the tree put ``axi_clk_out`` 37.8 ps after the AXI registers' mean clock at SS behind its
   port buffer, a ``BUFx3`` (layout N7, limit 30 ps). ``flow/cts_post.tcl`` upsizes that buffer after the tree and
   keeps it from the repair (``FORWARD_CLOCK_BUFFER``): a ``BUFx6f`` gave 30.3 ps and a ``BUFx12f`` gives 27.9 ps at
   SS and 20.2 ps at FF (layout N8, routed setup +5.54 ps, 22 gcell edges one track over, all with free tracks).
+- Synthesis may take the kit's weak cells (``*xp*``), which the platform's list bars for the whole flow; the flow's
+  repairs keep that list (``tools/tools.mk``). The netlist then fills the outline to 52.5% at the floorplan
+  (12,186.0 um2 with macros, 54,382 cells of which 39,421 weak), inside the planned 54% +- 2 (``runs/r14_area.rst``,
+  run A5). With the same placement settings, layout N9 ends global routing with 15 gcell edges one track over the
+  adjusted capacity, all beside the tail table's pin edge, and detailed routing with no violation; the flow reads
+  setup +9.55 ps and hold +2.05 ps after the ECO, and 8,609.6 um2 of standard cells against N8's 9,461.2 um2.
+  ``axi_clk_out`` lies 23.7 ps (SS) and 17.4 ps (FF) from the AXI registers' mean clock behind its ``BUFx12f``.
 
 .. list-table:: Placement settings, each a run to GDS
    :header-rows: 1

@@ -169,7 +169,7 @@ synchronizers and an AND before each pin. The other three resets reach no output
 arc for these paths. ``make reset-paths`` times them in functional mode at SS and FF on the final layout against the
 output budgets of section Port budgets. Each reset is launched from a chip register on the output's clock, at the
 mean clock arrival and with the 0 ps input delay that the constraints give the reset ports, so the slack is what the
-chip has for that register's clock-to-output and its wiring. On layout N8 (run S30) every path
+chip has for that register's clock-to-output and its wiring. On layout N9 (run S31) every path
 meets its budget. The three west readies are gated by a flop behind the core synchronizer's second stage,
 held at the west edge beside ``fetch_rsp_ready``'s pin. It is cleared with the synchronizer and releases one core
 edge after it.
@@ -185,38 +185,38 @@ edge after it.
      - Slack at FF
    * - ``core_rst_n``
      - ``desc_ready``
-     - 546.8
-     - 165.7
-     - 271.5
-     - 441.0
+     - 424.3
+     - 288.2
+     - 210.1
+     - 502.4
    * - ``core_rst_n``
      - ``gate_req_ready``
-     - 453.6
-     - 258.9
-     - 221.0
-     - 491.5
+     - 441.1
+     - 271.4
+     - 212.8
+     - 499.7
    * - ``core_rst_n``
      - ``fetch_rsp_ready``
-     - 471.6
-     - 240.9
-     - 229.7
-     - 482.8
+     - 434.0
+     - 278.5
+     - 206.8
+     - 505.7
    * - ``core_rst_n``
      - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - 698.9
-     - 452.5
-     - 342.0
-     - 819.1
+     - 672.0
+     - 478.5
+     - 325.7
+     - 835.4
    * - ``axi_rst_n``
      - the AXI readies, ``axi_bvalid``, ``axi_bresp``, ``axi_rvalid``, ``axi_rresp``
-     - 606.6
-     - 544.7
-     - 296.7
-     - 864.5
+     - 471.7
+     - 678.8
+     - 236.5
+     - 924.5
 
 The delay counts from the launch at the port, its driving cell included. On the west outputs the delay and the slack
 add up to the period less the 500 ps budget and the 37.5 ps setup uncertainty. On the AXI rows they add up to the
-1,175 ps that the 2.5 ns period leaves after the 1.25 ns budget and 75 ps of uncertainty, less 23.6 ps at SS and
+1,175 ps that the 2.5 ns period leaves after the 1.25 ns budget and 75 ps of uncertainty, less 24.5 ps at SS and
 13.9 ps at FF, the spread between the late launch and the early capture of axi_clk at the reference register.
 
 The AXI rows count from an ``axi_clk_out`` edge. A ``core_rst_n`` launched at a core_clk edge between two
@@ -334,7 +334,7 @@ below (section Pessimism of the timing models).
 The table gives, for each group of ports, the worst figure of the model and of the block and the largest
 difference (model minus block) with the port where it occurs. A positive difference on setup, hold or a late
 clock-to-output delay means that the model asks more than the block. The figures come from ``make views-compare``
-on the views of layout N8 (release 1.4, run VC1), with the comparison that takes every output path.
+on the views of layout N9 (release 1.4, run VC3), with the comparison that takes every output path.
 
 .. list-table:: Timing models against the block, ps
    :header-rows: 1
@@ -349,160 +349,160 @@ on the views of layout N8 (release 1.4, run VC1), with the comparison that takes
      - FF diff
    * - west inputs (246)
      - setup
-     - 343.23 / 327.35
-     - +22.04 (``desc_valid``)
-     - 237.17 / 225.98
-     - +16.18 (``desc_valid``)
-     - 184.51 / 171.89
-     - +13.61 (``desc_valid``)
+     - 324.38 / 316.58
+     - +7.80 (``desc_valid``)
+     - 221.54 / 216.13
+     - +5.41 (``desc_valid``)
+     - 167.73 / 163.18
+     - +4.55 (``desc_valid``)
    * - west inputs
      - hold
-     - 141.89 / 136.55
-     - +32.22 (``desc_valid``)
-     - 108.44 / 108.42
-     - +18.53 (``desc_valid``)
-     - 104.63 / 104.64
-     - +13.10 (``desc_valid``)
+     - 154.13 / 143.37
+     - +10.76 (``fetch_req_ready``)
+     - 121.84 / 115.47
+     - +7.29 (``fetch_req_ready``)
+     - 114.36 / 114.40
+     - +6.08 (``fetch_req_ready``)
    * - west outputs (41)
      - late
-     - 751.70 / 751.14
-     - +0.84 (``gate_req_ready``)
-     - 550.35 / 550.18
-     - +0.44 (``fetch_req_address[10]``)
-     - 441.59 / 441.44
-     - +0.50 (``fetch_req_address[19]``)
+     - 705.26 / 704.57
+     - +0.99 (``gate_req_ready``)
+     - 500.75 / 500.29
+     - +0.46 (``desc_ready``)
+     - 385.81 / 385.43
+     - +0.46 (``fetch_rsp_ready``)
    * - west outputs
      - early
-     - 368.86 / 368.88
-     - -0.81 (``fetch_req_length[6]``)
-     - 269.07 / 269.22
-     - -0.37 (``fetch_req_valid``)
-     - 214.36 / 214.45
-     - -0.27 (``fetch_req_address[16]``)
+     - 353.82 / 354.11
+     - -0.67 (``fetch_req_channel``)
+     - 257.86 / 258.00
+     - -0.35 (``fetch_req_length[4]``)
+     - 204.95 / 205.10
+     - -0.26 (``fetch_req_length[0]``)
    * - ``desc_valid`` to ``desc_ready``
      - late
-     - 110.75 / 110.67
+     - 105.52 / 105.47
+     - +0.05
+     - 77.28 / 77.19
      - +0.08
-     - 78.43 / 78.32
-     - +0.11
-     - 61.03 / 60.94
-     - +0.09
+     - 61.61 / 61.51
+     - +0.10
    * - ``desc_valid`` to ``desc_ready``
      - early
-     - 91.26 / 91.26
+     - 89.98 / 89.99
+     - -0.02
+     - 63.83 / 63.83
      - +0.00
-     - 65.67 / 65.67
-     - +0.00
-     - 51.51 / 51.51
-     - +0.00
+     - 49.62 / 49.62
+     - -0.00
    * - channel outputs (144)
      - late
-     - 342.98 / 342.56
-     - +0.46 (``ch0_txd[54]``)
-     - 237.05 / 236.87
-     - +0.19 (``ch0_txd[58]``)
-     - 178.99 / 178.94
-     - +0.20 (``ch1_txc[5]``)
+     - 336.18 / 335.85
+     - +0.34 (``ch0_txd[62]``)
+     - 230.55 / 230.35
+     - +0.20 (``ch0_txd[63]``)
+     - 171.86 / 171.76
+     - +0.19 (``ch0_txd[47]``)
    * - channel outputs
      - early
-     - 242.03 / 242.00
-     - -0.19 (``ch0_txd[50]``)
-     - 172.37 / 172.36
-     - -0.05 (``ch0_txd[42]``)
-     - 133.47 / 133.48
-     - -0.11 (``ch1_txd[7]``)
+     - 232.13 / 232.13
+     - -0.11 (``ch0_txd[44]``)
+     - 163.54 / 163.55
+     - +0.05 (``ch0_txd[62]``)
+     - 124.98 / 124.97
+     - +0.06 (``ch0_txd[47]``)
    * - AXI inputs (61)
      - setup
-     - 160.05 / 159.69
-     - +0.47 (``axi_arvalid``)
-     - 89.44 / 89.12
-     - +0.36 (``axi_bready``)
-     - 52.18 / 51.92
-     - +0.27 (``axi_awvalid``)
+     - 186.03 / 185.94
+     - -0.09 (``axi_rready``)
+     - 106.21 / 106.19
+     - -0.03 (``axi_awvalid``)
+     - 65.67 / 65.50
+     - +0.17 (``axi_wvalid``)
    * - AXI inputs
      - hold
-     - 145.21 / 145.07
-     - +5.39 (``axi_wvalid``)
-     - 120.38 / 120.26
-     - +3.51 (``axi_wvalid``)
-     - 108.22 / 108.16
-     - +2.32 (``axi_wvalid``)
+     - 130.66 / 130.67
+     - +14.51 (``axi_bready``)
+     - 110.40 / 110.36
+     - +8.31 (``axi_bready``)
+     - 99.48 / 99.55
+     - +6.77 (``axi_bready``)
    * - AXI outputs (41)
      - late
-     - 691.87 / 691.27
-     - +0.85 (``axi_rresp[1]``)
-     - 484.15 / 484.14
-     - +0.31 (``axi_rdata[23]``)
-     - 369.07 / 368.87
-     - +0.38 (``axi_bresp[1]``)
+     - 667.86 / 667.58
+     - +0.42 (``axi_rdata[7]``)
+     - 460.14 / 460.07
+     - +0.40 (``axi_rdata[21]``)
+     - 344.82 / 344.80
+     - +0.41 (``axi_rdata[9]``)
    * - AXI outputs
      - early
-     - 347.65 / 348.03
-     - -0.48 (``axi_awready``)
-     - 251.42 / 251.66
-     - -0.29 (``axi_rdata[8]``)
-     - 197.91 / 198.09
-     - -0.24 (``axi_bresp[0]``)
+     - 345.66 / 345.97
+     - -0.31 (``axi_rdata[31]``)
+     - 247.62 / 247.77
+     - -0.23 (``axi_rresp[1]``)
+     - 192.68 / 192.89
+     - -0.23 (``axi_bresp[0]``)
    * - ``axi_clk_out``
      - late
-     - 281.72 / 281.39
-     - +0.34
-     - 211.71 / 211.60
-     - +0.11
-     - 174.51 / 174.33
-     - +0.18
+     - 266.98 / 266.66
+     - +0.32
+     - 201.92 / 201.84
+     - +0.08
+     - 165.97 / 165.78
+     - +0.19
    * - ``axi_clk_out``
      - early
-     - 231.53 / 231.66
-     - -0.13
-     - 177.82 / 177.88
-     - -0.06
-     - 148.81 / 148.87
-     - -0.05
+     - 221.71 / 221.73
+     - -0.02
+     - 169.31 / 169.32
+     - -0.01
+     - 140.11 / 140.18
+     - -0.07
    * - resets (5)
      - setup
-     - 86.43 / 86.44
-     - +0.10 (``core_rst_n``)
-     - 50.98 / 51.02
+     - 93.33 / 93.38
+     - -0.07 (``core_rst_n``)
+     - 56.25 / 56.25
+     - -0.07 (``core_rst_n``)
+     - 34.26 / 34.29
      - +0.05 (``axi_rst_n``)
-     - 28.96 / 28.97
-     - +0.03 (``axi_rst_n``)
    * - ``scan_in``, ``scan_en`` (13)
      - setup
-     - 226.42 / 226.37
-     - -0.07 (``scan_in[11]``)
-     - 160.23 / 160.66
-     - -0.43 (``scan_en``)
-     - 130.11 / 130.38
-     - -0.27 (``scan_en``)
+     - 286.89 / 288.23
+     - -1.34 (``scan_en``)
+     - 201.19 / 201.56
+     - -0.37 (``scan_en``)
+     - 156.59 / 156.90
+     - -0.31 (``scan_en``)
    * - ``scan_in``, ``scan_en``
      - hold
-     - 166.70 / 166.85
-     - -0.15 (``scan_in[6]``)
-     - 126.93 / 127.07
-     - -0.14 (``scan_in[6]``)
-     - 107.95 / 107.91
-     - +0.07 (``scan_in[4]``)
+     - 169.80 / 169.91
+     - -0.17 (``scan_en``)
+     - 132.42 / 132.39
+     - +0.08 (``scan_in[6]``)
+     - 114.09 / 114.03
+     - +0.06 (``scan_in[1]``)
    * - ``scan_out`` (12)
      - late
-     - 472.23 / 472.37
-     - -0.42 (``scan_out[4]``)
-     - 349.32 / 349.30
-     - +0.16 (``scan_out[3]``)
-     - 282.83 / 282.58
-     - +0.35 (``scan_out[4]``)
+     - 595.95 / 595.91
+     - -0.45 (``scan_out[7]``)
+     - 422.55 / 422.40
+     - +0.31 (``scan_out[0]``)
+     - 328.18 / 328.07
+     - +0.28 (``scan_out[0]``)
    * - ``scan_out``
      - early
-     - 285.63 / 285.82
-     - -0.36 (``scan_out[0]``)
-     - 209.19 / 209.40
-     - -0.31 (``scan_out[8]``)
-     - 167.82 / 167.92
-     - -0.25 (``scan_out[1]``)
+     - 264.34 / 264.54
+     - -0.56 (``scan_out[4]``)
+     - 196.25 / 196.25
+     - -0.22 (``scan_out[4]``)
+     - 159.84 / 159.89
+     - -0.25 (``scan_out[2]``)
 
-Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 0.9 ps. The models ask more than the
-block on the input setup and hold of the west and AXI ports, by up to 32.2 ps at SS (``desc_valid``). No model
-figure asks less than the block by more than 0.9 ps. The differences on the inputs all lie on the safe side. They
+Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 1.0 ps. The models ask more than the
+block on the input setup and hold of the west and AXI ports, by up to 14.5 ps at SS (``axi_bready``). No model
+figure asks less than the block by more than 1.34 ps (``scan_en`` setup at SS). The differences on the inputs all lie on the safe side. They
 come from the model writer's timer, which takes a gate's inputs that carry one signal as switching together
 (section Pessimism of the timing models).
 
@@ -578,11 +578,11 @@ adds nothing there, even where it matters to a chip that times the block at anot
      - The writer's timer takes the inputs of a gate that carry one signal as switching together, which shortens
        early delays and lengthens late ones. OpenSTA and sign-off take each input alone.
      - Measured on the block by the writer's timer, with the setting and without it (``make model-joint-inputs``).
-     - 32.22 / 18.54 / 13.58
+     - 14.47 / 8.26 / 6.84
    * - Delay calculation of the two timers
      - The writer's timer without joint inputs against OpenSTA, on the same netlist, parasitics and constraints.
      - Measured by the same target.
-     - 0.31 / 0.34 / 0.16
+     - 0.30 / 0.23 / 0.22
    * - Written values
      - Two decimals.
      - 
@@ -590,7 +590,7 @@ adds nothing there, even where it matters to a chip that times the block at anot
    * - Sum
      - 
      - 
-     - 34.50 / 19.53 / 14.20
+     - 16.74 / 9.14 / 7.52
 
 The load term comes from the kit. We took the tables of every cell that drives an output port (``BUFx2``,
 ``BUFx3``, ``BUFx6f`` and ``INVx1`` in their Vt flavours), the model's two load points around 10 fF for each port,
@@ -599,47 +599,45 @@ the buffer before ``fetch_rsp_ready``; 81 ps at TT and 62 ps at FF). A straight 
 lies at most 2.07 ps below the kit's own table at 10 fF (``INVx1``, 5.76 and 23.04 fF), which makes an early arc ask
 2.07 x 0.95 = 1.96 ps more, and at most 0.49 ps above it on a late arc.
 
-The joint input term is the largest, and it follows the layout. On layout N8 (release 1.4) it is largest on
-``desc_valid``. Behind the port's buffer and an inverter chain, the port reaches the full adder ``_087833_``
-(``FAx1``) in ``u_decision.u_queue_mgr.u_free_list`` twice: at A through one more inverter, and at CI through the
-carry-out of the full adder before it. The writer's timer takes the two as switching together and gives the early
-rise at SN from CI a delay of -22.07 ps, where alone the early rise from A takes 13.73 ps. The hold arc of
-``desc_valid`` asks 32.22 ps more at SS for that reason alone (endpoint ``unclaimed_q[8]``, where the block's own
-worst is ``intake_pointer_q[9]``), and its setup arc 22.04 ps; ``desc_data[62]`` follows with 21.91 ps. The timer
-without joint inputs agrees with OpenSTA within 0.31 ps at every port.
+The joint input term is the largest, and it follows the layout. On layout N9 (release 1.4) it is largest on
+``axi_bready``. Behind the port's buffer, a ``NAND2xp33`` drives input A2 of the ``AOI321xp33`` ``_083924_``
+directly and input B2 through an ``INVxp33``, so that the gate's output feeds ``u_axi.bvalid_q``. The writer's
+timer takes the two inputs as switching together, and the early path then runs through A2 to a rising output
+(arrival 103.96 ps at the register) where OpenSTA's runs through B2 (136.57 ps). The hold arc of ``axi_bready`` asks
+14.47 ps more at SS for that reason, ``fetch_req_ready``'s hold 10.86 ps and ``axi_rready``'s 9.56 ps. The timer
+without joint inputs agrees with OpenSTA within 0.30 ps more at every port (run J2).
 
 Each term adds at most once to a port figure, so their sum bounds what a correct model can ask more than the
-block. On N8 it comes to 34.50 ps at SS, which we round up to 35 ps. The slow corner sets the value, and the same
-value holds at TT and FF, where the sum is smaller. ``COMPARE_PESSIMISM`` is 35 in the Makefile, and the 1 GHz grade
+block. On N9 it comes to 16.74 ps at SS, which we round up to 17 ps. The slow corner sets the value, and the same
+value holds at TT and FF, where the sum is smaller. ``COMPARE_PESSIMISM`` is 17 in the Makefile, and the 1 GHz grade
 sets its own from its layout (below).
 
-With 35 ps the models of layout N8 pass at all three corners (``views_compare: PASS``, run VC1 on commit 53d6647's
-views). No model figure is more than 2 ps optimistic, and the largest pessimistic figures are:
+With 17 ps the models of layout N9 pass at all three corners (``views_compare: PASS``, run VC3). No model figure is
+more than 2 ps optimistic (at most 1.34 ps, ``scan_en`` setup at SS), and the largest pessimistic figures are:
 
-.. list-table:: Largest pessimistic differences of the models from the block, ps (run VC1)
+.. list-table:: Largest pessimistic differences of the models from the block, ps (run VC3)
    :header-rows: 1
 
    * - Corner
      - Port and figure
      - Difference
    * - SS
-     - ``desc_valid`` hold
-     - 32.22
+     - ``axi_bready`` hold
+     - 14.51
    * - TT
-     - ``desc_valid`` hold
-     - 18.53
+     - ``axi_bready`` hold
+     - 8.31
    * - FF
-     - ``desc_valid`` setup
-     - 13.61
+     - ``axi_bready`` hold
+     - 6.77
 
-Outside the west inputs no group differs by more than 5.39 ps (``axi_wvalid`` hold at SS).
-The largest figure lies 2.8 ps inside the tolerance. ``make views-compare-bad-model`` copies the slow model with the
-hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps, and the comparison must fail on it. On N8's views
-it gave ``FAIL SS: gate_req_valid hold: model 102.68 ps, block 62.96 ps`` and exit 2 (run VC2).
+The largest figure lies 2.5 ps inside the tolerance. ``make views-compare-bad-model`` copies the slow model with the
+hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps, and the comparison must fail on it. On N9's views
+it gave ``FAIL SS: gate_req_valid hold: model 90.27 ps, block 68.22 ps`` and exit 2 (run VC4).
 
 Two things are not covered by a term. The first is a second kind of joint input switching. The model writer also
 joins the inputs of a gate that carry one input port on different nets, where the port's fan-out forks and meets
-again, and the writer's own timing of the block does not always join them (on N8 it does at ``_087833_`` above,
+again, and the writer's own timing of the block does not always join them (on N9 it does at ``_083924_`` above,
 where model and that timing agree within 0.01 ps). On release 1.1 the hold arc of
 ``axi_bready`` asks 6.05 ps (SS), 3.79 ps (TT) and 2.88 ps (FF) more than that timing, at the ``OA332x1`` that takes
 the port at B3 and, through an inverter and an ``AND2x2``, at A1, B1 and C1. On the grade's views it asks 4.05, 2.90
@@ -983,9 +981,9 @@ anew. For the chip:
 - Scan: the chains are stitched again, so release 1.1's patterns fail. Chains 0 to 8 (core_clk with the AXI domain)
   hold 1,048 or 1,049 flops, 9 and 10 (tx0_clk, tx1_clk) 493 each and 11 (ref_clk) 139. Patterns must be generated
   again from ``build/layout/scan_chains.tsv``.
-- The core is filled to 56.9% at the floorplan, above the planned 54% +- 2 (``signoff/pending``). Global routing ends
-  with 18 gcell edges one track over its adjusted capacity, all with free tracks, and detailed routing with no
-  violation.
+- Synthesis takes the kit's weak cells, and the core is filled to 52.5% at the floorplan (planned 54% +- 2). Global
+  routing ends with 15 gcell edges one track over its adjusted capacity, beside the tail table's pin edge, and
+  detailed routing with no violation (layout N9).
 
 Releases 1.2 and 1.3 of the 1 GHz grade are built from release 1.1's sources and do not have these repairs.
 
@@ -997,5 +995,5 @@ What rests on estimates
 - The macros' powers are fixed figures, so power and static drop are estimates.
 - Power comes from activity of a testbench run on the routed netlist without cell delays.
 - The timing models are written from the routed block with its extracted parasitics and hold only the port arcs.
-  Their input setup and hold arcs ask up to 32.2 ps more than the block (``desc_valid`` hold at SS, layout N8), from
+  Their input setup and hold arcs ask up to 14.5 ps more than the block (``axi_bready`` hold at SS, layout N9), from
   the model writer's joint input switching (section Pessimism of the timing models).

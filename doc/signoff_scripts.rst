@@ -305,7 +305,7 @@ scan inputs and scan outputs. The script prints a table for each corner with the
 each group and its largest difference with the port, and the same against the hand-off timing. It fails when:
 
 - a model figure is optimistic against the model-paths block by more than ``COMPARE_TOLERANCE`` (2 ps), or
-  pessimistic by more than ``COMPARE_PESSIMISM`` (35 ps), optimistic meaning a smaller setup, hold or late delay
+  pessimistic by more than ``COMPARE_PESSIMISM`` (17 ps), optimistic meaning a smaller setup, hold or late delay
   or a larger early delay;
 - a signal pin of the LEF has no arc in the model, unless the block has no timed path through it either (an
   unloaded input, a tied output, or ``test_mode`` under case analysis, each listed with the cells on its net);
@@ -315,20 +315,21 @@ each group and its largest difference with the port, and the same against the ha
 
 The optimistic tolerance is 2 ps. Where both timers calculate the same delays (every clock-to-output
 delay, the feedthrough and ``axi_clk_out``) the release models agree within 0.6 ps at every corner, so 2 ps leaves
-room for table interpolation only. The pessimistic tolerance, 35 ps, is the sum of what the model writer adds at
+room for table interpolation only. The pessimistic tolerance, 17 ps, is the sum of what the model writer adds at
 SS, derived term by term in the note Integration of harwich_dss (section Pessimism of the timing models). Almost
 all of it is the writer's timer taking the inputs of a gate that carry one signal as switching together, which
-``make model-joint-inputs`` measures on the views (32.22 ps at SS on layout N8, ``desc_valid`` hold). A chip that times the block with the models
-loses at most that much of its margin at an input, and no sign-off escape follows from it.
+``make model-joint-inputs`` measures on the views (14.47 ps at SS on layout N9, ``axi_bready`` hold). A chip that
+times the block with the models loses at most that much of its margin at an input, and no sign-off escape follows
+from it.
 
 The output figures were first taken from one path for each output, which ``-unique_paths_to_endpoint`` picks
 without regard to its transition. At FF that kept the falling edge of ``desc_ready`` (435.29 ps) and lost the
 rising one (449.10 ps), so the model read 14.05 ps pessimistic where it agrees within 0.24 ps. Of the figures in the
 group table, only that one changed when every path was taken.
 
-On layout N8 ``make views-compare`` passed at all three corners (``views_compare: PASS``, about 10 minutes on four
-threads, run VC1). No figure was optimistic by more than the 2 ps allowed, and the model asked
-at most 32.22 ps more than the block (``desc_valid`` hold at SS). The note Integration of harwich_dss (section Timing models against the
+On layout N9 ``make views-compare`` passed at all three corners (``views_compare: PASS``, about 10 minutes on four
+threads, run VC3). No figure was optimistic by more than 1.34 ps, and the model asked at most 14.51 ps more than the
+block (``axi_bready`` hold at SS). The note Integration of harwich_dss (section Timing models against the
 block) gives the table for each group and the exceptions that the models lose.
 
 .. list-table::
@@ -345,7 +346,7 @@ block) gives the table for each group and the exceptions that the models lose.
    * - ``COMPARE_CORNERS``
      - ``SS TT FF``
    * - ``COMPARE_TOLERANCE``, ``COMPARE_PESSIMISM``
-     - 2 ps and 35 ps
+     - 2 ps and 17 ps
    * - ``COMPARE_JOBS``
      - 4 timing runs at a time
 
@@ -418,10 +419,11 @@ Each script was run once on a bad input of its own kind. The input copies lie un
      - each block session failed, ``no input section``, ``no output section``, and every port reported without a
        block figure
    * - ``views-compare-bad-model``
-     - the slow model with the hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps (40 ps on layout N8,
-       26 ps on the release 1.0 and 1.1 layouts)
-     - ``FAIL SS: gate_req_valid hold: model 102.68 ps, block 62.96 ps`` on N8 (run VC2); ``model 107.46 ps, block
-       81.35 ps`` on release 1.1 and ``model 100.41 ps, block 74.26 ps`` on release 1.0; exit 2 each
+     - the slow model with the hold arc of ``gate_req_valid`` raised by the tolerance plus 5 ps (22 ps on layout N9,
+       40 ps on N8, 26 ps on the release 1.0 and 1.1 layouts)
+     - ``FAIL SS: gate_req_valid hold: model 90.27 ps, block 68.22 ps`` on N9 (run VC4), ``model 102.68 ps, block
+       62.96 ps`` on N8 (run VC2), ``model 107.46 ps, block 81.35 ps`` on release 1.1 and ``model 100.41 ps, block
+       74.26 ps`` on release 1.0; exit 2 each
    * - ``model-joint-inputs``
      - a ``COMPARE_DIR`` without the comparison's constraints, and a log of the block side without its closing line
      - ``model-joint-inputs: no build/nothing/harwich_dss_paths.sdc``, exit 2, and ``figure_change: ... is
@@ -584,8 +586,8 @@ Open points
 - The model comparison reads the models through OpenSTA, as a chip would, and not the tables themselves. A table
   entry away from the operating point (zero input slew, 10 fF load) can be wrong without a failure. The models'
   arcs are compared only in the functional mode, and against the views' netlist and SPEF, not a fresh extraction.
-- A model that asks up to 35 ps more than the block at an input passes. The joint input term of that value is
-  measured on layout N8, and a new layout must measure it again (``make model-joint-inputs``).
+- A model that asks up to 17 ps more than the block at an input passes. The joint input term of that value is
+  measured on layout N9, and a new layout must measure it again (``make model-joint-inputs``).
 - The hold arc of ``axi_bready`` asks 6.05 ps more at SS than the model writer's own timing of the block, and the
   cause is not known.
 - The hand-off figures of port paths under a path delay bound are listed, not checked, because their clocked

@@ -16,7 +16,8 @@ views, and both were listed in ``signoff/pending`` with their cause not traced:
 
 Both checks compare against a tolerance that the notes derive from the layout, and both tolerances had been
 derived on release 1.0 and 1.1 layouts. The runs below trace each difference to its term and derive the tolerance
-on N8. No view, constraint or layout changed.
+on N8, and again on layout N9, which replaced N8 once synthesis took the kit's weak cells (``r14_area.rst``, run
+A5). No view, constraint or layout changed for these runs.
 
 Model comparison
 ----------------
@@ -79,3 +80,26 @@ Read-back
 - RB1: ``make views-readback`` with 4 ps against run S30's report: ``views_readback: PASS``, the same figures
   (shift at SS -2.03 and -2.11 ps; everything else within 0.38 ps), and each model loaded with 610 ports and 1,147
   arc sets.
+
+Layout N9
+---------
+
+Layout N9 is a new netlist and placement, so both terms were measured again on its views (commit 7c18220).
+
+- J2: ``make model-joint-inputs``:
+
+  .. code-block:: text
+
+     figure_change SS joint inputs: 1125 figures, at most +14.47 ps more (axi_bready hold +14.47, fetch_req_ready hold +10.86, axi_rready hold +9.56), at most 0.00 ps less (axi_araddr[2] hold)
+     figure_change TT joint inputs: 1125 figures, at most +8.26 ps more (axi_bready hold +8.26, ...)
+     figure_change FF joint inputs: 1125 figures, at most +6.84 ps more (axi_bready hold +6.84, ...)
+
+  Without joint inputs the writer's timer lies at most 0.30, 0.23 and 0.22 ps above OpenSTA at SS, TT and FF. The
+  term sits at the ``AOI321xp33`` ``_083924_``, whose inputs A2 and B2 both carry ``axi_bready`` (through a
+  ``NAND2xp33``, and through it and an ``INVxp33``): with joint inputs the early path to ``u_axi.bvalid_q`` runs
+  through A2 and arrives at 103.96 ps, without them through B2 at 136.57 ps. The desc_valid full adder of N8 no
+  longer sets a port's figure. 14.47 + 1.96 + 0.30 + 0.005 = 16.74 ps, so ``COMPARE_PESSIMISM`` is 17.
+- VC3: ``make views-compare`` with 17 ps: ``views_compare: PASS``; largest pessimistic figures 14.51 ps (SS),
+  8.31 ps (TT) and 6.77 ps (FF), all ``axi_bready`` hold; the most optimistic 1.34 ps (``scan_en`` setup at SS).
+- VC4: ``make views-compare-bad-model`` (22 ps too strict): ``FAIL SS: gate_req_valid hold: model 90.27 ps, block
+  68.22 ps``, exit 2.
