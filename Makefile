@@ -238,11 +238,11 @@ $(VIEW_LEF): $(VIEWS_DIR)/views.sha $(KIT_LIBERTY)
 # READBACK_REPORT, at SS and FF. At TT it holds them to a fresh session on READBACK_DEF under the repository's
 # constraints, or those of READBACK_CONSTRAINTS (and to the sign-off figure where the report has one).
 # The hand-off constraints take one reference register for each clock's port budgets at all corners, and sign-off the
-# register nearest the mean clock arrival at each corner. On layout N8 the two lie 2.03 ps (late) and 2.11 ps (early)
-# apart at SS in shift mode (the read-back's whole difference there), so the tolerance is 4 ps, about twice that.
+# register nearest the mean clock arrival at each corner. On layout N9 the two lie 1.45 ps (late) and 1.17 ps (early)
+# apart at SS in shift mode (the read-back's whole difference there), so the tolerance is 3 ps, about twice that.
 READBACK_REPORT    ?= build/signoff/$(TOP)/report.json
 READBACK_DEF       ?= $(FINAL_DEF)
-READBACK_TOLERANCE ?= 4
+READBACK_TOLERANCE ?= 3
 READBACK_DIR       ?= $(BUILD)/readback
 READBACK_CONSTRAINTS ?=
 

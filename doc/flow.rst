@@ -1087,7 +1087,7 @@ mode at SS, TT and FF, which reads the libraries, the hand-off netlist, SPEF and
 the worst setup and hold slack with the figures ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns`` of
 a sign-off report. At TT it compares them with a fresh session on ``READBACK_DEF`` under the committed constraints,
 and with the report's TT figure where there is one (note Own sign-off scripts, section Read-back at TT). The worst slack is OpenSTA's over every late check (setup, recovery, outputs, path delays) and every early
-check, which is what these figures hold. The check fails when a figure differs by more than 4 ps, when a figure or a
+check, which is what these figures hold. The check fails when a figure differs by more than 3 ps, when a figure or a
 session is missing, or when the report was made on another final DEF (its SHA-256 against the one in the hand-off
 SDC). It also loads each timing model and fails unless the model has clock-to-output, setup and hold arcs.
 
@@ -1099,7 +1099,7 @@ SDC). It also loads each timing model and fails unless the model has clock-to-ou
    * - ``READBACK_REPORT``
      - ``build/signoff/harwich_dss/report.json``, the report of a whole sign-off run
    * - ``READBACK_TOLERANCE``
-     - 4 ps
+     - 3 ps
    * - ``READBACK_SPEF``
      - the views' SPEF
    * - ``READBACK_DEF``
@@ -1107,12 +1107,12 @@ SDC). It also loads each timing model and fails unless the model has clock-to-ou
 
 The tolerance is about twice the largest difference that one reference pin for each clock gives. The hand-off
 constraints take, for each clock's port budgets, the register clock pin nearest the mean arrival over all three
-corners, and sign-off the one nearest the mean at each corner. On layout N8 (release 1.4) they differ in shift mode
-at SS: the hand-off's ``u_fetch.pool_data_q[2][42]`` is clocked at 251.37 ps late and 212.30 ps early, sign-off's
-``u_shaper.u_llid_pipe.compute_peak_q[55]`` at 253.40 and 210.19 ps. The read-back of shift at SS differs from
-sign-off by exactly these 2.03 ps (setup, on ``axi_awready``) and 2.11 ps (hold, on ``axi_clk_out``), whose budgets
-count from that pin (run S30); every other mode and corner is within 0.38 ps. The tolerance is therefore 4 ps, as
-for the grade.
+corners, and sign-off the one nearest the mean at each corner. On layout N9 (release 1.4) they differ in shift mode
+at SS: the hand-off's ``u_decision.u_llid_state.channels_q[142]`` is clocked at 251.09 ps late and 212.47 ps early,
+sign-off's ``u_shaper.u_llid_pipe.compute_config_q[92]`` at 252.54 and 211.29 ps. The read-back of shift at SS
+differs from sign-off by exactly these 1.45 ps (setup, on ``axi_awready``) and 1.17 ps (hold, on ``axi_clk_out``),
+whose budgets count from that pin (run S31); every other mode and corner is within 0.30 ps. The tolerance is
+therefore 3 ps (4 ps for the grade, whose layout gave 3.2 ps; layout N8 gave 2.11 ps).
 
 The kit's clock gates pass the clock only under a ``when`` condition on ``ENA`` and ``SE``, and the timer passes no
 clock through a gate whose ``ENA`` or ``SE`` is held at 1. In shift mode, where ``test_mode`` holds ``SE`` at 1,

@@ -367,9 +367,9 @@ reconvergence credit, against 190.07 ps and 9.77 ps of credit in OpenSTA, so the
 
 On the release layout the read-back passed (``views_readback: PASS``). At TT both modes' setup and hold agreed with
 the fresh session and with the sign-off report to 0.00 ps. At SS and FF the differences from sign-off were at most
-1.27 ps. On layout N8 it passed with 4 ps (run RB1): shift at SS differs by 2.03 and 2.11 ps, the distance between
-the hand-off's and sign-off's reference pins (Implementation flow note, section Read-back), and every other figure by
-at most 0.38 ps.
+1.27 ps. On layout N9 it passed (run S31): shift at SS differs by 1.45 and 1.17 ps, the distance between the
+hand-off's and sign-off's reference pins (Implementation flow note, section Read-back), and every other figure by at
+most 0.30 ps; the tolerance is 3 ps.
 
 Seen to fail
 ------------

@@ -103,3 +103,8 @@ Layout N9 is a new netlist and placement, so both terms were measured again on i
   8.31 ps (TT) and 6.77 ps (FF), all ``axi_bready`` hold; the most optimistic 1.34 ps (``scan_en`` setup at SS).
 - VC4: ``make views-compare-bad-model`` (22 ps too strict): ``FAIL SS: gate_req_valid hold: model 90.27 ps, block
   68.22 ps``, exit 2.
+- S31 (``make signoff SIGNOFF_ARGS=--record`` on N9): the read-back passed with 4 ps, shift at SS 1.45 ps (setup)
+  and 1.17 ps (hold) off, the rest within 0.30 ps. RP2, the OpenSTA session of RP1 on N9's views, gives the
+  hand-off's reference pin ``u_decision.u_llid_state.channels_q[142]`` at 251.09 / 212.47 ps and sign-off's
+  ``u_shaper.u_llid_pipe.compute_config_q[92]`` at 252.54 / 211.29 ps (late / early), the read-back's differences
+  to 0.01 ps. The tolerance follows N9: 3 ps, about twice 1.45 ps.

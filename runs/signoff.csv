@@ -1,19 +1,19 @@
 name,figure,value
 harwich_dss,bench_decision_cycles,3.909
 harwich_dss,bench_tx_words_per_cycle,1
-harwich_dss,cell_area_um2,9333.96
+harwich_dss,cell_area_um2,8482.38
 harwich_dss,core_area_um2,24984.7
 harwich_dss,die_area_um2,25828
 harwich_dss,excepted_endpoints,108522
 harwich_dss,exceptions,37
-harwich_dss,hold_slack_ns,0.011297
+harwich_dss,hold_slack_ns,0.001028
 harwich_dss,max_delays_ns,23.31
 harwich_dss,period_ns,1.25
-harwich_dss,power_mw,86.7466
-harwich_dss,setup_slack_ns,0.044629
-harwich_dss,synth_cells,59217
+harwich_dss,power_mw,86.3215
+harwich_dss,setup_slack_ns,0.049356
+harwich_dss,synth_cells,54369
 harwich_dss,timed_endpoints,66969
-harwich_dss,wire_length_um,574005
+harwich_dss,wire_length_um,539120
 harwich_dss-1.1,bench_decision_cycles,3.909
 harwich_dss-1.1,bench_tx_words_per_cycle,1
 harwich_dss-1.1,cell_area_um2,8612.06
