@@ -1680,7 +1680,7 @@ Release 1.4
 -----------
 
 Release 1.4 runs the released stages on the repaired RTL in ``rtl/`` with changes to the placement settings and to the
-placement scripts (``runs/r14_repairs.rst``, layouts N1 to N8).
+placement scripts (``runs/r14_repairs.rst``, layouts N1 to N9).
 
 - The reset port copy, the flop that gates ``desc_ready``, ``gate_req_ready`` and ``fetch_rsp_ready``, is held FIRM
   at the west edge beside ``fetch_rsp_ready``'s pin through global placement (``flow/clock_gates.tcl``), so its clear

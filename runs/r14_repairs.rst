@@ -149,3 +149,16 @@ ended with ``SIGNOFF PASS harwich_dss: 29 passed; not applicable: frozen, antenn
 ``runs/signoff.csv``. Every own script passed but the floorplan check (utilization 56.9%), the views' read-back (shift
 at SS 2.03 ps and 2.11 ps off, against 2 ps) and the model comparison (``desc_valid``), all three listed in
 ``signoff/pending``. Excerpts are in ``runs/signoff_s30/``.
+
+The two views items were then traced to terms of their tolerances and the tolerances derived on the layout
+(``runs/r14_views.rst``, runs J1, RP1, VC1, VC2 and RB1). The floorplan item closed with synthesis taking the kit's
+weak cells (``runs/r14_area.rst``, run A5): 52.5% at the floorplan. Layout N9 lays that netlist out with N8's settings
+and scripts (commit f1e4813, routed with no violation; views renewed at 7c18220), and both tolerances were derived
+again on its views (runs J2, VC3, VC4 and RP2).
+
+Run S31, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` on layout N9 in the working build (commit 5e87e72),
+ended with ``SIGNOFF PASS harwich_dss: 29 passed; not applicable: frozen, antenna, levels, faults, record`` and
+``make signoff passed``: all 14 own scripts, the read-back (then with 4 ps; shift at SS 1.45 and 1.17 ps off), the
+model comparison (17 ps; 14.51 ps at most) and the abstract comparison. It wrote ``runs/signoff.csv``. Setup +49.4 ps
+(func, SS), hold +19.2 ps at every register (FF) and +1.0 ps on ``axi_clk_out``'s output hold in shift at FF.
+Excerpts are in ``runs/signoff_s31/``.

@@ -1137,3 +1137,74 @@ Runs
      -
      - fetch 1,661.4 to 2,165.6, pick 855.9 to 970.7
      - r14_area.rst
+   * - A5
+     - commit f1e4813, synthesis may take the kit's weak cells
+     - synthesis; floorplan check 52.5% (planned 54% +- 2)
+     - 2 ps short (synthesis estimate)
+     -
+     -
+     -
+     -
+     - 12,186.0 with macros (54,382 cells)
+     - r14_area.rst
+   * - N9
+     - commit f1e4813, the netlist of A5 with N8's placement settings
+     - GDS
+     - +9.55 ps (flow)
+     - 0
+     - +2.05 ps (flow)
+     - 15 edges, one track each, beside the tail table's pin edge
+     - 0 (router)
+     - 8,609.6 standard cells (flow)
+     - r14_area.rst, r14_views.rst
+   * - J2
+     - views of N9 (commit 7c18220), ``make model-joint-inputs``
+     - joint input term 14.47 / 8.26 / 6.84 ps at SS / TT / FF (``axi_bready``), the two timers within 0.30 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - VC3
+     - views of N9, ``make views-compare`` with ``COMPARE_PESSIMISM`` 17
+     - pass; largest 14.51 ps (``axi_bready`` hold, SS)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - VC4
+     - views of N9, ``make views-compare-bad-model`` (22 ps too strict)
+     - fails as it must (``gate_req_valid`` hold, exit 2)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
+   * - S31
+     - commit 5e87e72, working build, ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=4`` on N9
+     - SIGNOFF PASS harwich_dss, 29 passed; make signoff passed (14 own scripts, read-back with 4 ps, model and
+       abstract comparisons)
+     - +49.4 ps (func, SS)
+     - 0
+     - +1.0 ps (``axi_clk_out`` in shift, FF); registers +19.2 ps
+     - 15 edges (adjusted capacity)
+     - 0
+     - 8,482.4 (63,853 cells)
+     - signoff_s31/
+   * - RP2
+     - views of N9, OpenSTA at SS in shift mode
+     - the hand-off's and sign-off's reference pins of core_clk 1.45 ps (late) and 1.17 ps (early) apart
+     -
+     -
+     -
+     -
+     -
+     -
+     - r14_views.rst
