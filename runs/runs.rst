@@ -1208,3 +1208,24 @@ Runs
      -
      -
      - r14_views.rst
+   * - CI8
+     - commit 796f6c9, clean clone, empty HOME, ``.ci/run``
+     - make ci passed: ci-prep and all 10 steps, 1184 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - S32
+     - commit c592169, clean clone, empty HOME, ``make signoff SIGNOFF_ARGS=--release SIGNOFF_JOBS=4``
+     - rebuilt N9 (same final DEF); SIGNOFF PASS harwich_dss, 30 passed with the release bars and the record; make
+       signoff passed (14 own scripts, read-back with 3 ps, model and abstract comparisons), 4,925 s
+     - +49.4 ps (func, SS)
+     - 0
+     - +1.0 ps (``axi_clk_out`` in shift, FF); registers +19.2 ps
+     - 15 edges (adjusted capacity)
+     - 0
+     - 8,482.4 (63,853 cells)
+     - signoff_s32/
