@@ -1229,3 +1229,13 @@ Runs
      - 0
      - 8,482.4 (63,853 cells)
      - signoff_s32/
+   * - CI9
+     - commit 9abd363, clean clone, empty HOME, ``.ci/run``
+     - make ci passed: ci-prep and all 10 steps, 1373 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
