@@ -1450,7 +1450,7 @@ their patches hold the late signal to a final select (runs P2 to P6, ``runs/r12_
 merges two sums that a late signal selects into one adder carrying that signal, so such sums are marked ``keep``.
 
 Placement and routing of the grade
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs the released stages with its own settings (``grade_1g/config.mk``). The tree and the hold repair add
 about 16% to the placed cells, mostly hold buffers on the scan hops between LVT and SLVT flops, and with the placer's
