@@ -10,8 +10,8 @@ SYNTH_THREADS  ?= 8
 SYNTH_VT       ?= LVT RVT SLVT
 # gatesyn may take the kit's weak cells (*xp*), which the platform's list bars for the whole flow: they are the
 # smallest cells of the kit, and release 1.4's netlist filled the locked outline to 56.9% without them against the
-# planned 54% +- 2 (12,186.0 against 13,284.4 um2 with macros, 52.2%; layout N9 routes them with no violation). The
-# flow's repairs keep the stock list.
+# planned 54% +- 2 (12,186.0 against 13,284.4 um2 with macros, 52.5% by the floorplan check, run A5; layout N9 routes
+# them with no violation). The flow's repairs keep the stock list.
 SYNTH_DONT_USE ?= *x1p*_ASAP7*
 SYNTH_SETTINGS  = SYNTH_VT=$(SYNTH_VT) SYNTH_DONT_USE=$(SYNTH_DONT_USE)
 
