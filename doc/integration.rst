@@ -501,10 +501,10 @@ on the views of layout N9 (release 1.4, run VC3), with the comparison that takes
      - -0.25 (``scan_out[2]``)
 
 Every clock-to-output delay, the feedthrough and ``axi_clk_out`` agree within 1.0 ps. The models ask more than the
-block on the input setup and hold of the west and AXI ports, by up to 14.5 ps at SS (``axi_bready``). No model
-figure asks less than the block by more than 1.34 ps (``scan_en`` setup at SS). The differences on the inputs all lie on the safe side. They
-come from the model writer's timer, which takes a gate's inputs that carry one signal as switching together
-(section Pessimism of the timing models).
+block on the input setup and hold of the west and AXI ports, by up to 14.5 ps at SS (``axi_bready``). No model figure
+asks less than the block by more than 1.34 ps (``scan_en`` setup at SS). The differences on the inputs all lie on the
+safe side. They come from the model writer's timer, which takes a gate's inputs that carry one signal as switching
+together (section Pessimism of the timing models).
 
 24 signal pins have no arc: 23 inputs that nothing inside loads (``desc_data[0..3]``, for example) or outputs tied
 to a constant (``fetch_req_address[0..3]``), and ``test_mode``, which the functional constraints hold at 0. The
@@ -597,7 +597,9 @@ The load term comes from the kit. We took the tables of every cell that drives a
 0 to 5 fF of wire before the port, and input slews up to the block's largest at these drivers (121 ps at SS, at
 the buffer before ``fetch_rsp_ready``; 81 ps at TT and 62 ps at FF). A straight line between the model's points
 lies at most 2.07 ps below the kit's own table at 10 fF (``INVx1``, 5.76 and 23.04 fF), which makes an early arc ask
-2.07 x 0.95 = 1.96 ps more, and at most 0.49 ps above it on a late arc.
+2.07 x 0.95 = 1.96 ps more, and at most 0.49 ps above it on a late arc. On layout N9 the output ports are driven by
+``BUFx2``, ``BUFx3``, ``BUFx6f`` and, at ``axi_clk_out``, a ``BUFx12f``, which this derivation did not take; the
+models' ``axi_clk_out`` figures agree with the block within 0.32 ps at every corner (run VC3).
 
 The joint input term is the largest, and it follows the layout. On layout N9 (release 1.4) it is largest on
 ``axi_bready``. Behind the port's buffer, a ``NAND2xp33`` drives input A2 of the ``AOI321xp33`` ``_083924_``
